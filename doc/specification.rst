@@ -1,0 +1,616 @@
+Scan stitcher specification
+===========================
+
+The stitcher chains every scannable flop of a placed ASAP7 block into a fixed number of balanced scan chains, and keeps
+those chains safe in shift mode once the clock tree exists. It runs twice in the flow. The form pass runs after the full
+global placement and builds the chains from placement alone. The refine pass runs after clock tree synthesis, before the
+stock timing repair. It reorders each chain against the real leaf clock arrivals, inserts lockup latches where the skew
+demands them and fixes the remaining shift hold with delay cells. The stock repair, detailed placement and routing then
+finish the block.
+
+The work is split between a C++ core and a Tcl layer that runs inside OpenROAD. The Tcl layer reads the database and the
+timer, writes a *scan problem*, runs the core, reads back a *scan plan* and applies it through odb and OpenSTA commands.
+The core never sees the database. The same core also runs as the standalone command ``scan_plan``, so every algorithm can
+be tested and profiled on a saved problem.
+
+Terms
+-----
+
+We use these terms throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - scannable flop
+     - every SDFHx* (rising edge) and SDFLx* (falling edge) instance that is not excluded
+   * - element
+     - the unit the core orders: one flop, or a fixed segment of flops that must stay together in its given order
+   * - shift domain
+     - the clock that reaches an element's clock pin in shift mode, found by the timer with the shift SDC
+   * - launch edge
+     - the clock edge on which an element's output changes in shift mode (``rise`` or ``fall``)
+   * - hop
+     - one scan connection: scan-in port to the first element, element to element, or the last element to the scan-out port
+   * - leaf
+     - the clock net that drives a flop's clock pin after the clock tree is built
+   * - run
+     - a maximal part of a chain whose elements share one shift domain and launch edge
+
+Every SDFH and SDFL cell has only a QN output, so each flop inverts. A chain of n flops therefore shifts out the
+complement of what was shifted in when n is odd. Tests and the flush must expect each chain's parity.
+
+Normal operation
+----------------
+
+Form pass
+~~~~~~~~~
+
+``form_scan_chains`` runs on the placed database after the full global placement.
+
+1. The Tcl layer collects every scannable flop, builds the fixed segments from ``-segments``, and classifies every
+   element by shift domain and launch edge in a child OpenROAD process with the shift SDC loaded. All input checks run
+   here. Nothing in the database is edited until every check has passed.
+2. Chains are allocated to shift domains in proportion to their flop counts. The chain lengths are the floor or ceiling of
+   the total length divided by the chain count, so they differ by at most one flop. Where a domain's flops do not fill
+   whole chains, the remainders are merged into as few mixed chains as possible.
+3. Each domain's elements are partitioned into its chains by recursive bisection on placement with exact length targets.
+   The distance used for the cut goes around the macros and their halos, so a chain does not reach across a macro when it
+   can stay on one side.
+4. Each chain is ordered as an open travelling-salesman path (multi-fragment greedy construction, then Or-opt moves that
+   never reverse a fixed segment). The hop cost is the rectilinear distance around the obstacles.
+5. Chains are matched to scan port pairs by minimum total distance, and the SI pins and ports are connected. Only nets and
+   port buffers change in this pass.
+
+Order rules inside a chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every falling-edge element of a chain comes before every rising-edge element, and inside each edge class the domains are
+contiguous. A falling-to-rising hop is a half-cycle path. A rising-to-falling hop would make two flops shift as one stage,
+so it never occurs.
+
+An element stores its edge and domain separately for its entry (first flop) and its exit (last flop). A fixed segment with
+a falling entry and a rising exit (for example a half-cycle synchronizer) can stand only at the chain's edge boundary, and
+a chain holds at most one such segment. A segment whose entry is rising and whose exit is falling, or whose entry and exit
+domains differ, is rejected before any edit. ``check_scan_chains`` tests the edges of every hop, so a chain that breaks
+these rules fails the check even when its order matches the SCANDEF.
+
+Refine pass
+~~~~~~~~~~~
+
+``refine_scan_chains`` runs on the clock-tree database, before the stock timing repair.
+
+1. The Tcl layer traces the present chains from the netlist, reads the leaf arrivals, clock-to-output delays, SI setup and
+   hold times and the clock tree in two child processes (fast corner, slow corner), each with the shift SDC, the
+   sign-off derates and uncertainty, and estimated parasitics.
+2. The core reorders inside each chain and keeps its membership, so the balance of the form pass stands. Moves keep each
+   segment's direction. A hop that would still fail setup is not allowed.
+3. Lockup latches and delay cells are planned per hop (rules below).
+4. The Tcl layer applies the edits, places the new cells beside their targets and legalizes them incrementally, then times
+   every real hop again in a child process. Hops that still miss hold get one more round of delay cells.
+5. The report gives the predicted and the timed slack of every hop, so the model's error is visible.
+
+The flow session's own constraints are never changed by either pass. Every timer read happens in a child process on a
+saved copy of the database, with one mode and one corner loaded.
+
+Hop timing model
+----------------
+
+All times are in ps, all distances in um. For a hop from element *a* to element *b*, *a* launches from its exit flop and
+*b* captures at its entry flop. At corner *c*, early\ :sub:`c` and late\ :sub:`c` are the derated clock arrivals at a
+flop's clock pin, cq\ :sub:`c` is the exit flop's clock-to-output delay, and setup\ :sub:`c` and hold\ :sub:`c` belong to
+the entry flop's SI pin.
+
+::
+
+    hold  = H_edge + early_fast(a) + cq_fast(a) + wire_fast(a,b) - late_fast(b) - hold_fast(b) + credit_fast(a,b) - hold_margin
+    setup = S_edge + early_slow(b) - setup_slow(b) - late_slow(a) - cq_slow(a) - wire_slow(a,b) + credit_slow(a,b) - setup_margin
+
+.. list-table:: Edge offsets (T is the functional core period)
+   :header-rows: 1
+
+   * - launch, capture
+     - H_edge
+     - S_edge
+   * - rise, rise
+     - 0
+     - T
+   * - fall, fall
+     - 0
+     - T
+   * - fall, rise
+     - T/2
+     - T/2
+   * - rise, fall
+     - never allowed
+     - never allowed
+
+The wire delay of a hop of rectilinear length L (around obstacles) is an Elmore estimate with the driver's resistance::
+
+    wire(L) = derate * 1e-3 * ( r_drive * c * L + r * L * (c * L / 2 + c_pin) )
+
+with r in ohm/um, c in fF/um, c_pin in fF and r_drive in ohm, all from the problem. ``derate`` is the early net derate for
+the fast corner and the late one for the slow corner.
+
+The common-path credit of a hop is found on the clock tree. The lowest common node of *a*'s launch leaf and *b*'s capture
+leaf gives ``credit_c = late_c(node) - early_c(node)``. Where the two leaves share no node (two trees that meet only above
+the tree the problem describes), the credit is zero. Two flops on one leaf net therefore get the full credit of that net,
+while a hop between the core and the bus trees gets only what lies above their common node.
+
+Delay cells
+~~~~~~~~~~~
+
+A hop with negative predicted hold gets delay cells on its SI branch. Each added cell adds its own fast and slow delay to
+the hop. The core chooses the fewest cells of the listed types that bring the hold slack to zero or above, provided the
+setup slack stays at zero or above and the entry element has room for them. Room is the number of free placement sites
+within ``max_displacement`` of the entry pin, given per element in the problem. The cells are placed beside the SI pin.
+A hop with no room, or whose nets are dont-touch, is reported as unfixed with that cause and left to the stock repair.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+A latch is inserted only at a hop between like edges, where the launch and capture leaves are on different shift clock
+trees (different domains) and the predicted hold shortfall, after reordering, is more than one delay cell of the largest
+listed type covers. Between rising elements the latch is a DLLx1 (transparent while the clock is low). Between falling
+elements it is a DHLx1 (transparent while the clock is high). A falling-to-rising hop never gets a latch, because the
+latch would open on the capture edge.
+
+The latch is clocked from the launching flop's own leaf net and placed beside that flop, so the latch's own hold check is
+between two sinks of one leaf. With a latch, the hop's offsets become ``H_edge = T/2`` and ``S_edge = T/2``, and the
+latch's clock-to-output delay takes the place of cq(a) with the launch flop's arrivals kept. The hop from the launching
+flop into the latch is checked as a same-leaf hop with ``H_edge = 0`` and ``S_edge = T/2``.
+
+Port hops and the chain ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scan_in changes after scan_clk falls and is stable through the next high pulse. The shift SDC states this with
+``set_input_delay -clock_fall`` on every scan_in port, the port budgets use it, and the flush drives the inputs the same
+way. A chain whose head is a falling element and a chain whose head is a rising element then both load one bit per
+cycle. scan_out is timed against the rising edge of scan_clk.
+
+For a port hop, the port's own clock arrival is the mean arrival of the registers of the head's (or tail's) domain at that
+corner. The input delays in the problem are measured from that mean and from the falling edge (scan_in), or from the
+rising edge (scan_out).
+
+A chain's head and tail are kept to elements whose leaf arrivals lie inside sign-off's window for registers on port
+paths: within ``port_window`` of their domain's mean arrival at both corners. On ASAP7 the window is 5% of the period or
+30 ps, whichever is larger. Where a chain holds no element inside the window, the nearest one is used and the case is
+reported.
+
+Input checks and errors
+-----------------------
+
+Every error stops the command before any edit, with a message that names the object, in the form
+``ladysmith: error: <what>: <object>``. The design database and netlist are left unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - message names
+   * - a sequential cell that is neither a scan flop, a clock gate nor excluded (for example DFFHQx4)
+     - the instance and its cell
+   * - a scannable flop with no shift clock, or with two
+     - the flop
+   * - fewer scannable flops than chains, or a chain count below one
+     - the counts
+   * - a scan port that does not exist, or a scan_in and scan_out list of different lengths
+     - the port
+   * - a segment member that does not exist, is not scannable, is excluded, or stands in two segments
+     - the member and the segment
+   * - a segment that enters on the rising edge and leaves on the falling edge, or spans two domains
+     - the segment
+   * - a rigid segment longer than a chain
+     - the segment and both lengths
+   * - a missing corner, Liberty file, SDC or child process failure
+     - the corner or file
+   * - a problem or plan file with an unknown version, an unknown section or an unparsed line
+     - the file and line number
+   * - an object name containing a tab, a comma or a newline
+     - the name
+
+File formats
+------------
+
+The scan problem and the scan plan are text files of tab-separated sections. The first line is the format name and
+version, separated by a tab. A section starts with a line ``[name]``. The next line is a header naming the columns, in
+the order given below, and every further line up to the next section is one row. Blank lines and lines that begin with
+``#`` are ignored. A reader rejects an unknown version, an unknown section, a missing header, a wrong column count or a
+number it cannot parse, naming the file and the line. Sections may appear in any order, and a section that is not
+required by the pass may be absent. Instance names are given as odb reports them. Lists inside a cell are separated by
+commas. Distances are in um, times in ps, capacitance in fF, resistance in ohm, area in um2.
+
+Scan problem
+~~~~~~~~~~~~
+
+First line ``ladysmith_scan_problem<TAB>1``.
+
+.. list-table:: ``[design]`` (columns ``key value``)
+   :header-rows: 1
+
+   * - key
+     - meaning
+     - pass
+   * - block
+     - design name, used in the SCANDEF
+     - both
+   * - pass
+     - ``form`` or ``refine``
+     - both
+   * - chains
+     - chain count
+     - both
+   * - period
+     - functional core period T, ps
+     - refine
+   * - hold_margin, setup_margin
+     - ps, subtracted from every predicted slack
+     - refine
+   * - port_window
+     - ps, head and tail window
+     - refine
+   * - max_displacement
+     - um, radius for latches and delay cells
+     - refine
+   * - wire_r, wire_c, pin_c, drive_r
+     - ohm/um, fF/um, fF, ohm for the wire model
+     - refine
+   * - net_derate_early, net_derate_late
+     - for example 0.95 and 1.05
+     - refine
+   * - delay_cell_cost
+     - um of hop length charged for each planned delay cell
+     - refine
+   * - seed
+     - integer, for the tie-breaks of the ordering
+     - both
+
+.. list-table:: ``[ports]``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - name
+     - port name, for example ``scan_in[3]``
+   * - direction
+     - ``in`` or ``out``
+   * - pair
+     - index of the scan port pair; scan_in and scan_out of one pair share it
+   * - x, y
+     - pin position
+   * - delay_min, delay_max
+     - port budget in ps (refine; 0 in the form pass)
+
+.. list-table:: ``[obstacles]``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - name
+     - macro instance
+   * - llx, lly, urx, ury
+     - its outline with the halo
+
+.. list-table:: ``[elements]``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - id
+     - integer, unique, from 0
+   * - members
+     - the flops in shift order, comma separated; one name for a lone flop
+   * - rigid
+     - ``-`` for a free flop, otherwise the reason the element is fixed (``segment``, ``dont_touch``)
+   * - entry_term, exit_term
+     - the entry flop's scan input term (SI) and the exit flop's output term (QN)
+   * - entry_x, entry_y, exit_x, exit_y
+     - the positions of those pins
+   * - entry_domain, entry_edge, exit_domain, exit_edge
+     - shift domain names and ``rise`` or ``fall``
+   * - dont_touch_net
+     - ``1`` where the exit net may not be split for delay cells, else ``0``
+
+.. list-table:: ``[chains]`` (refine: the chains as traced from the netlist)
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - chain
+     - chain name
+   * - scan_in, scan_out
+     - port names
+   * - elements
+     - element ids in present order, comma separated
+
+.. list-table:: ``[timing]`` (refine: one row per element and corner)
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - element
+     - element id
+   * - corner
+     - ``fast`` or ``slow``
+   * - entry_early, entry_late
+     - derated clock arrival at the entry flop's clock pin
+   * - exit_early, exit_late
+     - derated clock arrival at the exit flop's clock pin
+   * - clock_to_q
+     - exit flop, at this corner's derate (early at fast, late at slow)
+   * - setup, hold
+     - entry flop's SI pin
+   * - entry_leaf, exit_leaf
+     - clock tree node ids of the two leaves
+
+.. list-table:: ``[clock_tree]`` (refine)
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - node
+     - node id (a net name)
+   * - parent
+     - parent node id, ``-`` for a root
+   * - fast_early, fast_late, slow_early, slow_late
+     - derated arrivals at the node
+
+.. list-table:: ``[room]`` (refine)
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - element
+     - element id
+   * - free_sites
+     - free placement sites within max_displacement of its entry pin
+
+.. list-table:: ``[delay_cells]`` and ``[lockup_cells]`` (refine)
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - cell
+     - master name
+   * - edge
+     - ``-`` for a delay cell; for a latch the launch edge it serves (``rise``: DLLx1, ``fall``: DHLx1)
+   * - fast, slow
+     - delay through the cell at each corner (for a latch, clock to Q), derated
+   * - sites
+     - width in placement sites
+
+.. list-table:: ``[measured]`` (refine, second round only)
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - chain, position
+     - the hop
+   * - hold, setup
+     - timed slack in ps
+
+Scan plan
+~~~~~~~~~
+
+First line ``ladysmith_scan_plan<TAB>1``. A plan names elements by id and hops by chain and position. Position 0 is the
+hop from the scan_in port to the first element, and the last position is the hop to the scan_out port.
+
+.. list-table:: ``[chains]``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - chain
+     - chain name, ``chain_0`` upwards
+   * - scan_in, scan_out
+     - the matched port pair
+   * - length
+     - flops on the chain
+   * - elements
+     - element ids in shift order, comma separated
+
+.. list-table:: ``[hops]``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - chain, position
+     - the hop
+   * - from, to
+     - element id or port name
+   * - edges
+     - ``rr``, ``ff``, ``fr``, ``in`` or ``out``
+   * - length
+     - rectilinear length around obstacles, um
+   * - lockup
+     - latch instance name or ``-``
+   * - delay_cells
+     - planned delay cell masters, comma separated, or ``-``
+   * - hold, setup
+     - predicted slack, ps, with the planned cells (``-`` in the form pass)
+   * - status
+     - ``ok``, ``latch``, ``delay`` or ``unfixed``
+   * - cause
+     - why a hop is unfixed or a latch was placed, else ``-``
+
+.. list-table:: ``[lockups]``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - name
+     - new instance name, ``ladysmith_lockup_<n>``
+   * - cell
+     - master
+   * - chain, position
+     - the hop it sits on
+   * - clock_from
+     - the launching flop, whose clock net clocks the latch
+   * - x, y
+     - target position (beside the launching flop)
+   * - reason
+     - domains and predicted hold without the latch
+
+.. list-table:: ``[delays]``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - name
+     - new instance name, ``ladysmith_delay_<n>``
+   * - cell
+     - master
+   * - chain, position
+     - the hop
+   * - index
+     - order on the SI branch, 0 nearest the driver
+   * - x, y
+     - target position (beside the SI pin)
+
+.. list-table:: ``[unfixed]``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - chain, position
+     - the hop, or ``-`` for a flop
+   * - object
+     - element id or instance
+   * - cause
+     - ``no_room``, ``dont_touch``, ``setup``, ``hold_and_setup``, ``port_window``
+
+Scan trace
+~~~~~~~~~~
+
+``check_scan_chains`` traces the netlist and hands the core a trace. First line ``ladysmith_scan_trace<TAB>1``.
+
+.. list-table:: ``[trace]``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - scan_in
+     - port the chain starts from
+   * - position
+     - from 0
+   * - instance
+     - a flop, a latch, or ``-`` with the scan_out port in the cell column for the end
+   * - cell
+     - master, or the scan_out port name at the end
+   * - role
+     - ``flop``, ``lockup`` or ``end``
+   * - edge, domain
+     - for flops and latches, from the timer
+
+.. list-table:: ``[scannable]``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - instance
+     - every scannable flop of the netlist
+   * - edge, domain
+     - from the timer
+
+Buffers, inverters and delay cells between two chain members are followed and not listed. An inverter on the path is
+reported, because it changes the chain's parity.
+
+SCANDEF
+~~~~~~~
+
+The SCANDEF is DEF 5.8 with a ``SCANCHAINS`` section only. Each physical chain is written as several SCANDEF chains,
+named ``<chain>_<part>``. A new part starts at every change of domain or edge, at every fixed segment and at every lockup
+latch, so no SCANDEF chain holds both a FLOATING and an ORDERED list. Parts are joined by START and STOP on the boundary
+cells. Lone flops are FLOATING in their actual order. A fixed segment is ORDERED. A latch is ORDERED together with its
+launching flop. Every flop is written with ``( IN SI ) ( OUT QN )`` and every latch with ``( IN D ) ( OUT Q )``.
+The reader rebuilds the full order by following START and STOP, so a write and read round trip gives back the same
+order, and two flops swapped across an edge change or a segment boundary change the file.
+
+Change list
+~~~~~~~~~~~
+
+Each pass writes a change list of plain OpenROAD and OpenSTA Tcl commands (``make_net``, ``make_instance``,
+``connect_pin``, ``disconnect_pin``, odb calls for placement) that replays on a fresh copy of its input database without
+the stitcher loaded, and gives the same netlist and placement as the stitcher's own output database.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command and options
+     - meaning
+   * - ``form_scan_chains -chains N -scan_in PORTS -scan_out PORTS -scan_enable PORT -shift_sdc FILE [-segments FILE] [-exclude PATTERNS] [-change_list FILE] [-report FILE] [-scandef FILE] [-seed N]``
+     - the form pass
+   * - ``refine_scan_chains -shift_sdc FILE -period PS [-hold_margin PS] [-setup_margin PS] [-lockup_cells CELLS] [-delay_cells CELLS] [-max_displacement UM] [-change_list FILE] [-report FILE] [-scandef FILE]``
+     - the refine pass
+   * - ``write_scandef FILE``, ``read_scandef FILE``
+     - SCANDEF of the present chains; read_scandef fills the chains that ``check_scan_chains`` compares with
+   * - ``check_scan_chains -shift_sdc FILE -scandef FILE -chains N [-exclude PATTERNS]``
+     - traces every chain from port to port through latches and buffers, and compares the full order with the SCANDEF,
+       the balance, the edges of every hop and the scannable set; errors on any difference
+   * - ``report_scan_chains FILE``
+     - writes the report of the last pass
+
+The segments file has one segment per line: a reason word, then the member instances in shift order, separated by
+blanks. Lines that begin with ``#`` are comments.
+
+The shift SDC is read by the child processes only. Each corner is given to them as a Liberty list; the Tcl layer takes
+the lists from the environment variables the flow sets (``SLOW_LIB_FILES``, ``FAST_LIB_FILES``) or from
+``-slow_libs`` and ``-fast_libs``, and stops if either is missing.
+
+The core as a command
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``scan_plan plan PROBLEM PLAN``
+     - solves a problem of either pass
+   * - ``scan_plan scandef PROBLEM PLAN DEF``
+     - writes the SCANDEF of a plan
+   * - ``scan_plan read_scandef DEF PLAN``
+     - reads a SCANDEF back into the ``[chains]`` section of a plan (element ids are then instance names)
+   * - ``scan_plan check TRACE DEF CHAINS``
+     - compares a trace with a SCANDEF; prints every difference and exits 1 on any
+   * - ``scan_plan report PROBLEM PLAN [MEASURED] REPORT``
+     - writes the report
+
+Exit status 0 is success, 1 a failed check, 2 an input error. The Tcl extension (``load libladysmith.so``) offers the same
+as ``ladysmith::core <command> <arguments>``, which raises a Tcl error with the same message instead of an exit status.
+
+Report
+------
+
+The report is plain text with one section per topic, each a table with a header line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - rows
+   * - chains
+     - chain, ports, length, domains and edges in order, wirelength, bounding box, macro crossings
+   * - latches
+     - every latch with its hop, cell, clock source and reason
+   * - delay cells
+     - every hop with delay cells, their masters
+   * - unfixed
+     - every hop or flop left unfixed, with its cause
+   * - hops
+     - every hop with predicted hold and setup, timed hold and setup where measured, and the difference
+   * - summary
+     - counts, worst predicted and timed slacks, worst model error, runtime of each step
+
+Netlist drop
+------------
+
+The netlist drop belongs to the second release and is not built yet. Its rules are fixed here so that the file formats
+already carry what it needs. Runs of the previous SCANDEF that contain no changed flop are carried through both passes as
+fixed segments. They are cut only where a length target, an edge or domain change or a setup failure forces it, and each
+cut is reported. Synchronizers and dont-touch groups stay rigid. New flops are inserted where they cost least. After both
+passes the order of every kept run is compared with the previous SCANDEF.
