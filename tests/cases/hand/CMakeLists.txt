@@ -1,0 +1,46 @@
+find_program(OPENROAD_EXECUTABLE NAMES openroad REQUIRED)
+
+set(hand_cases two_trees falling_edge synchronizer dont_touch macro clock_gate lockup)
+set(hand_environment
+  HAND_BUILD_DIR=${CMAKE_CURRENT_BINARY_DIR}
+  LADYSMITH_LIBRARY=$<TARGET_FILE:ladysmith>)
+
+function(hand_test name case script)
+  add_test(NAME ${name}
+    COMMAND ${OPENROAD_EXECUTABLE} -no_init -no_splash -exit ${script}
+    WORKING_DIRECTORY ${CMAKE_CURRENT_BINARY_DIR})
+  set_tests_properties(${name} PROPERTIES
+    LABELS hand
+    TIMEOUT 180
+    ENVIRONMENT "${hand_environment};HAND_CASE=${case};${ARGN}")
+endfunction()
+
+# every case: build, both passes, change-list replay
+foreach(case IN LISTS hand_cases)
+  set(case_dir ${CMAKE_CURRENT_SOURCE_DIR}/${case})
+  hand_test(hand_build_${case} ${case} ${case_dir}/build.tcl)
+  set_tests_properties(hand_build_${case} PROPERTIES FIXTURES_SETUP hand_${case}_placed)
+
+  hand_test(hand_passes_${case} ${case} ${CMAKE_CURRENT_SOURCE_DIR}/support/passes.tcl)
+  set_tests_properties(hand_passes_${case} PROPERTIES
+    FIXTURES_REQUIRED hand_${case}_placed FIXTURES_SETUP hand_${case}_formed)
+
+  hand_test(hand_replay_${case} ${case} ${CMAKE_CURRENT_SOURCE_DIR}/support/replay.tcl)
+  set_tests_properties(hand_replay_${case} PROPERTIES FIXTURES_REQUIRED hand_${case}_placed)
+endforeach()
+
+# bad inputs and the flow session's timing, on the two shift trees
+set(two_trees_dir ${CMAKE_CURRENT_SOURCE_DIR}/two_trees)
+hand_test(hand_bad_inputs_two_trees two_trees ${two_trees_dir}/bad_inputs.tcl)
+set_tests_properties(hand_bad_inputs_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_placed)
+hand_test(hand_refine_bad_inputs_two_trees two_trees ${two_trees_dir}/refine_bad_inputs.tcl)
+set_tests_properties(hand_refine_bad_inputs_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_formed)
+hand_test(hand_timing_unchanged_two_trees two_trees ${two_trees_dir}/timing_unchanged.tcl)
+set_tests_properties(hand_timing_unchanged_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_placed)
+
+# check_scan_chains on altered netlists
+foreach(variant broken swapped missing leftover)
+  hand_test(hand_check_${variant}_two_trees two_trees ${CMAKE_CURRENT_SOURCE_DIR}/support/check_failures.tcl
+    CHECK_VARIANT=${variant})
+  set_tests_properties(hand_check_${variant}_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_formed)
+endforeach()
