@@ -1,0 +1,1 @@
+# Stock stitching: no lockup latches, so nothing to allow

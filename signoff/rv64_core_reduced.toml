@@ -1,0 +1,11 @@
+# rv64_core in its reduced configuration; -D flow=stitched judges the stitched flow, -D seed=N another placement seed
+
+include = ["signoff/rv64_core_reduced.limits.toml", "signoff/rv64_core_common.toml", "signoff/rv64_core_$flow.toml"]
+name = "rv64_core_reduced-$flow"
+design = "designs/rv64_core_reduced.json"
+
+[vars]
+flow = "baseline"
+seed = "1"
+size = "reduced"
+period = "500"

@@ -1,0 +1,6 @@
+# Stitched flow
+
+[[allow]]
+what = "latch"
+names = ["ladysmith_lockup_*"]
+reason = "lockup latches on scan hops between shift clock trees; transparent while their clock is low (DLLx1) or high (DHLx1), so they add no stage"

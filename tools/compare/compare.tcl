@@ -1,0 +1,274 @@
+#!/usr/bin/env tclsh
+# Bar table of the baseline and stitched flows, from their signoff, scan timing, wirelength and global-route results
+
+package require json
+package require json::write
+
+set usage {usage: tclsh tools/compare/compare.tcl -baseline DIR [-baseline DIR ...] -stitched DIR [-stitched DIR ...]
+       [-mode NAME] [-out FILE]
+Each DIR is one seed of one flow and holds
+  signoff/report.json             signoff run CONFIG --out DIR/signoff (timing, placement and routing at least)
+  scan_timing/scan_timing.json    tools/scan_timing/scan_timing.tcl ... -out DIR/scan_timing
+  wirelength.txt                  the output of tools/wirelength/scan_wirelength.sh
+  5_1_grt.log                     the flow's global-route log}
+
+set runs [dict create baseline {} stitched {}]
+set mode func
+set out ""
+set errors {}
+
+proc stop_usage {message} {
+  puts stderr "compare: error: $message\n$::usage"
+  exit 2
+}
+
+proc missing {message} {
+  lappend ::errors $message
+  puts stderr "compare: error: $message"
+}
+
+# arguments
+set arguments $argv
+while {[llength $arguments]} {
+  set arguments [lassign $arguments option value]
+  if {$value eq ""} {
+    stop_usage "$option needs a value"
+  }
+  switch -- $option {
+    -baseline - -stitched { dict lappend runs [string range $option 1 end] $value }
+    -mode { set mode $value }
+    -out { set out $value }
+    default { stop_usage "unknown option $option" }
+  }
+}
+foreach flow {baseline stitched} {
+  if {![llength [dict get $runs $flow]]} {
+    stop_usage "no -$flow run"
+  }
+}
+
+proc read_text {file} {
+  if {[catch {open $file} channel]} {
+    missing "no file $file"
+    return ""
+  }
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc read_json {file} {
+  set text [read_text $file]
+  if {$text eq ""} {
+    return {}
+  }
+  if {[catch {json::json2dict $text} data]} {
+    missing "$file is no JSON: $data"
+    return {}
+  }
+  return $data
+}
+
+# Worst of a figure over the mode's corners, in ps
+proc worst_slack {report file kind} {
+  global mode
+  set values {}
+  dict for {name value} [dict get $report figures] {
+    if {[regexp "^${kind}_slack_${mode}_\\S+_ns\$" $name] && [string is double -strict $value]} {
+      lappend values [expr {1000.0 * $value}]
+    }
+  }
+  if {![llength $values]} {
+    missing "$file has no ${kind}_slack_${mode}_*_ns figure (run the timing group)"
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc figure {report file name} {
+  if {![dict exists $report figures $name] || ![string is double -strict [dict get $report figures $name]]} {
+    missing "$file has no figure $name"
+    return ""
+  }
+  return [dict get $report figures $name]
+}
+
+proc read_run {dir} {
+  set run [dict create dir $dir]
+
+  # signoff
+  set file [file join $dir signoff report.json]
+  set report [read_json $file]
+  if {[dict size $report] && ![dict exists $report figures]} {
+    missing "$file holds no figures"
+    set report {}
+  }
+  if {[dict size $report]} {
+    dict set run signoff [dict get $report verdict]
+    dict set run func_setup [worst_slack $report $file setup]
+    dict set run func_hold [worst_slack $report $file hold]
+    dict set run drc [figure $report $file router_violations]
+    dict set run cell_area [figure $report $file cell_area_um2]
+  }
+
+  # shift timing
+  set file [file join $dir scan_timing scan_timing.json]
+  set scan [read_json $file]
+  if {[dict size $scan]} {
+    if {[dict get $scan verdict] eq "error"} {
+      missing "$file: the scan timing judge could not run ([join [dict get $scan errors] {; }])"
+    } else {
+      foreach check {hold setup} {
+        dict set run shift_$check [dict get $scan $check worst_ps]
+        dict set run failing_$check [expr {[dict get $scan $check failing] + [dict get $scan $check untimed]}]
+      }
+    }
+  }
+
+  # scan wirelength
+  set file [file join $dir wirelength.txt]
+  set totals [regexp -all -inline -line {^scan_wirelength: total \d+ chains\s+flops \d+\s+wirelength ([0-9.]+) um$} [read_text $file]]
+  if {[llength $totals] == 2 && [string is double -strict [lindex $totals 1]]} {
+    dict set run scan_wirelength [lindex $totals 1]
+  } elseif {[file exists $file]} {
+    missing "$file needs exactly one total line of tools/wirelength/scan_wirelength.sh"
+  }
+
+  # global-route overflow, from the last congestion report
+  set file [file join $dir 5_1_grt.log]
+  set text [read_text $file]
+  set at [string last "Final congestion report" $text]
+  if {$at >= 0 && [regexp -line {^Total\s.*/\s*(\d+)\s*$} [string range $text $at end] -> overflow]} {
+    dict set run overflow $overflow
+  } elseif {$text ne ""} {
+    missing "$file holds no final congestion report"
+  }
+  return $run
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  set middle [expr {$count / 2}]
+  if {$count % 2} {
+    return [lindex $sorted $middle]
+  }
+  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+}
+
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+set data [dict create]
+foreach flow {baseline stitched} {
+  dict set data $flow [lmap dir [dict get $runs $flow] {read_run $dir}]
+}
+
+proc values {flow key} {
+  set found {}
+  foreach run [dict get $::data $flow] {
+    if {![dict exists $run $key] || [dict get $run $key] eq ""} {
+      return {}
+    }
+    lappend found [dict get $run $key]
+  }
+  return $found
+}
+
+# bars
+# kind: zero (every stitched seed), higher or lower (against the baseline's median less or plus its spread),
+# or a ratio of the baseline's median.
+set bars {
+  1 "shift hold, fast (ps)"         shift_hold      failing_hold  zero   0
+  2 "shift setup, slow (ps)"        shift_setup     failing_setup zero   0
+  4 "functional setup (ps)"         func_setup      -             higher 0
+  4 "functional hold (ps)"          func_hold       -             higher 0
+  4 "router DRC violations"         drc             -             lower  0
+  4 "global-route overflow"         overflow        -             lower  0
+  4 "cell area (um2)"               cell_area       -             ratio  1.02
+  4 "scan wirelength (um)"          scan_wirelength -             ratio  1.05
+}
+set rows {}
+set misses 0
+foreach {bar title key count_key kind factor} $bars {
+  set base [values baseline $key]
+  set ours [values stitched $key]
+  if {![llength $base] || ![llength $ours]} {
+    lappend rows [list $bar $title - - - - "not judged"]
+    continue
+  }
+  set base_median [median $base]
+  set base_spread [spread $base]
+  set our_median [median $ours]
+  switch $kind {
+    zero {
+      set counts [values stitched $count_key]
+      set failing [tcl::mathfunc::max {*}$counts]
+      set limit "0 failing"
+      set met [expr {$failing == 0}]
+      set shown "[format %.1f $our_median] ($failing failing)"
+    }
+    higher {
+      set limit [format ">= %.1f" [expr {$base_median - $base_spread}]]
+      set met [expr {$our_median >= $base_median - $base_spread}]
+      set shown [format %.1f $our_median]
+    }
+    lower {
+      set limit [format "<= %g" [expr {$base_median + $base_spread}]]
+      set met [expr {$our_median <= $base_median + $base_spread}]
+      set shown [format %g $our_median]
+    }
+    ratio {
+      set limit [format "<= %.1f" [expr {$factor * $base_median}]]
+      set met [expr {$our_median <= $factor * $base_median}]
+      set shown [format "%.1f (%+.2f%%)" $our_median [expr {100.0 * ($our_median / $base_median - 1)}]]
+    }
+  }
+  if {!$met} {
+    incr misses
+  }
+  lappend rows [list $bar $title [format %g $base_median] [format %g $base_spread] $shown $limit [expr {$met ? "met" : "MISSED"}]]
+}
+
+# table
+set seeds [list [llength [dict get $data baseline]] [llength [dict get $data stitched]]]
+set lines {}
+lappend lines "Bars of the requirements: baseline [lindex $seeds 0] seeds, stitched [lindex $seeds 1] seeds, medians, the baseline's spread as noise"
+lappend lines [format "%-3s %-26s %12s %10s %24s %14s  %s" bar figure baseline spread stitched limit verdict]
+foreach row $rows {
+  lappend lines [format "%-3s %-26s %12s %10s %24s %14s  %s" {*}$row]
+}
+lappend lines "bar 3 (chain check, flush, equivalence) is judged by check_scan_chains, the flush and signoff's equiv and rtl"
+foreach flow {baseline stitched} {
+  foreach run [dict get $data $flow] {
+    if {[dict exists $run signoff]} {
+      lappend lines "$flow [dict get $run dir]: signoff [dict get $run signoff]"
+    }
+  }
+}
+if {[lindex $seeds 0] < 5} {
+  lappend lines "note: the release comparison takes five seeds of each flow; with fewer the noise tolerance is understated"
+}
+set verdict [expr {[llength $errors] ? "error" : $misses ? "fail" : "pass"}]
+lappend lines "COMPARE [string toupper $verdict]: $misses bars missed, [llength $errors] inputs missing or unread"
+
+foreach line $lines {
+  puts $line
+}
+if {$out ne ""} {
+  file mkdir [file dirname $out]
+  set channel [open $out w]
+  puts $channel [join $lines \n]
+  close $channel
+  set channel [open [file rootname $out].json w]
+  puts $channel [json::write object verdict [json::write string $verdict] misses $misses \
+    rows [json::write array {*}[lmap row $rows {
+      json::write object {*}[concat {*}[lmap key {bar figure baseline spread stitched limit verdict} value $row {
+        list $key [json::write string $value]
+      }]]
+    }]] \
+    errors [json::write array {*}[lmap message $errors {json::write string $message}]]]
+  close $channel
+}
+exit [dict get {pass 0 fail 1 error 2} $verdict]

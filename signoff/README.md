@@ -1,0 +1,22 @@
+# Sign-off configurations
+
+rv64_core is judged by signoff in both flows and at both sizes. `rv64_core.toml` is the full block and
+`rv64_core_reduced.toml` the reduced one. Each takes the flow and the placement seed as variables, so one file serves
+the baseline and the stitched flow:
+
+    signoff run signoff/rv64_core_reduced.toml -D flow=stitched -D seed=3 --out build/signoff/rv64_core_reduced-stitched-seed3
+
+or `make signoff-rv64_core_reduced FLOW=stitched SEED=3`.
+
+| file | holds |
+|---|---|
+| `rv64_core.limits.toml` | kind, kit, corners, clock and port limits, the asynchronous inputs |
+| `rv64_core_full.limits.toml`, `rv64_core_reduced.limits.toml` | planned cells and the divided clock's period of each size |
+| `rv64_core_common.toml` | the ORFS results, the two modes, the macros and their models, the inserted scan logic |
+| `rv64_core_baseline.toml`, `rv64_core_stitched.toml` | what differs between the flows (the stitched flow's lockup latches) |
+| `pending` | what is known to be open, a row each with its reason |
+
+The design files are designs/rv64_core.json and designs/rv64_core_reduced.json. The corners are SS, TT and FF with 5%
+derates. The func mode reads func.sdc at all three, and the shift mode reads shift.sdc at SS and FF only. The period
+in `[vars]` is passed to both SDCs and must equal the flow's frozen PERIOD. The shift mode is never searched for clock
+crossings by signoff, so the reset synchronizers have one entry, for the func mode.
