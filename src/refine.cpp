@@ -1,0 +1,475 @@
+#include <algorithm>
+#include <chrono>
+#include <climits>
+#include <cmath>
+#include <functional>
+#include <map>
+
+#include "checks.hpp"
+#include "error.hpp"
+#include "passes.hpp"
+#include "table_file.hpp"
+#include "timing.hpp"
+
+namespace ladysmith {
+
+namespace {
+
+using Clock = std::chrono::steady_clock;
+
+double seconds_since(Clock::time_point start) {
+  return std::chrono::duration<double>(Clock::now() - start).count();
+}
+
+// Second-round cells are numbered from here, clear of every first-round name.
+constexpr int second_round_first_delay = 1000000;
+constexpr int most_cells_per_hop = 16;
+constexpr double forbidden_cost = 1e6;
+constexpr double window_cost = 1e5;
+
+struct CellChoice {
+  bool found = false;
+  std::vector<const CellType*> cells;
+  double fast = 0.0;
+  double slow = 0.0;
+  int sites = 0;
+};
+
+// Fewest delay cells that cover the hold shortfall and keep setup, within the room; ties go to fewer sites, then to
+// more setup slack left
+CellChoice choose_cells(const std::vector<CellType>& types, double shortfall, double setup, long long room) {
+  CellChoice best;
+  if (types.empty()) return best;
+  std::vector<const CellType*> sorted;
+  for (const CellType& cell : types) sorted.push_back(&cell);
+  std::sort(sorted.begin(), sorted.end(), [](const CellType* a, const CellType* b) {
+    if (a->delay[fast] != b->delay[fast]) return a->delay[fast] > b->delay[fast];
+    return a->name < b->name;
+  });
+  const double largest = sorted.front()->delay[fast];
+
+  std::vector<const CellType*> current;
+  std::function<void(size_t, int, double, double, int)> search = [&](size_t first, int left, double fast_sum,
+                                                                     double slow_sum, int sites) {
+    if (slow_sum > setup || sites > room) return;
+    if (left == 0) {
+      if (fast_sum < shortfall) return;
+      const bool better = !best.found || sites < best.sites || (sites == best.sites && slow_sum < best.slow);
+      if (better) {
+        best.found = true;
+        best.cells = current;
+        best.fast = fast_sum;
+        best.slow = slow_sum;
+        best.sites = sites;
+      }
+      return;
+    }
+    if (fast_sum + left * largest < shortfall) return;
+    for (size_t i = first; i < sorted.size(); ++i) {
+      current.push_back(sorted[i]);
+      search(i, left - 1, fast_sum + sorted[i]->delay[fast], slow_sum + sorted[i]->delay[slow],
+             sites + sorted[i]->sites);
+      current.pop_back();
+    }
+  };
+  for (int count = 1; count <= most_cells_per_hop && !best.found; ++count) {
+    if (count * largest < shortfall) continue;
+    search(0, count, 0.0, 0.0, 0);
+  }
+  std::sort(best.cells.begin(), best.cells.end(),
+            [](const CellType* a, const CellType* b) { return a->name < b->name; });
+  return best;
+}
+
+std::string fixed_cause(const std::vector<CellType>& types, double shortfall, double setup) {
+  return choose_cells(types, shortfall, setup, LLONG_MAX).found ? "no_room" : "hold_and_setup";
+}
+
+struct HopResult {
+  Slack slack;
+  const CellType* latch = nullptr;
+  std::vector<const CellType*> cells;
+  std::string status = "ok";
+  std::string cause = "-";
+  std::string reason;
+};
+
+class Refiner {
+ public:
+  Refiner(const Problem& problem, const ObstacleMap& obstacles)
+      : problem_(problem), obstacles_(obstacles), model_(problem, obstacles), room_(problem.room) {
+    for (const Port& port : problem.ports) ports_[port.name] = &port;
+  }
+
+  std::vector<int> reorder(const ChainInput& chain) const;
+  void plan_chain(const ChainInput& chain, const std::vector<int>& order, Plan& plan);
+
+ private:
+  double element_cost(int from, int to) const;
+  HopResult plan_hop(int from, int to, const Port* scan_in, const Port* scan_out);
+  void fix_hold(HopResult& result, int target, bool dont_touch);
+
+  const Problem& problem_;
+  const ObstacleMap& obstacles_;
+  HopModel model_;
+  std::vector<int> room_;
+  std::map<std::string, const Port*> ports_;
+  int latches_ = 0;
+  int delays_ = 0;
+};
+
+// Hop length, plus the delay cells or latch the hop would need, plus a small charge for capturing on a later leaf
+// than the launch. A hop that fails setup is priced out.
+double Refiner::element_cost(int from, int to) const {
+  const double length = model_.length(from, to);
+  const Slack slack = model_.element_hop(from, to, length);
+  const Design& design = problem_.design;
+  const CellType* largest = model_.largest_delay_cell();
+  const double cell_fast = largest ? largest->delay[fast] : 10.0;
+  const double cell_slow = largest ? largest->delay[slow] : 10.0;
+
+  if (slack.setup < 0) return length + forbidden_cost - slack.setup * 1000.0;
+  double cost = length;
+  if (slack.hold >= 0) {
+    const double skew = problem_.timing[to][fast].entry_late - problem_.timing[from][fast].exit_early;
+    return cost + 0.1 * design.delay_cell_cost * std::max(0.0, skew) / cell_fast;
+  }
+  if (model_.latch_rule(from, to, slack.hold)) {
+    const CellType* latch = model_.lockup_cell(problem_.elements[from].exit_edge);
+    if (latch) {
+      const Slack latched = model_.latched_hop(from, to, length, *latch);
+      if (latched.setup >= 0 && latched.hold >= 0) return cost + 4.0 * design.delay_cell_cost;
+    }
+  }
+  const double cells = std::ceil(-slack.hold / cell_fast);
+  if (slack.setup - cells * cell_slow < 0) return cost + forbidden_cost / 10 - slack.hold;
+  return cost + design.delay_cell_cost * cells;
+}
+
+std::vector<int> Refiner::reorder(const ChainInput& chain) const {
+  const LocalChain local = make_local_chain(problem_, chain.elements);
+  const Port* scan_in = ports_.at(chain.scan_in);
+  const Port* scan_out = ports_.at(chain.scan_out);
+  const Design& design = problem_.design;
+  const CellType* largest = model_.largest_delay_cell();
+  const double cell_fast = largest ? largest->delay[fast] : 10.0;
+
+  auto port_cost = [&](const Slack& slack, double length, double excess) {
+    double cost = length;
+    if (excess > 0) cost += window_cost + 100.0 * excess;
+    if (slack.setup < 0) return cost + forbidden_cost - slack.setup * 1000.0;
+    if (slack.hold < 0) cost += design.delay_cell_cost * std::ceil(-slack.hold / cell_fast);
+    return cost;
+  };
+  HopCost cost = [&](int from, int to) -> double {
+    if (from < 0 && to < 0) return 0.0;
+    if (from < 0) {
+      const int element = local.global[to];
+      const double length = model_.in_length(*scan_in, element);
+      return port_cost(model_.port_in(*scan_in, element, length), length, model_.window_excess(element, true));
+    }
+    if (to < 0) {
+      const int element = local.global[from];
+      const double length = model_.out_length(element, *scan_out);
+      return port_cost(model_.port_out(element, *scan_out, length), length, model_.window_excess(element, false));
+    }
+    return element_cost(local.global[from], local.global[to]);
+  };
+
+  std::vector<int> present(local.global.size());
+  for (size_t i = 0; i < present.size(); ++i) present[i] = static_cast<int>(i);
+  std::vector<Group> groups = make_groups(present, local.edge_class, local.domain);
+  const std::vector<int> group_of = group_index(groups, present.size());
+  const std::vector<std::vector<int>> neighbours = group_neighbours(groups, local.centre, 8);
+
+  // from the present order, and from a fresh greedy order under the timing cost
+  std::vector<int> kept = arrange_groups(groups, cost);
+  improve(kept, group_of, neighbours, cost);
+  for (Group& group : groups) {
+    group.path = greedy_path(group.path, local.centre, cost, static_cast<std::uint64_t>(design.seed));
+  }
+  std::vector<int> fresh = arrange_groups(groups, cost);
+  improve(fresh, group_of, neighbours, cost);
+  const std::vector<int>& best = path_cost(fresh, cost) < path_cost(kept, cost) ? fresh : kept;
+
+  std::vector<int> order;
+  for (int element : best) order.push_back(local.global[element]);
+  return order;
+}
+
+void Refiner::fix_hold(HopResult& result, int target, bool dont_touch) {
+  if (result.slack.hold >= 0) return;
+  if (dont_touch) {
+    result.cause = "dont_touch";
+    return;
+  }
+  if (problem_.delay_cells.empty()) {
+    result.cause = "no_cells";
+    return;
+  }
+  const double shortfall = -result.slack.hold;
+  CellChoice choice = choose_cells(problem_.delay_cells, shortfall, result.slack.setup, room_[target]);
+  if (!choice.found) {
+    result.cause = fixed_cause(problem_.delay_cells, shortfall, result.slack.setup);
+    return;
+  }
+  room_[target] -= choice.sites;
+  result.cells = choice.cells;
+  result.slack.hold += choice.fast;
+  result.slack.setup -= choice.slow;
+}
+
+HopResult Refiner::plan_hop(int from, int to, const Port* scan_in, const Port* scan_out) {
+  HopResult result;
+  if (from < 0) {
+    result.slack = model_.port_in(*scan_in, to, model_.in_length(*scan_in, to));
+  } else if (to < 0) {
+    result.slack = model_.port_out(from, *scan_out, model_.out_length(from, *scan_out));
+  } else {
+    const double length = model_.length(from, to);
+    result.slack = model_.element_hop(from, to, length);
+    if (result.slack.hold < 0 && !problem_.elements[from].dont_touch_net &&
+        model_.latch_rule(from, to, result.slack.hold)) {
+      const CellType* latch = model_.lockup_cell(problem_.elements[from].exit_edge);
+      if (latch && room_[from] >= latch->sites) {
+        const Slack latched = model_.latched_hop(from, to, length, *latch);
+        if (latched.setup >= 0) {
+          room_[from] -= latch->sites;
+          result.reason = problem_.elements[from].exit_domain + "->" + problem_.elements[to].entry_domain +
+                          " hold " + format_number(result.slack.hold);
+          result.latch = latch;
+          result.slack = latched;
+        }
+      }
+    }
+  }
+
+  if (result.slack.setup < 0) {
+    result.cause = result.slack.hold < 0 ? "hold_and_setup" : "setup";
+  } else {
+    const int target = to >= 0 ? to : from;
+    const bool dont_touch = from >= 0 && problem_.elements[from].dont_touch_net;
+    fix_hold(result, target, dont_touch);
+  }
+  if (result.cause != "-") {
+    result.status = "unfixed";
+  } else if (result.latch) {
+    result.status = "latch";
+    result.cause = result.reason;
+  } else if (!result.cells.empty()) {
+    result.status = "delay";
+  }
+  return result;
+}
+
+void Refiner::plan_chain(const ChainInput& chain, const std::vector<int>& order, Plan& plan) {
+  const Port* scan_in = ports_.at(chain.scan_in);
+  const Port* scan_out = ports_.at(chain.scan_out);
+  PlanChain planned;
+  planned.name = chain.name;
+  planned.scan_in = chain.scan_in;
+  planned.scan_out = chain.scan_out;
+  for (int element : order) {
+    planned.elements.push_back(std::to_string(problem_.elements[element].id));
+    planned.length += problem_.elements[element].length();
+  }
+
+  // latches first, so that they see the room before the delay cells take it
+  const int hops = static_cast<int>(order.size()) + 1;
+  std::vector<HopResult> results(hops);
+  std::vector<int> sequence;
+  for (int position = 1; position < hops - 1; ++position) sequence.push_back(position);
+  sequence.push_back(0);
+  sequence.push_back(hops - 1);
+  for (int position : sequence) {
+    const int from = position == 0 ? -1 : order[position - 1];
+    const int to = position == hops - 1 ? -1 : order[position];
+    results[position] = plan_hop(from, to, scan_in, scan_out);
+  }
+
+  for (int position = 0; position < hops; ++position) {
+    const HopResult& result = results[position];
+    const int from = position == 0 ? -1 : order[position - 1];
+    const int to = position == hops - 1 ? -1 : order[position];
+    PlanHop hop;
+    hop.chain = chain.name;
+    hop.position = position;
+    hop.from = from < 0 ? chain.scan_in : std::to_string(problem_.elements[from].id);
+    hop.to = to < 0 ? chain.scan_out : std::to_string(problem_.elements[to].id);
+    if (from < 0) {
+      hop.edges = "in";
+      hop.length = model_.in_length(*scan_in, to);
+    } else if (to < 0) {
+      hop.edges = "out";
+      hop.length = model_.out_length(from, *scan_out);
+    } else {
+      hop.edges = hop_edges(problem_.elements[from], problem_.elements[to]);
+      hop.length = model_.length(from, to);
+    }
+    hop.hold = result.slack.hold;
+    hop.setup = result.slack.setup;
+    hop.status = result.status;
+    hop.cause = result.cause;
+
+    if (result.latch) {
+      PlanLockup lockup;
+      lockup.name = "ladysmith_lockup_" + std::to_string(latches_++);
+      lockup.cell = result.latch->name;
+      lockup.chain = chain.name;
+      lockup.position = position;
+      lockup.clock_from = problem_.elements[from].members.back();
+      lockup.at = problem_.elements[from].exit;
+      lockup.reason = result.reason;
+      hop.lockup = lockup.name;
+      plan.lockups.push_back(lockup);
+    }
+    const Point at = to >= 0 ? problem_.elements[to].entry : problem_.elements[from].exit;
+    for (size_t index = 0; index < result.cells.size(); ++index) {
+      PlanDelay delay;
+      delay.name = "ladysmith_delay_" + std::to_string(delays_++);
+      delay.cell = result.cells[index]->name;
+      delay.chain = chain.name;
+      delay.position = position;
+      delay.index = static_cast<int>(index);
+      delay.at = at;
+      hop.delay_cells.push_back(delay.cell);
+      plan.delays.push_back(delay);
+    }
+    if (result.status == "unfixed") {
+      PlanUnfixed entry;
+      entry.chain = chain.name;
+      entry.position = position;
+      entry.object = to >= 0 ? std::to_string(problem_.elements[to].id) : chain.scan_out;
+      entry.cause = result.cause;
+      plan.unfixed.push_back(entry);
+    }
+    plan.hops.push_back(hop);
+  }
+
+  // chain ends outside the port window
+  const int head = order.front(), tail = order.back();
+  if (model_.window_excess(head, true) > 0) {
+    plan.unfixed.push_back({chain.name, std::nullopt, std::to_string(problem_.elements[head].id), "port_window", 0});
+  }
+  if (model_.window_excess(tail, false) > 0 && (tail != head || model_.window_excess(head, true) <= 0)) {
+    plan.unfixed.push_back({chain.name, std::nullopt, std::to_string(problem_.elements[tail].id), "port_window", 0});
+  }
+  plan.chains.push_back(planned);
+}
+
+// Second round: the order stands, and only hops that the timer still finds short of hold get delay cells.
+Plan second_round(const Problem& problem, const ObstacleMap& obstacles) {
+  HopModel model(problem, obstacles);
+  std::map<std::pair<std::string, int>, const Measured*> measured;
+  for (const Measured& entry : problem.measured) measured[{entry.chain, entry.position}] = &entry;
+  std::map<std::string, const Port*> ports;
+  for (const Port& port : problem.ports) ports[port.name] = &port;
+  std::vector<int> room = problem.room;
+  int delays = second_round_first_delay;
+
+  Plan plan;
+  plan.sections = {"chains", "hops", "lockups", "delays", "unfixed"};
+  for (const ChainInput& chain : problem.chains) {
+    PlanChain planned{chain.name, chain.scan_in, chain.scan_out, 0, {}, 0};
+    const std::vector<int>& order = chain.elements;
+    for (int element : order) {
+      planned.elements.push_back(std::to_string(problem.elements[element].id));
+      planned.length += problem.elements[element].length();
+    }
+    const int hops = static_cast<int>(order.size()) + 1;
+    for (int position = 0; position < hops; ++position) {
+      const int from = position == 0 ? -1 : order[position - 1];
+      const int to = position == hops - 1 ? -1 : order[position];
+      const Measured& timed = *measured.at({chain.name, position});
+      PlanHop hop;
+      hop.chain = chain.name;
+      hop.position = position;
+      hop.from = from < 0 ? chain.scan_in : std::to_string(problem.elements[from].id);
+      hop.to = to < 0 ? chain.scan_out : std::to_string(problem.elements[to].id);
+      if (from < 0) {
+        hop.edges = "in";
+        hop.length = model.in_length(*ports.at(chain.scan_in), to);
+      } else if (to < 0) {
+        hop.edges = "out";
+        hop.length = model.out_length(from, *ports.at(chain.scan_out));
+      } else {
+        const Element& launch = problem.elements[from];
+        const Element& capture = problem.elements[to];
+        if (launch.exit_edge == Edge::rise && capture.entry_edge == Edge::fall) {
+          throw InputError("rising-to-falling hop in the present chain",
+                           chain.name + " position " + std::to_string(position));
+        }
+        hop.edges = hop_edges(launch, capture);
+        hop.length = model.length(from, to);
+      }
+      hop.hold = timed.hold;
+      hop.setup = timed.setup;
+
+      std::string cause = "-";
+      if (timed.hold < 0) {
+        const int target = to >= 0 ? to : from;
+        if (from >= 0 && problem.elements[from].dont_touch_net) {
+          cause = "dont_touch";
+        } else if (problem.delay_cells.empty()) {
+          cause = "no_cells";
+        } else if (timed.setup < 0) {
+          cause = "hold_and_setup";
+        } else {
+          CellChoice choice = choose_cells(problem.delay_cells, -timed.hold, timed.setup, room[target]);
+          if (!choice.found) {
+            cause = fixed_cause(problem.delay_cells, -timed.hold, timed.setup);
+          } else {
+            room[target] -= choice.sites;
+            hop.hold = timed.hold + choice.fast;
+            hop.setup = timed.setup - choice.slow;
+            hop.status = "delay";
+            const Point at = to >= 0 ? problem.elements[to].entry : problem.elements[from].exit;
+            for (size_t index = 0; index < choice.cells.size(); ++index) {
+              hop.delay_cells.push_back(choice.cells[index]->name);
+              plan.delays.push_back({"ladysmith_delay_" + std::to_string(delays++), choice.cells[index]->name,
+                                     chain.name, position, static_cast<int>(index), at, 0});
+            }
+          }
+        }
+      } else if (timed.setup < 0) {
+        cause = "setup";
+      }
+      if (cause != "-") {
+        hop.status = "unfixed";
+        hop.cause = cause;
+        plan.unfixed.push_back({chain.name, position,
+                                to >= 0 ? std::to_string(problem.elements[to].id) : chain.scan_out, cause, 0});
+      }
+      plan.hops.push_back(hop);
+    }
+    plan.chains.push_back(planned);
+  }
+  return plan;
+}
+
+}  // namespace
+
+Plan run_refine(const Problem& problem, StepTimes& times) {
+  const ObstacleMap obstacles(problem.obstacles);
+  if (problem.has("measured")) {
+    auto start = Clock::now();
+    Plan plan = second_round(problem, obstacles);
+    times.steps.push_back({"second round", seconds_since(start)});
+    return plan;
+  }
+
+  Refiner refiner(problem, obstacles);
+  auto start = Clock::now();
+  std::vector<std::vector<int>> orders;
+  for (const ChainInput& chain : problem.chains) orders.push_back(refiner.reorder(chain));
+  times.steps.push_back({"reorder", seconds_since(start)});
+
+  start = Clock::now();
+  Plan plan;
+  plan.sections = {"chains", "hops", "lockups", "delays", "unfixed"};
+  for (size_t c = 0; c < problem.chains.size(); ++c) refiner.plan_chain(problem.chains[c], orders[c], plan);
+  times.steps.push_back({"latches and delay cells", seconds_since(start)});
+  return plan;
+}
+
+}  // namespace ladysmith

@@ -1,0 +1,211 @@
+#include "report.hpp"
+
+#include <algorithm>
+#include <cmath>
+#include <limits>
+#include <map>
+#include <optional>
+#include <ostream>
+#include <string>
+
+#include "error.hpp"
+#include "geometry.hpp"
+#include "table_file.hpp"
+
+namespace ladysmith {
+
+namespace {
+
+class TextTable {
+ public:
+  explicit TextTable(std::vector<std::string> header) { rows_.push_back(std::move(header)); }
+  void add(std::vector<std::string> row) { rows_.push_back(std::move(row)); }
+  void write(std::ostream& out, const std::string& title) const {
+    std::vector<size_t> width(rows_.front().size(), 0);
+    for (const auto& row : rows_) {
+      for (size_t i = 0; i < row.size(); ++i) width[i] = std::max(width[i], row[i].size());
+    }
+    out << title << "\n";
+    for (const auto& row : rows_) {
+      std::string line;
+      for (size_t i = 0; i < row.size(); ++i) {
+        line += row[i];
+        if (i + 1 < row.size()) line += std::string(width[i] - row[i].size() + 2, ' ');
+      }
+      out << line << "\n";
+    }
+    out << "\n";
+  }
+
+ private:
+  std::vector<std::vector<std::string>> rows_;
+};
+
+std::string optional_text(const std::optional<double>& value) {
+  return value ? format_number(*value) : std::string("-");
+}
+
+}  // namespace
+
+void write_report(std::ostream& out, const Problem& problem, const Plan& plan, const std::vector<Measured>* measured) {
+  const ObstacleMap obstacles(problem.obstacles);
+  std::map<std::string, const Port*> ports;
+  for (const Port& port : problem.ports) ports[port.name] = &port;
+
+  std::map<std::pair<std::string, int>, const Measured*> timed;
+  if (measured) {
+    for (const Measured& entry : *measured) timed[{entry.chain, entry.position}] = &entry;
+  }
+
+  // chains
+  TextTable chains({"chain", "scan_in", "scan_out", "length", "runs", "wirelength", "bounding_box", "crossings"});
+  int flops = 0, elements = 0;
+  for (const PlanChain& chain : plan.chains) {
+    std::vector<int> order;
+    for (const std::string& id : chain.elements) {
+      long long value = 0;
+      auto found = problem.element_index.end();
+      if (parse_integer(id, value)) found = problem.element_index.find(value);
+      if (found == problem.element_index.end()) {
+        throw InputError("plan names an unknown element " + id, file_line(plan.path, chain.line));
+      }
+      order.push_back(found->second);
+    }
+    auto in = ports.find(chain.scan_in);
+    auto out_port = ports.find(chain.scan_out);
+    if (in == ports.end() || out_port == ports.end()) {
+      throw InputError("plan chain " + chain.name + " uses a port the problem does not list",
+                       file_line(plan.path, chain.line));
+    }
+
+    std::vector<std::string> runs;
+    std::string run_key;
+    int run_length = 0;
+    auto close_run = [&]() {
+      if (run_length) runs.push_back(run_key + ":" + std::to_string(run_length));
+    };
+    std::vector<Point> points{in->second->position};
+    double low_x = std::numeric_limits<double>::max(), low_y = low_x, high_x = -low_x, high_y = -low_x;
+    for (int index : order) {
+      const Element& element = problem.elements[index];
+      flops += element.length();
+      ++elements;
+      for (size_t m = 0; m < element.members.size(); ++m) {
+        const bool first = m == 0;
+        const Edge edge = first ? element.entry_edge : element.exit_edge;
+        const std::string& domain = first ? element.entry_domain : element.exit_domain;
+        const std::string key = std::string(edge_name(edge)) + "/" + domain;
+        if (key != run_key) {
+          close_run();
+          run_key = key;
+          run_length = 0;
+        }
+        ++run_length;
+      }
+      points.push_back(element.entry);
+      points.push_back(element.exit);
+      for (const Point& point : {element.entry, element.exit}) {
+        low_x = std::min(low_x, point.x);
+        low_y = std::min(low_y, point.y);
+        high_x = std::max(high_x, point.x);
+        high_y = std::max(high_y, point.y);
+      }
+    }
+    close_run();
+    points.push_back(out_port->second->position);
+
+    double wirelength = 0.0;
+    int crossings = 0;
+    for (size_t i = 0; i + 1 < points.size(); i += 2) {
+      wirelength += obstacles.distance(points[i], points[i + 1]);
+      if (obstacles.detour(points[i], points[i + 1]) > 0) ++crossings;
+    }
+    chains.add({chain.name, chain.scan_in, chain.scan_out, std::to_string(chain.length), join(runs, " "),
+                format_number(wirelength),
+                format_number(low_x) + "," + format_number(low_y) + " " + format_number(high_x) + "," +
+                    format_number(high_y),
+                std::to_string(crossings)});
+  }
+
+  // latches
+  TextTable latches({"latch", "chain", "position", "cell", "clock_from", "reason"});
+  for (const PlanLockup& lockup : plan.lockups) {
+    latches.add({lockup.name, lockup.chain, std::to_string(lockup.position), lockup.cell, lockup.clock_from,
+                 lockup.reason});
+  }
+
+  // delay cells, unfixed, hops
+  TextTable delays({"chain", "position", "cells"});
+  TextTable hops({"chain", "position", "from", "to", "edges", "length", "hold", "setup", "timed_hold", "timed_setup",
+                  "error_hold", "error_setup"});
+  std::optional<double> worst_hold, worst_setup, worst_timed_hold, worst_timed_setup, worst_error_hold,
+      worst_error_setup;
+  auto lower = [](std::optional<double>& worst, double value) {
+    if (!worst || value < *worst) worst = value;
+  };
+  auto larger = [](std::optional<double>& worst, double value) {
+    if (!worst || value > *worst) worst = value;
+  };
+  int delay_cells = 0;
+  for (const PlanHop& hop : plan.hops) {
+    if (!hop.delay_cells.empty()) {
+      delays.add({hop.chain, std::to_string(hop.position), join(hop.delay_cells, ",")});
+      delay_cells += static_cast<int>(hop.delay_cells.size());
+    }
+    if (hop.hold) lower(worst_hold, *hop.hold);
+    if (hop.setup) lower(worst_setup, *hop.setup);
+    std::optional<double> timed_hold, timed_setup, error_hold, error_setup;
+    auto found = timed.find({hop.chain, hop.position});
+    if (found != timed.end()) {
+      timed_hold = found->second->hold;
+      timed_setup = found->second->setup;
+      lower(worst_timed_hold, *timed_hold);
+      lower(worst_timed_setup, *timed_setup);
+      if (hop.hold) {
+        error_hold = *hop.hold - *timed_hold;
+        larger(worst_error_hold, std::fabs(*error_hold));
+      }
+      if (hop.setup) {
+        error_setup = *hop.setup - *timed_setup;
+        larger(worst_error_setup, std::fabs(*error_setup));
+      }
+    }
+    hops.add({hop.chain, std::to_string(hop.position), hop.from, hop.to, hop.edges, format_number(hop.length),
+              optional_text(hop.hold), optional_text(hop.setup), optional_text(timed_hold), optional_text(timed_setup),
+              optional_text(error_hold), optional_text(error_setup)});
+  }
+
+  TextTable unfixed({"chain", "position", "object", "cause"});
+  int unfixed_hops = 0, unfixed_flops = 0;
+  for (const PlanUnfixed& entry : plan.unfixed) {
+    unfixed.add({entry.chain, entry.position ? std::to_string(*entry.position) : "-", entry.object, entry.cause});
+    (entry.position ? unfixed_hops : unfixed_flops) += 1;
+  }
+
+  TextTable summary({"figure", "value"});
+  summary.add({"block", problem.design.block});
+  summary.add({"chains", std::to_string(plan.chains.size())});
+  summary.add({"flops", std::to_string(flops)});
+  summary.add({"elements", std::to_string(elements)});
+  summary.add({"hops", std::to_string(plan.hops.size())});
+  summary.add({"latches", std::to_string(plan.lockups.size())});
+  summary.add({"delay_cells", std::to_string(delay_cells)});
+  summary.add({"unfixed_hops", std::to_string(unfixed_hops)});
+  summary.add({"unfixed_chain_ends", std::to_string(unfixed_flops)});
+  summary.add({"worst_predicted_hold", optional_text(worst_hold)});
+  summary.add({"worst_predicted_setup", optional_text(worst_setup)});
+  summary.add({"worst_timed_hold", optional_text(worst_timed_hold)});
+  summary.add({"worst_timed_setup", optional_text(worst_timed_setup)});
+  summary.add({"worst_model_error_hold", optional_text(worst_error_hold)});
+  summary.add({"worst_model_error_setup", optional_text(worst_error_setup)});
+
+  out << "Scan chain report of " << problem.design.block << "\n\n";
+  chains.write(out, "chains");
+  latches.write(out, "latches");
+  delays.write(out, "delay cells");
+  unfixed.write(out, "unfixed");
+  hops.write(out, "hops");
+  summary.write(out, "summary");
+}
+
+}  // namespace ladysmith

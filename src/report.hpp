@@ -1,0 +1,12 @@
+#pragma once
+
+#include <iosfwd>
+#include <vector>
+
+#include "model.hpp"
+
+namespace ladysmith {
+
+void write_report(std::ostream& out, const Problem& problem, const Plan& plan, const std::vector<Measured>* measured);
+
+}  // namespace ladysmith
