@@ -156,10 +156,12 @@ listed type covers. Between rising elements the latch is a DLLx1 (transparent wh
 elements it is a DHLx1 (transparent while the clock is high). A falling-to-rising hop never gets a latch, because the
 latch would open on the capture edge.
 
-The latch is clocked from the launching flop's own leaf net and placed beside that flop, so the latch's own hold check is
+A latch is never put on a dont-touch net, and where the latched hop would fail setup the hop falls back to delay
+cells. The latch is clocked from the launching flop's own leaf net and placed beside that flop, so the latch's own hold check is
 between two sinks of one leaf. With a latch, the hop's offsets become ``H_edge = T/2`` and ``S_edge = T/2``, and the
 latch's clock-to-output delay takes the place of cq(a) with the launch flop's arrivals kept. The hop from the launching
-flop into the latch is checked as a same-leaf hop with ``H_edge = 0`` and ``S_edge = T/2``.
+flop into the latch is checked as a same-leaf hop with ``H_edge = 0`` and ``S_edge = T/2``. The problem carries no
+setup or hold time for the latch's D pin, so that stage takes both as zero. The plan reports the worse of the two stages.
 
 Port hops and the chain ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,6 +174,16 @@ cycle. scan_out is timed against the rising edge of scan_clk.
 For a port hop, the port's own clock arrival is the mean arrival of the registers of the head's (or tail's) domain at that
 corner. The input delays in the problem are measured from that mean and from the falling edge (scan_in), or from the
 rising edge (scan_out).
+
+The port hops are timed as follows, where mean\ :sub:`c` is the domain's mean arrival (early for hold, late for setup)
+over the entry pins of its elements and the exit pins of its segments, and the common-path credit is zero::
+
+    scan_in hold   = H_in + mean_fast + delay_min + wire_fast - late_fast(head) - hold_fast(head) - hold_margin
+    scan_in setup  = S_in + early_slow(head) - setup_slow(head) - mean_slow - delay_max - wire_slow - setup_margin
+    scan_out hold  = early_fast(tail) + cq_fast(tail) + wire_fast - mean_fast + delay_min - hold_margin
+    scan_out setup = T + mean_slow - delay_max - late_slow(tail) - cq_slow(tail) - wire_slow - setup_margin
+
+For a rising head H_in and S_in are both T/2. For a falling head H_in is 0 and S_in is T.
 
 A chain's head and tail are kept to elements whose leaf arrivals lie inside sign-off's window for registers on port
 paths: within ``port_window`` of their domain's mean arrival at both corners. On ASAP7 the window is 5% of the period or
@@ -203,6 +215,8 @@ Every error stops the command before any edit, with a message that names the obj
      - the segment
    * - a rigid segment longer than a chain
      - the segment and both lengths
+   * - segment lengths that no set of balanced chains can hold (13 flops in 6 chains with two 3-flop segments)
+     - the domain
    * - a missing corner, Liberty file, SDC or child process failure
      - the corner or file
    * - a problem or plan file with an unknown version, an unknown section or an unparsed line
@@ -458,7 +472,8 @@ hop from the scan_in port to the first element, and the last position is the hop
    * - column
      - meaning
    * - name
-     - new instance name, ``ladysmith_delay_<n>``
+     - new instance name, ``ladysmith_delay_<n>``; the second round numbers from 1,000,000 so that its names never meet
+       the first round's
    * - cell
      - master
    * - chain, position
@@ -478,7 +493,8 @@ hop from the scan_in port to the first element, and the last position is the hop
    * - object
      - element id or instance
    * - cause
-     - ``no_room``, ``dont_touch``, ``setup``, ``hold_and_setup``, ``port_window``
+     - ``no_room``, ``dont_touch``, ``no_cells`` (no delay cell types given), ``setup``, ``hold_and_setup``,
+       ``port_window`` (with position ``-``)
 
 Scan trace
 ~~~~~~~~~~

@@ -43,7 +43,7 @@ $(RV64_SW)/smoke_%.hex $(RV64_SW)/smoke_%_sig.hex: $(RV64_SW)/gen_smoke.py
 # One simulation: $(1) name, $(2) config, $(3) sources, $(4) extra compile flags
 define rv64_verilator
 	@mkdir -p $(RV64_BUILD)/$(1)
-	verilator $(VERILATOR_FLAGS) -GCONFIG=$(RV64_CONFIG_$(2)) $(4) --Mdir $(RV64_BUILD)/$(1)/obj \
+	verilator $(VERILATOR_FLAGS) -DRV64_CORE_CONFIG=$(RV64_CONFIG_$(2)) $(4) --Mdir $(RV64_BUILD)/$(1)/obj \
 	  -o sim $(RV64_TB) $(3) > $(RV64_BUILD)/$(1)/build.log 2>&1 || (tail -20 $(RV64_BUILD)/$(1)/build.log; exit 1)
 	$(RV64_BUILD)/$(1)/obj/sim +image=$(RV64_SW)/smoke_$(2).hex +signature=$(or $(RV64_SIGNATURE),$(RV64_SW)/smoke_$(2)_sig.hex) \
 	  $(RV64_PLUSARGS) | tee $(RV64_BUILD)/$(1)/sim.log
@@ -52,7 +52,7 @@ endef
 
 define rv64_icarus
 	@mkdir -p $(RV64_BUILD)/$(1)
-	iverilog $(ICARUS_FLAGS) -P tb_rv64_core.CONFIG=$(RV64_CONFIG_$(2)) $(4) -o $(RV64_BUILD)/$(1)/sim.vvp \
+	iverilog $(ICARUS_FLAGS) -DRV64_CORE_CONFIG=$(RV64_CONFIG_$(2)) $(4) -o $(RV64_BUILD)/$(1)/sim.vvp \
 	  $(RV64_TB) $(3) > $(RV64_BUILD)/$(1)/build.log 2>&1 || (tail -20 $(RV64_BUILD)/$(1)/build.log; exit 1)
 	vvp -n $(RV64_BUILD)/$(1)/sim.vvp +image=$(RV64_SW)/smoke_$(2).hex +signature=$(or $(RV64_SIGNATURE),$(RV64_SW)/smoke_$(2)_sig.hex) \
 	  $(RV64_PLUSARGS) | tee $(RV64_BUILD)/$(1)/sim.log

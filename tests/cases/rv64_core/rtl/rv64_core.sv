@@ -1,8 +1,12 @@
 // Test block top: clock root and bus clock selection, reset and interrupt
 // synchronizers, the core on clk_core and the bus bridge on the divided clock.
 // CONFIG 0 is the full size, CONFIG 1 the reduced one for CI.
+`ifndef RV64_CORE_CONFIG
+`define RV64_CORE_CONFIG 0
+`endif
+
 module rv64_core #(
-  parameter int CONFIG      = 0,
+  parameter int CONFIG      = `RV64_CORE_CONFIG,
   parameter int SCAN_CHAINS = CONFIG == 0 ? 16 : 4,
   parameter int ADDR_W      = CONFIG == 0 ? 32 : 24
 ) (

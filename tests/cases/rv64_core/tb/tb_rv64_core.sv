@@ -1,12 +1,17 @@
 // Self-checking smoke test of rv64_core. The bus memory model answers on
 // clk_bus_out with random stalls and latencies, the IO words at the top of the
 // physical space collect the signature and drive irq, and reset and irq change
-// off the clock edges. Define GATE_LEVEL for a netlist, which has no parameters.
+// off the clock edges. The configuration comes from the
+// RV64_CORE_CONFIG define, in the RTL and here.
 `timescale 1ns / 1ps
+
+`ifndef RV64_CORE_CONFIG
+`define RV64_CORE_CONFIG 0
+`endif
 
 module tb_rv64_core;
 
-  parameter int CONFIG = 1;
+  localparam int CONFIG = `RV64_CORE_CONFIG;
 
   localparam int ADDR_W      = CONFIG == 0 ? 32 : 24;
   localparam int SCAN_CHAINS = CONFIG == 0 ? 16 : 4;
@@ -28,11 +33,7 @@ module tb_rv64_core;
   logic                   clk_bus_out;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-`ifdef GATE_LEVEL
   rv64_core u_dut (
-`else
-  rv64_core #(.CONFIG(CONFIG)) u_dut (
-`endif
     .clk_core      (clk_core),
     .rst_n         (rst_n),
     .irq           (irq),

@@ -34,7 +34,7 @@ simplifications are listed under known limits.
 
 ### Configurations
 
-The configuration is chosen by top-level parameters only (VERILOG_TOP_PARAMS), normally `CONFIG`.
+The configuration is chosen by the `CONFIG` parameter, whose default comes from the define `RV64_CORE_CONFIG` (0 or 1). The testbench and sign-off set the define, because a bench may not override parameters, and ORFS may set either.
 
 | parameter or feature | full (`CONFIG=0`) | reduced (`CONFIG=1`) |
 |---|---|---|
