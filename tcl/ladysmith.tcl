@@ -1,0 +1,202 @@
+# Scan stitcher commands for OpenROAD
+
+namespace eval ladysmith {
+  variable script_dir [file dirname [file normalize [info script]]]
+  variable repo_dir [file dirname $script_dir]
+  variable core_loaded 0
+  variable child_timeout 1800
+  variable last_run {}
+  variable scandef_file ""
+}
+
+proc ladysmith::fail {what object} {
+  error "ladysmith: error: $what: $object"
+}
+
+proc ladysmith::message {text} {
+  puts "ladysmith: $text"
+}
+
+# core library
+proc ladysmith::load_core {} {
+  variable core_loaded
+  variable repo_dir
+  if {$core_loaded || [info commands ::ladysmith::core] ne ""} {
+    set core_loaded 1
+    return
+  }
+  if {[info exists ::env(LADYSMITH_LIB)] && $::env(LADYSMITH_LIB) ne ""} {
+    set library $::env(LADYSMITH_LIB)
+  } else {
+    set library [file join $repo_dir build core src libladysmith.so]
+  }
+  if {![file readable $library]} {
+    fail "core library not found" $library
+  }
+  if {[catch {load $library Ladysmith} result]} {
+    fail "core library does not load ($result)" $library
+  }
+  set core_loaded 1
+}
+
+proc ladysmith::run_core {args} {
+  load_core
+  return [::ladysmith::core {*}$args]
+}
+
+# names and numbers
+proc ladysmith::check_name {name} {
+  if {[regexp {[\t\n,]} $name]} {
+    fail "name contains a tab, comma or newline" $name
+  }
+}
+
+proc ladysmith::check_number {option value {minimum ""}} {
+  if {![string is double -strict $value]} {
+    fail "option $option needs a number" $value
+  }
+  if {$minimum ne "" && $value < $minimum} {
+    fail "option $option below $minimum" $value
+  }
+}
+
+proc ladysmith::check_integer {option value minimum} {
+  if {![string is integer -strict $value] || $value < $minimum} {
+    fail "option $option needs an integer of at least $minimum" $value
+  }
+}
+
+proc ladysmith::lookup {dictionary key default} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return $default
+}
+
+proc ladysmith::format_number {value} {
+  return [format %.3f $value]
+}
+
+proc ladysmith::block {} {
+  if {[catch {ord::get_db_block} block] || $block eq "NULL" || $block eq ""} {
+    fail "no design loaded" "block"
+  }
+  return $block
+}
+
+proc ladysmith::dbu {} {
+  return [[block] getDefUnits]
+}
+
+proc ladysmith::microns {value} {
+  return [expr {double($value) / [dbu]}]
+}
+
+proc ladysmith::read_lines {path} {
+  if {![file readable $path]} {
+    fail "file not readable" $path
+  }
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return [split $text "\n"]
+}
+
+proc ladysmith::write_text {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# Each pass keeps its folder for write_scandef and report_scan_chains until the next pass starts.
+proc ladysmith::start_work {command} {
+  variable last_run
+  if {$last_run ne "" && [dict exists $last_run work]} {
+    file delete -force [dict get $last_run work]
+  }
+  set last_run {}
+  return [make_work_dir $command]
+}
+
+proc ladysmith::finish_work {work} {
+  file delete -force [file join $work design.odb]
+}
+
+proc ladysmith::make_work_dir {command} {
+  set root [expr {[info exists ::env(LADYSMITH_WORK)] ? $::env(LADYSMITH_WORK) : "/tmp"}]
+  set base [file join $root "ladysmith_[pid]_$command"]
+  set work $base
+  set count 0
+  while {[file exists $work]} {
+    incr count
+    set work "${base}_$count"
+  }
+  file mkdir $work
+  return $work
+}
+
+# Library lists for the two corners. The flow sets SLOW_LIB_FILES and FAST_LIB_FILES with the macro views in
+# both; ADDITIONAL_LIBS are appended only where a list lacks them.
+proc ladysmith::corner_libs {slow_option fast_option} {
+  set libraries {}
+  foreach corner {slow fast} option [list $slow_option $fast_option] {
+    set variable [string toupper $corner]_LIB_FILES
+    if {$option ne ""} {
+      set files $option
+    } elseif {[info exists ::env($variable)] && [string trim $::env($variable)] ne ""} {
+      set files $::env($variable)
+    } else {
+      fail "corner has no Liberty list (set $variable or -${corner}_libs)" $corner
+    }
+    if {[info exists ::env(ADDITIONAL_LIBS)]} {
+      foreach file $::env(ADDITIONAL_LIBS) {
+        if {[lsearch -exact $files $file] < 0} {
+          lappend files $file
+        }
+      }
+    }
+    foreach file $files {
+      if {![file readable $file]} {
+        fail "Liberty file of the $corner corner not readable" $file
+      }
+    }
+    dict set libraries $corner $files
+  }
+  return $libraries
+}
+
+proc ladysmith::check_sdc {path} {
+  if {$path eq ""} {
+    fail "missing option" "-shift_sdc"
+  }
+  if {![file readable $path]} {
+    fail "shift SDC not readable" $path
+  }
+  return [file normalize $path]
+}
+
+proc ladysmith::parasitics_script {} {
+  foreach variable {LAYER_PARASITICS_FILE SET_RC_TCL} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      if {![file readable $::env($variable)]} {
+        fail "parasitics script not readable" $::env($variable)
+      }
+      return $::env($variable)
+    }
+  }
+  foreach variable {PLATFORM_DIR FLOW_HOME} suffix {setRC.tcl platforms/asap7/setRC.tcl} {
+    if {[info exists ::env($variable)]} {
+      set path [file join $::env($variable) $suffix]
+      if {[file readable $path]} {
+        return $path
+      }
+    }
+  }
+  fail "no parasitics script (set LAYER_PARASITICS_FILE, PLATFORM_DIR or FLOW_HOME)" "setRC.tcl"
+}
+
+set ladysmith_dir [file dirname [file normalize [info script]]]
+foreach ladysmith_file {design.tcl files.tcl timer.tcl edit.tcl form.tcl refine.tcl check.tcl} {
+  source [file join $ladysmith_dir $ladysmith_file]
+}
+unset ladysmith_dir ladysmith_file

@@ -1,0 +1,833 @@
+# refine_scan_chains: the second pass, after the clock tree
+
+sta::define_cmd_args "refine_scan_chains" {-shift_sdc file -period ps [-hold_margin ps] [-setup_margin ps]\
+  [-lockup_cells cells] [-delay_cells cells] [-max_displacement um] [-change_list file] [-report file]\
+  [-scandef file] [-slow_libs files] [-fast_libs files]}
+
+proc refine_scan_chains {args} {
+  sta::parse_key_args "refine_scan_chains" args \
+    keys {-shift_sdc -period -hold_margin -setup_margin -lockup_cells -delay_cells -max_displacement
+          -change_list -report -scandef -slow_libs -fast_libs} flags {}
+  sta::check_argc_eq0 "refine_scan_chains" $args
+  ladysmith::refine_pass [array get keys]
+}
+
+# default cells, flops' threshold suffix
+proc ladysmith::default_cells {flops stems} {
+  set suffix ""
+  foreach flop $flops {
+    set master_name [[[find_inst $flop] getMaster] getName]
+    if {[regexp {^SDF[HL]x[0-9]+(_.*)$} $master_name -> suffix]} {
+      break
+    }
+  }
+  set cells {}
+  foreach stem $stems {
+    lappend cells $stem$suffix
+  }
+  return $cells
+}
+
+proc ladysmith::check_masters {cells option} {
+  set db [ord::get_db]
+  foreach cell $cells {
+    check_name $cell
+    if {[$db findMaster $cell] eq "NULL"} {
+      fail "cell of $option not in the database" $cell
+    }
+  }
+}
+
+proc ladysmith::site_width {} {
+  return [[[lindex [[block] getRows] 0] getSite] getWidth]
+}
+
+proc ladysmith::liberty_port_value {master_name port_name property unit} {
+  set cell [sta::find_liberty_cell $master_name]
+  if {$cell eq "NULL" || $cell eq ""} {
+    fail "no Liberty cell in this session" $master_name
+  }
+  set port [$cell find_liberty_port $port_name]
+  if {$port eq "NULL" || $port eq ""} {
+    fail "no Liberty pin in this session" "$master_name/$port_name"
+  }
+  return [expr {[get_property $port $property] * [sta::unit_scale $unit]}]
+}
+
+# traced chains as element groups
+proc ladysmith::chain_groups {traced segments} {
+  set segment_of [dict create]
+  foreach segment $segments {
+    dict set segment_of [lindex [dict get $segment members] 0] $segment
+  }
+  set result {}
+  foreach chain $traced {
+    set items {}
+    foreach item [dict get $chain items] {
+      lassign $item name role
+      if {$role ne "flop"} {
+        fail "chain already holds a lockup latch (refine runs once, on a formed design)" $name
+      }
+      lappend items $name
+    }
+    set groups {}
+    for {set index 0} {$index < [llength $items]} {} {
+      set name [lindex $items $index]
+      if {[dict exists $segment_of $name]} {
+        set segment [dict get $segment_of $name]
+        set members [dict get $segment members]
+        if {[lrange $items $index [expr {$index + [llength $members] - 1}]] ne $members} {
+          fail "fixed segment is not whole in the present chain" "[dict get $segment reason] segment $name ..."
+        }
+        lappend groups [list [dict get $segment reason] $members]
+        incr index [llength $members]
+      } else {
+        set rigid [expr {[[find_inst $name] isDoNotTouch] ? "dont_touch" : "-"}]
+        lappend groups [list $rigid [list $name]]
+        incr index
+      }
+    }
+    lappend result [dict create scan_in [dict get $chain scan_in] scan_out [dict get $chain scan_out] groups $groups]
+  }
+  return $result
+}
+
+proc ladysmith::domain_mean {sums counts domain corner side} {
+  return [expr {[dict get $sums $domain $corner $side] / [dict get $counts $domain]}]
+}
+
+proc ladysmith::timing_value {corner flop field value} {
+  if {$value eq "-" || ![string is double -strict $value]} {
+    fail "timer found no $field at the $corner corner" $flop
+  }
+  return $value
+}
+
+# hop endpoints, latch inputs included
+proc ladysmith::hop_endpoints {plan_chains elements lockups} {
+  set endpoints {}
+  foreach chain $plan_chains {
+    set chain_name [dict get $chain chain]
+    set position 0
+    foreach id [dict get $chain elements] {
+      set pins [list [lindex [dict get [lindex $elements $id] members] 0]/SI]
+      if {[dict exists $lockups $chain_name,$position]} {
+        lappend pins [dict get $lockups $chain_name,$position]/D
+      }
+      lappend endpoints [list $chain_name $position $pins]
+      incr position
+    }
+    set pins [list [dict get $chain scan_out]]
+    if {[dict exists $lockups $chain_name,$position]} {
+      lappend pins [dict get $lockups $chain_name,$position]/D
+    }
+    lappend endpoints [list $chain_name $position $pins]
+  }
+  return $endpoints
+}
+
+# timed hops, hold fast, setup slow
+proc ladysmith::measure_hops {work sdc libraries endpoints tag} {
+  set pins {}
+  foreach endpoint $endpoints {
+    lappend pins {*}[lindex $endpoint 2]
+  }
+  set pins [lsort -unique $pins]
+  set database [save_design $work]
+  set jobs {}
+  foreach corner {fast slow} {
+    lappend jobs [dict create name ${tag}_$corner corner $corner task measure input $pins estimate 1 tree_built 1]
+  }
+  set results [run_children $work $database $sdc $libraries $jobs]
+  set slack [dict create]
+  foreach corner {fast slow} {
+    foreach row [dict get $results ${tag}_$corner] {
+      lassign $row kind pin value
+      dict set slack $corner $pin $value
+    }
+  }
+  set rows {}
+  foreach endpoint $endpoints {
+    lassign $endpoint chain position hop_pins
+    set values {}
+    foreach corner {fast slow} {
+      set worst ""
+      foreach pin $hop_pins {
+        if {![dict exists $slack $corner $pin]} {
+          fail "timer result lacks a hop endpoint" $pin
+        }
+        set value [dict get $slack $corner $pin]
+        if {$value eq "-"} {
+          fail "hop endpoint is not timed at the $corner corner (check the shift SDC)" $pin
+        }
+        if {$worst eq "" || $value < $worst} {
+          set worst $value
+        }
+      }
+      lappend values $worst
+    }
+    lappend rows [list $chain $position {*}$values]
+  }
+  return $rows
+}
+
+# plan checks before any edit
+proc ladysmith::check_refine_plan {plan path problem_chains elements lockup_cells delay_cells extra_names} {
+  set traced [dict create]
+  foreach row $problem_chains {
+    lassign $row name scan_in scan_out ids
+    dict set traced $name [list $scan_in $scan_out [lsort -integer [split $ids ,]]]
+  }
+  set result {}
+  set chain_names {}
+  foreach row [dict get $plan chains] {
+    set line "$path:[dict get $row line]"
+    set name [dict get $row chain]
+    if {![dict exists $traced $name]} {
+      fail "plan names an unknown chain" $line
+    }
+    lassign [dict get $traced $name] scan_in scan_out ids
+    set planned [split_list [dict get $row elements]]
+    if {[dict get $row scan_in] ne $scan_in || [dict get $row scan_out] ne $scan_out
+        || [lsort -integer $planned] ne $ids} {
+      fail "plan changes the ports or members of a chain" $line
+    }
+    lappend chain_names $name
+    lappend result [dict create chain $name scan_in $scan_in scan_out $scan_out elements $planned]
+  }
+  if {[lsort $chain_names] ne [lsort [dict keys $traced]]} {
+    fail "plan does not cover every traced chain" $path
+  }
+  set db [ord::get_db]
+  set names [dict create]
+  foreach name $extra_names {
+    dict set names $name 1
+  }
+  foreach section {lockups delays} allowed [list $lockup_cells $delay_cells] {
+    foreach row [dict get $plan $section] {
+      set line "$path:[dict get $row line]"
+      set name [dict get $row name]
+      check_name $name
+      if {[find_inst $name] ne "" || [dict exists $names $name]} {
+        fail "plan adds an instance whose name is taken" $line
+      }
+      dict set names $name 1
+      if {[lsearch -exact $allowed [dict get $row cell]] < 0} {
+        fail "plan uses a cell that was not offered" $line
+      }
+      plan_number $row x $path
+      plan_number $row y $path
+      plan_integer $row position $path
+      if {![dict exists $traced [dict get $row chain]]} {
+        fail "plan cell on an unknown chain" $line
+      }
+      if {$section eq "lockups" && [find_inst [dict get $row clock_from]] eq ""} {
+        fail "lockup latch clocked from an unknown flop" $line
+      }
+      if {$section eq "delays"} {
+        plan_integer $row index $path
+      }
+    }
+  }
+  return $result
+}
+
+proc ladysmith::center_location {master_name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [dbu]
+  return [list [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu - [$master getHeight] / 2.0)}]]
+}
+
+# round one edits
+proc ladysmith::apply_refine {plan plan_chains elements} {
+  set hop_cells [dict create]
+  set lockups [dict create]
+  set new_names {}
+  foreach row [dict get $plan lockups] {
+    set name [dict get $row name]
+    make_inst $name [dict get $row cell] {*}[center_location [dict get $row cell] [dict get $row x] [dict get $row y]]
+    set clock_net [net_of [iterm [find_inst [dict get $row clock_from]] CLK]]
+    connect_term $name CLK [$clock_net getName]
+    set key [dict get $row chain],[dict get $row position]
+    dict set hop_cells $key [list $name {}]
+    dict set lockups $key $name
+    lappend new_names $name
+  }
+  foreach row [lsort -integer -index 1 [lmap row [dict get $plan delays] {list $row [dict get $row index]}]] {
+    set row [lindex $row 0]
+    set name [dict get $row name]
+    make_inst $name [dict get $row cell] {*}[center_location [dict get $row cell] [dict get $row x] [dict get $row y]]
+    set key [dict get $row chain],[dict get $row position]
+    if {![dict exists $hop_cells $key]} {
+      dict set hop_cells $key [list "" {}]
+    }
+    lassign [dict get $hop_cells $key] lockup delays
+    dict set hop_cells $key [list $lockup [concat $delays [list $name]]]
+    lappend new_names $name
+  }
+  wire_chains $plan_chains $elements $hop_cells
+  return [list $new_names $lockups]
+}
+
+# round two delay cells
+proc ladysmith::apply_second_round {plan plan_chains elements} {
+  set order [dict create]
+  foreach chain $plan_chains {
+    dict set order [dict get $chain chain] $chain
+  }
+  set by_hop [dict create]
+  foreach row [lsort -integer -index 1 [lmap row [dict get $plan delays] {list $row [dict get $row index]}]] {
+    set row [lindex $row 0]
+    set name [dict get $row name]
+    make_inst $name [dict get $row cell] {*}[center_location [dict get $row cell] [dict get $row x] [dict get $row y]]
+    dict lappend by_hop [dict get $row chain],[dict get $row position] $name
+  }
+  set left {}
+  set new_names {}
+  dict for {key delays} $by_hop {
+    lassign [split $key ,] chain_name position
+    set chain [dict get $order $chain_name]
+    set ids [dict get $chain elements]
+    if {$position < [llength $ids]} {
+      set flop [lindex [dict get [lindex $elements [lindex $ids $position]] members] 0]
+      set receiver [list si $flop]
+      set driver [[net_of [iterm [find_inst $flop] SI]] getName]
+    } else {
+      set receiver [list port [dict get $chain scan_out]]
+      lassign [scan_out_feed [dict get $chain scan_out]] kind object
+      set driver [[net_of $object] getName]
+    }
+    lappend left {*}[wire_hop $driver $receiver "" $delays]
+    lappend new_names {*}$delays
+  }
+  sweep_nets [lsort -unique $left]
+  return $new_names
+}
+
+# final plan of both rounds
+proc ladysmith::merge_plans {first second} {
+  if {$second eq ""} {
+    return $first
+  }
+  set extra [dict create]
+  foreach row [dict get $second hops] {
+    dict set extra [dict get $row chain],[dict get $row position] $row
+  }
+  set hops {}
+  foreach row [dict get $first hops] {
+    set key [dict get $row chain],[dict get $row position]
+    if {[dict exists $extra $key]} {
+      set later [dict get $extra $key]
+      set added [split_list [dict get $later delay_cells]]
+      if {[llength $added] > 0} {
+        set cells [concat [split_list [dict get $row delay_cells]] $added]
+        dict set row delay_cells [join $cells ,]
+        dict set row hold [dict get $later hold]
+        dict set row setup [dict get $later setup]
+        if {[dict get $row status] eq "ok"} {
+          dict set row status delay
+        }
+      }
+      if {[dict get $later status] eq "unfixed" && [dict get $row status] ne "unfixed"} {
+        dict set row status unfixed
+        dict set row cause [dict get $later cause]
+      }
+    }
+    lappend hops $row
+  }
+  set merged $first
+  dict set merged hops $hops
+  dict set merged delays [concat [dict get $first delays] [dict get $second delays]]
+  set unfixed [dict get $first unfixed]
+  set seen [dict create]
+  foreach row $unfixed {
+    dict set seen [dict get $row chain],[dict get $row position],[dict get $row cause] 1
+  }
+  foreach row [dict get $second unfixed] {
+    if {![dict exists $seen [dict get $row chain],[dict get $row position],[dict get $row cause]]} {
+      lappend unfixed $row
+    }
+  }
+  dict set merged unfixed $unfixed
+  return $merged
+}
+
+# present chains, grouped by the stored segments
+proc ladysmith::present_chains {} {
+  set block [block]
+  set gathered [gather_flops [stored_exclude]]
+  set scannable_set [dict create]
+  foreach flop [dict get $gathered scannable] {
+    dict set scannable_set $flop 1
+  }
+  set traced [trace_chains $scannable_set [stored_scan_out]]
+  if {[llength $traced] == 0} {
+    fail "no scan chain found from any input port" [$block getName]
+  }
+  foreach chain $traced {
+    if {[dict get $chain problem] ne ""} {
+      fail "scan chain trace broken: [dict get $chain problem]" "chain from [dict get $chain scan_in]"
+    }
+  }
+  set traced [lsort -dictionary -index 1 [lmap chain $traced {list $chain [dict get $chain scan_in]}]]
+  set traced [lmap item $traced {lindex $item 0}]
+  set chain_groups [chain_groups $traced [stored_segments]]
+  set flops {}
+  foreach chain $chain_groups {
+    foreach group [dict get $chain groups] {
+      lappend flops {*}[lindex $group 1]
+    }
+  }
+  set on_chain [dict create]
+  foreach flop $flops {
+    dict set on_chain $flop 1
+  }
+  foreach flop [dict get $gathered scannable] {
+    if {![dict exists $on_chain $flop]} {
+      fail "scannable flop is on no chain (refine keeps the chains' membership)" $flop
+    }
+  }
+
+  return [dict create traced $traced chain_groups $chain_groups flops $flops]
+}
+
+# timer reads, one child per corner
+proc ladysmith::refine_timing {work sdc libraries traced flops delay_cells lockup_cells} {
+  set database [save_design $work]
+  set input {}
+  foreach flop $flops {
+    lappend input [join [list flop $flop] "\t"]
+  }
+  foreach chain $traced {
+    lappend input [join [list port [dict get $chain scan_in]] "\t"] [join [list port [dict get $chain scan_out]] "\t"]
+  }
+  set trial 0
+  foreach cell $delay_cells {
+    lappend input [join [list cell $cell delay [lindex $flops [expr {$trial % [llength $flops]}]] \
+                           [lindex $flops [expr {($trial + 1) % [llength $flops]}]]] "\t"]
+    incr trial 2
+  }
+  foreach cell $lockup_cells {
+    set launch [lindex $flops 0]
+    set wanted [expr {[regexp {^DHL} $cell] ? "fall" : "rise"}]
+    foreach flop $flops {
+      if {[scan_edge_of_master [[[find_inst $flop] getMaster] getName]] eq $wanted} {
+        set launch $flop
+        break
+      }
+    }
+    set target [lindex $flops [expr {($trial + 1) % [llength $flops]}]]
+    if {$target eq $launch} {
+      set target [lindex $flops [expr {($trial + 2) % [llength $flops]}]]
+    }
+    lappend input [join [list cell $cell lockup $launch $target] "\t"]
+    incr trial 2
+  }
+  set jobs {}
+  foreach corner {fast slow} {
+    lappend jobs [dict create name timing_$corner corner $corner task timing input $input estimate 1 tree_built 1]
+  }
+  set results [run_children $work $database $sdc $libraries $jobs]
+
+  # timer results
+  set per_flop [dict create]
+  set drive [dict create]
+  set nodes [dict create]
+  set cell_delays [dict create]
+  foreach corner {fast slow} {
+    foreach row [dict get $results timing_$corner] {
+      switch [lindex $row 0] {
+        derate {
+          dict set derates $corner [lrange $row 1 2]
+        }
+        wire {
+          dict set wire $corner [lrange $row 1 2]
+        }
+        flop {
+          lassign $row kind flop clock edge early late clock_to_q setup hold leaf count
+          if {$count != 1} {
+            fail "scannable flop has [expr {$count == 0 ? "no shift clock" : "$count shift clocks"}] at the $corner corner" $flop
+          }
+          check_name $clock
+          check_name $leaf
+          foreach field {early late clock_to_q setup hold} {
+            timing_value $corner $flop $field [set $field]
+          }
+          dict set per_flop $flop $corner [dict create clock $clock edge $edge early $early late $late \
+                                             clock_to_q $clock_to_q setup $setup hold $hold leaf $leaf]
+        }
+        node {
+          lassign $row kind node parent early late
+          check_name $node
+          if {$early eq "-" || $late eq "-"} {
+            fail "clock tree node has no clock arrival at the $corner corner" $node
+          }
+          dict set nodes $node parent $parent
+          dict set nodes $node $corner [list $early $late]
+        }
+        drive {
+          dict set drive $corner [lindex $row 1]
+        }
+        port {
+          lassign $row kind port value_min value_max
+          if {$value_min eq "-" || $value_max eq "-"} {
+            fail "scan port is not timed in shift mode (no input or output delay?)" $port
+          }
+          dict set port_times $port $corner [list $value_min $value_max]
+        }
+        cell {
+          lassign $row kind cell cell_kind serves delay
+          dict set cell_delays $cell $corner $delay
+          dict set cell_delays $cell serves $serves
+        }
+      }
+    }
+  }
+  foreach corner {fast slow} {
+    if {![info exists derates] || ![dict exists $derates $corner] || ![info exists wire] || ![dict exists $wire $corner]} {
+      fail "timer result lacks the derates or the wire model" "$corner corner"
+    }
+  }
+  set classes [dict create]
+  foreach flop $flops {
+    foreach corner {fast slow} {
+      if {![dict exists $per_flop $flop $corner]} {
+        fail "timer result lacks a flop at the $corner corner" $flop
+      }
+    }
+    set slow_class [list [dict get $per_flop $flop slow clock] [dict get $per_flop $flop slow edge]]
+    set fast_class [list [dict get $per_flop $flop fast clock] [dict get $per_flop $flop fast edge]]
+    if {$slow_class ne $fast_class} {
+      fail "flop has a different shift clock or edge at the two corners" $flop
+    }
+    dict set classes $flop $slow_class
+  }
+
+  return [dict create per_flop $per_flop nodes $nodes cell_delays $cell_delays derates $derates wire $wire \
+    drive $drive port_times $port_times classes $classes]
+}
+
+# scan problem of the refine pass
+proc ladysmith::refine_problem {timing present delay_cells lockup_cells design_keys} {
+  dict with timing {}
+  dict with present {}
+  dict with design_keys {}
+  set block [block]
+
+  # elements and chains
+  set segments {}
+  foreach chain $chain_groups {
+    foreach group [dict get $chain groups] {
+      if {[llength [lindex $group 1]] > 1} {
+        lappend segments [dict create reason [lindex $group 0] members [lindex $group 1]]
+      }
+    }
+  }
+  set elements [build_elements [lsort $flops] $segments $classes [llength $chain_groups]]
+  set id_of [dict create]
+  foreach element $elements {
+    dict set id_of [lindex [dict get $element members] 0] [dict get $element id]
+  }
+  set chain_rows {}
+  set index 0
+  foreach chain $chain_groups {
+    set ids {}
+    foreach group [dict get $chain groups] {
+      lappend ids [dict get $id_of [lindex [lindex $group 1] 0]]
+    }
+    lappend chain_rows [list chain_$index [dict get $chain scan_in] [dict get $chain scan_out] [join $ids ,]]
+    incr index
+  }
+
+  # timing, tree, room and cells
+  # The timer's clock to output holds the present scan wire, which the model adds again for whatever hop the
+  # element gets, so that wire's share is taken out at the fitted driver resistance of each corner.
+  lassign [dict get $wire slow] wire_r wire_c
+  set sample [[[find_inst [lindex $flops 0]] getMaster] getName]
+  set liberty_drive [expr {[liberty_port_value $sample QN drive_resistance resistance] / 1000.0}]
+  foreach corner {fast slow} {
+    set slope [lookup $drive $corner -]
+    if {$slope eq "-"} {
+      message "note: too few flops to fit the driver resistance at the $corner corner, Liberty's is used"
+      set slope $liberty_drive
+    }
+    dict set resistance $corner $slope
+  }
+  set present_wire [dict create]
+  foreach chain $chain_groups {
+    set exits {}
+    set entries {}
+    foreach group [dict get $chain groups] {
+      lappend exits [lindex $group 1 end]
+      lappend entries [lindex $group 1 0]
+    }
+    lassign [scan_out_feed [dict get $chain scan_out]] kind object
+    if {$kind eq "iterm"} {
+      set tail_xy [pin_xy $object]
+    } else {
+      set tail_xy [port_xy $object]
+    }
+    foreach exit $exits next [concat [lrange $entries 1 end] [list ""]] {
+      lassign [pin_xy [iterm [find_inst $exit] QN]] x0 y0
+      if {$next eq ""} {
+        lassign $tail_xy x1 y1
+      } else {
+        lassign [pin_xy [iterm [find_inst $next] SI]] x1 y1
+      }
+      dict set present_wire $exit [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+  }
+  set timing_rows {}
+  foreach element $elements {
+    set entry [lindex [dict get $element members] 0]
+    set exit [lindex [dict get $element members] end]
+    foreach corner {fast slow} {
+      set entry_data [dict get $per_flop $entry $corner]
+      set exit_data [dict get $per_flop $exit $corner]
+      set clock_to_q [expr {[dict get $exit_data clock_to_q] - [dict get $resistance $corner] * $wire_c * [dict get $present_wire $exit]}]
+      set clock_to_q [format_number [expr {max($clock_to_q, 0.5 * [dict get $exit_data clock_to_q])}]]
+      lappend timing_rows [list [dict get $element id] $corner \
+        [dict get $entry_data early] [dict get $entry_data late] [dict get $exit_data early] [dict get $exit_data late] \
+        $clock_to_q [dict get $entry_data setup] [dict get $entry_data hold] \
+        [dict get $entry_data leaf] [dict get $exit_data leaf]]
+    }
+  }
+  set tree_rows {}
+  dict for {node data} $nodes {
+    foreach corner {fast slow} {
+      if {![dict exists $data $corner]} {
+        fail "clock tree node seen at one corner only" $node
+      }
+    }
+    lappend tree_rows [list $node [dict get $data parent] {*}[dict get $data fast] {*}[dict get $data slow]]
+  }
+  set occupancy [row_occupancy]
+  set room_rows {}
+  foreach element $elements {
+    lappend room_rows [list [dict get $element id] \
+      [free_sites $occupancy [dict get $element entry_x] [dict get $element entry_y] $max_displacement]]
+  }
+  set site_width [site_width]
+  set delay_rows {}
+  set lockup_rows {}
+  foreach cell [concat $delay_cells $lockup_cells] {
+    foreach corner {fast slow} {
+      if {![dict exists $cell_delays $cell $corner]} {
+        fail "timer result lacks the delay of a cell at the $corner corner" $cell
+      }
+    }
+    set sites [expr {int(ceil([[[ord::get_db] findMaster $cell] getWidth] / double($site_width)))}]
+    set row [list $cell [dict get $cell_delays $cell serves] \
+               [dict get $cell_delays $cell fast] [dict get $cell_delays $cell slow] $sites]
+    if {[lsearch -exact $delay_cells $cell] >= 0} {
+      lappend delay_rows [lreplace $row 1 1 -]
+    } else {
+      lappend lockup_rows $row
+    }
+  }
+
+  # design keys
+  set pin_c [expr {[liberty_port_value $sample SI capacitance capacitance] / 1e-15}]
+  # The model has one driver resistance and scales it by the net derate. The fast corner's is given, so hold,
+  # which is the pass's main target, is never predicted with too much wire delay.
+  set drive_r [expr {[dict get $resistance fast] * 1000.0 / [lindex [dict get $derates fast] 0]}]
+  set design [dict create block [$block getName] pass refine chains [llength $chain_rows] period $period \
+    hold_margin $hold_margin setup_margin $setup_margin \
+    port_window [format_number [expr {max(0.05 * $period, 30.0)}]] \
+    max_displacement $max_displacement wire_r $wire_r wire_c $wire_c \
+    pin_c [format %.4f $pin_c] drive_r [format %.1f $drive_r] \
+    net_derate_early [lindex [dict get $derates fast] 0] net_derate_late [lindex [dict get $derates slow] 1] \
+    seed 1]
+  set scan_in {}
+  set scan_out {}
+  foreach row $chain_rows {
+    lappend scan_in [lindex $row 1]
+    lappend scan_out [lindex $row 2]
+  }
+  # Port budgets against the mean arrival of the domain at the chain's present head or tail, taken the way the
+  # model takes them, so a port hop's predicted slack equals the timer's before any reordering.
+  set sums [dict create]
+  foreach element $elements {
+    set entries [list [dict get $element entry_domain] [lindex [dict get $element members] 0]]
+    if {[llength [dict get $element members]] > 1} {
+      lappend entries [dict get $element exit_domain] [lindex [dict get $element members] end]
+    }
+    foreach {domain flop} $entries {
+      foreach corner {fast slow} {
+        foreach side {early late} {
+          set value [dict get $per_flop $flop $corner $side]
+          dict set sums $domain $corner $side \
+            [expr {([dict exists $sums $domain $corner $side] ? [dict get $sums $domain $corner $side] : 0.0) + $value}]
+        }
+      }
+      dict incr counts $domain
+    }
+  }
+  set budgets [dict create]
+  foreach chain $chain_groups {
+    set head_domain [lindex [dict get $classes [lindex [lindex [dict get $chain groups] 0] 1 0]] 0]
+    set tail_domain [lindex [dict get $classes [lindex [lindex [dict get $chain groups] end] 1 end]] 0]
+    set port [dict get $chain scan_in]
+    set arrival_min [lindex [dict get $port_times $port fast] 0]
+    set arrival_max [lindex [dict get $port_times $port slow] 1]
+    dict set budgets $port [list \
+      [format_number [expr {$arrival_min - [domain_mean $sums $counts $head_domain fast early]}]] \
+      [format_number [expr {$arrival_max - [domain_mean $sums $counts $head_domain slow late]}]]]
+    set port [dict get $chain scan_out]
+    set required_hold [lindex [dict get $port_times $port fast] 0]
+    set required_setup [lindex [dict get $port_times $port slow] 1]
+    dict set budgets $port [list \
+      [format_number [expr {[domain_mean $sums $counts $tail_domain fast late] - $required_hold}]] \
+      [format_number [expr {$period + [domain_mean $sums $counts $tail_domain slow early] - $required_setup}]]]
+  }
+  set problem [dict create design $design ports [port_rows $scan_in $scan_out $budgets] obstacles [obstacles] \
+    elements [element_rows $elements] chains $chain_rows timing $timing_rows clock_tree $tree_rows \
+    room $room_rows delay_cells $delay_rows lockup_cells $lockup_rows]
+
+  return [dict create problem $problem elements $elements chain_rows $chain_rows]
+}
+
+proc ladysmith::refine_pass {options} {
+  set started [clock milliseconds]
+  set block [block]
+  set sdc [check_sdc [option $options -shift_sdc]]
+  set period [required $options -period]
+  check_number -period $period 1
+  set hold_margin [option $options -hold_margin 10]
+  check_number -hold_margin $hold_margin
+  set setup_margin [option $options -setup_margin 0]
+  check_number -setup_margin $setup_margin
+  set max_displacement [option $options -max_displacement 10]
+  check_number -max_displacement $max_displacement 0
+  set libraries [corner_libs [option $options -slow_libs] [option $options -fast_libs]]
+  parasitics_script
+  foreach key {-change_list -report -scandef} {
+    check_output_path [option $options $key]
+  }
+
+  # present chains
+  set present [present_chains]
+  set traced [dict get $present traced]
+  set flops [dict get $present flops]
+
+  # latch and delay cells
+  set lockup_cells [option $options -lockup_cells [default_cells $flops {DLLx1 DHLx1}]]
+  set delay_cells [option $options -delay_cells [default_cells $flops {HB1xp67 HB2xp67 HB3xp67 HB4xp67}]]
+  check_masters $lockup_cells -lockup_cells
+  check_masters $delay_cells -delay_cells
+
+  # timer reads and the problem
+  set work [start_work refine]
+  set timing [refine_timing $work $sdc $libraries $traced $flops $delay_cells $lockup_cells]
+  set timed [clock milliseconds]
+  set built [refine_problem $timing $present $delay_cells $lockup_cells [dict create period $period \
+    hold_margin $hold_margin setup_margin $setup_margin max_displacement $max_displacement]]
+  set problem [dict get $built problem]
+  set elements [dict get $built elements]
+  set chain_rows [dict get $built chain_rows]
+
+  # round one
+  set problem_path [file join $work refine.problem]
+  set plan_path [file join $work refine.plan]
+  write_problem $problem_path $problem
+  run_core plan $problem_path $plan_path
+  set plan [read_plan $plan_path]
+  set plan_chains [check_refine_plan $plan $plan_path $chain_rows $elements $lockup_cells $delay_cells {}]
+  set planned [clock milliseconds]
+  # Every input check has passed by now. A failure from here on leaves the edits made so far in the design,
+  # so the change list is still written and the message says so.
+  start_changes
+  set status [catch {
+    lassign [apply_refine $plan $plan_chains $elements] new_names lockups
+    set moves [legalize $new_names $max_displacement]
+    set applied [clock milliseconds]
+
+    # timed hops and round two
+    set endpoints [hop_endpoints $plan_chains $elements $lockups]
+    set measured [measure_hops $work $sdc $libraries $endpoints round1]
+    set second_plan ""
+    set missing 0
+    foreach row $measured {
+      if {[lindex $row 2] < 0} {
+        incr missing
+      }
+    }
+    if {$missing > 0} {
+      set second [dict merge $problem [dict create \
+        chains [lmap chain $plan_chains {list [dict get $chain chain] [dict get $chain scan_in] [dict get $chain scan_out] [join [dict get $chain elements] ,]}] \
+        measured $measured]]
+      set occupancy [row_occupancy]
+      set room_rows {}
+      foreach element $elements {
+        lappend room_rows [list [dict get $element id] \
+          [free_sites $occupancy [dict get $element entry_x] [dict get $element entry_y] $max_displacement]]
+      }
+      dict set second room $room_rows
+      set second_problem_path [file join $work refine_second.problem]
+      set second_plan_path [file join $work refine_second.plan]
+      write_problem $second_problem_path $second
+      run_core plan $second_problem_path $second_plan_path
+      set second_plan [read_plan $second_plan_path]
+      check_refine_plan $second_plan $second_plan_path [dict get $second chains] $elements $lockup_cells $delay_cells \
+        $new_names
+      if {[llength [dict get $second_plan lockups]] > 0} {
+        fail "second round plan adds lockup latches" $second_plan_path
+      }
+      set added [apply_second_round $second_plan $plan_chains $elements]
+      if {[llength $added] > 0} {
+        lappend moves {*}[legalize $added $max_displacement]
+        set measured [measure_hops $work $sdc $libraries $endpoints round2]
+      }
+    }
+  } message]
+  if {$status} {
+    if {[option $options -change_list] ne ""} {
+      write_changes [option $options -change_list] refine_scan_chains
+    }
+    error "ladysmith: error: refine stopped after editing the design, whose edits so far stand in it and in the change list: $message"
+  }
+  set finished [clock milliseconds]
+
+  # displacement check
+  set displaced {}
+  foreach move $moves {
+    lassign $move name distance
+    if {$distance > $max_displacement} {
+      lappend displaced "$name [format %.2f $distance] um"
+    }
+  }
+  foreach item $displaced {
+    message "warning: new cell moved beyond -max_displacement by legalization: $item"
+  }
+
+  # output files
+  set final_plan_path [file join $work refine_final.plan]
+  write_plan $final_plan_path [merge_plans $plan $second_plan]
+  set measured_path [file join $work refine.measured]
+  write_problem $measured_path [dict create design [dict create block [$block getName] pass refine \
+    chains [llength $chain_rows]] measured $measured]
+  if {[option $options -change_list] ne ""} {
+    write_changes [option $options -change_list] refine_scan_chains
+  }
+  finish_work $work
+  variable last_run
+  set last_run [dict create work $work problem $problem_path plan $plan_path scandef_plan $final_plan_path \
+    measured $measured_path displaced $displaced \
+    steps [list timer_reads [expr {$timed - $started}] plan [expr {$planned - $timed}] \
+             apply [expr {$applied - $planned}] timed_hops_and_second_round [expr {$finished - $applied}]]]
+  if {[option $options -scandef] ne ""} {
+    write_scandef_file [option $options -scandef]
+  }
+  if {[option $options -report] ne ""} {
+    write_report [option $options -report]
+  }
+  set worst_hold ""
+  foreach row $measured {
+    if {$worst_hold eq "" || [lindex $row 2] < $worst_hold} {
+      set worst_hold [lindex $row 2]
+    }
+  }
+  message "refined [llength $chain_rows] chains: [llength [dict get $plan lockups]] latches,\
+    [expr {[llength [dict get $plan delays]] + ($second_plan eq "" ? 0 : [llength [dict get $second_plan delays]])}] delay cells,\
+    worst timed hold $worst_hold ps, in [format %.1f [expr {($finished - $started) / 1000.0}]] s"
+}
