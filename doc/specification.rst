@@ -60,8 +60,10 @@ Form pass
    can stay on one side.
 4. Each chain is ordered as an open travelling-salesman path (multi-fragment greedy construction, then Or-opt moves that
    never reverse a fixed segment). The hop cost is the rectilinear distance around the obstacles.
-5. Chains are matched to scan port pairs by minimum total distance, and the SI pins and ports are connected. Only nets and
-   port buffers change in this pass.
+5. Chains are matched to scan port pairs by minimum total distance, and the SI pins and ports are connected. Only nets,
+   port buffers and entry buffers change in this pass. A segment that is already stitched in its order is kept as it is.
+   The SI of a dont-touch flop keeps its own net, and its tie cell is replaced by an entry buffer
+   (``ladysmith_scan_entry_buffer_<n>``) driven from the chain.
 
 Order rules inside a chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,9 +161,16 @@ latch would open on the capture edge.
 A latch is never put on a dont-touch net, and where the latched hop would fail setup the hop falls back to delay
 cells. The latch is clocked from the launching flop's own leaf net and placed beside that flop, so the latch's own hold check is
 between two sinks of one leaf. With a latch, the hop's offsets become ``H_edge = T/2`` and ``S_edge = T/2``, and the
-latch's clock-to-output delay takes the place of cq(a) with the launch flop's arrivals kept. The hop from the launching
-flop into the latch is checked as a same-leaf hop with ``H_edge = 0`` and ``S_edge = T/2``. The problem carries no
-setup or hold time for the latch's D pin, so that stage takes both as zero. The plan reports the worse of the two stages.
+latch opens on the edge opposite the launch edge of its clock, so its output is timed from that edge's arrivals at the
+launching flop's clock pin (opp\_early and opp\_late, read by the timer)::
+
+    latch to b hold  = T/2 + opp_early_fast(a) + latch_fast + wire_fast - late_fast(b) - hold_fast(b) + credit_fast - hold_margin
+    latch to b setup = T/2 + early_slow(b) - setup_slow(b) - opp_late_slow(a) - latch_slow - wire_slow + credit_slow - setup_margin
+    a to latch setup = T/2 + opp_early_slow(a) - late_slow(a) - cq_slow(a) + credit_slow - setup_margin
+
+The hop from the launching flop into the latch is checked for hold as a same-leaf hop with ``H_edge = 0``. The problem
+carries no setup or hold time for the latch's D pin, so that stage takes both as zero. The plan reports the worse of the
+two stages.
 
 Port hops and the chain ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,6 +226,9 @@ Every error stops the command before any edit, with a message that names the obj
      - the segment and both lengths
    * - segment lengths that no set of balanced chains can hold (13 flops in 6 chains with two 3-flop segments)
      - the domain
+   * - a hop that would need to move a dont-touch pin, drive a dont-touch net or replace a dont-touch tie, or a net to be
+       driven that also feeds other logic
+     - the pin, net or tie
    * - a missing corner, Liberty file, SDC or child process failure
      - the corner or file
    * - a problem or plan file with an unknown version, an unknown section or an unparsed line
@@ -393,6 +405,18 @@ First line ``ladysmith_scan_problem<TAB>1``.
      - delay through the cell at each corner (for a latch, clock to Q), derated
    * - sites
      - width in placement sites
+
+.. list-table:: ``[opposite_edge]`` (refine, optional; without it the launch edge's arrivals are used)
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - element
+     - element id
+   * - corner
+     - ``fast`` or ``slow``
+   * - early, late
+     - derated arrivals, at the exit flop's clock pin, of the edge opposite its launch edge
 
 .. list-table:: ``[measured]`` (refine, second round only)
    :header-rows: 1
@@ -593,8 +617,8 @@ The core as a command
      - reads a SCANDEF back into the ``[chains]`` section of a plan (element ids are then instance names)
    * - ``scan_plan check TRACE DEF CHAINS``
      - compares a trace with a SCANDEF; prints every difference and exits 1 on any
-   * - ``scan_plan report PROBLEM PLAN [MEASURED] REPORT``
-     - writes the report
+   * - ``scan_plan report PROBLEM PLAN [RESULTS] REPORT``
+     - writes the report; RESULTS is a problem-format file with ``[measured]``, ``[steps]`` (``step seconds``) or both
 
 Exit status 0 is success, 1 a failed check, 2 an input error. The Tcl extension (``load libladysmith.so``) offers the same
 as ``ladysmith::core <command> <arguments>``, which raises a Tcl error with the same message instead of an exit status.

@@ -22,7 +22,7 @@ const char* const usage =
     "       scan_plan scandef PROBLEM PLAN DEF\n"
     "       scan_plan read_scandef DEF PLAN\n"
     "       scan_plan check TRACE DEF CHAINS\n"
-    "       scan_plan report PROBLEM PLAN [MEASURED] REPORT\n";
+    "       scan_plan report PROBLEM PLAN [RESULTS] REPORT\n";
 
 // The whole file or nothing, so a failed command never leaves half an output behind
 void write_file(const std::string& path, const std::string& text) {
@@ -120,14 +120,14 @@ int check_command(const std::string& trace_path, const std::string& def_path, co
   return 0;
 }
 
-int report_command(const std::string& problem_path, const std::string& plan_path, const std::string* measured_path,
+int report_command(const std::string& problem_path, const std::string& plan_path, const std::string* results_path,
                    const std::string& report_path, std::ostream& out) {
   Problem problem = read_problem(problem_path);
   Plan plan = read_plan(plan_path);
-  std::vector<Measured> measured;
-  if (measured_path) measured = read_measured(*measured_path);
+  RunResults results;
+  if (results_path) results = read_results(*results_path);
   std::ostringstream text;
-  write_report(text, problem, plan, measured_path ? &measured : nullptr);
+  write_report(text, problem, plan, results_path ? &results : nullptr);
   write_file(report_path, text.str());
   out << "ladysmith: wrote report to " << report_path << "\n";
   return 0;

@@ -21,10 +21,12 @@ extern const SectionFormat plan_unfixed_section;
 Problem read_problem(const std::string& path);
 void write_problem(std::ostream& out, const Problem& problem);
 
-// A [measured] section on its own, in a file of the problem format
-std::vector<Measured> read_measured(const std::string& path);
+// The timed hops and step times of a pass: [measured], [steps] or both, in a file of the problem format
+RunResults read_results(const std::string& path);
 
 Plan read_plan(const std::string& path);
+// A plan chain's elements as indices into the problem
+std::vector<int> plan_order(const Problem& problem, const Plan& plan, const PlanChain& chain);
 void write_plan(std::ostream& out, const Plan& plan);
 
 Trace read_trace(const std::string& path);

@@ -100,6 +100,10 @@ struct CornerTiming {
   double hold = 0.0;
   int entry_leaf = -1;
   int exit_leaf = -1;
+  // arrivals of the edge opposite to the exit flop's launch edge, on which a lockup latch on its leaf opens
+  double opposite_early = 0.0;
+  double opposite_late = 0.0;
+  bool has_opposite = false;
   int line = 0;
 };
 
@@ -127,6 +131,16 @@ struct Measured {
   double hold = 0.0;
   double setup = 0.0;
   int line = 0;
+};
+
+struct StepTime {
+  std::string step;
+  double seconds = 0.0;
+};
+
+struct RunResults {
+  std::vector<Measured> measured;
+  std::vector<StepTime> steps;
 };
 
 struct Problem {

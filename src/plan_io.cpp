@@ -143,6 +143,20 @@ Plan read_plan(const std::string& path) {
   return plan;
 }
 
+std::vector<int> plan_order(const Problem& problem, const Plan& plan, const PlanChain& chain) {
+  std::vector<int> order;
+  for (const std::string& id : chain.elements) {
+    long long value = 0;
+    auto found = problem.element_index.end();
+    if (parse_integer(id, value)) found = problem.element_index.find(value);
+    if (found == problem.element_index.end()) {
+      throw InputError("plan names an unknown element " + id, file_line(plan.path, chain.line));
+    }
+    order.push_back(found->second);
+  }
+  return order;
+}
+
 void write_plan(std::ostream& out, const Plan& plan) {
   TableWriter writer(out, plan_format);
 

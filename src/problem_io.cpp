@@ -36,16 +36,36 @@ const SectionFormat timing_section{
     "timing",
     {"element", "corner", "entry_early", "entry_late", "exit_early", "exit_late", "clock_to_q", "setup", "hold",
      "entry_leaf", "exit_leaf"}};
+const SectionFormat opposite_edge_section{"opposite_edge", {"element", "corner", "early", "late"}};
 const SectionFormat clock_tree_section{
     "clock_tree", {"node", "parent", "fast_early", "fast_late", "slow_early", "slow_late"}};
 const SectionFormat room_section{"room", {"element", "free_sites"}};
 const SectionFormat delay_cells_section{"delay_cells", {"cell", "edge", "fast", "slow", "sites"}};
 const SectionFormat lockup_cells_section{"lockup_cells", {"cell", "edge", "fast", "slow", "sites"}};
 const SectionFormat measured_section{"measured", {"chain", "position", "hold", "setup"}};
+const SectionFormat steps_section{"steps", {"step", "seconds"}};
 
 const std::vector<SectionFormat> problem_sections{
-    design_section,     ports_section, obstacles_section,   elements_section,    chains_section,  timing_section,
-    clock_tree_section, room_section,  delay_cells_section, lockup_cells_section, measured_section};
+    design_section, ports_section, obstacles_section, elements_section, chains_section, timing_section,
+    opposite_edge_section, clock_tree_section, room_section, delay_cells_section, lockup_cells_section,
+    measured_section, steps_section};
+
+std::vector<Measured> read_measured_rows(const std::string& path, const Section& section) {
+  std::vector<Measured> measured;
+  for (const Row& row : section.rows) {
+    RowReader reader(path, row);
+    Measured entry;
+    entry.chain = reader.name(0);
+    long long position = reader.integer(1);
+    if (position < 0 || position > 100000000) reader.fail("hop position out of range");
+    entry.position = static_cast<int>(position);
+    entry.hold = reader.number(2);
+    entry.setup = reader.number(3);
+    entry.line = row.line;
+    measured.push_back(entry);
+  }
+  return measured;
+}
 
 void read_design(const std::string& path, const Section& section, Design& design) {
   for (const Row& row : section.rows) {
@@ -210,12 +230,28 @@ Problem read_problem(const std::string& path) {
     }
   }
 
+  auto corner_of = [](const RowReader& reader, const std::string& text) {
+    if (text == "fast") return static_cast<int>(fast);
+    if (text != "slow") reader.fail("corner must be 'fast' or 'slow'");
+    return static_cast<int>(slow);
+  };
+
   auto element_of = [&](const RowReader& reader, const std::string& text) {
     long long id = 0;
     if (!parse_integer(text, id)) reader.fail("cannot parse element id '" + text + "'");
     auto found = problem.element_index.find(id);
     if (found == problem.element_index.end()) reader.fail("unknown element " + text);
     return found->second;
+  };
+
+  // the element and corner of a [timing] or [opposite_edge] row, each given once
+  auto timing_of = [&](const RowReader& reader, bool CornerTiming::*given, const std::string& what) -> CornerTiming& {
+    const int element = element_of(reader, reader.text(0));
+    const int corner = corner_of(reader, reader.text(1));
+    CornerTiming& entry = problem.timing[element][corner];
+    if (entry.*given) reader.fail("repeated " + what + " of element " + reader.text(0) + " at " + reader.text(1));
+    entry.*given = true;
+    return entry;
   };
 
   if (const Section* chains = file.find("chains")) {
@@ -287,18 +323,7 @@ Problem read_problem(const std::string& path) {
   if (const Section* timing = file.find("timing")) {
     for (const Row& row : timing->rows) {
       RowReader reader(path, row);
-      int element = element_of(reader, reader.text(0));
-      int corner = 0;
-      if (reader.text(1) == "fast") {
-        corner = fast;
-      } else if (reader.text(1) == "slow") {
-        corner = slow;
-      } else {
-        reader.fail("corner must be 'fast' or 'slow'");
-      }
-      CornerTiming& entry = problem.timing[element][corner];
-      if (entry.present) reader.fail("repeated timing of element " + reader.text(0) + " at " + reader.text(1));
-      entry.present = true;
+      CornerTiming& entry = timing_of(reader, &CornerTiming::present, "timing");
       entry.entry_early = reader.number(2);
       entry.entry_late = reader.number(3);
       entry.exit_early = reader.number(4);
@@ -315,6 +340,23 @@ Problem read_problem(const std::string& path) {
         if (found == problem.clock_index.end()) reader.fail("unknown clock tree node " + reader.text(column));
         (column == 9 ? entry.entry_leaf : entry.exit_leaf) = found->second;
       }
+    }
+  }
+
+  // Without the section, or a row for an element, a latch is taken to open at the launch edge's arrivals.
+  for (auto& corners : problem.timing) {
+    for (CornerTiming& entry : corners) {
+      entry.opposite_early = entry.exit_early;
+      entry.opposite_late = entry.exit_late;
+    }
+  }
+  if (const Section* opposite = file.find("opposite_edge")) {
+    for (const Row& row : opposite->rows) {
+      RowReader reader(path, row);
+      CornerTiming& entry = timing_of(reader, &CornerTiming::has_opposite, "opposite edge");
+      entry.opposite_early = reader.number(2);
+      entry.opposite_late = reader.number(3);
+      if (entry.opposite_late < entry.opposite_early) reader.fail("late arrival below early arrival");
     }
   }
 
@@ -335,41 +377,26 @@ Problem read_problem(const std::string& path) {
   if (const Section* cells = file.find("delay_cells")) read_cells(path, *cells, false, problem.delay_cells);
   if (const Section* cells = file.find("lockup_cells")) read_cells(path, *cells, true, problem.lockup_cells);
 
-  if (const Section* measured = file.find("measured")) {
-    for (const Row& row : measured->rows) {
-      RowReader reader(path, row);
-      Measured entry;
-      entry.chain = reader.name(0);
-      long long position = reader.integer(1);
-      if (position < 0 || position > 100000000) reader.fail("hop position out of range");
-      entry.position = static_cast<int>(position);
-      entry.hold = reader.number(2);
-      entry.setup = reader.number(3);
-      entry.line = row.line;
-      problem.measured.push_back(entry);
-    }
-  }
+  if (const Section* measured = file.find("measured")) problem.measured = read_measured_rows(path, *measured);
   return problem;
 }
 
-std::vector<Measured> read_measured(const std::string& path) {
+RunResults read_results(const std::string& path) {
   TableFile file = read_table_file(path, problem_format, problem_sections);
-  const Section* section = file.find("measured");
-  if (!section) throw InputError("missing section [measured]", path);
-  std::vector<Measured> measured;
-  for (const Row& row : section->rows) {
-    RowReader reader(path, row);
-    Measured entry;
-    entry.chain = reader.name(0);
-    long long position = reader.integer(1);
-    if (position < 0 || position > 100000000) reader.fail("hop position out of range");
-    entry.position = static_cast<int>(position);
-    entry.hold = reader.number(2);
-    entry.setup = reader.number(3);
-    entry.line = row.line;
-    measured.push_back(entry);
+  const Section* measured = file.find("measured");
+  const Section* steps = file.find("steps");
+  if (!measured && !steps) throw InputError("missing section [measured] or [steps]", path);
+  RunResults results;
+  if (measured) results.measured = read_measured_rows(path, *measured);
+  if (steps) {
+    for (const Row& row : steps->rows) {
+      RowReader reader(path, row);
+      const double seconds = reader.number(1);
+      if (seconds < 0.0) reader.fail("negative step time");
+      results.steps.push_back({reader.name(0), seconds});
+    }
   }
-  return measured;
+  return results;
 }
 
 void write_problem(std::ostream& out, const Problem& problem) {
@@ -437,6 +464,18 @@ void write_problem(std::ostream& out, const Problem& problem) {
                     format_number(entry.exit_early), format_number(entry.exit_late),
                     format_number(entry.clock_to_q), format_number(entry.setup), format_number(entry.hold),
                     problem.clock_nodes[entry.entry_leaf].name, problem.clock_nodes[entry.exit_leaf].name});
+      }
+    }
+  }
+
+  if (problem.has("opposite_edge")) {
+    writer.section(opposite_edge_section);
+    for (size_t element = 0; element < problem.elements.size(); ++element) {
+      for (int corner : {fast, slow}) {
+        const CornerTiming& entry = problem.timing[element][corner];
+        if (!entry.has_opposite) continue;
+        writer.row({std::to_string(problem.elements[element].id), corner == fast ? "fast" : "slow",
+                    format_number(entry.opposite_early), format_number(entry.opposite_late)});
       }
     }
   }

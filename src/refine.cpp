@@ -85,6 +85,27 @@ std::string fixed_cause(const std::vector<CellType>& types, double shortfall, do
   return choose_cells(types, shortfall, setup, LLONG_MAX).found ? "no_room" : "hold_and_setup";
 }
 
+// A hop's place in its chain, its ends, edges and length
+PlanHop hop_header(const Problem& problem, const HopModel& model, const ChainInput& chain, const Port& scan_in,
+                   const Port& scan_out, int position, int from, int to) {
+  PlanHop hop;
+  hop.chain = chain.name;
+  hop.position = position;
+  hop.from = from < 0 ? chain.scan_in : std::to_string(problem.elements[from].id);
+  hop.to = to < 0 ? chain.scan_out : std::to_string(problem.elements[to].id);
+  if (from < 0) {
+    hop.edges = "in";
+    hop.length = model.in_length(scan_in, to);
+  } else if (to < 0) {
+    hop.edges = "out";
+    hop.length = model.out_length(from, scan_out);
+  } else {
+    hop.edges = hop_edges(problem.elements[from], problem.elements[to]);
+    hop.length = model.length(from, to);
+  }
+  return hop;
+}
+
 struct HopResult {
   Slack slack;
   const CellType* latch = nullptr;
@@ -291,21 +312,7 @@ void Refiner::plan_chain(const ChainInput& chain, const std::vector<int>& order,
     const HopResult& result = results[position];
     const int from = position == 0 ? -1 : order[position - 1];
     const int to = position == hops - 1 ? -1 : order[position];
-    PlanHop hop;
-    hop.chain = chain.name;
-    hop.position = position;
-    hop.from = from < 0 ? chain.scan_in : std::to_string(problem_.elements[from].id);
-    hop.to = to < 0 ? chain.scan_out : std::to_string(problem_.elements[to].id);
-    if (from < 0) {
-      hop.edges = "in";
-      hop.length = model_.in_length(*scan_in, to);
-    } else if (to < 0) {
-      hop.edges = "out";
-      hop.length = model_.out_length(from, *scan_out);
-    } else {
-      hop.edges = hop_edges(problem_.elements[from], problem_.elements[to]);
-      hop.length = model_.length(from, to);
-    }
+    PlanHop hop = hop_header(problem_, model_, chain, *scan_in, *scan_out, position, from, to);
     hop.hold = result.slack.hold;
     hop.setup = result.slack.setup;
     hop.status = result.status;
@@ -381,27 +388,13 @@ Plan second_round(const Problem& problem, const ObstacleMap& obstacles) {
       const int from = position == 0 ? -1 : order[position - 1];
       const int to = position == hops - 1 ? -1 : order[position];
       const Measured& timed = *measured.at({chain.name, position});
-      PlanHop hop;
-      hop.chain = chain.name;
-      hop.position = position;
-      hop.from = from < 0 ? chain.scan_in : std::to_string(problem.elements[from].id);
-      hop.to = to < 0 ? chain.scan_out : std::to_string(problem.elements[to].id);
-      if (from < 0) {
-        hop.edges = "in";
-        hop.length = model.in_length(*ports.at(chain.scan_in), to);
-      } else if (to < 0) {
-        hop.edges = "out";
-        hop.length = model.out_length(from, *ports.at(chain.scan_out));
-      } else {
-        const Element& launch = problem.elements[from];
-        const Element& capture = problem.elements[to];
-        if (launch.exit_edge == Edge::rise && capture.entry_edge == Edge::fall) {
-          throw InputError("rising-to-falling hop in the present chain",
-                           chain.name + " position " + std::to_string(position));
-        }
-        hop.edges = hop_edges(launch, capture);
-        hop.length = model.length(from, to);
+      if (from >= 0 && to >= 0 && problem.elements[from].exit_edge == Edge::rise &&
+          problem.elements[to].entry_edge == Edge::fall) {
+        throw InputError("rising-to-falling hop in the present chain",
+                         chain.name + " position " + std::to_string(position));
       }
+      PlanHop hop = hop_header(problem, model, chain, *ports.at(chain.scan_in), *ports.at(chain.scan_out), position,
+                               from, to);
       hop.hold = timed.hold;
       hop.setup = timed.setup;
 

@@ -9,6 +9,7 @@
 #include <string>
 
 #include "error.hpp"
+#include "formats.hpp"
 #include "geometry.hpp"
 #include "table_file.hpp"
 
@@ -47,30 +48,21 @@ std::string optional_text(const std::optional<double>& value) {
 
 }  // namespace
 
-void write_report(std::ostream& out, const Problem& problem, const Plan& plan, const std::vector<Measured>* measured) {
+void write_report(std::ostream& out, const Problem& problem, const Plan& plan, const RunResults* results) {
   const ObstacleMap obstacles(problem.obstacles);
   std::map<std::string, const Port*> ports;
   for (const Port& port : problem.ports) ports[port.name] = &port;
 
   std::map<std::pair<std::string, int>, const Measured*> timed;
-  if (measured) {
-    for (const Measured& entry : *measured) timed[{entry.chain, entry.position}] = &entry;
+  if (results) {
+    for (const Measured& entry : results->measured) timed[{entry.chain, entry.position}] = &entry;
   }
 
   // chains
   TextTable chains({"chain", "scan_in", "scan_out", "length", "runs", "wirelength", "bounding_box", "crossings"});
   int flops = 0, elements = 0;
   for (const PlanChain& chain : plan.chains) {
-    std::vector<int> order;
-    for (const std::string& id : chain.elements) {
-      long long value = 0;
-      auto found = problem.element_index.end();
-      if (parse_integer(id, value)) found = problem.element_index.find(value);
-      if (found == problem.element_index.end()) {
-        throw InputError("plan names an unknown element " + id, file_line(plan.path, chain.line));
-      }
-      order.push_back(found->second);
-    }
+    const std::vector<int> order = plan_order(problem, plan, chain);
     auto in = ports.find(chain.scan_in);
     auto out_port = ports.find(chain.scan_out);
     if (in == ports.end() || out_port == ports.end()) {
@@ -175,11 +167,20 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
               optional_text(error_hold), optional_text(error_setup)});
   }
 
+  // A row that names neither an element nor a port is a new cell placed beyond the legalizer's radius.
   TextTable unfixed({"chain", "position", "object", "cause"});
-  int unfixed_hops = 0, unfixed_flops = 0;
+  int unfixed_hops = 0, unfixed_flops = 0, displaced_cells = 0;
   for (const PlanUnfixed& entry : plan.unfixed) {
     unfixed.add({entry.chain, entry.position ? std::to_string(*entry.position) : "-", entry.object, entry.cause});
-    (entry.position ? unfixed_hops : unfixed_flops) += 1;
+    long long id = 0;
+    const bool element = parse_integer(entry.object, id) && problem.element_index.count(id);
+    if (!entry.position) {
+      ++unfixed_flops;
+    } else if (element || ports.count(entry.object)) {
+      ++unfixed_hops;
+    } else {
+      ++displaced_cells;
+    }
   }
 
   TextTable summary({"figure", "value"});
@@ -192,12 +193,16 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
   summary.add({"delay_cells", std::to_string(delay_cells)});
   summary.add({"unfixed_hops", std::to_string(unfixed_hops)});
   summary.add({"unfixed_chain_ends", std::to_string(unfixed_flops)});
+  summary.add({"displaced_cells", std::to_string(displaced_cells)});
   summary.add({"worst_predicted_hold", optional_text(worst_hold)});
   summary.add({"worst_predicted_setup", optional_text(worst_setup)});
   summary.add({"worst_timed_hold", optional_text(worst_timed_hold)});
   summary.add({"worst_timed_setup", optional_text(worst_timed_setup)});
   summary.add({"worst_model_error_hold", optional_text(worst_error_hold)});
   summary.add({"worst_model_error_setup", optional_text(worst_error_setup)});
+  if (results) {
+    for (const StepTime& step : results->steps) summary.add({step.step + "_seconds", format_number(step.seconds)});
+  }
 
   out << "Scan chain report of " << problem.design.block << "\n\n";
   chains.write(out, "chains");

@@ -7,6 +7,6 @@
 
 namespace ladysmith {
 
-void write_report(std::ostream& out, const Problem& problem, const Plan& plan, const std::vector<Measured>* measured);
+void write_report(std::ostream& out, const Problem& problem, const Plan& plan, const RunResults* results);
 
 }  // namespace ladysmith

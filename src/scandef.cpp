@@ -8,6 +8,7 @@
 #include <set>
 
 #include "error.hpp"
+#include "formats.hpp"
 #include "table_file.hpp"
 
 namespace ladysmith {
@@ -40,16 +41,7 @@ void write_scandef(std::ostream& out, const Problem& problem, const Plan& plan) 
   int scandef_chains = 0;
   for (const PlanChain& chain : plan.chains) {
     chain_names.insert(chain.name);
-    std::vector<int> order;
-    for (const std::string& id : chain.elements) {
-      long long value = 0;
-      auto found = problem.element_index.end();
-      if (parse_integer(id, value)) found = problem.element_index.find(value);
-      if (found == problem.element_index.end()) {
-        throw InputError("plan names an unknown element " + id, file_line(plan.path, chain.line));
-      }
-      order.push_back(found->second);
-    }
+    const std::vector<int> order = plan_order(problem, plan, chain);
 
     std::vector<Part> parts;
     for (size_t position = 0; position < order.size(); ++position) {

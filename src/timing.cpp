@@ -87,7 +87,9 @@ Slack HopModel::element_hop(int from, int to, double length) const {
   return slack;
 }
 
-// The worse of the two stages: launching flop into the latch beside it, and latch to the capturing element
+// The worse of the two stages: launching flop into the latch beside it, and latch to the capturing element. The
+// latch opens on the launch flop's opposite edge, whose arrival through the tree can differ from the launch edge's
+// by tens of ps, so both stages time that edge where the latch opens.
 Slack HopModel::latched_hop(int from, int to, double length, const CellType& latch) const {
   const double period = problem_.design.period;
   const CornerTiming& a_fast = problem_.timing[from][fast];
@@ -99,13 +101,14 @@ Slack HopModel::latched_hop(int from, int to, double length, const CellType& lat
   Slack into_latch;
   into_latch.hold = a_fast.exit_early + a_fast.clock_to_q - a_fast.exit_late +
                     credit(fast, a_fast.exit_leaf, a_fast.exit_leaf) - design.hold_margin;
-  into_latch.setup = period / 2 + a_slow.exit_early - a_slow.exit_late - a_slow.clock_to_q +
+  into_latch.setup = period / 2 + a_slow.opposite_early - a_slow.exit_late - a_slow.clock_to_q +
                      credit(slow, a_slow.exit_leaf, a_slow.exit_leaf) - design.setup_margin;
 
   Slack out_of_latch;
-  out_of_latch.hold = period / 2 + a_fast.exit_early + latch.delay[fast] + wire(fast, length) - b_fast.entry_late -
-                      b_fast.hold + credit(fast, a_fast.exit_leaf, b_fast.entry_leaf) - design.hold_margin;
-  out_of_latch.setup = period / 2 + b_slow.entry_early - b_slow.setup - a_slow.exit_late - latch.delay[slow] -
+  out_of_latch.hold = period / 2 + a_fast.opposite_early + latch.delay[fast] + wire(fast, length) -
+                      b_fast.entry_late - b_fast.hold + credit(fast, a_fast.exit_leaf, b_fast.entry_leaf) -
+                      design.hold_margin;
+  out_of_latch.setup = period / 2 + b_slow.entry_early - b_slow.setup - a_slow.opposite_late - latch.delay[slow] -
                        wire(slow, length) + credit(slow, a_slow.exit_leaf, b_slow.entry_leaf) - design.setup_margin;
   return {std::min(into_latch.hold, out_of_latch.hold), std::min(into_latch.setup, out_of_latch.setup)};
 }

@@ -31,18 +31,14 @@ proc report_scan_chains {args} {
   ladysmith::write_report [lindex $args 0]
 }
 
-proc ladysmith::last_run {} {
-  variable last_run
-  if {$last_run eq ""} {
-    fail "no scan pass has run in this session" "form_scan_chains or refine_scan_chains"
-  }
-  return $last_run
-}
-
 proc ladysmith::write_scandef_file {path} {
   check_output_path $path
-  set run [last_run]
-  run_core scandef [dict get $run problem] [dict get $run scandef_plan] [file normalize $path]
+  set work [make_work_dir write_scandef]
+  in_work $work {
+    lassign [run_files $work] problem plan
+    run_core scandef $problem $plan [file normalize $path]
+  }
+  close_work $work
 }
 
 proc ladysmith::read_scandef_file {path} {
@@ -51,30 +47,22 @@ proc ladysmith::read_scandef_file {path} {
     fail "SCANDEF not readable" $path
   }
   set work [make_work_dir read_scandef]
-  run_core read_scandef [file normalize $path] [file join $work scandef.plan]
-  read_plan [file join $work scandef.plan]
-  file delete -force $work
+  in_work $work {
+    run_core read_scandef [file normalize $path] [file join $work scandef.plan]
+    read_plan [file join $work scandef.plan]
+  }
+  close_work $work
   set scandef_file [file normalize $path]
   message "read SCANDEF $path"
 }
 
-# core report, then step times
 proc ladysmith::write_report {path} {
   check_output_path $path
-  set run [last_run]
-  set arguments [list [dict get $run problem] [dict get $run scandef_plan]]
-  if {[dict get $run measured] ne ""} {
-    lappend arguments [dict get $run measured]
+  set work [make_work_dir report]
+  in_work $work {
+    run_core report {*}[run_files $work] [file normalize $path]
   }
-  run_core report {*}$arguments [file normalize $path]
-  set channel [open $path a]
-  puts $channel ""
-  puts $channel "steps"
-  puts $channel "step\tseconds"
-  foreach {step milliseconds} [dict get $run steps] {
-    puts $channel "$step\t[format %.1f [expr {$milliseconds / 1000.0}]]"
-  }
-  close $channel
+  close_work $work
 }
 
 proc ladysmith::check_chains {options} {
@@ -91,88 +79,90 @@ proc ladysmith::check_chains {options} {
   check_integer -chains $chains 1
   set libraries [corner_libs [option $options -slow_libs] [option $options -fast_libs]]
 
-  # netlist trace
   set gathered [gather_flops [option $options -exclude [stored_exclude]]]
   set flops [dict get $gathered scannable]
   set scannable_set [dict create]
   foreach flop $flops {
     dict set scannable_set $flop 1
   }
-  set scandef_plan [file join [make_work_dir check] scandef.plan]
-  run_core read_scandef [file normalize $scandef] $scandef_plan
-  set scan_out_ports {}
-  foreach row [dict get [read_plan $scandef_plan] chains] {
-    lappend scan_out_ports [dict get $row scan_out]
-  }
-  file delete -force [file dirname $scandef_plan]
-  set traced [trace_chains $scannable_set $scan_out_ports]
-  set instances $flops
-  set notes {}
-  foreach chain $traced {
-    set stages [dict get $chain items]
-    if {[dict exists $chain tail_passed]} {
-      lappend stages [list [dict get $chain scan_out] port [dict get $chain tail_passed]]
+  set work [make_work_dir check]
+  in_work $work {
+    set scandef_plan [file join $work scandef.plan]
+    run_core read_scandef [file normalize $scandef] $scandef_plan
+    set scan_out_ports {}
+    foreach row [dict get [read_plan $scandef_plan] chains] {
+      lappend scan_out_ports [dict get $row scan_out]
     }
-    foreach item $stages {
-      lassign $item name role passed
-      if {$role eq "lockup"} {
-        lappend instances $name
+
+    # netlist trace
+    set traced [trace_chains $scannable_set $scan_out_ports]
+    set instances $flops
+    set notes {}
+    foreach chain $traced {
+      set stages [dict get $chain items]
+      if {[dict exists $chain tail_passed]} {
+        lappend stages [list [dict get $chain scan_out] port [dict get $chain tail_passed]]
       }
-      foreach pass_name $passed {
-        if {[liberty_kind [[[find_inst $pass_name] getMaster] getName]] eq "inverter"} {
-          lappend notes "inverter $pass_name before $name on the chain from [dict get $chain scan_in]"
+      foreach item $stages {
+        lassign $item name role passed
+        if {$role eq "lockup"} {
+          lappend instances $name
+        }
+        foreach pass_name $passed {
+          if {[liberty_kind [[[find_inst $pass_name] getMaster] getName]] eq "inverter"} {
+            lappend notes "inverter $pass_name before $name on the chain from [dict get $chain scan_in]"
+          }
         }
       }
     }
-  }
 
-  # domains and edges
-  set work [make_work_dir check]
-  set database [save_design $work]
-  set classes [classify $work $database $sdc $libraries [lsort -unique $instances] 0]
+    # domains and edges
+    set database [save_design $work]
+    set classes [classify $work $database $sdc $libraries [lsort -unique $instances] 0]
 
-  # trace file
-  set lines [list "ladysmith_scan_trace\t1" {[trace]} [join {scan_in position instance cell role edge domain} "\t"]]
-  set problems {}
-  foreach chain $traced {
-    set position 0
-    foreach item [dict get $chain items] {
-      lassign $item name role
-      lassign [dict get $classes $name] domain edge
-      lappend lines [join [list [dict get $chain scan_in] $position $name \
-                             [[[find_inst $name] getMaster] getName] $role $edge $domain] "\t"]
-      incr position
+    # trace file
+    set lines [list "ladysmith_scan_trace\t1" {[trace]} [join {scan_in position instance cell role edge domain} "\t"]]
+    set problems {}
+    foreach chain $traced {
+      set position 0
+      foreach item [dict get $chain items] {
+        lassign $item name role
+        lassign [dict get $classes $name] domain edge
+        lappend lines [join [list [dict get $chain scan_in] $position $name \
+                               [[[find_inst $name] getMaster] getName] $role $edge $domain] "\t"]
+        incr position
+      }
+      if {[dict get $chain scan_out] ne ""} {
+        lappend lines [join [list [dict get $chain scan_in] $position - [dict get $chain scan_out] end - -] "\t"]
+      }
+      if {[dict get $chain problem] ne ""} {
+        lappend problems "[dict get $chain scan_in]: [dict get $chain problem]"
+      }
     }
-    if {[dict get $chain scan_out] ne ""} {
-      lappend lines [join [list [dict get $chain scan_in] $position - [dict get $chain scan_out] end - -] "\t"]
+    lappend lines {[scannable]} [join {instance edge domain} "\t"]
+    foreach flop $flops {
+      lassign [dict get $classes $flop] domain edge
+      lappend lines [join [list $flop $edge $domain] "\t"]
     }
-    if {[dict get $chain problem] ne ""} {
-      lappend problems "[dict get $chain scan_in]: [dict get $chain problem]"
-    }
-  }
-  lappend lines {[scannable]} [join {instance edge domain} "\t"]
-  foreach flop $flops {
-    lassign [dict get $classes $flop] domain edge
-    lappend lines [join [list $flop $edge $domain] "\t"]
-  }
-  set trace_path [file join $work check.trace]
-  write_text $trace_path [join $lines "\n"]\n
+    set trace_path [file join $work check.trace]
+    write_text $trace_path [join $lines "\n"]\n
 
-  foreach note $notes {
-    message "note: $note (the chain's parity changes)"
+    foreach note $notes {
+      message "note: $note (the chain's parity changes)"
+    }
+    foreach problem $problems {
+      message "trace: $problem"
+    }
+    if {[catch {run_core check $trace_path $scandef $chains} result]} {
+      error "ladysmith: error: scan chains differ from the SCANDEF: $result"
+    }
+    if {$result ne ""} {
+      puts $result
+    }
+    if {[llength $problems] > 0} {
+      fail "scan chain trace broken" [lindex $problems 0]
+    }
   }
-  foreach problem $problems {
-    message "trace: $problem"
-  }
-  if {[catch {run_core check $trace_path $scandef $chains} result]} {
-    error "ladysmith: error: scan chains differ from the SCANDEF: $result"
-  }
-  if {$result ne ""} {
-    puts $result
-  }
-  if {[llength $problems] > 0} {
-    fail "scan chain trace broken" [lindex $problems 0]
-  }
-  file delete -force $work
+  close_work $work
   message "[llength $traced] chains of [llength $flops] flops match $scandef"
 }

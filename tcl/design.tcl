@@ -290,12 +290,30 @@ proc ladysmith::scan_in_net {port_name} {
   return $net
 }
 
-# pin feeding a scan_out port
-proc ladysmith::scan_out_feed {port_name} {
-  set bterm [find_port $port_name OUTPUT]
-  set net [$bterm getNet]
-  set feed [list port $bterm]
-  for {set depth 0} {$depth < 8 && $net ne "NULL" && $net ne ""} {incr depth} {
+# Where a hop's last net must arrive. A free flop takes it on its own SI. The SI of a dont-touch flop and a
+# scan_out port keep their nets, so the hop takes the input of the buffer that already feeds them (iterm), or
+# else drives their net through a new buffer (net, or port for a port with no net yet).
+proc ladysmith::hop_feed {receiver} {
+  lassign $receiver kind name
+  if {$kind eq "si"} {
+    set inst [find_inst $name]
+    set si [iterm $inst SI]
+    if {![$inst isDoNotTouch]} {
+      return [list iterm $si]
+    }
+    return [load_feed [net_of $si]]
+  }
+  set bterm [find_port $name OUTPUT]
+  if {[$bterm getNet] eq "NULL"} {
+    return [list port $bterm]
+  }
+  return [load_feed [$bterm getNet]]
+}
+
+# through single-load buffers towards the driver
+proc ladysmith::load_feed {net} {
+  set feed [list net $net]
+  for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq ""} {
       break
@@ -306,9 +324,21 @@ proc ladysmith::scan_out_feed {port_name} {
     }
     set input [iterm $inst [lindex [signal_mterms [$inst getMaster] INPUT] 0]]
     set feed [list iterm $input]
-    set net [$input getNet]
+    set net [net_of $input]
   }
   return $feed
+}
+
+# net a feed takes its signal from now
+proc ladysmith::feed_net {feed} {
+  lassign $feed kind object
+  if {$kind eq "iterm"} {
+    return [net_of $object]
+  }
+  if {$kind eq "net"} {
+    return $object
+  }
+  return ""
 }
 
 # next scan inputs, through buffers

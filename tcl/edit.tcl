@@ -2,12 +2,31 @@
 
 namespace eval ladysmith {
   variable changes {}
+  variable touched_nets {}
   variable net_count 0
 }
 
-proc ladysmith::start_changes {} {
+# Runs the edits of a pass, after every input check has passed. A failure inside still leaves the edits made so
+# far in the design, so the change list is written and the message says so.
+proc ladysmith::apply_edits {options command_name script} {
   variable changes
+  variable touched_nets
   set changes {}
+  set touched_nets [dict create]
+  set status [catch {uplevel 1 $script} message]
+  if {[llength $changes] > 0} {
+    refresh_timer
+  }
+  if {[option $options -change_list] ne "" && (!$status || [llength $changes] > 0)} {
+    write_changes [option $options -change_list] $command_name
+  }
+  if {$status && [llength $changes] > 0} {
+    error "ladysmith: error: $command_name stopped after editing the design, whose edits so far stand in it\
+      and in the change list: $message"
+  }
+  if {$status} {
+    error $message
+  }
 }
 
 # Every edit is one self-contained odb command on $block and $db, so the change list replays as it stands.
@@ -15,6 +34,39 @@ proc ladysmith::change {command} {
   variable changes
   lappend changes $command
   apply {{block db ladysmith_command} {eval $ladysmith_command}} [block] [ord::get_db] $command
+}
+
+# The session's timer must see the edited design as a fresh session would. Where parasitics were estimated, the
+# edited nets get theirs again. OpenSTA also keeps the when-conditions of a cell's timing arcs that it found with a
+# tied input after the input moves to a live net, so a scan flop keeps the D hold time of SI at 0. Removing a case
+# value from a port that holds none makes it propagate every constant again and recompute every delay.
+proc ladysmith::refresh_timer {} {
+  variable touched_nets
+  if {[est::have_estimated_parasitics]} {
+    foreach name [dict keys $touched_nets] {
+      if {[[block] findNet $name] ne "NULL"} {
+        set net [sta::find_net $name]
+        if {$net eq "NULL" || $net eq ""} {
+          fail "timer does not know an edited net" $name
+        }
+        est::estimate_parasitic_net $net
+      }
+    }
+  }
+  foreach bterm [[block] getBTerms] {
+    set pin [sta::find_pin [$bterm getName]]
+    if {$pin ne "NULL" && $pin ne "" && [sta::pin_case_logic_value $pin] eq "X"} {
+      sta::unset_case_analysis_cmd $pin
+      return
+    }
+  }
+}
+
+proc ladysmith::touch_net {net} {
+  variable touched_nets
+  if {$net ne "" && $net ne "NULL"} {
+    dict set touched_nets [$net getName] 1
+  }
 }
 
 proc ladysmith::write_changes {path command_name} {
@@ -60,14 +112,17 @@ proc ladysmith::make_net {name} {
 
 proc ladysmith::connect_term {inst_name term net_name} {
   change "\[\[\$block findInst [quote $inst_name]\] findITerm [quote $term]\] connect \[\$block findNet [quote $net_name]\]"
+  touch_net [[block] findNet $net_name]
 }
 
 proc ladysmith::disconnect_term {inst_name term} {
+  touch_net [[[[block] findInst $inst_name] findITerm $term] getNet]
   change "\[\[\$block findInst [quote $inst_name]\] findITerm [quote $term]\] disconnect"
 }
 
 proc ladysmith::connect_port {port_name net_name} {
   change "\[\$block findBTerm [quote $port_name]\] connect \[\$block findNet [quote $net_name]\]"
+  touch_net [[block] findNet $net_name]
 }
 
 proc ladysmith::make_inst {name master_name x y} {
@@ -81,6 +136,9 @@ proc ladysmith::place_inst_at {name x y} {
 }
 
 proc ladysmith::delete_inst {name} {
+  foreach iterm [[[block] findInst $name] getITerms] {
+    touch_net [$iterm getNet]
+  }
   change "odb::dbInst_destroy \[\$block findInst [quote $name]\]"
 }
 
@@ -116,14 +174,14 @@ proc ladysmith::output_net {inst_name term} {
   return $name
 }
 
-# unloaded nets and their drivers
+# Unloaded nets and their drivers go, except what is dont-touch, which stays as the user left it.
 proc ladysmith::sweep_nets {names} {
   set pending $names
   while {[llength $pending] > 0} {
     set name [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set net [[block] findNet $name]
-    if {$net eq "NULL" || [net_load_count $net] > 0 || [llength [$net getBTerms]] > 0} {
+    if {$net eq "NULL" || [net_load_count $net] > 0 || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]} {
       continue
     }
     set driver [net_driver $net]
@@ -132,6 +190,9 @@ proc ladysmith::sweep_nets {names} {
       continue
     }
     set inst [$driver getInst]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     set inst_name [$inst getName]
     set kind [liberty_kind [[$inst getMaster] getName]]
     if {[is_constant_driver $inst]} {
@@ -154,7 +215,7 @@ proc ladysmith::sweep_nets {names} {
   }
 }
 
-proc ladysmith::port_buffer_master {} {
+proc ladysmith::buffer_master {} {
   set db [ord::get_db]
   if {[info exists ::env(MIN_BUF_CELL_AND_PORTS)]} {
     set name [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
@@ -169,53 +230,63 @@ proc ladysmith::port_buffer_master {} {
       }
     }
   }
-  fail "no buffer cell for the scan_out port (set MIN_BUF_CELL_AND_PORTS)" "BUFx2"
+  fail "no buffer cell for a scan_out port or a dont-touch scan input (set MIN_BUF_CELL_AND_PORTS)" "BUFx2"
 }
 
-# scan_out port driver
-proc ladysmith::drive_scan_out {port_name net_name} {
-  lassign [scan_out_feed $port_name] kind object
+# Brings a hop's net to its receiver, returning the net left. A receiver whose own net must stay gets a buffer
+# that drives that net in place of its tie cell.
+proc ladysmith::drive_feed {receiver net_name} {
+  set feed [hop_feed $receiver]
+  lassign $feed kind object
   if {$kind eq "iterm"} {
-    set inst_name [[$object getInst] getName]
-    return [move_term $inst_name [[$object getMTerm] getName] $net_name]
+    return [move_term [[$object getInst] getName] [[$object getMTerm] getName] $net_name]
   }
-  set bterm $object
-  set port_net [$bterm getNet]
-  set swept {}
-  if {$port_net eq "NULL"} {
-    make_net $port_name
-    connect_port $port_name $port_name
-    set port_net_name $port_name
+  lassign $receiver receiver_kind receiver_name
+  if {$kind eq "port"} {
+    make_net $receiver_name
+    connect_port $receiver_name $receiver_name
+    set target $receiver_name
   } else {
-    set port_net_name [$port_net getName]
-    set driver [net_driver $port_net]
+    set target [$object getName]
+    if {$target eq $net_name} {
+      return ""
+    }
+    set driver [net_driver $object]
     if {$driver ne ""} {
       set driver_inst [$driver getInst]
+      if {![is_constant_driver $driver_inst]} {
+        fail "scan load is driven by logic, not a tie cell" "$target"
+      }
       disconnect_term [$driver_inst getName] [[$driver getMTerm] getName]
-      if {[is_constant_driver $driver_inst]} {
-        set idle 1
-        foreach iterm [$driver_inst getITerms] {
-          if {[$iterm isOutputSignal] && [net_of $iterm] ne ""} {
-            set idle 0
-          }
+      set idle 1
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isOutputSignal] && [net_of $iterm] ne ""} {
+          set idle 0
         }
-        if {$idle} {
-          delete_inst [$driver_inst getName]
-        }
+      }
+      if {$idle && ![$driver_inst isDoNotTouch]} {
+        delete_inst [$driver_inst getName]
       }
     }
   }
-  set master_name [port_buffer_master]
+
+  # buffer beside the port or the scan input
+  set master_name [buffer_master]
   set master [[ord::get_db] findMaster $master_name]
-  set buffer_name [new_inst_name ladysmith_scan_out_buffer]
-  lassign [port_xy $bterm] x y
+  if {$receiver_kind eq "port"} {
+    set buffer_name [new_inst_name ladysmith_scan_out_buffer]
+    lassign [port_xy [find_port $receiver_name OUTPUT]] x y
+  } else {
+    set buffer_name [new_inst_name ladysmith_scan_entry_buffer]
+    lassign [pin_xy [iterm [find_inst $receiver_name] SI]] x y
+  }
   set core [[block] getCoreArea]
   set dbu [dbu]
   set x [expr {min(max(round($x * $dbu), [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max(round($y * $dbu), [$core yMin]), [$core yMax] - [$master getHeight])}]
   make_inst $buffer_name $master_name $x $y
   connect_term $buffer_name [lindex [signal_mterms $master INPUT] 0] $net_name
-  connect_term $buffer_name [lindex [signal_mterms $master OUTPUT] 0] $port_net_name
+  connect_term $buffer_name [lindex [signal_mterms $master OUTPUT] 0] $target
   return ""
 }
 

@@ -2,18 +2,20 @@
 
 namespace eval ladysmith {
   variable problem_columns {
-    ports        {name direction pair x y delay_min delay_max}
-    obstacles    {name llx lly urx ury}
-    elements     {id members rigid entry_term exit_term entry_x entry_y exit_x exit_y
-                  entry_domain entry_edge exit_domain exit_edge dont_touch_net}
-    chains       {chain scan_in scan_out elements}
-    timing       {element corner entry_early entry_late exit_early exit_late clock_to_q setup hold
-                  entry_leaf exit_leaf}
-    clock_tree   {node parent fast_early fast_late slow_early slow_late}
-    room         {element free_sites}
-    delay_cells  {cell edge fast slow sites}
-    lockup_cells {cell edge fast slow sites}
-    measured     {chain position hold setup}
+    ports         {name direction pair x y delay_min delay_max}
+    obstacles     {name llx lly urx ury}
+    elements      {id members rigid entry_term exit_term entry_x entry_y exit_x exit_y
+                   entry_domain entry_edge exit_domain exit_edge dont_touch_net}
+    chains        {chain scan_in scan_out elements}
+    timing        {element corner entry_early entry_late exit_early exit_late clock_to_q setup hold
+                   entry_leaf exit_leaf}
+    opposite_edge {element corner early late}
+    clock_tree    {node parent fast_early fast_late slow_early slow_late}
+    room          {element free_sites}
+    delay_cells   {cell edge fast slow sites}
+    lockup_cells  {cell edge fast slow sites}
+    measured      {chain position hold setup}
+    steps         {step seconds}
   }
   variable plan_columns {
     chains  {chain scan_in scan_out length elements}

@@ -123,12 +123,23 @@ proc ladysmith::port_rows {scan_in scan_out delays} {
   return $rows
 }
 
-# tied scan inputs, idle ports
-proc ladysmith::check_unstitched {flops scan_in scan_out} {
+# Scan inputs must be tied, or driven by the previous member of their segment, which keeps that hop as it is.
+proc ladysmith::check_unstitched {flops segments scan_in scan_out} {
+  set previous_of [dict create]
+  foreach segment $segments {
+    set members [dict get $segment members]
+    foreach previous [lrange $members 0 end-1] member [lrange $members 1 end] {
+      dict set previous_of $member $previous
+    }
+  }
   set tied [dict create]
   foreach flop $flops {
     set net [net_of [iterm [find_inst $flop] SI]]
     if {$net eq ""} {
+      continue
+    }
+    if {[dict exists $previous_of $flop]
+        && [net_of [iterm [find_inst [dict get $previous_of $flop]] QN]] eq $net} {
       continue
     }
     set name [$net getName]
@@ -147,20 +158,13 @@ proc ladysmith::check_unstitched {flops scan_in scan_out} {
     }
   }
   foreach port $scan_out {
-    lassign [scan_out_feed $port] kind object
-    if {$kind eq "iterm"} {
-      set net [net_of $object]
-    } else {
-      set net [$object getNet]
-      if {$net eq "NULL"} {
-        set net ""
-      }
-      if {$net ne "" && [net_load_count $net] > 1} {
-        fail "scan_out port net has other loads" $port
-      }
-    }
+    set feed [hop_feed [list port $port]]
+    set net [feed_net $feed]
     if {$net eq ""} {
       continue
+    }
+    if {[lindex $feed 0] eq "net" && [net_load_count $net] > 1} {
+      fail "scan_out port net has other loads" $port
     }
     set driver [net_driver $net]
     if {[driven_by_port $net] || ($driver ne "" && ![is_constant_driver [$driver getInst]])} {
@@ -228,12 +232,7 @@ proc ladysmith::wire_hop {driver_net receiver {lockup ""} {delays {}}} {
     lappend left {*}[move_term $delay [lindex [signal_mterms $master INPUT] 0] $net]
     set net [output_net $delay [lindex [signal_mterms $master OUTPUT] 0]]
   }
-  lassign $receiver kind name
-  if {$kind eq "si"} {
-    lappend left {*}[move_term $name SI $net]
-  } else {
-    lappend left {*}[drive_scan_out $name $net]
-  }
+  lappend left {*}[drive_feed $receiver $net]
   return [lsearch -all -inline -not -exact $left ""]
 }
 
@@ -247,32 +246,117 @@ proc ladysmith::head_net {port} {
   return $port
 }
 
-# chain wiring, segment hops included
-proc ladysmith::wire_chains {chains elements {hop_cells {}}} {
-  set left {}
+# Every hop of the planned chains, segment hops included, as {driver receiver key}. The driver is a scan_in port
+# or a flop's QN, the receiver a flop's SI or a scan_out port, and the key names the hop for its planned cells.
+proc ladysmith::chain_hops {chains elements} {
+  set hops {}
   foreach chain $chains {
     set chain_name [dict get $chain chain]
-    set driver [head_net [dict get $chain scan_in]]
+    set driver [list port [dict get $chain scan_in]]
     set position 0
     foreach id [dict get $chain elements] {
-      set element [lindex $elements $id]
-      set members [dict get $element members]
-      lassign [lookup $hop_cells $chain_name,$position {{} {}}] lockup delays
-      lappend left {*}[wire_hop $driver [list si [lindex $members 0]] $lockup $delays]
+      set members [dict get [lindex $elements $id] members]
+      lappend hops [list $driver [list si [lindex $members 0]] $chain_name,$position]
       foreach previous [lrange $members 0 end-1] member [lrange $members 1 end] {
-        lappend left {*}[wire_hop [output_net $previous QN] [list si $member]]
+        lappend hops [list [list flop $previous] [list si $member] ""]
       }
-      set driver [output_net [lindex $members end] QN]
+      set driver [list flop [lindex $members end]]
       incr position
     }
-    lassign [lookup $hop_cells $chain_name,$position {{} {}}] lockup delays
-    lappend left {*}[wire_hop $driver [list port [dict get $chain scan_out]] $lockup $delays]
+    lappend hops [list $driver [list port [dict get $chain scan_out]] $chain_name,$position]
+  }
+  return $hops
+}
+
+proc ladysmith::wire_chains {chains elements {hop_cells {}}} {
+  set left {}
+  foreach hop [chain_hops $chains $elements] {
+    lassign $hop driver receiver key
+    lassign [lookup $hop_cells $key {{} {}}] lockup delays
+    lassign $driver kind name
+    set net [expr {$kind eq "port" ? [head_net $name] : [output_net $name QN]}]
+    lappend left {*}[wire_hop $net $receiver $lockup $delays]
   }
   sweep_nets [lsort -unique $left]
 }
 
+# ODB refuses to move a pin of a dont-touch instance or to change a dont-touch net, and a user's dont-touch is
+# never cleared here. A hop that would need such an edit stops the pass before any edit. A hop already in place,
+# such as one inside a pre-stitched segment, needs no edit and passes.
+proc ladysmith::check_hop_nets {chains elements {cells_on {}}} {
+  set scannable [dict create]
+  foreach element $elements {
+    foreach member [dict get $element members] {
+      dict set scannable $member 1
+    }
+  }
+  foreach hop [chain_hops $chains $elements] {
+    lassign $hop driver receiver key
+    lassign $driver driver_kind driver_name
+    lassign $receiver receiver_kind receiver_name
+    set label "hop from $driver_name to $receiver_name"
+    if {$driver_kind eq "port"} {
+      set net [scan_in_net $driver_name]
+    } else {
+      set inst [find_inst $driver_name]
+      set net [net_of [iterm $inst QN]]
+      if {$net eq "" && [$inst isDoNotTouch]} {
+        fail "scan output of a dont-touch flop is unconnected ($label)" $driver_name/QN
+      }
+    }
+    set feed [hop_feed $receiver]
+    set fed [feed_net $feed]
+    if {$net ne "" && $fed ne "" && [$fed getName] eq [$net getName] && ![dict exists $cells_on $key]} {
+      continue
+    }
+    if {$net ne "" && [$net isDoNotTouch]} {
+      fail "hop would connect to a dont-touch net ($label)" [$net getName]
+    }
+    lassign $feed kind object
+    if {$kind eq "iterm"} {
+      set pin "[[$object getInst] getName]/[[$object getMTerm] getName]"
+      if {[[$object getInst] isDoNotTouch]} {
+        fail "hop would move a pin of a dont-touch instance ($label)" $pin
+      }
+      set old [net_of $object]
+      if {$old ne "" && [$old isDoNotTouch]} {
+        fail "hop would move a pin off a dont-touch net ([$old getName], $label)" $pin
+      }
+    } elseif {$kind eq "net"} {
+      if {$object eq ""} {
+        fail "scan input of a dont-touch flop is unconnected ($label)" $receiver_name/SI
+      }
+      set target [$object getName]
+      if {[$object isDoNotTouch]} {
+        fail "hop would drive a dont-touch net ($label)" $target
+      }
+      set tie [net_driver $object]
+      if {[driven_by_port $object] || ($tie ne "" && ![is_constant_driver [$tie getInst]])} {
+        fail "net of a dont-touch scan input or a scan_out port is driven by logic ($label)" $target
+      }
+      if {$tie ne "" && [[$tie getInst] isDoNotTouch]} {
+        fail "tie cell to replace is dont-touch ($label)" [[$tie getInst] getName]
+      }
+      foreach load [$object getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        set load_name [$load_inst getName]
+        if {$receiver_kind eq "si" && $load_name eq $receiver_name} {
+          continue
+        }
+        if {[[$load getMTerm] getName] ne "SI" || ![dict exists $scannable $load_name] || [$load_inst isDoNotTouch]} {
+          fail "net that the hop must drive also feeds other logic ($label)" "$target: $load_name"
+        }
+      }
+    }
+  }
+}
+
 proc ladysmith::form_pass {options} {
   set started [clock milliseconds]
+  set timer [start_steps {gather timer_reads core apply}]
   set block [block]
   set chains [required $options -chains]
   check_integer -chains $chains 1
@@ -325,49 +409,45 @@ proc ladysmith::form_pass {options} {
   }
   check_segments $segments $scannable_set [dict get $gathered excluded]
   check_scan_enable $flops $scan_enable
-  check_unstitched $flops $scan_in $scan_out
+  check_unstitched $flops $segments $scan_in $scan_out
 
-  # shift domains
+  lap timer gather
+
   set work [start_work form]
-  set database [save_design $work]
-  set classes [classify $work $database $sdc $libraries $flops 0]
-  set elements [build_elements $flops $segments $classes $chains]
-  set classified [clock milliseconds]
+  in_work $work {
+    # shift domains
+    set database [save_design $work]
+    set classes [classify $work $database $sdc $libraries $flops 0]
+    lap timer timer_reads
+    set elements [build_elements $flops $segments $classes $chains]
+    lap timer gather
 
-  # core plan
-  set ports [port_rows $scan_in $scan_out {}]
-  set problem [dict create \
-    design [dict create block [$block getName] pass form chains $chains seed $seed] \
-    ports $ports obstacles [obstacles] elements [element_rows $elements]]
-  set problem_path [file join $work form.problem]
-  set plan_path [file join $work form.plan]
-  write_problem $problem_path $problem
-  run_core plan $problem_path $plan_path
-  set plan [read_plan $plan_path]
-  set plan_chains [check_plan_chains $plan $plan_path $elements $ports $chains]
-  set planned [clock milliseconds]
+    # core plan
+    set ports [port_rows $scan_in $scan_out {}]
+    set problem [dict create \
+      design [dict create block [$block getName] pass form chains $chains seed $seed] \
+      ports $ports obstacles [obstacles] elements [element_rows $elements]]
+    set problem_path [file join $work form.problem]
+    set plan_path [file join $work form.plan]
+    write_problem $problem_path $problem
+    run_core plan $problem_path $plan_path
+    set plan [read_plan $plan_path]
+    set plan_chains [check_plan_chains $plan $plan_path $elements $ports $chains]
+    check_hop_nets $plan_chains $elements
+    lap timer core
 
-  # netlist edits
-  start_changes
-  wire_chains $plan_chains $elements
-  store_segments $segments
-  store_exclude $exclude
-  store_scan_ports $scan_in $scan_out
-  if {[option $options -change_list] ne ""} {
-    write_changes [option $options -change_list] form_scan_chains
-  }
-  set applied [clock milliseconds]
+    # netlist edits
+    apply_edits $options form_scan_chains {
+      wire_chains $plan_chains $elements
+      store_segments $segments
+      store_exclude $exclude
+      store_scan_ports $scan_in $scan_out
+    }
+    lap timer apply
 
-  finish_work $work
-  variable last_run
-  set last_run [dict create work $work problem $problem_path plan $plan_path scandef_plan $plan_path measured "" \
-    steps [list classify [expr {$classified - $started}] plan [expr {$planned - $classified}] \
-             apply [expr {$applied - $planned}]]]
-  if {[option $options -scandef] ne ""} {
-    write_scandef_file [option $options -scandef]
+    keep_run $work form $problem_path $plan_path $chains $timer
   }
-  if {[option $options -report] ne ""} {
-    write_report [option $options -report]
-  }
+  close_work $work
+  write_outputs $options
   message "formed $chains chains of [llength $flops] flops in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 }

@@ -108,22 +108,15 @@ proc ladysmith::write_text {path text} {
   close $channel
 }
 
-# Each pass keeps its folder for write_scandef and report_scan_chains until the next pass starts.
+# work folders
 proc ladysmith::start_work {command} {
   variable last_run
-  if {$last_run ne "" && [dict exists $last_run work]} {
-    file delete -force [dict get $last_run work]
-  }
   set last_run {}
   return [make_work_dir $command]
 }
 
-proc ladysmith::finish_work {work} {
-  file delete -force [file join $work design.odb]
-}
-
 proc ladysmith::make_work_dir {command} {
-  set root [expr {[info exists ::env(LADYSMITH_WORK)] ? $::env(LADYSMITH_WORK) : "/tmp"}]
+  set root [expr {[keep_work] ? $::env(LADYSMITH_WORK) : "/tmp"}]
   set base [file join $root "ladysmith_[pid]_$command"]
   set work $base
   set count 0
@@ -133,6 +126,92 @@ proc ladysmith::make_work_dir {command} {
   }
   file mkdir $work
   return $work
+}
+
+proc ladysmith::keep_work {} {
+  return [expr {[info exists ::env(LADYSMITH_WORK)] && $::env(LADYSMITH_WORK) ne ""}]
+}
+
+proc ladysmith::close_work {work} {
+  if {![keep_work]} {
+    file delete -force $work
+  }
+}
+
+# Runs a script that uses a work folder. The folder goes on success and stays after an error, which names it.
+proc ladysmith::in_work {work script} {
+  if {[catch {uplevel 1 $script} result options] == 1} {
+    return -code error -errorcode [dict get $options -errorcode] "$result (work folder kept: $work)"
+  }
+  return $result
+}
+
+# The last pass's problem, plan and results (step times, timed hops) are kept as text for write_scandef and
+# report_scan_chains, since its work folder goes.
+proc ladysmith::keep_run {work pass problem_path plan_path chains timer {measured {}}} {
+  variable last_run
+  set results [dict create design [dict create block [[block] getName] pass $pass chains $chains] \
+    steps [step_rows $timer]]
+  if {[llength $measured] > 0} {
+    dict set results measured $measured
+  }
+  set results_path [file join $work $pass.results]
+  write_problem $results_path $results
+  set last_run {}
+  foreach name {problem plan results} path [list $problem_path $plan_path $results_path] {
+    set channel [open $path r]
+    dict set last_run $name [read $channel]
+    close $channel
+  }
+}
+
+proc ladysmith::write_outputs {options} {
+  if {[option $options -scandef] ne ""} {
+    write_scandef_file [option $options -scandef]
+  }
+  if {[option $options -report] ne ""} {
+    write_report [option $options -report]
+  }
+}
+
+# step times
+proc ladysmith::start_steps {names} {
+  set steps [dict create]
+  foreach name $names {
+    dict set steps $name 0
+  }
+  return [dict create mark [clock milliseconds] steps $steps]
+}
+
+proc ladysmith::lap {timer_name step} {
+  upvar 1 $timer_name timer
+  set now [clock milliseconds]
+  set steps [dict get $timer steps]
+  dict incr steps $step [expr {$now - [dict get $timer mark]}]
+  dict set timer steps $steps
+  dict set timer mark $now
+}
+
+proc ladysmith::step_rows {timer} {
+  set rows {}
+  dict for {step milliseconds} [dict get $timer steps] {
+    lappend rows [list $step [format %.3f [expr {$milliseconds / 1000.0}]]]
+  }
+  return $rows
+}
+
+proc ladysmith::run_files {work} {
+  variable last_run
+  if {$last_run eq ""} {
+    fail "no scan pass has run in this session" "form_scan_chains or refine_scan_chains"
+  }
+  set paths {}
+  foreach name {problem plan results} {
+    set path [file join $work last.$name]
+    write_text $path [dict get $last_run $name]
+    lappend paths $path
+  }
+  return $paths
 }
 
 # Library lists for the two corners. The flow sets SLOW_LIB_FILES and FAST_LIB_FILES with the macro views in

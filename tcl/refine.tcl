@@ -103,6 +103,34 @@ proc ladysmith::timing_value {corner flop field value} {
   return $value
 }
 
+proc ladysmith::hops_with_cells {rows} {
+  set hops [dict create]
+  foreach row $rows {
+    dict set hops [dict get $row chain],[dict get $row position] 1
+  }
+  return $hops
+}
+
+proc ladysmith::worst_hold {measured} {
+  set worst ""
+  foreach row $measured {
+    if {$worst eq "" || [lindex $row 2] < $worst} {
+      set worst [lindex $row 2]
+    }
+  }
+  return $worst
+}
+
+proc ladysmith::room_rows {elements max_displacement} {
+  set occupancy [row_occupancy]
+  set rows {}
+  foreach element $elements {
+    lappend rows [list [dict get $element id] \
+      [free_sites $occupancy [dict get $element entry_x] [dict get $element entry_y] $max_displacement]]
+  }
+  return $rows
+}
+
 # hop endpoints, latch inputs included
 proc ladysmith::hop_endpoints {plan_chains elements lockups} {
   set endpoints {}
@@ -238,6 +266,18 @@ proc ladysmith::center_location {master_name x y} {
   return [list [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu - [$master getHeight] / 2.0)}]]
 }
 
+# core plan of one round, checked
+proc ladysmith::plan_refine {work name problem elements lockup_cells delay_cells taken} {
+  set problem_path [file join $work $name.problem]
+  set plan_path [file join $work $name.plan]
+  write_problem $problem_path $problem
+  run_core plan $problem_path $plan_path
+  set plan [read_plan $plan_path]
+  set chains [check_refine_plan $plan $plan_path [dict get $problem chains] $elements $lockup_cells $delay_cells \
+    $taken]
+  return [list $plan $chains]
+}
+
 # round one edits
 proc ladysmith::apply_refine {plan plan_chains elements} {
   set hop_cells [dict create]
@@ -289,14 +329,15 @@ proc ladysmith::apply_second_round {plan plan_chains elements} {
     set chain [dict get $order $chain_name]
     set ids [dict get $chain elements]
     if {$position < [llength $ids]} {
-      set flop [lindex [dict get [lindex $elements [lindex $ids $position]] members] 0]
-      set receiver [list si $flop]
-      set driver [[net_of [iterm [find_inst $flop] SI]] getName]
+      set receiver [list si [lindex [dict get [lindex $elements [lindex $ids $position]] members] 0]]
     } else {
       set receiver [list port [dict get $chain scan_out]]
-      lassign [scan_out_feed [dict get $chain scan_out]] kind object
-      set driver [[net_of $object] getName]
     }
+    set driver [feed_net [hop_feed $receiver]]
+    if {$driver eq ""} {
+      fail "second round finds no net before the hop" "$chain_name position $position"
+    }
+    set driver [$driver getName]
     lappend left {*}[wire_hop $driver $receiver "" $delays]
     lappend new_names {*}$delays
   }
@@ -401,24 +442,45 @@ proc ladysmith::refine_timing {work sdc libraries traced flops delay_cells locku
   foreach chain $traced {
     lappend input [join [list port [dict get $chain scan_in]] "\t"] [join [list port [dict get $chain scan_out]] "\t"]
   }
+
+  # The child inserts each cell once between two flops, so those flops must allow the edit.
+  set trial_flops {}
+  foreach flop $flops {
+    set inst [find_inst $flop]
+    set editable [expr {![$inst isDoNotTouch]}]
+    foreach term {QN CLK SI} {
+      set net [net_of [iterm $inst $term]]
+      if {($net eq "" && $term ne "SI") || ($net ne "" && [$net isDoNotTouch])} {
+        set editable 0
+      }
+    }
+    if {$editable} {
+      lappend trial_flops $flop
+    }
+  }
+  if {[llength [concat $delay_cells $lockup_cells]] > 0 && [llength $trial_flops] < 2} {
+    fail "fewer than two flops allow a trial cell, all others being dont-touch or on dont-touch nets" \
+      "[llength $trial_flops] of [llength $flops] flops"
+  }
   set trial 0
+  set count [llength $trial_flops]
   foreach cell $delay_cells {
-    lappend input [join [list cell $cell delay [lindex $flops [expr {$trial % [llength $flops]}]] \
-                           [lindex $flops [expr {($trial + 1) % [llength $flops]}]]] "\t"]
+    lappend input [join [list cell $cell delay [lindex $trial_flops [expr {$trial % $count}]] \
+                           [lindex $trial_flops [expr {($trial + 1) % $count}]]] "\t"]
     incr trial 2
   }
   foreach cell $lockup_cells {
-    set launch [lindex $flops 0]
+    set launch [lindex $trial_flops 0]
     set wanted [expr {[regexp {^DHL} $cell] ? "fall" : "rise"}]
-    foreach flop $flops {
+    foreach flop $trial_flops {
       if {[scan_edge_of_master [[[find_inst $flop] getMaster] getName]] eq $wanted} {
         set launch $flop
         break
       }
     }
-    set target [lindex $flops [expr {($trial + 1) % [llength $flops]}]]
+    set target [lindex $trial_flops [expr {($trial + 1) % $count}]]
     if {$target eq $launch} {
-      set target [lindex $flops [expr {($trial + 2) % [llength $flops]}]]
+      set target [lindex $trial_flops [expr {($trial + 2) % $count}]]
     }
     lappend input [join [list cell $cell lockup $launch $target] "\t"]
     incr trial 2
@@ -444,17 +506,18 @@ proc ladysmith::refine_timing {work sdc libraries traced flops delay_cells locku
           dict set wire $corner [lrange $row 1 2]
         }
         flop {
-          lassign $row kind flop clock edge early late clock_to_q setup hold leaf count
+          lassign $row kind flop clock edge early late clock_to_q setup hold opposite_early opposite_late leaf count
           if {$count != 1} {
             fail "scannable flop has [expr {$count == 0 ? "no shift clock" : "$count shift clocks"}] at the $corner corner" $flop
           }
           check_name $clock
           check_name $leaf
-          foreach field {early late clock_to_q setup hold} {
+          foreach field {early late clock_to_q setup hold opposite_early opposite_late} {
             timing_value $corner $flop $field [set $field]
           }
           dict set per_flop $flop $corner [dict create clock $clock edge $edge early $early late $late \
-                                             clock_to_q $clock_to_q setup $setup hold $hold leaf $leaf]
+                                             clock_to_q $clock_to_q setup $setup hold $hold leaf $leaf \
+                                             opposite_early $opposite_early opposite_late $opposite_late]
         }
         node {
           lassign $row kind node parent early late
@@ -561,11 +624,11 @@ proc ladysmith::refine_problem {timing present delay_cells lockup_cells design_k
       lappend exits [lindex $group 1 end]
       lappend entries [lindex $group 1 0]
     }
-    lassign [scan_out_feed [dict get $chain scan_out]] kind object
+    lassign [hop_feed [list port [dict get $chain scan_out]]] kind object
     if {$kind eq "iterm"} {
       set tail_xy [pin_xy $object]
     } else {
-      set tail_xy [port_xy $object]
+      set tail_xy [port_xy [find_port [dict get $chain scan_out] OUTPUT]]
     }
     foreach exit $exits next [concat [lrange $entries 1 end] [list ""]] {
       lassign [pin_xy [iterm [find_inst $exit] QN]] x0 y0
@@ -578,6 +641,7 @@ proc ladysmith::refine_problem {timing present delay_cells lockup_cells design_k
     }
   }
   set timing_rows {}
+  set opposite_rows {}
   foreach element $elements {
     set entry [lindex [dict get $element members] 0]
     set exit [lindex [dict get $element members] end]
@@ -590,6 +654,8 @@ proc ladysmith::refine_problem {timing present delay_cells lockup_cells design_k
         [dict get $entry_data early] [dict get $entry_data late] [dict get $exit_data early] [dict get $exit_data late] \
         $clock_to_q [dict get $entry_data setup] [dict get $entry_data hold] \
         [dict get $entry_data leaf] [dict get $exit_data leaf]]
+      lappend opposite_rows [list [dict get $element id] $corner \
+        [dict get $exit_data opposite_early] [dict get $exit_data opposite_late]]
     }
   }
   set tree_rows {}
@@ -601,12 +667,7 @@ proc ladysmith::refine_problem {timing present delay_cells lockup_cells design_k
     }
     lappend tree_rows [list $node [dict get $data parent] {*}[dict get $data fast] {*}[dict get $data slow]]
   }
-  set occupancy [row_occupancy]
-  set room_rows {}
-  foreach element $elements {
-    lappend room_rows [list [dict get $element id] \
-      [free_sites $occupancy [dict get $element entry_x] [dict get $element entry_y] $max_displacement]]
-  }
+  set room_rows [room_rows $elements $max_displacement]
   set site_width [site_width]
   set delay_rows {}
   set lockup_rows {}
@@ -681,7 +742,8 @@ proc ladysmith::refine_problem {timing present delay_cells lockup_cells design_k
       [format_number [expr {$period + [domain_mean $sums $counts $tail_domain slow early] - $required_setup}]]]
   }
   set problem [dict create design $design ports [port_rows $scan_in $scan_out $budgets] obstacles [obstacles] \
-    elements [element_rows $elements] chains $chain_rows timing $timing_rows clock_tree $tree_rows \
+    elements [element_rows $elements] chains $chain_rows timing $timing_rows opposite_edge $opposite_rows \
+    clock_tree $tree_rows \
     room $room_rows delay_cells $delay_rows lockup_cells $lockup_rows]
 
   return [dict create problem $problem elements $elements chain_rows $chain_rows]
@@ -689,6 +751,7 @@ proc ladysmith::refine_problem {timing present delay_cells lockup_cells design_k
 
 proc ladysmith::refine_pass {options} {
   set started [clock milliseconds]
+  set timer [start_steps {gather timer_reads core apply legalize re_time}]
   set block [block]
   set sdc [check_sdc [option $options -shift_sdc]]
   set period [required $options -period]
@@ -716,118 +779,94 @@ proc ladysmith::refine_pass {options} {
   check_masters $lockup_cells -lockup_cells
   check_masters $delay_cells -delay_cells
 
-  # timer reads and the problem
+  lap timer gather
+
   set work [start_work refine]
-  set timing [refine_timing $work $sdc $libraries $traced $flops $delay_cells $lockup_cells]
-  set timed [clock milliseconds]
-  set built [refine_problem $timing $present $delay_cells $lockup_cells [dict create period $period \
-    hold_margin $hold_margin setup_margin $setup_margin max_displacement $max_displacement]]
-  set problem [dict get $built problem]
-  set elements [dict get $built elements]
-  set chain_rows [dict get $built chain_rows]
+  in_work $work {
+    # timer reads and the problem
+    set timing [refine_timing $work $sdc $libraries $traced $flops $delay_cells $lockup_cells]
+    lap timer timer_reads
+    set built [refine_problem $timing $present $delay_cells $lockup_cells [dict create period $period \
+      hold_margin $hold_margin setup_margin $setup_margin max_displacement $max_displacement]]
+    set problem [dict get $built problem]
+    set elements [dict get $built elements]
+    set chain_rows [dict get $built chain_rows]
+    lap timer gather
 
-  # round one
-  set problem_path [file join $work refine.problem]
-  set plan_path [file join $work refine.plan]
-  write_problem $problem_path $problem
-  run_core plan $problem_path $plan_path
-  set plan [read_plan $plan_path]
-  set plan_chains [check_refine_plan $plan $plan_path $chain_rows $elements $lockup_cells $delay_cells {}]
-  set planned [clock milliseconds]
-  # Every input check has passed by now. A failure from here on leaves the edits made so far in the design,
-  # so the change list is still written and the message says so.
-  start_changes
-  set status [catch {
-    lassign [apply_refine $plan $plan_chains $elements] new_names lockups
-    set moves [legalize $new_names $max_displacement]
-    set applied [clock milliseconds]
+    # round one
+    set problem_path [file join $work refine.problem]
+    lassign [plan_refine $work refine $problem $elements $lockup_cells $delay_cells {}] plan plan_chains
+    check_hop_nets $plan_chains $elements [hops_with_cells [concat [dict get $plan lockups] [dict get $plan delays]]]
+    foreach row [dict get $plan lockups] {
+      set clock_net [net_of [iterm [find_inst [dict get $row clock_from]] CLK]]
+      if {$clock_net eq "" || [$clock_net isDoNotTouch]} {
+        fail "lockup latch needs the clock net of its launching flop, which is missing or dont-touch" \
+          [dict get $row clock_from]/CLK
+      }
+    }
+    lap timer core
 
-    # timed hops and round two
-    set endpoints [hop_endpoints $plan_chains $elements $lockups]
-    set measured [measure_hops $work $sdc $libraries $endpoints round1]
     set second_plan ""
-    set missing 0
-    foreach row $measured {
-      if {[lindex $row 2] < 0} {
-        incr missing
-      }
-    }
-    if {$missing > 0} {
-      set second [dict merge $problem [dict create \
-        chains [lmap chain $plan_chains {list [dict get $chain chain] [dict get $chain scan_in] [dict get $chain scan_out] [join [dict get $chain elements] ,]}] \
-        measured $measured]]
-      set occupancy [row_occupancy]
-      set room_rows {}
-      foreach element $elements {
-        lappend room_rows [list [dict get $element id] \
-          [free_sites $occupancy [dict get $element entry_x] [dict get $element entry_y] $max_displacement]]
-      }
-      dict set second room $room_rows
-      set second_problem_path [file join $work refine_second.problem]
-      set second_plan_path [file join $work refine_second.plan]
-      write_problem $second_problem_path $second
-      run_core plan $second_problem_path $second_plan_path
-      set second_plan [read_plan $second_plan_path]
-      check_refine_plan $second_plan $second_plan_path [dict get $second chains] $elements $lockup_cells $delay_cells \
-        $new_names
-      if {[llength [dict get $second_plan lockups]] > 0} {
-        fail "second round plan adds lockup latches" $second_plan_path
-      }
-      set added [apply_second_round $second_plan $plan_chains $elements]
-      if {[llength $added] > 0} {
-        lappend moves {*}[legalize $added $max_displacement]
-        set measured [measure_hops $work $sdc $libraries $endpoints round2]
-      }
-    }
-  } message]
-  if {$status} {
-    if {[option $options -change_list] ne ""} {
-      write_changes [option $options -change_list] refine_scan_chains
-    }
-    error "ladysmith: error: refine stopped after editing the design, whose edits so far stand in it and in the change list: $message"
-  }
-  set finished [clock milliseconds]
+    apply_edits $options refine_scan_chains {
+      lassign [apply_refine $plan $plan_chains $elements] new_names lockups
+      lap timer apply
+      set moves [legalize $new_names $max_displacement]
+      lap timer legalize
 
-  # displacement check
-  set displaced {}
-  foreach move $moves {
-    lassign $move name distance
-    if {$distance > $max_displacement} {
-      lappend displaced "$name [format %.2f $distance] um"
+      # timed hops and round two
+      set endpoints [hop_endpoints $plan_chains $elements $lockups]
+      set measured [measure_hops $work $sdc $libraries $endpoints round1]
+      lap timer re_time
+      set worst [worst_hold $measured]
+      if {$worst ne "" && $worst < 0} {
+        set second [dict merge $problem [dict create \
+          chains [lmap chain $plan_chains {list [dict get $chain chain] [dict get $chain scan_in] [dict get $chain scan_out] [join [dict get $chain elements] ,]}] \
+          measured $measured room [room_rows $elements $max_displacement]]]
+        lap timer gather
+        set second_plan [lindex [plan_refine $work refine_second $second $elements $lockup_cells $delay_cells \
+          $new_names] 0]
+        if {[llength [dict get $second_plan lockups]] > 0} {
+          fail "second round plan adds lockup latches" [file join $work refine_second.plan]
+        }
+        check_hop_nets $plan_chains $elements [hops_with_cells [dict get $second_plan delays]]
+        lap timer core
+        set added [apply_second_round $second_plan $plan_chains $elements]
+        lap timer apply
+        if {[llength $added] > 0} {
+          lappend moves {*}[legalize $added $max_displacement]
+          lap timer legalize
+          set measured [measure_hops $work $sdc $libraries $endpoints round2]
+          lap timer re_time
+        }
+      }
     }
-  }
-  foreach item $displaced {
-    message "warning: new cell moved beyond -max_displacement by legalization: $item"
-  }
 
-  # output files
-  set final_plan_path [file join $work refine_final.plan]
-  write_plan $final_plan_path [merge_plans $plan $second_plan]
-  set measured_path [file join $work refine.measured]
-  write_problem $measured_path [dict create design [dict create block [$block getName] pass refine \
-    chains [llength $chain_rows]] measured $measured]
-  if {[option $options -change_list] ne ""} {
-    write_changes [option $options -change_list] refine_scan_chains
-  }
-  finish_work $work
-  variable last_run
-  set last_run [dict create work $work problem $problem_path plan $plan_path scandef_plan $final_plan_path \
-    measured $measured_path displaced $displaced \
-    steps [list timer_reads [expr {$timed - $started}] plan [expr {$planned - $timed}] \
-             apply [expr {$applied - $planned}] timed_hops_and_second_round [expr {$finished - $applied}]]]
-  if {[option $options -scandef] ne ""} {
-    write_scandef_file [option $options -scandef]
-  }
-  if {[option $options -report] ne ""} {
-    write_report [option $options -report]
-  }
-  set worst_hold ""
-  foreach row $measured {
-    if {$worst_hold eq "" || [lindex $row 2] < $worst_hold} {
-      set worst_hold [lindex $row 2]
+    # A new cell that the legalizer had to move beyond the radius stays where it is legal, and its hop is
+    # reported as short of room.
+    set final_plan [merge_plans $plan $second_plan]
+    set hop_of [dict create]
+    foreach row [concat [dict get $final_plan lockups] [dict get $final_plan delays]] {
+      dict set hop_of [dict get $row name] [list [dict get $row chain] [dict get $row position]]
     }
+    set unfixed [dict get $final_plan unfixed]
+    foreach move $moves {
+      lassign $move name distance
+      if {$distance > $max_displacement} {
+        message "warning: new cell moved [format %.2f $distance] um by legalization, beyond -max_displacement: $name"
+        lassign [dict get $hop_of $name] chain position
+        lappend unfixed [dict create chain $chain position $position object $name cause no_room]
+      }
+    }
+    dict set final_plan unfixed $unfixed
+
+    # output files
+    set final_plan_path [file join $work refine_final.plan]
+    write_plan $final_plan_path $final_plan
+    keep_run $work refine $problem_path $final_plan_path [llength $chain_rows] $timer $measured
   }
+  close_work $work
+  write_outputs $options
   message "refined [llength $chain_rows] chains: [llength [dict get $plan lockups]] latches,\
     [expr {[llength [dict get $plan delays]] + ($second_plan eq "" ? 0 : [llength [dict get $second_plan delays]])}] delay cells,\
-    worst timed hold $worst_hold ps, in [format %.1f [expr {($finished - $started) / 1000.0}]] s"
+    worst timed hold [worst_hold $measured] ps, in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 }

@@ -412,7 +412,7 @@ proc ladysmith_child::task_timing {} {
   foreach instance $flops {
     lassign [classify $instance] pin transition pairs
     if {[llength $pairs] != 1} {
-      emit flop $instance - - - - - - - - [llength $pairs]
+      emit flop $instance - - - - - - - - - - [llength $pairs]
       continue
     }
     lassign [lindex $pairs 0] clock edge
@@ -420,6 +420,16 @@ proc ladysmith_child::task_timing {} {
     set late_arrivals [clock_arrivals $pin $transition max]
     set early_time [dict get $early_arrivals [lindex $pairs 0]]
     set late_time [dict get $late_arrivals [lindex $pairs 0]]
+
+    # the other edge, on which a lockup latch on this leaf opens
+    set other_transition [expr {$transition eq "rise" ? "fall" : "rise"}]
+    set other_pair [list $clock [expr {$edge eq "rise" ? "fall" : "rise"}]]
+    set opposite {}
+    foreach side {min max} {
+      set arrivals [clock_arrivals $pin $other_transition $side]
+      lappend opposite [expr {[dict exists $arrivals $other_pair] ? [ps [dict get $arrivals $other_pair]] : "-"}]
+    }
+
     set clock_time [expr {$side eq "min" ? $early_time : $late_time}]
     set launch [output_arrival [find_pin $instance/QN] $side]
     set edge_time [[sta::find_clock $clock] time $edge]
@@ -440,7 +450,7 @@ proc ladysmith_child::task_timing {} {
     set leaf_net [[[$block findInst $instance] findITerm CLK] getNet]
     set leaf [$leaf_net getName]
     set nodes [tree_nodes $leaf_net $nodes]
-    emit flop $instance $clock $edge [ps $early_time] [ps $late_time] $clock_to_q $setup $hold $leaf 1
+    emit flop $instance $clock $edge [ps $early_time] [ps $late_time] $clock_to_q $setup $hold {*}$opposite $leaf 1
   }
   emit drive {*}[load_slope $loads]
   dict for {name node} $nodes {

@@ -62,9 +62,21 @@ proc load_stitcher {} {
 
 # Dummy loads are off because the tree builder stops on its dummy INVxp67 cell (CTS-0118) with falling-edge sinks
 proc build_clock_tree {} {
+    # The tree builder cannot rewire the clock pin of a dont-touch flop (ODB-0370), so the flag is lifted around it
+    # and set again afterwards, as a flow must do.
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend held $inst
+            $inst setDoNotTouch 0
+        }
+    }
     clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} -root_buf BUFx4_ASAP7_75t_R \
         -dont_use_dummy_load
     detailed_placement
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
     set_propagated_clock [all_clocks]
 }
 
