@@ -24,6 +24,7 @@ test: core
 -include tests/cases/rv64_core/rtl.mk
 -include flow/flow.mk
 -include flow/signoff.mk
+-include tools/verify.mk
 
 clean:
 	rm -rf $(BUILD)/core

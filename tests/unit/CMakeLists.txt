@@ -11,6 +11,7 @@ set(unit_tests
   scandef
   check
   determinism
+  report
 )
 
 foreach(name IN LISTS unit_tests)
