@@ -146,6 +146,10 @@ proc judge_corner {} {
     if {$net eq ""} {
       set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
     }
+    if {$net eq "" || $net eq "NULL"} {
+      incr unloaded
+      continue
+    }
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if {$net ne "" && $loads == 0} {

@@ -1,0 +1,90 @@
+# Physical-design targets for the test blocks, included by the top-level Makefile
+
+LADYSMITH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(LADYSMITH_ROOT)/build/flow
+FLOW_CORES ?= 6
+FLOW_CLEAN ?= 1
+SEED ?= 1
+
+# The platform bars every *xp* cell, which keeps the HB delay cells from hold repair, so its list is spelled out here
+# without them. Synthesis still bars the HB cells, since ABC would take them for buffers. DFFHQx4 and DFFLQx4 have no
+# scan twin. The platform's config overwrites this list unless it is given on make's command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* \
+  SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) HB*_ASAP7*
+
+# Liberty copies with test_cell groups for the stock stitching
+FLOW_LIBERTY := $(FLOW_BUILD)/liberty
+SCAN_LIBERTY := $(foreach vt,L R SL,$(foreach corner,SS FF,$(FLOW_LIBERTY)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+$(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(LADYSMITH_ROOT)/flow/scan_liberty.tcl
+	mkdir -p $(@D)
+	tclsh $(LADYSMITH_ROOT)/flow/scan_liberty.tcl $< $@
+
+# $(call orfs,config,work folder,stitching,seed,targets,dont use)
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(1) WORK_HOME=$(2) STITCH=$(3) OR_SEED=$(4) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS='$(6)' LADYSMITH_ROOT=$(LADYSMITH_ROOT) LADYSMITH_LIBERTY=$(FLOW_LIBERTY) $(5)
+
+# $(call flow_run,config,work folder,stitching,seed,final target)
+define flow_run
+	$(if $(filter 1,$(FLOW_CLEAN)),rm -rf $(2))
+	$(call orfs,$(1),$(2),$(3),$(4),synth,$(FLOW_DONT_USE_SYNTH))
+	$(call orfs,$(1),$(2),$(3),$(4),$(5),$(FLOW_DONT_USE))
+endef
+
+MINICORE_CONFIG := $(LADYSMITH_ROOT)/tests/cases/hand/minicore/flow/config.mk
+RV64_FLOW := $(LADYSMITH_ROOT)/tests/cases/rv64_core/flow
+
+# minicore: unstitched databases up to the tree, for the stitcher's own tests
+MINICORE_RESULTS := $(FLOW_BUILD)/minicore/none/results/asap7/minicore/base
+SLOW_LIBERTY := $(foreach vt,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
+
+.PHONY: minicore minicore-swap-check
+minicore:
+	$(call flow_run,$(MINICORE_CONFIG),$(FLOW_BUILD)/minicore/none,none,1,cts)
+
+$(MINICORE_RESULTS)/1_synth.odb:
+	$(call orfs,$(MINICORE_CONFIG),$(FLOW_BUILD)/minicore/none,none,1,synth,$(FLOW_DONT_USE_SYNTH))
+
+minicore-swap-check: $(MINICORE_RESULTS)/1_synth.odb
+	LIBS="$(SLOW_LIBERTY) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" \
+	  MINICORE_RESULTS=$(MINICORE_RESULTS) LADYSMITH_ROOT=$(LADYSMITH_ROOT) \
+	  openroad -no_init -no_splash -exit $(LADYSMITH_ROOT)/tests/cases/hand/minicore/swap_check.tcl
+
+# rv64_core: reduced and full configurations, stock or project stitching
+.PHONY: baseline-reduced stitched-reduced baseline-full stitched-full
+baseline-reduced baseline-full: $(SCAN_LIBERTY)
+stitched-reduced stitched-full: core
+
+baseline-reduced stitched-reduced: %-reduced:
+	$(call flow_run,$(RV64_FLOW)/reduced.mk,$(FLOW_BUILD)/rv64_core-reduced/$*/seed$(SEED),$*,$(SEED),finish)
+
+baseline-full stitched-full: %-full:
+	$(call flow_run,$(RV64_FLOW)/full.mk,$(FLOW_BUILD)/rv64_core-full/$*/seed$(SEED),$*,$(SEED),finish)
+
+# timing of a routed run, each mode at each corner in a session of its own: make timing-reduced FLOW=stitched SEED=2
+FLOW ?= baseline
+RV64_MACROS_reduced := fakeram7_128x64
+RV64_MACROS_full := fakeram7_128x64 fakeram7_64x25 fakeram7_64x28
+corner_liberty = $(foreach vt,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*)) \
+  $(foreach macro,$(2),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+.PHONY: timing-reduced timing-full
+timing-reduced timing-full: timing-%:
+	@set -e; run=$(FLOW_BUILD)/rv64_core-$*/$(FLOW)/seed$(SEED); mkdir -p $$run/timing; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    libs="$$( [ $$corner = slow ] && echo '$(call corner_liberty,SS,$(RV64_MACROS_$*))' \
+	                                 || echo '$(call corner_liberty,FF,$(RV64_MACROS_$*))' )"; \
+	    enable=$$( [ $$mode = shift ] && echo scan_en || true ); \
+	    RUN_RESULTS=$$run/results/asap7/rv64_core/base CORNER=$$corner LIBS="$$libs" SCAN_ENABLE_PORT=$$enable \
+	      MODE_SDC=$(LADYSMITH_ROOT)/tests/cases/rv64_core/constraints/$$mode.sdc \
+	      REPORT=$$run/timing/$${mode}_$$corner.txt \
+	      openroad -no_init -no_splash -exit $(LADYSMITH_ROOT)/flow/run_timing.tcl > $$run/timing/$${mode}_$$corner.log 2>&1 \
+	      || { echo "timing: $$mode $$corner failed, see $$run/timing/$${mode}_$$corner.log"; exit 1; }; \
+	    cat $$run/timing/$${mode}_$$corner.txt; \
+	  done; \
+	done

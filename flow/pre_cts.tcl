@@ -1,0 +1,76 @@
+# Before the tree: divider flops and SRAM clock pins leave the tree builder's view, post_cts.tcl reattaches them
+
+set block [ord::get_db_block]
+set ::detached_clock_pins {}
+
+# divider flops
+# A divider flop clocked from a leaf puts the whole bus tree a core tree's insertion delay behind the core registers.
+# It is clocked from the tree's root instead, once the tree exists.
+foreach name [expr {[info exists ::env(CLOCK_ROOT_SINKS)] ? $::env(CLOCK_ROOT_SINKS) : {}}] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 910 "pre_cts: clock root sink $name does not exist"
+  }
+  set iterm [$inst findITerm CLK]
+  lappend ::detached_clock_pins root $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+# bypass pins
+# The bypass input of the bus mux would make the bus tree a branch of the core tree in the tree builder's eyes.
+# It is detached, so that the bus tree is built below the divider, and post_cts.tcl taps it from the leveled root.
+foreach name [expr {[info exists ::env(CLOCK_BYPASS_PINS)] ? $::env(CLOCK_BYPASS_PINS) : {}}] {
+  lassign [split $name /] inst_name term_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
+    utl::error FLW 916 "pre_cts: clock bypass pin $name does not exist"
+  }
+  set iterm [$inst findITerm $term_name]
+  lappend ::detached_clock_pins bypass $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+# SRAM clock pins
+# The tree builder puts the SRAMs on a macro tree of their own, clocked well ahead of the registers, which costs
+# hold buffers on every SRAM input. Their clock pins go onto the nearest register leaf instead.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || ![get_property $pin is_clock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend ::detached_clock_pins leaf $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# forwarded clocks
+# A port buffer on a clock net (a forwarded clock such as clk_bus_out) makes the tree builder skip that net as if
+# it were already buffered, so the bus tree was never built. The buffer is detached and goes onto the nearest
+# register leaf afterwards.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set pin [sta::find_pin "[$inst getName]/A"]
+    if {[$input getNet] ne "NULL" && [sta::is_clock $pin]} {
+      lappend ::detached_clock_pins leaf $input [$input getNet]
+      $input disconnect
+    }
+  }
+}
+
+utl::info FLW 911 "pre_cts: [expr {[llength $::detached_clock_pins] / 3}] clock pins detached for the tree builder"

@@ -1,0 +1,54 @@
+# Sign-off and scan-path judgement of the test blocks, included by the top-level Makefile
+
+LADYSMITH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIGNOFF_CORES ?= 4
+FLOW ?= baseline
+SEED ?= 1
+SEEDS ?= 1 2 3 4 5
+JUDGE_BUILD ?= build/judge
+
+# The period that the SDCs read comes from the configuration's [vars], so signoff and the scan judge agree.
+signoff_period = $(shell sed -n 's/^period = "\(.*\)"/\1/p' signoff/$(1).toml)
+run_dir = $(JUDGE_BUILD)/runs/$(1)/$(2)/seed$(3)
+flow_results = build/flow/rv64_core-$(1)/$(2)/seed$(3)
+
+.PHONY: signoff-rv64_core signoff-rv64_core_reduced judge-rv64_core judge-rv64_core_reduced \
+  compare-rv64_core compare-rv64_core_reduced judge-tests
+
+# whole sign-off of one flow and seed
+signoff-rv64_core signoff-rv64_core_reduced: signoff-%:
+	signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -j $(SIGNOFF_CORES) \
+	  --out build/signoff/$*-$(FLOW)-seed$(SEED)
+
+# what the bar table needs of one flow and seed
+judge-rv64_core: SIZE := full
+judge-rv64_core: CHAINS := 16
+judge-rv64_core_reduced: SIZE := reduced
+judge-rv64_core_reduced: CHAINS := 4
+judge-rv64_core judge-rv64_core_reduced: judge-%:
+	mkdir -p $(call run_dir,$*,$(FLOW),$(SEED))
+	-signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -j $(SIGNOFF_CORES) --only timing,layout \
+	  --out build/signoff/$*-$(FLOW)-seed$(SEED)
+	ln -sfn $(abspath build/signoff/$*-$(FLOW)-seed$(SEED)) $(call run_dir,$*,$(FLOW),$(SEED))/signoff
+	-tclsh tools/scan_timing/scan_timing.tcl \
+	  -odb $(call flow_results,$(SIZE),$(FLOW),$(SEED))/results/asap7/rv64_core/base/6_final.odb \
+	  -sdc tests/cases/rv64_core/constraints/shift.sdc -var PERIOD=$(call signoff_period,$*) \
+	  -parasitics build/signoff/$*-$(FLOW)-seed$(SEED)/parasitics \
+	  -out $(call run_dir,$*,$(FLOW),$(SEED))/scan_timing
+	cp $(call flow_results,$(SIZE),$(FLOW),$(SEED))/logs/asap7/rv64_core/base/5_1_grt.log \
+	  $(call run_dir,$*,$(FLOW),$(SEED))/5_1_grt.log
+	tools/wirelength/scan_wirelength.sh \
+	  $(call flow_results,$(SIZE),$(FLOW),$(SEED))/results/asap7/rv64_core/base/6_final.odb -chains $(CHAINS) \
+	  > $(call run_dir,$*,$(FLOW),$(SEED))/wirelength.txt
+
+# bar table over the seeds of both flows
+compare-rv64_core compare-rv64_core_reduced: compare-%:
+	tclsh tools/compare/compare.tcl \
+	  $(foreach seed,$(SEEDS),-baseline $(call run_dir,$*,baseline,$(seed))) \
+	  $(foreach seed,$(SEEDS),-stitched $(call run_dir,$*,stitched,$(seed))) \
+	  -out $(JUDGE_BUILD)/compare/$*/bars.txt
+
+# the judges' own tests
+judge-tests:
+	tools/scan_timing/test_scan_timing.sh $(JUDGE_BUILD)/test_scan_timing
+	tools/compare/test_compare.sh $(JUDGE_BUILD)/test_compare
