@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
 plan. Each row below is a fault shown with a failing case, the fix taken into the specification, and the test or run that
 covers it. Rows R1 to R9 come from the first review, rows S1 to S4 from a second reading of the plan. The last column says
-whether that test or run exists and passes at the commit named in the README.
+what that test or run showed at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ whether that test or run exists and passes at the commit named in the README.
      - Both cells in DONT_USE_CELLS on make's command line. The swap and ``check_scan_chains`` stop on any sequential
        cell that is neither a scan cell nor excluded. The flush expects each chain's QN parity.
      - hand case with one DFFHQx4 left; flush of the reduced core
-     - see status table
+     - hand tests of a leftover DFFHQx4 pass; the flush of the reduced core has not been run (the stitched minicore's flush passes in CI)
    * - R2
      - high
      - A falling-to-rising hop across trees (SDFL on the core tree at 150 ps, SDFH on the bus tree at 230 ps, fast) reads
@@ -32,7 +32,7 @@ whether that test or run exists and passes at the commit named in the README.
        falling-to-rising hop.
      - unit tests of the hop model for every edge pair and of the latch rule; hand case with a falling-to-rising hop
        across trees; flush through every latch kind
-     - see status table
+     - unit tests of every edge pair and of the latch rule pass, and the flush test through a DLLx1 and a DHLx1 passes; no hand case has a falling-to-rising hop across trees yet
    * - R3
      - high
      - Fast arrivals read with both corners loaded give the bus tree the slow latency up to the bypass mux (about 20 ps a
@@ -41,7 +41,7 @@ whether that test or run exists and passes at the commit named in the README.
      - Timer reads in child processes with one corner each. Early and late arrivals per element. Common-path credit from
        the clock tree.
      - predicted hop slacks against a fresh one-corner OpenSTA run on the same database, worst difference recorded
-     - see status table
+     - predicted against timed on the stitched minicore: worst error 23.5 ps on hold and 30.9 ps on setup; the comparison on the reduced core has not been run
    * - R4
      - high
      - The form pass in the flow session sees the union SDC with the mux clocks left out until after the tree, so every
@@ -49,14 +49,14 @@ whether that test or run exists and passes at the commit named in the README.
        repair.
      - Both passes read the shift SDC in child processes. The flow session's constraints are never changed.
      - hand case comparing the flow session's timing report before and after each pass with no edits applied
-     - see status table
+     - hand test passes
    * - R5
      - medium
      - Chains formed after the skip-IO placement are re-placed from the centre by the full global placement, so a flop
        that sat west of an SRAM ends up east of it and stays chained west.
      - Both flows stitch after the full global placement. Scan ports are pinned by the floorplan.
      - run record of macro crossings and chain bounding boxes at final placement, both flows
-     - see status table
+     - not run: no full-size run has reached final placement
    * - R6
      - medium
      - One SCANDEF partition per domain and edge fits no chain that mixes them, and a reader may reorder a FLOATING list
@@ -64,7 +64,7 @@ whether that test or run exists and passes at the commit named in the README.
      - One SCANDEF chain for each run of a single domain and edge, joined by START and STOP. Latches ORDERED with their
        launching flop. The check compares the full order.
      - check fails on two flops swapped across an edge change; SCANDEF round trip
-     - see status table
+     - unit and hand tests pass
    * - R7
      - high
      - A netlist drop removing 200 of 8,000 flops leaves kept runs of 500 that cannot fit targets of 487 and 488, and a kept
@@ -72,14 +72,14 @@ whether that test or run exists and passes at the commit named in the README.
      - Only synchronizers and dont-touch groups are rigid. Kept runs are cut at length targets and at edge or domain
        changes. A rigid segment longer than a chain is rejected before any edit.
      - hand case with an over-long rigid segment; netlist drop on the core (second release)
-     - see status table
+     - the over-long rigid segment is rejected in the hand bad-input test; the netlist drop is not built
    * - R8
      - medium
      - Ordering from later to earlier leaves puts chain heads on the latest leaf (40 ps late under a clock gate), outside
        sign-off's window for registers on port paths, and scan_in hold loses those 40 ps.
      - Heads and tails only from elements inside the port window. Port hops costed against the port budgets.
      - unit test of head and tail choice; signoff's clocks check in shift mode
-     - see status table
+     - unit tests of the window pass; signoff's clocks check in shift mode has not been run
    * - R9
      - high
      - One stitched run against a three-seed baseline spread fails an equal flow 27 to 44% of the time on setup and hold
@@ -87,7 +87,7 @@ whether that test or run exists and passes at the commit named in the README.
      - Both flows on the same five seeds, medians compared, the baseline's spread as the tolerance. Period set from the
        baseline's median seed.
      - release run of both flows on five seeds
-     - see status table
+     - not run: no full-size run has finished
    * - S1
      - high
      - A dont-touch half-cycle synchronizer, F1 (falling) then R1 (rising), classified by its exit flop follows rising flop
@@ -96,7 +96,7 @@ whether that test or run exists and passes at the commit named in the README.
      - Edge and domain are stored for entry and exit. A falling-to-rising segment stands only at the chain's edge
        boundary, at most one per chain. Other mixes are rejected before any edit. The check tests every hop's edges.
      - unit tests of segment placement and of rejected mixes; check fails on a rising-to-falling hop in a trace
-     - see status table
+     - unit tests pass
    * - S2
      - high
      - With scan_in changing after each rise, a chain with a falling head captures b1 at the first fall and loses b0,
@@ -104,7 +104,7 @@ whether that test or run exists and passes at the commit named in the README.
      - scan_in changes after scan_clk falls and is stable through the next high pulse. The shift SDC uses
        ``set_input_delay -clock_fall``, and the port budgets and the flush use the same timing.
      - flush of chains with falling and rising heads; shift SDC review
-     - see status table
+     - shift SDCs use -clock_fall and the flush drives scan_in after the falling edge; the minicore flush passes in CI
    * - S3
      - high
      - An unchanged run A-B-C-D becomes A-C-B-D after a netlist drop when that is shorter by more than the old-hop bonus,
@@ -112,7 +112,7 @@ whether that test or run exists and passes at the commit named in the README.
      - Unchanged runs are carried through both passes as fixed segments, cut only where length, edge, domain or setup
        forces it. Their order is compared with the previous SCANDEF and each cut is reported.
      - netlist drop case (second release); rule written in the specification
-     - not built yet
+     - not built yet (second release); the rule stands in the specification
    * - S4
      - medium
      - A DEF 5.8 chain has one FLOATING list and ORDERED lists whose place among the floating flops is not recorded, so
@@ -120,4 +120,4 @@ whether that test or run exists and passes at the commit named in the README.
      - SCANDEF chains are also split at every fixed segment and latch, so no SCANDEF chain holds both a FLOATING and an
        ORDERED list.
      - SCANDEF round trip with a mid-run segment; unit test that no part mixes list kinds
-     - see status table
+     - unit tests pass
