@@ -45,3 +45,32 @@ flow/stitch_stitched.tcl and flow/post_cts.tcl show both passes in ORFS hooks. T
 and `FAST_LIB_FILES`, which ORFS sets.
 
 ## Status
+
+The figures below come from commit 0526d2f and the runs recorded in runs/. No full-size run of either flow has been
+judged yet, so no bar of the requirements is met on rv64_core.
+
+| bar | status | evidence |
+|---|---|---|
+| 1. shift hold at the fast corner, scan paths | open at full size | stitched minicore: FF hold +13.2 ps, 0 of 318 scan endpoints failing (runs/minicore/stitched_seed1.md) |
+| 2. shift setup at the slow corner, functional period | open at full size | stitched minicore: SS setup +67.2 ps at 500 ps, 0 failing |
+| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | minicore: chain check and flush pass; signoff's equiv, rtl and structure not run |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open | no baseline has been routed and judged |
+
+## Known issues
+
+| item | status and reason |
+|---|---|
+| full-size baseline on five seeds, period and freeze | not done. The exploratory run at 900 ps missed by 466 ps; the flow's baseline runs at 1,400 ps (full) and 1,200 ps (reduced) were still in the tree stage when this commit was made. The RTL, SDCs and flow settings are therefore not frozen. |
+| full-size stitched run | started from this commit, not finished or recorded |
+| reduced rv64_core | 16,425 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead of the reduced core. |
+| CI time | a clean clone of bded5f1 passed all 10 steps of `make test` in 39 minutes against the aim of 20; the minicore flow took 1,393 s of it, most of that detailed routing |
+| scan wirelength after refine | refine lengthened the minicore's chains by 6% while reordering against the leaf arrivals; against the 5% bar this needs a full-size comparison |
+| hop model error | on the minicore the worst error between predicted and timed slack was 23.5 ps on hold and 30.9 ps on setup, above the 10 ps hold margin; the second round of delay cells covers what the first misses |
+| latch D setup and hold | the problem carries no setup or hold time for a latch's D pin, so the into-latch stage takes both as zero |
+| entry and port buffers | not in the hop model; on the dont-touch case a hop timed 39.9 ps worse on setup than predicted |
+| port budgets | taken from the timer as measured from the present head's domain; a reorder that moves a chain end into another domain shifts them |
+| dont-touch flops and CTS | OpenROAD's tree builder cannot rewire a dont-touch flop's clock pin (ODB-0370), so a flow must lift the flag around CTS; the hand cases do |
+| signoff on rv64_core | configurations exist and validate; no run yet. The reduced configuration's size check will fail against its 8,000-cell plan. |
+| netlist drop | second release, not built; its rules are in the specification |
+| scan trace parity | the trace format has no row for an inverter on a scan path, so the chain check cannot see one; the flush does |
+| obstacle distance | an approximation: blockers in one direction are passed on one common side |
