@@ -41,7 +41,7 @@ what that test or run showed at the commit named in the README.
      - Timer reads in child processes with one corner each. Early and late arrivals per element. Common-path credit from
        the clock tree.
      - predicted hop slacks against a fresh one-corner OpenSTA run on the same database, worst difference recorded
-     - predicted against timed on the stitched minicore: worst error 23.5 ps on hold and 30.9 ps on setup; the comparison on the reduced core has not been run
+     - predicted against timed before routing: worst error 23.5 ps hold and 30.9 ps setup on the minicore, 39.2 ps and 63.5 ps on the full core; no comparison on a routed and extracted core yet
    * - R4
      - high
      - The form pass in the flow session sees the union SDC with the mux clocks left out until after the tree, so every
