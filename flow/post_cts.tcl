@@ -99,7 +99,7 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# divider flops, bypass pins and SRAM clock pins
+# divider flops, bypass pins, SRAM clock pins and forwarded clocks
 set root_sinks {}
 foreach {kind iterm net} $::detached_clock_pins {
   if {$kind eq "leaf"} {

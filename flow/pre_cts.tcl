@@ -1,4 +1,4 @@
-# Before the tree: divider flops and SRAM clock pins leave the tree builder's view, post_cts.tcl reattaches them
+# Before the tree: divider, bypass, SRAM and forwarded clock pins leave the tree builder's view until post_cts.tcl
 
 set block [ord::get_db_block]
 set ::detached_clock_pins {}

@@ -27,8 +27,9 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # mode
-# Functional mode: both muxes select the functional clocks, and scan is off.
+# Functional mode: both muxes select the functional clocks.
 set_case_analysis 0 [get_ports test_mode]
+# Scan is off, so every scan flop takes D and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 # The tester holds scan_clk low in functional mode.
 set_case_analysis 0 [get_ports scan_clk]
@@ -65,9 +66,10 @@ set_output_delay {*}[at_mean_arrival clk_core_root] -max [expr {0.2 * $period}] 
 set_output_delay {*}[at_mean_arrival clk_core_root] -min 0 $scan_outputs
 
 # reset and interrupt
-# rst_n and irq are asynchronous and enter through two-stage synchronizers, so only a delay bound applies. Their
-# input delay names the clock without a register reference, which would otherwise count its latency into the bound.
+# The input delay names the clock without a register reference, whose latency would count into the bound.
 set async_ports [get_ports {rst_n irq}]
 set_input_delay -clock clk_core_root 0 $async_ports
+# rst_n and irq are asynchronous and enter through two-stage synchronizers, so only a delay bound applies.
 set_max_delay -ignore_clock_latency $period -from $async_ports
+# An asynchronous input has no hold requirement at its first synchronizer stage.
 set_false_path -hold -from $async_ports

@@ -11,6 +11,7 @@ create_clock -name scan_clk -period $period [get_ports scan_clk]
 # Each mux output carries its own clock, so the core and bus trees are told apart as shift domains.
 create_generated_clock -name scan_clk_core -combinational -source [get_pins u_clk_root_mux.u_mux/B1] \
   -master_clock scan_clk [get_pins u_clk_root_mux.u_mux/Y]
+# The bus tree's shift clock passes the bypass input of the bus mux.
 create_generated_clock -name scan_clk_bus -combinational -source [get_pins u_clk_bus_mux.u_mux/B1] \
   -master_clock scan_clk_core [get_pins u_clk_bus_mux.u_mux/Y]
 
@@ -19,8 +20,9 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # mode
-# Shift mode: both muxes select scan_clk, the divider is bypassed, and every scan flop takes SI.
+# Shift mode: both muxes select scan_clk, and the divider is bypassed.
 set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes SI, and every clock gate passes the clock.
 set_case_analysis 1 [get_ports scan_en]
 # The tester holds clk_core low in shift mode.
 set_case_analysis 0 [get_ports clk_core]
@@ -60,9 +62,10 @@ set_output_delay {*}[at_mean_arrival scan_clk_bus] -max [expr {0.4 * $period}] $
 set_output_delay {*}[at_mean_arrival scan_clk_bus] -min 0 $bus_outputs
 
 # reset and interrupt
-# rst_n and irq are asynchronous and enter through two-stage synchronizers, so only a delay bound applies. Their
-# input delay names the clock without a register reference, which would otherwise count its latency into the bound.
+# The input delay names the clock without a register reference, whose latency would count into the bound.
 set async_ports [get_ports {rst_n irq}]
 set_input_delay -clock scan_clk_core 0 $async_ports
+# rst_n and irq are asynchronous and enter through two-stage synchronizers, so only a delay bound applies.
 set_max_delay -ignore_clock_latency $period -from $async_ports
+# An asynchronous input has no hold requirement at its first synchronizer stage.
 set_false_path -hold -from $async_ports

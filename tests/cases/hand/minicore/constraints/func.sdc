@@ -62,9 +62,10 @@ set_output_delay {*}[at_mean_arrival clk_bus] -max [expr {0.4 * $period}] $respo
 set_output_delay {*}[at_mean_arrival clk_bus] -min 0 $response_ports
 
 # reset and interrupt
-# rst_n and irq are asynchronous and enter through two-stage synchronizers, so only a delay bound applies. Their
-# input delay names the clock without a register reference, which would otherwise count its latency into the bound.
+# The input delay names the clock without a register reference, whose latency would count into the bound.
 set async_ports [get_ports {rst_n irq}]
 set_input_delay -clock clk_core_root 0 $async_ports
+# rst_n and irq are asynchronous and enter through two-stage synchronizers, so only a delay bound applies.
 set_max_delay -ignore_clock_latency $period -from $async_ports
+# An asynchronous input has no hold requirement at its first synchronizer stage.
 set_false_path -hold -from $async_ports

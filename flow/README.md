@@ -13,7 +13,7 @@ placement and `refine_scan_chains` after the clock tree. Everything here is ORFS
 | synthesis | CORNER=WC, LVT then RVT and SLVT, empty ADDER_MAP_FILE, SYNTH_ARGS=-noabc, DFFHQx4, DFFLQx4 and the HB delay cells barred | `config.mk`, `flow.mk` |
 | floorplan | fixed die, macros on the core edges with their pins toward the logic, scan ports at fixed places, scan swap | block `*.mk`, `io.tcl`, `macros_*.tcl`, `scan_swap.tcl` |
 | placement | port buffers of BUFx4, stitching at the end of the full global placement | `stitch_baseline.tcl`, `stitch_stitched.tcl` |
-| clock tree | divider, bypass and SRAM clock pins detached for the tree builder, then reattached, bus tree leveled, flow SDC read again, refinement (stitched flow), stock repair of setup and hold, detailed placement | `pre_cts.tcl`, `post_cts.tcl` |
+| clock tree | divider, bypass, SRAM and forwarded clock pins detached for the tree builder, then reattached, bus tree leveled, flow SDC read again, refinement (stitched flow), stock repair of setup and hold, detailed placement | `pre_cts.tcl`, `post_cts.tcl` |
 | routing and finish | stock | |
 
 The stock repair runs once, in the clock-tree stage, with SKIP_CTS_REPAIR_TIMING=1 so that the hook can first
@@ -48,8 +48,9 @@ reaches the bus tree through the bypass input of the bus mux, balances it as a b
 delay buffers for a structure that functional mode never uses. On minicore this left the bus registers 290 ps behind
 the core registers at a 500 ps period.
 
-`pre_cts.tcl` therefore detaches three kinds of clock pins before the tree is built: the divider flop's CLK
-(CLOCK_ROOT_SINKS), the bypass input of the bus mux (CLOCK_BYPASS_PINS) and every SRAM clock pin. The tree builder
+`pre_cts.tcl` therefore detaches clock pins before the tree is built: the divider flop's CLK (CLOCK_ROOT_SINKS),
+the bypass input of the bus mux (CLOCK_BYPASS_PINS), every SRAM clock pin and the input of a port buffer on a clock
+net. The tree builder
 then builds the core tree and, below the divider, the bus tree. `post_cts.tcl` puts the divider on the root net and
 each SRAM on the register leaf nearest its clock pin. It then levels the two trees (CLOCK_LEVEL). A chain of BUFx4
 cells is inserted between the root net and the core tree, one at a time, until the mean slow-corner arrival of the
@@ -58,7 +59,9 @@ is closest to the divider output's, so that both trees are also level in shift m
 202 ps to 8 ps with seven buffers, and the bypass tap came within 5 ps of the divider output.
 
 The SRAMs come off the tree builder's macro tree because it clocks them well ahead of the registers, which costs
-hold buffers on every SRAM input.
+hold buffers on every SRAM input. The port buffer of a forwarded clock (clk_bus_out of rv64_core) is detached too and
+hung on the nearest bus leaf, because with it on the bus root net the tree builder took that net as already buffered
+and built no bus tree at all (CTS-0105). The bus registers were then 539 ps behind the core registers.
 
 ## Constraints inside the flow
 
