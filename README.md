@@ -46,26 +46,29 @@ and `FAST_LIB_FILES`, which ORFS sets.
 
 ## Status
 
-The figures below come from commit 0526d2f and the runs recorded in runs/. No full-size run of either flow has been
-judged yet, so no bar of the requirements is met on rv64_core.
+The figures below come from commits 0526d2f (minicore, CI) and fb93938 (full-size passes) and the runs recorded in
+runs/. No full-size run of either flow has been routed and judged yet, so no bar of the requirements is met on
+rv64_core.
 
 | bar | status | evidence |
 |---|---|---|
-| 1. shift hold at the fast corner, scan paths | open at full size | stitched minicore: FF hold +13.2 ps, 0 of 318 scan endpoints failing (runs/minicore/stitched_seed1.md) |
-| 2. shift setup at the slow corner, functional period | open at full size | stitched minicore: SS setup +67.2 ps at 500 ps, 0 failing |
-| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | minicore: chain check and flush pass; signoff's equiv, rtl and structure not run |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open | no baseline has been routed and judged |
+| 1. shift hold at the fast corner, scan paths | open at full size | minicore routed: FF hold +13.2 ps, 0 of 318 scan endpoints failing; full core before routing: worst timed hold +0.025 ps after refine |
+| 2. shift setup at the slow corner, functional period | open at full size | minicore routed: SS setup +67.2 ps at 500 ps; full core before routing: +141.8 ps at a working 1,400 ps |
+| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | full core: 9,860 flops in 16 chains of 616 and 617; minicore: chain check and flush pass; signoff's equiv, rtl and structure not run |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open | no baseline has been routed; refine lengthened the full core's chains by 22.6% and added 1,498 delay cells, both at risk against this bar |
+
+Both passes meet the ten-minute aim on the full core: form 78 s, refine 394 s (runs/rv64_core/stitched_full_seed1.md).
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| full-size baseline on five seeds, period and freeze | not done. The exploratory run at 900 ps missed by 466 ps; the flow's baseline runs at 1,400 ps (full) and 1,200 ps (reduced) were still in the tree stage when this commit was made. The RTL, SDCs and flow settings are therefore not frozen. |
-| full-size stitched run | started from this commit, not finished or recorded |
+| full-size baseline on five seeds, period and freeze | not done. Runs from 800 to 1,450 ps all began the tree-stage repair 150 to 600 ps short. A half-cycle path from the falling-edge flop u_core.u_bus_port.staged_toggle through the stall logic into the decode clock gate's enable sets the period, so the RTL needs that flop on the rising edge (or one more rising-edge register) before the period can be set and frozen (runs/rv64_core/baseline_period.md). The RTL, SDCs and flow settings are not frozen. |
+| full-size stitched run | both passes ran at a working 1,400 ps; the run had not finished repair and routing when the session's work was committed |
 | reduced rv64_core | 16,425 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead of the reduced core. |
 | CI time | a clean clone of bded5f1 passed all 10 steps of `make test` in 39 minutes against the aim of 20; the minicore flow took 1,393 s of it, most of that detailed routing |
-| scan wirelength after refine | refine lengthened the minicore's chains by 6% while reordering against the leaf arrivals; against the 5% bar this needs a full-size comparison |
-| hop model error | on the minicore the worst error between predicted and timed slack was 23.5 ps on hold and 30.9 ps on setup, above the 10 ps hold margin; the second round of delay cells covers what the first misses |
+| scan wirelength after refine | refine lengthened the chains by 6% on the minicore and 22.6% on the full core, because its reorder cost charges a delay cell only 5 um of hop length. A per-chain wirelength budget in the refine search is the intended fix; until then the 5% bar is at risk |
+| hop model error | worst error between predicted and timed slack before routing: 23.5 ps hold and 30.9 ps setup on the minicore, 39.2 ps and 63.5 ps on the full core, above the 10 ps hold margin; the second round of delay cells covers what the first misses, and routed figures are still needed |
 | latch D setup and hold | the problem carries no setup or hold time for a latch's D pin, so the into-latch stage takes both as zero |
 | entry and port buffers | not in the hop model; on the dont-touch case a hop timed 39.9 ps worse on setup than predicted |
 | port budgets | taken from the timer as measured from the present head's domain; a reorder that moves a chain end into another domain shifts them |
