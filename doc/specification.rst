@@ -570,8 +570,8 @@ order, and two flops swapped across an edge change or a segment boundary change 
 Change list
 ~~~~~~~~~~~
 
-Each pass writes a change list of plain OpenROAD and OpenSTA Tcl commands (``make_net``, ``make_instance``,
-``connect_pin``, ``disconnect_pin``, odb calls for placement) that replays on a fresh copy of its input database without
+Each pass writes a change list of plain OpenROAD Tcl commands (odb calls with exact instance and net names, so that
+escaped names replay unchanged) that replays on a fresh copy of its input database without
 the stitcher loaded, and gives the same netlist and placement as the stitcher's own output database.
 
 Commands
@@ -582,10 +582,10 @@ Commands
 
    * - command and options
      - meaning
-   * - ``form_scan_chains -chains N -scan_in PORTS -scan_out PORTS -scan_enable PORT -shift_sdc FILE [-segments FILE] [-exclude PATTERNS] [-change_list FILE] [-report FILE] [-scandef FILE] [-seed N]``
-     - the form pass
-   * - ``refine_scan_chains -shift_sdc FILE -period PS [-hold_margin PS] [-setup_margin PS] [-lockup_cells CELLS] [-delay_cells CELLS] [-max_displacement UM] [-change_list FILE] [-report FILE] [-scandef FILE]``
-     - the refine pass
+   * - ``form_scan_chains -chains N -scan_in PORTS -scan_out PORTS -scan_enable PORT -shift_sdc FILE [-segments FILE] [-exclude PATTERNS] [-change_list FILE] [-report FILE] [-scandef FILE] [-seed N] [-slow_libs FILES] [-fast_libs FILES]``
+     - the form pass; it stores the segments, exclusions and scan ports on the block, where the later commands read them
+   * - ``refine_scan_chains -shift_sdc FILE -period PS [-hold_margin PS] [-setup_margin PS] [-lockup_cells CELLS] [-delay_cells CELLS] [-max_displacement UM] [-change_list FILE] [-report FILE] [-scandef FILE] [-slow_libs FILES] [-fast_libs FILES]``
+     - the refine pass (defaults: hold margin 10 ps, setup margin 0, 10 um, DLLx1 and DHLx1, HB1xp67 to HB4xp67)
    * - ``write_scandef FILE``, ``read_scandef FILE``
      - SCANDEF of the present chains; read_scandef fills the chains that ``check_scan_chains`` compares with
    * - ``check_scan_chains -shift_sdc FILE -scandef FILE -chains N [-exclude PATTERNS]``
