@@ -24,3 +24,17 @@ of the falling-edge port feeds the stall) onto the rising edge, or registering i
 the stall logic, would lift that. We ask for it before the period is frozen. Until then the next guess is 2000 ps for
 the reduced core and 1750 ps for the full core (started before the half-cycle path was found). The period is not
 frozen: it needs a run that closes, and then the five seeds.
+
+## Reduced baseline at 2000 ps
+
+The reduced baseline at 2000 ps, seed 1, finished the tree stage in 16.4 minutes and went on to global routing. Its
+setup repair ended here:
+
+    final |  0 | 194 | 7 | 3 | 1 | +0.1% | -31.770 | -31.8 | -1784.2 | 65 | u_bus_bridge.response_data\[30\]$_DFFE_NP_/D
+    [INFO RSZ-0046] Found 1660 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1499 hold buffers.            (area +4.9%)
+
+The core's own paths closed at this period. The remaining miss is a falling-edge bus register fed from
+bus_resp_data, which the flow SDC then timed at the core period instead of the bus period, and the stock hold repair
+took 1,499 buffers for 2,213 flops with scan_en free. The run had not finished routing when the session's work was
+committed, and the flow SDC's bus-period change that answers the -31.8 ps had not been run.
