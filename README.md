@@ -63,7 +63,7 @@ Both passes meet the ten-minute aim on the full core: form 78 s, refine 394 s (r
 
 | item | status and reason |
 |---|---|
-| full-size baseline on five seeds, period and freeze | not done. Runs from 800 to 1,450 ps all began the tree-stage repair 150 to 600 ps short. A half-cycle path from the falling-edge flop u_core.u_bus_port.staged_toggle through the stall logic into the decode clock gate's enable sets the period, so the RTL needs that flop on the rising edge (or one more rising-edge register) before the period can be set and frozen (runs/rv64_core/baseline_period.md). The RTL, SDCs and flow settings are not frozen. |
+| full-size baseline on five seeds, period and freeze | not done. Runs from 800 to 1,450 ps all began the tree-stage repair 150 to 600 ps short. A half-cycle path from the falling-edge flop u_core.u_bus_port.staged_toggle through the stall logic into the decode clock gate's enable sets the period, so the RTL needs that flop on the rising edge (or one more rising-edge register) before the period can be set and frozen (runs/rv64_core/baseline_period.md). At 2000 ps the reduced baseline's core paths closed, a bus-side falling-edge path missed by 31.8 ps, and the stock hold repair took 1,499 buffers for 2,213 flops. The RTL, SDCs and flow settings are not frozen. |
 | full-size stitched run | both passes ran at a working 1,400 ps; the run had not finished repair and routing when the session's work was committed |
 | reduced rv64_core | 16,425 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead of the reduced core. |
 | CI time | a clean clone of bded5f1 passed all 10 steps of `make test` in 39 minutes against the aim of 20; the minicore flow took 1,393 s of it, most of that detailed routing |
