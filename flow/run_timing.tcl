@@ -44,7 +44,7 @@ set worst [sta::worst_slack_cmd $check]
 set total [sta::total_negative_slack_cmd $check]
 set failing [sta::endpoint_violation_count $check]
 
-# scan paths: SI pins, lockup latch inputs and scan_out ports
+# scan paths: SI pins, lockup latch inputs and scan_out ports (pin slacks come in the session's unit, ps)
 set scan_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -79,7 +79,7 @@ foreach pin [all_registers -clock_pins] {
 puts $out [format "%s %s %s worst %.1f tns %.1f failing %d scan_worst %s scan_pins %d unclocked_registers %d" \
   [file rootname [file tail $::env(MODE_SDC)]] $::env(CORNER) [expr {$check eq "max" ? "setup" : "hold"}] \
   [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $failing \
-  [expr {$scan_worst eq "INF" ? "none" : [format %.1f [sta::time_sta_ui $scan_worst]]}] [llength $scan_pins] $unclocked]
+  [expr {$scan_worst eq "INF" ? "none" : [format %.1f $scan_worst]}] [llength $scan_pins] $unclocked]
 close $out
 
 report_checks -path_delay $check -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(REPORT).paths

@@ -55,7 +55,7 @@ rv64_core.
 | 1. shift hold at the fast corner, scan paths | open at full size | minicore routed: FF hold +13.2 ps, 0 of 318 scan endpoints failing; full core before routing: worst timed hold +0.025 ps after refine |
 | 2. shift setup at the slow corner, functional period | open at full size | minicore routed: SS setup +67.2 ps at 500 ps; full core before routing: +141.8 ps at a working 1,400 ps |
 | 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | full core: 9,860 flops in 16 chains of 616 and 617; minicore: chain check and flush pass; signoff's equiv, rtl and structure not run |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open | no baseline has been routed; refine lengthened the full core's chains by 22.6% and added 1,498 delay cells, both at risk against this bar |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open | only the reduced baseline has been routed (one seed) and no stitched rv64_core has; refine lengthened the full core's chains by 22.6% and added 1,498 delay cells, both at risk against this bar |
 
 Both passes meet the ten-minute aim on the full core: form 78 s, refine 394 s (runs/rv64_core/stitched_full_seed1.md).
 
@@ -63,7 +63,7 @@ Both passes meet the ten-minute aim on the full core: form 78 s, refine 394 s (r
 
 | item | status and reason |
 |---|---|
-| full-size baseline on five seeds, period and freeze | not done. Runs from 800 to 1,450 ps all began the tree-stage repair 150 to 600 ps short. A half-cycle path from the falling-edge flop u_core.u_bus_port.staged_toggle through the stall logic into the decode clock gate's enable sets the period, so the RTL needs that flop on the rising edge (or one more rising-edge register) before the period can be set and frozen (runs/rv64_core/baseline_period.md). At 2000 ps the reduced baseline's core paths closed, a bus-side falling-edge path missed by 31.8 ps, and the stock hold repair took 1,499 buffers for 2,213 flops. The RTL, SDCs and flow settings are not frozen. |
+| full-size baseline on five seeds, period and freeze | not done. Runs from 800 to 1,450 ps all began the tree-stage repair 150 to 600 ps short. A half-cycle path from the falling-edge flop u_core.u_bus_port.staged_toggle through the stall logic into the decode clock gate's enable sets the period, so the RTL needs that flop on the rising edge (or one more rising-edge register) before the period can be set and frozen (runs/rv64_core/baseline_period.md). At 2000 ps, seed 1, the reduced baseline went to the final layout and closed both modes at both corners (func setup +11.6 ps, func hold +12.4 ps, shift setup +10.1 ps, shift hold +9.7 ps), with 1,521 hold cells for 2,213 flops and 124 minutes of runtime, 81 of them detailed routing (runs/rv64_core/baseline_reduced_2000_seed1.md). Its stock chains are 1,975, 104, 69 and 65 flops long. The RTL, SDCs and flow settings are not frozen. |
 | full-size stitched run | both passes ran at a working 1,400 ps; the run had not finished repair and routing when the session's work was committed |
 | reduced rv64_core | 16,425 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead of the reduced core. |
 | CI time | a clean clone of bded5f1 passed all 10 steps of `make test` in 39 minutes against the aim of 20; the minicore flow took 1,393 s of it, most of that detailed routing |
