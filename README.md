@@ -74,6 +74,8 @@ Both passes meet the ten-minute aim on the full core: form 78 s, refine 394 s (r
 | port budgets | taken from the timer as measured from the present head's domain; a reorder that moves a chain end into another domain shifts them |
 | dont-touch flops and CTS | OpenROAD's tree builder cannot rewire a dont-touch flop's clock pin (ODB-0370), so a flow must lift the flag around CTS; the hand cases do |
 | signoff on rv64_core | configurations exist and validate; no run yet. The reduced configuration's size check will fail against its 8,000-cell plan. |
+| seeds | OR_SEED reaches only detailed routing in this flow, so seeds share placement and clock tree and their spread is routing noise only; the five-seed comparison needs a placement seed as well |
+| stock chains | execute_dft_plan with clock domains kept apart gives very unbalanced chains (1,975, 104, 69 and 65 flops on the reduced core) |
 | netlist drop | second release, not built; its rules are in the specification |
 | scan trace parity | the trace format has no row for an inverter on a scan path, so the chain check cannot see one; the flush does |
 | obstacle distance | an approximation: blockers in one direction are passed on one common side |
