@@ -2,7 +2,8 @@
 // hands a single-word command to the bus side by flipping command_toggle. The
 // command is the owner's request, which the owner holds steady until done. The
 // bus side answers every command, reads and writes alike, by flipping
-// response_toggle, and the answer is staged on the falling core edge.
+// response_toggle. The answer is staged on the falling core edge and captured
+// again on the rising edge before any client logic sees it.
 module rv_bus_port #(
   parameter int ADDR_W  = 32,
   parameter int CLIENTS = 3
@@ -34,12 +35,23 @@ module rv_bus_port #(
   logic                 response_seen;
   logic                 staged_toggle;
   logic [63:0]          staged_data;
+  logic                 captured_toggle;
+  logic [63:0]          captured_data;
 
   // Falling-edge staging
   always_ff @(negedge clk) begin
     if (rst) staged_toggle <= 1'b0;
     else staged_toggle <= response_toggle;
     staged_data <= response_data;
+  end
+
+  // Rising-edge capture
+  // The stall and refill logic behind done and rdata is deep, so it must not
+  // start from the falling edge with only half a cycle to the next rising one.
+  always_ff @(posedge clk) begin
+    if (rst) captured_toggle <= 1'b0;
+    else captured_toggle <= staged_toggle;
+    captured_data <= staged_data;
   end
 
   // Grant
@@ -63,18 +75,18 @@ module rv_bus_port #(
         owner          <= pick;
         command_toggle <= !command_toggle;
       end
-    end else if (staged_toggle != response_seen) begin
+    end else if (captured_toggle != response_seen) begin
       busy          <= 1'b0;
-      response_seen <= staged_toggle;
+      response_seen <= captured_toggle;
     end
   end
 
   always_comb begin
     done = '0;
-    if (busy && staged_toggle != response_seen) done[owner] = 1'b1;
+    if (busy && captured_toggle != response_seen) done[owner] = 1'b1;
   end
 
-  assign rdata         = staged_data;
+  assign rdata         = captured_data;
   assign command_write = request_write[owner];
   assign command_addr  = request_addr[owner*ADDR_W +: ADDR_W];
   assign command_wdata = request_wdata[owner*64 +: 64];

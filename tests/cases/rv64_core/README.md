@@ -107,6 +107,11 @@ back as a toggle, so either domain may sample the other one edge early or late. 
 bus cycle after it sees a new toggle, because the clock gate's enable must come from a bus-side flop (with the enable taken
 straight from the core toggle, simulation showed the gate and the state machine seeing different values at the same edge).
 
+The core side stages each answer on the falling edge and captures it again on the rising edge (`captured_toggle`,
+`captured_data`) before the clients see it. Without that second register the staged flops reached the decode stage's
+clock-gate enable through the stall logic in half a cycle, and that one path set the period of the whole core (run record
+"Finding the baseline period").
+
 Falling-edge flops, all functional and used by every bus read:
 
 | register | domain | flops |
