@@ -4,21 +4,28 @@ set period [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : 500}]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # clk_core and scan_clk
-# Both pass the root mux to every register, and the bypass input of the bus mux to the bus registers. Inside the
-# flow no clock is generated at a mux output. With both corners loaded, OpenSTA gives a generated clock's source
-# latency its slow-corner value in fast-corner hold checks and its fast-corner value in slow-corner setup checks
-# (about 120 ps apart at the bus mux of this block), so the flow would repair false hold misses and miss real setup
-# misses. The mode SDCs, read one corner at a time, keep the generated clocks.
+# Both pass the root mux to every register. Inside the flow no clock is generated at a mux output: with both corners
+# loaded, OpenSTA gives a generated clock's source latency its slow-corner value in fast-corner hold checks and its
+# fast-corner value in slow-corner setup checks (about 120 ps apart at the bus mux of this block), so the flow
+# would repair false hold misses and miss real setup misses. The mode SDCs, read one corner at a time, keep them.
 create_clock -name clk_core -period $period [get_ports clk_core]
 create_clock -name scan_clk -period $period [get_ports scan_clk]
 
 # clk_bus
-# Before the tree the divided clock is defined on the buffer after the divider flop. Once the tree is built the bus
-# registers are timed through the bypass input, which the flow taps from the core tree where its arrival matches the
-# divider output's, so bus paths are timed at the core period, as scan_clk times them anyway while scan_en is free.
+# Before the tree the divided clock is defined on the buffer after the divider flop, where the tree builder accepts
+# it. Once the tree is built the bus registers are clocked through the bypass input, which the flow taps from the
+# core tree where its arrival matches the divider output's. A second clock on the clk_core port, at the bus period,
+# stands for the divided clock there, and clk_core itself stops at the bus mux, so the bus registers keep the bus
+# period. Every clock involved is then a port clock, timed at each corner with its own latency.
 if {!$tree_built} {
   create_generated_clock -name clk_bus_div -divide_by 2 -source [get_pins u_clk_div/CLK] \
     -master_clock clk_core [get_pins u_clk_div_buf/Y]
+  set bus_clock clk_bus_div
+} else {
+  create_clock -name clk_bus -period [expr {2 * $period}] -add [get_ports clk_core]
+  # clk_core reaches the bus registers only as clk_bus.
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] [get_pins u_clk_bus_mux/Y]
+  set bus_clock clk_bus
 }
 
 if {$tree_built} {
@@ -29,7 +36,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # The root mux passes either the functional clocks or the scan clock, never both.
 set_clock_groups -name mux_modes -physically_exclusive \
-  -group [get_clocks [expr {$tree_built ? "clk_core" : "clk_core clk_bus_div"}]] -group [get_clocks scan_clk]
+  -group [get_clocks [list clk_core $bus_clock]] -group [get_clocks scan_clk]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -60,13 +67,13 @@ set_input_delay {*}[at_mean_arrival scan_clk] 0 $test_ports
 
 # request interface
 set request_ports [get_ports {req_valid req_write req_addr[*] req_wdata[*]}]
-set_input_delay {*}[at_mean_arrival clk_core] -max [expr {0.4 * $period}] $request_ports
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 $request_ports
+set_input_delay {*}[at_mean_arrival $bus_clock] -max [expr {0.4 * $period}] $request_ports
+set_input_delay {*}[at_mean_arrival $bus_clock] -min 0 $request_ports
 
 # response and status
 set response_ports [get_ports {resp_valid resp_data[*] status[*]}]
-set_output_delay {*}[at_mean_arrival clk_core] -max [expr {0.4 * $period}] $response_ports
-set_output_delay {*}[at_mean_arrival clk_core] -min 0 $response_ports
+set_output_delay {*}[at_mean_arrival $bus_clock] -max [expr {0.4 * $period}] $response_ports
+set_output_delay {*}[at_mean_arrival $bus_clock] -min 0 $response_ports
 
 # reset and interrupt
 # The input delay names the clock without a register reference, whose latency would count into the bound.

@@ -71,11 +71,12 @@ together, and it has no clock generated at a mux output. With both corners loade
 clock's source latency from the slow corner in fast-corner hold checks and from the fast corner in slow-corner
 setup checks. On minicore that made the bus registers 120 ps late in fast hold checks, and the repair filled the
 design with hold buffers that a one-corner timer does not ask for, while the slow setup checks were as much too
-optimistic. In `flow.sdc` the port clocks clk_core and scan_clk therefore reach every register directly, the bus
-registers through the bypass tap. Before the tree the divided clock is also defined, on the divider's buffer, where
-the tree builder accepts it. Once the tree is built it is left out, and the bus registers are timed at the core
-period, as scan_clk times them anyway. The mode SDCs keep the generated clocks, since sign-off reads one corner at a
-time.
+optimistic. In `flow.sdc` the port clocks clk_core and scan_clk therefore reach every register directly, the bus registers
+through the bypass tap. Before the tree the divided clock is also defined, on the divider's buffer, where the tree
+builder accepts it. Once the tree is built it is left out. A second port clock on clk_core, clk_bus at twice the
+period, stands for it at the bus registers, and `set_sense -stop_propagation` keeps clk_core itself off the bus
+registers, so bus-to-bus paths keep the bus period. With only port clocks left, every clock takes each corner's
+own latency. The mode SDCs keep the generated clocks, since sign-off reads one corner at a time.
 
 The port budgets count from the registers' mean clock arrival (`at_mean_arrival` from `/opt/signoff/sdc.tcl`).
 After the tree, `post_cts.tcl` deletes every clock, which removes the pre-tree port delays, and reads `flow.sdc`
@@ -127,6 +128,11 @@ same in both flows. In minicore they are on the west and east edges.
 | `make baseline-reduced SEED=n`, `make stitched-reduced SEED=n` | rv64_core reduced, to the final layout |
 | `make baseline-full SEED=n`, `make stitched-full SEED=n` | rv64_core full size, to the final layout |
 | `make timing-reduced FLOW=baseline SEED=n`, `timing-full` | slack of a routed run, func and shift mode at the slow and fast corner, one session each |
+
+`timing-*` reads each mode SDC at the slow corner (setup) and the fast corner (hold) in a session of its own, with
+the run's final extraction, and prints the worst slack of all endpoints and of the scan paths (SI pins, latch
+inputs, scan_out). For shift mode it moves scan_en's case analysis from the port to the scan flops' SE pins, because
+OpenSTA passes no edge through a clock gate whose SE is held at 1 and would leave the gated registers untimed.
 
 Each rv64_core run builds in `build/flow/rv64_core-<size>/<flow>/seed<n>`, starting from an empty folder
 (FLOW_CLEAN=1), with the ORFS results in `results/asap7/rv64_core/base`. FLOW_CORES (6) sets NUM_CORES. OR_SEED is

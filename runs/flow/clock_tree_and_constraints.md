@@ -50,3 +50,12 @@ clk_bus_out, and the tree builder skipped the whole bus root net as already buff
 were 539 ps behind before leveling. The port buffer is now detached before the tree and hung on the nearest bus
 leaf afterwards, which brought the gap to 254 ps before leveling and 12 ps after nine level buffers. The bypass tap
 came within 2 ps of the divider output.
+
+## Bus period inside the flow
+
+Without generated clocks after the tree, the first version of the flow SDC timed the bus registers with clk_core
+itself, at the core period. On rv64_core at 2000 ps the tree-stage repair then ended on
+u_bus_bridge.response_data[30] (a falling-edge flop fed from bus_resp_data) at -31.8 ps, with half the core period
+where the bus gives half the bus period. The flow SDC now adds clk_bus, a second clock on the clk_core port at twice
+the period, and stops clk_core at the bus mux output with `set_sense -stop_propagation`, so the bus registers see
+the bus period while every clock stays a port clock. That run was not repeated with the change.
