@@ -38,6 +38,11 @@ export TIE_SEPARATION = 5
 export MACRO_PLACE_HALO = 4 4
 
 # placement
+# Global placement has no seed. Any seed but 1 scales the placer's initial density penalty (8e-5) by
+# 1 + (seed - 1) / 100, which sends the Nesterov placement down another path with every setting unchanged.
+ifneq ($(filter-out 1,$(OR_SEED)),)
+export GLOBAL_PLACEMENT_ARGS = -init_density_penalty $(shell awk 'BEGIN { printf "%.6g", 8e-5 * (1 + ($(OR_SEED) - 1) / 100) }')
+endif
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 ifneq ($(STITCH),none)
 export POST_GLOBAL_PLACE_TCL = $(LADYSMITH_FLOW)/stitch_$(STITCH).tcl

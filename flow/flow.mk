@@ -4,7 +4,7 @@ LADYSMITH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(LADYSMITH_ROOT)/build/flow
 FLOW_CORES ?= 6
-FLOW_CLEAN ?= 1
+FLOW_CLEAN ?= 0
 SEED ?= 1
 
 # The platform bars every *xp* cell, which keeps the HB delay cells from hold repair, so its list is spelled out here
@@ -28,9 +28,20 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(1) WORK_HOME=$(2) STITCH=$(3) OR_SEED=$(4) NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(6)' LADYSMITH_ROOT=$(LADYSMITH_ROOT) LADYSMITH_LIBERTY=$(FLOW_LIBERTY) $(5)
 
+# Inputs of a run: its block's sources, constraints and settings, the shared flow scripts, and for the stitched flow
+# the stitcher itself. A work folder whose stamp matches them resumes where it stopped. FLOW_CLEAN=1 empties it
+# regardless.
+case_dir = $(patsubst %/flow/,%,$(dir $(1)))
+flow_inputs = $(addprefix $(call case_dir,$(1))/,rtl constraints flow) $(LADYSMITH_ROOT)/tests/cases/common/rtl \
+  $(filter-out %/signoff.mk %/run_timing.tcl,$(wildcard $(LADYSMITH_ROOT)/flow/*.tcl $(LADYSMITH_ROOT)/flow/*.mk $(LADYSMITH_ROOT)/flow/*.py)) \
+  $(if $(filter stitched,$(2)),$(LADYSMITH_ROOT)/src $(LADYSMITH_ROOT)/tcl $(LADYSMITH_ROOT)/CMakeLists.txt)
+
 # $(call flow_run,config,work folder,stitching,seed,final target)
 define flow_run
-	$(if $(filter 1,$(FLOW_CLEAN)),rm -rf $(2))
+	python3 $(LADYSMITH_ROOT)/flow/run_stamp.py $(2) $(if $(filter 1,$(FLOW_CLEAN)),--force) \
+	  $(foreach input,$(call flow_inputs,$(1),$(3)),--input $(input)) \
+	  --setting 'config $(subst $(LADYSMITH_ROOT)/,,$(1))' --setting 'stitch $(3)' --setting 'seed $(4)' \
+	  --setting 'period $(PERIOD)' --setting 'dont use $(FLOW_DONT_USE)' --setting 'repair $(LADYSMITH_REPAIR)'
 	$(call orfs,$(1),$(2),$(3),$(4),synth,$(FLOW_DONT_USE_SYNTH))
 	$(call orfs,$(1),$(2),$(3),$(4),$(5),$(FLOW_DONT_USE))
 endef
@@ -64,6 +75,12 @@ baseline-reduced stitched-reduced: %-reduced:
 
 baseline-full stitched-full: %-full:
 	$(call flow_run,$(RV64_FLOW)/full.mk,$(FLOW_BUILD)/rv64_core-full/$*/seed$(SEED),$*,$(SEED),finish)
+
+# period search: the baseline to the tree stage with the setup repair alone, make explore-full PERIOD=1000
+.PHONY: explore-full
+explore-full: export LADYSMITH_REPAIR = setup
+explore-full: $(SCAN_LIBERTY)
+	$(call flow_run,$(RV64_FLOW)/full.mk,$(FLOW_BUILD)/rv64_core-full/explore/period$(PERIOD),baseline,1,cts)
 
 # timing of a routed run, each mode at each corner in a session of its own: make timing-reduced FLOW=stitched SEED=2
 FLOW ?= baseline

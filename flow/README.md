@@ -127,6 +127,7 @@ same in both flows. In minicore they are on the west and east edges.
 | `make minicore-swap-check` | the scan swap's refusal and clean-swap check on the minicore netlist |
 | `make baseline-reduced SEED=n`, `make stitched-reduced SEED=n` | rv64_core reduced, to the final layout |
 | `make baseline-full SEED=n`, `make stitched-full SEED=n` | rv64_core full size, to the final layout |
+| `make explore-full PERIOD=n` | rv64_core full baseline to the tree stage, setup repair only, for the period search |
 | `make timing-reduced FLOW=baseline SEED=n`, `timing-full` | slack of a routed run, func and shift mode at the slow and fast corner, one session each |
 
 `timing-*` reads each mode SDC at the slow corner (setup) and the fast corner (hold) in a session of its own, with
@@ -134,10 +135,23 @@ the run's final extraction, and prints the worst slack of all endpoints and of t
 inputs, scan_out). For shift mode it moves scan_en's case analysis from the port to the scan flops' SE pins, because
 OpenSTA passes no edge through a clock gate whose SE is held at 1 and would leave the gated registers untimed.
 
-Each rv64_core run builds in `build/flow/rv64_core-<size>/<flow>/seed<n>`, starting from an empty folder
-(FLOW_CLEAN=1), with the ORFS results in `results/asap7/rv64_core/base`. FLOW_CORES (6) sets NUM_CORES. OR_SEED is
-the only seed, and ORFS passes it to detailed routing alone, so runs with different seeds share their placement and
-clock tree and differ only in the routing.
+Each rv64_core run builds in `build/flow/rv64_core-<size>/<flow>/seed<n>`, with the ORFS results in
+`results/asap7/rv64_core/base`. FLOW_CORES (6) sets NUM_CORES.
+
+A run resumes where it stopped when its inputs are unchanged. `flow/run_stamp.py` hashes the block's RTL,
+constraints and flow settings, the shared flow scripts (for the stitched flow also `src/` and `tcl/`), the make
+settings and the tool versions, and keeps a work folder only if its stamp matches. It then drops the results of a
+stage whose log was still under its temporary name and touches every remaining file in its own order, because ORFS's
+make goes by dates and a fresh checkout is newer than every result. Any change of content empties the folder.
+FLOW_CLEAN=1 empties it regardless.
+
+The seed goes to detailed routing as OR_SEED. Global placement has no seed of its own, so for any seed but 1
+`config.mk` scales the placer's initial density penalty by 1 + (seed - 1) / 100. That small change sends the Nesterov
+placement down another path and gives each seed its own placement and clock tree. On minicore, seed 2 left 851 of
+2,275 instances more than 1 um from where seed 1 put them after global placement (mean 1.28 um).
+
+`make explore-full PERIOD=n` takes the full baseline to the tree stage with the setup repair alone, in
+`build/flow/rv64_core-full/explore/period<n>`. It serves the period search only.
 
 ## Block settings
 
