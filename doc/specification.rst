@@ -87,14 +87,55 @@ Refine pass
    hold times and the clock tree in two child processes (fast corner, slow corner), each with the shift SDC, the
    sign-off derates and uncertainty, and estimated parasitics.
 2. The core reorders inside each chain and keeps its membership, so the balance of the form pass stands. Moves keep each
-   segment's direction. A hop that would still fail setup is not allowed.
+   segment's direction. A hop that would still fail setup is not allowed, and no chain may grow beyond its wirelength
+   budget (below).
 3. Lockup latches and delay cells are planned per hop (rules below).
 4. The Tcl layer applies the edits, places the new cells beside their targets and legalizes them incrementally, then times
-   every real hop again in a child process. Hops that still miss hold get one more round of delay cells.
+   every real hop again in a child process. When the worst timed hold is below ``hold_margin``, a second round adds
+   delay cells to the hops that are short of it.
 5. The report gives the predicted and the timed slack of every hop, so the model's error is visible.
 
 The flow session's own constraints are never changed by either pass. Every timer read happens in a child process on a
 saved copy of the database, with one mode and one corner loaded.
+
+Wirelength budget
+~~~~~~~~~~~~~~~~~
+
+The refine pass charges a hop for the delay cells it would need, so a search left to itself will lengthen a chain to
+spare cells. Each chain therefore has a wirelength cap for the reordering.
+
+A chain's length is the sum of its hop lengths as the hop model measures them, rectilinear around the obstacles, with
+the scan_in and scan_out hops included. It is the ``wirelength`` column of the report. Latches and delay cells add
+nothing to it, since they are placed beside their pins. The cap is ``(1 + max_wirelength_growth)`` times the chain's
+length in its present order, as traced when the pass starts. With the default growth of 0.02, a chain that enters the
+pass at 1,000 um leaves it at 1,020 um or less.
+
+The search refuses every step that would lower the cost but leave the chain above its cap and longer than before the
+step. A step is a group arrangement, a 2-opt reversal or an Or-opt move, and the final choice between the candidate
+orders counts as a step too. The fresh greedy order is built without the cap and is dropped if it comes out above it.
+The present order is a candidate of its own, so when nothing cheaper is found within the cap, the chain keeps its
+present order and only its hops are fixed. The cap is never below the present length, so a present order that obeys
+the order rules always fits. Where the present order breaks the order rules and no legal order within the cap is found,
+the shortest legal order found is taken.
+
+The cap gives way only to the hard rules of the order. These carry penalties of 100,000 and more in the search's cost,
+far above any length or cell charge, and a step that lowers the cost by at least 50,000 is taken even when it leaves the
+chain above its cap. Only three kinds of step gain that much: one that brings a chain end into the port window, one
+that removes a hop whose hold cannot be fixed without failing setup, and one that removes a hop failing setup or cuts
+its failure by 50 ps or more (the setup penalty grows by 1,000 for each ps). For example, a chain whose present head
+lies 20 ps outside the window may grow by more than 2% to bring another element to the head.
+
+The report's wirelength budget section has a line for every chain with its present length, its cap, its new length,
+the number of refused steps and a state. The state is ``above`` for a chain that ends above its cap, ``held`` for one on
+which the cap refused at least one step, and ``free`` otherwise. A held chain may still end well below its cap, because a
+step is refused by the length it would leave at that point of the search, not at its end.
+
+The charge for a delay cell stays at 5 um (``delay_cell_cost``). Once the cap binds, the charge only decides how the
+search spends the allowance. On a saved refine problem of the minicore (315 flops in 3 chains) under the default cap,
+charges of 5 and 10 um gave the same orders, 1.9% longer than present with 33 delay cells, and a charge of 1 um gave 40
+cells for chains 0.3% longer. Without the cap, the 5 um charge grew the chains by 9% to plan 14 cells. A lower charge
+therefore spends cells, which count against the area bar, on wire that the cap already bounds, and a higher one changes
+nothing where the cap binds.
 
 Hop timing model
 ----------------
@@ -133,7 +174,9 @@ The wire delay of a hop of rectilinear length L (around obstacles) is an Elmore 
     wire(L) = derate * 1e-3 * ( r_drive * c * L + r * L * (c * L / 2 + c_pin) )
 
 with r in ohm/um, c in fF/um, c_pin in fF and r_drive in ohm, all from the problem. ``derate`` is the early net derate for
-the fast corner and the late one for the slow corner.
+the fast corner and the late one for the slow corner. r_drive is the scan flops' driver resistance at that corner,
+fitted from their clock-to-output delays against their output loads. The slow corner's is about twice the fast one's,
+so a single value would leave a 100 um hop's slow wire delay some 70 ps short.
 
 The common-path credit of a hop is found on the clock tree. The lowest common node of *a*'s launch leaf and *b*'s capture
 leaf gives ``credit_c = late_c(node) - early_c(node)``. Where the two leaves share no node (two trees that meet only above
@@ -148,6 +191,19 @@ the hop. The core chooses the fewest cells of the listed types that bring the ho
 setup slack stays at zero or above and the entry element has room for them. Room is the number of free placement sites
 within ``max_displacement`` of the entry pin, given per element in the problem. The cells are placed beside the SI pin.
 A hop with no room, or whose nets are dont-touch, is reported as unfixed with that cause and left to the stock repair.
+
+The second round works on timed slack. After the first round's cells are legalized, every real hop is timed again and
+the raw slacks, without either margin, go to the core as ``[measured]``. When the worst timed hold is below
+``hold_margin``, the order and the latches stand, and each hop whose timed hold is below ``hold_margin`` gets the fewest
+delay cells that bring its timed hold to ``hold_margin`` or above while its timed setup stays at ``setup_margin`` or
+above, within the room the first round left. Each cell adds its fast delay to the timed hold and takes its slow delay
+from the timed setup. The round aims at the margins rather than at zero because the stock hold repair that follows pads
+every hop below its own margin. The flow should therefore give ``-hold_margin`` the stock repair's hold margin. A hop
+that cannot reach the margins is unfixed with the causes of the first round: ``dont_touch``, ``no_cells``,
+``hold_and_setup`` (its timed setup is already below ``setup_margin``, or no set of cells meets both margins),
+``no_room``, and ``setup`` (only its timed setup is below ``setup_margin``). The report and the final message give raw
+timed slack. The plan's slacks keep the margins subtracted, as in the first round, so a hop with second-round cells has
+its timed slack plus the delays of those cells, less the margin, as its predicted slack.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -180,9 +236,16 @@ scan_in changes after scan_clk falls and is stable through the next high pulse. 
 way. A chain whose head is a falling element and a chain whose head is a rising element then both load one bit per
 cycle. scan_out is timed against the rising edge of scan_clk.
 
-For a port hop, the port's own clock arrival is the mean arrival of the registers of the head's (or tail's) domain at that
-corner. The input delays in the problem are measured from that mean and from the falling edge (scan_in), or from the
-rising edge (scan_out).
+For a port hop, the port's own clock arrival is the mean arrival of the registers of one domain at that corner. The
+input delays in the problem are measured from that mean and from the falling edge (scan_in), or from the rising edge
+(scan_out). The domain is that of the head (or tail) of the chain in its present order, as given in ``[chains]``, and it
+stays the port's reference when reordering puts an element of another domain at that end, because the budget would
+otherwise shift by the difference between the two domains' mean arrivals, which can be hundreds of ps. A problem without
+``[chains]`` takes the domain of the element at the end.
+
+Where a scan_out port is driven through port buffers, the scan hop ends at the input of the first of them, and the
+scan_out budget is taken from the timer's required times at that pin, so the buffers' delay is part of the budget. A
+BUFx2 port buffer takes about 60 ps at the slow corner, which the model would otherwise miss.
 
 The port hops are timed as follows, where mean\ :sub:`c` is the domain's mean arrival (early for hold, late for setup)
 over the entry pins of its elements and the exit pins of its segments, and the common-path credit is zero::
@@ -231,6 +294,8 @@ Every error stops the command before any edit, with a message that names the obj
      - the pin, net or tie
    * - a missing corner, Liberty file, SDC or child process failure
      - the corner or file
+   * - an option value that is not a finite number, or is out of range (a negative ``-max_wirelength_growth``)
+     - the option and the value
    * - a problem or plan file with an unknown version, an unknown section or an unparsed line
      - the file and line number
    * - an object name containing a tab, a comma or a newline
@@ -280,13 +345,19 @@ First line ``ladysmith_scan_problem<TAB>1``.
      - um, radius for latches and delay cells
      - refine
    * - wire_r, wire_c, pin_c, drive_r
-     - ohm/um, fF/um, fF, ohm for the wire model
+     - ohm/um, fF/um, fF, ohm for the wire model, drive_r at the fast corner
+     - refine
+   * - drive_r_slow
+     - ohm, driver resistance at the slow corner (absent: drive_r)
      - refine
    * - net_derate_early, net_derate_late
      - for example 0.95 and 1.05
      - refine
    * - delay_cell_cost
-     - um of hop length charged for each planned delay cell
+     - um of hop length charged for each planned delay cell (absent: 5)
+     - refine
+   * - max_wirelength_growth
+     - fraction by which reordering may lengthen each chain, not negative (absent: 0.02)
      - refine
    * - seed
      - integer, for the tie-breaks of the ordering
@@ -426,7 +497,7 @@ First line ``ladysmith_scan_problem<TAB>1``.
    * - chain, position
      - the hop
    * - hold, setup
-     - timed slack in ps
+     - timed slack in ps, raw (neither margin is subtracted)
 
 Scan plan
 ~~~~~~~~~
@@ -466,7 +537,7 @@ hop from the scan_in port to the first element, and the last position is the hop
    * - delay_cells
      - planned delay cell masters, comma separated, or ``-``
    * - hold, setup
-     - predicted slack, ps, with the planned cells (``-`` in the form pass)
+     - predicted slack, ps, with the planned cells and the margins subtracted (``-`` in the form pass)
    * - status
      - ``ok``, ``latch``, ``delay`` or ``unfixed``
    * - cause
@@ -519,6 +590,22 @@ hop from the scan_in port to the first element, and the last position is the hop
    * - cause
      - ``no_room``, ``dont_touch``, ``no_cells`` (no delay cell types given), ``setup``, ``hold_and_setup``,
        ``port_window`` (with position ``-``)
+
+.. list-table:: ``[budget]`` (refine, first round, one row per chain)
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - chain
+     - chain name
+   * - present
+     - length of the present order, um
+   * - cap
+     - ``(1 + max_wirelength_growth) * present``, um
+   * - length
+     - length of the planned order, um
+   * - refused
+     - search steps refused by the cap
 
 Scan trace
 ~~~~~~~~~~
@@ -584,8 +671,9 @@ Commands
      - meaning
    * - ``form_scan_chains -chains N -scan_in PORTS -scan_out PORTS -scan_enable PORT -shift_sdc FILE [-segments FILE] [-exclude PATTERNS] [-change_list FILE] [-report FILE] [-scandef FILE] [-seed N] [-slow_libs FILES] [-fast_libs FILES]``
      - the form pass; it stores the segments, exclusions and scan ports on the block, where the later commands read them
-   * - ``refine_scan_chains -shift_sdc FILE -period PS [-hold_margin PS] [-setup_margin PS] [-lockup_cells CELLS] [-delay_cells CELLS] [-max_displacement UM] [-change_list FILE] [-report FILE] [-scandef FILE] [-slow_libs FILES] [-fast_libs FILES]``
-     - the refine pass (defaults: hold margin 10 ps, setup margin 0, 10 um, DLLx1 and DHLx1, HB1xp67 to HB4xp67)
+   * - ``refine_scan_chains -shift_sdc FILE -period PS [-hold_margin PS] [-setup_margin PS] [-lockup_cells CELLS] [-delay_cells CELLS] [-max_displacement UM] [-max_wirelength_growth FRACTION] [-change_list FILE] [-report FILE] [-scandef FILE] [-slow_libs FILES] [-fast_libs FILES]``
+     - the refine pass (defaults: hold margin 10 ps, setup margin 0, 10 um, wirelength growth 0.02, DLLx1 and DHLx1,
+       HB1xp67 to HB4xp67)
    * - ``write_scandef FILE``, ``read_scandef FILE``
      - SCANDEF of the present chains; read_scandef fills the chains that ``check_scan_chains`` compares with
    * - ``check_scan_chains -shift_sdc FILE -scandef FILE -chains N [-exclude PATTERNS]``
@@ -641,10 +729,15 @@ The report is plain text with one section per topic, each a table with a header 
      - every hop with delay cells, their masters
    * - unfixed
      - every hop or flop left unfixed, with its cause
+   * - wirelength budget
+     - refine only, every chain with its present length, cap, new length, refused steps and state (``free``, ``held``
+       or ``above``)
    * - hops
-     - every hop with predicted hold and setup, timed hold and setup where measured, and the difference
+     - every hop with predicted hold and setup, timed hold and setup where measured, and the model's error (predicted
+       slack plus its margin, less timed slack)
    * - summary
-     - counts, worst predicted and timed slacks, worst model error, runtime of each step
+     - counts, worst predicted and timed slacks, worst model error, held and above-cap chains (refine), runtime of each
+       step
 
 Netlist drop
 ------------

@@ -17,6 +17,7 @@ extern const SectionFormat plan_hops_section;
 extern const SectionFormat plan_lockups_section;
 extern const SectionFormat plan_delays_section;
 extern const SectionFormat plan_unfixed_section;
+extern const SectionFormat plan_budget_section;
 
 Problem read_problem(const std::string& path);
 void write_problem(std::ostream& out, const Problem& problem);

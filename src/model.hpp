@@ -38,9 +38,11 @@ struct Design {
   double wire_c = 0.0;
   double pin_c = 0.0;
   double drive_r = 0.0;
+  double drive_r_slow = 0.0;
   double net_derate_early = 1.0;
   double net_derate_late = 1.0;
   double delay_cell_cost = 5.0;
+  double max_wirelength_growth = 0.02;
   long long seed = 1;
   std::set<std::string> keys;
 };
@@ -217,6 +219,22 @@ struct PlanUnfixed {
   int line = 0;
 };
 
+// A chain's length in um before and after reordering, against its cap
+struct PlanBudget {
+  std::string chain;
+  double present = 0.0;
+  double cap = 0.0;
+  double length = 0.0;
+  long long refused = 0;
+  int line = 0;
+
+  // above: longer than the cap, held: the cap refused a step, free: neither
+  std::string state() const {
+    if (length > cap + 1e-3) return "above";
+    return refused > 0 ? "held" : "free";
+  }
+};
+
 struct Plan {
   std::string path;
   std::vector<PlanChain> chains;
@@ -224,6 +242,7 @@ struct Plan {
   std::vector<PlanLockup> lockups;
   std::vector<PlanDelay> delays;
   std::vector<PlanUnfixed> unfixed;
+  std::vector<PlanBudget> budgets;
   std::set<std::string> sections;
 };
 

@@ -22,6 +22,11 @@ std::uint64_t mix_hash(std::uint64_t seed, std::uint64_t a, std::uint64_t b) {
   return value;
 }
 
+bool LengthCap::allows(double before, double after, double gain) const {
+  const double slack = 1e-9 * (1.0 + std::fabs(limit));
+  return after <= limit + slack || after <= before + slack || gain >= exempt_gain;
+}
+
 double path_cost(const std::vector<int>& order, const HopCost& cost) {
   if (order.empty()) return 0.0;
   double total = cost(-1, order.front()) + cost(order.back(), -1);
@@ -189,7 +194,7 @@ void permutations(std::vector<int> items, const std::function<bool(const std::ve
 
 }  // namespace
 
-std::vector<int> arrange_groups(const std::vector<Group>& groups, const HopCost& cost) {
+std::vector<int> arrange_groups(const std::vector<Group>& groups, const HopCost& cost, LengthCap* cap) {
   std::vector<int> falling, rising;
   int half_cycle = -1;
   for (size_t i = 0; i < groups.size(); ++i) {
@@ -220,11 +225,15 @@ std::vector<int> arrange_groups(const std::vector<Group>& groups, const HopCost&
 
   const size_t count = groups.size();
   std::vector<double> forward(count, 0.0), backward(count, 0.0);
+  std::vector<double> forward_length(count, 0.0), backward_length(count, 0.0);
+  auto hop_length = [&](int from, int to) { return cap ? cap->length(from, to) : 0.0; };
   for (size_t g = 0; g < count; ++g) {
     const std::vector<int>& path = groups[g].path;
     for (size_t i = 1; i < path.size(); ++i) {
       forward[g] += cost(path[i - 1], path[i]);
       backward[g] += cost(path[i], path[i - 1]);
+      forward_length[g] += hop_length(path[i - 1], path[i]);
+      backward_length[g] += hop_length(path[i], path[i - 1]);
     }
   }
   auto first = [&](int g, bool reversed) { return reversed ? groups[g].path.back() : groups[g].path.front(); };
@@ -247,9 +256,11 @@ std::vector<int> arrange_groups(const std::vector<Group>& groups, const HopCost&
     rising_orders.push_back(order);
   }
 
-  std::vector<int> best_sequence;
-  std::vector<bool> best_reversed;
-  double best_cost = std::numeric_limits<double>::infinity();
+  using Arrangement = std::pair<std::vector<int>, std::vector<bool>>;
+  CappedChoice<Arrangement> choice(cap);
+  auto consider = [&](double total, double length, const std::vector<int>& sequence, const std::vector<bool>& reversed) {
+    choice.offer(total, length, [&]() { return Arrangement{sequence, reversed}; });
+  };
   for (const std::vector<int>& falling_order : falling_orders) {
     for (const std::vector<int>& rising_order : rising_orders) {
       std::vector<int> sequence = falling_order;
@@ -257,30 +268,31 @@ std::vector<int> arrange_groups(const std::vector<Group>& groups, const HopCost&
       sequence.insert(sequence.end(), rising_order.begin(), rising_order.end());
       const size_t length = sequence.size();
       if (length <= 12) {
+        std::vector<bool> reversed(length, false);
         for (unsigned mask = 0; mask < (1u << length); ++mask) {
-          double total = 0.0;
+          double total = 0.0, wire = 0.0;
           int previous = -1;
+          bool legal = true;
           for (size_t i = 0; i < length; ++i) {
             int g = sequence[i];
-            bool reversed = (mask >> i) & 1u;
-            if (reversed && groups[g].path.size() == 1) {
-              total = std::numeric_limits<double>::infinity();
+            reversed[i] = (mask >> i) & 1u;
+            if (reversed[i] && groups[g].path.size() == 1) {
+              legal = false;
               break;
             }
-            total += cost(previous, first(g, reversed)) + (reversed ? backward[g] : forward[g]);
-            previous = last(g, reversed);
+            total += cost(previous, first(g, reversed[i])) + (reversed[i] ? backward[g] : forward[g]);
+            wire += hop_length(previous, first(g, reversed[i])) +
+                    (reversed[i] ? backward_length[g] : forward_length[g]);
+            previous = last(g, reversed[i]);
           }
+          if (!legal) continue;
           total += cost(previous, -1);
-          if (total < best_cost) {
-            best_cost = total;
-            best_sequence = sequence;
-            best_reversed.assign(length, false);
-            for (size_t i = 0; i < length; ++i) best_reversed[i] = (mask >> i) & 1u;
-          }
+          wire += hop_length(previous, -1);
+          consider(total, wire, sequence, reversed);
         }
       } else {
         // too many groups to try every direction, so choose each in turn
-        double total = 0.0;
+        double total = 0.0, wire = 0.0;
         int previous = -1;
         std::vector<bool> reversed(length, false);
         for (size_t i = 0; i < length; ++i) {
@@ -289,18 +301,19 @@ std::vector<int> arrange_groups(const std::vector<Group>& groups, const HopCost&
           double behind = cost(previous, first(g, true)) + backward[g];
           reversed[i] = behind < ahead;
           total += reversed[i] ? behind : ahead;
+          wire += hop_length(previous, first(g, reversed[i])) +
+                  (reversed[i] ? backward_length[g] : forward_length[g]);
           previous = last(g, reversed[i]);
         }
         total += cost(previous, -1);
-        if (total < best_cost) {
-          best_cost = total;
-          best_sequence = sequence;
-          best_reversed = reversed;
-        }
+        wire += hop_length(previous, -1);
+        consider(total, wire, sequence, reversed);
       }
     }
   }
 
+  const std::vector<int>& best_sequence = choice.chosen()->first;
+  const std::vector<bool>& best_reversed = choice.chosen()->second;
   std::vector<int> order;
   for (size_t i = 0; i < best_sequence.size(); ++i) {
     const std::vector<int>& path = groups[best_sequence[i]].path;
@@ -328,7 +341,7 @@ std::vector<std::vector<int>> group_neighbours(const std::vector<Group>& groups,
 }
 
 void or_opt(std::vector<int>& order, const std::vector<int>& group_of, const std::vector<std::vector<int>>& neighbours,
-            const HopCost& cost) {
+            const HopCost& cost, LengthCap* cap) {
   const int size = static_cast<int>(order.size());
   if (size < 3) return;
   const int groups = *std::max_element(group_of.begin(), group_of.end()) + 1;
@@ -356,6 +369,8 @@ void or_opt(std::vector<int>& order, const std::vector<int>& group_of, const std
   for (int element : order) queued[element] = 1;
   long long budget = 200LL * size + 10000;
   std::vector<int> slots;
+  auto hop_length = [&](int from, int to) { return cap ? cap->length(from, to) : 0.0; };
+  double wire = cap ? path_cost(order, cap->length) : 0.0;
 
   while (!queue.empty() && budget-- > 0) {
     const int element = queue.front();
@@ -376,11 +391,16 @@ void or_opt(std::vector<int>& order, const std::vector<int>& group_of, const std
       const int before = at(start - 1);
       const int after = at(start + length);
       double inside_forward = 0.0, inside_backward = 0.0;
+      double inside_forward_length = 0.0, inside_backward_length = 0.0;
       for (int k = start + 1; k < start + length; ++k) {
         inside_forward += cost(order[k - 1], order[k]);
         inside_backward += cost(order[k], order[k - 1]);
+        inside_forward_length += hop_length(order[k - 1], order[k]);
+        inside_backward_length += hop_length(order[k], order[k - 1]);
       }
       const double removal = cost(before, after) - cost(before, head) - cost(tail, after) - inside_forward;
+      const double removal_length =
+          hop_length(before, after) - hop_length(before, head) - hop_length(tail, after) - inside_forward_length;
 
       slots.clear();
       for (int end : {head, tail}) {
@@ -394,9 +414,24 @@ void or_opt(std::vector<int>& order, const std::vector<int>& group_of, const std
       std::sort(slots.begin(), slots.end());
       slots.erase(std::unique(slots.begin(), slots.end()), slots.end());
 
-      double best = -1e-6;
+      // the best move that fits the cap, and whether the best of all was refused
+      double best = -1e-6, best_length = 0.0, unbounded = -1e-6;
+      bool unbounded_fits = true;
       int best_slot = -1;
       bool best_reversed = false;
+      auto offer = [&](double gain, double added_length, int slot, bool reversed) {
+        const bool fits = !cap || cap->allows(wire, wire + added_length, -gain);
+        if (gain < unbounded) {
+          unbounded = gain;
+          unbounded_fits = fits;
+        }
+        if (fits && gain < best) {
+          best = gain;
+          best_length = added_length;
+          best_slot = slot;
+          best_reversed = reversed;
+        }
+      };
       for (int slot : slots) {
         if (slot >= start && slot <= start + length) continue;
         if (group_at(slot - 1) != g && group_at(slot) != g) continue;
@@ -405,18 +440,25 @@ void or_opt(std::vector<int>& order, const std::vector<int>& group_of, const std
         const double gap = cost(left, right);
         const double ahead = removal + cost(left, head) + inside_forward + cost(tail, right) - gap;
         const double behind = removal + cost(left, tail) + inside_backward + cost(head, right) - gap;
-        if (ahead < best) {
-          best = ahead;
-          best_slot = slot;
-          best_reversed = false;
-        }
-        if (length > 1 && behind < best) {
-          best = behind;
-          best_slot = slot;
-          best_reversed = true;
+        if (cap) {
+          const double gap_length = hop_length(left, right);
+          offer(ahead,
+                removal_length + hop_length(left, head) + inside_forward_length + hop_length(tail, right) - gap_length,
+                slot, false);
+          if (length > 1) {
+            offer(behind,
+                  removal_length + hop_length(left, tail) + inside_backward_length + hop_length(head, right) -
+                      gap_length,
+                  slot, true);
+          }
+        } else {
+          offer(ahead, 0.0, slot, false);
+          if (length > 1) offer(behind, 0.0, slot, true);
         }
       }
+      if (cap && !unbounded_fits) ++cap->refused;
       if (best_slot < 0) continue;
+      wire += best_length;
 
       std::vector<int> run(order.begin() + start, order.begin() + start + length);
       if (best_reversed) std::reverse(run.begin(), run.end());
@@ -444,29 +486,38 @@ void or_opt(std::vector<int>& order, const std::vector<int>& group_of, const std
 }
 
 void two_opt(std::vector<int>& order, const std::vector<int>& group_of, const std::vector<std::vector<int>>& neighbours,
-             const HopCost& cost) {
+             const HopCost& cost, LengthCap* cap) {
   const int size = static_cast<int>(order.size());
   if (size < 3) return;
   std::vector<int> position(group_of.size(), -1);
   std::vector<double> ahead(size, 0.0), behind(size, 0.0);
-  // prefix sums of the hop costs both ways, redone from `first` and shifted beyond `last`
+  std::vector<double> ahead_length(cap ? size : 0, 0.0), behind_length(cap ? size : 0, 0.0);
+
+  // prefix sums of a hop measure both ways, redone from `first` and shifted beyond `last`
+  auto prefix = [&](std::vector<double>& forward, std::vector<double>& backward, const HopCost& measure, int first,
+                    int last) {
+    const int end = std::min(size - 1, last + 1);
+    const double old_forward = forward[end], old_backward = backward[end];
+    for (int i = std::max(1, first); i <= end; ++i) {
+      forward[i] = forward[i - 1] + measure(order[i - 1], order[i]);
+      backward[i] = backward[i - 1] + measure(order[i], order[i - 1]);
+    }
+    const double shift_forward = forward[end] - old_forward, shift_backward = backward[end] - old_backward;
+    for (int i = end + 1; i < size; ++i) {
+      forward[i] += shift_forward;
+      backward[i] += shift_backward;
+    }
+  };
   auto reindex = [&](int first, int last) {
     for (int i = first; i <= last; ++i) position[order[i]] = i;
-    const int end = std::min(size - 1, last + 1);
-    const double old_ahead = ahead[end], old_behind = behind[end];
-    for (int i = std::max(1, first); i <= end; ++i) {
-      ahead[i] = ahead[i - 1] + cost(order[i - 1], order[i]);
-      behind[i] = behind[i - 1] + cost(order[i], order[i - 1]);
-    }
-    const double shift_ahead = ahead[end] - old_ahead, shift_behind = behind[end] - old_behind;
-    for (int i = end + 1; i < size; ++i) {
-      ahead[i] += shift_ahead;
-      behind[i] += shift_behind;
-    }
+    prefix(ahead, behind, cost, first, last);
+    if (cap) prefix(ahead_length, behind_length, cap->length, first, last);
   };
   for (int i = 0; i < size; ++i) position[order[i]] = i;
   reindex(0, size - 1);
   auto at = [&](int index) { return index < 0 || index >= size ? -1 : order[index]; };
+  auto hop_length = [&](int from, int to) { return cap ? cap->length(from, to) : 0.0; };
+  double wire = cap ? path_cost(order, cap->length) : 0.0;
 
   long long budget = 50LL * size + 1000;
   bool improved = true;
@@ -474,7 +525,8 @@ void two_opt(std::vector<int>& order, const std::vector<int>& group_of, const st
     improved = false;
     for (int p = 0; p < size && budget > 0; ++p) {
       const int element = order[p];
-      double best = -1e-6;
+      double best = -1e-6, unbounded = -1e-6;
+      bool unbounded_fits = true;
       int best_first = -1, best_last = -1;
       for (int near : neighbours[element]) {
         const int q = position[near];
@@ -486,12 +538,25 @@ void two_opt(std::vector<int>& order, const std::vector<int>& group_of, const st
         const int left = at(first - 1), right = at(last + 1);
         const double delta = cost(left, order[last]) + cost(order[first], right) + (behind[last] - behind[first]) -
                              cost(left, order[first]) - cost(order[last], right) - (ahead[last] - ahead[first]);
-        if (delta < best) {
+        if (delta >= best && delta >= unbounded) continue;
+        bool fits = true;
+        if (cap) {
+          const double added = hop_length(left, order[last]) + hop_length(order[first], right) +
+                               (behind_length[last] - behind_length[first]) - hop_length(left, order[first]) -
+                               hop_length(order[last], right) - (ahead_length[last] - ahead_length[first]);
+          fits = cap->allows(wire, wire + added, -delta);
+        }
+        if (delta < unbounded) {
+          unbounded = delta;
+          unbounded_fits = fits;
+        }
+        if (fits && delta < best) {
           best = delta;
           best_first = first;
           best_last = last;
         }
       }
+      if (cap && !unbounded_fits) ++cap->refused;
       if (best_first < 0) continue;
 
       // Prefix sums round off against the large penalty costs, so the chosen move is summed afresh before it is
@@ -499,11 +564,17 @@ void two_opt(std::vector<int>& order, const std::vector<int>& group_of, const st
       const int left = at(best_first - 1), right = at(best_last + 1);
       double before = cost(left, order[best_first]) + cost(order[best_last], right);
       double after = cost(left, order[best_last]) + cost(order[best_first], right);
+      double length_before = hop_length(left, order[best_first]) + hop_length(order[best_last], right);
+      double length_after = hop_length(left, order[best_last]) + hop_length(order[best_first], right);
       for (int i = best_first + 1; i <= best_last; ++i) {
         before += cost(order[i - 1], order[i]);
         after += cost(order[i], order[i - 1]);
+        length_before += hop_length(order[i - 1], order[i]);
+        length_after += hop_length(order[i], order[i - 1]);
       }
       if (after >= before - 1e-6) continue;
+      if (cap && !cap->allows(wire, wire + length_after - length_before, before - after)) continue;
+      wire += length_after - length_before;
       std::reverse(order.begin() + best_first, order.begin() + best_last + 1);
       reindex(best_first, best_last);
       improved = true;
@@ -513,11 +584,11 @@ void two_opt(std::vector<int>& order, const std::vector<int>& group_of, const st
 }
 
 void improve(std::vector<int>& order, const std::vector<int>& group_of, const std::vector<std::vector<int>>& neighbours,
-             const HopCost& cost) {
+             const HopCost& cost, LengthCap* cap) {
   double previous = path_cost(order, cost);
   for (int round = 0; round < 4; ++round) {
-    two_opt(order, group_of, neighbours, cost);
-    or_opt(order, group_of, neighbours, cost);
+    two_opt(order, group_of, neighbours, cost, cap);
+    or_opt(order, group_of, neighbours, cost, cap);
     const double now = path_cost(order, cost);
     if (now > previous - 1e-6 * (1.0 + previous)) break;
     previous = now;

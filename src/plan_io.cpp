@@ -16,6 +16,7 @@ const SectionFormat plan_lockups_section{
     "lockups", {"name", "cell", "chain", "position", "clock_from", "x", "y", "reason"}};
 const SectionFormat plan_delays_section{"delays", {"name", "cell", "chain", "position", "index", "x", "y"}};
 const SectionFormat plan_unfixed_section{"unfixed", {"chain", "position", "object", "cause"}};
+const SectionFormat plan_budget_section{"budget", {"chain", "present", "cap", "length", "refused"}};
 
 namespace {
 
@@ -42,7 +43,8 @@ std::string optional_text(const std::optional<double>& value) {
 Plan read_plan(const std::string& path) {
   TableFile file = read_table_file(
       path, plan_format,
-      {plan_chains_section, plan_hops_section, plan_lockups_section, plan_delays_section, plan_unfixed_section});
+      {plan_chains_section, plan_hops_section, plan_lockups_section, plan_delays_section, plan_unfixed_section,
+       plan_budget_section});
   Plan plan;
   plan.path = path;
   for (const Section& section : file.sections) plan.sections.insert(section.name);
@@ -140,6 +142,23 @@ Plan read_plan(const std::string& path) {
       plan.unfixed.push_back(std::move(entry));
     }
   }
+
+  if (const Section* budgets = file.find("budget")) {
+    for (const Row& row : budgets->rows) {
+      RowReader reader(path, row);
+      PlanBudget budget;
+      budget.chain = reader.name(0);
+      budget.present = reader.number(1);
+      budget.cap = reader.number(2);
+      budget.length = reader.number(3);
+      budget.refused = reader.integer(4);
+      if (budget.present < 0 || budget.cap < 0 || budget.length < 0 || budget.refused < 0) {
+        reader.fail("negative length or count");
+      }
+      budget.line = row.line;
+      plan.budgets.push_back(std::move(budget));
+    }
+  }
   return plan;
 }
 
@@ -188,6 +207,13 @@ void write_plan(std::ostream& out, const Plan& plan) {
   writer.section(plan_unfixed_section);
   for (const PlanUnfixed& entry : plan.unfixed) {
     writer.row({entry.chain, entry.position ? std::to_string(*entry.position) : "-", entry.object, entry.cause});
+  }
+
+  if (!plan.sections.count("budget")) return;
+  writer.section(plan_budget_section);
+  for (const PlanBudget& budget : plan.budgets) {
+    writer.row({budget.chain, format_number(budget.present), format_number(budget.cap), format_number(budget.length),
+                std::to_string(budget.refused)});
   }
 }
 

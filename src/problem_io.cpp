@@ -114,18 +114,23 @@ void read_design(const std::string& path, const Section& section, Design& design
       design.pin_c = not_negative(reader.number(1));
     } else if (key == "drive_r") {
       design.drive_r = not_negative(reader.number(1));
+    } else if (key == "drive_r_slow") {
+      design.drive_r_slow = not_negative(reader.number(1));
     } else if (key == "net_derate_early") {
       design.net_derate_early = positive(reader.number(1));
     } else if (key == "net_derate_late") {
       design.net_derate_late = positive(reader.number(1));
     } else if (key == "delay_cell_cost") {
       design.delay_cell_cost = not_negative(reader.number(1));
+    } else if (key == "max_wirelength_growth") {
+      design.max_wirelength_growth = not_negative(reader.number(1));
     } else if (key == "seed") {
       design.seed = reader.integer(1);
     } else {
       reader.fail("unknown key '" + key + "' in [design]");
     }
   }
+  if (!design.keys.count("drive_r_slow")) design.drive_r_slow = design.drive_r;
 }
 
 void read_cells(const std::string& path, const Section& section, bool lockup, std::vector<CellType>& cells) {
@@ -417,9 +422,11 @@ void write_problem(std::ostream& out, const Problem& problem) {
     writer.row({"wire_c", format_number(design.wire_c)});
     writer.row({"pin_c", format_number(design.pin_c)});
     writer.row({"drive_r", format_number(design.drive_r)});
+    writer.row({"drive_r_slow", format_number(design.drive_r_slow)});
     writer.row({"net_derate_early", format_number(design.net_derate_early)});
     writer.row({"net_derate_late", format_number(design.net_derate_late)});
     writer.row({"delay_cell_cost", format_number(design.delay_cell_cost)});
+    writer.row({"max_wirelength_growth", format_number(design.max_wirelength_growth)});
   }
   writer.row({"seed", std::to_string(design.seed)});
 

@@ -122,7 +122,7 @@ class Refiner {
     for (const Port& port : problem.ports) ports_[port.name] = &port;
   }
 
-  std::vector<int> reorder(const ChainInput& chain) const;
+  std::vector<int> reorder(const ChainInput& chain, PlanBudget& budget) const;
   void plan_chain(const ChainInput& chain, const std::vector<int>& order, Plan& plan);
 
  private:
@@ -167,7 +167,32 @@ double Refiner::element_cost(int from, int to) const {
   return cost + design.delay_cell_cost * cells;
 }
 
-std::vector<int> Refiner::reorder(const ChainInput& chain) const {
+// Falling before rising, each domain in one run per edge class, and a half-cycle segment between its own domain's runs
+bool obeys_order_rules(const LocalChain& local, const std::vector<int>& order) {
+  std::vector<std::pair<EdgeClass, std::string>> runs;
+  for (int element : order) {
+    const std::pair<EdgeClass, std::string> key{local.edge_class[element], local.domain[element]};
+    if (runs.empty() || runs.back() != key || key.first == EdgeClass::half_cycle) runs.push_back(key);
+  }
+  int bridge = -1;
+  for (size_t i = 0; i < runs.size(); ++i) {
+    if (i > 0 && runs[i].first < runs[i - 1].first) return false;
+    for (size_t j = 0; j < i; ++j) {
+      if (runs[j] == runs[i]) return false;
+    }
+    if (runs[i].first == EdgeClass::half_cycle) bridge = static_cast<int>(i);
+  }
+  if (bridge < 0) return true;
+  const std::string& domain = runs[bridge].second;
+  for (size_t i = 0; i < runs.size(); ++i) {
+    if (static_cast<int>(i) == bridge || runs[i].second != domain) continue;
+    if (runs[i].first == EdgeClass::falling && static_cast<int>(i) != bridge - 1) return false;
+    if (runs[i].first == EdgeClass::rising && static_cast<int>(i) != bridge + 1) return false;
+  }
+  return true;
+}
+
+std::vector<int> Refiner::reorder(const ChainInput& chain, PlanBudget& budget) const {
   const LocalChain local = make_local_chain(problem_, chain.elements);
   const Port* scan_in = ports_.at(chain.scan_in);
   const Port* scan_out = ports_.at(chain.scan_out);
@@ -197,24 +222,53 @@ std::vector<int> Refiner::reorder(const ChainInput& chain) const {
     return element_cost(local.global[from], local.global[to]);
   };
 
+  HopCost hop_length = [&](int from, int to) -> double {
+    if (from < 0 && to < 0) return 0.0;
+    if (from < 0) return model_.in_length(*scan_in, local.global[to]);
+    if (to < 0) return model_.out_length(local.global[from], *scan_out);
+    return model_.length(local.global[from], local.global[to]);
+  };
+
   std::vector<int> present(local.global.size());
   for (size_t i = 0; i < present.size(); ++i) present[i] = static_cast<int>(i);
+  const double present_length = path_cost(present, hop_length);
+  // The cap yields only to the hard rules, whose penalties start at the port window's.
+  LengthCap cap;
+  cap.length = hop_length;
+  cap.limit = (1.0 + design.max_wirelength_growth) * present_length;
+  cap.exempt_gain = window_cost / 2;
   std::vector<Group> groups = make_groups(present, local.edge_class, local.domain);
   const std::vector<int> group_of = group_index(groups, present.size());
   const std::vector<std::vector<int>> neighbours = group_neighbours(groups, local.centre, 8);
 
-  // from the present order, and from a fresh greedy order under the timing cost
-  std::vector<int> kept = arrange_groups(groups, cost);
-  improve(kept, group_of, neighbours, cost);
+  // From the present order, and from a fresh greedy order under the timing cost. The greedy order ignores the cap,
+  // so it is improved only when it starts inside it.
+  std::vector<std::vector<int>> candidates;
+  std::vector<int> kept = arrange_groups(groups, cost, &cap);
+  improve(kept, group_of, neighbours, cost, &cap);
+  candidates.push_back(kept);
   for (Group& group : groups) {
     group.path = greedy_path(group.path, local.centre, cost, static_cast<std::uint64_t>(design.seed));
   }
   std::vector<int> fresh = arrange_groups(groups, cost);
-  improve(fresh, group_of, neighbours, cost);
-  const std::vector<int>& best = path_cost(fresh, cost) < path_cost(kept, cost) ? fresh : kept;
+  if (cap.allows(cap.limit, path_cost(fresh, hop_length), 0.0)) {
+    improve(fresh, group_of, neighbours, cost, &cap);
+    candidates.push_back(fresh);
+  }
+  if (obeys_order_rules(local, present)) candidates.push_back(present);
 
+  CappedChoice<std::vector<int>> choice(&cap);
+  for (const std::vector<int>& candidate : candidates) {
+    choice.offer(path_cost(candidate, cost), path_cost(candidate, hop_length), [&]() { return candidate; });
+  }
   std::vector<int> order;
-  for (int element : best) order.push_back(local.global[element]);
+  for (int element : *choice.chosen()) order.push_back(local.global[element]);
+
+  budget.chain = chain.name;
+  budget.present = present_length;
+  budget.cap = cap.limit;
+  budget.length = choice.chosen_length();
+  budget.refused = cap.refused;
   return order;
 }
 
@@ -364,7 +418,8 @@ void Refiner::plan_chain(const ChainInput& chain, const std::vector<int>& order,
   plan.chains.push_back(planned);
 }
 
-// Second round: the order stands, and only hops that the timer still finds short of hold get delay cells.
+// Second round: the order stands, and hops whose timed hold is short of the margin get delay cells. The timed slacks
+// are raw, so both margins are applied here, and the plan's slacks have them subtracted as in the first round.
 Plan second_round(const Problem& problem, const ObstacleMap& obstacles) {
   HopModel model(problem, obstacles);
   std::map<std::pair<std::string, int>, const Measured*> measured;
@@ -373,6 +428,8 @@ Plan second_round(const Problem& problem, const ObstacleMap& obstacles) {
   for (const Port& port : problem.ports) ports[port.name] = &port;
   std::vector<int> room = problem.room;
   int delays = second_round_first_delay;
+  const double hold_margin = problem.design.hold_margin;
+  const double setup_margin = problem.design.setup_margin;
 
   Plan plan;
   plan.sections = {"chains", "hops", "lockups", "delays", "unfixed"};
@@ -395,26 +452,28 @@ Plan second_round(const Problem& problem, const ObstacleMap& obstacles) {
       }
       PlanHop hop = hop_header(problem, model, chain, *ports.at(chain.scan_in), *ports.at(chain.scan_out), position,
                                from, to);
-      hop.hold = timed.hold;
-      hop.setup = timed.setup;
+      hop.hold = timed.hold - hold_margin;
+      hop.setup = timed.setup - setup_margin;
 
       std::string cause = "-";
-      if (timed.hold < 0) {
+      const double shortfall = hold_margin - timed.hold;
+      const double setup_left = timed.setup - setup_margin;
+      if (shortfall > 0) {
         const int target = to >= 0 ? to : from;
         if (from >= 0 && problem.elements[from].dont_touch_net) {
           cause = "dont_touch";
         } else if (problem.delay_cells.empty()) {
           cause = "no_cells";
-        } else if (timed.setup < 0) {
+        } else if (setup_left < 0) {
           cause = "hold_and_setup";
         } else {
-          CellChoice choice = choose_cells(problem.delay_cells, -timed.hold, timed.setup, room[target]);
+          CellChoice choice = choose_cells(problem.delay_cells, shortfall, setup_left, room[target]);
           if (!choice.found) {
-            cause = fixed_cause(problem.delay_cells, -timed.hold, timed.setup);
+            cause = fixed_cause(problem.delay_cells, shortfall, setup_left);
           } else {
             room[target] -= choice.sites;
-            hop.hold = timed.hold + choice.fast;
-            hop.setup = timed.setup - choice.slow;
+            hop.hold = timed.hold + choice.fast - hold_margin;
+            hop.setup = timed.setup - choice.slow - setup_margin;
             hop.status = "delay";
             const Point at = to >= 0 ? problem.elements[to].entry : problem.elements[from].exit;
             for (size_t index = 0; index < choice.cells.size(); ++index) {
@@ -424,7 +483,7 @@ Plan second_round(const Problem& problem, const ObstacleMap& obstacles) {
             }
           }
         }
-      } else if (timed.setup < 0) {
+      } else if (setup_left < 0) {
         cause = "setup";
       }
       if (cause != "-") {
@@ -453,13 +512,16 @@ Plan run_refine(const Problem& problem, StepTimes& times) {
 
   Refiner refiner(problem, obstacles);
   auto start = Clock::now();
+  Plan plan;
+  plan.sections = {"chains", "hops", "lockups", "delays", "unfixed", "budget"};
   std::vector<std::vector<int>> orders;
-  for (const ChainInput& chain : problem.chains) orders.push_back(refiner.reorder(chain));
+  for (const ChainInput& chain : problem.chains) {
+    plan.budgets.emplace_back();
+    orders.push_back(refiner.reorder(chain, plan.budgets.back()));
+  }
   times.steps.push_back({"reorder", seconds_since(start)});
 
   start = Clock::now();
-  Plan plan;
-  plan.sections = {"chains", "hops", "lockups", "delays", "unfixed"};
   for (size_t c = 0; c < problem.chains.size(); ++c) refiner.plan_chain(problem.chains[c], orders[c], plan);
   times.steps.push_back({"latches and delay cells", seconds_since(start)});
   return plan;

@@ -153,12 +153,13 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
       timed_setup = found->second->setup;
       lower(worst_timed_hold, *timed_hold);
       lower(worst_timed_setup, *timed_setup);
+      // predicted slack has the margins subtracted and timed slack is raw
       if (hop.hold) {
-        error_hold = *hop.hold - *timed_hold;
+        error_hold = *hop.hold + problem.design.hold_margin - *timed_hold;
         larger(worst_error_hold, std::fabs(*error_hold));
       }
       if (hop.setup) {
-        error_setup = *hop.setup - *timed_setup;
+        error_setup = *hop.setup + problem.design.setup_margin - *timed_setup;
         larger(worst_error_setup, std::fabs(*error_setup));
       }
     }
@@ -183,6 +184,16 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
     }
   }
 
+  // wirelength budget
+  const bool budgeted = plan.sections.count("budget") != 0;
+  TextTable budget({"chain", "present", "cap", "length", "refused", "state"});
+  std::map<std::string, int> states;
+  for (const PlanBudget& entry : plan.budgets) {
+    ++states[entry.state()];
+    budget.add({entry.chain, format_number(entry.present), format_number(entry.cap), format_number(entry.length),
+                std::to_string(entry.refused), entry.state()});
+  }
+
   TextTable summary({"figure", "value"});
   summary.add({"block", problem.design.block});
   summary.add({"chains", std::to_string(plan.chains.size())});
@@ -194,6 +205,10 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
   summary.add({"unfixed_hops", std::to_string(unfixed_hops)});
   summary.add({"unfixed_chain_ends", std::to_string(unfixed_flops)});
   summary.add({"displaced_cells", std::to_string(displaced_cells)});
+  if (budgeted) {
+    summary.add({"chains_held_by_budget", std::to_string(states["held"])});
+    summary.add({"chains_above_budget", std::to_string(states["above"])});
+  }
   summary.add({"worst_predicted_hold", optional_text(worst_hold)});
   summary.add({"worst_predicted_setup", optional_text(worst_setup)});
   summary.add({"worst_timed_hold", optional_text(worst_timed_hold)});
@@ -209,6 +224,7 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
   latches.write(out, "latches");
   delays.write(out, "delay cells");
   unfixed.write(out, "unfixed");
+  if (budgeted) budget.write(out, "wirelength budget");
   hops.write(out, "hops");
   summary.write(out, "summary");
 }

@@ -30,6 +30,19 @@ HopModel::HopModel(const Problem& problem, const ObstacleMap& obstacles) : probl
       entry.second.late[corner] /= count[entry.first];
     }
   }
+
+  // The port budgets are measured from the mean of the present head's or tail's domain, so that domain stays the
+  // port's reference when reordering ends the chain in another one.
+  for (const ChainInput& chain : problem.chains) {
+    if (chain.elements.empty()) continue;
+    port_domain_[chain.scan_in] = problem.elements[chain.elements.front()].entry_domain;
+    port_domain_[chain.scan_out] = problem.elements[chain.elements.back()].exit_domain;
+  }
+}
+
+const HopModel::Mean& HopModel::port_mean(const Port& port, const std::string& domain) const {
+  auto found = port_domain_.find(port.name);
+  return mean_.at(found != port_domain_.end() ? found->second : domain);
 }
 
 double HopModel::length(int from, int to) const {
@@ -47,8 +60,9 @@ double HopModel::out_length(int from, const Port& port) const {
 double HopModel::wire(Corner corner, double length) const {
   const Design& design = problem_.design;
   const double derate = corner == fast ? design.net_derate_early : design.net_derate_late;
+  const double drive_r = corner == fast ? design.drive_r : design.drive_r_slow;
   return derate * 1e-3 *
-         (design.drive_r * design.wire_c * length + design.wire_r * length * (design.wire_c * length / 2 + design.pin_c));
+         (drive_r * design.wire_c * length + design.wire_r * length * (design.wire_c * length / 2 + design.pin_c));
 }
 
 double HopModel::credit(Corner corner, int from_leaf, int to_leaf) const {
@@ -119,7 +133,7 @@ Slack HopModel::port_in(const Port& port, int to, double length) const {
   const double period = problem_.design.period;
   const double hold_edge = capture.entry_edge == Edge::rise ? period / 2 : 0.0;
   const double setup_edge = capture.entry_edge == Edge::rise ? period / 2 : period;
-  const Mean& mean = mean_.at(capture.entry_domain);
+  const Mean& mean = port_mean(port, capture.entry_domain);
   const CornerTiming& b_fast = problem_.timing[to][fast];
   const CornerTiming& b_slow = problem_.timing[to][slow];
   Slack slack;
@@ -136,7 +150,7 @@ Slack HopModel::port_out(int from, const Port& port, double length) const {
   const double period = problem_.design.period;
   const double hold_edge = launch.exit_edge == Edge::fall ? period / 2 : 0.0;
   const double setup_edge = launch.exit_edge == Edge::fall ? period / 2 : period;
-  const Mean& mean = mean_.at(launch.exit_domain);
+  const Mean& mean = port_mean(port, launch.exit_domain);
   const CornerTiming& a_fast = problem_.timing[from][fast];
   const CornerTiming& a_slow = problem_.timing[from][slow];
   Slack slack;

@@ -42,10 +42,13 @@ class HopModel {
     std::array<double, 2> late{0.0, 0.0};
   };
 
+  const Mean& port_mean(const Port& port, const std::string& domain) const;
+
   const Problem& problem_;
   const ObstacleMap& obstacles_;
   const CellType* largest_ = nullptr;
   std::map<std::string, Mean> mean_;
+  std::map<std::string, std::string> port_domain_;
 };
 
 }  // namespace ladysmith

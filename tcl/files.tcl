@@ -23,6 +23,7 @@ namespace eval ladysmith {
     lockups {name cell chain position clock_from x y reason}
     delays  {name cell chain position index x y}
     unfixed {chain position object cause}
+    budget  {chain present cap length refused}
   }
 }
 

@@ -52,7 +52,9 @@ proc ladysmith::check_name {name} {
 }
 
 proc ladysmith::check_number {option value {minimum ""}} {
-  if {![string is double -strict $value]} {
+  # Tcl's own test takes Inf, NaN and hexadecimal, and NaN passes every comparison, so a plain decimal is required.
+  if {![regexp {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)([eE][-+]?[0-9]+)?$} $value]
+      || ![string is double -strict $value] || abs($value) > 1e300} {
     fail "option $option needs a number" $value
   }
   if {$minimum ne "" && $value < $minimum} {

@@ -1,13 +1,13 @@
 # refine_scan_chains: the second pass, after the clock tree
 
 sta::define_cmd_args "refine_scan_chains" {-shift_sdc file -period ps [-hold_margin ps] [-setup_margin ps]\
-  [-lockup_cells cells] [-delay_cells cells] [-max_displacement um] [-change_list file] [-report file]\
-  [-scandef file] [-slow_libs files] [-fast_libs files]}
+  [-lockup_cells cells] [-delay_cells cells] [-max_displacement um] [-max_wirelength_growth fraction]\
+  [-change_list file] [-report file] [-scandef file] [-slow_libs files] [-fast_libs files]}
 
 proc refine_scan_chains {args} {
   sta::parse_key_args "refine_scan_chains" args \
     keys {-shift_sdc -period -hold_margin -setup_margin -lockup_cells -delay_cells -max_displacement
-          -change_list -report -scandef -slow_libs -fast_libs} flags {}
+          -max_wirelength_growth -change_list -report -scandef -slow_libs -fast_libs} flags {}
   sta::check_argc_eq0 "refine_scan_chains" $args
   ladysmith::refine_pass [array get keys]
 }
@@ -440,7 +440,13 @@ proc ladysmith::refine_timing {work sdc libraries traced flops delay_cells locku
     lappend input [join [list flop $flop] "\t"]
   }
   foreach chain $traced {
-    lappend input [join [list port [dict get $chain scan_in]] "\t"] [join [list port [dict get $chain scan_out]] "\t"]
+    lappend input [join [list port [dict get $chain scan_in]] "\t"]
+    set row [list port [dict get $chain scan_out]]
+    lassign [hop_feed [list port [dict get $chain scan_out]]] kind object
+    if {$kind eq "iterm"} {
+      lappend row [[$object getInst] getName]/[[$object getMTerm] getName]
+    }
+    lappend input [join $row "\t"]
   }
 
   # The child inserts each cell once between two flops, so those flops must allow the edit.
@@ -689,14 +695,15 @@ proc ladysmith::refine_problem {timing present delay_cells lockup_cells design_k
 
   # design keys
   set pin_c [expr {[liberty_port_value $sample SI capacitance capacitance] / 1e-15}]
-  # The model has one driver resistance and scales it by the net derate. The fast corner's is given, so hold,
-  # which is the pass's main target, is never predicted with too much wire delay.
+  # Each corner has its own driver resistance, which the model scales by that corner's net derate. The slow
+  # corner's is about twice the fast one's, and one value for both left long hops' setup optimistic.
   set drive_r [expr {[dict get $resistance fast] * 1000.0 / [lindex [dict get $derates fast] 0]}]
+  set drive_r_slow [expr {[dict get $resistance slow] * 1000.0 / [lindex [dict get $derates slow] 1]}]
   set design [dict create block [$block getName] pass refine chains [llength $chain_rows] period $period \
-    hold_margin $hold_margin setup_margin $setup_margin \
+    hold_margin $hold_margin setup_margin $setup_margin max_wirelength_growth $max_wirelength_growth \
     port_window [format_number [expr {max(0.05 * $period, 30.0)}]] \
     max_displacement $max_displacement wire_r $wire_r wire_c $wire_c \
-    pin_c [format %.4f $pin_c] drive_r [format %.1f $drive_r] \
+    pin_c [format %.4f $pin_c] drive_r [format %.1f $drive_r] drive_r_slow [format %.1f $drive_r_slow] \
     net_derate_early [lindex [dict get $derates fast] 0] net_derate_late [lindex [dict get $derates slow] 1] \
     seed 1]
   set scan_in {}
@@ -762,6 +769,8 @@ proc ladysmith::refine_pass {options} {
   check_number -setup_margin $setup_margin
   set max_displacement [option $options -max_displacement 10]
   check_number -max_displacement $max_displacement 0
+  set max_wirelength_growth [option $options -max_wirelength_growth 0.02]
+  check_number -max_wirelength_growth $max_wirelength_growth 0
   set libraries [corner_libs [option $options -slow_libs] [option $options -fast_libs]]
   parasitics_script
   foreach key {-change_list -report -scandef} {
@@ -787,7 +796,8 @@ proc ladysmith::refine_pass {options} {
     set timing [refine_timing $work $sdc $libraries $traced $flops $delay_cells $lockup_cells]
     lap timer timer_reads
     set built [refine_problem $timing $present $delay_cells $lockup_cells [dict create period $period \
-      hold_margin $hold_margin setup_margin $setup_margin max_displacement $max_displacement]]
+      hold_margin $hold_margin setup_margin $setup_margin max_displacement $max_displacement \
+      max_wirelength_growth $max_wirelength_growth]]
     set problem [dict get $built problem]
     set elements [dict get $built elements]
     set chain_rows [dict get $built chain_rows]
@@ -814,11 +824,13 @@ proc ladysmith::refine_pass {options} {
       lap timer legalize
 
       # timed hops and round two
+      # The timed slacks are raw, and round two works up to the hold margin, because the stock repair that follows
+      # pads every scan hop below its own margin.
       set endpoints [hop_endpoints $plan_chains $elements $lockups]
       set measured [measure_hops $work $sdc $libraries $endpoints round1]
       lap timer re_time
       set worst [worst_hold $measured]
-      if {$worst ne "" && $worst < 0} {
+      if {$worst ne "" && $worst < $hold_margin} {
         set second [dict merge $problem [dict create \
           chains [lmap chain $plan_chains {list [dict get $chain chain] [dict get $chain scan_in] [dict get $chain scan_out] [join [dict get $chain elements] ,]}] \
           measured $measured room [room_rows $elements $max_displacement]]]

@@ -359,17 +359,17 @@ proc ladysmith_child::task_timing {} {
     set pin [find_pin $port]
     set values {}
     if {[$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
-      foreach side {min max} {
+      foreach bound {min max} {
         set value ""
         foreach transition {rise fall} {
-          set paths [[vertex $pin] path_iterator $transition $side]
+          set paths [[vertex $pin] path_iterator $transition $bound]
           while {[$paths has_next]} {
             set path [$paths next]
             if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark] || $mark ne "v"} {
               continue
             }
             set time [expr {[$path arrival] - [[sta::find_clock $clock] time fall]}]
-            if {$value eq "" || ($side eq "min" && $time < $value) || ($side eq "max" && $time > $value)} {
+            if {$value eq "" || ($bound eq "min" && $time < $value) || ($bound eq "max" && $time > $value)} {
               set value $time
             }
           }
@@ -377,12 +377,27 @@ proc ladysmith_child::task_timing {} {
         }
         lappend values [expr {$value eq "" ? "-" : [ps $value]}]
       }
+    } elseif {[llength $row] > 2} {
+      # An output port behind a port buffer is required at the buffer's input, the pin the scan hop reaches, so
+      # that the buffer's delay is in the port budget. Arrival plus slack gives the required time there.
+      set feed [find_pin [lindex $row 2]]
+      foreach bound {min max} {
+        set arrival [output_arrival $feed $bound]
+        set slack [get_property $feed [expr {$bound eq "min" ? "slack_min" : "slack_max"}]]
+        if {$arrival eq "" || ![string is double -strict $slack] || abs($slack) > 1e20} {
+          lappend values -
+        } elseif {$bound eq "min"} {
+          lappend values [ps [expr {$arrival - [sta::time_ui_sta $slack]}]]
+        } else {
+          lappend values [ps [expr {$arrival + [sta::time_ui_sta $slack]}]]
+        }
+      }
     } else {
-      foreach side {min max} {
+      foreach bound {min max} {
         set value ""
-        foreach end [find_timing_paths -to $pin -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
+        foreach end [find_timing_paths -to $pin -path_delay $bound -group_path_count 100 -endpoint_path_count 100] {
           set required [$end data_required_time]
-          if {$value eq "" || ($side eq "min" && $required > $value) || ($side eq "max" && $required < $value)} {
+          if {$value eq "" || ($bound eq "min" && $required > $value) || ($bound eq "max" && $required < $value)} {
             set value $required
           }
         }
@@ -425,8 +440,8 @@ proc ladysmith_child::task_timing {} {
     set other_transition [expr {$transition eq "rise" ? "fall" : "rise"}]
     set other_pair [list $clock [expr {$edge eq "rise" ? "fall" : "rise"}]]
     set opposite {}
-    foreach side {min max} {
-      set arrivals [clock_arrivals $pin $other_transition $side]
+    foreach bound {min max} {
+      set arrivals [clock_arrivals $pin $other_transition $bound]
       lappend opposite [expr {[dict exists $arrivals $other_pair] ? [ps [dict get $arrivals $other_pair]] : "-"}]
     }
 
