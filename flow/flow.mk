@@ -7,13 +7,7 @@ FLOW_CORES ?= 6
 FLOW_CLEAN ?= 0
 SEED ?= 1
 
-# The platform bars every *xp* cell, which keeps the HB delay cells from hold repair, so its list is spelled out here
-# without them. Synthesis still bars the HB cells, since ABC would take them for buffers. DFFHQx4 and DFFLQx4 have no
-# scan twin. The platform's config overwrites this list unless it is given on make's command line.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
-  AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* \
-  SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
-FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) HB*_ASAP7*
+include $(LADYSMITH_ROOT)/flow/dont_use.mk
 
 # Liberty copies with test_cell groups for the stock stitching
 FLOW_LIBERTY := $(FLOW_BUILD)/liberty
@@ -33,8 +27,10 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # regardless.
 case_dir = $(patsubst %/flow/,%,$(dir $(1)))
 flow_inputs = $(addprefix $(call case_dir,$(1))/,rtl constraints flow) $(LADYSMITH_ROOT)/tests/cases/common/rtl \
-  $(filter-out %/signoff.mk %/run_timing.tcl,$(wildcard $(LADYSMITH_ROOT)/flow/*.tcl $(LADYSMITH_ROOT)/flow/*.mk $(LADYSMITH_ROOT)/flow/*.py)) \
-  $(if $(filter stitched,$(2)),$(LADYSMITH_ROOT)/src $(LADYSMITH_ROOT)/tcl $(LADYSMITH_ROOT)/CMakeLists.txt)
+  $(filter-out %/signoff.mk %/run_timing.tcl %_stitched.tcl,$(wildcard $(LADYSMITH_ROOT)/flow/*.tcl \
+    $(LADYSMITH_ROOT)/flow/*.mk $(LADYSMITH_ROOT)/flow/*.py)) \
+  $(if $(filter stitched,$(2)),$(wildcard $(LADYSMITH_ROOT)/flow/*_stitched.tcl) $(LADYSMITH_ROOT)/src \
+    $(LADYSMITH_ROOT)/tcl $(LADYSMITH_ROOT)/CMakeLists.txt)
 
 # $(call flow_run,config,work folder,stitching,seed,final target)
 define flow_run
@@ -75,6 +71,22 @@ baseline-reduced stitched-reduced: %-reduced:
 
 baseline-full stitched-full: %-full:
 	$(call flow_run,$(RV64_FLOW)/full.mk,$(FLOW_BUILD)/rv64_core-full/$*/seed$(SEED),$*,$(SEED),finish)
+
+# full-size release from a clean checkout: both flows on every frozen seed, each judged, then the bar table.
+# make -j 4 release runs four flows at a time. Mind the memory: detailed routing of the reduced core alone took 8 GB.
+RV64_SEEDS = $(shell sed -n 's/^seeds //p' $(LADYSMITH_ROOT)/tests/cases/rv64_core/frozen.sha256)
+
+define release_run
+.PHONY: release-$(1)-$(2)
+release-$(1)-$(2): $(if $(filter stitched,$(1)),core,$(SCAN_LIBERTY))
+	$$(call flow_run,$$(RV64_FLOW)/full.mk,$$(FLOW_BUILD)/rv64_core-full/$(1)/seed$(2),$(1),$(2),finish)
+	$$(MAKE) --no-print-directory judge-rv64_core FLOW=$(1) SEED=$(2)
+endef
+$(foreach flow,baseline stitched,$(foreach seed,$(RV64_SEEDS),$(eval $(call release_run,$(flow),$(seed)))))
+
+.PHONY: release
+release: $(foreach flow,baseline stitched,$(foreach seed,$(RV64_SEEDS),release-$(flow)-$(seed)))
+	$(MAKE) --no-print-directory compare-rv64_core
 
 # period search: the baseline to the tree stage with the setup repair alone, make explore-full PERIOD=1000
 .PHONY: explore-full

@@ -12,6 +12,37 @@ foreach name [expr {[info exists ::env(CLOCK_ROOT_SINKS)] ? $::env(CLOCK_ROOT_SI
     utl::error FLW 910 "pre_cts: clock root sink $name does not exist"
   }
   set iterm [$inst findITerm CLK]
+
+  # Global placement leaves the divider wherever its data pulled it, up to tens of microns from the root driver
+  # that will clock it, and that wire alone broke the clock slew limit. The flop and the cells on its D and QN nets
+  # move beside the driver, and the placement after the tree legalizes them.
+  set root_driver NULL
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set root_driver [$other getInst]
+    }
+  }
+  if {$root_driver ne "NULL"} {
+    set cluster [list $inst]
+    foreach other [$inst getITerms] {
+      if {[$other getNet] eq "NULL" || [$other getSigType] in {POWER GROUND CLOCK} || $other eq $iterm} {
+        continue
+      }
+      foreach neighbour [[$other getNet] getITerms] {
+        set cell [$neighbour getInst]
+        if {$cell ni $cluster && ![[$cell getMaster] isBlock] && [llength [$cell getITerms]] <= 6} {
+          lappend cluster $cell
+        }
+      }
+    }
+    lassign [$root_driver getLocation] x y
+    foreach cell $cluster {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    utl::info FLW 918 "pre_cts: [llength $cluster] cells of $name moved beside [$root_driver getName]"
+  }
+
   lappend ::detached_clock_pins root $iterm [$iterm getNet]
   $iterm disconnect
 }

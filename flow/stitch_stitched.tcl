@@ -16,4 +16,5 @@ form_scan_chains -chains $::env(SCAN_CHAINS) -scan_in $scan_in -scan_out $scan_o
   -exclude $::env(SCAN_EXCLUDE) -change_list $scan_dir/form_changes.tcl -report $scan_dir/form_report.txt \
   -scandef $scan_dir/3_3_place_gp.scandef
 
+source $::env(LADYSMITH_FLOW)/scan_port_buffers.tcl
 source $::env(LADYSMITH_FLOW)/remove_dead_ties.tcl

@@ -51,6 +51,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The fakeram7 macros have a typical view only, so their arcs take 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
 source /opt/signoff/sdc.tcl
 

@@ -14,6 +14,9 @@ create_generated_clock -name scan_clk_core -combinational -source [get_pins u_cl
 # The bus tree's shift clock passes the bypass input of the bus mux.
 create_generated_clock -name scan_clk_bus -combinational -source [get_pins u_clk_bus_mux.u_mux/B1] \
   -master_clock scan_clk_core [get_pins u_clk_bus_mux.u_mux/Y]
+# clk_bus_out forwards the bus tree's shift clock to the bus partner.
+create_generated_clock -name scan_clk_bus_out -combinational -source [get_pins u_clk_bus_mux.u_mux/Y] \
+  -master_clock scan_clk_bus [get_ports clk_bus_out]
 
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -36,6 +39,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The fakeram7 macros have a typical view only, so their arcs take 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
 source /opt/signoff/sdc.tcl
 

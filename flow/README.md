@@ -63,6 +63,11 @@ hold buffers on every SRAM input. The port buffer of a forwarded clock (clk_bus_
 hung on the nearest bus leaf, because with it on the bus root net the tree builder took that net as already buffered
 and built no bus tree at all (CTS-0105). The bus registers were then 539 ps behind the core registers.
 
+Global placement puts the divider wherever its data pulls it. On the reduced core at 2000 ps it stood 60 um from the
+root mux that clocks it after the tree, and that wire alone gave 89 ps of clock slew against sign-off's 60 ps limit.
+`pre_cts.tcl` therefore moves the divider flop and the cells on its D and QN nets beside the root driver, and the
+detailed placement after the tree legalizes them.
+
 ## Constraints inside the flow
 
 Each block has three SDCs: `func.sdc` and `shift.sdc` for sign-off, one mode each, and `flow.sdc`, which is read
@@ -84,7 +89,8 @@ again with `::clock_tree_built` set.
 
 ## Stitching
 
-The stitched flow calls `form_scan_chains` in `stitch_stitched.tcl` and `refine_scan_chains` in `post_cts.tcl`, with
+The stitched flow calls `form_scan_chains` in `stitch_stitched.tcl` and `refine_scan_chains` in `refine_stitched.tcl`,
+which `post_cts.tcl` sources, with
 the block's scan ports, the shift SDC, the fixed segments of SCAN_SEGMENTS (the synchronizers) and SCAN_EXCLUDE.
 Their change lists, reports and SCANDEF files go to `results/.../scan/`.
 
@@ -101,6 +107,14 @@ one chain length from the largest group (core, rising) and its chain limit, and 
 chain: with a limit of 4 the full block got 7 chains (2,388 flops four times, then 133, 112 and 65). DFT_MAX_CHAINS is
 therefore the block's chain count less three (1 reduced, 13 full), which keeps the chain count and the scan ports
 the block's own but gives chains of very different lengths. That is the stock method as it stands.
+
+Two things that the stock step does are against the block's rules, and the hook mends them with the least change.
+The step orders by placement alone, so it put the second stage of all three rv64_core synchronizers ahead of the
+first, and two chains ended on a first stage, whose output then also drove a scan port. Each first stage named in
+SCAN_SEGMENTS is taken out of its place and put back just ahead of its second stage. The step also connects the scan
+ports straight to flops, while every port must pass a buffer. `scan_port_buffers.tcl` puts a buffer between each scan
+port and its chain where there is none, in both flows (the form pass already drives each scan_out through its own
+buffer, so there it adds only the scan_in buffers).
 
 ## Floorplans
 
