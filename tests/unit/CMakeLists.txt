@@ -12,6 +12,8 @@ set(unit_tests
   check
   determinism
   report
+  budget
+  second_round
 )
 
 foreach(name IN LISTS unit_tests)

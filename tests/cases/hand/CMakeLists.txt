@@ -35,6 +35,8 @@ hand_test(hand_bad_inputs_two_trees two_trees ${two_trees_dir}/bad_inputs.tcl)
 set_tests_properties(hand_bad_inputs_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_placed)
 hand_test(hand_refine_bad_inputs_two_trees two_trees ${two_trees_dir}/refine_bad_inputs.tcl)
 set_tests_properties(hand_refine_bad_inputs_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_formed)
+hand_test(hand_refine_budget_two_trees two_trees ${two_trees_dir}/refine_budget.tcl)
+set_tests_properties(hand_refine_budget_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_formed)
 hand_test(hand_timing_unchanged_two_trees two_trees ${two_trees_dir}/timing_unchanged.tcl)
 set_tests_properties(hand_timing_unchanged_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_placed)
 

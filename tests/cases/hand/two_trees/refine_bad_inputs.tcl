@@ -28,4 +28,26 @@ expect_error check_missing_scandef {no_such.scandef} {
         -exclude $case_exclude
 }
 
+# wirelength budget
+# Both the option and the value must be named, so each is required on its own
+proc expect_option_error {tag option value} {
+    set before [design_hash $tag.before]
+    set failed [catch {refine_scan_chains {*}[refine_arguments $option $value]} message]
+    set after [design_hash $tag.after]
+    require {$failed} "$tag: refine_scan_chains $option $value did not stop"
+    if {$failed} {
+        puts "$tag: $message"
+        require {[string match "*ladysmith: error: *" $message]} "$tag: message not in the documented form: $message"
+        require {[string first $option $message] >= 0} "$tag: message does not name $option: $message"
+        require {[string first $value $message] >= 0} "$tag: message does not give the value $value: $message"
+    }
+    require {$before eq $after} "$tag: netlist or placement changed"
+}
+
+expect_option_error refine_negative_growth -max_wirelength_growth -0.1
+expect_option_error refine_growth_not_a_number -max_wirelength_growth two_percent
+expect_option_error refine_growth_infinite -max_wirelength_growth Inf
+expect_option_error refine_growth_nan -max_wirelength_growth NaN
+expect_option_error refine_growth_two_values -max_wirelength_growth {0.02 0.03}
+
 finish
