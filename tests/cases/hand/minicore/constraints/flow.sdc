@@ -25,6 +25,19 @@ if {!$tree_built} {
   create_clock -name clk_bus -period [expr {2 * $period}] -add [get_ports clk_core]
   # clk_core reaches the bus registers only as clk_bus.
   set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] [get_pins u_clk_bus_mux/Y]
+  # clk_bus reaches nothing else. It stops wherever the clock network branches off the way from the port to the
+  # bypass input, because on a core register its falling edge would meet clk_core's half a core period apart.
+  set bus_way [get_fanin -to [get_pins u_clk_bus_mux/A2] -flat -trace_arcs all]
+  foreach pin $bus_way {
+    if {[get_property $pin direction] ne "output" && ![$pin is_top_level_port]} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      if {[lsearch -exact $bus_way $load] < 0} {
+        set_sense -type clock -stop_propagation -clocks [get_clocks clk_bus] $load
+      }
+    }
+  }
   set bus_clock clk_bus
 }
 
