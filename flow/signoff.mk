@@ -4,35 +4,42 @@ LADYSMITH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_CORES ?= 4
 FLOW ?= baseline
 SEED ?= 1
-SEEDS ?= 1 2 3 4 5
+# The seeds are frozen with the block.
+SEEDS ?= $(shell sed -n 's/^seeds //p' tests/cases/rv64_core/frozen.sha256)
 JUDGE_BUILD ?= build/judge
 
-# The period that the SDCs read comes from the configuration's [vars], so signoff and the scan judge agree.
-signoff_period = $(shell sed -n 's/^period = "\(.*\)"/\1/p' signoff/$(1).toml)
 run_dir = $(JUDGE_BUILD)/runs/$(1)/$(2)/seed$(3)
 flow_results = build/flow/rv64_core-$(1)/$(2)/seed$(3)
+
+# The SDCs are read at the period that the layout was built with, which ORFS writes beside its results, so signoff
+# and the scan judge never time a layout at another period than its own.
+flow_period = $(shell cat $(call flow_results,$(1),$(2),$(3))/results/asap7/rv64_core/base/clock_period.txt 2>/dev/null)
+check_period = test -n "$(1)" || { echo "signoff.mk: no clock_period.txt in $(call flow_results,$(2),$(FLOW),$(SEED))" >&2; exit 2; }
 
 .PHONY: signoff-rv64_core signoff-rv64_core_reduced judge-rv64_core judge-rv64_core_reduced \
   compare-rv64_core compare-rv64_core_reduced judge-tests
 
+signoff-rv64_core judge-rv64_core: SIZE := full
+signoff-rv64_core judge-rv64_core: CHAINS := 16
+signoff-rv64_core_reduced judge-rv64_core_reduced: SIZE := reduced
+signoff-rv64_core_reduced judge-rv64_core_reduced: CHAINS := 4
+
 # whole sign-off of one flow and seed
 signoff-rv64_core signoff-rv64_core_reduced: signoff-%:
-	signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -j $(SIGNOFF_CORES) \
-	  --out build/signoff/$*-$(FLOW)-seed$(SEED)
+	@$(call check_period,$(call flow_period,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
+	signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -D period=$(call flow_period,$(SIZE),$(FLOW),$(SEED)) \
+	  -j $(SIGNOFF_CORES) --out build/signoff/$*-$(FLOW)-seed$(SEED)
 
 # what the bar table needs of one flow and seed
-judge-rv64_core: SIZE := full
-judge-rv64_core: CHAINS := 16
-judge-rv64_core_reduced: SIZE := reduced
-judge-rv64_core_reduced: CHAINS := 4
 judge-rv64_core judge-rv64_core_reduced: judge-%:
+	@$(call check_period,$(call flow_period,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
 	mkdir -p $(call run_dir,$*,$(FLOW),$(SEED))
-	-signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -j $(SIGNOFF_CORES) --only timing,layout \
-	  --out build/signoff/$*-$(FLOW)-seed$(SEED)
+	-signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -D period=$(call flow_period,$(SIZE),$(FLOW),$(SEED)) \
+	  -j $(SIGNOFF_CORES) --only timing,layout --out build/signoff/$*-$(FLOW)-seed$(SEED)
 	ln -sfn $(abspath build/signoff/$*-$(FLOW)-seed$(SEED)) $(call run_dir,$*,$(FLOW),$(SEED))/signoff
 	-tclsh tools/scan_timing/scan_timing.tcl \
 	  -odb $(call flow_results,$(SIZE),$(FLOW),$(SEED))/results/asap7/rv64_core/base/6_final.odb \
-	  -sdc tests/cases/rv64_core/constraints/shift.sdc -var PERIOD=$(call signoff_period,$*) \
+	  -sdc tests/cases/rv64_core/constraints/shift.sdc -var PERIOD=$(call flow_period,$(SIZE),$(FLOW),$(SEED)) \
 	  -parasitics build/signoff/$*-$(FLOW)-seed$(SEED)/parasitics \
 	  -out $(call run_dir,$*,$(FLOW),$(SEED))/scan_timing
 	cp $(call flow_results,$(SIZE),$(FLOW),$(SEED))/logs/asap7/rv64_core/base/5_1_grt.log \

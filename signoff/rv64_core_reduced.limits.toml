@@ -3,6 +3,8 @@
 include = "signoff/rv64_core.limits.toml"
 cells = 8000
 
+# bus clocks
+# The divider, the bus mux output and the forwarded clock each run at twice the frozen core period of 1500 ps.
 [[timing.clock]]
-name = ["clk_bus_div"]
-period_ns = 1.0
+name = ["clk_bus_div", "clk_bus", "clk_bus_out"]
+period_ns = 3.0

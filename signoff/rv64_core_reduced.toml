@@ -8,4 +8,4 @@ design = "designs/rv64_core_reduced.json"
 flow = "baseline"
 seed = "1"
 size = "reduced"
-period = "500"
+period = "1500"

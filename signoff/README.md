@@ -17,6 +17,14 @@ or `make signoff-rv64_core_reduced FLOW=stitched SEED=3`.
 | `pending` | what is known to be open, a row each with its reason |
 
 The design files are designs/rv64_core.json and designs/rv64_core_reduced.json. The corners are SS, TT and FF with 5%
-derates. The func mode reads func.sdc at all three, and the shift mode reads shift.sdc at SS and FF only. The period
-in `[vars]` is passed to both SDCs and must equal the flow's frozen PERIOD. The shift mode is never searched for clock
-crossings by signoff, so the reset synchronizers have one entry, for the func mode.
+derates. The func mode reads func.sdc at all three, and the shift mode reads shift.sdc at SS and FF only. The shift
+mode is never searched for clock crossings by signoff, so the reset synchronizers have one entry, for the func mode.
+
+## Period
+
+The SDCs take the core period in ps from `period` in `[vars]`. The make targets pass the period that the flow wrote
+beside its results (`clock_period.txt`), so a layout is never timed at another period than its own, and they stop
+when that file is missing. A direct `signoff run` takes the default in `[vars]` unless `-D period=` is given.
+
+The period is frozen at 1500 ps for both configurations. The design's target_ns is 1.5, and the divided bus clock, the
+bus mux output and the forwarded bus clock (clk_bus_div, clk_bus and clk_bus_out) are held to 3.0 ns.

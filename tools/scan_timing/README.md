@@ -7,7 +7,7 @@ with only that corner's Liberty loaded, so a generated clock's latency never mix
 
     tclsh tools/scan_timing/scan_timing.tcl \
         -odb build/flow/rv64_core-reduced/baseline/seed1/results/asap7/rv64_core/base/6_final.odb \
-        -sdc tests/cases/rv64_core/constraints/shift.sdc -var PERIOD=500 \
+        -sdc tests/cases/rv64_core/constraints/shift.sdc -var PERIOD=2000 \
         -parasitics build/signoff/rv64_core_reduced-baseline-seed1/parasitics \
         -out build/judge/runs/rv64_core_reduced/baseline/seed1/scan_timing
 
