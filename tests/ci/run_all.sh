@@ -31,6 +31,7 @@ step flush_tests    bash tools/flush/test_flush.sh
 step wirelength     bash tools/wirelength/test_wirelength.sh
 step faults_self    bash tests/faults/selftest.sh
 step judge_tests    make judge-tests
+step freeze         bash -c 'bash tools/freeze/test_freeze.sh && python3 tools/freeze/freeze.py check tests/cases/rv64_core/frozen.sha256'
 step faults         python3 tests/faults/run.py
 step minicore_flow  make ci-flow
 step minicore_check make ci-checks

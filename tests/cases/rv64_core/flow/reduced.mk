@@ -5,7 +5,7 @@ RV64_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 export VERILOG_TOP_PARAMS = CONFIG 1
 export SCAN_CHAINS = 4
 export DFT_MAX_CHAINS = 1
-export PERIOD ?= 2000
+export PERIOD ?= 1500
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
