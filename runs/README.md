@@ -7,5 +7,7 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/explore_full_900.md | rv64_core full | the period lies well above 900 ps; generated clocks name their master |
 | minicore/stitched_seed1.md | minicore | the stitched flow routes and passes the chain check, flush and shift timing; the run CI repeats |
 | faults/first_run.md | | F001 was missed, and a report test now catches it |
-| rv64_core/baseline_period.md | rv64_core | 800 to 1450 ps all start the repair far short; a half-cycle path from a falling flop into a clock-gate enable sets the period |
+| rv64_core/baseline_period.md | rv64_core | 800 to 1450 ps all start the repair far short; a half-cycle path from a falling flop into a clock-gate enable set the period; after the RTL fix, the search that froze 1500 ps |
 | rv64_core/stitched_full_seed1.md | rv64_core full | both passes run in 78 s and 394 s at full size; refine costs 22.6% of chain length, the largest risk to the wirelength bar |
+| minicore/refine_margins.md | minicore | refine at the repair's margins leaves the stock repair 3 buffers on SI pins instead of 84; chains 9% shorter |
+| rv64_core/signoff_trial_reduced_2000.md | rv64_core reduced | the first sign-off of rv64_core; what it failed is now mended in the flow or listed |

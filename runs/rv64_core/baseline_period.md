@@ -36,3 +36,48 @@ with the first flow SDC that timed the bus registers at the core period, ended a
 register fed from bus_resp_data, and the stock hold repair took 1,499 buffers for 2,213 flops with scan_en free. The
 routed block, timed one mode and corner at a time with the mode SDCs, has no failing endpoint in func or shift at
 either corner.
+
+## After the capture register (commit fe329bd)
+
+The bus answer now passes a rising-edge register before the clients see it, so the stall logic has a full cycle.
+We searched again on the full core with `make explore-full`, the baseline to the tree stage with the setup repair
+alone, seed 1. Three periods ran side by side. The stock floorplan-stage repair (ideal clocks) ended as follows.
+
+| PERIOD (ps) | floorplan repair, end | worst endpoint there |
+|---|---|---|
+| 1000 | -229 ps after 820 moves, stopped | u_core.u_icache.g_tag[0].g_macro25.u_tag/addr_in[0] |
+| 1150 | -53.1 ps at the end | u_core.mcycle[63] (falling-edge cycle counter) |
+| 1300 | +0.3 ps at the end | u_bus_bridge.response_data[4] (falling edge, bus input) |
+| 1450 | +0.5 ps at the end | u_bus_bridge.response_data[58] |
+
+The first pass of the tree stage went wrong twice, both times in our flow rather than in the block:
+
+- The baseline hook stopped in global placement, because the shift SDC that it reads for the DFT step gave the bus
+  inputs delays with reference pins, and the flow SDC read after it could not replace them. The hook now reads the
+  shift SDC with ideal clocks.
+- The flow SDC's stand-in for the divided clock, a second clock on the clk_core port, also reached the core
+  registers. Its falling edge then met clk_core's half a core period apart, and at 1450 ps the worst path became
+  u_core.mcycle[63] at -437 ps. clk_bus now stops wherever the clock network leaves the way to the bus mux.
+
+With both fixed, and the fakeram7 derates of 10%, the tree stage started its setup repair as below. The leveling of
+the bus tree took 12 or 13 BUFx4 cells and about 20 minutes in every run, and left the two trees within 12 ps.
+
+| PERIOD (ps) | repair start | after 70 to 90 moves | worst endpoints |
+|---|---|---|---|
+| 1300 | -306 ps, 5,639 failing endpoints | -229 ps after 90 moves (stopped) | SE pins of the register file, BTB clock-gate enables, icache addr_in |
+| 1450 | -278 ps, 3,863 failing endpoints | -125 ps after 70 moves (left running) | SE pins first, then BTB and decode clock-gate enables |
+
+Two kinds of path remain. The scan enable reaches about 10,000 SE pins through a buffer tree in one cycle, which
+the flow SDC times because scan_en is left free there. Neither judged mode times it (scan_en is under case analysis
+in func and shift), so it does not bear on the period, but the repair spends its first moves there. The clock-gate
+enables are checked at the gate's clock pin, above its gated subtree, and lose that subtree's insertion delay
+(about 200 ps) against the launching flop at a leaf. The stock tree builder does not schedule clock gates early,
+so only the repair's sizing of the enable logic can win that back.
+
+The repair takes about 10 s a move on the full core with both corners loaded, so a run to the end takes hours. We
+froze the period at 1500 ps with this evidence: with ideal clocks 1300 ps and 1450 ps both close, after the tree
+1450 ps was recovering about 1.5 ps a move on the clock-gate enables, and 1300 ps started 28 ps further behind and
+recovered more slowly. That is a judgement, not the five-seed median that the
+period should come from. The five baseline seeds now run at 1500 ps, and if their median misses functional setup at
+the slow corner after routing, the period moves up by the shortfall and the block is frozen again with a new record.
+The 1450 ps search run was left to finish, and its end is added here when it comes.
