@@ -41,7 +41,7 @@ what that test or run showed at the commit named in the README.
      - Timer reads in child processes with one corner each. Early and late arrivals per element. Common-path credit from
        the clock tree.
      - predicted hop slacks against a fresh one-corner OpenSTA run on the same database, worst difference recorded
-     - predicted against timed before routing: worst error 23.5 ps hold and 30.9 ps setup on the minicore, 39.2 ps and 63.5 ps on the full core; no comparison on a routed and extracted core yet
+     - predicted against timed before routing: worst error 23.5 ps hold and 30.9 ps setup on the minicore and 39.2 ps and 63.5 ps on the full core before four model faults were fixed; after them the minicore's flop-to-flop hops are 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup; no comparison on a routed and extracted core yet
    * - R4
      - high
      - The form pass in the flow session sees the union SDC with the mux clocks left out until after the tree, so every
@@ -56,7 +56,7 @@ what that test or run showed at the commit named in the README.
        that sat west of an SRAM ends up east of it and stays chained west.
      - Both flows stitch after the full global placement. Scan ports are pinned by the floorplan.
      - run record of macro crossings and chain bounding boxes at final placement, both flows
-     - not run: no full-size run has reached final placement
+     - not run: no full-size run of the frozen block has reached final placement
    * - R6
      - medium
      - One SCANDEF partition per domain and edge fits no chain that mixes them, and a reader may reorder a FLOATING list
@@ -79,7 +79,7 @@ what that test or run showed at the commit named in the README.
        sign-off's window for registers on port paths, and scan_in hold loses those 40 ps.
      - Heads and tails only from elements inside the port window. Port hops costed against the port budgets.
      - unit test of head and tail choice; signoff's clocks check in shift mode
-     - unit tests of the window pass; signoff's clocks check in shift mode has not been run
+     - unit tests of the window pass; signoff's clocks check passed in shift mode on the reduced stock baseline at 2000 ps (port skew 70.8 ps against 100 ps); not run on a stitched core
    * - R9
      - high
      - One stitched run against a three-seed baseline spread fails an equal flow 27 to 44% of the time on setup and hold
@@ -87,7 +87,7 @@ what that test or run showed at the commit named in the README.
      - Both flows on the same five seeds, medians compared, the baseline's spread as the tolerance. Period set from the
        baseline's median seed.
      - release run of both flows on five seeds
-     - not run: no full-size run has finished
+     - not run: the five seeds of the frozen block (1500 ps) were started, and global placement now takes a seed; no run has finished
    * - S1
      - high
      - A dont-touch half-cycle synchronizer, F1 (falling) then R1 (rising), classified by its exit flop follows rising flop

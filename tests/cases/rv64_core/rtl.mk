@@ -40,6 +40,9 @@ $(RV64_SW)/smoke_%.hex $(RV64_SW)/smoke_%_sig.hex: $(RV64_SW)/gen_smoke.py
 	$(PYTHON3) $< --config $* --addr-w $(RV64_ADDR_W_$*) \
 	  --image $(RV64_SW)/smoke_$*.hex --signature $(RV64_SW)/smoke_$*_sig.hex
 
+# A run passes as sign-off judges it: BENCH PASS printed and BENCH FAIL never
+rv64_passed = grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
 # One simulation: $(1) name, $(2) config, $(3) sources, $(4) extra compile flags
 define rv64_verilator
 	@mkdir -p $(RV64_BUILD)/$(1)
@@ -47,7 +50,7 @@ define rv64_verilator
 	  -o sim $(RV64_TB) $(3) > $(RV64_BUILD)/$(1)/build.log 2>&1 || (tail -20 $(RV64_BUILD)/$(1)/build.log; exit 1)
 	$(RV64_BUILD)/$(1)/obj/sim +image=$(RV64_SW)/smoke_$(2).hex +signature=$(or $(RV64_SIGNATURE),$(RV64_SW)/smoke_$(2)_sig.hex) \
 	  $(RV64_PLUSARGS) | tee $(RV64_BUILD)/$(1)/sim.log
-	@grep -q '^PASS:' $(RV64_BUILD)/$(1)/sim.log && echo "$(1): PASS" || (echo "$(1): FAIL"; exit 1)
+	@$(call rv64_passed,$(RV64_BUILD)/$(1)/sim.log) && echo "$(1): PASS" || (echo "$(1): FAIL"; exit 1)
 endef
 
 define rv64_icarus
@@ -56,7 +59,7 @@ define rv64_icarus
 	  $(RV64_TB) $(3) > $(RV64_BUILD)/$(1)/build.log 2>&1 || (tail -20 $(RV64_BUILD)/$(1)/build.log; exit 1)
 	vvp -n $(RV64_BUILD)/$(1)/sim.vvp +image=$(RV64_SW)/smoke_$(2).hex +signature=$(or $(RV64_SIGNATURE),$(RV64_SW)/smoke_$(2)_sig.hex) \
 	  $(RV64_PLUSARGS) | tee $(RV64_BUILD)/$(1)/sim.log
-	@grep -q '^PASS:' $(RV64_BUILD)/$(1)/sim.log && echo "$(1): PASS" || (echo "$(1): FAIL"; exit 1)
+	@$(call rv64_passed,$(RV64_BUILD)/$(1)/sim.log) && echo "$(1): PASS" || (echo "$(1): FAIL"; exit 1)
 endef
 
 smoke-rtl: $(RV64_SW)/smoke_full.hex
@@ -79,13 +82,23 @@ smoke-icarus-reduced: $(RV64_SW)/smoke_reduced.hex
 
 # Gate level: make smoke-netlist NETLIST=path RV64_NETLIST_CONFIG=full|reduced
 RV64_NETLIST_CONFIG ?= reduced
+
+# The platform has Verilog models of its R cells only. The L, SL and SRAM
+# cells have the same functions, so the runs take a copy renamed to R.
+RV64_NETLIST_R = $(RV64_BUILD)/netlist_r/$(notdir $(NETLIST))
+define rv64_netlist_r
+	@test -n "$(NETLIST)" && test -f "$(NETLIST)" || (echo "$(1): FAIL, NETLIST=$(NETLIST) not found"; exit 1)
+	@mkdir -p $(dir $(RV64_NETLIST_R))
+	sed -E 's/(_ASAP7_75t_)(L|SL|SRAM)\b/\1R/g' $(NETLIST) > $(RV64_NETLIST_R)
+endef
+
 smoke-netlist: $(RV64_SW)/smoke_$(RV64_NETLIST_CONFIG).hex
-	@test -n "$(NETLIST)" && test -f "$(NETLIST)" || (echo "smoke-netlist: FAIL, NETLIST=$(NETLIST) not found"; exit 1)
-	$(call rv64_verilator,smoke_netlist_$(RV64_NETLIST_CONFIG),$(RV64_NETLIST_CONFIG),$(NETLIST) $(RV64_MODELS) $(VERILATOR_CELLS),+define+GATE_LEVEL)
+	$(call rv64_netlist_r,smoke-netlist)
+	$(call rv64_verilator,smoke_netlist_$(RV64_NETLIST_CONFIG),$(RV64_NETLIST_CONFIG),$(RV64_NETLIST_R) $(RV64_MODELS) $(VERILATOR_CELLS),+define+GATE_LEVEL)
 
 smoke-netlist-icarus: $(RV64_SW)/smoke_$(RV64_NETLIST_CONFIG).hex
-	@test -n "$(NETLIST)" && test -f "$(NETLIST)" || (echo "smoke-netlist-icarus: FAIL, NETLIST=$(NETLIST) not found"; exit 1)
-	$(call rv64_icarus,smoke_netlist_icarus_$(RV64_NETLIST_CONFIG),$(RV64_NETLIST_CONFIG),$(NETLIST) $(RV64_MODELS) $(ICARUS_CELLS),-DGATE_LEVEL)
+	$(call rv64_netlist_r,smoke-netlist-icarus)
+	$(call rv64_icarus,smoke_netlist_icarus_$(RV64_NETLIST_CONFIG),$(RV64_NETLIST_CONFIG),$(RV64_NETLIST_R) $(RV64_MODELS) $(ICARUS_CELLS),-DGATE_LEVEL)
 
 # Quick yosys synthesis into the build folder, for counts and a netlist before the flow
 rv64-quick-synth:

@@ -1,8 +1,9 @@
 // Self-checking smoke test of rv64_core. The bus memory model answers on
 // clk_bus_out with random stalls and latencies, the IO words at the top of the
 // physical space collect the signature and drive irq, and reset and irq change
-// off the clock edges. The configuration comes from the
-// RV64_CORE_CONFIG define, in the RTL and here.
+// off the clock edges. The configuration comes from the RV64_CORE_CONFIG
+// define, in the RTL and here. GATE_LEVEL leaves out every probe inside the
+// design.
 `timescale 1ns / 1ps
 
 `ifndef RV64_CORE_CONFIG
@@ -17,7 +18,6 @@ module tb_rv64_core;
   localparam int SCAN_CHAINS = CONFIG == 0 ? 16 : 4;
   localparam int WORDS       = 8192;
   localparam int MAX_SIGNATURE = 256;
-  localparam real CORE_PERIOD = 10.0;
 
   logic                   clk_core = 1'b0;
   logic                   rst_n = 1'b0;
@@ -33,7 +33,7 @@ module tb_rv64_core;
   logic                   clk_bus_out;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  rv64_core u_dut (
+  rv64_core dut (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
     .irq           (irq),
@@ -53,7 +53,21 @@ module tb_rv64_core;
     .scan_out      (scan_out)
   );
 
-  always #(CORE_PERIOD / 2) clk_core = !clk_core;
+  // Any failure ends the run
+  task automatic stop_failed(string reason);
+    $display("FAIL: %s", reason);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Core clock, 10 ns unless +period_ns= is given
+  real core_period = 10.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!(core_period > 0.0)) stop_failed($sformatf("bad +period_ns=%f", core_period));
+    else forever #(core_period / 2) clk_core = !clk_core;
+  end
 
   // Memory and expected signature
   logic [63:0] memory [WORDS];
@@ -62,24 +76,26 @@ module tb_rv64_core;
   int          received_count = 0;
   int          expected_count;
   string       image_file, signature_file;
-  longint      timeout_cycles = 400000;
+  longint      timeout_cycles = 60000;
   bit          trace;
   int          midreset_after = -1;
   event        midreset;
   longint      cycles = 0;
 
   initial begin
-    if (!$value$plusargs("image=%s", image_file)) $fatal(1, "FAIL: +image= not given");
-    if (!$value$plusargs("signature=%s", signature_file)) $fatal(1, "FAIL: +signature= not given");
     void'($value$plusargs("timeout=%d", timeout_cycles));
     trace = $test$plusargs("trace");
     void'($value$plusargs("midreset=%d", midreset_after));
-    for (int index = 0; index < WORDS; index++) memory[index] = '0;
-    $readmemh(image_file, memory);
-    $readmemh(signature_file, expected);
-    expected_count = int'(expected[0]);
-    if (expected_count <= 0 || expected_count > MAX_SIGNATURE)
-      $fatal(1, "FAIL: bad signature file %s", signature_file);
+    if (!$value$plusargs("image=%s", image_file) || !$value$plusargs("signature=%s", signature_file)) begin
+      stop_failed("+image= and +signature= must both be given");
+    end else begin
+      for (int index = 0; index < WORDS; index++) memory[index] = '0;
+      $readmemh(image_file, memory);
+      $readmemh(signature_file, expected);
+      expected_count = int'(expected[0]);
+      if (expected_count <= 0 || expected_count > MAX_SIGNATURE)
+        stop_failed($sformatf("bad signature file %s", signature_file));
+    end
   end
 
   // Pseudo-random stalls and latencies
@@ -134,10 +150,7 @@ module tb_rv64_core;
 
     if (rst_n && sample_valid && bus_req_ready) begin
       if (trace) $display("%0t bus %s %h %h %b", $time, sample_write ? "write" : "read ", sample_addr, sample_wdata, sample_wstrb);
-      if (sample_addr[2:0] != 3'b000) begin
-        $display("FAIL: unaligned bus address %h", sample_addr);
-        $finish;
-      end
+      if (sample_addr[2:0] != 3'b000) stop_failed($sformatf("unaligned bus address %h", sample_addr));
       if (sample_write) begin
         if (io_space) io_write(sample_addr[7:0], sample_wdata);
         else begin
@@ -181,17 +194,15 @@ module tb_rv64_core;
           join_none
         end
       end
-      default: begin
-        $display("FAIL: write to unknown IO offset %h", offset);
-        $finish;
-      end
+      default: stop_failed($sformatf("write to unknown IO offset %h", offset));
     endcase
   endtask
 
   // Reset released off the clock edge
   initial begin
     rst_n = 1'b0;
-    #(13 * CORE_PERIOD + 3.7);
+    repeat (13) @(posedge clk_core);
+    #(3.7);
     rst_n = 1'b1;
   end
 
@@ -203,7 +214,8 @@ module tb_rv64_core;
     #(1.3 + 0.7 * lfsr[2:0]);
     rst_n = 1'b0;
     $display("reset asserted at %0t after %0d signature words", $time, received_count);
-    #(20 * CORE_PERIOD + 6.1);
+    repeat (20) @(posedge clk_core);
+    #(6.1);
     $readmemh(image_file, memory);
     received_count = 0;
     irq_requests   = 0;
@@ -218,16 +230,27 @@ module tb_rv64_core;
     if (cycles > 40 && !finished &&
         ((^{bus_req_valid, clk_bus_out, scan_out}) === 1'bx ||
          (bus_req_valid && (^{bus_req_write, bus_req_addr, bus_req_wstrb}) === 1'bx))) begin
-      $display("FAIL: unknown control output at %0t", $time);
-      $finish;
+      stop_failed($sformatf("unknown control output at %0t", $time));
     end
+  end
+
+  // clk_bus_out runs at half the core clock. It stops while the core domain is
+  // in reset, so the first edge after each reset starts a new measurement.
+  realtime bus_edge = -1.0;
+
+  always @(posedge rst_n) bus_edge = -1.0;
+
+  always @(posedge clk_bus_out) begin
+    if (rst_n && bus_edge >= 0.0 && ($realtime - bus_edge < 1.999 * core_period || $realtime - bus_edge > 2.001 * core_period))
+      stop_failed($sformatf("clk_bus_out period %0.3f ns at %0t, %0.3f ns expected", $realtime - bus_edge, $time, 2 * core_period));
+    bus_edge = $realtime;
   end
 
 `ifndef GATE_LEVEL
   // Commit trace
   always @(posedge clk_core)
-    if (trace && u_dut.u_core.mem_commit)
-      $display("%0t commit %h", $time, u_dut.u_core.mem_pc);
+    if (trace && dut.u_core.mem_commit)
+      $display("%0t commit %h", $time, dut.u_core.mem_pc);
 
   // Events that the program must reach
   localparam int Events = 9;
@@ -236,17 +259,17 @@ module tb_rv64_core;
                                   "muldiv op"};
   int event_counts [Events];
 
-  always @(posedge u_dut.clk_core_root) begin
-    if (u_dut.u_core.ic_fill) event_counts[0]++;
-    if (u_dut.u_core.data_state == 3'd3 && u_dut.u_core.bus_done[0] && u_dut.u_core.data_word == 2'd3) event_counts[1]++;
-    if (u_dut.u_core.dc_fill) event_counts[2]++;
-    if (u_dut.u_core.walk_inst_done || u_dut.u_core.walk_data_done) event_counts[3]++;
-    if (u_dut.u_core.if_deliver && u_dut.u_core.fetch_predict_taken) event_counts[4]++;
-    if (u_dut.u_core.if_deliver && u_dut.u_core.fetch_predict_taken &&
-        u_dut.u_core.u_predictor.fetch_kind == 2'd3) event_counts[5]++;
-    if (u_dut.u_core.ex_redirect) event_counts[6]++;
-    if (u_dut.u_core.interrupt_take) event_counts[7]++;
-    if (u_dut.u_core.muldiv_done && u_dut.u_core.ex_advance) event_counts[8]++;
+  always @(posedge dut.clk_core_root) begin
+    if (dut.u_core.ic_fill) event_counts[0]++;
+    if (dut.u_core.data_state == 3'd3 && dut.u_core.bus_done[0] && dut.u_core.data_word == 2'd3) event_counts[1]++;
+    if (dut.u_core.dc_fill) event_counts[2]++;
+    if (dut.u_core.walk_inst_done || dut.u_core.walk_data_done) event_counts[3]++;
+    if (dut.u_core.if_deliver && dut.u_core.fetch_predict_taken) event_counts[4]++;
+    if (dut.u_core.if_deliver && dut.u_core.fetch_predict_taken &&
+        dut.u_core.u_predictor.fetch_kind == 2'd3) event_counts[5]++;
+    if (dut.u_core.ex_redirect) event_counts[6]++;
+    if (dut.u_core.interrupt_take) event_counts[7]++;
+    if (dut.u_core.muldiv_done && dut.u_core.ex_advance) event_counts[8]++;
   end
 
   function automatic int missing_events();
@@ -290,13 +313,15 @@ module tb_rv64_core;
 `ifndef GATE_LEVEL
       errors += missing_events();
 `endif
-      if (errors == 0) $display("PASS: %0d signature words match after %0d core cycles", received_count, cycles);
-      else $display("FAIL: %0d mismatches", errors);
-      $finish;
-    end
-    if (cycles > timeout_cycles) begin
-      $display("FAIL: timeout after %0d core cycles, %0d signature words", cycles, received_count);
-      $finish;
+      if (errors == 0) begin
+        $display("PASS: %0d signature words match after %0d core cycles", received_count, cycles);
+        $display("BENCH PASS");
+        $finish;
+      end else begin
+        stop_failed($sformatf("%0d mismatches", errors));
+      end
+    end else if (cycles > timeout_cycles) begin
+      stop_failed($sformatf("timeout after %0d core cycles, %0d signature words", cycles, received_count));
     end
   end
 

@@ -157,8 +157,10 @@ rebuilds them when the generator changes.
 | 0x08 | appends a signature word | |
 | 0x10 | 1 raises irq after a random delay, 0 drops it | irq level |
 
-The testbench (`tb/tb_rv64_core.sv`) runs clk_core at 10 ns, releases rst_n 3.7 ns after a clock edge, and changes irq at
-times unrelated to either clock. Its memory model has 64 KiB, stalls bus_req_ready about one cycle in eight and answers
+The testbench (`tb/tb_rv64_core.sv`) runs clk_core at 10 ns, or at `+period_ns=` (sign-off gives 1.5 ns). It releases
+rst_n 3.7 ns after the 13th rising edge, checks that clk_bus_out runs at twice the core period, changes irq at times
+unrelated to either clock, and ends with BENCH PASS or BENCH FAIL. The define GATE_LEVEL, which the bench gets in
+sign-off, leaves out the event checks, because they look inside the design. Its memory model has 64 KiB, stalls bus_req_ready about one cycle in eight and answers
 reads one to four bus cycles late. It samples requests on the falling edge of clk_bus_out, so it sees the same values
 whichever way the simulator orders the clock tree against the flops. A run passes only if every signature word matches, the
 interrupt was requested exactly once, no control output is unknown after reset, and, on RTL, each of these events
@@ -193,7 +195,8 @@ outputs. All counts include the macros.
 
 | figure | full | reduced |
 |---|---|---|
-| cells, ORFS synthesis | 48,068 | 16,425 |
+| cells, ORFS synthesis of the frozen RTL (commit 03c7031, 1500 ps) | 51,895 | 16,848 |
+| cells, ORFS synthesis before the capture register | 48,068 | 16,425 |
 | cells, quick synthesis | 38,452 | 12,995 |
 | flops | 9,860 | 2,213 |
 | core rising / falling | 9,551 / 133 | 1,976 / 69 |
@@ -205,10 +208,12 @@ outputs. All counts include the macros.
 | run | full | reduced |
 |---|---|---|
 | RTL, Verilator | PASS, 6,703 core cycles | PASS, 9,857 core cycles |
-| RTL, Verilator, reset after 45 signature words (`smoke-rtl-midreset`) | not run | PASS |
+| RTL, Verilator, reset after 45 signature words (`smoke-rtl-midreset`) | PASS, 12,746 core cycles | PASS |
+| RTL, Verilator, `+period_ns=1.5`, plain and mid-reset | PASS, 7,235 and 12,753 core cycles | PASS, 10,713 and 18,296 core cycles |
+| sign-off's bench group (`--only bench`) | PASS | PASS |
 | RTL, Icarus four-state | PASS, 7,227 core cycles | PASS, 10,709 core cycles |
 | quick-synthesis netlist, Verilator | PASS | PASS |
-| ORFS-synthesis netlist (1_2_yosys.v), Verilator | PASS | PASS |
+| ORFS-synthesis netlist (1_2_yosys.v), Verilator | PASS | PASS (frozen RTL, 1.5 ns, plain and mid-reset) |
 | quick-synthesis netlist, Icarus four-state | not run | FAIL, see known issues |
 | corrupted signature word (`smoke-bad-input`) | not run | fails as it must |
 
