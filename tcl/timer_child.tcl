@@ -332,14 +332,16 @@ proc ladysmith_child::task_timing {} {
   set block [ord::get_db_block]
 
   # derates as the SDC set them
+  # write_sdc folds equal cell and net derates into one line without a type, which counts as a net derate too.
+  # Lines on a library cell or an instance, and clock-network derates, do not apply to a scan wire.
   set sdc_copy [file join [file dirname [setting result]] [setting name].sdc]
   write_sdc -no_timestamp $sdc_copy
   set early 1.0
   set late 1.0
   set channel [open $sdc_copy r]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {^set_timing_derate\s} $line] && [regexp {\s-net_delay(\s|$)} $line]
-        && ![regexp {\s-clock(\s|$)} $line] && [regexp {\s(-early|-late)\s+([0-9.eE+-]+)} $line -> which value]} {
+    if {[regexp {^set_timing_derate\s} $line] && ![regexp {\s-(cell_delay|cell_check|clock)(\s|$)} $line]
+        && ![regexp {\[} $line] && [regexp {\s(-early|-late)\s+([0-9.eE+-]+)} $line -> which value]} {
       if {$which eq "-early"} {
         set early $value
       } else {
