@@ -11,3 +11,4 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/stitched_full_seed1.md | rv64_core full | both passes run in 78 s and 394 s at full size; refine costs 22.6% of chain length, the largest risk to the wirelength bar |
 | minicore/refine_margins.md | minicore | refine at the repair's margins leaves the stock repair 3 buffers on SI pins instead of 84; chains 9% shorter |
 | rv64_core/signoff_trial_reduced_2000.md | rv64_core reduced | the first sign-off of rv64_core; what it failed is now mended in the flow or listed |
+| rv64_core/refine_budget_reduced.md | rv64_core reduced | each percent of chain length saves 26 to 31 delay cells up to 10%; the default cap is left at 0.02 until both flows are routed |
