@@ -17,9 +17,9 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It builds the core, runs the unit tests and the hand cases under CTest, the reduced rv64_core smoke test on RTL, the
-self-tests of the flush, wirelength and timing judges, the planted faults, and then takes the stitched minicore through
-ORFS to routing and checks its chains, flushes them and times its scan paths. It ends with a line `ci: N passed, M
-failed`. It needs the tools of this machine: OpenROAD, Yosys, Verilator, Icarus, ORFS in `$FLOW_HOME` and its ASAP7
+self-tests of the flush, wirelength and timing judges, the check of rv64_core's frozen inputs, the planted faults, and
+then takes the stitched minicore through ORFS to routing and checks its chains, flushes them and times its scan paths.
+It ends with a line `ci: N passed, M failed`. It needs the tools of this machine: OpenROAD, Yosys, Verilator, Icarus, ORFS in `$FLOW_HOME` and its ASAP7
 platform.
 
 | target | what it does |
@@ -31,6 +31,7 @@ platform.
 | `make baseline-reduced`, `make stitched-reduced` | the reduced rv64_core flow (outside CI) |
 | `make judge-rv64_core FLOW=... SEED=...` | signoff, scan timing and wirelength of one full-size run |
 | `make compare-rv64_core` | the bar table over the seeds of both flows |
+| `make -j 4 release` | both full-size flows on every frozen seed, each judged, then the bar table |
 
 ## Using it in a flow
 
@@ -39,43 +40,49 @@ platform.
         -shift_sdc shift.sdc -segments segments.txt -exclude u_clk_div.u_flop \
         -change_list form.tcl -report form.rpt -scandef form.def
     ...
-    refine_scan_chains -shift_sdc shift.sdc -period 800 -change_list refine.tcl -report refine.rpt -scandef cts.def
+    refine_scan_chains -shift_sdc shift.sdc -period 1500 -hold_margin 15 -setup_margin 0 \
+        -change_list refine.tcl -report refine.rpt -scandef cts.def
 
-flow/stitch_stitched.tcl and flow/post_cts.tcl show both passes in ORFS hooks. The corners come from `SLOW_LIB_FILES`
+flow/stitch_stitched.tcl and flow/refine_stitched.tcl show both passes in ORFS hooks. The corners come from `SLOW_LIB_FILES`
 and `FAST_LIB_FILES`, which ORFS sets.
 
 ## Status
 
-The figures below come from commits 0526d2f (minicore, CI) and fb93938 (full-size passes) and the runs recorded in
-runs/. No full-size run of either flow has been routed and judged yet, so no bar of the requirements is met on
-rv64_core.
+rv64_core is frozen at 1500 ps with seeds 1 to 5 (commit 03c7031, `tests/cases/rv64_core/frozen.sha256`, checked in
+CI). The figures below come from the runs recorded in runs/, each at the commit its record names. No full-size run of
+the frozen block has been routed yet, so no bar is met at full size.
 
 | bar | status | evidence |
 |---|---|---|
-| 1. shift hold at the fast corner, scan paths | open at full size | minicore routed: FF hold +13.2 ps, 0 of 318 scan endpoints failing; full core before routing: worst timed hold +0.025 ps after refine |
-| 2. shift setup at the slow corner, functional period | open at full size | minicore routed: SS setup +67.2 ps at 500 ps; full core before routing: +141.8 ps at a working 1,400 ps |
-| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | full core: 9,860 flops in 16 chains of 616 and 617; minicore: chain check and flush pass; signoff's equiv, rtl and structure not run |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open | only the reduced baseline has been routed (one seed) and no stitched rv64_core has; refine lengthened the full core's chains by 22.6% and added 1,498 delay cells, both at risk against this bar |
+| 1. shift hold at the fast corner, scan paths | open at full size | reduced core at 1500 ps: both flows were in detailed routing when this was written; minicore routed in CI (a195a46): FF hold +13.54 ps, 0 of 318 scan endpoints failing |
+| 2. shift setup at the slow corner, functional period | open at full size | reduced core: not yet routed; minicore: SS setup +35.68 ps at 500 ps |
+| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | full core at the freeze: 9,925 flops formed into 16 chains in 89.8 s; reduced core: 2,278 flops in 4 chains of 569 and 570, 0 latches, 1,330 delay cells; minicore: chain check and flush pass in CI |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open | reduced core at 1500 ps, seed 1: tree-stage setup +17.9 ps baseline, +0.3 ps stitched; the stock hold repair found 1,847 failing endpoints in the baseline and 340 behind refine; not yet routed or judged |
 
-Both passes meet the ten-minute aim on the full core: form 78 s, refine 394 s (runs/rv64_core/stitched_full_seed1.md).
+The five frozen baseline seeds and the stitched seed 1 of the full core were running at the end of this work: the
+baselines in the tree-stage repair (setup -91 to -113 ps after the first 50 to 100 moves, scan enable and clock-gate
+enables first), the stitched run restarted at eb0ed51. A rerun of `make baseline-full SEED=n` or `make stitched-full
+SEED=n` resumes where a run stopped as long as its inputs are unchanged.
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| full-size baseline on five seeds, period and freeze | not done. Runs from 800 to 1,450 ps all began the tree-stage repair 150 to 600 ps short. A half-cycle path from the falling-edge flop u_core.u_bus_port.staged_toggle through the stall logic into the decode clock gate's enable sets the period, so the RTL needs that flop on the rising edge (or one more rising-edge register) before the period can be set and frozen (runs/rv64_core/baseline_period.md). At 2000 ps, seed 1, the reduced baseline went to the final layout and closed both modes at both corners (func setup +11.6 ps, func hold +12.4 ps, shift setup +10.1 ps, shift hold +9.7 ps), with 1,521 hold cells for 2,213 flops and 124 minutes of runtime, 81 of them detailed routing (runs/rv64_core/baseline_reduced_2000_seed1.md). Its stock chains are 1,975, 104, 69 and 65 flops long. The RTL, SDCs and flow settings are not frozen. |
-| full-size stitched run | both passes ran at a working 1,400 ps; the run had not finished repair and routing when the session's work was committed |
-| reduced rv64_core | 16,425 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead of the reduced core. |
-| CI time | a clean clone of bded5f1 passed all 10 steps of `make test` in 39 minutes against the aim of 20; the minicore flow took 1,393 s of it, most of that detailed routing |
-| scan wirelength after refine | refine lengthened the chains by 6% on the minicore and 22.6% on the full core, because its reorder cost charges a delay cell only 5 um of hop length. A per-chain wirelength budget in the refine search is the intended fix; until then the 5% bar is at risk |
-| hop model error | worst error between predicted and timed slack before routing: 23.5 ps hold and 30.9 ps setup on the minicore, 39.2 ps and 63.5 ps on the full core, above the 10 ps hold margin; the second round of delay cells covers what the first misses, and routed figures are still needed |
-| latch D setup and hold | the problem carries no setup or hold time for a latch's D pin, so the into-latch stage takes both as zero |
-| entry and port buffers | not in the hop model; on the dont-touch case a hop timed 39.9 ps worse on setup than predicted |
-| port budgets | taken from the timer as measured from the present head's domain; a reorder that moves a chain end into another domain shifts them |
+| period | frozen at 1500 ps on the tree-stage search (runs/rv64_core/baseline_period.md), not on the five-seed median the period should come from. With ideal clocks 1300 ps closes; after the tree the clock-gate enables lose about 200 ps, and at 1450 ps the stock repair was at -81.8 ps after 130 moves and still recovering. If the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall and the block is frozen again with a record. |
+| full-size runs | the five baseline seeds and the stitched seed 1 were not routed when this work was committed; the repair takes about 10 s a move on the full core with both corners loaded, and the bus-tree leveling about 20 minutes a run |
+| scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops, which the stock repair chases first; neither judged mode times it (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
+| refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%; each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% until both flows are routed and compared; the cell area bar is at risk |
+| delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
+| flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine |
+| reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
+| CI time | clean clones passed all steps of `make test` in 42 to 48 minutes against the aim of 20; the minicore flow takes 1,600 to 1,900 s of it, most of that detailed routing |
+| hop model error | after the fixes of f9cf9c8 and eb0ed51, the minicore's flop-to-flop hops are predicted 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup before routing; not yet compared on a routed full core |
+| placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, not yet measured on rv64_core |
+| stock chains | execute_dft_plan with clock domains kept apart gives very unbalanced chains (104, 69, 1,975 and 65 flops on the reduced core), and needed two mends to meet the block's rules (synchronizer order, port buffers), both in `flow/stitch_baseline.tcl` |
+| latch D setup and hold | the problem carries no setup or hold time for a latch's D pin, so the into-latch stage takes both as zero, and round-two delay cells go after a latch, where they cannot help that stage |
+| entry buffers | not in the hop model; on the dont-touch case a hop timed 39.9 ps worse on setup than predicted |
 | dont-touch flops and CTS | OpenROAD's tree builder cannot rewire a dont-touch flop's clock pin (ODB-0370), so a flow must lift the flag around CTS; the hand cases do |
-| signoff on rv64_core | configurations exist and validate; no run yet. The reduced configuration's size check will fail against its 8,000-cell plan. |
-| seeds | OR_SEED reaches only detailed routing in this flow, so seeds share placement and clock tree and their spread is routing noise only; the five-seed comparison needs a placement seed as well |
-| stock chains | execute_dft_plan with clock domains kept apart gives very unbalanced chains (1,975, 104, 69 and 65 flops on the reduced core) |
+| sign-off on rv64_core | the first run, on a reduced baseline before the freeze, found the items now mended in the flow (signoff/pending); power and drop have not been judged on a routed run |
 | netlist drop | second release, not built; its rules are in the specification |
 | scan trace parity | the trace format has no row for an inverter on a scan path, so the chain check cannot see one; the flush does |
 | obstacle distance | an approximation: blockers in one direction are passed on one common side |
