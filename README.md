@@ -68,7 +68,7 @@ SEED=n` resumes where a run stopped as long as its inputs are unchanged.
 
 | item | status and reason |
 |---|---|
-| period | frozen at 1500 ps on the tree-stage search (runs/rv64_core/baseline_period.md), not on the five-seed median the period should come from. With ideal clocks 1300 ps closes; after the tree the clock-gate enables lose about 200 ps, and at 1450 ps the stock repair was at -81.8 ps after 130 moves and still recovering. If the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall and the block is frozen again with a record. |
+| period | frozen at 1500 ps on the tree-stage search (runs/rv64_core/baseline_period.md), not on the five-seed median the period should come from. With ideal clocks 1300 ps closes; after the tree the clock-gate enables lose about 200 ps, and at 1450 ps the stock repair was at -55.7 ps after 240 moves and still recovering when it was stopped. If the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall and the block is frozen again with a record. |
 | full-size runs | the five baseline seeds and the stitched seed 1 were not routed when this work was committed; the repair takes about 10 s a move on the full core with both corners loaded, and the bus-tree leveling about 20 minutes a run |
 | scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops, which the stock repair chases first; neither judged mode times it (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
 | refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%; each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% until both flows are routed and compared; the cell area bar is at risk |

@@ -80,4 +80,8 @@ froze the period at 1500 ps with this evidence: with ideal clocks 1300 ps and 14
 recovered more slowly. That is a judgement, not the five-seed median that the
 period should come from. The five baseline seeds now run at 1500 ps, and if their median misses functional setup at
 the slow corner after routing, the period moves up by the shortfall and the block is frozen again with a new record.
-The 1450 ps search run was left to finish, and its end is added here when it comes.
+The 1450 ps search run was left running beside the frozen runs. It stood at -81.8 ps after 130 moves, -69.2 ps after
+180 and -55.7 ps after 240, still on u_core.u_gate_decode.u_icg/ENA and gaining about 0.2 ps a move, when the work
+was stopped. It did not reach the end of its repair. At that rate 1500 ps sits within a few tens of picoseconds of
+closing at the tree stage, before the global-route repair and routing, which is where a period that just closes
+should sit.
