@@ -59,10 +59,11 @@ the frozen block has been routed yet, so no bar is met at full size.
 | 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | full core at the freeze: 9,925 flops formed into 16 chains in 89.8 s; reduced core: 2,278 flops in 4 chains of 569 and 570, 0 latches, 1,330 delay cells; minicore: chain check and flush pass in CI |
 | 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open | reduced core at 1500 ps, seed 1: tree-stage setup +17.9 ps baseline, +0.3 ps stitched; the stock hold repair found 1,847 failing endpoints in the baseline and 340 behind refine; not yet routed or judged |
 
-The five frozen baseline seeds and the stitched seed 1 of the full core were running at the end of this work: the
-baselines in the tree-stage repair (setup -91 to -113 ps after the first 50 to 100 moves, scan enable and clock-gate
-enables first), the stitched run restarted at eb0ed51. A rerun of `make baseline-full SEED=n` or `make stitched-full
-SEED=n` resumes where a run stopped as long as its inputs are unchanged.
+The five frozen baseline seeds were stopped in the tree-stage repair, at -71 to -92 ps of setup after 60 to 130 moves
+(runs/rv64_core/frozen_full_start.md). The stitched seed 1 ran both passes at eb0ed51 (form 81.7 s, refine 350.6 s,
+1 lockup latch, 7,946 delay cells, runs/rv64_core/stitched_full_freeze_seed1.md) and was stopped in the stock repair.
+The reduced core's two flows at 1500 ps were in detailed routing. A rerun of `make baseline-full SEED=n` or `make
+stitched-full SEED=n` resumes from the last finished stage as long as its inputs are unchanged.
 
 ## Known issues
 
