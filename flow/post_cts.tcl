@@ -117,6 +117,9 @@ foreach {kind iterm net} $::detached_clock_pins {
   utl::info FLW 912 "post_cts: [iterm_name $iterm] on [[$iterm getNet] getName]"
 }
 
+# The tree stage's detailed placement sets every cell to its row's orientation, which undoes the placer's mirroring.
+optimize_mirroring
+
 # bus tree leveling
 # The functional bus tree starts behind the divider, so the core tree is delayed by a chain of buffers at its root
 # until the two are level. This runs on the pre-tree constraints with propagated clocks, where the bus registers see
@@ -218,4 +221,5 @@ if {[info exists ::env(LADYSMITH_REPAIR)] && $::env(LADYSMITH_REPAIR) eq "setup"
   repair_timing_helper
 }
 detailed_placement
+optimize_mirroring
 check_placement -verbose
