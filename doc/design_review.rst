@@ -87,7 +87,7 @@ what that test or run showed at the commit named in the README.
      - Both flows on the same five seeds, medians compared, the baseline's spread as the tolerance. Period set from the
        baseline's median seed.
      - release run of both flows on five seeds
-     - not run: the five seeds of the frozen block (1500 ps) were started, and global placement now takes a seed; no run has finished
+     - not run: the block was frozen again at 1650 ps after 1500 ps could not close at the tree stage, and the five seeds of both flows were started from synthesis; no full-size run has been routed yet
    * - S1
      - high
      - A dont-touch half-cycle synchronizer, F1 (falling) then R1 (rising), classified by its exit flop follows rising flop

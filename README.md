@@ -48,8 +48,9 @@ and `FAST_LIB_FILES`, which ORFS sets.
 
 ## Status
 
-rv64_core is frozen at 1500 ps with seeds 1 to 5 (commit 03c7031, `tests/cases/rv64_core/frozen.sha256`, checked in
-CI). The figures below come from the runs recorded in runs/, each at the commit its record names. No full-size run of
+rv64_core is frozen at 1650 ps at full size with seeds 1 to 5 (commit 0f221df, `tests/cases/rv64_core/frozen.sha256`,
+checked in CI), after 1500 ps (commit 03c7031) failed to close at the tree stage (runs/rv64_core/refreeze_1650.md). The
+reduced configuration runs at 1500 ps. The figures below come from the runs recorded in runs/, each at the commit its record names. No full-size run of
 the frozen block has been routed yet, so no bar is met at full size.
 
 | bar | status | evidence |
@@ -69,12 +70,12 @@ stitched-full SEED=n` resumes from the last finished stage as long as its inputs
 
 | item | status and reason |
 |---|---|
-| period | frozen at 1500 ps on the tree-stage search (runs/rv64_core/baseline_period.md), not on the five-seed median the period should come from. With ideal clocks 1300 ps closes; after the tree the clock-gate enables lose about 200 ps, and at 1450 ps the stock repair was at -55.7 ps after 240 moves and still recovering when it was stopped. If the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall and the block is frozen again with a record. |
+| period | frozen again at 1650 ps, since all five seeds at 1500 ps stood 71 to 92 ps short in the tree-stage repair and could not finish it within a session (runs/rv64_core/refreeze_1650.md). It is not yet the five-seed median the period should come from. If the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall and the block is frozen again with a record. |
 | full-size runs | the five baseline seeds and the stitched seed 1 were not routed when this work was committed; the repair takes about 10 s a move on the full core with both corners loaded, and the bus-tree leveling about 20 minutes a run |
 | scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops, which the stock repair chases first; neither judged mode times it (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
 | refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%; each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% until both flows are routed and compared; the cell area bar is at risk |
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
-| flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine |
+| flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it at full size; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
 | CI time | clean clones passed all steps of `make test` in 42 to 48 minutes against the aim of 20; the minicore flow takes 1,600 to 1,900 s of it, most of that detailed routing |
 | hop model error | after the fixes of f9cf9c8 and eb0ed51, the minicore's flop-to-flop hops are predicted 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup before routing; not yet compared on a routed full core |
