@@ -48,6 +48,22 @@ judge-rv64_core judge-rv64_core_reduced: judge-%:
 	  $(call flow_results,$(SIZE),$(FLOW),$(SEED))/results/asap7/rv64_core/base/6_final.odb -chains $(CHAINS) \
 	  > $(call run_dir,$*,$(FLOW),$(SEED))/wirelength.txt
 
+# chain check and flush of a stitched run, and sign-off's logic checks of either flow, each in a folder of its own
+.PHONY: chains-rv64_core chains-rv64_core_reduced logic-rv64_core logic-rv64_core_reduced
+chains-rv64_core logic-rv64_core: SIZE := full
+chains-rv64_core logic-rv64_core: CHAINS := 16
+chains-rv64_core_reduced logic-rv64_core_reduced: SIZE := reduced
+chains-rv64_core_reduced logic-rv64_core_reduced: CHAINS := 4
+
+chains-rv64_core chains-rv64_core_reduced: chains-%:
+	tools/chains/rv64_chain_checks.sh $(call flow_results,$(SIZE),$(FLOW),$(SEED)) $(CHAINS) \
+	  $(call run_dir,$*,$(FLOW),$(SEED))/chains
+
+logic-rv64_core logic-rv64_core_reduced: logic-%:
+	@$(call check_period,$(call flow_period,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
+	signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -D period=$(call flow_period,$(SIZE),$(FLOW),$(SEED)) \
+	  -j $(SIGNOFF_CORES) --only equiv,rtl,structure,crossings --out build/signoff/$*-$(FLOW)-seed$(SEED)-logic
+
 # bar table over the seeds of both flows
 compare-rv64_core compare-rv64_core_reduced: compare-%:
 	tclsh tools/compare/compare.tcl \
