@@ -1,5 +1,10 @@
 # Before the tree: divider, bypass, SRAM and forwarded clock pins leave the tree builder's view until post_cts.tcl
 
+# scan ports
+# The placement stage's repairs can hang scan enable loads on the port net again, where the hold repair cannot
+# buffer them (a stuck -68 ps SE hold miss on the full core), so every scan port is checked once more here.
+source $::env(LADYSMITH_FLOW)/scan_port_buffers.tcl
+
 set block [ord::get_db_block]
 set ::detached_clock_pins {}
 

@@ -15,3 +15,4 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/frozen_full_start.md | rv64_core full | the five frozen baseline seeds place apart (8.65 um mean) and start the tree-stage repair 180 to 540 ps short; stopped before hold repair |
 | rv64_core/stitched_full_freeze_seed1.md | rv64_core full | on the frozen block refine runs in 5.8 minutes with 1 latch and 7,946 delay cells at the 15 ps margin and 2% cap |
 | rv64_core/refreeze_1650.md | rv64_core full | 1500 ps cannot close at the tree stage; the full core is frozen again at 1650 ps, with mirroring restored after the tree |
+| rv64_core/scan_enable_port_full.md | rv64_core full | 1650 ps closes setup at the tree stage on seed 1 in both flows; the baseline's hold repair stalled on SE pins left on the scan enable port, now buffered before the tree; frozen again |
