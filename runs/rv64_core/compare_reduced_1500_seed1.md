@@ -1,0 +1,76 @@
+# Both flows routed and judged on the reduced core, 1500 ps, seed 1
+
+This is the first comparison of the stitcher against the stock baseline on routed layouts of rv64_core. Both flows
+ran the reduced configuration at 1500 ps on seed 1. Every stage up to global routing ran at commit 08ec1e3. Detailed
+routing had been lost when the previous work stopped, so it was rerun from the kept global-route databases at
+0f221df, straight through ORFS with the same settings, and the stamps were passed over on purpose: the scripts
+changed since then (mirroring after the tree, the scan enable buffer) run before global routing and did not touch
+these databases. Because of that, these layouts have neither change.
+
+We judged both at 594ad32 with signoff 1.6d (`make judge-rv64_core_reduced`, the timing and layout groups in a fresh
+process with signoff's own extraction), the scan judge, the scan wirelength script, `make chains-rv64_core_reduced`
+(stitched) and `make logic-rv64_core_reduced` (both). `make compare-rv64_core_reduced SEEDS=1` gave the table.
+
+## Bars
+
+| bar | figure | baseline | stitched | verdict |
+|---|---|---|---|---|
+| 1 | shift hold at FF, worst of 2,282 scan endpoints | +9.42 ps | +12.39 ps, 0 failing | met |
+| 2 | shift setup at SS, worst of 2,282 scan endpoints | +91.08 ps | +245.33 ps, 0 failing | met |
+| 4 | functional setup, worst corner | +13.9 ps | -14.8 ps (34 endpoints at SS) | missed |
+| 4 | functional hold, worst corner | +9.3 ps | -25.7 ps (1 endpoint, at FF) | missed |
+| 4 | router DRC violations, global-route overflow | 0, 0 | 0, 0 | met |
+| 4 | cell area | 2,548.7 um2 | 2,485.1 um2 (-2.5%) | met |
+| 4 | scan wirelength | 5,806.8 um | 5,462.4 um (-5.9%) | met |
+
+With one seed there is no spread to allow for rerun noise, so the two misses and the two gains are each one sample.
+
+Bar 3 on the stitched layout: check_scan_chains passed, and the flush shifted 587 cycles through 4 chains of 2,278
+flops with no mismatch at scan_out or at any flop. Signoff's equiv passed (scan_en held at 0), rtl passed with 2 of
+7,060 compare points (u_core.data_way and u_core.refill_way) resting on 20,000 random cycles, and crossings passed.
+structure is open only because no lockup latch was placed on this seed, so the allow for them matched nothing.
+
+## Where the time went
+
+| stage (minutes) | baseline | stitched |
+|---|---|---|
+| tree stage (leveling, refine, repair) | 35.5 | 24.7 |
+| global route with its repair | 13.5 | 15.0 |
+| detailed route, 3 threads on a loaded machine | 184.6 | 174.7 |
+
+The stock hold repair at the tree stage found 1,847 failing endpoints in the baseline and inserted 1,407 buffers
+(+5.4% area); behind refine's 1,330 delay cells it found 340 and inserted 48. After global routing it inserted 39
+(baseline) and 101 (stitched), most of the latter on SI pins (u_core.u_muldiv.operand[63]/SI was the last).
+
+## The two misses
+
+Functional hold. The one failing endpoint is a scan hop from the bus domain into the core:
+
+    fail hold/func/FF: -0.02572 ns, u_bus_bridge.command_seen$_SDFFE_PN0P_/QN to u_core.u_itlb.g_entry[0].entry_vpn[7]$_DFF_P_/SI
+
+The SI pin's hold check is part of the flop's Liberty whatever scan_en holds, so signoff times the hop in the
+functional mode too. There the bus register is clocked through the divider, at 223 ps at FF, while the ITLB entry sits
+behind its clock gate at 335 ps, and 96 ps of clock-to-output and wire cannot cover the 112 ps between them. Refine
+timed this hop in shift mode only, where the bus tree is tapped level with the core tree, so it saw no need for a
+latch or a delay cell. The stock repair did not fix it either, since the flow SDC stands the divided clock in with a
+port clock leveled at the slow corner. The baseline never chains across the two domains. Refine must judge a hop
+that changes functional clock in the functional mode as well, at the fast corner, and put a delay cell or a latch
+there. That is open.
+
+Functional setup. The worst path, u_core.ex_alu_op[2] to u_core.fetch_walk_vpn[9], is plain logic behind the execute
+stage's clock gate, with no scan cell on it but its end points. At the tree stage the stitched flow's repair had
+already ended at +0.3 ps against the baseline's +17.9 ps. The stitched flow's placement differs from global placement
+on, and refine's 1,330 delay cells were legalized among the logic, which may have cost the functional paths; one
+seed cannot separate the two. The five-seed runs of the full core will show whether this is noise.
+
+## Also seen
+
+Both flows fail shift-mode setup on functional D pins, from bus_resp_valid to the falling-edge u_bus_bridge
+response registers (-56.2 ps baseline, 65 endpoints; -58.5 ps stitched, 99 endpoints). The shift SDC times the bus
+inputs at speed into half-cycle paths, although these registers capture nothing while scan_en is high. It is the same
+in both flows and touches no scan path, and it is listed as a known issue of the block's constraints.
+
+The divider flop's clock pin is 0.8 to 1.3 ps over the 60 ps slew limit at TT in both flows (pre_cts.tcl's move beside
+the root mux was not enough, and the AO22x1 root mux is in the frozen RTL). signoff/pending lists it.
+
+drc and lvs were started on the stitched layout and are not part of this record.
