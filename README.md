@@ -30,6 +30,8 @@ platform.
 | `make baseline-full SEED=n`, `make stitched-full SEED=n` | a full-size rv64_core flow (outside CI) |
 | `make baseline-reduced`, `make stitched-reduced` | the reduced rv64_core flow (outside CI) |
 | `make judge-rv64_core FLOW=... SEED=...` | signoff, scan timing and wirelength of one full-size run |
+| `make chains-rv64_core FLOW=stitched SEED=...` | chain check and flush of one routed stitched run |
+| `make logic-rv64_core FLOW=... SEED=...` | signoff's equiv, rtl, structure and crossings of one routed run |
 | `make compare-rv64_core` | the bar table over the seeds of both flows |
 | `make -j 4 release` | both full-size flows on every frozen seed, each judged, then the bar table |
 
@@ -48,34 +50,40 @@ and `FAST_LIB_FILES`, which ORFS sets.
 
 ## Status
 
-rv64_core is frozen at 1650 ps at full size with seeds 1 to 5 (commit 0f221df, `tests/cases/rv64_core/frozen.sha256`,
-checked in CI), after 1500 ps (commit 03c7031) failed to close at the tree stage (runs/rv64_core/refreeze_1650.md). The
-reduced configuration runs at 1500 ps. The figures below come from the runs recorded in runs/, each at the commit its record names. No full-size run of
-the frozen block has been routed yet, so no bar is met at full size.
+rv64_core is frozen at 1650 ps at full size with seeds 1 to 5 (commit d0fe50b, `tests/cases/rv64_core/frozen.sha256`,
+checked in CI). It was frozen first at 1500 ps (03c7031), which could not close at the tree stage, then at 1650 ps
+(0f221df, runs/rv64_core/refreeze_1650.md), and once more at d0fe50b when the scan enable port got its buffer before
+the tree (runs/rv64_core/scan_enable_port_full.md). The reduced configuration runs at 1500 ps. The figures below come
+from the runs recorded in runs/, each at the commit its record names. No full-size run has been judged yet, so no bar
+is met at full size.
 
 | bar | status | evidence |
 |---|---|---|
-| 1. shift hold at the fast corner, scan paths | open at full size | reduced core at 1500 ps: both flows were in detailed routing when this was written; minicore routed in CI (a195a46): FF hold +13.54 ps, 0 of 318 scan endpoints failing |
-| 2. shift setup at the slow corner, functional period | open at full size | reduced core: not yet routed; minicore: SS setup +35.68 ps at 500 ps |
-| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | full core at the freeze: 9,925 flops formed into 16 chains in 89.8 s; reduced core: 2,278 flops in 4 chains of 569 and 570, 0 latches, 1,330 delay cells; minicore: chain check and flush pass in CI |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open | reduced core at 1500 ps, seed 1: tree-stage setup +17.9 ps baseline, +0.3 ps stitched; the stock hold repair found 1,847 failing endpoints in the baseline and 340 behind refine; not yet routed or judged |
+| 1. shift hold at the fast corner, scan paths | open at full size | reduced core, 1500 ps, seed 1, routed (runs/rv64_core/compare_reduced_1500_seed1.md, judged at 594ad32): +12.39 ps, 0 of 2,282 scan endpoints failing (baseline +9.42 ps); minicore routed in CI: +13.54 ps |
+| 2. shift setup at the slow corner, functional period | open at full size | same reduced run: +245.33 ps, 0 failing (baseline +91.08 ps); minicore: +35.68 ps at 500 ps |
+| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | same reduced run: chain check and flush pass (4 chains, 2,278 flops, 587 cycles), equiv and rtl pass; full core at 1650 ps: 9,925 flops in 16 chains of 620 and 621 in 74.9 s |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | missed on the reduced core, open at full size | same reduced run, one seed: DRC 0 and overflow 0 in both, cell area -2.5%, scan wirelength -5.9%; functional setup -14.8 ps against +13.9 ps and functional hold -25.7 ps against +9.3 ps, both missed |
 
-The five frozen baseline seeds were stopped in the tree-stage repair, at -71 to -92 ps of setup after 60 to 130 moves
-(runs/rv64_core/frozen_full_start.md). The stitched seed 1 ran both passes at eb0ed51 (form 81.7 s, refine 350.6 s,
-1 lockup latch, 7,946 delay cells, runs/rv64_core/stitched_full_freeze_seed1.md) and was stopped in the stock repair.
-The reduced core's two flows at 1500 ps were in detailed routing. A rerun of `make baseline-full SEED=n` or `make
-stitched-full SEED=n` resumes from the last finished stage as long as its inputs are unchanged.
+At full size, seed 1 of both flows closed the tree-stage setup repair at 1650 ps (+0.553 ps baseline, +0.833 ps
+stitched). The stitched seed 1 (scripts of 0f221df) went on through global routing and detailed routing. The baseline's
+hold repair stalled on the scan enable port, which led to the last refreeze, and all five baseline seeds and stitched
+seeds 2 and 3 were started again at d0fe50b. A rerun of `make baseline-full SEED=n` or `make stitched-full SEED=n`
+resumes from the last finished stage as long as its inputs are unchanged.
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| period | frozen again at 1650 ps, since all five seeds at 1500 ps stood 71 to 92 ps short in the tree-stage repair and could not finish it within a session (runs/rv64_core/refreeze_1650.md). It is not yet the five-seed median the period should come from. If the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall and the block is frozen again with a record. |
-| full-size runs | the five baseline seeds and the stitched seed 1 were not routed when this work was committed; the repair takes about 10 s a move on the full core with both corners loaded, and the bus-tree leveling about 20 minutes a run |
+| period | frozen again at 1650 ps, since all five seeds at 1500 ps stood 71 to 92 ps short in the tree-stage repair and could not finish it within a session (runs/rv64_core/refreeze_1650.md). At 1650 ps seed 1 closed the tree-stage setup repair in both flows. It is not yet the five-seed median the period should come from: if the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall, and if it passes widely, the closing point lies between 1500 and 1650 ps. |
+| full-size runs | a full-size run takes longer than a working session: on a loaded machine the stitched seed 1 spent 75 minutes in the tree stage, 17 minutes in global routing's pin access and about 2 hours in global routing's setup repair (up to a minute a move), and the baseline's tree-stage hold repair (8,009 failing endpoints) had run over 3 hours when it was stopped. Runs resume stage by stage from their kept databases, so the five seeds of both flows span several sessions |
+| functional hold on scan hops | signoff times an SI pin's hold in the functional mode too. On the reduced core a hop from the bus domain into the core missed it by 25.7 ps at FF, because in the functional mode the bus registers are clocked through the divider, 112 ps ahead of the ITLB's gated leaf, while refine timed the hop in shift mode only. Refine must also judge a hop that changes functional clock in the functional mode at the fast corner; not done |
+| functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps (34 endpoints) where the baseline passed by 13.9 ps, on logic paths with no scan cell between their end points; one seed cannot tell noise from the cost of legalizing 1,330 delay cells among the logic |
+| shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block |
+| baseline scan enable | the stock stitching left SE pins on the scan_en port net, where the hold repair cannot buffer them, and the full baseline's hold repair stalled at -68.5 ps while adding 6.2% area. Both flows now buffer the port before the tree (d0fe50b); not yet seen through a full run |
 | scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops, which the stock repair chases first; neither judged mode times it (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
-| refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%; each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% until both flows are routed and compared; the cell area bar is at risk |
+| refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%, and the stitched layout still came out 2.5% smaller than the baseline's, whose hold repair inserted 1,446 buffers; at full size refine planned 7,879. Each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% |
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
-| flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it at full size; the reduced runs at 1500 ps predate that |
+| flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
 | CI time | clean clones passed all steps of `make test` in 42 to 48 minutes against the aim of 20; the minicore flow takes 1,600 to 1,900 s of it, most of that detailed routing |
 | hop model error | after the fixes of f9cf9c8 and eb0ed51, the minicore's flop-to-flop hops are predicted 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup before routing; not yet compared on a routed full core |
