@@ -91,8 +91,9 @@ Refine pass
    budget (below).
 3. Lockup latches and delay cells are planned per hop (rules below).
 4. The Tcl layer applies the edits, places the new cells beside their targets and legalizes them incrementally, then times
-   every real hop again in a child process. When the worst timed hold is below ``hold_margin``, a second round adds
-   delay cells to the hops that are short of it.
+   every real hop again in child processes, with the shift SDC at both corners and, when ``-func_sdc`` is given, with
+   the functional SDC at the fast corner. When the worst timed hold is below ``hold_margin``, a second round adds delay
+   cells to the hops that are short of it.
 5. The report gives the predicted and the timed slack of every hop, so the model's error is visible.
 
 The flow session's own constraints are never changed by either pass. Every timer read happens in a child process on a
@@ -193,7 +194,11 @@ within ``max_displacement`` of the entry pin, given per element in the problem. 
 A hop with no room, or whose nets are dont-touch, is reported as unfixed with that cause and left to the stock repair.
 
 The second round works on timed slack. After the first round's cells are legalized, every real hop is timed again and
-the raw slacks, without either margin, go to the core as ``[measured]``. When the worst timed hold is below
+the raw slacks, without either margin, go to the core as ``[measured]``. An SI pin's hold check does not depend on
+scan_en, so sign-off times it in the functional mode too, where a hop between two functional clocks (a divided bus
+clock and a gated core clock, say) can see another skew than in shift mode, which the hop model does not know. With
+``-func_sdc`` a hop's timed hold is therefore the lower of its shift-mode and functional-mode hold at the fast corner.
+A pin that the functional SDC leaves untimed keeps its shift-mode hold. Timed setup is always the shift mode's. When the worst timed hold is below
 ``hold_margin``, the order and the latches stand, and each hop whose timed hold is below ``hold_margin`` gets the fewest
 delay cells that bring its timed hold to ``hold_margin`` or above while its timed setup stays at ``setup_margin`` or
 above, within the room the first round left. Each cell adds its fast delay to the timed hold and takes its slow delay
@@ -497,7 +502,7 @@ First line ``ladysmith_scan_problem<TAB>1``.
    * - chain, position
      - the hop
    * - hold, setup
-     - timed slack in ps, raw (neither margin is subtracted)
+     - timed slack in ps, raw (neither margin is subtracted); hold is the worse of the two modes with ``-func_sdc``
 
 Scan plan
 ~~~~~~~~~
@@ -671,7 +676,7 @@ Commands
      - meaning
    * - ``form_scan_chains -chains N -scan_in PORTS -scan_out PORTS -scan_enable PORT -shift_sdc FILE [-segments FILE] [-exclude PATTERNS] [-change_list FILE] [-report FILE] [-scandef FILE] [-seed N] [-slow_libs FILES] [-fast_libs FILES]``
      - the form pass; it stores the segments, exclusions and scan ports on the block, where the later commands read them
-   * - ``refine_scan_chains -shift_sdc FILE -period PS [-hold_margin PS] [-setup_margin PS] [-lockup_cells CELLS] [-delay_cells CELLS] [-max_displacement UM] [-max_wirelength_growth FRACTION] [-change_list FILE] [-report FILE] [-scandef FILE] [-slow_libs FILES] [-fast_libs FILES]``
+   * - ``refine_scan_chains -shift_sdc FILE [-func_sdc FILE] -period PS [-hold_margin PS] [-setup_margin PS] [-lockup_cells CELLS] [-delay_cells CELLS] [-max_displacement UM] [-max_wirelength_growth FRACTION] [-change_list FILE] [-report FILE] [-scandef FILE] [-slow_libs FILES] [-fast_libs FILES]``
      - the refine pass (defaults: hold margin 10 ps, setup margin 0, 10 um, wirelength growth 0.02, DLLx1 and DHLx1,
        HB1xp67 to HB4xp67)
    * - ``write_scandef FILE``, ``read_scandef FILE``

@@ -1,12 +1,12 @@
 # refine_scan_chains: the second pass, after the clock tree
 
-sta::define_cmd_args "refine_scan_chains" {-shift_sdc file -period ps [-hold_margin ps] [-setup_margin ps]\
-  [-lockup_cells cells] [-delay_cells cells] [-max_displacement um] [-max_wirelength_growth fraction]\
+sta::define_cmd_args "refine_scan_chains" {-shift_sdc file [-func_sdc file] -period ps [-hold_margin ps]\
+  [-setup_margin ps] [-lockup_cells cells] [-delay_cells cells] [-max_displacement um] [-max_wirelength_growth fraction]\
   [-change_list file] [-report file] [-scandef file] [-slow_libs files] [-fast_libs files]}
 
 proc refine_scan_chains {args} {
   sta::parse_key_args "refine_scan_chains" args \
-    keys {-shift_sdc -period -hold_margin -setup_margin -lockup_cells -delay_cells -max_displacement
+    keys {-shift_sdc -func_sdc -period -hold_margin -setup_margin -lockup_cells -delay_cells -max_displacement
           -max_wirelength_growth -change_list -report -scandef -slow_libs -fast_libs} flags {}
   sta::check_argc_eq0 "refine_scan_chains" $args
   ladysmith::refine_pass [array get keys]
@@ -155,7 +155,10 @@ proc ladysmith::hop_endpoints {plan_chains elements lockups} {
 }
 
 # timed hops, hold fast, setup slow
-proc ladysmith::measure_hops {work sdc libraries endpoints tag} {
+# An SI pin's hold check holds whatever scan_en is, so sign-off times it in the functional mode too, where a hop that
+# changes functional clock can see another skew than in shift mode. With a functional SDC the hold is the worse of
+# the two modes at the fast corner, and a pin that the functional SDC leaves untimed counts in shift mode alone.
+proc ladysmith::measure_hops {work sdc func_sdc libraries endpoints tag} {
   set pins {}
   foreach endpoint $endpoints {
     lappend pins {*}[lindex $endpoint 2]
@@ -172,6 +175,17 @@ proc ladysmith::measure_hops {work sdc libraries endpoints tag} {
     foreach row [dict get $results ${tag}_$corner] {
       lassign $row kind pin value
       dict set slack $corner $pin $value
+    }
+  }
+  if {$func_sdc ne ""} {
+    set job [dict create name ${tag}_func_fast corner fast task measure input $pins estimate 1 tree_built 1]
+    set results [run_children $work $database $func_sdc $libraries [list $job]]
+    foreach row [dict get $results ${tag}_func_fast] {
+      lassign $row kind pin value
+      if {$value ne "-" && [dict exists $slack fast $pin] && [dict get $slack fast $pin] ne "-"
+          && $value < [dict get $slack fast $pin]} {
+        dict set slack fast $pin $value
+      }
     }
   }
   set rows {}
@@ -761,6 +775,13 @@ proc ladysmith::refine_pass {options} {
   set timer [start_steps {gather timer_reads core apply legalize re_time}]
   set block [block]
   set sdc [check_sdc [option $options -shift_sdc]]
+  set func_sdc [option $options -func_sdc]
+  if {$func_sdc ne ""} {
+    if {![file readable $func_sdc]} {
+      fail "functional SDC not readable" $func_sdc
+    }
+    set func_sdc [file normalize $func_sdc]
+  }
   set period [required $options -period]
   check_number -period $period 1
   set hold_margin [option $options -hold_margin 10]
@@ -827,7 +848,7 @@ proc ladysmith::refine_pass {options} {
       # The timed slacks are raw, and round two works up to the hold margin, because the stock repair that follows
       # pads every scan hop below its own margin.
       set endpoints [hop_endpoints $plan_chains $elements $lockups]
-      set measured [measure_hops $work $sdc $libraries $endpoints round1]
+      set measured [measure_hops $work $sdc $func_sdc $libraries $endpoints round1]
       lap timer re_time
       set worst [worst_hold $measured]
       if {$worst ne "" && $worst < $hold_margin} {
@@ -847,7 +868,7 @@ proc ladysmith::refine_pass {options} {
         if {[llength $added] > 0} {
           lappend moves {*}[legalize $added $max_displacement]
           lap timer legalize
-          set measured [measure_hops $work $sdc $libraries $endpoints round2]
+          set measured [measure_hops $work $sdc $func_sdc $libraries $endpoints round2]
           lap timer re_time
         }
       }
