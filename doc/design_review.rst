@@ -121,3 +121,12 @@ what that test or run showed at the commit named in the README.
        ORDERED list.
      - SCANDEF round trip with a mid-run segment; unit test that no part mixes list kinds
      - unit tests pass
+   * - S5
+     - high
+     - A hop from the divided bus clock into a gated core leaf meets hold in shift mode, where both trees are fed level
+       from the scan clock, but signoff also times the SI pin in the functional mode, where the divided clock leads the
+       gated leaf by 112 ps at FF. The routed reduced core missed functional hold by 25.7 ps on such a hop.
+     - With ``-func_sdc``, refine times every hop's hold in the functional mode at the fast corner as well, and round two
+       pads to the worse of the two modes.
+     - two_trees hand test with a functional SDC that asks 60 ps more hold; a routed stitched run judged by signoff
+     - hand test added with the option; no routed run since the option landed
