@@ -43,7 +43,9 @@ export MACRO_PLACE_HALO = 4 4
 ifneq ($(filter-out 1,$(OR_SEED)),)
 export GLOBAL_PLACEMENT_ARGS = -init_density_penalty $(shell awk 'BEGIN { printf "%.6g", 8e-5 * (1 + ($(OR_SEED) - 1) / 100) }')
 endif
-export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
+# The scan port buffers are placed again before the tree, where ORFS has dropped BUFFER_PORTS_ARGS.
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export BUFFER_PORTS_ARGS = -buffer_cell $(SCAN_PORT_BUFFER)
 ifneq ($(STITCH),none)
 export POST_GLOBAL_PLACE_TCL = $(LADYSMITH_FLOW)/stitch_$(STITCH).tcl
 endif

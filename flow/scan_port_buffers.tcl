@@ -4,7 +4,7 @@
 # a buffer). A buffer goes between each scan port and its loads or chain where there is none, at the port, and the next
 # detailed placement legalizes it.
 set block [ord::get_db_block]
-set cell [lindex $::env(BUFFER_PORTS_ARGS) [expr {[lsearch -exact $::env(BUFFER_PORTS_ARGS) -buffer_cell] + 1}]]
+set cell $::env(SCAN_PORT_BUFFER)
 set master [[ord::get_db] findMaster $cell]
 if {$master eq "NULL"} {
   utl::error FLW 930 "scan port buffers: no master $cell"
