@@ -43,3 +43,8 @@ This changes frozen flow scripts, so the block was frozen again with the same pe
 run restarted. The full stitched seed 1 was left to finish on the old scripts, since neither change alters what the
 stitched flow did on it (its scan enable port already drove one buffer). Whether the baseline's hold repair now ends,
 and at what area, is for the next runs to show.
+
+The first CI run of the fix stopped in the minicore flow's tree stage, because ORFS removes BUFFER_PORTS_ARGS, a
+placement variable, from the tree stage's environment and scan_port_buffers.tcl read its cell from there. The cell
+is now SCAN_PORT_BUFFER, and the block was frozen once more for it. The five baseline seeds, restarted at the fix,
+were stopped in placement and started again.
