@@ -206,8 +206,11 @@ from the timed setup. The round aims at the margins rather than at zero because 
 every hop below its own margin. The flow should therefore give ``-hold_margin`` the stock repair's hold margin. A hop
 that cannot reach the margins is unfixed with the causes of the first round: ``dont_touch``, ``no_cells``,
 ``hold_and_setup`` (its timed setup is already below ``setup_margin``, or no set of cells meets both margins),
-``no_room``, and ``setup`` (only its timed setup is below ``setup_margin``). The report and the final message give raw
-timed slack. The plan's slacks keep the margins subtracted, as in the first round, so a hop with second-round cells has
+``no_room``, and ``setup`` (only its timed setup is below ``setup_margin``). When round two adds cells, every hop is
+timed once more after they are legalized, and the report, ``[measured]`` in the kept results and the final message give
+that last timing, as raw slack. Cells stacked at one SI pin delay less than their listed fast delays add up to, so a
+hop planned up to the margin can still be timed short of it. Every hop whose last timed hold is below ``hold_margin``
+and that has no other cause is then unfixed with the cause ``timed_hold`` and left to the stock repair. The plan's slacks keep the margins subtracted, as in the first round, so a hop with second-round cells has
 its timed slack plus the delays of those cells, less the margin, as its predicted slack.
 
 Lockup latches
@@ -594,7 +597,8 @@ hop from the scan_in port to the first element, and the last position is the hop
      - element id or instance
    * - cause
      - ``no_room``, ``dont_touch``, ``no_cells`` (no delay cell types given), ``setup``, ``hold_and_setup``,
-       ``port_window`` (with position ``-``)
+       ``port_window`` (with position ``-``), ``timed_hold`` (refine only: timed hold still below ``hold_margin``
+       after the last round)
 
 .. list-table:: ``[budget]`` (refine, first round, one row per chain)
    :header-rows: 1

@@ -135,7 +135,8 @@ Plan read_plan(const std::string& path) {
       entry.object = reader.name(2);
       entry.cause = reader.text(3);
       if (entry.cause != "no_room" && entry.cause != "dont_touch" && entry.cause != "setup" &&
-          entry.cause != "hold_and_setup" && entry.cause != "port_window" && entry.cause != "no_cells") {
+          entry.cause != "hold_and_setup" && entry.cause != "port_window" && entry.cause != "no_cells" &&
+          entry.cause != "timed_hold") {
         reader.fail("unknown cause '" + entry.cause + "'");
       }
       entry.line = row.line;

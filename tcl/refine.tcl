@@ -890,6 +890,24 @@ proc ladysmith::refine_pass {options} {
         lappend unfixed [dict create chain $chain position $position object $name cause no_room]
       }
     }
+
+    # Stacked delay cells at one SI pin delay less than their listed fast delays add up to, so a hop that round two
+    # planned up to the margin can still be timed short of it. It is reported, and left to the stock repair.
+    set reported [dict create]
+    foreach row $unfixed {
+      dict set reported [dict get $row chain],[dict get $row position] 1
+    }
+    set receivers [dict create]
+    foreach chain $plan_chains {
+      dict set receivers [dict get $chain chain] [concat [dict get $chain elements] [list [dict get $chain scan_out]]]
+    }
+    foreach row $measured {
+      lassign $row chain position hold
+      if {$hold < $hold_margin && ![dict exists $reported $chain,$position]} {
+        lappend unfixed [dict create chain $chain position $position \
+          object [lindex [dict get $receivers $chain] $position] cause timed_hold]
+      }
+    }
     dict set final_plan unfixed $unfixed
 
     # output files
