@@ -42,7 +42,7 @@ platform.
         -shift_sdc shift.sdc -segments segments.txt -exclude u_clk_div.u_flop \
         -change_list form.tcl -report form.rpt -scandef form.def
     ...
-    refine_scan_chains -shift_sdc shift.sdc -period 1500 -hold_margin 15 -setup_margin 0 \
+    refine_scan_chains -shift_sdc shift.sdc -func_sdc func.sdc -period 1650 -hold_margin 15 -setup_margin 0 \
         -change_list refine.tcl -report refine.rpt -scandef cts.def
 
 flow/stitch_stitched.tcl and flow/refine_stitched.tcl show both passes in ORFS hooks. The corners come from `SLOW_LIB_FILES`
@@ -76,7 +76,7 @@ resumes from the last finished stage as long as its inputs are unchanged.
 |---|---|
 | period | frozen again at 1650 ps, since all five seeds at 1500 ps stood 71 to 92 ps short in the tree-stage repair and could not finish it within a session (runs/rv64_core/refreeze_1650.md). At 1650 ps seed 1 closed the tree-stage setup repair in both flows. It is not yet the five-seed median the period should come from: if the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall, and if it passes widely, the closing point lies between 1500 and 1650 ps. |
 | full-size runs | a full-size run takes longer than a working session: on a loaded machine the stitched seed 1 spent 75 minutes in the tree stage, 17 minutes in global routing's pin access and about 2 hours in global routing's setup repair (up to a minute a move), and the baseline's tree-stage hold repair (8,009 failing endpoints) had run over 3 hours when it was stopped. Runs resume stage by stage from their kept databases, so the five seeds of both flows span several sessions |
-| functional hold on scan hops | signoff times an SI pin's hold in the functional mode too. On the reduced core a hop from the bus domain into the core missed it by 25.7 ps at FF, because in the functional mode the bus registers are clocked through the divider, 112 ps ahead of the ITLB's gated leaf, while refine timed the hop in shift mode only. Refine must also judge a hop that changes functional clock in the functional mode at the fast corner; not done |
+| functional hold on scan hops | signoff times an SI pin's hold in the functional mode too. On the reduced core a hop from the bus domain into the core missed it by 25.7 ps at FF, because in the functional mode the bus registers are clocked through the divider, 112 ps ahead of the ITLB's gated leaf, while refine timed the hop in shift mode only. Since 05a9281 refine takes `-func_sdc` and pads to the worse of the two modes, which the two_trees hand test covers; no routed run has been made with it yet |
 | functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps (34 endpoints) where the baseline passed by 13.9 ps, on logic paths with no scan cell between their end points; one seed cannot tell noise from the cost of legalizing 1,330 delay cells among the logic |
 | shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block |
 | baseline scan enable | the stock stitching left SE pins on the scan_en port net, where the hold repair cannot buffer them, and the full baseline's hold repair stalled at -68.5 ps while adding 6.2% area. Both flows now buffer the port before the tree (d0fe50b); not yet seen through a full run |
@@ -87,6 +87,7 @@ resumes from the last finished stage as long as its inputs are unchanged.
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
 | CI time | clean clones passed all steps of `make test` in 42 to 48 minutes against the aim of 20; the minicore flow takes 1,600 to 1,900 s of it, most of that detailed routing |
 | hop model error | after the fixes of f9cf9c8 and eb0ed51, the minicore's flop-to-flop hops are predicted 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup before routing; not yet compared on a routed full core |
+| stacked delay cells | the second round adds up the listed fast delays of the cells it stacks at one SI pin, and in series they delay less (three cells of 64.5 ps listed gave about 50 ps on two_trees), so a hop can be timed short of the margin after the last round. Since e7add20 such hops are reported unfixed as timed_hold and left to the stock repair; the round does not yet correct for it |
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, not yet measured on rv64_core |
 | stock chains | execute_dft_plan with clock domains kept apart gives very unbalanced chains (104, 69, 1,975 and 65 flops on the reduced core), and needed two mends to meet the block's rules (synchronizer order, port buffers), both in `flow/stitch_baseline.tcl` |
 | latch D setup and hold | the problem carries no setup or hold time for a latch's D pin, so the into-latch stage takes both as zero, and round-two delay cells go after a latch, where they cannot help that stage |
