@@ -17,3 +17,4 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/refreeze_1650.md | rv64_core full | 1500 ps cannot close at the tree stage; the full core is frozen again at 1650 ps, with mirroring restored after the tree |
 | rv64_core/scan_enable_port_full.md | rv64_core full | 1650 ps closes setup at the tree stage on seed 1 in both flows; the baseline's hold repair stalled on SE pins left on the scan enable port, now buffered before the tree; frozen again |
 | rv64_core/compare_reduced_1500_seed1.md | rv64_core reduced | first routed comparison: shift hold and setup, DRC, overflow, area (-2.5%) and scan wirelength (-5.9%) met; functional setup and hold missed, the hold on a bus-to-core scan hop that refine timed in shift mode only |
+| rv64_core/stitched_full_1650_seed1.md | rv64_core full | the stitched flow at 1650 ps reaches detailed routing on seed 1; global routing's repairs take three hours and pad 777 scan hops again |
