@@ -59,13 +59,13 @@ is met at full size.
 
 | bar | status | evidence |
 |---|---|---|
-| 1. shift hold at the fast corner, scan paths | open at full size | reduced core, 1500 ps, seed 1, routed (runs/rv64_core/compare_reduced_1500_seed1.md, judged at 594ad32): +12.39 ps, 0 of 2,282 scan endpoints failing (baseline +9.42 ps); minicore routed in CI: +13.54 ps |
-| 2. shift setup at the slow corner, functional period | open at full size | same reduced run: +245.33 ps, 0 failing (baseline +91.08 ps); minicore: +35.68 ps at 500 ps |
+| 1. shift hold at the fast corner, scan paths | open at full size | reduced core, 1500 ps, seed 1, routed (runs/rv64_core/compare_reduced_1500_seed1.md, judged at 594ad32): +12.39 ps, 0 of 2,282 scan endpoints failing (baseline +9.42 ps); minicore routed in CI at d59983e (refine with its functional SDC): +13.5 ps, 0 of 318 failing |
+| 2. shift setup at the slow corner, functional period | open at full size | same reduced run: +245.33 ps, 0 failing (baseline +91.08 ps); minicore in CI at d59983e: +35.36 ps at 500 ps |
 | 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | same reduced run: chain check and flush pass (4 chains, 2,278 flops, 587 cycles), equiv and rtl pass; full core at 1650 ps: 9,925 flops in 16 chains of 620 and 621 in 74.9 s |
 | 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | missed on the reduced core, open at full size | same reduced run, one seed: DRC 0 and overflow 0 in both, cell area -2.5%, scan wirelength -5.9%; functional setup -14.8 ps against +13.9 ps and functional hold -25.7 ps against +9.3 ps, both missed |
 
 At full size, seed 1 of both flows closed the tree-stage setup repair at 1650 ps (+0.553 ps baseline, +0.833 ps
-stitched). The stitched seed 1 (scripts of 0f221df) went on through global routing and detailed routing. The baseline's
+stitched). The stitched seed 1 (scripts and stitcher of 0f221df) went on through global routing, whose repairs took three hours and padded 777 scan hops again, into detailed routing (runs/rv64_core/stitched_full_1650_seed1.md). The baseline's
 hold repair stalled on the scan enable port, which led to the last refreeze, and all five baseline seeds and stitched
 seeds 2 and 3 were started again at d0fe50b. A rerun of `make baseline-full SEED=n` or `make stitched-full SEED=n`
 resumes from the last finished stage as long as its inputs are unchanged.
@@ -85,7 +85,7 @@ resumes from the last finished stage as long as its inputs are unchanged.
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
-| CI time | clean clones passed all steps of `make test` in 42 to 48 minutes against the aim of 20; the minicore flow takes 1,600 to 1,900 s of it, most of that detailed routing |
+| CI time | clean clones passed all steps of `make test` in 42 to 54 minutes against the aim of 20 (54 at d59983e, beside ten flows); the minicore flow takes 1,600 to 1,900 s of it, most of that detailed routing |
 | hop model error | after the fixes of f9cf9c8 and eb0ed51, the minicore's flop-to-flop hops are predicted 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup before routing; not yet compared on a routed full core |
 | stacked delay cells | the second round adds up the listed fast delays of the cells it stacks at one SI pin, and in series they delay less (three cells of 64.5 ps listed gave about 50 ps on two_trees), so a hop can be timed short of the margin after the last round. Since e7add20 such hops are reported unfixed as timed_hold and left to the stock repair; the round does not yet correct for it |
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, not yet measured on rv64_core |
