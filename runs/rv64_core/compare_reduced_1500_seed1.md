@@ -74,3 +74,14 @@ The divider flop's clock pin is 0.8 to 1.3 ps over the 60 ps slew limit at TT in
 the root mux was not enough, and the AO22x1 root mux is in the frozen RTL). signoff/pending lists it.
 
 drc and lvs were started on the stitched layout and are not part of this record.
+
+## After the functional SDC went into refine
+
+The reduced stitched flow was started again at d59983e, with refine reading func.sdc as well. On this placement, which
+has the tree stage's mirroring and the scan enable buffer too, refine placed 1,362 delay cells (1,330 before) and no
+latch, and ended with a worst timed hold of 15.013 ps over both modes. The bus-to-core hop of chain_2 (position 169)
+was timed at 21.66 ps. In CI at the same commit, the minicore's functional read found one hop,
+bank_high[0][9]/SI, at -8.96 ps where shift mode gave +24.68 ps, and round two padded it; the routed minicore then
+passed shift hold at +13.5 ps. The reduced run had not been routed when the work stopped, so the functional hold of the
+routed reduced core is still to be judged.
+
