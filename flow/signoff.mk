@@ -45,7 +45,7 @@ judge-rv64_core judge-rv64_core_reduced: judge-%:
 	cp $(call flow_results,$(SIZE),$(FLOW),$(SEED))/logs/asap7/rv64_core/base/5_1_grt.log \
 	  $(call run_dir,$*,$(FLOW),$(SEED))/5_1_grt.log
 	tools/wirelength/scan_wirelength.sh \
-	  $(call flow_results,$(SIZE),$(FLOW),$(SEED))/results/asap7/rv64_core/base/6_final.odb -chains $(CHAINS) \
+	  $(call flow_results,$(SIZE),$(FLOW),$(SEED))/results/asap7/rv64_core/base/6_final.odb -chains $(CHAINS) -geometry 1 \
 	  > $(call run_dir,$*,$(FLOW),$(SEED))/wirelength.txt
 
 # chain check and flush of a stitched run, and sign-off's logic checks of either flow, each in a folder of its own

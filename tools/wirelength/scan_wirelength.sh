@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scan_wirelength.sh DATABASE [-chains N] [-scan_in PATTERN] [-scan_out PATTERN] [-latch_cells LIST] [-output FILE] [-trace FILE]
+# usage: scan_wirelength.sh DATABASE [-chains N] [-scan_in PATTERN] [-scan_out PATTERN] [-latch_cells LIST] [-output FILE] [-trace FILE] [-geometry 1]
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 if [ $# -lt 1 ] || [ ! -r "$1" ]; then
@@ -30,7 +30,7 @@ exit 0
 TCL
 output=$(openroad -no_init -no_splash -exit "$script" 2>&1)
 status=$?
-echo "$output" | grep '^scan_wirelength:'
+echo "$output" | grep -E '^scan_(wirelength|geometry):'
 if [ $status -ne 0 ]; then
     echo "$output" | grep -E '^\[ERROR|^Error' >&2
     exit 1

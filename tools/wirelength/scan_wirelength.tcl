@@ -115,14 +115,135 @@ proc scan_wirelength::next_stage {driver} {
     return [lindex $sinks 0]
 }
 
+# Exact test in DBU of whether the segment from one point to another meets the open interior of a box.
+# A segment along an edge or through a corner only touches the box and does not count.
+proc scan_wirelength::crosses {from to box} {
+    lassign $box low_x low_y high_x high_y
+    if {max([lindex $from 0], [lindex $to 0]) <= $low_x || min([lindex $from 0], [lindex $to 0]) >= $high_x
+            || max([lindex $from 1], [lindex $to 1]) <= $low_y || min([lindex $from 1], [lindex $to 1]) >= $high_y} {
+        return 0
+    }
+
+    # Parameter range inside the box, as fractions with a positive denominator. A run with no extent on one axis
+    # already lies strictly inside the box on that axis, because of the test above.
+    set enter {0 1}
+    set leave {1 1}
+    foreach start [lrange $from 0 1] end [lrange $to 0 1] low [list $low_x $low_y] high [list $high_x $high_y] {
+        set step [expr {$end - $start}]
+        if {$step == 0} {
+            continue
+        }
+        if {$step > 0} {
+            set near [list [expr {$low - $start}] $step]
+            set far [list [expr {$high - $start}] $step]
+        } else {
+            set near [list [expr {$start - $high}] [expr {-$step}]]
+            set far [list [expr {$start - $low}] [expr {-$step}]]
+        }
+        if {[lindex $near 0] * [lindex $enter 1] > [lindex $enter 0] * [lindex $near 1]} {
+            set enter $near
+        }
+        if {[lindex $far 0] * [lindex $leave 1] < [lindex $leave 0] * [lindex $far 1]} {
+            set leave $far
+        }
+    }
+    return [expr {[lindex $enter 0] * [lindex $leave 1] < [lindex $leave 0] * [lindex $enter 1]}]
+}
+
+# Bounding box and macro crossings of every traced chain, as scan_geometry lines
+proc scan_wirelength::geometry_lines {block chains} {
+    set micron [$block getDbUnitsPerMicron]
+    set square [expr {double($micron) * $micron}]
+
+    set macros {}
+    foreach instance [$block getInsts] {
+        if {![string match BLOCK* [[$instance getMaster] getType]]} {
+            continue
+        }
+        if {![$instance isPlaced]} {
+            error "macro [$instance getName] is not placed, so crossings cannot be counted"
+        }
+        set box [$instance getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    set lines {}
+    set boxes {}
+    set hop_total 0
+    set crossing_total 0
+    foreach chain $chains {
+        set low_x [set high_x [lindex [dict get $chain pins] 0 0]]
+        set low_y [set high_y [lindex [dict get $chain pins] 0 1]]
+        foreach pin [dict get $chain pins] {
+            lassign $pin x y
+            set low_x [expr {min($low_x, $x)}]
+            set low_y [expr {min($low_y, $y)}]
+            set high_x [expr {max($high_x, $x)}]
+            set high_y [expr {max($high_y, $y)}]
+        }
+        lappend boxes [list $low_x $low_y $high_x $high_y]
+
+        set crossings 0
+        foreach hop [dict get $chain hops] {
+            foreach macro $macros {
+                if {[crosses {*}$hop $macro]} {
+                    incr crossings
+                    break
+                }
+            }
+        }
+        incr hop_total [llength [dict get $chain hops]]
+        incr crossing_total $crossings
+
+        set width [expr {$high_x - $low_x}]
+        set height [expr {$high_y - $low_y}]
+        lappend lines [format "scan_geometry: chain %s -> %s  box %.3f,%.3f %.3f,%.3f  width %.3f um  height %.3f um  area %.3f um2  hops %d  crossings %d" \
+            [dict get $chain scan_in] [dict get $chain scan_out] \
+            [expr {double($low_x) / $micron}] [expr {double($low_y) / $micron}] \
+            [expr {double($high_x) / $micron}] [expr {double($high_y) / $micron}] \
+            [expr {double($width) / $micron}] [expr {double($height) / $micron}] [expr {$width * $height / $square}] \
+            [llength [dict get $chain hops]] $crossings]
+    }
+
+    # interleaving, the summed overlap of every pair of boxes over the summed areas
+    set areas [lmap box $boxes {
+        lassign $box low_x low_y high_x high_y
+        expr {($high_x - $low_x) * ($high_y - $low_y)}
+    }]
+    set overlap 0
+    for {set i 0} {$i < [llength $boxes]} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+            lassign [lindex $boxes $i] low_x low_y high_x high_y
+            lassign [lindex $boxes $j] other_low_x other_low_y other_high_x other_high_y
+            set width [expr {min($high_x, $other_high_x) - max($low_x, $other_low_x)}]
+            set height [expr {min($high_y, $other_high_y) - max($low_y, $other_low_y)}]
+            if {$width > 0 && $height > 0} {
+                incr overlap [expr {$width * $height}]
+            }
+        }
+    }
+    set area_sum [tcl::mathop::+ {*}$areas]
+    set ratio -
+    if {$area_sum > 0} {
+        set ratio [format %.4f [expr {double($overlap) / $area_sum}]]
+    }
+    lappend lines [format "scan_geometry: total %d chains  macros %d  hops %d  crossings %d  area mean %.3f um2  max %.3f um2  overlap %s" \
+        [llength $chains] [llength $macros] $hop_total $crossing_total [expr {$area_sum / $square / [llength $areas]}] \
+        [expr {[tcl::mathfunc::max {*}$areas] / $square}] $ratio]
+    return $lines
+}
+
 proc report_scan_wirelength {args} {
     set options [dict create -chains {} -scan_in scan_in* -scan_out scan_out* -latch_cells {DLLx* DHLx*} -output {} \
-        -trace {}]
+        -trace {} -geometry 0]
     foreach {option value} $args {
         if {![dict exists $options $option]} {
             error "unknown option $option"
         }
         dict set options $option $value
+    }
+    if {[dict get $options -geometry] ni {0 1}} {
+        error "-geometry takes 0 or 1"
     }
     set scan_wirelength::latch_cells [dict get $options -latch_cells]
     set scan_wirelength::scan_out_pattern [dict get $options -scan_out]
@@ -148,6 +269,7 @@ proc report_scan_wirelength {args} {
     set flop_total 0
     set reached [dict create]
     set on_chain [dict create]
+    set chains {}
     set trace [list "ladysmith_scan_trace\t1" {[trace]} [join {scan_in position instance cell role edge domain} "\t"]]
     foreach name [lsort -dictionary [dict keys $inputs]] {
         set port [dict get $inputs $name]
@@ -157,9 +279,12 @@ proc report_scan_wirelength {args} {
         set flops 0
         set latches 0
         set repeaters 0
+        set hops {}
+        set pins {}
         while 1 {
             lassign [scan_wirelength::next_stage $driver] sink reach passed
             set length [expr {$length + $reach}]
+            lappend hops [list [scan_wirelength::point $driver] [scan_wirelength::point $sink]]
             incr repeaters [llength $passed]
             if {[string match *_p_odb__dbBTerm $sink]} {
                 break
@@ -184,6 +309,7 @@ proc report_scan_wirelength {args} {
                 error "[$instance getName] has [llength $outputs] signal outputs, a scan element must have one"
             }
             set driver [lindex $outputs 0]
+            lappend pins [scan_wirelength::point $sink] [scan_wirelength::point $driver]
         }
         if {[dict exists $reached [$sink getName]]} {
             error "[$sink getName] is reached from both [dict get $reached [$sink getName]] and [$port getName]"
@@ -196,6 +322,7 @@ proc report_scan_wirelength {args} {
         set microns [expr {double($length) / $micron}]
         set total [expr {$total + $microns}]
         incr flop_total $flops
+        lappend chains [dict create scan_in [$port getName] scan_out [$sink getName] hops $hops pins $pins]
         lappend lines [format "scan_wirelength: chain %s -> %s  flops %d  latches %d  repeaters %d  wirelength %.3f um" \
             [$port getName] [$sink getName] $flops $latches $repeaters $microns]
     }
@@ -203,6 +330,9 @@ proc report_scan_wirelength {args} {
         error "[llength $lines] chains traced, [dict get $options -chains] expected"
     }
     lappend lines [format "scan_wirelength: total %d chains  flops %d  wirelength %.3f um" [llength $lines] $flop_total $total]
+    if {[dict get $options -geometry]} {
+        lappend lines {*}[scan_wirelength::geometry_lines $block $chains]
+    }
     foreach line $lines {
         puts $line
     }
