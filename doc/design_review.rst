@@ -32,7 +32,7 @@ what that test or run showed at the commit named in the README.
        falling-to-rising hop.
      - unit tests of the hop model for every edge pair and of the latch rule; hand case with a falling-to-rising hop
        across trees; flush through every latch kind
-     - unit tests of every edge pair and of the latch rule pass, and the flush test through a DLLx1 and a DHLx1 passes; no hand case has a falling-to-rising hop across trees yet
+     - unit tests of every edge pair and of the latch rule pass, and the flush test through a DLLx1 and a DHLx1 passes; the half_cycle hand case (falling core flops, rising bus flops, the bus tree about 70 ps late at the fast corner, -70 ps of hold on the edge hop without the half cycle) places no latch, and its falling-to-rising hop is predicted within 2.6 ps on hold and 0.2 ps on setup of the timed slack; its planted faults (old model, a DHLx1 on the hop, a rising flop ahead of a falling one) are each caught
    * - R3
      - high
      - Fast arrivals read with both corners loaded give the bus tree the slow latency up to the bypass mux (about 20 ps a
@@ -41,7 +41,7 @@ what that test or run showed at the commit named in the README.
      - Timer reads in child processes with one corner each. Early and late arrivals per element. Common-path credit from
        the clock tree.
      - predicted hop slacks against a fresh one-corner OpenSTA run on the same database, worst difference recorded
-     - predicted against timed before routing: worst error 23.5 ps hold and 30.9 ps setup on the minicore and 39.2 ps and 63.5 ps on the full core before four model faults were fixed; after them the minicore's flop-to-flop hops are 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup; no comparison on a routed and extracted core yet
+     - predicted against timed before routing: worst error 23.5 ps hold and 30.9 ps setup on the minicore and 39.2 ps and 63.5 ps on the full core before four model faults were fixed; after them the minicore's flop-to-flop hops are 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup. On the full core at 1650 ps, seed 2 (stitcher of d59983e), the worst error over 9,906 flop-to-flop hops was 9.7 ps on hold (99% within 5.4 ps) and 19.2 ps on setup; port hops were off by up to 43.8 ps on hold and 194.7 ps on setup, and wherever the model was optimistic on a port hop the timed slack was at least 74 ps. No comparison on a routed and extracted core yet
    * - R4
      - high
      - The form pass in the flow session sees the union SDC with the mux clocks left out until after the tree, so every

@@ -1,6 +1,6 @@
 find_program(OPENROAD_EXECUTABLE NAMES openroad REQUIRED)
 
-set(hand_cases two_trees falling_edge synchronizer dont_touch macro clock_gate lockup)
+set(hand_cases two_trees falling_edge synchronizer dont_touch macro clock_gate lockup half_cycle)
 set(hand_environment
   HAND_BUILD_DIR=${CMAKE_CURRENT_BINARY_DIR}
   LADYSMITH_LIBRARY=$<TARGET_FILE:ladysmith>)
@@ -50,3 +50,7 @@ foreach(variant broken swapped missing leftover)
     CHECK_VARIANT=${variant})
   set_tests_properties(hand_check_${variant}_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_formed)
 endforeach()
+
+# the falling-to-rising hop across trees, and faults planted in its plan, report and netlist
+hand_test(hand_planted_half_cycle half_cycle ${CMAKE_CURRENT_SOURCE_DIR}/half_cycle/planted.tcl)
+set_tests_properties(hand_planted_half_cycle PROPERTIES FIXTURES_REQUIRED hand_half_cycle_formed)
