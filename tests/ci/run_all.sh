@@ -25,7 +25,19 @@ step() {
 }
 
 step core           make core
-step ctest          ctest --test-dir build/core -j 8 --output-on-failure
+
+# The minicore flow takes most of the time, so it runs beside the other checks with its own cores.
+(
+    passed=0
+    failed=0
+    failures=()
+    step minicore_flow  make -o core ci-flow FLOW_CORES=8
+    step minicore_check make ci-checks
+    echo "$passed $failed ${failures[*]}" > "$logs/minicore.result"
+) > "$logs/minicore.steps" 2>&1 &
+minicore=$!
+
+step ctest          ctest --test-dir build/core -j 4 --output-on-failure
 step smoke_rtl      make smoke-rtl-reduced
 step flush_tests    bash tools/flush/test_flush.sh
 step wirelength     bash tools/wirelength/test_wirelength.sh
@@ -33,8 +45,19 @@ step faults_self    bash tests/faults/selftest.sh
 step judge_tests    make judge-tests
 step freeze         bash -c 'bash tools/freeze/test_freeze.sh && python3 tools/freeze/freeze.py check tests/cases/rv64_core/frozen.sha256'
 step faults         python3 tests/faults/run.py
-step minicore_flow  make ci-flow
-step minicore_check make ci-checks
+
+wait $minicore
+cat "$logs/minicore.steps"
+if [ -f "$logs/minicore.result" ]; then
+    read -r minicore_passed minicore_failed minicore_failures < "$logs/minicore.result"
+    passed=$((passed + minicore_passed))
+    failed=$((failed + minicore_failed))
+    [ -n "${minicore_failures:-}" ] && failures+=($minicore_failures)
+else
+    echo "FAIL  minicore steps left no result"
+    failed=$((failed + 1))
+    failures+=(minicore)
+fi
 
 grep -h "tests passed" "$logs/ctest.log" || true
 if [ "$failed" -gt 0 ]; then
