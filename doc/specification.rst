@@ -748,6 +748,13 @@ The report is plain text with one section per topic, each a table with a header 
      - counts, worst predicted and timed slacks, worst model error, held and above-cap chains (refine), runtime of each
        step
 
+A chain's bounding box spans the entry and exit pins of its elements, with the ports left out. A hop is a macro crossing
+when a macro's outline with its halo lies across the hop's rectangle from one side to the other, so that the
+obstacle-aware distance of the hop is longer than its plain rectilinear distance. The scan wirelength judge measures
+both flows' chains on the final database with the same boxes, but counts a crossing where the straight segment between
+the two pins enters a macro's bare outline, so its count can differ from the report's on a hop that clips a corner or
+runs through a halo.
+
 Netlist drop
 ------------
 
