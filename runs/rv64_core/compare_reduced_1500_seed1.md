@@ -85,3 +85,30 @@ bank_high[0][9]/SI, at -8.96 ps where shift mode gave +24.68 ps, and round two p
 passed shift hold at +13.5 ps. The reduced run had not been routed when the work stopped, so the functional hold of the
 routed reduced core is still to be judged.
 
+
+## The stitched layout with the functional SDC, routed
+
+That run was routed in this session (detailed routing from the kept global-route database, same stamp) and judged
+at 073b83a in the same way. The baseline of the same inputs was started again from synthesis beside it, but its
+detailed routing was still working through five violations in its stubborn-tile passes when this was written, so the
+table sets the new stitched layout beside the baseline layout of 08ec1e3 above, which has neither the mirroring nor
+the scan enable buffer.
+
+| figure | baseline (08ec1e3 layout) | stitched, refine with func.sdc |
+|---|---|---|
+| shift hold at FF, scan endpoints | +9.42 ps | +12.14 ps, 0 of 2,282 failing |
+| shift setup at SS, scan endpoints | +91.08 ps | +247.82 ps, 0 failing |
+| functional setup, worst corner (SS) | +13.9 ps | +12.8 ps (u_core.mem_valid to the decode clock gate's enable) |
+| functional hold, worst corner (FF) | +9.3 ps | +3.2 ps (u_bus_bridge.command_seen to u_core.ex_pc[19]/SI) |
+| router DRC, global-route overflow | 0, 0 | 0, 0 |
+| cell area | 2,548.7 um2 | 2,491.0 um2 (-2.26%) |
+| scan wirelength | 5,806.8 um | 5,605.5 um (-3.47%) |
+
+Both functional misses of the first comparison are gone: the layout passes functional setup and hold at every corner.
+The worst functional hold is still a bus-to-core scan hop, now padded, at +3.2 ps after routing where refine had
+timed every hop at 15 ps or more. With one seed the comparison takes the baseline's spread as zero, so `make
+compare-rv64_core_reduced` still counts both functional figures as missed (12.8 against 13.9 ps, 3.2 against 9.3 ps);
+only more seeds can tell whether that is noise. The chain check and the flush passed (4 chains, 2,278 flops, 587
+cycles), and signoff's equiv, rtl and crossings passed. The shift-mode setup miss on bus_resp_valid (-55.8 ps, 65
+endpoints) is the constraint issue described above, and the divider flop's clock slew at TT (60.5 ps against 60) is
+listed in signoff/pending.
