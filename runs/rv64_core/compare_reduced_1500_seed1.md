@@ -89,7 +89,7 @@ routed reduced core is still to be judged.
 ## The stitched layout with the functional SDC, routed
 
 That run was routed in this session (detailed routing from the kept global-route database, same stamp) and judged
-at 073b83a in the same way. The baseline of the same inputs was started again from synthesis beside it, but its
+at e0ee6af in the same way. The baseline of the same inputs was started again from synthesis beside it, but its
 detailed routing was still working through five violations in its stubborn-tile passes when this was written, so the
 table sets the new stitched layout beside the baseline layout of 08ec1e3 above, which has neither the mirroring nor
 the scan enable buffer.
