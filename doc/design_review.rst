@@ -129,4 +129,4 @@ what that test or run showed at the commit named in the README.
      - With ``-func_sdc``, refine times every hop's hold in the functional mode at the fast corner as well, and round two
        pads to the worse of the two modes.
      - two_trees hand test with a functional SDC that asks 60 ps more hold; a routed stitched run judged by signoff
-     - hand test added with the option; no routed run since the option landed
+     - the hand test passes; the routed reduced core (1500 ps, seed 1) with the option passed functional hold at every corner, its worst a padded bus-to-core scan hop at +3.2 ps at FF where the layout without it missed by 25.7 ps
