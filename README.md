@@ -17,8 +17,8 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It builds the core, runs the unit tests and the hand cases under CTest, the reduced rv64_core smoke test on RTL, the
-self-tests of the flush, wirelength and timing judges, the check of rv64_core's frozen inputs, the planted faults, and
-then takes the stitched minicore through ORFS to routing and checks its chains, flushes them and times its scan paths.
+self-tests of the flush, wirelength and timing judges, the check of rv64_core's frozen inputs, the planted faults, and,
+beside all of these, takes the stitched minicore through ORFS to routing and checks its chains, flushes them and times its scan paths.
 It ends with a line `ci: N passed, M failed`. It needs the tools of this machine: OpenROAD, Yosys, Verilator, Icarus, ORFS in `$FLOW_HOME` and its ASAP7
 platform.
 
@@ -50,50 +50,53 @@ and `FAST_LIB_FILES`, which ORFS sets.
 
 ## Status
 
-rv64_core is frozen at 1650 ps at full size with seeds 1 to 5 (commit d0fe50b, `tests/cases/rv64_core/frozen.sha256`,
-checked in CI). It was frozen first at 1500 ps (03c7031), which could not close at the tree stage, then at 1650 ps
-(0f221df, runs/rv64_core/refreeze_1650.md), and once more at d0fe50b when the scan enable port got its buffer before
-the tree (runs/rv64_core/scan_enable_port_full.md). The reduced configuration runs at 1500 ps. The figures below come
-from the runs recorded in runs/, each at the commit its record names. No full-size run has been judged yet, so no bar
-is met at full size.
+rv64_core is frozen at 1650 ps at full size with seeds 1 to 5 (manifest last written at 10393b1,
+`tests/cases/rv64_core/frozen.sha256`, checked in CI). It was frozen first at 1500 ps (03c7031), which could not close
+at the tree stage, then at 1650 ps (0f221df, runs/rv64_core/refreeze_1650.md), and again at d0fe50b and 10393b1 when
+the scan enable port got its buffer before the tree (runs/rv64_core/scan_enable_port_full.md). The reduced
+configuration runs at 1500 ps. The figures below come from the runs recorded in runs/, each at the commit its record
+names, and the stitcher in all of them is that of d59983e. No full-size run has been routed yet, so no bar is met at
+full size.
 
 | bar | status | evidence |
 |---|---|---|
-| 1. shift hold at the fast corner, scan paths | open at full size | reduced core, 1500 ps, seed 1, routed (runs/rv64_core/compare_reduced_1500_seed1.md, judged at 594ad32): +12.39 ps, 0 of 2,282 scan endpoints failing (baseline +9.42 ps); minicore routed in CI at d59983e (refine with its functional SDC): +13.5 ps, 0 of 318 failing |
-| 2. shift setup at the slow corner, functional period | open at full size | same reduced run: +245.33 ps, 0 failing (baseline +91.08 ps); minicore in CI at d59983e: +35.36 ps at 500 ps |
-| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | same reduced run: chain check and flush pass (4 chains, 2,278 flops, 587 cycles), equiv and rtl pass; full core at 1650 ps: 9,925 flops in 16 chains of 620 and 621 in 74.9 s |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | missed on the reduced core, open at full size | same reduced run, one seed: DRC 0 and overflow 0 in both, cell area -2.5%, scan wirelength -5.9%; functional setup -14.8 ps against +13.9 ps and functional hold -25.7 ps against +9.3 ps, both missed |
+| 1. shift hold at the fast corner, scan paths | open at full size | reduced core, 1500 ps, seed 1, routed with refine reading the functional SDC and judged at e0ee6af: +12.14 ps, 0 of 2,282 scan endpoints failing (runs/rv64_core/compare_reduced_1500_seed1.md; the earlier baseline layout +9.42 ps); minicore routed in CI at d59983e: +13.5 ps, 0 of 318 failing |
+| 2. shift setup at the slow corner, functional period | open at full size | same reduced run: +247.82 ps, 0 failing (earlier baseline layout +91.08 ps); minicore in CI at d59983e: +35.36 ps at 500 ps |
+| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | same reduced run: chain check and flush pass (4 chains, 2,278 flops, 587 cycles), equiv, rtl and crossings pass; full core at 1650 ps, seeds 1 to 3: 9,925 flops in 16 chains of 620 and 621, formed in 55 to 408 s on a shared machine |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open; met on the reduced core except functional timing, which one seed cannot settle | same reduced run against the earlier baseline layout: DRC 0 and overflow 0 in both, cell area -2.26%, scan wirelength -3.47%, functional setup +12.8 ps against +13.9 ps and functional hold +3.2 ps against +9.3 ps (both pass at every corner; with one seed the comparison counts any shortfall as a miss); full core after the tree stage, seeds 1 and 2: standard-cell area 3.0 and 3.2% below the baseline's (runs/rv64_core/full_1650_tree_stage.md) |
 
-At full size, seed 1 of both flows closed the tree-stage setup repair at 1650 ps (+0.553 ps baseline, +0.833 ps
-stitched). The stitched seed 1 (scripts and stitcher of 0f221df) went on through global routing, whose repairs took three hours and padded 777 scan hops again, into detailed routing (runs/rv64_core/stitched_full_1650_seed1.md). The baseline's
-hold repair stalled on the scan enable port, which led to the last refreeze, and all five baseline seeds and stitched
-seeds 2 and 3 were started again at d0fe50b. A rerun of `make baseline-full SEED=n` or `make stitched-full SEED=n`
-resumes from the last finished stage as long as its inputs are unchanged.
+At full size, seeds 1 to 3 of both flows have been taken through the tree stage at 1650 ps. Refine placed one lockup
+latch and 7,552 to 7,882 delay cells per seed in 376 to 584 s, and the stitched tree stage took 65 to 110 minutes
+against 3.9 hours for the baseline's, whose stock hold repair pads the scan hops one endpoint at a time. The stitched runs
+and baseline seeds 1 and 2 went on into global routing, whose setup repair moved at about a pass a minute. A rerun of `make baseline-full SEED=n`
+or `make stitched-full SEED=n` resumes from the last finished stage as long as its inputs are unchanged, which holds
+from d59983e on (later commits touch only tests, judges and documents).
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
 | period | frozen again at 1650 ps, since all five seeds at 1500 ps stood 71 to 92 ps short in the tree-stage repair and could not finish it within a session (runs/rv64_core/refreeze_1650.md). At 1650 ps seed 1 closed the tree-stage setup repair in both flows. It is not yet the five-seed median the period should come from: if the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall, and if it passes widely, the closing point lies between 1500 and 1650 ps. |
-| full-size runs | a full-size run takes longer than a working session: on a loaded machine the stitched seed 1 spent 75 minutes in the tree stage, 17 minutes in global routing's pin access and about 2 hours in global routing's setup repair (up to a minute a move), and the baseline's tree-stage hold repair (8,009 failing endpoints) had run over 3 hours when it was stopped. Runs resume stage by stage from their kept databases, so the five seeds of both flows span several sessions |
-| functional hold on scan hops | signoff times an SI pin's hold in the functional mode too. On the reduced core a hop from the bus domain into the core missed it by 25.7 ps at FF, because in the functional mode the bus registers are clocked through the divider, 112 ps ahead of the ITLB's gated leaf, while refine timed the hop in shift mode only. Since 05a9281 refine takes `-func_sdc` and pads to the worse of the two modes, which the two_trees hand test covers; no routed run has been made with it yet |
-| functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps (34 endpoints) where the baseline passed by 13.9 ps, on logic paths with no scan cell between their end points; one seed cannot tell noise from the cost of legalizing 1,330 delay cells among the logic |
+| full-size runs | a full-size run takes longer than a working session: on a shared machine the stitched tree stage took 65 to 110 minutes and the baseline's 3.9 hours, and global routing's setup repair, which starts 74 to 133 ps short on the stitched runs, moves at about a pass a minute (three hours on the earlier stitched seed 1). Runs resume stage by stage from their kept databases, so the five seeds of both flows span several sessions |
+| functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`); the routed reduced core then passed functional hold at every corner, but its worst hold was such a hop at +3.2 ps after routing, although refine had timed it above 15 ps before the tree's wires were routed |
+| functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps before refine read the functional SDC; the layout with it passed at +12.8 ps against the earlier baseline layout's +13.9 ps. One seed cannot tell noise from the cost of legalizing about 1,360 delay cells among the logic |
 | shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block |
-| baseline scan enable | the stock stitching left SE pins on the scan_en port net, where the hold repair cannot buffer them, and the full baseline's hold repair stalled at -68.5 ps while adding 6.2% area. Both flows now buffer the port before the tree (d0fe50b); not yet seen through a full run |
-| scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops, which the stock repair chases first; neither judged mode times it (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
-| refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%, and the stitched layout still came out 2.5% smaller than the baseline's, whose hold repair inserted 1,446 buffers; at full size refine planned 7,879. Each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% |
+| baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md) |
+| scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops. Before any repair the full baseline missed that setup by up to 150 ps (u_core.mcycle[30]/SE) and the hold on late predictor leaves by 46 ps, and fixing the one deepens the other. Neither judged mode times SE (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
+| refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%, and the stitched layout still came out 2.5% smaller than the baseline's, whose hold repair inserted 1,446 buffers; at full size refine planned 7,552 to 7,882 (531 to 543 um2, 7.2% of the placed standard-cell area), which still left the stitched layouts 3% smaller than the baseline's after the tree stage. Each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% |
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
-| CI time | clean clones passed all steps of `make test` in 42 to 54 minutes against the aim of 20 (54 at d59983e, beside ten flows); the minicore flow takes 1,600 to 1,900 s of it, most of that detailed routing |
-| hop model error | after the fixes of f9cf9c8 and eb0ed51, the minicore's flop-to-flop hops are predicted 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup before routing; not yet compared on a routed full core |
-| stacked delay cells | the second round adds up the listed fast delays of the cells it stacks at one SI pin, and in series they delay less (three cells of 64.5 ps listed gave about 50 ps on two_trees), so a hop can be timed short of the margin after the last round. Since e7add20 such hops are reported unfixed as timed_hold and left to the stock repair; the round does not yet correct for it |
+| CI time | clean clones passed all steps of `make test` in 42 to 54 minutes against the aim of 20 (54 at d59983e, beside ten flows). Since e0ee6af the minicore flow, which takes 1,600 to 1,900 s of it, runs with 8 cores beside the other steps; a clean clone of e0ee6af passed 11 of 11 in 3,547 s at the lowest priority beside eight flows, and no unloaded time has been taken yet |
+| hop model error | before routing, over the full core's 9,906 flop-to-flop hops on seeds 1 to 3, the worst error against the timed slack was 9.7 to 20.6 ps on hold and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, always with large slack where optimistic. Not yet compared on a routed and extracted core |
+| stacked delay cells | the second round adds up the listed fast delays of the cells it stacks at one SI pin, and in series they delay less (three cells of 64.5 ps listed gave about 50 ps on two_trees), so a hop can be timed short of the margin after the last round. Since e7add20 such hops are reported unfixed as timed_hold and left to the stock repair; the round does not yet correct for it . On the full core one hop per seed was left so, always the hop through the lockup latch (timed at 8.6 to 12.2 ps), which the stock repair then padded |
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, not yet measured on rv64_core |
 | stock chains | execute_dft_plan with clock domains kept apart gives very unbalanced chains (104, 69, 1,975 and 65 flops on the reduced core), and needed two mends to meet the block's rules (synchronizer order, port buffers), both in `flow/stitch_baseline.tcl` |
 | latch D setup and hold | the problem carries no setup or hold time for a latch's D pin, so the into-latch stage takes both as zero, and round-two delay cells go after a latch, where they cannot help that stage |
 | entry buffers | not in the hop model; on the dont-touch case a hop timed 39.9 ps worse on setup than predicted |
 | dont-touch flops and CTS | OpenROAD's tree builder cannot rewire a dont-touch flop's clock pin (ODB-0370), so a flow must lift the flag around CTS; the hand cases do |
-| sign-off on rv64_core | the first run, on a reduced baseline before the freeze, found the items now mended in the flow (signoff/pending); power and drop have not been judged on a routed run |
+| sign-off on rv64_core | the first run, on a reduced baseline before the freeze, found the items now mended in the flow (signoff/pending); on the routed reduced stitched layout judged at e0ee6af, power and ir passed, and drc and lvs were not run |
 | netlist drop | second release, not built; its rules are in the specification |
 | scan trace parity | the trace format has no row for an inverter on a scan path, so the chain check cannot see one; the flush does |
 | obstacle distance | an approximation: blockers in one direction are passed on one common side |
+| check work folders | `check_scan_chains` keeps its work folder under /tmp after a failed check, for diagnosis, and nothing removes them, so the test suite's failing-input cases leave hundreds behind |
