@@ -63,12 +63,13 @@ full size.
 | 1. shift hold at the fast corner, scan paths | open at full size | reduced core, 1500 ps, seed 1, routed with refine reading the functional SDC and judged at e0ee6af: +12.14 ps, 0 of 2,282 scan endpoints failing (runs/rv64_core/compare_reduced_1500_seed1.md; the earlier baseline layout +9.42 ps); minicore routed in CI at d59983e: +13.5 ps, 0 of 318 failing |
 | 2. shift setup at the slow corner, functional period | open at full size | same reduced run: +247.82 ps, 0 failing (earlier baseline layout +91.08 ps); minicore in CI at d59983e: +35.36 ps at 500 ps |
 | 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | same reduced run: chain check and flush pass (4 chains, 2,278 flops, 587 cycles), equiv, rtl and crossings pass; full core at 1650 ps, seeds 1 to 3: 9,925 flops in 16 chains of 620 and 621, formed in 55 to 408 s on a shared machine |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open; met on the reduced core except functional timing, which one seed cannot settle | same reduced run against the earlier baseline layout: DRC 0 and overflow 0 in both, cell area -2.26%, scan wirelength -3.47%, functional setup +12.8 ps against +13.9 ps and functional hold +3.2 ps against +9.3 ps (both pass at every corner; with one seed the comparison counts any shortfall as a miss); full core after the tree stage, seeds 1 and 2: standard-cell area 3.0 and 3.2% below the baseline's (runs/rv64_core/full_1650_tree_stage.md) |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open; met on the reduced core except functional timing, which one seed cannot settle | same reduced run against the earlier baseline layout: DRC 0 and overflow 0 in both, cell area -2.26%, scan wirelength -3.47%, functional setup +12.8 ps against +13.9 ps and functional hold +3.2 ps against +9.3 ps (both pass at every corner; with one seed the comparison counts any shortfall as a miss); full core after the tree stage, seeds 1 to 3: standard-cell area 3.0 to 3.2% below the baseline's (runs/rv64_core/full_1650_tree_stage.md) |
 
 At full size, seeds 1 to 3 of both flows have been taken through the tree stage at 1650 ps. Refine placed one lockup
 latch and 7,552 to 7,882 delay cells per seed in 376 to 584 s, and the stitched tree stage took 65 to 110 minutes
-against 3.9 hours for the baseline's, whose stock hold repair pads the scan hops one endpoint at a time. The stitched runs
-and baseline seeds 1 and 2 went on into global routing, whose setup repair moved at about a pass a minute. A rerun of `make baseline-full SEED=n`
+against 3.8 to 4.3 hours for the baseline's, whose stock hold repair pads the scan hops one endpoint at a time. All six went on
+into global routing, whose setup repair moved at about a pass a minute; stitched seed 2 finished it in 3.3 hours and was
+in detailed routing when the work stopped. A rerun of `make baseline-full SEED=n`
 or `make stitched-full SEED=n` resumes from the last finished stage as long as its inputs are unchanged, which holds
 from d59983e on (later commits touch only tests, judges and documents).
 
@@ -77,11 +78,11 @@ from d59983e on (later commits touch only tests, judges and documents).
 | item | status and reason |
 |---|---|
 | period | frozen again at 1650 ps, since all five seeds at 1500 ps stood 71 to 92 ps short in the tree-stage repair and could not finish it within a session (runs/rv64_core/refreeze_1650.md). At 1650 ps seed 1 closed the tree-stage setup repair in both flows. It is not yet the five-seed median the period should come from: if the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall, and if it passes widely, the closing point lies between 1500 and 1650 ps. |
-| full-size runs | a full-size run takes longer than a working session: on a shared machine the stitched tree stage took 65 to 110 minutes and the baseline's 3.9 hours, and global routing's setup repair, which starts 74 to 133 ps short on the stitched runs, moves at about a pass a minute (three hours on the earlier stitched seed 1). Runs resume stage by stage from their kept databases, so the five seeds of both flows span several sessions |
+| full-size runs | a full-size run takes longer than a working session: on a shared machine the stitched tree stage took 65 to 110 minutes and the baseline's 3.8 to 4.3 hours, and global routing's setup repair, which starts 74 to 133 ps short on the stitched runs, moves at about a pass a minute (three hours on the earlier stitched seed 1). Runs resume stage by stage from their kept databases, so the five seeds of both flows span several sessions |
 | functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`); the routed reduced core then passed functional hold at every corner, but its worst hold was such a hop at +3.2 ps after routing, although refine had timed it above 15 ps before the tree's wires were routed |
 | functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps before refine read the functional SDC; the layout with it passed at +12.8 ps against the earlier baseline layout's +13.9 ps. One seed cannot tell noise from the cost of legalizing about 1,360 delay cells among the logic |
 | shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block |
-| baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md) |
+| baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md) |
 | scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops. Before any repair the full baseline missed that setup by up to 150 ps (u_core.mcycle[30]/SE) and the hold on late predictor leaves by 46 ps, and fixing the one deepens the other. Neither judged mode times SE (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
 | refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%, and the stitched layout still came out 2.5% smaller than the baseline's, whose hold repair inserted 1,446 buffers; at full size refine planned 7,552 to 7,882 (531 to 543 um2, 7.2% of the placed standard-cell area), which still left the stitched layouts 3% smaller than the baseline's after the tree stage. Each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% |
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |

@@ -22,23 +22,21 @@ and 19.2 to 35.3 ps on setup.
 
 ## The tree stage
 
-| | baseline 1 | baseline 2 | stitched 1 | stitched 2 | stitched 3 |
-|---|---|---|---|---|---|
-| setup endpoints failing at the start | 1,296 | 587 | 270 | 416 | 1,353 |
-| setup repair, end | +0.288 ps | +0.284 ps | +0.833 ps | +0.955 ps | +0.730 ps |
-| hold endpoints failing at the start | 7,788 | 8,030 | 531 | 519 | 464 |
-| hold repair, end | +15.005 ps | +15.003 ps | +15.000 ps | +15.002 ps | +15.000 ps |
-| standard-cell area after placement | 7,472.8 um2 | 7,476.9 um2 | 7,403.2 um2 | 7,405.9 um2 | 7,402.1 um2 |
-| standard-cell area after the tree stage | 8,795.4 um2 | 8,843.0 um2 | 8,529.3 um2 | 8,557.2 um2 | 8,563.8 um2 |
-| of that, HB delay cells | 767.1 um2 | 786.2 um2 | 576.0 um2 | 571.4 um2 | 584.6 um2 |
-| stage time | 230.7 min | 234.3 min | 87.1 min | 65.1 min | 109.7 min |
+| | baseline 1 | baseline 2 | baseline 3 | stitched 1 | stitched 2 | stitched 3 |
+|---|---|---|---|---|---|---|
+| setup endpoints failing at the start | 1,296 | 587 | 1,813 | 270 | 416 | 1,353 |
+| setup repair, end | +0.288 ps | +0.284 ps | +0.571 ps | +0.833 ps | +0.955 ps | +0.730 ps |
+| hold endpoints failing at the start | 7,788 | 8,030 | 7,939 | 531 | 519 | 464 |
+| hold repair, end | +15.005 ps | +15.003 ps | -86.564 ps (RSZ-0064) | +15.000 ps | +15.002 ps | +15.000 ps |
+| standard-cell area after placement | 7,472.8 um2 | 7,476.9 um2 | 7,472.5 um2 | 7,403.2 um2 | 7,405.9 um2 | 7,402.1 um2 |
+| standard-cell area after the tree stage | 8,795.4 um2 | 8,843.0 um2 | 8,833.2 um2 | 8,529.3 um2 | 8,557.2 um2 | 8,563.8 um2 |
+| of that, HB delay cells | 767.1 um2 | 786.2 um2 | 780.8 um2 | 576.0 um2 | 571.4 um2 | 584.6 um2 |
+| stage time | 230.7 min | 234.3 min | 259.3 min | 87.1 min | 65.1 min | 109.7 min |
 
-Baseline seed 3 was still in its hold repair when this was written (7,939 failing endpoints at the start).
-
-After the tree stage the stitched layouts are 3.0% (seed 1) and 3.2% (seed 2) smaller in standard-cell area than the
-baseline's of the same seed. Refine's delay cells cost about 535 um2, and the stock hold repair on the baseline spent
-about 770 um2 of HB cells plus buffers to fix the same shift hold. The baseline's stage took 3.9 hours against 1.1 to 1.8
-for the stitched flow, since the stock repair pads the scan hops one endpoint at a time (roughly 25 to 60 passes a
+After the tree stage the stitched layouts are 3.0% (seed 1), 3.2% (seed 2) and 3.0% (seed 3) smaller in standard-cell
+area than the baseline's of the same seed. Refine's delay cells cost about 535 um2, and the stock hold repair on the baseline spent
+about 770 um2 of HB cells plus buffers to fix the same shift hold. The baseline's stage took 3.8 to 4.3 hours against 1.1
+to 1.8 for the stitched flow, since the stock repair pads the scan hops one endpoint at a time (roughly 25 to 60 passes a
 minute here), where refine plans them all at once.
 
 The baseline's hold repair kept one endpoint at its starting slack for almost all of its passes
@@ -47,9 +45,10 @@ the stall of the earlier run:
 
      5110 |      94 |       5 |            0 |    +4.5% | -90.286 | -1541.814 | u_core.u_predictor.bht[77][0]$_SDFFCE_PN1P_/SE
 
-This time it was only the order of the work. The repair first took every endpoint below its 15 ps margin, most of them
-SI pins with small positive slack that do not count in the negative total, and it fixed the SE pins at the end. Both
-seeds finished at +15.0 ps. We built the tree on a copy of seed 2's placement and timed the SE pin with the flow SDC.
+On seeds 1 and 2 it was only the order of the work. The repair first took every endpoint below its 15 ps margin, most
+of them SI pins with small positive slack that do not count in the negative total, and it fixed the SE pins at the
+end, finishing at +15.0 ps. On seed 3 it ended with RSZ-0064 (unable to repair all hold checks within margin) and the
+predictor's SE pins still at -86.6 ps, 2,309.5 ps in all. We built the tree on a copy of seed 2's placement and timed the SE pin with the flow SDC.
 The scan enable now leaves the port through its buffer (scan_port_buffer_0, fanout 22), and the SE pin misses hold only
 because the predictor's registers sit 71 ps behind the register that sets the input delay's reference:
 
@@ -68,4 +67,8 @@ some buffers but does not reach the bars.
 
 The three stitched runs entered global routing's setup repair with 1,074, 1,721 and 1,213 failing endpoints (worst
 -91.7, -133.3 and -74.4 ps), against +0.7 to +1.0 ps at the end of the tree stage, and the repair moved at about one
-pass a minute. None of the six runs had finished global routing when this was written, so nothing here is judged.
+pass a minute. Stitched seed 2 finished the stage in 199.9 minutes with overflow 0: the setup repair ended at +0.069 ps,
+and the hold repair then found 786 endpoints below the 15 ps margin, most of them SI pins that refine and the
+tree-stage repair had left just above it, and inserted 784 buffers (+0.7% of the design area) to reach +15.002 ps.
+Its detailed routing was started with 14 threads and had not finished when this was written, and the other five runs
+were still in global routing, so nothing here is judged.
