@@ -70,5 +70,6 @@ The three stitched runs entered global routing's setup repair with 1,074, 1,721 
 pass a minute. Stitched seed 2 finished the stage in 199.9 minutes with overflow 0: the setup repair ended at +0.069 ps,
 and the hold repair then found 786 endpoints below the 15 ps margin, most of them SI pins that refine and the
 tree-stage repair had left just above it, and inserted 784 buffers (+0.7% of the design area) to reach +15.002 ps.
-Its detailed routing was started with 14 threads and had not finished when this was written, and the other five runs
-were still in global routing, so nothing here is judged.
+Its detailed routing was started with 14 threads and stopped after 50 minutes, before the end of its first pass, when
+it was clear that it could not finish within the session; the other five runs were still in global routing, so nothing
+here is judged.
