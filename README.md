@@ -68,8 +68,8 @@ full size.
 At full size, seeds 1 to 3 of both flows have been taken through the tree stage at 1650 ps. Refine placed one lockup
 latch and 7,552 to 7,882 delay cells per seed in 376 to 584 s, and the stitched tree stage took 65 to 110 minutes
 against 3.8 to 4.3 hours for the baseline's, whose stock hold repair pads the scan hops one endpoint at a time. All six went on
-into global routing, whose setup repair moved at about a pass a minute; stitched seed 2 finished it in 3.3 hours, and its
-detailed routing, which could not end before the work stopped, is the next stage to run. A rerun of `make baseline-full SEED=n`
+into global routing, whose setup repair moved at about a pass a minute; stitched seeds 2 and 1 finished it in 3.3 and 4.1
+hours, and their detailed routing, which could not end before the work stopped, is the next stage to run. A rerun of `make baseline-full SEED=n`
 or `make stitched-full SEED=n` resumes from the last finished stage as long as its inputs are unchanged, which holds
 from d59983e on (later commits touch only tests, judges and documents).
 
