@@ -68,7 +68,9 @@ tests/cases/hop_error, where each bad case is the good one with the files of its
 `si_hold_at_grt.tcl` times every SI pin's hold at FF in shift mode with the placement estimate, then runs global
 routing and times it again with the global-route estimate, and writes both figures a pin. `scan_in_hold.tcl` lists
 the hold of each scan_in hop in shift mode at SS or FF. Both read RUN (the ORFS work folder), PERIOD and MACROS from
-the environment, and stop when they find nothing to time.
+the environment, and stop when they find nothing to time. `port_hops.tcl` times every scan_in and scan_out hop's
+hold in shift mode at one corner, on any database given as DB: with the placement estimate, or with a SPEF (SPEF,
+for instance sign-off's parasitics/SS.spef) on a routed one, so that the two can be set side by side.
 
     MACROS=fakeram7_128x64 PERIOD=1500 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
       RUN=build/flow/rv64_core-reduced/stitched/seed1 OUT=si_hold.tsv \
