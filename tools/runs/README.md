@@ -76,6 +76,12 @@ for instance sign-off's parasitics/SS.spef) on a routed one, so that the two can
       RUN=build/flow/rv64_core-reduced/stitched/seed1 OUT=si_hold.tsv \
       openroad -no_init -no_splash -exit tools/runs/si_hold_at_grt.tcl
 
+## Global-route figures
+
+`grt_figures.py NAME=RUN ...` reads each run's 5_1_grt.log and prints the global-route stage as a table: pin access,
+overflow, the setup repair's endpoints and worst slack at its start and end, the hold repair's endpoints, buffers and
+end, and the stage's time and memory. A run whose log lacks one of them (a stage still running) is an error.
+
 ## Detailed routers and memory
 
 `drt_gate.sh [MAX]` keeps at most MAX (default 2) detailed routers of the flows running. A router that starts beyond
