@@ -63,19 +63,25 @@ run has been routed yet, so no bar is met at full size.
 | 1. shift hold at the fast corner, scan paths | open at full size | reduced core, 1500 ps, seed 1, stitcher of d1de06d (a working copy just before it, runs/rv64_core/full_1650_restart.md), routed and judged at 9d52e64: +12.86 ps, 0 of 2,282 scan endpoints failing (runs/rv64_core/compare_reduced_1500_seed1.md; the baseline of the same inputs +12.83 ps). Signoff's slack group also times hold at SS, where the scan_in[1] port hop misses by 0.175 ps (known issues); minicore routed in the landing check of a97a6ca: +13.51 ps, 0 of 318 failing |
 | 2. shift setup at the slow corner, functional period | open at full size | same reduced run: +256.29 ps, 0 failing (baseline of the same inputs +114.63 ps); minicore in the landing check of a97a6ca: +35.75 ps at 500 ps |
 | 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | same reduced run: chain check and flush pass (4 chains, 2,278 flops, 587 cycles), equiv, rtl and crossings pass (2 of 7,060 rtl compare points rest on random cycles), and structure is open only because that seed has no lockup latch for its allow entry to match; full core at 1650 ps, seeds 1 to 3: 9,925 flops in 16 chains of 620 and 621, formed in 55 to 408 s on a shared machine |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open at full size; met on the reduced core, seed 1 | same reduced run against the baseline of the same inputs: DRC 0 and overflow 0 in both, cell area -1.79%, scan wirelength -4.31%, functional setup +7.0 ps against -0.54 ps, functional hold +12.86 ps against +11.2 ps (compared by hand with the recorded baseline figures, since the baseline's judge folder was lost with the machine; with one seed there is no spread to allow for noise); full core after the tree stage, seeds 1 to 3: standard-cell area 3.0 to 3.2% below the baseline's (runs/rv64_core/full_1650_tree_stage.md) |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open at full size; met on the reduced core, seed 1 | same reduced run against the baseline of the same inputs: DRC 0 and overflow 0 in both, cell area -1.79%, scan wirelength -4.31%, functional setup +7.0 ps against -0.54 ps, functional hold +12.86 ps against +11.2 ps (compared by hand with the recorded baseline figures, since the baseline's judge folder was lost with the machine; with one seed there is no spread to allow for noise); full core, seeds 1 to 3: standard-cell area 3.0 to 3.2% below the baseline's after the tree stage and 2.4 to 2.6% below it after global routing, with overflow 0 in both flows (runs/rv64_core/full_1650_restart.md) |
 
-At full size, seeds 1 to 3 of both flows were taken through the tree stage at 1650 ps with the stitcher of d59983e.
-Refine placed one lockup latch and 7,552 to 7,882 delay cells per seed in 376 to 584 s, and the stitched tree stage
-took 65 to 110 minutes against 3.8 to 4.3 hours for the baseline's, whose stock hold repair pads the scan hops one
-endpoint at a time. Global routing with its repairs then took 2.5 to 2.7 hours on the baseline and 3.3 and 4.1 hours
-on stitched seeds 2 and 1 (runs/rv64_core/full_1650_global_route.md). Detailed routing had started on two of them
-when the machine was replaced, and none of the stage databases were kept. Every full-size run therefore started again
-from synthesis on 2026-12-21: baseline seeds 1 to 5 on the frozen inputs, which no commit since d59983e has changed,
-and stitched seeds 1 to 5 with the stitcher of d1de06d, which adds the cross-clock hold margin. When the work
-stopped, baseline seeds 1 to 5 and stitched seeds 1 to 3 were in global routing and stitched seeds 4 and 5 in
-placement (runs/rv64_core/full_1650_restart.md). `make baseline-full SEED=n` or `make stitched-full SEED=n` resumes
-from the last finished stage as long as its inputs are unchanged, and no commit after d1de06d changes them.
+At full size, every run started again from synthesis on 2026-12-21 after the machine holding the earlier stage
+databases was replaced: baseline seeds 1 to 5 on the frozen inputs, which no commit since d59983e has changed, and
+stitched seeds 1 to 5 with the stitcher of d1de06d, which adds the cross-clock hold margin. On seeds 1 to 3 refine
+placed one lockup latch and 7,552 to 7,882 delay cells per seed in 12 to 13 minutes beside nine other flows. The
+stitched tree stage took 1.7 to 2.5 hours against 4.6 to 4.9 hours for the baseline's, whose stock hold repair pads the
+scan hops one endpoint at a time. Global routing then finished on seeds 1 to 3 of both flows in 3.1 to 3.7 hours,
+with overflow 0 everywhere. Its repair padded 760 to 790 SI pins of each stitched layout and 1 to 86 endpoints of each
+baseline, and left the stitched layouts 2.4 to 2.6% smaller in standard-cell area than the baseline of the same seed
+(3.0 to 3.2% after the tree stage). Detailed routing could not end within the session, so each flow was stopped as its
+router started, with its global-route database kept (runs/rv64_core/full_1650_restart.md). At the stop baseline seeds
+4 and 5 and stitched seed 4 were in global routing and stitched seed 5 in its tree stage. `make baseline-full SEED=n`
+or `make stitched-full SEED=n` resumes from the last finished stage as long as its inputs are unchanged, and no
+commit on main after d1de06d changes them.
+
+The fixes for review rows S7 and S8 (hold timed at both corners, a port margin for scan_in hops, and repeated later
+rounds) are on the branch refine-both-corners with their tests and a reduced-core record. They stay off main until
+the full-size stitched runs of d1de06d are routed and judged, because any stitcher change empties those runs.
 
 ## Known issues
 
@@ -89,14 +95,14 @@ from the last finished stage as long as its inputs are unchanged, and no commit 
 | baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md) |
 | scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops. Before any repair the full baseline missed that setup by up to 150 ps (u_core.mcycle[30]/SE) and the hold on late predictor leaves by 46 ps, and fixing the one deepens the other. Neither judged mode times SE (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
 | refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%, and the stitched layout still came out 2.5% smaller than the baseline's, whose hold repair inserted 1,446 buffers; at full size refine planned 7,552 to 7,882 (531 to 543 um2, 7.2% of the placed standard-cell area), which still left the stitched layouts 3% smaller than the baseline's after the tree stage. Each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% |
-| port hop hold at the slow corner | refine times hold at the fast corner only. A scan_in hop whose input delay comes from another tree's clock can be shorter at SS, where the capture tree's latency grows against a fixed budget: on the routed reduced core (d1de06d) the scan_in[1] hop had +23.65 ps at FF and -0.175 ps at SS, the one shift-mode hold miss of signoff's slack group. The scan judge and bar 1 look at FF only. On the full core (stitched seed 1 after the tree stage, placement parasitics, tools/runs/scan_in_hold.tcl) the 16 scan_in hops have at least 60.75 ps at SS and 58.96 ps at FF, so the miss is not expected there. Timing every hop's hold at both corners in refine's measurement is the fix, not built yet, since any change to the stitcher restarts the full-size stitched runs now in progress |
+| port hop hold at the slow corner | refine times hold at the fast corner only. A scan_in hop whose input delay comes from another tree's clock can be shorter at SS, where the capture tree's latency grows against a fixed budget: on the routed reduced core (d1de06d) the scan_in[1] hop had +23.65 ps at FF and -0.175 ps at SS, the one shift-mode hold miss of signoff's slack group. The scan judge and bar 1 look at FF only. Timing both corners at refine would not have caught it alone: tools/runs/port_hops.tcl on that run put the hop at +33.06 ps at SS after the tree stage (placement estimate) and +6.81 ps on the routed layout with sign-off's SPEF (plain OpenSTA, no derates), so routing took 26.3 ps at SS and 20.3 ps at FF, and the other scan_in hops lost 3 to 14 ps at SS, because the port's input delay stays put while the capture leaf's latency grows. The branch refine-both-corners times every hop at both corners and pads scan_in hops to a port margin 30 ps above the hold margin; it is held back from main, with its tests, because any stitcher change restarts the full-size stitched runs now in progress. On the full core (stitched seed 1 after the tree stage, tools/runs/scan_in_hold.tcl) the 16 scan_in hops have at least 60.75 ps at SS and 58.96 ps at FF |
 | scan hops padded again at global routing | refine's second round and the tree-stage repair leave many scan hops just above the 15 ps margin with placement parasitics, and global routing's repair pads those that the global-route parasitics pull below it (784 buffers, 715 of them on SI pins, on full stitched seed 2 at d59983e). On the reduced core (stitched, seed 1, d1de06d, tools/runs/si_hold_at_grt.tcl on 4_cts.odb) the global-route estimate moved the 2,278 SI holds by +0.53 ps on average, 5% of them by -2.4 ps or more and the worst by -9.0 ps, and 82 fell below the margin; 690 hops stood between 15 and 18 ps. A 3 ps target above the margin would pad those 690 hops to spare the repair about 82, so the round keeps aiming at the margin |
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
 | CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. With nine flows running beside it, the hand cases' 180 s time-outs were exceeded |
 | hop model error | before routing, over the full core's 9,906 flop-to-flop hops on seeds 1 to 3, the worst error against the timed slack was 9.7 to 20.6 ps on hold and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, always with large slack where optimistic. Not yet compared on a routed and extracted core |
-| stacked delay cells | the second round adds up the listed fast delays of the cells it stacks at one SI pin, and in series they delay less (three cells of 64.5 ps listed gave about 50 ps on two_trees), so a hop can be timed short of the margin after the last round. Since e7add20 such hops are reported unfixed as timed_hold and left to the stock repair; the round does not correct for it. On the full core one hop per seed is left so, always the hop through the lockup latch: at d59983e its timed hold stood at 8.6 to 12.2 ps, and at d1de06d its cross-clock hold at 19.9 to 26.7 ps against 30 |
+| stacked delay cells | the second round adds up the listed fast delays of the cells it stacks at one SI pin, and in series they delay less (three cells of 64.5 ps listed gave about 50 ps on two_trees), so a hop can be timed short of the margin after the last round. Since e7add20 such hops are reported unfixed as timed_hold and left to the stock repair. On the full core one hop per seed is left so, always the hop through the lockup latch: at d59983e its timed hold stood at 8.6 to 12.2 ps, and at d1de06d its cross-clock hold at 19.9 to 26.7 ps against 30. The branch refine-both-corners repeats the round on the new timing up to round four; not on main yet, for the reason above |
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, and on the full rv64_core 48,412 of 52,841, 8.65 um on average (runs/rv64_core/frozen_full_start.md). Whether that spread stands for the rerun noise of a real seed is not known |
 | stock chains | execute_dft_plan with clock domains kept apart gives very unbalanced chains (104, 69, 1,975 and 65 flops on the reduced core), and needed two mends to meet the block's rules (synchronizer order, port buffers), both in `flow/stitch_baseline.tcl` |
 | latch D setup and hold | the problem carries no setup or hold time for a latch's D pin, so the into-latch stage takes both as zero, and round-two delay cells go after a latch, where they cannot help that stage |

@@ -68,10 +68,58 @@ worse and the worst at -9.0 ps. 82 hops fell from 15 ps or more to below it, and
 
 The layout was then routed and judged, and runs/rv64_core/compare_reduced_1500_seed1.md sets it beside the baseline.
 
-## Where the runs stood at the stop
+## Global routing
 
-At 01:25 UTC, when the work stopped, all five baseline seeds and stitched seeds 1 to 3 were in global routing with
-their repairs. The stitched setup repairs had worked from -63.5 to -28.1 ps (seed 1), -60.7 to -31.5 ps (seed 2) and
--43.9 to -30.5 ps (seed 3) in 70 to 160 passes. Stitched seeds 4 and 5, started later at a lower priority, were in
-placement. Every stage that finished is kept, and a rerun of the same make target resumes after it while the inputs are
-unchanged. Nothing at full size is routed or judged.
+The next session ran `make baseline-full` and `make stitched-full` again on every seed. Each resumed after its last
+finished stage, which for seeds 1 to 3 of both flows meant global routing from the start, beside seven other flows.
+tools/runs/grt_figures.py read the six logs:
+
+| figure | baseline 1 | baseline 2 | baseline 3 | stitched 1 | stitched 2 | stitched 3 |
+|---|---|---|---|---|---|---|
+| pin access (min) | 32.7 | 31.4 | 31.2 | 31.9 | 30.8 | 29.9 |
+| total overflow | 0 | 0 | 0 | 0 | 0 | 0 |
+| setup endpoints at the start | 3245 | 3105 | 3143 | 1074 | 1718 | 1214 |
+| setup WNS at the start (ps) | -362.821 | -474.559 | -465.440 | -91.666 | -133.290 | -74.398 |
+| setup WNS at the end (ps) | -1.009 | 0.316 | 0.390 | 0.069 | 0.069 | 0.251 |
+| setup endpoints failing at the end | 1 | 0 | 0 | 0 | 0 | 0 |
+| hold endpoints below the margin | 264 | 193 | 213 | 781 | 780 | 791 |
+| hold buffers inserted | 1 | 86 | 2 | 760 | 778 | 790 |
+| hold WNS at the end (ps) | 13.992 | 15.004 | 15.011 | 15.002 | 15.002 | 15.003 |
+| repair_timing (min) | 127.7 | 153.1 | 152.8 | 152.2 | 137.7 | 166.1 |
+| stage (min) | 187.6 | 209.4 | 209.3 | 209.6 | 192.5 | 222.8 |
+| peak memory (GB) | 3.6 | 3.4 | 3.6 | 4.3 | 3.5 | 3.6 |
+
+The stitched figures repeat those of the lost runs (runs/rv64_core/full_1650_global_route.md) for seeds 1 and 2.
+The baseline's worst setup paths at the start end on SE pins (u_core.u_icache.lru_bits[36]/SE on seed 1), since the
+flow SDC leaves scan_en free and times it at speed. On baseline seed 1 the setup repair stopped 1.009 ps short on
+u_core.u_predictor.ras[7][25]/D (RSZ-0062), and the hold repair gave up at 13.992 ps on u_core.mtvec[24]/SI
+(RSZ-0064), which leaves that SI pin 1 ps under the stock margin but above zero. The stitched flow's hold repair
+padded 760 to 790 endpoints, nearly all of them SI pins that the tree stage had left just above the margin, as in the
+lost runs.
+
+tools/runs/cell_area.tcl measured the standard-cell area of each database:
+
+| | baseline 1 | baseline 2 | baseline 3 | stitched 1 | stitched 2 | stitched 3 |
+|---|---|---|---|---|---|---|
+| after the tree stage (um2) | 8,795.4 | 8,843.0 | 8,833.2 | 8,529.3 | 8,557.3 | 8,563.9 |
+| after global routing (um2) | 8,827.2 | 8,868.1 | 8,862.4 | 8,612.1 | 8,640.5 | 8,652.4 |
+| stitched against the same seed's baseline | | | | -2.44% | -2.56% | -2.37% |
+
+Global routing's hold buffers took about half a point of the stitched flow's lead, which stood at 3.0 to 3.2% after
+the tree stage. Detailed routing, which decides the area bar, has not run.
+
+Detailed routing of the full core needs more hours than were left in the session (a reduced run took 2.7 hours at
+three threads, and the full core has three and a half times its cells), so each flow was ended as its router started, with its
+global-route database kept. The routers start the next session with the machine to themselves.
+
+## Where the runs stood at the stops
+
+At the first stop (01:25 UTC on the first day), all five baseline seeds and stitched seeds 1 to 3 were in global
+routing with their repairs. The stitched setup repairs had worked from -63.5 to -28.1 ps (seed 1), -60.7 to -31.5 ps
+(seed 2) and -43.9 to -30.5 ps (seed 3) in 70 to 160 passes. Stitched seeds 4 and 5, started later at a lower
+priority, were in placement.
+
+At the second stop, global routing was finished and kept on seeds 1 to 3 of both flows. Baseline seeds 4 and 5 were
+in global routing's setup repair, started at a lower priority, and stitched seed 4 had just started global routing.
+Stitched seed 5 was in its tree stage. Every stage that finished is kept, and a rerun of the same make target resumes
+after it while the inputs are unchanged. Nothing at full size is routed or judged.

@@ -82,6 +82,9 @@ for instance sign-off's parasitics/SS.spef) on a routed one, so that the two can
 overflow, the setup repair's endpoints and worst slack at its start and end, the hold repair's endpoints, buffers and
 end, and the stage's time and memory. A run whose log lacks one of them (a stage still running) is an error.
 
+`cell_area.tcl` gives the standard-cell area and count of the database named by DB, without macros, taps and
+spacers, for comparing two flows at a stage before sign-off.
+
 ## Detailed routers and memory
 
 `drt_gate.sh [MAX]` keeps at most MAX (default 2) detailed routers of the flows running. A router that starts beyond
