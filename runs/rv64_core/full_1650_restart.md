@@ -108,6 +108,12 @@ tools/runs/cell_area.tcl measured the standard-cell area of each database:
 Global routing's hold buffers took about half a point of the stitched flow's lead, which stood at 3.0 to 3.2% after
 the tree stage. Detailed routing, which decides the area bar, has not run.
 
+signoff's early run (`signoff run signoff/rv64_core.toml --early 5_1_grt.odb`, the flow, seed and period given by -D
+as the judge gives them) then read the full-size constraints on the global-route databases of baseline seed 1 and
+stitched seed 1. Its sdc, constrained and exceptions groups and the tap rule passed on both (21, 19 and 3 items, 41,586
+and 41,588 timed endpoints, 3.5 and 3.1 minutes), so the full-size sign-off configuration reads the layouts. Nothing
+there judges slack, which needs the routed layouts.
+
 Detailed routing of the full core needs more hours than were left in the session (a reduced run took 2.7 hours at
 three threads, and the full core has three and a half times its cells), so each flow was ended as its router started, with its
 global-route database kept. The routers start the next session with the machine to themselves.
