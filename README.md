@@ -95,14 +95,14 @@ the full-size stitched runs of d1de06d are routed and judged, because any stitch
 | baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md) |
 | scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops. Before any repair the full baseline missed that setup by up to 150 ps (u_core.mcycle[30]/SE) and the hold on late predictor leaves by 46 ps, and fixing the one deepens the other. Neither judged mode times SE (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
 | refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%, and the stitched layout still came out 2.5% smaller than the baseline's, whose hold repair inserted 1,446 buffers; at full size refine planned 7,552 to 7,882 (531 to 543 um2, 7.2% of the placed standard-cell area), which still left the stitched layouts 3% smaller than the baseline's after the tree stage. Each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% |
-| port hop hold at the slow corner | refine times hold at the fast corner only. A scan_in hop whose input delay comes from another tree's clock can be shorter at SS, where the capture tree's latency grows against a fixed budget: on the routed reduced core (d1de06d) the scan_in[1] hop had +23.65 ps at FF and -0.175 ps at SS, the one shift-mode hold miss of signoff's slack group. The scan judge and bar 1 look at FF only. Timing both corners at refine would not have caught it alone: tools/runs/port_hops.tcl on that run put the hop at +33.06 ps at SS after the tree stage (placement estimate) and +6.81 ps on the routed layout with sign-off's SPEF (plain OpenSTA, no derates), so routing took 26.3 ps at SS and 20.3 ps at FF, and the other scan_in hops lost 3 to 14 ps at SS, because the port's input delay stays put while the capture leaf's latency grows. The branch refine-both-corners times every hop at both corners and pads scan_in hops to a port margin 30 ps above the hold margin; it is held back from main, with its tests, because any stitcher change restarts the full-size stitched runs now in progress. On the full core (stitched seed 1 after the tree stage, tools/runs/scan_in_hold.tcl) the 16 scan_in hops have at least 60.75 ps at SS and 58.96 ps at FF |
+| port hop hold at the slow corner | refine times hold at the fast corner only. A scan_in hop whose input delay comes from another tree's clock can be shorter at SS, where the capture tree's latency grows against a fixed budget: on the routed reduced core (d1de06d) the scan_in[1] hop had +23.65 ps at FF and -0.175 ps at SS, the one shift-mode hold miss of signoff's slack group. The scan judge and bar 1 look at FF only. Timing both corners at refine would not have caught it alone: tools/runs/port_hops.tcl on that run put the hop at +33.06 ps at SS after the tree stage (placement estimate) and +6.81 ps on the routed layout with sign-off's SPEF (plain OpenSTA, no derates), so routing took 26.3 ps at SS and 20.3 ps at FF, and the other scan_in hops lost 3 to 14 ps at SS, because the port's input delay stays put while the capture leaf's latency grows. The branch refine-both-corners times every hop at both corners and pads scan_in hops to a port margin 30 ps above the hold margin; it is held back from main, with its tests, because any stitcher change restarts the full-size stitched runs now in progress. On the reduced core it padded scan_in[1] and scan_in[3] to 50.5 and 46.8 ps at SS for two more cells than before, and on the full core, seed 1, every scan_in hop ended at 45.4 ps or more at SS; neither layout has been routed. On the full core (stitched seed 1 after the tree stage, tools/runs/scan_in_hold.tcl) the 16 scan_in hops have at least 60.75 ps at SS and 58.96 ps at FF |
 | scan hops padded again at global routing | refine's second round and the tree-stage repair leave many scan hops just above the 15 ps margin with placement parasitics, and global routing's repair pads those that the global-route parasitics pull below it (784 buffers, 715 of them on SI pins, on full stitched seed 2 at d59983e). On the reduced core (stitched, seed 1, d1de06d, tools/runs/si_hold_at_grt.tcl on 4_cts.odb) the global-route estimate moved the 2,278 SI holds by +0.53 ps on average, 5% of them by -2.4 ps or more and the worst by -9.0 ps, and 82 fell below the margin; 690 hops stood between 15 and 18 ps. A 3 ps target above the margin would pad those 690 hops to spare the repair about 82, so the round keeps aiming at the margin |
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
 | CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. With nine flows running beside it, the hand cases' 180 s time-outs were exceeded |
 | hop model error | before routing, over the full core's 9,906 flop-to-flop hops on seeds 1 to 3, the worst error against the timed slack was 9.7 to 20.6 ps on hold and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, always with large slack where optimistic. Not yet compared on a routed and extracted core |
-| stacked delay cells | the second round adds up the listed fast delays of the cells it stacks at one SI pin, and in series they delay less (three cells of 64.5 ps listed gave about 50 ps on two_trees), so a hop can be timed short of the margin after the last round. Since e7add20 such hops are reported unfixed as timed_hold and left to the stock repair. On the full core one hop per seed is left so, always the hop through the lockup latch: at d59983e its timed hold stood at 8.6 to 12.2 ps, and at d1de06d its cross-clock hold at 19.9 to 26.7 ps against 30. The branch refine-both-corners repeats the round on the new timing up to round four; not on main yet, for the reason above |
+| stacked delay cells | the second round adds up the listed fast delays of the cells it stacks at one SI pin, and in series they delay less (three cells of 64.5 ps listed gave about 50 ps on two_trees), so a hop can be timed short of the margin after the last round. Since e7add20 such hops are reported unfixed as timed_hold and left to the stock repair. On the full core one hop per seed is left so, always the hop through the lockup latch: at d59983e its timed hold stood at 8.6 to 12.2 ps, and at d1de06d its cross-clock hold at 19.9 to 26.7 ps against 30. The branch refine-both-corners repeats the round on the new timing up to round four, not on main yet for the reason above. On the full core, seed 1, at the tree stage (runs/rv64_core/refine_both_corners.md on that branch) it took the latch hop's cross-clock hold from 23.7 to 45.9 ps for ten more cells, and the pass took 707 s against 800 s; the hop's fast hold of 14.593 ps did not move, which points to the latch's D pin (below), so that hop is still left to the stock repair and round four spent two cells on it |
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, and on the full rv64_core 48,412 of 52,841, 8.65 um on average (runs/rv64_core/frozen_full_start.md). Whether that spread stands for the rerun noise of a real seed is not known |
 | stock chains | execute_dft_plan with clock domains kept apart gives very unbalanced chains (104, 69, 1,975 and 65 flops on the reduced core), and needed two mends to meet the block's rules (synchronizer order, port buffers), both in `flow/stitch_baseline.tcl` |
 | latch D setup and hold | the problem carries no setup or hold time for a latch's D pin, so the into-latch stage takes both as zero, and round-two delay cells go after a latch, where they cannot help that stage |
