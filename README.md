@@ -74,8 +74,8 @@ scan hops one endpoint at a time. Global routing then finished on seeds 1 to 3 o
 with overflow 0 everywhere. Its repair padded 760 to 790 SI pins of each stitched layout and 1 to 86 endpoints of each
 baseline, and left the stitched layouts 2.4 to 2.6% smaller in standard-cell area than the baseline of the same seed
 (3.0 to 3.2% after the tree stage). Detailed routing could not end within the session, so each flow was stopped as its
-router started, with its global-route database kept (runs/rv64_core/full_1650_restart.md). At the stop baseline seeds
-4 and 5 and stitched seed 4 were in global routing and stitched seed 5 in its tree stage. `make baseline-full SEED=n`
+router started, with its global-route database kept (runs/rv64_core/full_1650_restart.md). Baseline seeds 4 and 5
+finished global routing too, and at the stop stitched seeds 4 and 5 were in it. `make baseline-full SEED=n`
 or `make stitched-full SEED=n` resumes from the last finished stage as long as its inputs are unchanged, and no
 commit on main after d1de06d changes them.
 

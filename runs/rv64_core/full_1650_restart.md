@@ -105,6 +105,20 @@ tools/runs/cell_area.tcl measured the standard-cell area of each database:
 | after global routing (um2) | 8,827.2 | 8,868.1 | 8,862.4 | 8,612.1 | 8,640.5 | 8,652.4 |
 | stitched against the same seed's baseline | | | | -2.44% | -2.56% | -2.37% |
 
+Baseline seeds 4 and 5, started at a lower priority and raised to the others' once seeds 1 to 3 were through, also
+finished global routing (pin access 115 minutes at the lower priority, stage 259 minutes each), with overflow 0:
+
+| figure | baseline 4 | baseline 5 |
+|---|---|---|
+| setup endpoints and WNS at the start | 2324, -318.776 ps | 1863, -209.188 ps |
+| setup WNS at the end | +0.145 ps | +0.471 ps |
+| hold endpoints below the margin, buffers | 267, 1 | 306, 6 |
+| hold WNS at the end | +8.681 ps | +12.631 ps |
+| standard-cell area after the tree stage, after global routing | 8,796.5, 8,830.6 um2 | 8,814.8, 8,842.1 um2 |
+
+On both the hold repair gave up (RSZ-0064) on an address pin of an instruction-cache data macro
+(u_core.u_icache.g_way[1].g_bank[1].u_data/addr_in[0] and addr_in[5]), above zero but under the 15 ps margin.
+
 Global routing's hold buffers took about half a point of the stitched flow's lead, which stood at 3.0 to 3.2% after
 the tree stage. Detailed routing, which decides the area bar, has not run.
 
@@ -125,7 +139,7 @@ routing with their repairs. The stitched setup repairs had worked from -63.5 to 
 (seed 2) and -43.9 to -30.5 ps (seed 3) in 70 to 160 passes. Stitched seeds 4 and 5, started later at a lower
 priority, were in placement.
 
-At the second stop, global routing was finished and kept on seeds 1 to 3 of both flows. Baseline seeds 4 and 5 were
-in global routing's setup repair, started at a lower priority, and stitched seed 4 had just started global routing.
-Stitched seed 5 was in its tree stage. Every stage that finished is kept, and a rerun of the same make target resumes
+At the second stop, global routing was finished and kept on all five baseline seeds and on stitched seeds 1 to 3.
+Stitched seeds 4 and 5 were in global routing's setup repair, which starts again from their kept tree-stage
+databases. Every stage that finished is kept, and a rerun of the same make target resumes
 after it while the inputs are unchanged. Nothing at full size is routed or judged.
