@@ -80,8 +80,10 @@ or `make stitched-full SEED=n` resumes from the last finished stage as long as i
 commit on main after d1de06d changes them.
 
 The fixes for review rows S7 and S8 (hold timed at both corners, a port margin for scan_in hops, and repeated later
-rounds) are on the branch refine-both-corners with their tests and a reduced-core record. They stay off main until
-the full-size stitched runs of d1de06d are routed and judged, because any stitcher change empties those runs.
+rounds) are on the branch refine-both-corners with their tests and a record of its tree-stage runs on both cores
+(runs/rv64_core/refine_both_corners.md there). They stay off main until the full-size stitched runs of d1de06d are
+routed and judged, because any stitcher change empties those runs. The full-size stitched run of that branch has been
+started in a build folder of its own.
 
 ## Known issues
 
