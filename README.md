@@ -75,7 +75,7 @@ with overflow 0 everywhere. Its repair padded 760 to 790 SI pins of each stitche
 baseline, and left the stitched layouts 2.4 to 2.6% smaller in standard-cell area than the baseline of the same seed
 (3.0 to 3.2% after the tree stage). Detailed routing could not end within the session, so each flow was stopped as its
 router started, with its global-route database kept (runs/rv64_core/full_1650_restart.md). Baseline seeds 4 and 5
-finished global routing too, and at the stop stitched seeds 4 and 5 were in it. `make baseline-full SEED=n`
+and stitched seed 4 finished global routing too, and at the stop stitched seed 5 was in it. `make baseline-full SEED=n`
 or `make stitched-full SEED=n` resumes from the last finished stage as long as its inputs are unchanged, and no
 commit on main after d1de06d changes them.
 

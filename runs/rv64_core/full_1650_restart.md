@@ -139,7 +139,10 @@ routing with their repairs. The stitched setup repairs had worked from -63.5 to 
 (seed 2) and -43.9 to -30.5 ps (seed 3) in 70 to 160 passes. Stitched seeds 4 and 5, started later at a lower
 priority, were in placement.
 
-At the second stop, global routing was finished and kept on all five baseline seeds and on stitched seeds 1 to 3.
-Stitched seeds 4 and 5 were in global routing's setup repair, which starts again from their kept tree-stage
-databases. Every stage that finished is kept, and a rerun of the same make target resumes
+Stitched seed 4 finished global routing as well, in 100.9 minutes with overflow 0: its setup repair went from 767
+endpoints at -75.659 ps to +2.908 ps, and its hold repair padded 643 endpoints with 649 buffers to +15.001 ps. Its
+standard-cell area went from 8,521.4 to 8,590.7 um2, 2.8% below baseline seed 4's 8,830.6 um2 at the same stage.
+
+At the second stop, global routing was finished and kept on all five baseline seeds and on stitched seeds 1 to 4.
+Stitched seed 5 was in global routing's setup repair, which starts again from its kept tree-stage database. Every stage that finished is kept, and a rerun of the same make target resumes
 after it while the inputs are unchanged. Nothing at full size is routed or judged.
