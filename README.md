@@ -77,7 +77,9 @@ baseline, and left the stitched layouts 2.4 to 2.6% smaller in standard-cell are
 router started, with its global-route database kept (runs/rv64_core/full_1650_restart.md). Baseline seeds 4 and 5
 and stitched seed 4 finished global routing too, and at the stop stitched seed 5 was in it. `make baseline-full SEED=n`
 or `make stitched-full SEED=n` resumes from the last finished stage as long as its inputs are unchanged, and no
-commit on main after d1de06d changes them.
+commit on main after d1de06d changes them. In the third session baseline seed 1 was routed in full (detailed routing 0
+violations in 5.2 hours at seven threads, then fill, final report and GDS, kept), while the stitched seed 1 router was
+in its 7th iteration with 8 violations at the stop; neither was judged yet.
 
 The fixes for review rows S7 and S8 (hold timed at both corners, a port margin for scan_in hops, and repeated later
 rounds) are on the branch refine-both-corners with their tests and a record of its tree-stage runs on both cores
@@ -90,7 +92,7 @@ started in a build folder of its own.
 | item | status and reason |
 |---|---|
 | period | frozen again at 1650 ps, since all five seeds at 1500 ps stood 71 to 92 ps short in the tree-stage repair and could not finish it within a session (runs/rv64_core/refreeze_1650.md). At 1650 ps seed 1 closed the tree-stage setup repair in both flows. It is not yet the five-seed median the period should come from: if the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall, and if it passes widely, the closing point lies between 1500 and 1650 ps. |
-| full-size runs | a full-size run takes longer than a working session: on a shared machine the stitched tree stage took 65 to 110 minutes and the baseline's 3.8 to 4.3 hours, and global routing's setup repair, which starts 74 to 133 ps short on the stitched runs, moves at about a pass a minute (three hours on the earlier stitched seed 1). Runs resume stage by stage from their kept databases, so the five seeds of both flows span several sessions. Detailed routing of the full core takes 14 to 20 GB, so no more than two routers fit the machine at once; tools/runs/drt_gate.sh stops any further router as it starts and continues it when one ends |
+| full-size runs | a full-size run takes longer than a working session: on a shared machine the stitched tree stage took 65 to 110 minutes and the baseline's 3.8 to 4.3 hours, and global routing's setup repair, which starts 74 to 133 ps short on the stitched runs, moves at about a pass a minute (three hours on the earlier stitched seed 1). Runs resume stage by stage from their kept databases, so the five seeds of both flows span several sessions. Detailed routing of the full core takes 14 to 20 GB and about 34 CPU hours (5.2 hours at seven threads on baseline seed 1), so no more than two routers fit the machine at once and one session holds one route a flow; tools/runs/drt_gate.sh stops any further router as it starts and continues it when one ends |
 | functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`), and since d1de06d it pads the functional paths that change clock to `-cross_clock_hold_margin` (30 ps in the flow). On the routed reduced core that hop went from +3.2 ps to +16.1 ps, having lost 15.6 ps to routing from the 31.7 ps it had after the tree stage, so 15 ps above the hold margin only just covers it. On the full core, seeds 1 to 3, the one such hop passes the lockup latch and ended round two at 23.7, 26.7 and 19.9 ps, short of 30 because of the stacked delay cells below; it is left to the stock repair, which times it with the flow SDC, and has not been routed yet |
 | functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps before refine read the functional SDC; the layout with it passed at +12.8 ps, and the baseline of the same inputs missed by 0.5 ps (runs/rv64_core/compare_reduced_1500_seed1.md). One seed cannot tell noise from the cost of legalizing about 1,360 delay cells among the logic |
 | shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block |

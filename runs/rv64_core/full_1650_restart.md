@@ -146,3 +146,34 @@ standard-cell area went from 8,521.4 to 8,590.7 um2, 2.8% below baseline seed 4'
 At the second stop, global routing was finished and kept on all five baseline seeds and on stitched seeds 1 to 4.
 Stitched seed 5 was in global routing's setup repair, which starts again from its kept tree-stage database. Every stage that finished is kept, and a rerun of the same make target resumes
 after it while the inputs are unchanged. Nothing at full size is routed or judged.
+
+## Detailed routing of seed 1
+
+In the third session the detailed routers of baseline seed 1 and stitched seed 1 started from their kept global-route
+databases, seven threads each, with nothing else running. Baseline seed 1 routed with 0 violations in 5 hours 10
+minutes (34.0 CPU hours, peak 20.0 GB) and went on through fill, the final report and the GDS, so its 6_final.odb,
+SPEF and GDS are kept. The stitched router was in its 7th iteration with 8 violations at the stop.
+
+| iteration | baseline violations | baseline elapsed | stitched violations | stitched elapsed |
+|---|---|---|---|---|
+| 0 | 23,899 | 58.5 min | 22,609 | 55.6 min |
+| 1 | 3,456 | 84.7 min | 3,247 | 79.6 min |
+| 2 | 2,923 | 82.6 min | 2,544 | 77.2 min |
+| 3 | 108 | 55.6 min | 76 | 48.6 min |
+| 4 | 9 | 13.4 min | 11 | 26.7 min |
+| 5 to 8 | 2, 1, 1, 0 | 15.3 min | 8, 8, running | |
+
+Wire length after routing was 342,313 um on the baseline and 328,618 um on the stitched layout (iteration 6), 4.0%
+less. Most of the early violations were M2 end-of-line keep-outs and M3 spacing, and the first three iterations spent
+about 25 CPU hours, far more than the kit's notes give for a flat block of this size. Why is open: the routing layer
+adjustments are the stock ones, and changing them would mean freezing the baseline again.
+
+A session therefore holds one detailed route of the full core per flow at seven threads, and a stitched run stopped
+in its router starts the router again. Nothing was judged this session. Next: `make stitched-full SEED=1` with the
+machine to itself, then `make judge-rv64_core` for both flows of seed 1, and the other seeds one pair a session.
+
+The latch hop of stitched seed 1 was timed pin by pin on the branch run's tree-stage database (refine with both
+corners, then the stock repair), fast corner, placement estimate. The stock repair had put one HB4 (hold9824) between
+the bus flop's QN and the lockup latch's D, and the D pin's hold stood at 58.622 ps with it. The 14.593 ps that refine
+timed on this hop was therefore the latch's D pin, as the branch record supposed, and the stock repair mends it with
+one cell.
