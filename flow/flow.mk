@@ -20,22 +20,45 @@ $(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(LADYSMITH_R
 # $(call orfs,config,work folder,stitching,seed,targets,dont use)
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(1) WORK_HOME=$(2) STITCH=$(3) OR_SEED=$(4) NUM_CORES=$(FLOW_CORES) \
-  DONT_USE_CELLS='$(6)' LADYSMITH_ROOT=$(LADYSMITH_ROOT) LADYSMITH_LIBERTY=$(FLOW_LIBERTY) $(5)
+  DONT_USE_CELLS='$(6)' LADYSMITH_LIBERTY=$(FLOW_LIBERTY) \
+  $(if $(and $(STITCHER_REV),$(filter stitched,$(3))),LADYSMITH_ROOT=$(STITCHER_ROOT) LADYSMITH_FLOW=$(STITCHER_ROOT)/flow,LADYSMITH_ROOT=$(LADYSMITH_ROOT)) $(5)
 
 # Inputs of a run: its block's sources, constraints and settings, the shared flow scripts, and for the stitched flow
 # the stitcher itself. A work folder whose stamp matches them resumes where it stopped. FLOW_CLEAN=1 empties it
-# regardless.
+# regardless. This file and run_stamp.py are the harness and not inputs: the settings they pass are stamped as
+# settings. A block's flow/route.mk, where it has one, holds settings that bear only on routing: when it alone
+# changes, the run keeps every stage before global routing.
+#
+# STITCHER_REV=commit runs the stitched flow with the stitcher and flow scripts of that commit, taken from git into
+# build/stitcher/commit and built there, so that a long run keeps its stitcher while the working tree moves on. The
+# block's sources, constraints and settings are always those of the working tree.
+STITCHER_REV ?=
+stitcher_hash = $(if $(STITCHER_REV),$(shell git -C $(LADYSMITH_ROOT) rev-parse --verify --quiet '$(STITCHER_REV)^{commit}'))
+STITCHER_ROOT = $(if $(STITCHER_REV),$(FLOW_BUILD)/stitcher/$(stitcher_hash),$(LADYSMITH_ROOT))
 case_dir = $(patsubst %/flow/,%,$(dir $(1)))
+route_inputs = $(call case_dir,$(1))/flow/route.mk
 flow_inputs = $(addprefix $(call case_dir,$(1))/,rtl constraints flow) $(LADYSMITH_ROOT)/tests/cases/common/rtl \
-  $(filter-out %/signoff.mk %/run_timing.tcl %_stitched.tcl,$(wildcard $(LADYSMITH_ROOT)/flow/*.tcl \
-    $(LADYSMITH_ROOT)/flow/*.mk $(LADYSMITH_ROOT)/flow/*.py)) \
-  $(if $(filter stitched,$(2)),$(wildcard $(LADYSMITH_ROOT)/flow/*_stitched.tcl) $(LADYSMITH_ROOT)/src \
-    $(LADYSMITH_ROOT)/tcl $(LADYSMITH_ROOT)/CMakeLists.txt)
+  $(filter-out %/signoff.mk %/flow.mk,$(wildcard $(LADYSMITH_ROOT)/flow/*.mk)) \
+  $(filter-out %/run_timing.tcl %_stitched.tcl %/run_stamp.py,$(wildcard $(3)/flow/*.tcl $(3)/flow/*.py)) \
+  $(if $(filter stitched,$(2)),$(wildcard $(3)/flow/*_stitched.tcl) $(3)/src $(3)/tcl $(3)/CMakeLists.txt)
+
+# the stitcher of STITCHER_REV, built outside the working tree
+.PHONY: stitcher-pinned
+stitcher-pinned:
+	@test -n "$(stitcher_hash)" || { echo "flow.mk: STITCHER_REV '$(STITCHER_REV)' is not a commit of this repository" >&2; exit 2; }
+	@if [ ! -f $(STITCHER_ROOT)/build/core/src/libladysmith.so ]; then \
+	  rm -rf $(STITCHER_ROOT) && mkdir -p $(STITCHER_ROOT) && \
+	  git -C $(LADYSMITH_ROOT) archive $(stitcher_hash) src tcl flow CMakeLists.txt | tar -x -C $(STITCHER_ROOT) && \
+	  cmake -S $(STITCHER_ROOT) -B $(STITCHER_ROOT)/build/core -DCMAKE_BUILD_TYPE=Release >/dev/null && \
+	  cmake --build $(STITCHER_ROOT)/build/core -j $(JOBS) >/dev/null || { rm -rf $(STITCHER_ROOT); exit 1; }; \
+	fi
+	@echo "flow.mk: stitcher of $(stitcher_hash) in $(STITCHER_ROOT)"
 
 # $(call flow_run,config,work folder,stitching,seed,final target)
 define flow_run
 	python3 $(LADYSMITH_ROOT)/flow/run_stamp.py $(2) $(if $(filter 1,$(FLOW_CLEAN)),--force) \
-	  $(foreach input,$(call flow_inputs,$(1),$(3)),--input $(input)) \
+	  $(foreach input,$(call flow_inputs,$(1),$(3),$(if $(filter stitched,$(3)),$(STITCHER_ROOT),$(LADYSMITH_ROOT))),--input $(input)) \
+	  --route-input $(call route_inputs,$(1)) \
 	  --setting 'config $(subst $(LADYSMITH_ROOT)/,,$(1))' --setting 'stitch $(3)' --setting 'seed $(4)' \
 	  --setting 'period $(PERIOD)' --setting 'dont use $(FLOW_DONT_USE)' --setting 'repair $(LADYSMITH_REPAIR)'
 	$(call orfs,$(1),$(2),$(3),$(4),synth,$(FLOW_DONT_USE_SYNTH))
@@ -64,7 +87,7 @@ minicore-swap-check: $(MINICORE_RESULTS)/1_synth.odb
 # rv64_core: reduced and full configurations, stock or project stitching
 .PHONY: baseline-reduced stitched-reduced baseline-full stitched-full
 baseline-reduced baseline-full: $(SCAN_LIBERTY)
-stitched-reduced stitched-full: core
+stitched-reduced stitched-full: $(if $(STITCHER_REV),stitcher-pinned,core)
 
 baseline-reduced stitched-reduced: %-reduced:
 	$(call flow_run,$(RV64_FLOW)/reduced.mk,$(FLOW_BUILD)/rv64_core-reduced/$*/seed$(SEED),$*,$(SEED),finish)

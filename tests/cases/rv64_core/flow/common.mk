@@ -23,3 +23,7 @@ export CLOCK_BYPASS_PINS = u_clk_bus_mux.u_mux/B1
 export CLOCK_LEVEL = clk_core clk_bus_div u_clk_bus_mux.u_mux/A1 u_clk_bus_mux.u_mux/Y
 
 include $(RV64_CASE)/../../../flow/config.mk
+
+# Settings that bear only on global and detailed routing, kept apart so that a change to them keeps every earlier
+# stage of a run (flow/flow.mk). The block has none of its own so far.
+-include $(RV64_CASE)/flow/route.mk
