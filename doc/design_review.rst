@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
 plan. Each row below is a fault shown with a failing case, the fix taken into the specification, and the test or run that
-covers it. Rows R1 to R9 come from the first review, rows S1 to S4 from a second reading of the plan, and S5 to S7 from
-routed runs that showed a fault the plan had missed. The last column says
+covers it. Rows R1 to R9 come from the first review, rows S1 to S4 from a second reading of the plan, and S5 to S10 from
+routed and tree-stage runs that showed a fault the plan had missed. The last column says
 what that test or run showed at the commit named in the README.
 
 .. list-table::
@@ -151,7 +151,35 @@ what that test or run showed at the commit named in the README.
      - Refine times hold at the fast corner only. A scan_in hop whose input delay is taken from the bus tree's clock and
        whose flop sits on the core tree loses hold at SS, where the core tree's latency grows against the fixed budget:
        on the routed reduced core scan_in[1] had +23.65 ps at FF and -0.175 ps at SS.
-     - Refine's measurement should take each hop's hold at both corners, so that round two pads the worse. Not built,
-       because a stitcher change restarts the full-size stitched runs in progress.
-     - the routed reduced core judged by signoff's slack group at every corner
-     - open: the reduced core at 1500 ps, seed 1, misses shift-mode hold at SS by 0.175 ps on that one hop
+     - The later rounds time every hop's hold at both corners, each the worse of the two modes, and pad to both.
+     - unit test of a later round whose hop is short at the slow corner only; hand case timed at both corners; the
+       routed reduced core judged by signoff's slack group at every corner
+     - not yet run
+   * - S8
+     - medium
+     - A scan_in hop's input delay stays put while routing lengthens its capture leaf, so such a hop padded to the
+       hold margin loses more to routing than a hop on one tree: 26.3 ps at SS and 20.3 ps at FF on scan_in[1] of the
+       reduced core, and 3 to 14 ps at SS on the other scan_in hops.
+     - Later rounds pad scan_in hops to ``port_hold_margin``, by default 30 ps above the hold margin, and fall back to the
+       hold margin where setup or room does not allow more.
+     - unit tests of the port target and its fallback; an input error for a port margin below the hold margin; the
+       routed reduced core judged by signoff
+     - not yet run
+   * - S9
+     - medium
+     - Cells stacked at one SI pin delay less than their listed sum, so a hop padded once to its margin is timed short
+       of it and left to the stock repair. On the full core the hop through the lockup latch ended round two at 19.9 to
+       26.7 ps of cross-clock hold against 30.
+     - Later rounds repeat on the new timing up to round 4, at most 16 cells a hop a round (``cell_limit`` beyond). The
+       netlist tracers follow 72 cells in series.
+     - unit test of a hop padded in two rounds; unit test of ``cell_limit``; chain check through a long delay chain
+     - not yet run
+   * - S10
+     - medium
+     - The problem carries no setup or hold time for a lockup latch's D pin, so the stage into the latch is never padded
+       and later-round cells go after the latch. On the full core, seed 1, the stock repair had to add an HB4 ahead of
+       the latch, whose D pin refine had left at 14.6 ps of hold at FF.
+     - The later rounds time the latch's D pin and pad that stage with cells between the launching flop and the latch.
+       ``[delays]`` gives each cell its stage.
+     - unit test of a short latch stage; hand case with a latch, flushed through the latch-stage cells
+     - not yet run

@@ -91,9 +91,10 @@ Refine pass
    budget (below).
 3. Lockup latches and delay cells are planned per hop (rules below).
 4. The Tcl layer applies the edits, places the new cells beside their targets and legalizes them incrementally, then times
-   every real hop again in child processes, with the shift SDC at both corners and, when ``-func_sdc`` is given, with
-   the functional SDC at the fast corner. When a hop's timed hold is below its margin, a second round adds delay
-   cells to the hops that are short of it.
+   every real hop again in child processes, one for each mode and corner: the shift SDC at both corners and, when
+   ``-func_sdc`` is given, the functional SDC at both corners. When a hop is timed short of its margins at either
+   corner, a later round adds delay cells to it and the hops are timed again. There are at most three later rounds
+   (rounds 2 to 4).
 5. The report gives the predicted and the timed slack of every hop, so the model's error is visible.
 
 The flow session's own constraints are never changed by either pass. Every timer read happens in a child process on a
@@ -193,12 +194,17 @@ setup slack stays at zero or above and the entry element has room for them. Room
 within ``max_displacement`` of the entry pin, given per element in the problem. The cells are placed beside the SI pin.
 A hop with no room, or whose nets are dont-touch, is reported as unfixed with that cause and left to the stock repair.
 
-The second round works on timed slack. After the first round's cells are legalized, every real hop is timed again and
-the raw slacks, without either margin, go to the core as ``[measured]``. An SI pin's hold check does not depend on
-scan_en, so sign-off times it in the functional mode too, where a hop between two functional clocks (a divided bus
-clock and a gated core clock, say) can see another skew than in shift mode, which the hop model does not know. With
-``-func_sdc`` a hop's timed hold is therefore the lower of its shift-mode and functional-mode hold at the fast corner.
-A pin that the functional SDC leaves untimed keeps its shift-mode hold. Timed setup is always the shift mode's.
+Later rounds work on timed slack. After the first round's cells are legalized, every real hop is timed again and the
+raw slacks, without any margin, go to the core as ``[measured]``. Hold is taken at both corners. The hop model is
+built for the fast corner's hold, but a hop can be shorter at the slow one. A scan_in hop, for example, has a fixed
+input delay while its capture leaf's latency grows more at SS than at FF, and on the routed reduced rv64_core the
+scan_in[1] hop had +23.65 ps of hold at FF and -0.175 ps at SS. Setup is taken at the slow corner only.
+
+An SI pin's hold check does not depend on scan_en, so sign-off times it in the functional mode too, where a hop between
+two functional clocks (a divided bus clock and a gated core clock, say) can see another skew than in shift mode, which
+the hop model does not know. With ``-func_sdc`` a hop's timed hold at each corner is therefore the lower of its
+shift-mode and functional-mode hold at that corner. A pin that the functional SDC leaves untimed keeps its shift-mode
+hold. Timed setup is always the shift mode's.
 
 A functional-mode path from one register to another that changes clock on the way (the bus clock into the core clock,
 say) has a larger margin, ``cross_clock_hold_margin``. Routing changes the latency of each clock tree on its own, so
@@ -206,24 +212,32 @@ the two ends of such a hop do not move together as they do on one tree. On the r
 hop of this kind was timed at 15 ps or more by refine and at +3.2 ps after routing, while the other hops of that run
 gained 3.2 ps on average. The default is therefore ``hold_margin`` plus 15 ps, which covers the 12 ps seen there with
 3 ps to spare. With the margin, the same hop lost 15.6 ps to routing and kept +16.1 ps, so 15 ps is the least that
-serves rather than a generous allowance. The clock of a path is its SDC clock, so two generated clocks on one tree count as two clocks. Paths
-from a port or to a port keep ``hold_margin``, because a port's budget is not a clock tree. The timed slack of these
-paths goes to the core as ``cross_hold``, for the worst such path into each hop.
+serves rather than a generous allowance. The clock of a path is its SDC clock, so two generated clocks on one tree
+count as two clocks. Paths from a port or to a port keep ``hold_margin``, because a port's budget is not a clock tree.
+The worst such path into each hop goes to the core as ``cross_hold`` and ``slow_cross_hold``.
 
-When any hop is short of its margins, the order and the latches stand, and each such hop gets the fewest delay cells
-that bring its timed hold to ``hold_margin`` or above and its ``cross_hold``, where it has one, to
-``cross_clock_hold_margin`` or above, while its timed setup stays at ``setup_margin`` or above, within the room the
-first round left. Each cell adds its fast delay to the timed hold and takes its slow delay
-from the timed setup. The round aims at the margins rather than at zero because the stock hold repair that follows pads
-every hop below its own margin. The flow should therefore give ``-hold_margin`` the stock repair's hold margin. A hop
-that cannot reach the margins is unfixed with the causes of the first round: ``dont_touch``, ``no_cells``,
+A hop's hold target is ``hold_margin``, or ``port_hold_margin`` for a scan_in hop (below). In a later round the order
+and the latches stand, and each hop that is short gets the fewest delay cells that bring its timed hold to its target
+at both corners and its cross-clock holds, where it has them, to ``cross_clock_hold_margin`` at both corners, while its
+timed setup stays at ``setup_margin`` or above, within the room that the earlier rounds left. Each cell adds its fast
+delay to the fast-corner holds, its slow delay to the slow-corner holds, and takes its slow delay from the timed setup.
+The round aims at the margins rather than at zero because the stock hold repair that follows pads every hop below its
+own margin. The flow should therefore give ``-hold_margin`` the stock repair's hold margin.
+
+Cells stacked at one SI pin delay less than their listed delays add up to (three cells of 64.5 ps listed gave about
+50 ps on the two_trees case), so a hop padded up to its target can still be timed short of it. After a later round
+adds cells, every hop is timed again, and the next round works on that timing. The rounds stop after round 4, or
+earlier when a round adds no cell. A round gives one hop at most 16 cells. A hop that would need more is unfixed with
+the cause ``cell_limit`` and gets no cells in that round.
+
+A hop that cannot reach its targets is unfixed with the causes of the first round: ``dont_touch``, ``no_cells``,
 ``hold_and_setup`` (its timed setup is already below ``setup_margin``, or no set of cells meets both margins),
-``no_room``, and ``setup`` (only its timed setup is below ``setup_margin``). When round two adds cells, every hop is
-timed once more after they are legalized, and the report, ``[measured]`` in the kept results and the final message give
-that last timing, as raw slack. Cells stacked at one SI pin delay less than their listed fast delays add up to, so a
-hop planned up to the margin can still be timed short of it. Every hop whose last timed hold is below ``hold_margin``,
-or whose last ``cross_hold`` is below ``cross_clock_hold_margin``, and that has no other cause is then unfixed with the cause ``timed_hold`` and left to the stock repair. The plan's slacks keep the margins subtracted, as in the first round, so a hop with second-round cells has
-its timed slack plus the delays of those cells, less the margin, as its predicted slack.
+``no_room``, and ``setup`` (only its timed setup is below ``setup_margin``). The report, ``[measured]`` in the kept
+results and the final message give the last timing, as raw slack. Every hop whose last timed hold at either corner is
+below ``hold_margin``, or whose last cross-clock hold at either corner is below ``cross_clock_hold_margin``, and that has
+no other cause is unfixed with the cause ``timed_hold`` and left to the stock repair. The plan's slacks keep the margins
+subtracted, as in the first round, so a hop with later-round cells has its fast timed slack plus the fast delays of
+those cells, less the margin, as its predicted slack.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -245,8 +259,17 @@ launching flop's clock pin (opp\_early and opp\_late, read by the timer)::
     a to latch setup = T/2 + opp_early_slow(a) - late_slow(a) - cq_slow(a) + credit_slow - setup_margin
 
 The hop from the launching flop into the latch is checked for hold as a same-leaf hop with ``H_edge = 0``. The problem
-carries no setup or hold time for the latch's D pin, so that stage takes both as zero. The plan reports the worse of the
+carries no setup or hold time for the latch's D pin, so the first round takes both as zero and reports the worse of the
 two stages.
+
+The later rounds time the latch's D pin as a stage of its own, hold at both corners (the worse of the two modes) and
+setup at the slow corner, as ``latch_hold``, ``latch_slow_hold`` and ``latch_setup``. The D pin has a real hold time,
+and on the full rv64_core the stock repair had to add a buffer ahead of the one latch, whose D pin refine had left at
+14.6 ps of hold at FF. A latch stage short of ``hold_margin`` at either corner gets the fewest delay cells that bring it
+there while ``latch_setup`` stays at ``setup_margin`` or above. These cells lie between the launching flop's output and
+the latch's D pin, beside the launching flop, within the room of the launching element. Cells on the hop itself lie
+after the latch and cannot help that stage. A latch stage still short after the last round is unfixed with the cause
+``timed_hold``, its object being the latch.
 
 Port hops and the chain ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,6 +299,16 @@ over the entry pins of its elements and the exit pins of its segments, and the c
     scan_out setup = T + mean_slow - delay_max - late_slow(tail) - cq_slow(tail) - wire_slow - setup_margin
 
 For a rising head H_in and S_in are both T/2. For a falling head H_in is 0 and S_in is T.
+
+The later rounds pad a scan_in hop to ``port_hold_margin`` rather than to ``hold_margin``. The port's input delay stays
+where the constraints put it, while routing lengthens the capture leaf's latency, so a scan_in hop loses more hold to
+routing than a hop between two flops of one tree, whose ends move together. On the reduced rv64_core at 1500 ps, timed
+after the tree stage with placement parasitics and again routed with sign-off's parasitics, the scan_in[1] hop lost
+26.3 ps at SS and 20.3 ps at FF, and the other scan_in hops lost 3 to 14 ps at SS. The default is ``hold_margin`` plus
+30 ps, which covers the 26.3 ps seen with about 4 ps to spare. Where the setup margin or the room does not allow a
+scan_in hop to reach ``port_hold_margin``, it gets the fewest cells that bring it to ``hold_margin`` at both corners, and
+it is unfixed only when it stays below ``hold_margin``. scan_out hops keep ``hold_margin``, since routing delays their
+launch leaf, which adds to their hold.
 
 A chain's head and tail are kept to elements whose leaf arrivals lie inside sign-off's window for registers on port
 paths: within ``port_window`` of their domain's mean arrival at both corners. On ASAP7 the window is 5% of the period or
@@ -315,7 +348,7 @@ Every error stops the command before any edit, with a message that names the obj
    * - a missing corner, Liberty file, SDC or child process failure
      - the corner or file
    * - an option value that is not a finite number, or is out of range (a negative ``-max_wirelength_growth``, a
-       ``-cross_clock_hold_margin`` below ``-hold_margin``)
+       ``-cross_clock_hold_margin`` or ``-port_hold_margin`` below ``-hold_margin``)
      - the option and the value
    * - a problem or plan file with an unknown version, an unknown section or an unparsed line
      - the file and line number
@@ -360,8 +393,11 @@ First line ``ladysmith_scan_problem<TAB>1``.
      - ps, subtracted from every predicted slack
      - refine
    * - cross_clock_hold_margin
-     - ps, second round only, the hold margin of functional paths between two clocks (absent: hold_margin; below
+     - ps, later rounds only, the hold margin of functional paths between two clocks (absent: hold_margin; below
        hold_margin: an input error)
+     - refine
+   * - port_hold_margin
+     - ps, later rounds only, the hold target of scan_in hops (absent: hold_margin; below hold_margin: an input error)
      - refine
    * - port_window
      - ps, head and tail window
@@ -514,18 +550,27 @@ First line ``ladysmith_scan_problem<TAB>1``.
    * - early, late
      - derated arrivals, at the exit flop's clock pin, of the edge opposite its launch edge
 
-.. list-table:: ``[measured]`` (refine, second round only)
+.. list-table:: ``[measured]`` (refine, later rounds only)
    :header-rows: 1
 
    * - column
      - meaning
    * - chain, position
      - the hop
-   * - hold, setup
-     - timed slack in ps, raw (neither margin is subtracted); hold is the worse of the two modes with ``-func_sdc``
-   * - cross_hold
-     - timed hold in ps, raw, of the worst functional register-to-register path into the hop that changes clock, or
-       ``-`` where there is none
+   * - hold, slow_hold
+     - timed hold in ps at the fast and at the slow corner, raw (no margin is subtracted), each the worse of the two
+       modes with ``-func_sdc``
+   * - setup
+     - timed setup in ps at the slow corner, raw
+   * - cross_hold, slow_cross_hold
+     - timed hold in ps at the fast and at the slow corner, raw, of the worst functional register-to-register path into
+       the hop that changes clock, or ``-`` where there is none
+   * - latch_hold, latch_slow_hold, latch_setup
+     - for a hop with a lockup latch, the timed hold at both corners and the timed setup of the latch's D pin, raw, else
+       ``-``
+
+A reader also takes ``[measured]`` with the earlier header ``chain position hold setup cross_hold``, whose missing
+columns are ``-``. Any other header is an error.
 
 Scan plan
 ~~~~~~~~~
@@ -595,16 +640,22 @@ hop from the scan_in port to the first element, and the last position is the hop
    * - column
      - meaning
    * - name
-     - new instance name, ``ladysmith_delay_<n>``; the second round numbers from 1,000,000 so that its names never meet
-       the first round's
+     - new instance name, ``ladysmith_delay_<n>``; round k of the later rounds numbers from (k - 1) times 1,000,000, so
+       that the names of two rounds never meet
    * - cell
      - master
    * - chain, position
      - the hop
    * - index
-     - order on the SI branch, 0 nearest the driver
+     - order within its stage, 0 nearest the driver
    * - x, y
-     - target position (beside the SI pin)
+     - target position (beside the SI pin, or beside the launching flop for the latch stage)
+   * - stage
+     - ``hop`` for a cell on the capture element's SI branch, ``latch`` for one between the launching flop and the
+       latch's D pin
+
+A reader also takes ``[delays]`` without the ``stage`` column, whose cells are then all ``hop``. On a latched hop the
+scan path runs from the launching flop through the latch-stage cells, the latch and the hop's cells to the SI pin.
 
 .. list-table:: ``[unfixed]``
    :header-rows: 1
@@ -617,8 +668,9 @@ hop from the scan_in port to the first element, and the last position is the hop
      - element id or instance
    * - cause
      - ``no_room``, ``dont_touch``, ``no_cells`` (no delay cell types given), ``setup``, ``hold_and_setup``,
-       ``port_window`` (with position ``-``), ``timed_hold`` (refine only: timed hold still below ``hold_margin``, or
-       ``cross_hold`` below ``cross_clock_hold_margin``, after the last round)
+       ``port_window`` (with position ``-``), ``timed_hold`` (refine only: a timed hold at either corner still below
+       ``hold_margin``, a cross-clock hold below ``cross_clock_hold_margin``, or a latch stage below ``hold_margin``,
+       after the last round), ``cell_limit`` (refine only: more than 16 cells in one round)
 
 .. list-table:: ``[budget]`` (refine, first round, one row per chain)
    :header-rows: 1
@@ -669,7 +721,7 @@ Scan trace
    * - edge, domain
      - from the timer
 
-Buffers, inverters and delay cells between two chain members are followed and not listed. An inverter on the path is
+Buffers, inverters and delay cells between two chain members are followed and not listed, up to 72 in series. An inverter on the path is
 reported, because it changes the chain's parity.
 
 SCANDEF
@@ -700,9 +752,9 @@ Commands
      - meaning
    * - ``form_scan_chains -chains N -scan_in PORTS -scan_out PORTS -scan_enable PORT -shift_sdc FILE [-segments FILE] [-exclude PATTERNS] [-change_list FILE] [-report FILE] [-scandef FILE] [-seed N] [-slow_libs FILES] [-fast_libs FILES]``
      - the form pass; it stores the segments, exclusions and scan ports on the block, where the later commands read them
-   * - ``refine_scan_chains -shift_sdc FILE [-func_sdc FILE] -period PS [-hold_margin PS] [-cross_clock_hold_margin PS] [-setup_margin PS] [-lockup_cells CELLS] [-delay_cells CELLS] [-max_displacement UM] [-max_wirelength_growth FRACTION] [-change_list FILE] [-report FILE] [-scandef FILE] [-slow_libs FILES] [-fast_libs FILES]``
-     - the refine pass (defaults: hold margin 10 ps, cross-clock hold margin 15 ps above the hold margin, setup margin
-       0, 10 um, wirelength growth 0.02, DLLx1 and DHLx1,
+   * - ``refine_scan_chains -shift_sdc FILE [-func_sdc FILE] -period PS [-hold_margin PS] [-cross_clock_hold_margin PS] [-port_hold_margin PS] [-setup_margin PS] [-lockup_cells CELLS] [-delay_cells CELLS] [-max_displacement UM] [-max_wirelength_growth FRACTION] [-change_list FILE] [-report FILE] [-scandef FILE] [-slow_libs FILES] [-fast_libs FILES]``
+     - the refine pass (defaults: hold margin 10 ps, cross-clock hold margin 15 ps and port hold margin 30 ps above the
+       hold margin, setup margin 0, 10 um, wirelength growth 0.02, DLLx1 and DHLx1,
        HB1xp67 to HB4xp67)
    * - ``write_scandef FILE``, ``read_scandef FILE``
      - SCANDEF of the present chains; read_scandef fills the chains that ``check_scan_chains`` compares with
@@ -754,7 +806,8 @@ The report is plain text with one section per topic, each a table with a header 
    * - chains
      - chain, ports, length, domains and edges in order, wirelength, bounding box, macro crossings
    * - latches
-     - every latch with its hop, cell, clock source and reason
+     - every latch with its hop, cell, clock source and reason, and its latch stage's last timed hold at both corners
+       and setup where it was timed
    * - delay cells
      - every hop with delay cells, their masters
    * - unfixed
@@ -763,14 +816,14 @@ The report is plain text with one section per topic, each a table with a header 
      - refine only, every chain with its present length, cap, new length, refused steps and state (``free``, ``held``
        or ``above``)
    * - hops
-     - every hop with predicted hold and setup, timed hold and setup where measured, and the model's error (predicted
-       slack plus its margin, less timed slack)
+     - every hop with predicted hold and setup, timed hold at both corners and setup where measured, and the model's
+       error (predicted slack plus its margin, less the fast timed hold, and the same for setup)
    * - cross-clock hops
      - refine only, when hops were timed: every hop with a functional path between two clocks, and its last
-       ``cross_hold``
+       ``cross_hold`` and ``slow_cross_hold``
    * - summary
-     - counts, worst predicted and timed slacks, worst model error, held and above-cap chains (refine), runtime of each
-       step
+     - counts, worst predicted and timed slacks (timed hold at each corner), worst model error, held and above-cap
+       chains (refine), rounds run, runtime of each step
 
 A chain's bounding box spans the entry and exit pins of its elements, with the ports left out. A hop is a macro crossing
 when a macro's outline with its halo lies across the hop's rectangle from one side to the other, so that the
