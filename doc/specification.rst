@@ -399,6 +399,9 @@ First line ``ladysmith_scan_problem<TAB>1``.
    * - port_hold_margin
      - ps, later rounds only, the hold target of scan_in hops (absent: hold_margin; below hold_margin: an input error)
      - refine
+   * - round
+     - later rounds only, the round the problem is for, 2 to 4 (absent: 2), which numbers its delay cells
+     - refine
    * - port_window
      - ps, head and tail window
      - refine
