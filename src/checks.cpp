@@ -132,6 +132,17 @@ void check_refine(Problem& problem) {
     throw InputError("cross_clock_hold_margin below hold_margin",
                      format_number(design.cross_clock_hold_margin) + " < " + format_number(design.hold_margin));
   }
+  if (design.port_hold_margin < design.hold_margin) {
+    throw InputError("port_hold_margin below hold_margin",
+                     format_number(design.port_hold_margin) + " < " + format_number(design.hold_margin));
+  }
+  // A problem with timed slacks plans a later round, 2 unless it says otherwise, and one without plans the first.
+  if (problem.has("measured")) {
+    if (!design.keys.count("round")) design.round = 2;
+    if (design.round < 2) throw InputError("round 1 with [measured] (later rounds are 2 to 4)", problem.path);
+  } else if (design.round != 1) {
+    throw InputError("round " + std::to_string(design.round) + " without [measured]", problem.path);
+  }
 
   if (static_cast<int>(problem.chains.size()) != design.chains) {
     throw InputError("traced chain count differs from the design's",
@@ -184,6 +195,9 @@ void check_refine(Problem& problem) {
     }
     if (measured[{entry.chain, entry.position}]++) {
       throw InputError("repeated measured hop", file_line(problem.path, entry.line));
+    }
+    if (entry.has_latch_stage() && (entry.position == 0 || entry.position == static_cast<int>(chain->elements.size()))) {
+      throw InputError("latch stage timed on a port hop", file_line(problem.path, entry.line));
     }
   }
   if (problem.has("measured")) {

@@ -32,6 +32,7 @@ struct Design {
   double period = 0.0;
   double hold_margin = 0.0;
   double cross_clock_hold_margin = 0.0;
+  double port_hold_margin = 0.0;
   double setup_margin = 0.0;
   double port_window = 0.0;
   double max_displacement = 0.0;
@@ -45,6 +46,9 @@ struct Design {
   double delay_cell_cost = 5.0;
   double max_wirelength_growth = 0.02;
   long long seed = 1;
+  // the round a refine problem plans (1 the model's, 2 to 4 on timed slack), and the rounds a pass ran
+  int round = 1;
+  int rounds = 0;
   std::set<std::string> keys;
 };
 
@@ -128,13 +132,22 @@ struct CellType {
   int line = 0;
 };
 
+// Raw timed slacks of one hop: hold and cross_hold at the fast corner, the slow_ ones at the slow corner, setup at
+// the slow corner in shift mode. The latch_ figures belong to the stage from the launching flop into a lockup latch.
 struct Measured {
   std::string chain;
   int position = 0;
   double hold = 0.0;
+  std::optional<double> slow_hold;
   double setup = 0.0;
   std::optional<double> cross_hold;
+  std::optional<double> slow_cross_hold;
+  std::optional<double> latch_hold;
+  std::optional<double> latch_slow_hold;
+  std::optional<double> latch_setup;
   int line = 0;
+
+  bool has_latch_stage() const { return latch_hold.has_value(); }
 };
 
 struct StepTime {
@@ -145,6 +158,7 @@ struct StepTime {
 struct RunResults {
   std::vector<Measured> measured;
   std::vector<StepTime> steps;
+  int rounds = 0;
 };
 
 struct Problem {
@@ -203,6 +217,7 @@ struct PlanLockup {
   int line = 0;
 };
 
+// stage hop: on the SI branch of the capturing element; stage latch: between the launching flop and its lockup latch
 struct PlanDelay {
   std::string name;
   std::string cell;
@@ -210,6 +225,7 @@ struct PlanDelay {
   int position = 0;
   int index = 0;
   Point at;
+  std::string stage = "hop";
   int line = 0;
 };
 

@@ -14,7 +14,9 @@ const SectionFormat plan_hops_section{
     {"chain", "position", "from", "to", "edges", "length", "lockup", "delay_cells", "hold", "setup", "status", "cause"}};
 const SectionFormat plan_lockups_section{
     "lockups", {"name", "cell", "chain", "position", "clock_from", "x", "y", "reason"}};
-const SectionFormat plan_delays_section{"delays", {"name", "cell", "chain", "position", "index", "x", "y"}};
+// Read by header name: a plan written before the stage column has only hop-stage cells
+const SectionFormat plan_delays_section{
+    "delays", {"name", "cell", "chain", "position", "index", "x", "y", "stage"}, {{"stage", "hop"}}};
 const SectionFormat plan_unfixed_section{"unfixed", {"chain", "position", "object", "cause"}};
 const SectionFormat plan_budget_section{"budget", {"chain", "present", "cap", "length", "refused"}};
 
@@ -121,6 +123,8 @@ Plan read_plan(const std::string& path) {
       delay.position = position_of(reader, 3);
       delay.index = position_of(reader, 4);
       delay.at = {reader.number(5), reader.number(6)};
+      delay.stage = reader.text(7);
+      if (delay.stage != "hop" && delay.stage != "latch") reader.fail("stage must be hop or latch");
       delay.line = row.line;
       plan.delays.push_back(std::move(delay));
     }
@@ -136,7 +140,7 @@ Plan read_plan(const std::string& path) {
       entry.cause = reader.text(3);
       if (entry.cause != "no_room" && entry.cause != "dont_touch" && entry.cause != "setup" &&
           entry.cause != "hold_and_setup" && entry.cause != "port_window" && entry.cause != "no_cells" &&
-          entry.cause != "timed_hold") {
+          entry.cause != "timed_hold" && entry.cause != "cell_limit") {
         reader.fail("unknown cause '" + entry.cause + "'");
       }
       entry.line = row.line;
@@ -202,7 +206,7 @@ void write_plan(std::ostream& out, const Plan& plan) {
   writer.section(plan_delays_section);
   for (const PlanDelay& delay : plan.delays) {
     writer.row({delay.name, delay.cell, delay.chain, std::to_string(delay.position), std::to_string(delay.index),
-                format_number(delay.at.x), format_number(delay.at.y)});
+                format_number(delay.at.x), format_number(delay.at.y), delay.stage});
   }
 
   writer.section(plan_unfixed_section);

@@ -42,7 +42,17 @@ const SectionFormat clock_tree_section{
 const SectionFormat room_section{"room", {"element", "free_sites"}};
 const SectionFormat delay_cells_section{"delay_cells", {"cell", "edge", "fast", "slow", "sites"}};
 const SectionFormat lockup_cells_section{"lockup_cells", {"cell", "edge", "fast", "slow", "sites"}};
-const SectionFormat measured_section{"measured", {"chain", "position", "hold", "setup", "cross_hold"}};
+// Read by header name, so that a file written before a column was added still reads, with '-' for it
+const SectionFormat measured_section{
+    "measured",
+    {"chain", "position", "hold", "slow_hold", "setup", "cross_hold", "slow_cross_hold", "latch_hold",
+     "latch_slow_hold", "latch_setup"},
+    {{"slow_hold", "-"},
+     {"cross_hold", "-"},
+     {"slow_cross_hold", "-"},
+     {"latch_hold", "-"},
+     {"latch_slow_hold", "-"},
+     {"latch_setup", "-"}}};
 const SectionFormat steps_section{"steps", {"step", "seconds"}};
 
 const std::vector<SectionFormat> problem_sections{
@@ -59,9 +69,22 @@ std::vector<Measured> read_measured_rows(const std::string& path, const Section&
     long long position = reader.integer(1);
     if (position < 0 || position > 100000000) reader.fail("hop position out of range");
     entry.position = static_cast<int>(position);
+    auto optional = [&](size_t column) -> std::optional<double> {
+      if (reader.text(column) == "-") return std::nullopt;
+      return reader.number(column);
+    };
     entry.hold = reader.number(2);
-    entry.setup = reader.number(3);
-    if (reader.text(4) != "-") entry.cross_hold = reader.number(4);
+    entry.slow_hold = optional(3);
+    entry.setup = reader.number(4);
+    entry.cross_hold = optional(5);
+    entry.slow_cross_hold = optional(6);
+    entry.latch_hold = optional(7);
+    entry.latch_slow_hold = optional(8);
+    entry.latch_setup = optional(9);
+    if (!entry.latch_hold && (entry.latch_slow_hold || entry.latch_setup)) {
+      reader.fail("latch_slow_hold or latch_setup without latch_hold");
+    }
+    if (entry.latch_hold && !entry.latch_setup) reader.fail("latch_hold without latch_setup");
     entry.line = row.line;
     measured.push_back(entry);
   }
@@ -103,6 +126,16 @@ void read_design(const std::string& path, const Section& section, Design& design
       design.hold_margin = reader.number(1);
     } else if (key == "cross_clock_hold_margin") {
       design.cross_clock_hold_margin = reader.number(1);
+    } else if (key == "port_hold_margin") {
+      design.port_hold_margin = reader.number(1);
+    } else if (key == "round") {
+      long long round = reader.integer(1);
+      if (round < 1 || round > 4) reader.fail("'round' must be 1, 2, 3 or 4");
+      design.round = static_cast<int>(round);
+    } else if (key == "rounds") {
+      long long rounds = reader.integer(1);
+      if (rounds < 1 || rounds > 4) reader.fail("'rounds' must be 1, 2, 3 or 4");
+      design.rounds = static_cast<int>(rounds);
     } else if (key == "setup_margin") {
       design.setup_margin = reader.number(1);
     } else if (key == "port_window") {
@@ -135,6 +168,7 @@ void read_design(const std::string& path, const Section& section, Design& design
   }
   if (!design.keys.count("drive_r_slow")) design.drive_r_slow = design.drive_r;
   if (!design.keys.count("cross_clock_hold_margin")) design.cross_clock_hold_margin = design.hold_margin;
+  if (!design.keys.count("port_hold_margin")) design.port_hold_margin = design.hold_margin;
 }
 
 void read_cells(const std::string& path, const Section& section, bool lockup, std::vector<CellType>& cells) {
@@ -396,6 +430,11 @@ RunResults read_results(const std::string& path) {
   const Section* steps = file.find("steps");
   if (!measured && !steps) throw InputError("missing section [measured] or [steps]", path);
   RunResults results;
+  if (const Section* design = file.find("design")) {
+    Design keys;
+    read_design(path, *design, keys);
+    results.rounds = keys.rounds;
+  }
   if (measured) results.measured = read_measured_rows(path, *measured);
   if (steps) {
     for (const Row& row : steps->rows) {
@@ -422,6 +461,10 @@ void write_problem(std::ostream& out, const Problem& problem) {
     if (design.keys.count("cross_clock_hold_margin")) {
       writer.row({"cross_clock_hold_margin", format_number(design.cross_clock_hold_margin)});
     }
+    if (design.keys.count("port_hold_margin")) {
+      writer.row({"port_hold_margin", format_number(design.port_hold_margin)});
+    }
+    if (design.keys.count("round")) writer.row({"round", std::to_string(design.round)});
     writer.row({"setup_margin", format_number(design.setup_margin)});
     writer.row({"port_window", format_number(design.port_window)});
     writer.row({"max_displacement", format_number(design.max_displacement)});
@@ -523,8 +566,10 @@ void write_problem(std::ostream& out, const Problem& problem) {
   if (problem.has("measured")) {
     writer.section(measured_section);
     for (const Measured& entry : problem.measured) {
-      writer.row({entry.chain, std::to_string(entry.position), format_number(entry.hold),
-                  format_number(entry.setup), entry.cross_hold ? format_number(*entry.cross_hold) : "-"});
+      auto optional = [](const std::optional<double>& value) { return value ? format_number(*value) : "-"; };
+      writer.row({entry.chain, std::to_string(entry.position), format_number(entry.hold), optional(entry.slow_hold),
+                  format_number(entry.setup), optional(entry.cross_hold), optional(entry.slow_cross_hold),
+                  optional(entry.latch_hold), optional(entry.latch_slow_hold), optional(entry.latch_setup)});
     }
   }
 }

@@ -21,11 +21,22 @@ double seconds_since(Clock::time_point start) {
   return std::chrono::duration<double>(Clock::now() - start).count();
 }
 
-// Second-round cells are numbered from here, clear of every first-round name.
-constexpr int second_round_first_delay = 1000000;
+// A later round's cells are numbered from its round's million, clear of every earlier round's names.
+constexpr int later_round_names = 1000000;
 constexpr int most_cells_per_hop = 16;
 constexpr double forbidden_cost = 1e6;
 constexpr double window_cost = 1e5;
+constexpr double no_need = -1e300;
+
+// What a stage's cells must add: at least fast at the fast corner and slow at the slow corner, and at most
+// slow_limit at the slow corner, which is the setup slack left above its margin.
+struct CellNeed {
+  double fast = no_need;
+  double slow = no_need;
+  double slow_limit = 0.0;
+
+  bool short_of_hold() const { return fast > 0 || slow > 0; }
+};
 
 struct CellChoice {
   bool found = false;
@@ -35,9 +46,8 @@ struct CellChoice {
   int sites = 0;
 };
 
-// Fewest delay cells that cover the hold shortfall and keep setup, within the room; ties go to fewer sites, then to
-// more setup slack left
-CellChoice choose_cells(const std::vector<CellType>& types, double shortfall, double setup, long long room) {
+// Fewest delay cells that meet the need within the room; ties go to fewer sites, then to more setup slack left
+CellChoice choose_cells(const std::vector<CellType>& types, const CellNeed& need, long long room) {
   CellChoice best;
   if (types.empty()) return best;
   std::vector<const CellType*> sorted;
@@ -46,14 +56,16 @@ CellChoice choose_cells(const std::vector<CellType>& types, double shortfall, do
     if (a->delay[fast] != b->delay[fast]) return a->delay[fast] > b->delay[fast];
     return a->name < b->name;
   });
-  const double largest = sorted.front()->delay[fast];
+  const double largest_fast = sorted.front()->delay[fast];
+  double largest_slow = 0.0;
+  for (const CellType* cell : sorted) largest_slow = std::max(largest_slow, cell->delay[slow]);
 
   std::vector<const CellType*> current;
   std::function<void(size_t, int, double, double, int)> search = [&](size_t first, int left, double fast_sum,
                                                                      double slow_sum, int sites) {
-    if (slow_sum > setup || sites > room) return;
+    if (slow_sum > need.slow_limit || sites > room) return;
     if (left == 0) {
-      if (fast_sum < shortfall) return;
+      if (fast_sum < need.fast || slow_sum < need.slow) return;
       const bool better = !best.found || sites < best.sites || (sites == best.sites && slow_sum < best.slow);
       if (better) {
         best.found = true;
@@ -64,7 +76,7 @@ CellChoice choose_cells(const std::vector<CellType>& types, double shortfall, do
       }
       return;
     }
-    if (fast_sum + left * largest < shortfall) return;
+    if (fast_sum + left * largest_fast < need.fast || slow_sum + left * largest_slow < need.slow) return;
     for (size_t i = first; i < sorted.size(); ++i) {
       current.push_back(sorted[i]);
       search(i, left - 1, fast_sum + sorted[i]->delay[fast], slow_sum + sorted[i]->delay[slow],
@@ -73,7 +85,7 @@ CellChoice choose_cells(const std::vector<CellType>& types, double shortfall, do
     }
   };
   for (int count = 1; count <= most_cells_per_hop && !best.found; ++count) {
-    if (count * largest < shortfall) continue;
+    if (count * largest_fast < need.fast || count * largest_slow < need.slow) continue;
     search(0, count, 0.0, 0.0, 0);
   }
   std::sort(best.cells.begin(), best.cells.end(),
@@ -81,8 +93,18 @@ CellChoice choose_cells(const std::vector<CellType>& types, double shortfall, do
   return best;
 }
 
-std::string fixed_cause(const std::vector<CellType>& types, double shortfall, double setup) {
-  return choose_cells(types, shortfall, setup, LLONG_MAX).found ? "no_room" : "hold_and_setup";
+std::string fixed_cause(const std::vector<CellType>& types, const CellNeed& need) {
+  return choose_cells(types, need, LLONG_MAX).found ? "no_room" : "hold_and_setup";
+}
+
+// A shortfall that even the per-hop limit of the largest cells leaves short at either corner
+bool beyond_cell_limit(const std::vector<CellType>& types, const CellNeed& need) {
+  double largest_fast = 0.0, largest_slow = 0.0;
+  for (const CellType& cell : types) {
+    largest_fast = std::max(largest_fast, cell.delay[fast]);
+    largest_slow = std::max(largest_slow, cell.delay[slow]);
+  }
+  return most_cells_per_hop * largest_fast < need.fast || most_cells_per_hop * largest_slow < need.slow;
 }
 
 // A hop's place in its chain, its ends, edges and length
@@ -282,10 +304,12 @@ void Refiner::fix_hold(HopResult& result, int target, bool dont_touch) {
     result.cause = "no_cells";
     return;
   }
-  const double shortfall = -result.slack.hold;
-  CellChoice choice = choose_cells(problem_.delay_cells, shortfall, result.slack.setup, room_[target]);
+  CellNeed need;
+  need.fast = -result.slack.hold;
+  need.slow_limit = result.slack.setup;
+  CellChoice choice = choose_cells(problem_.delay_cells, need, room_[target]);
   if (!choice.found) {
-    result.cause = fixed_cause(problem_.delay_cells, shortfall, result.slack.setup);
+    result.cause = fixed_cause(problem_.delay_cells, need);
     return;
   }
   room_[target] -= choice.sites;
@@ -418,17 +442,58 @@ void Refiner::plan_chain(const ChainInput& chain, const std::vector<int>& order,
   plan.chains.push_back(planned);
 }
 
-// Second round: the order stands, and hops whose timed hold is short of the margin get delay cells. The timed slacks
-// are raw, so both margins are applied here, and the plan's slacks have them subtracted as in the first round.
-Plan second_round(const Problem& problem, const ObstacleMap& obstacles) {
+// One stage's cells in a later round, or the cause why it gets none
+struct StageFix {
+  CellChoice choice;
+  std::string cause = "-";
+};
+
+StageFix fix_stage(const Problem& problem, const CellNeed& need, long long room, bool dont_touch) {
+  StageFix fix;
+  if (!need.short_of_hold()) {
+    if (need.slow_limit < 0) fix.cause = "setup";
+    return fix;
+  }
+  if (dont_touch) {
+    fix.cause = "dont_touch";
+  } else if (problem.delay_cells.empty()) {
+    fix.cause = "no_cells";
+  } else if (need.slow_limit < 0) {
+    fix.cause = "hold_and_setup";
+  } else if (beyond_cell_limit(problem.delay_cells, need)) {
+    fix.cause = "cell_limit";
+  } else {
+    fix.choice = choose_cells(problem.delay_cells, need, room);
+    if (!fix.choice.found) fix.cause = fixed_cause(problem.delay_cells, need);
+  }
+  return fix;
+}
+
+// What the hop's cells must add to reach a hold target at both corners, and the cross margin where a functional
+// path changes clock
+CellNeed hop_need(const Measured& timed, double target, double cross_margin, double setup_margin) {
+  CellNeed need;
+  need.fast = target - timed.hold;
+  if (timed.slow_hold) need.slow = target - *timed.slow_hold;
+  if (timed.cross_hold) need.fast = std::max(need.fast, cross_margin - *timed.cross_hold);
+  if (timed.slow_cross_hold) need.slow = std::max(need.slow, cross_margin - *timed.slow_cross_hold);
+  need.slow_limit = timed.setup - setup_margin;
+  return need;
+}
+
+// Later rounds: the order and the latches stand, and every hop short of its margins at either corner gets delay cells
+// on timed slack. The timed slacks are raw, so the margins are applied here, and the plan's slacks have the hold
+// margin subtracted as in the first round.
+Plan later_round(const Problem& problem, const ObstacleMap& obstacles) {
   HopModel model(problem, obstacles);
   std::map<std::pair<std::string, int>, const Measured*> measured;
   for (const Measured& entry : problem.measured) measured[{entry.chain, entry.position}] = &entry;
   std::map<std::string, const Port*> ports;
   for (const Port& port : problem.ports) ports[port.name] = &port;
   std::vector<int> room = problem.room;
-  int delays = second_round_first_delay;
+  int delays = later_round_names * (problem.design.round - 1);
   const double hold_margin = problem.design.hold_margin;
+  const double port_margin = problem.design.port_hold_margin;
   const double cross_margin = problem.design.cross_clock_hold_margin;
   const double setup_margin = problem.design.setup_margin;
 
@@ -445,7 +510,11 @@ Plan second_round(const Problem& problem, const ObstacleMap& obstacles) {
     for (int position = 0; position < hops; ++position) {
       const int from = position == 0 ? -1 : order[position - 1];
       const int to = position == hops - 1 ? -1 : order[position];
-      const Measured& timed = *measured.at({chain.name, position});
+      auto found = measured.find({chain.name, position});
+      if (found == measured.end()) {
+        throw InputError("hop without a measured slack", chain.name + " position " + std::to_string(position));
+      }
+      const Measured& timed = *found->second;
       if (from >= 0 && to >= 0 && problem.elements[from].exit_edge == Edge::rise &&
           problem.elements[to].entry_edge == Edge::fall) {
         throw InputError("rising-to-falling hop in the present chain",
@@ -455,45 +524,58 @@ Plan second_round(const Problem& problem, const ObstacleMap& obstacles) {
                                from, to);
       hop.hold = timed.hold - hold_margin;
       hop.setup = timed.setup - setup_margin;
-
-      // A functional-mode hold between two clocks has the larger margin, and the cells serve whichever is shorter.
-      std::string cause = "-";
-      double shortfall = hold_margin - timed.hold;
-      if (timed.cross_hold) shortfall = std::max(shortfall, cross_margin - *timed.cross_hold);
-      const double setup_left = timed.setup - setup_margin;
-      if (shortfall > 0) {
-        const int target = to >= 0 ? to : from;
-        if (from >= 0 && problem.elements[from].dont_touch_net) {
-          cause = "dont_touch";
-        } else if (problem.delay_cells.empty()) {
-          cause = "no_cells";
-        } else if (setup_left < 0) {
-          cause = "hold_and_setup";
-        } else {
-          CellChoice choice = choose_cells(problem.delay_cells, shortfall, setup_left, room[target]);
-          if (!choice.found) {
-            cause = fixed_cause(problem.delay_cells, shortfall, setup_left);
-          } else {
-            room[target] -= choice.sites;
-            hop.hold = timed.hold + choice.fast - hold_margin;
-            hop.setup = timed.setup - choice.slow - setup_margin;
-            hop.status = "delay";
-            const Point at = to >= 0 ? problem.elements[to].entry : problem.elements[from].exit;
-            for (size_t index = 0; index < choice.cells.size(); ++index) {
-              hop.delay_cells.push_back(choice.cells[index]->name);
-              plan.delays.push_back({"ladysmith_delay_" + std::to_string(delays++), choice.cells[index]->name,
-                                     chain.name, position, static_cast<int>(index), at, 0});
-            }
-          }
+      const bool dont_touch = from >= 0 && problem.elements[from].dont_touch_net;
+      auto add_cells = [&](const CellChoice& choice, const std::string& stage, const Point& at) {
+        for (size_t index = 0; index < choice.cells.size(); ++index) {
+          PlanDelay delay;
+          delay.name = "ladysmith_delay_" + std::to_string(delays++);
+          delay.cell = choice.cells[index]->name;
+          delay.chain = chain.name;
+          delay.position = position;
+          delay.index = static_cast<int>(index);
+          delay.at = at;
+          delay.stage = stage;
+          plan.delays.push_back(delay);
         }
-      } else if (setup_left < 0) {
-        cause = "setup";
+      };
+
+      // latch stage, from the launching flop into the latch beside it
+      if (timed.has_latch_stage()) {
+        CellNeed need;
+        need.fast = hold_margin - *timed.latch_hold;
+        if (timed.latch_slow_hold) need.slow = hold_margin - *timed.latch_slow_hold;
+        need.slow_limit = *timed.latch_setup - setup_margin;
+        StageFix fix = fix_stage(problem, need, room[from], dont_touch);
+        if (fix.choice.found) {
+          room[from] -= fix.choice.sites;
+          add_cells(fix.choice, "latch", problem.elements[from].exit);
+        }
+        if (fix.cause != "-") {
+          plan.unfixed.push_back({chain.name, position, std::to_string(problem.elements[from].id), fix.cause, 0});
+        }
       }
-      if (cause != "-") {
+
+      // A scan_in hop aims at the port margin, and where its setup or room falls short of that, at the hold margin.
+      const int target = to >= 0 ? to : from;
+      StageFix fix = fix_stage(problem, hop_need(timed, position == 0 ? port_margin : hold_margin, cross_margin,
+                                                 setup_margin),
+                               room[target], dont_touch);
+      if (position == 0 && !fix.choice.found && port_margin > hold_margin) {
+        fix = fix_stage(problem, hop_need(timed, hold_margin, cross_margin, setup_margin), room[target], dont_touch);
+      }
+      if (fix.choice.found) {
+        room[target] -= fix.choice.sites;
+        hop.hold = timed.hold + fix.choice.fast - hold_margin;
+        hop.setup = timed.setup - fix.choice.slow - setup_margin;
+        hop.status = "delay";
+        for (const CellType* cell : fix.choice.cells) hop.delay_cells.push_back(cell->name);
+        add_cells(fix.choice, "hop", to >= 0 ? problem.elements[to].entry : problem.elements[from].exit);
+      }
+      if (fix.cause != "-") {
         hop.status = "unfixed";
-        hop.cause = cause;
+        hop.cause = fix.cause;
         plan.unfixed.push_back({chain.name, position,
-                                to >= 0 ? std::to_string(problem.elements[to].id) : chain.scan_out, cause, 0});
+                                to >= 0 ? std::to_string(problem.elements[to].id) : chain.scan_out, fix.cause, 0});
       }
       plan.hops.push_back(hop);
     }
@@ -508,8 +590,8 @@ Plan run_refine(const Problem& problem, StepTimes& times) {
   const ObstacleMap obstacles(problem.obstacles);
   if (problem.has("measured")) {
     auto start = Clock::now();
-    Plan plan = second_round(problem, obstacles);
-    times.steps.push_back({"second round", seconds_since(start)});
+    Plan plan = later_round(problem, obstacles);
+    times.steps.push_back({"round " + std::to_string(problem.design.round), seconds_since(start)});
     return plan;
   }
 

@@ -6,6 +6,7 @@
 #include <map>
 #include <optional>
 #include <ostream>
+#include <set>
 #include <string>
 
 #include "error.hpp"
@@ -119,39 +120,74 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
                 std::to_string(crossings)});
   }
 
-  // latches
-  TextTable latches({"latch", "chain", "position", "cell", "clock_from", "reason"});
-  for (const PlanLockup& lockup : plan.lockups) {
-    latches.add({lockup.name, lockup.chain, std::to_string(lockup.position), lockup.cell, lockup.clock_from,
-                 lockup.reason});
-  }
-
-  // delay cells, unfixed, hops
-  TextTable delays({"chain", "position", "cells"});
-  TextTable hops({"chain", "position", "from", "to", "edges", "length", "hold", "setup", "timed_hold", "timed_setup",
-                  "error_hold", "error_setup"});
-  std::optional<double> worst_hold, worst_setup, worst_timed_hold, worst_timed_setup, worst_error_hold,
-      worst_error_setup;
+  std::optional<double> worst_hold, worst_setup, worst_timed_hold, worst_timed_slow_hold, worst_timed_setup,
+      worst_error_hold, worst_error_setup;
   auto lower = [](std::optional<double>& worst, double value) {
     if (!worst || value < *worst) worst = value;
+  };
+  auto lower_given = [&](std::optional<double>& worst, const std::optional<double>& value) {
+    if (value) lower(worst, *value);
   };
   auto larger = [](std::optional<double>& worst, double value) {
     if (!worst || value > *worst) worst = value;
   };
+
+  // latches, with the last timing of the stage into each
+  TextTable latches({"latch", "chain", "position", "cell", "clock_from", "timed_latch_hold", "timed_latch_slow_hold",
+                     "timed_latch_setup", "reason"});
+  std::set<std::string> latch_names;
+  for (const PlanLockup& lockup : plan.lockups) {
+    latch_names.insert(lockup.name);
+    std::optional<double> hold, slow_hold, setup;
+    auto found = timed.find({lockup.chain, lockup.position});
+    if (found != timed.end()) {
+      hold = found->second->latch_hold;
+      slow_hold = found->second->latch_slow_hold;
+      setup = found->second->latch_setup;
+      lower_given(worst_timed_hold, hold);
+      lower_given(worst_timed_slow_hold, slow_hold);
+      lower_given(worst_timed_setup, setup);
+    }
+    latches.add({lockup.name, lockup.chain, std::to_string(lockup.position), lockup.cell, lockup.clock_from,
+                 optional_text(hold), optional_text(slow_hold), optional_text(setup), lockup.reason});
+  }
+
+  // cells between a launching flop and its latch, in wiring order
+  std::map<std::pair<std::string, int>, std::vector<const PlanDelay*>> latch_stage_cells;
+  for (const PlanDelay& delay : plan.delays) {
+    if (delay.stage == "latch") latch_stage_cells[{delay.chain, delay.position}].push_back(&delay);
+  }
+
+  // delay cells, unfixed, hops
+  TextTable delays({"chain", "position", "stage", "cells"});
+  TextTable hops({"chain", "position", "from", "to", "edges", "length", "hold", "setup", "timed_hold",
+                  "timed_slow_hold", "timed_setup", "error_hold", "error_setup"});
   int delay_cells = 0;
   for (const PlanHop& hop : plan.hops) {
+    auto stage = latch_stage_cells.find({hop.chain, hop.position});
+    if (stage != latch_stage_cells.end()) {
+      std::vector<const PlanDelay*> rows = stage->second;
+      std::stable_sort(rows.begin(), rows.end(),
+                       [](const PlanDelay* a, const PlanDelay* b) { return a->index < b->index; });
+      std::vector<std::string> masters;
+      for (const PlanDelay* row : rows) masters.push_back(row->cell);
+      delays.add({hop.chain, std::to_string(hop.position), "latch", join(masters, ",")});
+      delay_cells += static_cast<int>(masters.size());
+    }
     if (!hop.delay_cells.empty()) {
-      delays.add({hop.chain, std::to_string(hop.position), join(hop.delay_cells, ",")});
+      delays.add({hop.chain, std::to_string(hop.position), "hop", join(hop.delay_cells, ",")});
       delay_cells += static_cast<int>(hop.delay_cells.size());
     }
     if (hop.hold) lower(worst_hold, *hop.hold);
     if (hop.setup) lower(worst_setup, *hop.setup);
-    std::optional<double> timed_hold, timed_setup, error_hold, error_setup;
+    std::optional<double> timed_hold, timed_slow_hold, timed_setup, error_hold, error_setup;
     auto found = timed.find({hop.chain, hop.position});
     if (found != timed.end()) {
       timed_hold = found->second->hold;
+      timed_slow_hold = found->second->slow_hold;
       timed_setup = found->second->setup;
       lower(worst_timed_hold, *timed_hold);
+      lower_given(worst_timed_slow_hold, timed_slow_hold);
       lower(worst_timed_setup, *timed_setup);
       // predicted slack has the margins subtracted and timed slack is raw
       if (hop.hold) {
@@ -164,22 +200,27 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
       }
     }
     hops.add({hop.chain, std::to_string(hop.position), hop.from, hop.to, hop.edges, format_number(hop.length),
-              optional_text(hop.hold), optional_text(hop.setup), optional_text(timed_hold), optional_text(timed_setup),
-              optional_text(error_hold), optional_text(error_setup)});
+              optional_text(hop.hold), optional_text(hop.setup), optional_text(timed_hold),
+              optional_text(timed_slow_hold), optional_text(timed_setup), optional_text(error_hold),
+              optional_text(error_setup)});
   }
 
   // cross-clock hops
   const bool measured = results && !results->measured.empty();
-  TextTable cross({"chain", "position", "timed_cross_hold"});
+  TextTable cross({"chain", "position", "timed_cross_hold", "timed_slow_cross_hold"});
   if (measured) {
     for (const Measured& entry : results->measured) {
-      if (entry.cross_hold) cross.add({entry.chain, std::to_string(entry.position), format_number(*entry.cross_hold)});
+      if (entry.cross_hold || entry.slow_cross_hold) {
+        cross.add({entry.chain, std::to_string(entry.position), optional_text(entry.cross_hold),
+                   optional_text(entry.slow_cross_hold)});
+      }
     }
   }
 
-  // A row that names neither an element nor a port is a new cell placed beyond the legalizer's radius.
+  // A row that names a latch is its stage from the launching flop, and one that names neither an element, a port
+  // nor a latch is a new cell placed beyond the legalizer's radius.
   TextTable unfixed({"chain", "position", "object", "cause"});
-  int unfixed_hops = 0, unfixed_flops = 0, displaced_cells = 0;
+  int unfixed_hops = 0, unfixed_flops = 0, unfixed_latch_stages = 0, displaced_cells = 0;
   for (const PlanUnfixed& entry : plan.unfixed) {
     unfixed.add({entry.chain, entry.position ? std::to_string(*entry.position) : "-", entry.object, entry.cause});
     long long id = 0;
@@ -188,6 +229,8 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
       ++unfixed_flops;
     } else if (element || ports.count(entry.object)) {
       ++unfixed_hops;
+    } else if (latch_names.count(entry.object)) {
+      ++unfixed_latch_stages;
     } else {
       ++displaced_cells;
     }
@@ -213,6 +256,7 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
   summary.add({"delay_cells", std::to_string(delay_cells)});
   summary.add({"unfixed_hops", std::to_string(unfixed_hops)});
   summary.add({"unfixed_chain_ends", std::to_string(unfixed_flops)});
+  summary.add({"unfixed_latch_stages", std::to_string(unfixed_latch_stages)});
   summary.add({"displaced_cells", std::to_string(displaced_cells)});
   if (budgeted) {
     summary.add({"chains_held_by_budget", std::to_string(states["held"])});
@@ -221,9 +265,11 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
   summary.add({"worst_predicted_hold", optional_text(worst_hold)});
   summary.add({"worst_predicted_setup", optional_text(worst_setup)});
   summary.add({"worst_timed_hold", optional_text(worst_timed_hold)});
+  summary.add({"worst_timed_slow_hold", optional_text(worst_timed_slow_hold)});
   summary.add({"worst_timed_setup", optional_text(worst_timed_setup)});
   summary.add({"worst_model_error_hold", optional_text(worst_error_hold)});
   summary.add({"worst_model_error_setup", optional_text(worst_error_setup)});
+  if (results && results->rounds > 0) summary.add({"rounds", std::to_string(results->rounds)});
   if (results) {
     for (const StepTime& step : results->steps) summary.add({step.step + "_seconds", format_number(step.seconds)});
   }

@@ -1,5 +1,6 @@
 #include "table_file.hpp"
 
+#include <algorithm>
 #include <cerrno>
 #include <cmath>
 #include <cstdio>
@@ -15,6 +16,48 @@ namespace {
 
 bool blank(const std::string& line) {
   return line.find_first_not_of(" \t") == std::string::npos;
+}
+
+// The header as given, checked against the format
+std::vector<std::string> read_header(const SectionFormat& format, const std::vector<std::string>& fields,
+                                     const std::string& path, int number) {
+  if (format.defaults.empty()) {
+    if (fields != format.columns) {
+      throw InputError("missing or wrong header of [" + format.name + "], expected '" + join(format.columns, " ") +
+                           "'",
+                       file_line(path, number));
+    }
+    return fields;
+  }
+  std::set<std::string> given;
+  for (const std::string& column : fields) {
+    if (std::find(format.columns.begin(), format.columns.end(), column) == format.columns.end()) {
+      throw InputError("unknown column '" + column + "' in the header of [" + format.name + "]",
+                       file_line(path, number));
+    }
+    if (!given.insert(column).second) {
+      throw InputError("repeated column '" + column + "' in the header of [" + format.name + "]",
+                       file_line(path, number));
+    }
+  }
+  for (const std::string& column : format.columns) {
+    if (!given.count(column) && !format.defaults.count(column)) {
+      throw InputError("header of [" + format.name + "] lacks column '" + column + "'", file_line(path, number));
+    }
+  }
+  return fields;
+}
+
+// A row's fields in the format's column order, defaults filled in
+std::vector<std::string> in_format_order(const SectionFormat& format, const std::vector<std::string>& header,
+                                         std::vector<std::string>& fields) {
+  if (format.defaults.empty()) return std::move(fields);
+  std::vector<std::string> ordered;
+  for (const std::string& column : format.columns) {
+    auto found = std::find(header.begin(), header.end(), column);
+    ordered.push_back(found == header.end() ? format.defaults.at(column) : fields[found - header.begin()]);
+  }
+  return ordered;
 }
 
 }  // namespace
@@ -60,6 +103,7 @@ TableFile read_table_file(const std::string& path, const std::string& format,
   int number = 0;
   const SectionFormat* current = nullptr;
   bool need_header = false;
+  std::vector<std::string> header;
   std::set<std::string> seen;
 
   // format line
@@ -95,25 +139,21 @@ TableFile read_table_file(const std::string& path, const std::string& format,
     if (!current) throw InputError("line outside any section", file_line(path, number));
     std::vector<std::string> fields = split(line, '\t');
     if (need_header) {
-      if (fields != current->columns) {
-        throw InputError("missing or wrong header of [" + current->name + "], expected '" +
-                             join(current->columns, " ") + "'",
-                         file_line(path, number));
-      }
+      header = read_header(*current, fields, path, number);
       need_header = false;
       continue;
     }
-    if (fields.size() != current->columns.size()) {
+    if (fields.size() != header.size()) {
       throw InputError("wrong column count " + std::to_string(fields.size()) + ", expected " +
-                           std::to_string(current->columns.size()),
+                           std::to_string(header.size()),
                        file_line(path, number));
     }
     for (size_t column = 0; column < fields.size(); ++column) {
       if (fields[column].empty()) {
-        throw InputError("empty field '" + current->columns[column] + "'", file_line(path, number));
+        throw InputError("empty field '" + header[column] + "'", file_line(path, number));
       }
     }
-    file.sections.back().rows.push_back(Row{number, std::move(fields)});
+    file.sections.back().rows.push_back(Row{number, in_format_order(*current, header, fields)});
   }
   if (need_header) throw InputError("missing header of [" + current->name + "]", file_line(path, number + 1));
   return file;

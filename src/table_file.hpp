@@ -1,7 +1,9 @@
 #pragma once
 
+#include <map>
 #include <ostream>
 #include <string>
+#include <utility>
 #include <vector>
 
 namespace ladysmith {
@@ -17,9 +19,15 @@ struct Section {
   std::vector<Row> rows;
 };
 
+// A section whose format gives defaults is read by header name: its columns may come in any order, and a column
+// with a default may be left out, in which case every row takes the default. Other sections need the exact header.
 struct SectionFormat {
+  SectionFormat(std::string name, std::vector<std::string> columns, std::map<std::string, std::string> defaults = {})
+      : name(std::move(name)), columns(std::move(columns)), defaults(std::move(defaults)) {}
+
   std::string name;
   std::vector<std::string> columns;
+  std::map<std::string, std::string> defaults;
 };
 
 struct TableFile {

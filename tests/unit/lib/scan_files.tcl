@@ -29,7 +29,8 @@ array set columns {
     room         {element free_sites}
     delay_cells  {cell edge fast slow sites}
     lockup_cells {cell edge fast slow sites}
-    measured     {chain position hold setup cross_hold}
+    measured     {chain position hold slow_hold setup cross_hold slow_cross_hold latch_hold latch_slow_hold
+                  latch_setup}
     trace        {scan_in position instance cell role edge domain}
     scannable    {instance edge domain}
 }
@@ -68,7 +69,7 @@ proc write_sections {path format sections} {
         foreach row [dict get $sections $name] {
             set cells {}
             foreach column $::columns($name) {
-                if {$name eq "measured" && $column eq "cross_hold" && ![dict exists $row $column]} {
+                if {$name eq "measured" && $column ni {chain position hold setup} && ![dict exists $row $column]} {
                     lappend cells -
                     continue
                 }
@@ -859,7 +860,8 @@ proc delay_messages {problem plan} {
         set where "[dict get $hop chain] hop [dict get $hop position]"
         set rows {}
         foreach row [section_rows $plan delays] {
-            if {[dict get $row chain] eq [dict get $hop chain] && [dict get $row position] == [dict get $hop position]} {
+            if {[dict get $row chain] eq [dict get $hop chain] && [dict get $row position] == [dict get $hop position]
+                && (![dict exists $row stage] || [dict get $row stage] eq "hop")} {
                 lappend rows $row
             }
         }
