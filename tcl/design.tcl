@@ -1,5 +1,11 @@
 # Netlist queries and input checks on the database
 
+# Buffers and delay cells a scan path may pass in series: port and entry buffers, and up to 16 delay cells from each
+# of the four refine rounds
+namespace eval ladysmith {
+  variable most_in_series 72
+}
+
 proc ladysmith::scan_edge_of_master {master_name} {
   if {[regexp {^SDFH} $master_name]} {
     return rise
@@ -267,7 +273,7 @@ proc ladysmith::scan_in_net {port_name} {
   if {$net eq "NULL"} {
     return ""
   }
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < $ladysmith::most_in_series} {incr depth} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -310,16 +316,18 @@ proc ladysmith::hop_feed {receiver} {
   return [load_feed [$bterm getNet]]
 }
 
-# through single-load buffers towards the driver
+# Through single-load buffers towards the driver, up to the delay cells of earlier rounds, so that cells added to a
+# hop later follow them.
 proc ladysmith::load_feed {net} {
   set feed [list net $net]
-  for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
+  for {set depth 0} {$depth < $ladysmith::most_in_series && $net ne ""} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq ""} {
       break
     }
     set inst [$driver getInst]
-    if {[liberty_kind [[$inst getMaster] getName]] ne "buffer" || [net_load_count $net] != 1} {
+    if {[liberty_kind [[$inst getMaster] getName]] ne "buffer" || [net_load_count $net] != 1
+        || [string match ladysmith_delay_* [$inst getName]]} {
       break
     }
     set input [iterm $inst [lindex [signal_mterms [$inst getMaster] INPUT] 0]]
@@ -355,7 +363,7 @@ proc ladysmith::scan_successors {net scannable_set {path {}} {depth 0}} {
       lappend found [list si $name $path]
     } elseif {$mterm eq "D" && [is_lockup $inst]} {
       lappend found [list lockup $name $path]
-    } elseif {$depth < 16 && [liberty_kind [[$inst getMaster] getName]] in {buffer inverter}} {
+    } elseif {$depth < $ladysmith::most_in_series && [liberty_kind [[$inst getMaster] getName]] in {buffer inverter}} {
       foreach output [signal_mterms [$inst getMaster] OUTPUT] {
         set next [net_of [iterm $inst $output]]
         if {$next ne ""} {

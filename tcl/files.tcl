@@ -14,14 +14,15 @@ namespace eval ladysmith {
     room          {element free_sites}
     delay_cells   {cell edge fast slow sites}
     lockup_cells  {cell edge fast slow sites}
-    measured      {chain position hold setup cross_hold}
+    measured      {chain position hold slow_hold setup cross_hold slow_cross_hold latch_hold latch_slow_hold
+                   latch_setup}
     steps         {step seconds}
   }
   variable plan_columns {
     chains  {chain scan_in scan_out length elements}
     hops    {chain position from to edges length lockup delay_cells hold setup status cause}
     lockups {name cell chain position clock_from x y reason}
-    delays  {name cell chain position index x y}
+    delays  {name cell chain position index x y stage}
     unfixed {chain position object cause}
     budget  {chain present cap length refused}
   }
@@ -86,7 +87,9 @@ proc ladysmith::read_plan {path} {
     }
     set cells [split $line "\t"]
     if {$header eq ""} {
-      if {$cells ne [dict get $plan_columns $section]} {
+      # A plan written before [delays] had its stage column holds hop-stage cells only.
+      set expected [dict get $plan_columns $section]
+      if {$cells ne $expected && !($section eq "delays" && $cells eq [lrange $expected 0 end-1])} {
         fail "plan section \[$section\] has an unexpected header" "$path:$number"
       }
       set header $cells
@@ -98,6 +101,9 @@ proc ladysmith::read_plan {path} {
     set row [dict create line $number]
     foreach column $header cell $cells {
       dict set row $column $cell
+    }
+    if {$section eq "delays" && ![dict exists $row stage]} {
+      dict set row stage hop
     }
     dict lappend plan $section $row
   }

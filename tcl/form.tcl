@@ -220,20 +220,31 @@ proc ladysmith::check_plan_chains {plan path elements ports chains} {
 }
 
 # one hop, returning the nets left
-proc ladysmith::wire_hop {driver_net receiver {lockup ""} {delays {}}} {
+# A hop's cells in scan order: the latch stage's delay cells, the lockup latch, then the hop's own delay cells
+proc ladysmith::wire_hop {driver_net receiver {lockup ""} {delays {}} {latch_delays {}}} {
   set net $driver_net
   set left {}
   if {$lockup ne ""} {
+    lassign [wire_delays $net $latch_delays] net latch_left
+    lappend left {*}$latch_left
     lappend left {*}[move_term $lockup D $net]
     set net [output_net $lockup Q]
   }
+  lassign [wire_delays $net $delays] net delay_left
+  lappend left {*}$delay_left
+  lappend left {*}[drive_feed $receiver $net]
+  return [lsearch -all -inline -not -exact $left ""]
+}
+
+# delay cells in series from a net, returning the last net and the nets left
+proc ladysmith::wire_delays {net delays} {
+  set left {}
   foreach delay $delays {
     set master [[find_inst $delay] getMaster]
     lappend left {*}[move_term $delay [lindex [signal_mterms $master INPUT] 0] $net]
     set net [output_net $delay [lindex [signal_mterms $master OUTPUT] 0]]
   }
-  lappend left {*}[drive_feed $receiver $net]
-  return [lsearch -all -inline -not -exact $left ""]
+  return [list $net $left]
 }
 
 proc ladysmith::head_net {port} {
@@ -272,10 +283,10 @@ proc ladysmith::wire_chains {chains elements {hop_cells {}}} {
   set left {}
   foreach hop [chain_hops $chains $elements] {
     lassign $hop driver receiver key
-    lassign [lookup $hop_cells $key {{} {}}] lockup delays
+    lassign [lookup $hop_cells $key {{} {} {}}] lockup delays latch_delays
     lassign $driver kind name
     set net [expr {$kind eq "port" ? [head_net $name] : [output_net $name QN]}]
-    lappend left {*}[wire_hop $net $receiver $lockup $delays]
+    lappend left {*}[wire_hop $net $receiver $lockup $delays $latch_delays]
   }
   sweep_nets [lsort -unique $left]
 }

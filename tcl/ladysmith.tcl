@@ -150,10 +150,13 @@ proc ladysmith::in_work {work script} {
 
 # The last pass's problem, plan and results (step times, timed hops) are kept as text for write_scandef and
 # report_scan_chains, since its work folder goes.
-proc ladysmith::keep_run {work pass problem_path plan_path chains timer {measured {}}} {
+proc ladysmith::keep_run {work pass problem_path plan_path chains timer {measured {}} {rounds ""}} {
   variable last_run
-  set results [dict create design [dict create block [[block] getName] pass $pass chains $chains] \
-    steps [step_rows $timer]]
+  set design [dict create block [[block] getName] pass $pass chains $chains]
+  if {$rounds ne ""} {
+    dict set design rounds $rounds
+  }
+  set results [dict create design $design steps [step_rows $timer]]
   if {[llength $measured] > 0} {
     dict set results measured $measured
   }

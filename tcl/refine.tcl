@@ -1,13 +1,13 @@
 # refine_scan_chains: the second pass, after the clock tree
 
 sta::define_cmd_args "refine_scan_chains" {-shift_sdc file [-func_sdc file] -period ps [-hold_margin ps]\
-  [-cross_clock_hold_margin ps] [-setup_margin ps] [-lockup_cells cells] [-delay_cells cells] [-max_displacement um] [-max_wirelength_growth fraction]\
+  [-cross_clock_hold_margin ps] [-port_hold_margin ps] [-setup_margin ps] [-lockup_cells cells] [-delay_cells cells] [-max_displacement um] [-max_wirelength_growth fraction]\
   [-change_list file] [-report file] [-scandef file] [-slow_libs files] [-fast_libs files]}
 
 proc refine_scan_chains {args} {
   sta::parse_key_args "refine_scan_chains" args \
-    keys {-shift_sdc -func_sdc -period -hold_margin -cross_clock_hold_margin -setup_margin -lockup_cells -delay_cells -max_displacement
-          -max_wirelength_growth -change_list -report -scandef -slow_libs -fast_libs} flags {}
+    keys {-shift_sdc -func_sdc -period -hold_margin -cross_clock_hold_margin -port_hold_margin -setup_margin -lockup_cells
+          -delay_cells -max_displacement -max_wirelength_growth -change_list -report -scandef -slow_libs -fast_libs} flags {}
   sta::check_argc_eq0 "refine_scan_chains" $args
   ladysmith::refine_pass [array get keys]
 }
@@ -111,19 +111,49 @@ proc ladysmith::hops_with_cells {rows} {
   return $hops
 }
 
-proc ladysmith::worst_hold {measured} {
-  set worst ""
+# Worst timed hold at the fast and the slow corner, latch stages included
+proc ladysmith::worst_holds {measured} {
+  set worst {- -}
   foreach row $measured {
-    if {$worst eq "" || [lindex $row 2] < $worst} {
-      set worst [lindex $row 2]
+    lassign $row chain position hold slow_hold setup cross slow_cross latch_hold latch_slow_hold
+    foreach index {0 1} values [list [list $hold $latch_hold] [list $slow_hold $latch_slow_hold]] {
+      foreach value $values {
+        if {$value ne "-" && ([lindex $worst $index] eq "-" || $value < [lindex $worst $index])} {
+          lset worst $index $value
+        }
+      }
     }
   }
   return $worst
 }
 
-proc ladysmith::short_of_margin {row hold_margin cross_margin} {
-  lassign $row chain position hold setup cross
-  return [expr {$hold < $hold_margin || ($cross ne "-" && $cross < $cross_margin)}]
+proc ladysmith::below {value margin} {
+  return [expr {$value ne "-" && $value < $margin}]
+}
+
+# A hop whose timed hold at either corner is below the margin, or whose functional paths between two clocks are
+# below the cross margin
+proc ladysmith::hop_short {row margin cross_margin} {
+  lassign $row chain position hold slow_hold setup cross slow_cross
+  return [expr {[below $hold $margin] || [below $slow_hold $margin] || [below $cross $cross_margin]
+                || [below $slow_cross $cross_margin]}]
+}
+
+proc ladysmith::latch_stage_short {row hold_margin} {
+  lassign $row chain position hold slow_hold setup cross slow_cross latch_hold latch_slow_hold
+  return [expr {[below $latch_hold $hold_margin] || [below $latch_slow_hold $hold_margin]}]
+}
+
+# Whether another round has work: a hop or latch stage short of its margins. A scan_in hop aims at the port margin.
+proc ladysmith::any_short {measured margins} {
+  dict with margins {}
+  foreach row $measured {
+    set margin [expr {[lindex $row 1] == 0 ? $port_margin : $hold_margin}]
+    if {[hop_short $row $margin $cross_margin] || [latch_stage_short $row $hold_margin]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc ladysmith::room_rows {elements max_displacement} {
@@ -136,101 +166,141 @@ proc ladysmith::room_rows {elements max_displacement} {
   return $rows
 }
 
-# hop endpoints, latch inputs included
+# Hop endpoints as {chain position pin latch_pin}: the capturing SI pin or the scan_out port, and the D pin of the
+# hop's lockup latch, or "", for the stage from the launching flop into it
 proc ladysmith::hop_endpoints {plan_chains elements lockups} {
   set endpoints {}
   foreach chain $plan_chains {
     set chain_name [dict get $chain chain]
-    set position 0
+    set pins {}
     foreach id [dict get $chain elements] {
-      set pins [list [lindex [dict get [lindex $elements $id] members] 0]/SI]
+      lappend pins [lindex [dict get [lindex $elements $id] members] 0]/SI
+    }
+    lappend pins [dict get $chain scan_out]
+    set position 0
+    foreach pin $pins {
+      set latch_pin ""
       if {[dict exists $lockups $chain_name,$position]} {
-        lappend pins [dict get $lockups $chain_name,$position]/D
+        set latch_pin [dict get $lockups $chain_name,$position]/D
       }
-      lappend endpoints [list $chain_name $position $pins]
+      lappend endpoints [list $chain_name $position $pin $latch_pin]
       incr position
     }
-    set pins [list [dict get $chain scan_out]]
-    if {[dict exists $lockups $chain_name,$position]} {
-      lappend pins [dict get $lockups $chain_name,$position]/D
-    }
-    lappend endpoints [list $chain_name $position $pins]
   }
   return $endpoints
 }
 
-# timed hops, hold fast, setup slow
-# An SI pin's hold check holds whatever scan_en is, so sign-off times it in the functional mode too, where a hop that
-# changes functional clock can see another skew than in shift mode. With a functional SDC the hold is the worse of
-# the two modes at the fast corner, and a pin that the functional SDC leaves untimed counts in shift mode alone.
-proc ladysmith::measure_hops {work sdc func_sdc libraries endpoints tag} {
+# Timed hops as [measured] rows: hold at both corners, setup at the slow corner, the functional paths between two
+# clocks at both corners, and the same for the stage into a lockup latch. An SI pin's hold check holds whatever
+# scan_en is, so sign-off times it in the functional mode too, where a hop that changes functional clock can see
+# another skew than in shift mode. With a functional SDC each hold is the worse of the two modes at its corner, and
+# a pin that the functional SDC leaves untimed counts in shift mode alone. Setup is the shift mode's.
+#
+# Only the hops named in changed are timed again, each keeping its row in previous otherwise. That is exact because
+# a later round legalizes its own cells with every other instance held, and a delay cell changes the timing of no
+# scan path but its own hop's: the load it adds on the launching flop's output reaches that hop alone among the scan
+# paths.
+proc ladysmith::measure_hops {work sdc func_sdc libraries endpoints tag {previous {}} {changed ""}} {
+  set kept [dict create]
+  foreach row $previous {
+    dict set kept [lindex $row 0],[lindex $row 1] $row
+  }
+  set timed {}
   set pins {}
   foreach endpoint $endpoints {
-    lappend pins {*}[lindex $endpoint 2]
+    lassign $endpoint chain position pin latch_pin
+    if {$changed ne "" && ![dict exists $changed $chain,$position]} {
+      continue
+    }
+    lappend timed $endpoint
+    lappend pins $pin
+    if {$latch_pin ne ""} {
+      lappend pins $latch_pin
+    }
   }
   set pins [lsort -unique $pins]
-  set database [save_design $work]
-  set jobs {}
-  foreach corner {fast slow} {
-    lappend jobs [dict create name ${tag}_$corner corner $corner task measure input $pins estimate 1 tree_built 1]
-  }
-  set results [run_children $work $database $sdc $libraries $jobs]
   set slack [dict create]
-  foreach corner {fast slow} {
-    foreach row [dict get $results ${tag}_$corner] {
-      lassign $row kind pin value
-      dict set slack $corner $pin $value
-    }
-  }
-  # functional hold, and its paths between two clocks
   set cross [dict create]
-  if {$func_sdc ne ""} {
-    set job [dict create name ${tag}_func_fast corner fast task measure input $pins estimate 1 tree_built 1 \
-      cross 1]
-    set results [run_children $work $database $func_sdc $libraries [list $job]]
-    foreach row [dict get $results ${tag}_func_fast] {
-      lassign $row kind pin value
-      if {$kind eq "cross"} {
-        dict set cross $pin $value
-      } elseif {$value ne "-" && [dict exists $slack fast $pin] && [dict get $slack fast $pin] ne "-"
-          && $value < [dict get $slack fast $pin]} {
-        dict set slack fast $pin $value
+  if {[llength $pins] > 0} {
+    set database [save_design $work]
+    set jobs {}
+    foreach corner {fast slow} {
+      lappend jobs [dict create name ${tag}_$corner corner $corner task measure input $pins estimate 1 tree_built 1]
+      if {$func_sdc ne ""} {
+        lappend jobs [dict create name ${tag}_func_$corner corner $corner task measure input $pins estimate 1 \
+          tree_built 1 cross 1 sdc $func_sdc]
       }
     }
+    set results [run_children $work $database $sdc $libraries $jobs]
+    foreach corner {fast slow} {
+      foreach row [dict get $results ${tag}_$corner] {
+        lassign $row kind pin hold setup
+        dict set slack $corner $pin [list $hold $setup]
+      }
+    }
+    if {$func_sdc ne ""} {
+      foreach corner {fast slow} {
+        foreach row [dict get $results ${tag}_func_$corner] {
+          lassign $row kind pin hold
+          if {$kind eq "cross"} {
+            dict set cross $corner $pin $hold
+            continue
+          }
+          if {$hold eq "-" || ![dict exists $slack $corner $pin]} {
+            continue
+          }
+          lassign [dict get $slack $corner $pin] shift_hold setup
+          if {$shift_hold ne "-" && $hold < $shift_hold} {
+            dict set slack $corner $pin [list $hold $setup]
+          }
+        }
+      }
+    }
+  }
+
+  foreach endpoint $timed {
+    lassign $endpoint chain position pin latch_pin
+    set row [list $chain $position {*}[pin_slacks $slack $pin]]
+    foreach corner {fast slow} {
+      lappend row [lookup [lookup $cross $corner {}] $pin -]
+    }
+    if {$latch_pin eq ""} {
+      lappend row - - -
+    } else {
+      lappend row {*}[pin_slacks $slack $latch_pin]
+    }
+    dict set kept $chain,$position $row
   }
   set rows {}
   foreach endpoint $endpoints {
-    lassign $endpoint chain position hop_pins
-    set values {}
-    foreach corner {fast slow} {
-      set worst ""
-      foreach pin $hop_pins {
-        if {![dict exists $slack $corner $pin]} {
-          fail "timer result lacks a hop endpoint" $pin
-        }
-        set value [dict get $slack $corner $pin]
-        if {$value eq "-"} {
-          fail "hop endpoint is not timed at the $corner corner (check the shift SDC)" $pin
-        }
-        if {$worst eq "" || $value < $worst} {
-          set worst $value
-        }
-      }
-      lappend values $worst
+    lassign $endpoint chain position
+    if {![dict exists $kept $chain,$position]} {
+      fail "hop left untimed" "$chain position $position"
     }
-    set worst -
-    foreach pin $hop_pins {
-      if {[dict exists $cross $pin] && ($worst eq "-" || [dict get $cross $pin] < $worst)} {
-        set worst [dict get $cross $pin]
-      }
-    }
-    lappend rows [list $chain $position {*}$values $worst]
+    lappend rows [dict get $kept $chain,$position]
   }
   return $rows
 }
 
+# hold fast, hold slow and setup slow of one pin, which shift mode must time
+proc ladysmith::pin_slacks {slack pin} {
+  set values {}
+  foreach corner {fast slow} {
+    if {![dict exists $slack $corner $pin]} {
+      fail "timer result lacks a hop endpoint" $pin
+    }
+    lassign [dict get $slack $corner $pin] hold setup
+    if {$hold eq "-" || ($corner eq "slow" && $setup eq "-")} {
+      fail "hop endpoint is not timed at the $corner corner (check the shift SDC)" $pin
+    }
+    lappend values $hold
+  }
+  # in the column order of [measured]: hold slow_hold setup
+  return [list {*}$values $setup]
+}
+
 # plan checks before any edit
-proc ladysmith::check_refine_plan {plan path problem_chains elements lockup_cells delay_cells extra_names} {
+proc ladysmith::check_refine_plan {plan path problem_chains elements lockup_cells delay_cells extra_names {latched {}}} {
   set traced [dict create]
   foreach row $problem_chains {
     lassign $row name scan_in scan_out ids
@@ -279,11 +349,22 @@ proc ladysmith::check_refine_plan {plan path problem_chains elements lockup_cell
       if {![dict exists $traced [dict get $row chain]]} {
         fail "plan cell on an unknown chain" $line
       }
-      if {$section eq "lockups" && [find_inst [dict get $row clock_from]] eq ""} {
-        fail "lockup latch clocked from an unknown flop" $line
+      if {$section eq "lockups"} {
+        if {[find_inst [dict get $row clock_from]] eq ""} {
+          fail "lockup latch clocked from an unknown flop" $line
+        }
+        dict set latched [dict get $row chain],[dict get $row position] $name
       }
       if {$section eq "delays"} {
         plan_integer $row index $path
+        set stage [dict get $row stage]
+        if {$stage ni {hop latch}} {
+          fail "plan column stage is neither hop nor latch" $line
+        }
+        set hop [dict get $row chain],[dict get $row position]
+        if {$stage eq "latch" && ![dict exists $latched $hop]} {
+          fail "plan puts latch-stage cells on a hop without a lockup latch" $line
+        }
       }
     }
   }
@@ -297,14 +378,14 @@ proc ladysmith::center_location {master_name x y} {
 }
 
 # core plan of one round, checked
-proc ladysmith::plan_refine {work name problem elements lockup_cells delay_cells taken} {
+proc ladysmith::plan_refine {work name problem elements lockup_cells delay_cells taken {latched {}}} {
   set problem_path [file join $work $name.problem]
   set plan_path [file join $work $name.plan]
   write_problem $problem_path $problem
   run_core plan $problem_path $plan_path
   set plan [read_plan $plan_path]
   set chains [check_refine_plan $plan $plan_path [dict get $problem chains] $elements $lockup_cells $delay_cells \
-    $taken]
+    $taken $latched]
   return [list $plan $chains]
 }
 
@@ -319,7 +400,7 @@ proc ladysmith::apply_refine {plan plan_chains elements} {
     set clock_net [net_of [iterm [find_inst [dict get $row clock_from]] CLK]]
     connect_term $name CLK [$clock_net getName]
     set key [dict get $row chain],[dict get $row position]
-    dict set hop_cells $key [list $name {}]
+    dict set hop_cells $key [list $name {} {}]
     dict set lockups $key $name
     lappend new_names $name
   }
@@ -329,96 +410,151 @@ proc ladysmith::apply_refine {plan plan_chains elements} {
     make_inst $name [dict get $row cell] {*}[center_location [dict get $row cell] [dict get $row x] [dict get $row y]]
     set key [dict get $row chain],[dict get $row position]
     if {![dict exists $hop_cells $key]} {
-      dict set hop_cells $key [list "" {}]
+      dict set hop_cells $key [list "" {} {}]
     }
-    lassign [dict get $hop_cells $key] lockup delays
-    dict set hop_cells $key [list $lockup [concat $delays [list $name]]]
+    lassign [dict get $hop_cells $key] lockup delays latch_delays
+    if {[dict get $row stage] eq "latch"} {
+      lappend latch_delays $name
+    } else {
+      lappend delays $name
+    }
+    dict set hop_cells $key [list $lockup $delays $latch_delays]
     lappend new_names $name
   }
   wire_chains $plan_chains $elements $hop_cells
   return [list $new_names $lockups]
 }
 
-# round two delay cells
-proc ladysmith::apply_second_round {plan plan_chains elements} {
+# Delay cells of a later round, each stage's after the cells already there: a hop's between the net that reaches its
+# SI pin (or the port or entry buffer) and that pin, a latch stage's between the net on the latch's D pin and the pin
+proc ladysmith::apply_later_round {plan plan_chains elements lockups} {
   set order [dict create]
   foreach chain $plan_chains {
     dict set order [dict get $chain chain] $chain
   }
-  set by_hop [dict create]
+  set by_stage [dict create]
   foreach row [lsort -integer -index 1 [lmap row [dict get $plan delays] {list $row [dict get $row index]}]] {
     set row [lindex $row 0]
     set name [dict get $row name]
     make_inst $name [dict get $row cell] {*}[center_location [dict get $row cell] [dict get $row x] [dict get $row y]]
-    dict lappend by_hop [dict get $row chain],[dict get $row position] $name
+    dict lappend by_stage [list [dict get $row chain] [dict get $row position] [dict get $row stage]] $name
   }
   set left {}
   set new_names {}
-  dict for {key delays} $by_hop {
-    lassign [split $key ,] chain_name position
-    set chain [dict get $order $chain_name]
-    set ids [dict get $chain elements]
-    if {$position < [llength $ids]} {
-      set receiver [list si [lindex [dict get [lindex $elements [lindex $ids $position]] members] 0]]
+  dict for {key delays} $by_stage {
+    lassign $key chain_name position stage
+    if {$stage eq "latch"} {
+      set latch [dict get $lockups $chain_name,$position]
+      set driver [net_of [iterm [find_inst $latch] D]]
+      if {$driver eq ""} {
+        fail "latch stage finds no net on the latch's D pin" $latch/D
+      }
+      lassign [wire_delays [$driver getName] $delays] net delay_left
+      lappend left {*}$delay_left
+      lappend left {*}[move_term $latch D $net]
     } else {
-      set receiver [list port [dict get $chain scan_out]]
+      set chain [dict get $order $chain_name]
+      set ids [dict get $chain elements]
+      if {$position < [llength $ids]} {
+        set receiver [list si [lindex [dict get [lindex $elements [lindex $ids $position]] members] 0]]
+      } else {
+        set receiver [list port [dict get $chain scan_out]]
+      }
+      set driver [feed_net [hop_feed $receiver]]
+      if {$driver eq ""} {
+        fail "later round finds no net before the hop" "$chain_name position $position"
+      }
+      lappend left {*}[wire_hop [$driver getName] $receiver "" $delays]
     }
-    set driver [feed_net [hop_feed $receiver]]
-    if {$driver eq ""} {
-      fail "second round finds no net before the hop" "$chain_name position $position"
-    }
-    set driver [$driver getName]
-    lappend left {*}[wire_hop $driver $receiver "" $delays]
     lappend new_names {*}$delays
   }
-  sweep_nets [lsort -unique $left]
+  sweep_nets [lsort -unique [lsearch -all -inline -not -exact $left ""]]
   return $new_names
 }
 
-# final plan of both rounds
-proc ladysmith::merge_plans {first second} {
-  if {$second eq ""} {
-    return $first
-  }
-  set extra [dict create]
-  foreach row [dict get $second hops] {
-    dict set extra [dict get $row chain],[dict get $row position] $row
-  }
-  set hops {}
-  foreach row [dict get $first hops] {
-    set key [dict get $row chain],[dict get $row position]
-    if {[dict exists $extra $key]} {
-      set later [dict get $extra $key]
-      set added [split_list [dict get $later delay_cells]]
-      if {[llength $added] > 0} {
-        set cells [concat [split_list [dict get $row delay_cells]] $added]
-        dict set row delay_cells [join $cells ,]
-        dict set row hold [dict get $later hold]
-        dict set row setup [dict get $later setup]
-        if {[dict get $row status] eq "ok"} {
-          dict set row status delay
-        }
-      }
-      if {[dict get $later status] eq "unfixed" && [dict get $row status] ne "unfixed"} {
-        dict set row status unfixed
-        dict set row cause [dict get $later cause]
-      }
-    }
-    lappend hops $row
-  }
+# Final plan of every round. A later round's cells follow those already on their stage, so their index goes on from
+# there, and its latch-stage rows, which name the launching element, name the latch.
+proc ladysmith::merge_plans {first later_plans plan_chains} {
   set merged $first
-  dict set merged hops $hops
-  dict set merged delays [concat [dict get $first delays] [dict get $second delays]]
+  set hops [dict get $first hops]
+  set delays [dict get $first delays]
   set unfixed [dict get $first unfixed]
   set seen [dict create]
   foreach row $unfixed {
-    dict set seen [dict get $row chain],[dict get $row position],[dict get $row cause] 1
+    dict set seen [dict get $row chain],[dict get $row position],[dict get $row object],[dict get $row cause] 1
   }
-  foreach row [dict get $second unfixed] {
-    if {![dict exists $seen [dict get $row chain],[dict get $row position],[dict get $row cause]]} {
-      lappend unfixed $row
+  set count [dict create]
+  foreach row $delays {
+    dict incr count [dict get $row chain],[dict get $row position],[dict get $row stage]
+  }
+  set latches [dict create]
+  foreach row [dict get $first lockups] {
+    dict set latches [dict get $row chain],[dict get $row position] [dict get $row name]
+  }
+  set launching [dict create]
+  foreach chain $plan_chains {
+    set position 1
+    foreach id [dict get $chain elements] {
+      dict set launching [dict get $chain chain],$position $id
+      incr position
     }
   }
+
+  foreach later $later_plans {
+    set extra [dict create]
+    foreach row [dict get $later hops] {
+      dict set extra [dict get $row chain],[dict get $row position] $row
+    }
+    set merged_hops {}
+    foreach row $hops {
+      set key [dict get $row chain],[dict get $row position]
+      if {[dict exists $extra $key]} {
+        set next [dict get $extra $key]
+        set added [split_list [dict get $next delay_cells]]
+        if {[llength $added] > 0} {
+          set cells [concat [split_list [dict get $row delay_cells]] $added]
+          dict set row delay_cells [join $cells ,]
+          dict set row hold [dict get $next hold]
+          dict set row setup [dict get $next setup]
+          if {[dict get $row status] eq "ok"} {
+            dict set row status delay
+          }
+        }
+        if {[dict get $next status] eq "unfixed" && [dict get $row status] ne "unfixed"} {
+          dict set row status unfixed
+          dict set row cause [dict get $next cause]
+        }
+      }
+      lappend merged_hops $row
+    }
+    set hops $merged_hops
+
+    set offset [dict create]
+    foreach row [dict get $later delays] {
+      set key [dict get $row chain],[dict get $row position],[dict get $row stage]
+      if {![dict exists $offset $key]} {
+        dict set offset $key [lookup $count $key 0]
+      }
+      dict set row index [expr {[dict get $row index] + [dict get $offset $key]}]
+      dict incr count $key
+      lappend delays $row
+    }
+
+    foreach row [dict get $later unfixed] {
+      set hop [dict get $row chain],[dict get $row position]
+      if {[dict exists $latches $hop] && [dict exists $launching $hop]
+          && [dict get $row object] eq [dict get $launching $hop]} {
+        dict set row object [dict get $latches $hop]
+      }
+      set key $hop,[dict get $row object],[dict get $row cause]
+      if {![dict exists $seen $key]} {
+        dict set seen $key 1
+        lappend unfixed $row
+      }
+    }
+  }
+  dict set merged hops $hops
+  dict set merged delays $delays
   dict set merged unfixed $unfixed
   return $merged
 }
@@ -730,7 +866,8 @@ proc ladysmith::refine_problem {timing present delay_cells lockup_cells design_k
   set drive_r [expr {[dict get $resistance fast] * 1000.0 / [lindex [dict get $derates fast] 0]}]
   set drive_r_slow [expr {[dict get $resistance slow] * 1000.0 / [lindex [dict get $derates slow] 1]}]
   set design [dict create block [$block getName] pass refine chains [llength $chain_rows] period $period \
-    hold_margin $hold_margin cross_clock_hold_margin $cross_clock_hold_margin setup_margin $setup_margin \
+    hold_margin $hold_margin cross_clock_hold_margin $cross_clock_hold_margin port_hold_margin $port_hold_margin \
+    setup_margin $setup_margin \
     max_wirelength_growth $max_wirelength_growth port_window [format_number [expr {max(0.05 * $period, 30.0)}]] \
     max_displacement $max_displacement wire_r $wire_r wire_c $wire_c \
     pin_c [format %.4f $pin_c] drive_r [format %.1f $drive_r] drive_r_slow [format %.1f $drive_r_slow] \
@@ -807,6 +944,13 @@ proc ladysmith::refine_pass {options} {
   if {$cross_margin < $hold_margin} {
     fail "-cross_clock_hold_margin is below -hold_margin" "$cross_margin < $hold_margin"
   }
+  # A scan_in port's budget stays put while the capturing leaf's latency grows through routing, so its hop aims
+  # higher. On the routed reduced core such hops lost up to 26 ps at the slow corner after the tree stage.
+  set port_margin [option $options -port_hold_margin [expr {$hold_margin + 30}]]
+  check_number -port_hold_margin $port_margin
+  if {$port_margin < $hold_margin} {
+    fail "-port_hold_margin is below -hold_margin" "$port_margin < $hold_margin"
+  }
   set setup_margin [option $options -setup_margin 0]
   check_number -setup_margin $setup_margin
   set max_displacement [option $options -max_displacement 10]
@@ -838,8 +982,8 @@ proc ladysmith::refine_pass {options} {
     set timing [refine_timing $work $sdc $libraries $traced $flops $delay_cells $lockup_cells]
     lap timer timer_reads
     set built [refine_problem $timing $present $delay_cells $lockup_cells [dict create period $period \
-      hold_margin $hold_margin cross_clock_hold_margin $cross_margin setup_margin $setup_margin \
-      max_displacement $max_displacement \
+      hold_margin $hold_margin cross_clock_hold_margin $cross_margin port_hold_margin $port_margin \
+      setup_margin $setup_margin max_displacement $max_displacement \
       max_wirelength_growth $max_wirelength_growth]]
     set problem [dict get $built problem]
     set elements [dict get $built elements]
@@ -859,46 +1003,57 @@ proc ladysmith::refine_pass {options} {
     }
     lap timer core
 
-    set second_plan ""
+    set later_plans {}
+    set rounds 1
+    set margins [dict create hold_margin $hold_margin port_margin $port_margin cross_margin $cross_margin]
     apply_edits $options refine_scan_chains {
       lassign [apply_refine $plan $plan_chains $elements] new_names lockups
       lap timer apply
       set moves [legalize $new_names $max_displacement]
       lap timer legalize
 
-      # timed hops and round two
-      # The timed slacks are raw, and round two works up to the hold margin, because the stock repair that follows
-      # pads every scan hop below its own margin.
+      # timed hops and the later rounds
+      # The timed slacks are raw, and the later rounds work up to the margins, because the stock repair that follows
+      # pads every scan hop below its own margin. Cells stacked at one pin delay less than their listed fast delays
+      # add up to, so each round works on the timing of the cells before it.
       set endpoints [hop_endpoints $plan_chains $elements $lockups]
       set measured [measure_hops $work $sdc $func_sdc $libraries $endpoints round1]
       lap timer re_time
-      set short [lmap row $measured {short_of_margin $row $hold_margin $cross_margin}]
-      if {1 in $short} {
-        set second [dict merge $problem [dict create \
-          chains [lmap chain $plan_chains {list [dict get $chain chain] [dict get $chain scan_in] [dict get $chain scan_out] [join [dict get $chain elements] ,]}] \
-          measured $measured room [room_rows $elements $max_displacement]]]
+      set chain_list [lmap chain $plan_chains {
+        list [dict get $chain chain] [dict get $chain scan_in] [dict get $chain scan_out] \
+          [join [dict get $chain elements] ,]
+      }]
+      for {set round 2} {$round <= 4 && [any_short $measured $margins]} {incr round} {
+        set later [dict merge $problem [dict create chains $chain_list measured $measured \
+          room [room_rows $elements $max_displacement]]]
+        dict set later design round $round
         lap timer gather
-        set second_plan [lindex [plan_refine $work refine_second $second $elements $lockup_cells $delay_cells \
-          $new_names] 0]
-        if {[llength [dict get $second_plan lockups]] > 0} {
-          fail "second round plan adds lockup latches" [file join $work refine_second.plan]
+        set later_plan [lindex [plan_refine $work refine_round$round $later $elements $lockup_cells $delay_cells \
+          $new_names $lockups] 0]
+        if {[llength [dict get $later_plan lockups]] > 0} {
+          fail "later round plan adds lockup latches" [file join $work refine_round$round.plan]
         }
-        check_hop_nets $plan_chains $elements [hops_with_cells [dict get $second_plan delays]]
+        check_hop_nets $plan_chains $elements [hops_with_cells [dict get $later_plan delays]]
+        lappend later_plans $later_plan
         lap timer core
-        set added [apply_second_round $second_plan $plan_chains $elements]
+        set added [apply_later_round $later_plan $plan_chains $elements $lockups]
         lap timer apply
-        if {[llength $added] > 0} {
-          lappend moves {*}[legalize $added $max_displacement]
-          lap timer legalize
-          set measured [measure_hops $work $sdc $func_sdc $libraries $endpoints round2]
-          lap timer re_time
+        if {[llength $added] == 0} {
+          break
         }
+        lappend new_names {*}$added
+        lappend moves {*}[legalize $added $max_displacement]
+        lap timer legalize
+        set measured [measure_hops $work $sdc $func_sdc $libraries $endpoints round$round $measured \
+          [hops_with_cells [dict get $later_plan delays]]]
+        lap timer re_time
+        set rounds $round
       }
     }
 
     # A new cell that the legalizer had to move beyond the radius stays where it is legal, and its hop is
     # reported as short of room.
-    set final_plan [merge_plans $plan $second_plan]
+    set final_plan [merge_plans $plan $later_plans $plan_chains]
     set hop_of [dict create]
     foreach row [concat [dict get $final_plan lockups] [dict get $final_plan delays]] {
       dict set hop_of [dict get $row name] [list [dict get $row chain] [dict get $row position]]
@@ -913,11 +1068,17 @@ proc ladysmith::refine_pass {options} {
       }
     }
 
-    # Stacked delay cells at one SI pin delay less than their listed fast delays add up to, so a hop that round two
-    # planned up to the margin can still be timed short of it. It is reported, and left to the stock repair.
+    # A hop or latch stage still timed short of the hold margin after the last round, at either corner, is reported
+    # and left to the stock repair, unless a round gave it a cause already. A scan_in hop short of the port margin
+    # alone is not.
     set reported [dict create]
+    set latch_names [dict create]
+    dict for {hop latch} $lockups {
+      dict set latch_names $latch $hop
+    }
     foreach row $unfixed {
-      dict set reported [dict get $row chain],[dict get $row position] 1
+      set object [dict get $row object]
+      dict set reported [dict get $row chain],[dict get $row position],[dict exists $latch_names $object] 1
     }
     set receivers [dict create]
     foreach chain $plan_chains {
@@ -925,9 +1086,13 @@ proc ladysmith::refine_pass {options} {
     }
     foreach row $measured {
       lassign $row chain position
-      if {[short_of_margin $row $hold_margin $cross_margin] && ![dict exists $reported $chain,$position]} {
+      if {[hop_short $row $hold_margin $cross_margin] && ![dict exists $reported $chain,$position,0]} {
         lappend unfixed [dict create chain $chain position $position \
           object [lindex [dict get $receivers $chain] $position] cause timed_hold]
+      }
+      if {[latch_stage_short $row $hold_margin] && ![dict exists $reported $chain,$position,1]} {
+        lappend unfixed [dict create chain $chain position $position object [dict get $lockups $chain,$position] \
+          cause timed_hold]
       }
     }
     dict set final_plan unfixed $unfixed
@@ -935,11 +1100,12 @@ proc ladysmith::refine_pass {options} {
     # output files
     set final_plan_path [file join $work refine_final.plan]
     write_plan $final_plan_path $final_plan
-    keep_run $work refine $problem_path $final_plan_path [llength $chain_rows] $timer $measured
+    keep_run $work refine $problem_path $final_plan_path [llength $chain_rows] $timer $measured $rounds
   }
   close_work $work
   write_outputs $options
-  message "refined [llength $chain_rows] chains: [llength [dict get $plan lockups]] latches,\
-    [expr {[llength [dict get $plan delays]] + ($second_plan eq "" ? 0 : [llength [dict get $second_plan delays]])}] delay cells,\
-    worst timed hold [worst_hold $measured] ps, in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
+  lassign [worst_holds $measured] worst_fast worst_slow
+  message "refined [llength $chain_rows] chains: [llength [dict get $final_plan lockups]] latches,\
+    [llength [dict get $final_plan delays]] delay cells in [expr {$rounds == 1 ? "1 round" : "$rounds rounds"}],\
+    worst timed hold $worst_fast ps at the fast corner and $worst_slow ps at the slow corner, in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 }

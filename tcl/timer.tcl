@@ -28,7 +28,7 @@ proc ladysmith::run_children {work database sdc libraries jobs} {
       corner $corner \
       libraries [dict get $libraries $corner] \
       database $database \
-      sdc $sdc \
+      sdc [lookup $job sdc $sdc] \
       parasitics $parasitics \
       estimate [dict get $job estimate] \
       tree_built [dict get $job tree_built] \
@@ -82,7 +82,7 @@ proc ladysmith::check_child_log {log} {
 }
 
 proc ladysmith::parse_child_result {path} {
-  set arity {class 4 derate 3 wire 3 flop 13 node 5 cell 5 slack 3 cross 3 port 4 drive 3}
+  set arity {class 4 derate 3 wire 3 flop 13 node 5 cell 5 slack 4 cross 3 port 4 drive 3}
   if {![file exists $path]} {
     error "timer process wrote no result"
   }

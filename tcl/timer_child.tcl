@@ -122,7 +122,7 @@ proc ladysmith_child::free_clock_gate_test_pins {} {
     }
     set iterm [$inst findITerm SE]
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 72} {incr depth} {
       foreach bterm [$net getBTerms] {
         dict set ports [$bterm getName] 1
       }
@@ -555,20 +555,23 @@ proc ladysmith_child::signal_terms {master direction} {
   return $names
 }
 
-# measure task
+# measure task, hold and setup slack of every pin
 proc ladysmith_child::task_measure {} {
   variable settings
   update_timing
-  set property [expr {[setting corner] eq "fast" ? "slack_min" : "slack_max"}]
   foreach row [input_rows] {
     set name [lindex $row 0]
     set pin [find_pin $name]
-    set slack [get_property $pin $property]
-    if {![string is double -strict $slack] || abs($slack) > 1e20} {
-      emit slack $name -
-    } else {
-      emit slack $name [format %.3f $slack]
+    set values {}
+    foreach property {slack_min slack_max} {
+      set slack [get_property $pin $property]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        lappend values -
+      } else {
+        lappend values [format %.3f $slack]
+      }
     }
+    emit slack $name {*}$values
   }
   if {[dict exists $settings cross]} {
     measure_cross

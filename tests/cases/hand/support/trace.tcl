@@ -41,7 +41,7 @@ proc scannable_flops {} {
 # a list of {kind object}, kind being si, latch or port
 proc scan_successors {net {depth 0}} {
     set found {}
-    if {$net eq "NULL" || $depth > 8} {
+    if {$net eq "NULL" || $depth > 72} {
         return $found
     }
     foreach bterm [$net getBTerms] {

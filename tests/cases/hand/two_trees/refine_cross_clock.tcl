@@ -134,6 +134,10 @@ proc report_rows {path title} {
     return $rows
 }
 
+proc lookup_row {row key} {
+    return [expr {[dict exists $row $key] ? [dict get $row $key] : "-"}]
+}
+
 proc second_round {name} {
     return [expr {[regexp {_([0-9]+)$} $name -> number] && $number >= 1000000}]
 }
@@ -195,13 +199,17 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
         dict set measured "[dict get $row chain] [dict get $row position]" $row
     }
     set fast [dict create]
+    set slow [dict create]
     foreach row [rows $result problem delay_cells] {
         dict set fast [dict get $row cell] [dict get $row fast]
+        dict set slow [dict get $row cell] [dict get $row slow]
     }
     set added [dict create]
+    set added_slow [dict create]
     foreach row [rows $result plan delays] {
         if {[second_round [dict get $row name]]} {
             dict lappend added "[dict get $row chain] [dict get $row position]" [dict get $fast [dict get $row cell]]
+            dict lappend added_slow "[dict get $row chain] [dict get $row position]" [dict get $slow [dict get $row cell]]
         }
     }
     set unfixed [dict create]
@@ -282,6 +290,14 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
         set spare $round_one
         if {[llength $cells] > 0} {
             set spare [expr {$round_one + [tcl::mathop::+ {*}$cells] - [tcl::mathfunc::min {*}$cells]}]
+        }
+        # Hold is padded at the slow corner too, so a cell that the slow corner's last timed hold cannot spare is no
+        # cell too many at the fast corner.
+        set slow_hold [lookup_row [dict get $measured $hop] slow_hold]
+        set slow_needs_cells [expr {[llength $cells] > 0 && [string is double -strict $slow_hold]
+            && $slow_hold - [tcl::mathfunc::min {*}[dict get $added_slow $hop]] < $hold_margin}]
+        if {$slow_needs_cells} {
+            set spare -1e9
         }
 
         if {$crossing} {
@@ -365,9 +381,12 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
         $plain_at_ordinary plain hops and $ports_below_cross port hops between the margins"
 }
 
+# Every run keeps the scan_in hops at the hold margin, which the checks above hold every hop without a clock change to.
+
 # cross margin well above the hold margin
 set report [file join $out_dir refine_cross_clock_wide.report]
-set wide [refine_in_child wide [list -func_sdc $func_sdc -hold_margin 10 -cross_clock_hold_margin 50 -report $report]]
+set wide [refine_in_child wide [list -func_sdc $func_sdc -hold_margin 10 -cross_clock_hold_margin 50 \
+    -port_hold_margin 10 -report $report]]
 if {$wide ne ""} {
     check_run wide $wide $report 10 50 padded
 }
@@ -377,14 +396,15 @@ if {$wide ne ""} {
 # must then be unfixed with the cause timed_hold.
 set report [file join $out_dir refine_cross_clock_stacked.report]
 set stacked [refine_in_child stacked [list -func_sdc $func_sdc -hold_margin 10 -cross_clock_hold_margin 85 \
-    -report $report]]
+    -port_hold_margin 10 -report $report]]
 if {$stacked ne ""} {
     check_run stacked $stacked $report 10 85 stacked
 }
 
 # default cross margin, 15 ps above the hold margin
 set report [file join $out_dir refine_cross_clock_default.report]
-set default_run [refine_in_child default [list -func_sdc $func_sdc -hold_margin 20 -report $report]]
+set default_run [refine_in_child default [list -func_sdc $func_sdc -hold_margin 20 -port_hold_margin 20 \
+    -report $report]]
 if {$default_run ne ""} {
     check_run default $default_run $report 20 35 padded
 }
@@ -392,7 +412,7 @@ if {$default_run ne ""} {
 # cross margin that no cell set reaches within the setup slack
 set report [file join $out_dir refine_cross_clock_unreachable.report]
 set unreachable [refine_in_child unreachable [list -func_sdc $func_sdc -hold_margin 10 -cross_clock_hold_margin 300 \
-    -report $report]]
+    -port_hold_margin 10 -report $report]]
 if {$unreachable ne ""} {
     check_run unreachable $unreachable $report 10 300 unfixed
 }

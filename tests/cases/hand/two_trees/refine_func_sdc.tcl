@@ -68,17 +68,22 @@ proc second_round {name} {
 }
 
 # Timed hold of every hop in round one, as a dict of "chain position" to ps.
-# The plan predicts a hop with second-round cells as its round-one timed hold plus their fast delays, less the
-# margin, so that is undone here. Every other hop kept its round-one cells, and the final timing stands for it.
+# The plan predicts a hop with later-round cells as its timed hold before that round plus their fast delays, less
+# the margin, so that is undone here. Every other hop kept its round-one cells, and the final timing stands for it.
+# A hop padded in more than one later round shows only the last round's timing in the plan, so it is left out.
 proc round_one_holds {result margin} {
     set fast [dict create]
     foreach row [rows $result problem delay_cells] {
         dict set fast [dict get $row cell] [dict get $row fast]
     }
     set added [dict create]
+    set rounds [dict create]
     foreach row [rows $result plan delays] {
         if {[second_round [dict get $row name]]} {
-            dict lappend added "[dict get $row chain] [dict get $row position]" [dict get $fast [dict get $row cell]]
+            set hop "[dict get $row chain] [dict get $row position]"
+            dict lappend added $hop [dict get $fast [dict get $row cell]]
+            regexp {_([0-9]+)$} [dict get $row name] -> number
+            dict set rounds $hop [expr {$number / 1000000}] 1
         }
     }
     set holds [dict create]
@@ -87,7 +92,9 @@ proc round_one_holds {result margin} {
     }
     foreach row [rows $result plan hops] {
         set hop "[dict get $row chain] [dict get $row position]"
-        if {[dict exists $added $hop]} {
+        if {[dict exists $rounds $hop] && [dict size [dict get $rounds $hop]] > 1} {
+            dict unset holds $hop
+        } elseif {[dict exists $added $hop]} {
             dict set holds $hop [expr {[dict get $row hold] + $margin - [tcl::mathop::+ {*}[dict get $added $hop]]}]
         }
     }
@@ -125,8 +132,10 @@ foreach tag {shift_only functional shift_as_functional} {
 set func_sdc [file join $out_dir func_hold60.sdc]
 write_text $func_sdc "[read_text [shift_sdc]]\nset_clock_uncertainty -hold 60 \[all_clocks\]\n"
 
-set shift_only [refine_in_child shift_only [list -report [dict get $reports shift_only]]]
-set functional [refine_in_child functional [list -func_sdc $func_sdc -report [dict get $reports functional]]]
+# The scan_in hops keep the hold margin here, so that the two runs pad alike where their timing agrees.
+set shift_only [refine_in_child shift_only [list -port_hold_margin $hold_margin -report [dict get $reports shift_only]]]
+set functional [refine_in_child functional [list -func_sdc $func_sdc -port_hold_margin $hold_margin \
+    -report [dict get $reports functional]]]
 if {![require_run shift_only $shift_only] || ![require_run functional $functional]} {
     finish
 }
@@ -137,13 +146,15 @@ puts "round one worst timed hold: [format %.3f [worst $shift_holds]] ps shift on
     [format %.3f [worst $func_holds]] ps with -func_sdc"
 require {[worst $func_holds] < [worst $shift_holds]} \
     "round one worst timed hold [worst $func_holds] with -func_sdc is not below [worst $shift_holds] without it"
-require {[dict keys $func_holds] eq [dict keys $shift_holds]} "the two runs timed different hops"
+set compared 0
 dict for {hop hold} $shift_holds {
     if {[dict exists $func_holds $hop]} {
+        incr compared
         set drop [expr {$hold - [dict get $func_holds $hop]}]
         require {abs($drop - 50) <= 1} "hop $hop: round one hold [format %.3f $drop] ps below the shift-only run's, 50 expected"
     }
 }
+require {$compared >= [dict size $shift_holds] / 2} "only $compared hops have a round-one hold in both runs"
 
 set shift_added [second_round_count $shift_only]
 set func_added [second_round_count $functional]
@@ -174,7 +185,7 @@ puts "final worst timed hold with -func_sdc: [summary_figure [dict get $reports 
 
 # shift SDC given as the functional one
 set shift_as_functional [refine_in_child shift_as_functional \
-    [list -func_sdc [shift_sdc] -report [dict get $reports shift_as_functional]]]
+    [list -func_sdc [shift_sdc] -port_hold_margin $hold_margin -report [dict get $reports shift_as_functional]]]
 if {[require_run shift_as_functional $shift_as_functional]} {
     require {[dict get $shift_as_functional chains_after] eq [dict get $shift_only chains_after]} \
         "chains differ when -func_sdc names the shift SDC"
