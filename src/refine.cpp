@@ -540,14 +540,19 @@ Plan later_round(const Problem& problem, const ObstacleMap& obstacles) {
       };
 
       // latch stage, from the launching flop into the latch beside it
+      double latch_hold = 0.0, latch_setup = 0.0;
       if (timed.has_latch_stage()) {
         CellNeed need;
         need.fast = hold_margin - *timed.latch_hold;
         if (timed.latch_slow_hold) need.slow = hold_margin - *timed.latch_slow_hold;
         need.slow_limit = *timed.latch_setup - setup_margin;
         StageFix fix = fix_stage(problem, need, room[from], dont_touch);
+        latch_hold = *timed.latch_hold;
+        latch_setup = *timed.latch_setup;
         if (fix.choice.found) {
           room[from] -= fix.choice.sites;
+          latch_hold += fix.choice.fast;
+          latch_setup -= fix.choice.slow;
           add_cells(fix.choice, "latch", problem.elements[from].exit);
         }
         if (fix.cause != "-") {
@@ -570,6 +575,11 @@ Plan later_round(const Problem& problem, const ObstacleMap& obstacles) {
         hop.status = "delay";
         for (const CellType* cell : fix.choice.cells) hop.delay_cells.push_back(cell->name);
         add_cells(fix.choice, "hop", to >= 0 ? problem.elements[to].entry : problem.elements[from].exit);
+      }
+      // A latched hop is the worse of its two stages, as in the first round.
+      if (timed.has_latch_stage()) {
+        hop.hold = std::min(*hop.hold, latch_hold - hold_margin);
+        hop.setup = std::min(*hop.setup, latch_setup - setup_margin);
       }
       if (fix.cause != "-") {
         hop.status = "unfixed";

@@ -189,13 +189,17 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
       lower(worst_timed_hold, *timed_hold);
       lower_given(worst_timed_slow_hold, timed_slow_hold);
       lower(worst_timed_setup, *timed_setup);
-      // predicted slack has the margins subtracted and timed slack is raw
+      // Predicted slack has the margins subtracted and timed slack is raw. A latched hop is predicted as the worse
+      // of its two stages, so it is compared with the worse of their timings.
+      double hold_stage = *timed_hold, setup_stage = *timed_setup;
+      if (found->second->latch_hold) hold_stage = std::min(hold_stage, *found->second->latch_hold);
+      if (found->second->latch_setup) setup_stage = std::min(setup_stage, *found->second->latch_setup);
       if (hop.hold) {
-        error_hold = *hop.hold + problem.design.hold_margin - *timed_hold;
+        error_hold = *hop.hold + problem.design.hold_margin - hold_stage;
         larger(worst_error_hold, std::fabs(*error_hold));
       }
       if (hop.setup) {
-        error_setup = *hop.setup + problem.design.setup_margin - *timed_setup;
+        error_setup = *hop.setup + problem.design.setup_margin - setup_stage;
         larger(worst_error_setup, std::fabs(*error_setup));
       }
     }

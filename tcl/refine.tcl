@@ -505,17 +505,20 @@ proc ladysmith::merge_plans {first later_plans plan_chains} {
     foreach row [dict get $later hops] {
       dict set extra [dict get $row chain],[dict get $row position] $row
     }
+    set padded [hops_with_cells [dict get $later delays]]
     set merged_hops {}
     foreach row $hops {
       set key [dict get $row chain],[dict get $row position]
       if {[dict exists $extra $key]} {
         set next [dict get $extra $key]
         set added [split_list [dict get $next delay_cells]]
+        if {[dict exists $padded $key]} {
+          dict set row hold [dict get $next hold]
+          dict set row setup [dict get $next setup]
+        }
         if {[llength $added] > 0} {
           set cells [concat [split_list [dict get $row delay_cells]] $added]
           dict set row delay_cells [join $cells ,]
-          dict set row hold [dict get $next hold]
-          dict set row setup [dict get $next setup]
           if {[dict get $row status] eq "ok"} {
             dict set row status delay
           }
