@@ -15,6 +15,7 @@ set(unit_tests
   budget
   second_round
   cross_clock
+  later_rounds
 )
 
 foreach(name IN LISTS unit_tests)
