@@ -16,6 +16,7 @@ set(unit_tests
   second_round
   cross_clock
   later_rounds
+  port_margin
 )
 
 foreach(name IN LISTS unit_tests)
