@@ -17,6 +17,7 @@ set(unit_tests
   cross_clock
   later_rounds
   port_margin
+  latch_stage
 )
 
 foreach(name IN LISTS unit_tests)
