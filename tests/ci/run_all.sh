@@ -44,6 +44,7 @@ step wirelength     bash tools/wirelength/test_wirelength.sh
 step faults_self    bash tests/faults/selftest.sh
 step judge_tests    make judge-tests
 step freeze         bash -c 'bash tools/freeze/test_freeze.sh && python3 tools/freeze/freeze.py check tests/cases/rv64_core/frozen.sha256'
+step run_stamp      bash flow/test_run_stamp.sh
 step faults         python3 tests/faults/run.py
 
 wait $minicore
