@@ -56,3 +56,13 @@ endforeach()
 # the falling-to-rising hop across trees, and faults planted in its plan, report and netlist
 hand_test(hand_planted_half_cycle half_cycle ${CMAKE_CURRENT_SOURCE_DIR}/half_cycle/planted.tcl)
 set_tests_properties(hand_planted_half_cycle PROPERTIES FIXTURES_REQUIRED hand_half_cycle_formed)
+
+# later rounds on the latch case: a port hold margin, a raised hold margin, and a port margin below the hold margin
+set(lockup_dir ${CMAKE_CURRENT_SOURCE_DIR}/lockup)
+foreach(variant port latch)
+  hand_test(hand_refine_rounds_${variant}_lockup lockup ${lockup_dir}/refine_rounds.tcl ROUNDS_VARIANT=${variant})
+  set_tests_properties(hand_refine_rounds_${variant}_lockup PROPERTIES FIXTURES_REQUIRED hand_lockup_formed TIMEOUT 300)
+endforeach()
+hand_test(hand_refine_port_margin_errors_lockup lockup ${lockup_dir}/port_margin_errors.tcl)
+set_tests_properties(hand_refine_port_margin_errors_lockup PROPERTIES FIXTURES_REQUIRED hand_lockup_formed)
+

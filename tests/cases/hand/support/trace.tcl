@@ -38,10 +38,10 @@ proc scannable_flops {} {
 }
 
 # Scan successors reachable from a net through buffers, inverters and delay cells:
-# a list of {kind object}, kind being si, latch or port
+# a list of {kind object}, kind being si, latch or port. Later rounds can stack up to 72 cells in series.
 proc scan_successors {net {depth 0}} {
     set found {}
-    if {$net eq "NULL" || $depth > 8} {
+    if {$net eq "NULL" || $depth > 72} {
         return $found
     }
     foreach bterm [$net getBTerms] {

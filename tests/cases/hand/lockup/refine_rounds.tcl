@@ -1,0 +1,338 @@
+# lockup: later rounds with a port hold margin, checked against a fresh timer at both corners and flushed
+
+source [file join [file dirname [info script]] .. support session.tcl]
+source [file join $hand_dir support trace.tcl]
+
+# After round one the scan_in hop holds about 78 ps at FF and -340 ps at SS, where its capture tree of thirty
+# buffers runs late against the fixed input delay. The flop hops hold 13 to 22 ps at FF and the latch's D pin 30.5 ps,
+# so the latch variant's margin of 40 ps pads nearly every hop and the latch stage too.
+set variant $env(ROUNDS_VARIANT)
+switch -- $variant {
+    port {
+        set hold_margin 10
+        set port_margin 110
+    }
+    latch {
+        set hold_margin 40
+        set port_margin 70
+    }
+    default {
+        error "unknown variant $variant"
+    }
+}
+
+# The timer below reads the same database with the same parasitics, and files carry three decimals
+set tolerance 0.1
+
+proc report_rows {text title} {
+    set rows {}
+    set header {}
+    set inside 0
+    foreach line [split $text "\n"] {
+        if {!$inside} {
+            set inside [expr {[string trim $line] eq $title}]
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 0} {
+            break
+        }
+        if {$header eq ""} {
+            set header $fields
+            continue
+        }
+        set row [dict create]
+        foreach column $header field $fields {
+            dict set row $column $field
+        }
+        lappend rows $row
+    }
+    require {$inside && $header ne ""} "report has no $title section"
+    return [list $header $rows]
+}
+
+proc number {value} {
+    return [string is double -strict $value]
+}
+
+# Hold slack of each endpoint at one corner, from a fresh timer on the refined database
+proc timed_holds {corner db endpoints} {
+    set out [file join $::out_dir rounds_${::variant}_$corner.holds]
+    file delete $out
+    lassign [fresh_openroad [string map [list @PLATFORM@ [file join $::hand_dir support platform.tcl] @CORNER@ $corner \
+        @DB@ $db @SDC@ [shift_sdc] @ENDPOINTS@ [list $endpoints] @OUT@ $out] {
+source @PLATFORM@
+foreach lib [corner_libs @CORNER@] {
+    read_liberty $lib
+}
+read_db @DB@
+read_sdc @SDC@
+source [file join $platform_dir setRC.tcl]
+estimate_parasitics -placement
+set holds {}
+foreach endpoint @ENDPOINTS@ {
+    set object [expr {[string first / $endpoint] >= 0 ? [get_pins $endpoint] : [get_ports $endpoint]}]
+    set worst -
+    foreach path [find_timing_paths -path_delay min -to $object -group_path_count 100 -endpoint_path_count 10] {
+        set slack [get_property $path slack]
+        if {$worst eq "-" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    dict set holds $endpoint $worst
+}
+set channel [open @OUT@ w]
+puts -nonewline $channel $holds
+close $channel
+}] rounds_${::variant}_timer_$corner] status output
+    require {$status == 0 && [file exists $out]} "$corner timer failed: [string range $output end-600 end]"
+    return [expr {[file exists $out] ? [read_text $out] : {}}]
+}
+
+# Pass cells from a net to one input pin, or "missing" when the pin is not reached
+proc cells_to_pin {net target {depth 0}} {
+    if {$net eq "NULL"} {
+        return missing
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {"[$inst getName]/[[$iterm getMTerm] getName]" eq $target} {
+            return {}
+        }
+        if {$depth < 72 && [is_pass_cell [master_of $inst]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    set rest [cells_to_pin [$output getNet] $target [expr {$depth + 1}]]
+                    if {$rest ne "missing"} {
+                        return [concat [list [$inst getName]] $rest]
+                    }
+                }
+            }
+        }
+    }
+    return missing
+}
+
+# refine with the port margin
+open_case cts.odb
+load_stitcher
+set scandef [file join $out_dir rounds_$variant.scandef]
+set report [file join $out_dir rounds_$variant.report]
+if {[catch {refine_scan_chains {*}[refine_arguments -hold_margin $hold_margin -port_hold_margin $port_margin \
+        -scandef $scandef -report $report -change_list [file join $out_dir rounds_$variant.changes]]} message]} {
+    require 0 "refine_scan_chains: $message"
+    finish
+}
+set refined [file join $out_dir rounds_$variant.odb]
+set netlist [file join $out_dir rounds_$variant.v]
+write_db $refined
+write_verilog $netlist
+foreach name {problem plan results} {
+    write_text [file join $out_dir rounds_$variant.$name] [dict get $ladysmith::last_run $name]
+}
+set plan [table_sections [dict get $ladysmith::last_run plan]]
+set problem [table_sections [dict get $ladysmith::last_run problem]]
+set results [table_sections [dict get $ladysmith::last_run results]]
+
+# chains in the netlist
+set chains [trace_chains]
+check_traced_chains $chains
+check_scandef_against_trace $scandef $chains
+if {[catch {check_scan_chains {*}[check_arguments $scandef]} message]} {
+    require 0 "check_scan_chains after the later rounds: $message"
+}
+if {[catch {check_placement} message]} {
+    require 0 "placement not legal after the later rounds: $message"
+}
+
+# report sections and columns
+set text [expr {[file exists $report] ? [read_text $report] : ""}]
+lassign [report_rows $text hops] hop_header hop_rows
+require {[lsearch -glob $hop_header *slow*hold*] >= 0} "the report's hops section has no slow-corner hold column: $hop_header"
+lassign [report_rows $text latches] latch_header latch_rows
+set latch_holds [lsearch -all -inline -glob $latch_header *hold*]
+require {[llength $latch_holds] >= 2 && [lsearch -glob $latch_holds *slow*] >= 0} \
+    "the report's latches section has no latch-stage hold at both corners: $latch_header"
+require {[lsearch -glob $latch_header *setup*] >= 0} "the report's latches section has no latch-stage setup: $latch_header"
+lassign [report_rows $text summary] summary_header summary_rows
+set rounds ""
+set slow_worst 0
+foreach row $summary_rows {
+    if {[string match *round* [dict get $row figure]]} {
+        set rounds [dict get $row value]
+    }
+    if {[string match *slow*hold* [dict get $row figure]]} {
+        set slow_worst 1
+    }
+}
+require {[string is integer -strict $rounds] && $rounds >= 2 && $rounds <= 4} \
+    "the report's summary gives rounds run '$rounds', 2 to 4 expected after a padded later round"
+require {$slow_worst} "the report's summary has no worst timed hold at the slow corner"
+
+# hops, endpoints and targets
+set measured [dict create]
+if {[dict exists $results measured]} {
+    foreach row [dict get $results measured] {
+        dict set measured [dict get $row position] $row
+    }
+}
+require {[dict size $measured] > 0} "the kept results have no \[measured\] rows"
+set unfixed [dict create]
+foreach row [dict get $plan unfixed] {
+    dict lappend unfixed [dict get $row position] $row
+}
+set entry_pins [dict create]
+foreach row [dict get $problem elements] {
+    dict set entry_pins [dict get $row id] [lindex [split [dict get $row members] ,] 0]/[dict get $row entry_term]
+}
+set targets [dict create]
+set last 0
+foreach row [dict get $plan hops] {
+    set last [expr {max($last, [dict get $row position])}]
+}
+foreach row [dict get $plan hops] {
+    set position [dict get $row position]
+    set to [dict get $row to]
+    set endpoint [expr {[dict exists $entry_pins $to] ? [dict get $entry_pins $to] : $to}]
+    set kind [expr {$position == $last && ![dict exists $entry_pins $to] ? "port" : "flop"}]
+    dict set targets $endpoint [list $position [expr {$position == 0 ? $port_margin : $hold_margin}] $kind]
+}
+set latches [dict get $plan lockups]
+require {[llength $latches] > 0} "the later rounds left no lockup latch"
+foreach latch $latches {
+    dict set targets [dict get $latch name]/D [list [dict get $latch position] $hold_margin latch]
+}
+
+# every hop timed by a fresh timer at both corners
+set padded_scan_in 0
+foreach row [dict get $plan delays] {
+    if {[dict get $row position] == 0 && [regexp {_([0-9]+)$} [dict get $row name] -> number] && $number >= 1000000} {
+        set padded_scan_in 1
+    }
+}
+foreach corner {fast slow} column {hold slow_hold} latch_column {latch_hold latch_slow_hold} {
+    set holds [timed_holds $corner $refined [dict keys $targets]]
+    dict for {endpoint target} $targets {
+        lassign $target position wanted kind
+        if {![dict exists $holds $endpoint] || ![number [dict get $holds $endpoint]]} {
+            require 0 "$corner: the timer finds no hold path to $endpoint"
+            continue
+        }
+        set slack [dict get $holds $endpoint]
+        set where "$corner hop $position ($endpoint, timed $slack)"
+        set kept_column [expr {$kind eq "latch" ? $latch_column : $column}]
+        set kept -
+        if {[dict exists $measured $position $kept_column]} {
+            set kept [dict get $measured $position $kept_column]
+        }
+        # The scan_out hop is timed at its port buffer, and a latched hop's own hold may be given as the worse of
+        # its two stages
+        set agreed [expr {[number $kept] && abs($kept - $slack) <= $tolerance}]
+        foreach latch $latches {
+            if {$kind eq "flop" && [dict get $latch position] == $position && [number $kept]} {
+                set stage [expr {[dict exists $holds [dict get $latch name]/D] ? [dict get $holds [dict get $latch name]/D] : "-"}]
+                set agreed [expr {$agreed || ([number $stage] && abs($kept - min($slack, $stage)) <= $tolerance)}]
+            }
+        }
+        require {$kind eq "port" || $agreed} "$where: the results give $kept_column $kept"
+        if {$slack >= $wanted - $tolerance} {
+            continue
+        }
+        if {$position == 0 && $slack >= $hold_margin - $tolerance} {
+            # A scan_in hop may stop between the margins only where four rounds could not reach the port margin
+            require {$rounds == 4} "$where: short of the $port_margin ps port margin after $rounds rounds"
+            continue
+        }
+        require {[dict exists $unfixed $position]} "$where: short of $wanted ps and not unfixed"
+        if {$kind eq "latch" && [dict exists $unfixed $position]} {
+            set named 0
+            foreach row [dict get $unfixed $position] {
+                if {[dict get $row cause] eq "timed_hold" && [dict get $row object] eq [regsub {/D$} $endpoint {}]} {
+                    set named 1
+                }
+                if {[dict get $row cause] in {hold_and_setup no_room}} {
+                    set named 1
+                }
+            }
+            require {$named} "$where: latch stage short and not unfixed timed_hold with the latch as its object:\
+                [dict get $unfixed $position]"
+        }
+    }
+}
+if {$variant eq "port"} {
+    require {$padded_scan_in} "no later round padded the scan_in hop toward the $port_margin ps port margin"
+}
+
+# the latch rows of the report give the latch stage's last timing
+foreach latch $latches {
+    set listed ""
+    foreach report_row $latch_rows {
+        if {[dict get $latch name] in [dict values $report_row]} {
+            set listed $report_row
+        }
+    }
+    if {$listed eq ""} {
+        require 0 "the report's latches section does not list [dict get $latch name]"
+        continue
+    }
+    foreach column {latch_hold latch_slow_hold latch_setup} {
+        set value [expr {[dict exists $measured [dict get $latch position] $column] ?
+            [dict get $measured [dict get $latch position] $column] : "-"}]
+        set found 0
+        foreach field [dict values $listed] {
+            if {[number $field] && [number $value] && abs($field - $value) <= 0.01} {
+                set found 1
+            }
+        }
+        require {$found} "the report's row of [dict get $latch name] does not give its $column of $value"
+    }
+}
+
+# latch-stage cells between the launching flop and the latch, hop cells between the latch and the SI pin
+set block [ord::get_db_block]
+set latch_stage 0
+foreach latch $latches {
+    set position [dict get $latch position]
+    set launch [$block findInst [dict get $latch clock_from]]
+    set before [cells_to_pin [[$launch findITerm QN] getNet] [dict get $latch name]/D]
+    set capture_pin ""
+    foreach row [dict get $plan hops] {
+        if {[dict get $row position] == $position && [dict exists $entry_pins [dict get $row to]]} {
+            set capture_pin [dict get $entry_pins [dict get $row to]]
+        }
+    }
+    set after [cells_to_pin [[[$block findInst [dict get $latch name]] findITerm Q] getNet] $capture_pin]
+    require {$before ne "missing"} "no path from [dict get $latch clock_from]/QN to [dict get $latch name]/D"
+    require {$after ne "missing"} "no path from [dict get $latch name]/Q to $capture_pin"
+    foreach row [dict get $plan delays] {
+        if {[dict get $row position] != $position} {
+            continue
+        }
+        if {![dict exists $row stage]} {
+            require 0 "\[delays\] of the plan has no stage column"
+            break
+        }
+        if {[dict get $row stage] eq "latch"} {
+            incr latch_stage
+            require {[dict get $row name] in $before} "latch-stage cell [dict get $row name] is not ahead of the latch"
+        } else {
+            require {[dict get $row name] in $after} "hop cell [dict get $row name] is not after the latch"
+        }
+    }
+}
+puts "$variant: $rounds rounds, $latch_stage latch-stage cells, [llength [dict get $plan delays]] delay cells"
+
+# flush through the refined netlist
+set flush [file join $repo_dir tools flush flush.tcl]
+set status 0
+if {[catch {exec tclsh $flush -netlist $netlist -top $case_top -scandef $scandef -chains $case_chains -scan_clk clk \
+        -test_mode "" -work [file join $out_dir flush_$variant] -jobs 2 2>@1} output options]} {
+    set status [lindex [dict get $options -errorcode] 2]
+}
+write_text [file join $out_dir flush_$variant.log] $output
+require {$status eq "0" && [string match "*flush: PASS*" $output]} "flush failed: [string range $output end-600 end]"
+
+finish
