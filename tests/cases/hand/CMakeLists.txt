@@ -66,3 +66,8 @@ endforeach()
 hand_test(hand_refine_port_margin_errors_lockup lockup ${lockup_dir}/port_margin_errors.tcl)
 set_tests_properties(hand_refine_port_margin_errors_lockup PROPERTIES FIXTURES_REQUIRED hand_lockup_formed)
 
+# the netlist tracers through 72 cells in series
+foreach(stage check refine)
+  hand_test(hand_long_path_${stage}_two_trees two_trees ${two_trees_dir}/long_path.tcl LONG_PATH_STAGE=${stage})
+  set_tests_properties(hand_long_path_${stage}_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_formed)
+endforeach()
