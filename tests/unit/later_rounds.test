@@ -312,4 +312,139 @@ test plan_without_stage "a plan whose \[delays\] has no stage column reads as ho
     set messages
 } -result {}
 
+
+# The report of a refine pass with its last timing
+
+# Header and rows of one report section: the title line, a header line, then rows up to a blank line
+proc report_section {path title} {
+    set rows {}
+    set header {}
+    set inside 0
+    foreach line [split [read_text $path] "\n"] {
+        set fields [regexp -all -inline {\S+} $line]
+        if {!$inside} {
+            set inside [expr {[string trim $line] eq $title}]
+            continue
+        }
+        if {[llength $fields] == 0} {
+            break
+        }
+        if {$header eq ""} {
+            set header $fields
+            continue
+        }
+        set row [dict create]
+        foreach column $header field $fields {
+            dict set row $column $field
+        }
+        lappend rows $row
+    }
+    if {!$inside || $header eq ""} {
+        error "$path has no $title section"
+    }
+    return [list $header $rows]
+}
+
+# Raw row lines of one report section, for rows whose columns hold blanks
+proc section_lines {text title} {
+    set lines {}
+    set inside 0
+    set header 0
+    foreach line [split $text "\n"] {
+        if {!$inside} {
+            set inside [expr {[string trim $line] eq $title}]
+            continue
+        }
+        if {[string trim $line] eq ""} {
+            break
+        }
+        if {$header} {
+            lappend lines $line
+        }
+        set header 1
+    }
+    return $lines
+}
+
+# A rising core flop and a rising bus flop 150 ps apart, whose hop takes a DLLx1
+proc latched_report {name} {
+    set elements [list [flop_element 0 first_reg 30 50 core rise] [flop_element 1 second_reg 42 55 bus rise]]
+    lassign [solve_refine $name 1 $elements [list [chain_row 0 {0 1}]] {0 {core_l2 150} 1 {bus_l1 150}}] problem plan
+    if {[llength [section_rows $plan lockups]] != 1} {
+        error "the report test needs one latch, the plan has [llength [section_rows $plan lockups]]"
+    }
+    set last [list \
+        [dict create chain chain_0 position 0 hold 61.25 slow_hold 47.5 setup 400.25 cross_hold - slow_cross_hold - \
+            latch_hold - latch_slow_hold - latch_setup -] \
+        [dict create chain chain_0 position 1 hold 33.5 slow_hold 28.75 setup 212.125 cross_hold - slow_cross_hold - \
+            latch_hold 54.625 latch_slow_hold 62.375 latch_setup 410.5] \
+        [dict create chain chain_0 position 2 hold 120.5 slow_hold 140.25 setup 300.5 cross_hold - slow_cross_hold - \
+            latch_hold - latch_slow_hold - latch_setup -]]
+    set results [work_file $name.results]
+    write_problem $results [dict create design [dict create block unit pass refine chains 1] measured $last]
+    set report [work_file $name.report]
+    lassign [run_core report [work_file $name.problem] [work_file $name.plan] $results $report] status output
+    if {$status != 0} {
+        error "scan_plan report exited $status: $output"
+    }
+    return [list $plan $last $report]
+}
+
+test report_hops_both_corners "the report's hops give the last timed hold at both corners" -body {
+    lassign [latched_report report_hops_both_corners] plan last report
+    lassign [report_section $report hops] header rows
+    set messages {}
+    set slow [lsearch -inline -glob $header *slow*hold*]
+    expect messages {$slow ne ""} "the hops section has no slow-corner hold column: $header"
+    foreach row $rows measured $last {
+        set where "hop [dict get $row position]"
+        expect messages {[near [dict get $row timed_hold] [dict get $measured hold]]} \
+            "$where: timed_hold [dict get $row timed_hold], results give [dict get $measured hold]"
+        if {$slow ne ""} {
+            expect messages {[near [dict get $row $slow] [dict get $measured slow_hold]]} \
+                "$where: $slow [dict get $row $slow], results give [dict get $measured slow_hold]"
+        }
+    }
+    set messages
+} -result {}
+
+test report_latch_stage "the report's latches give the latch stage's last timing" -body {
+    lassign [latched_report report_latch_stage] plan last report
+    lassign [report_section $report latches] header rows
+    set messages {}
+    expect messages {[llength $rows] == 1} "the latches section has [llength $rows] rows, one latch expected"
+
+    # The reason column holds blanks, so the row is searched as a whole
+    set name [dict get [lindex [section_rows $plan lockups] 0] name]
+    set line [lsearch -inline -regexp [section_lines [read_text $report] latches] "\\m$name\\M"]
+    set values [regexp -all -inline {\S+} $line]
+    foreach column {latch_hold latch_slow_hold latch_setup} {
+        set value [dict get [lindex $last 1] $column]
+        set found 0
+        foreach field $values {
+            if {[string is double -strict $field] && [near $field $value]} {
+                set found 1
+            }
+        }
+        expect messages {$found} "the latch's row does not give its $column of $value: $line"
+    }
+    set messages
+} -result {}
+
+test report_worst_both_corners "the report's summary gives the worst timed hold at each corner" -body {
+    lassign [latched_report report_worst_both_corners] plan last report
+    lassign [report_section $report summary] header rows
+    set figures [dict create]
+    foreach row $rows {
+        dict set figures [dict get $row figure] [dict get $row value]
+    }
+    set messages {}
+    expect messages {[dict exists $figures worst_timed_hold] && [near [dict get $figures worst_timed_hold] 33.5]} \
+        "worst_timed_hold is [expr {[dict exists $figures worst_timed_hold] ? [dict get $figures worst_timed_hold] : "absent"}], 33.5 expected"
+    set slow [lsearch -inline -glob [dict keys $figures] *slow*hold*]
+    expect messages {$slow ne "" && [near [dict get $figures $slow] 28.75]} \
+        "the summary gives no worst slow-corner timed hold of 28.75: $figures"
+    set messages
+} -result {}
+
 finish_tests

@@ -55,6 +55,27 @@ proc number {value} {
     return [string is double -strict $value]
 }
 
+# Raw row lines of one report section, for rows whose columns hold blanks
+proc section_lines {text title} {
+    set lines {}
+    set inside 0
+    set header 0
+    foreach line [split $text "\n"] {
+        if {!$inside} {
+            set inside [expr {[string trim $line] eq $title}]
+            continue
+        }
+        if {[string trim $line] eq ""} {
+            break
+        }
+        if {$header} {
+            lappend lines $line
+        }
+        set header 1
+    }
+    return $lines
+}
+
 # Hold slack of each endpoint at one corner, from a fresh timer on the refined database
 proc timed_holds {corner db endpoints} {
     set out [file join $::out_dir rounds_${::variant}_$corner.holds]
@@ -267,13 +288,10 @@ if {$variant eq "port"} {
 }
 
 # the latch rows of the report give the latch stage's last timing
+# The reason column holds blanks, so each row is searched as a whole
 foreach latch $latches {
-    set listed ""
-    foreach report_row $latch_rows {
-        if {[dict get $latch name] in [dict values $report_row]} {
-            set listed $report_row
-        }
-    }
+    set listed [regexp -all -inline {\S+} \
+        [lsearch -inline -regexp [section_lines $text latches] "\\m[dict get $latch name]\\M"]]
     if {$listed eq ""} {
         require 0 "the report's latches section does not list [dict get $latch name]"
         continue
@@ -282,7 +300,7 @@ foreach latch $latches {
         set value [expr {[dict exists $measured [dict get $latch position] $column] ?
             [dict get $measured [dict get $latch position] $column] : "-"}]
         set found 0
-        foreach field [dict values $listed] {
+        foreach field $listed {
             if {[number $field] && [number $value] && abs($field - $value) <= 0.01} {
                 set found 1
             }
