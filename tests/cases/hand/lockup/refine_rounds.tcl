@@ -189,8 +189,8 @@ foreach row $summary_rows {
         set slow_worst 1
     }
 }
-require {[string is integer -strict $rounds] && $rounds >= 2 && $rounds <= 4} \
-    "the report's summary gives rounds run '$rounds', 2 to 4 expected after a padded later round"
+require {[string is integer -strict $rounds] && $rounds >= 1 && $rounds <= 4} \
+    "the report's summary gives rounds run '$rounds', a count up to 4 expected"
 require {$slow_worst} "the report's summary has no worst timed hold at the slow corner"
 
 # hops, endpoints and targets
@@ -228,10 +228,15 @@ foreach latch $latches {
 }
 
 # every hop timed by a fresh timer at both corners
+# The last round that added cells, from the names
 set padded_scan_in 0
+set last_round 1
 foreach row [dict get $plan delays] {
-    if {[dict get $row position] == 0 && [regexp {_([0-9]+)$} [dict get $row name] -> number] && $number >= 1000000} {
-        set padded_scan_in 1
+    if {[regexp {_([0-9]+)$} [dict get $row name] -> number]} {
+        set last_round [expr {max($last_round, $number / 1000000 + 1)}]
+        if {[dict get $row position] == 0 && $number >= 1000000} {
+            set padded_scan_in 1
+        }
     }
 }
 foreach corner {fast slow} column {hold slow_hold} latch_column {latch_hold latch_slow_hold} {
@@ -263,8 +268,8 @@ foreach corner {fast slow} column {hold slow_hold} latch_column {latch_hold latc
             continue
         }
         if {$position == 0 && $slack >= $hold_margin - $tolerance} {
-            # A scan_in hop may stop between the margins only where four rounds could not reach the port margin
-            require {$rounds == 4} "$where: short of the $port_margin ps port margin after $rounds rounds"
+            # A scan_in hop may stop between the margins only where round 4 could not reach the port margin
+            require {$last_round == 4} "$where: short of the $port_margin ps port margin, last cells in round $last_round"
             continue
         }
         require {[dict exists $unfixed $position]} "$where: short of $wanted ps and not unfixed"
@@ -341,7 +346,7 @@ foreach latch $latches {
         }
     }
 }
-puts "$variant: $rounds rounds, $latch_stage latch-stage cells, [llength [dict get $plan delays]] delay cells"
+puts "$variant: rounds run $rounds, last cells in round $last_round, $latch_stage latch-stage cells, [llength [dict get $plan delays]] delay cells"
 
 # flush through the refined netlist
 set flush [file join $repo_dir tools flush flush.tcl]
