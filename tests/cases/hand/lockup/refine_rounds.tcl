@@ -228,6 +228,11 @@ foreach latch $latches {
 }
 
 # every hop timed by a fresh timer at both corners
+set smallest_slow Inf
+foreach row [dict get $problem delay_cells] {
+    set smallest_slow [expr {min($smallest_slow, [dict get $row slow])}]
+}
+
 # The last round that added cells, from the names
 set padded_scan_in 0
 set last_round 1
@@ -268,8 +273,12 @@ foreach corner {fast slow} column {hold slow_hold} latch_column {latch_hold latc
             continue
         }
         if {$position == 0 && $slack >= $hold_margin - $tolerance} {
-            # A scan_in hop may stop between the margins only where round 4 could not reach the port margin
-            require {$last_round == 4} "$where: short of the $port_margin ps port margin, last cells in round $last_round"
+            # A scan_in hop may stop between the margins where round 4 could not reach the port margin, or where one
+            # more cell would take its setup below the default margin of 0 ps
+            set setup [expr {[dict exists $measured 0 setup] ? [dict get $measured 0 setup] : "-"}]
+            set setup_bound [expr {[number $setup] && $setup < $smallest_slow}]
+            require {$last_round == 4 || $setup_bound} \
+                "$where: short of the $port_margin ps port margin, last cells in round $last_round, timed setup $setup"
             continue
         }
         require {[dict exists $unfixed $position]} "$where: short of $wanted ps and not unfixed"
