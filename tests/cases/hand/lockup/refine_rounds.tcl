@@ -297,6 +297,7 @@ foreach corner {fast slow} column {hold slow_hold} latch_column {latch_hold latc
         }
     }
 }
+require {$last_round <= 4} "delay cells named for round $last_round, the rounds stop after round 4"
 if {$variant eq "port"} {
     require {$padded_scan_in} "no later round padded the scan_in hop toward the $port_margin ps port margin"
 }
@@ -361,7 +362,7 @@ puts "$variant: rounds run $rounds, last cells in round $last_round, $latch_stag
 set flush [file join $repo_dir tools flush flush.tcl]
 set status 0
 if {[catch {exec tclsh $flush -netlist $netlist -top $case_top -scandef $scandef -chains $case_chains -scan_clk clk \
-        -test_mode "" -work [file join $out_dir flush_$variant] -jobs 2 2>@1} output options]} {
+        -test_mode "" -work [file join $out_dir flush_$variant] -jobs 1 2>@1} output options]} {
     set status [lindex [dict get $options -errorcode] 2]
 }
 write_text [file join $out_dir flush_$variant.log] $output
