@@ -15,6 +15,9 @@ set(unit_tests
   budget
   second_round
   cross_clock
+  later_rounds
+  port_margin
+  latch_stage
 )
 
 foreach(name IN LISTS unit_tests)

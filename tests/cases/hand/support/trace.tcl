@@ -38,7 +38,7 @@ proc scannable_flops {} {
 }
 
 # Scan successors reachable from a net through buffers, inverters and delay cells:
-# a list of {kind object}, kind being si, latch or port
+# a list of {kind object}, kind being si, latch or port. Later rounds can stack up to 72 cells in series.
 proc scan_successors {net {depth 0}} {
     set found {}
     if {$net eq "NULL" || $depth > 72} {
