@@ -14,9 +14,11 @@ const SectionFormat plan_hops_section{
     {"chain", "position", "from", "to", "edges", "length", "lockup", "delay_cells", "hold", "setup", "status", "cause"}};
 const SectionFormat plan_lockups_section{
     "lockups", {"name", "cell", "chain", "position", "clock_from", "x", "y", "reason"}};
-// Read by header name: a plan written before the stage column has only hop-stage cells
-const SectionFormat plan_delays_section{
-    "delays", {"name", "cell", "chain", "position", "index", "x", "y", "stage"}, {{"stage", "hop"}}};
+// A plan written before the stage column has only hop-stage cells
+const SectionFormat plan_delays_section{"delays",
+                                        {"name", "cell", "chain", "position", "index", "x", "y", "stage"},
+                                        {{"name", "cell", "chain", "position", "index", "x", "y"}},
+                                        {{"stage", "hop"}}};
 const SectionFormat plan_unfixed_section{"unfixed", {"chain", "position", "object", "cause"}};
 const SectionFormat plan_budget_section{"budget", {"chain", "present", "cap", "length", "refused"}};
 

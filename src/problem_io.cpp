@@ -42,11 +42,11 @@ const SectionFormat clock_tree_section{
 const SectionFormat room_section{"room", {"element", "free_sites"}};
 const SectionFormat delay_cells_section{"delay_cells", {"cell", "edge", "fast", "slow", "sites"}};
 const SectionFormat lockup_cells_section{"lockup_cells", {"cell", "edge", "fast", "slow", "sites"}};
-// Read by header name, so that a file written before a column was added still reads, with '-' for it
 const SectionFormat measured_section{
     "measured",
     {"chain", "position", "hold", "slow_hold", "setup", "cross_hold", "slow_cross_hold", "latch_hold",
      "latch_slow_hold", "latch_setup"},
+    {{"chain", "position", "hold", "setup", "cross_hold"}},
     {{"slow_hold", "-"},
      {"cross_hold", "-"},
      {"slow_cross_hold", "-"},

@@ -21,29 +21,11 @@ bool blank(const std::string& line) {
 // The header as given, checked against the format
 std::vector<std::string> read_header(const SectionFormat& format, const std::vector<std::string>& fields,
                                      const std::string& path, int number) {
-  if (format.defaults.empty()) {
-    if (fields != format.columns) {
-      throw InputError("missing or wrong header of [" + format.name + "], expected '" + join(format.columns, " ") +
-                           "'",
-                       file_line(path, number));
-    }
-    return fields;
-  }
-  std::set<std::string> given;
-  for (const std::string& column : fields) {
-    if (std::find(format.columns.begin(), format.columns.end(), column) == format.columns.end()) {
-      throw InputError("unknown column '" + column + "' in the header of [" + format.name + "]",
-                       file_line(path, number));
-    }
-    if (!given.insert(column).second) {
-      throw InputError("repeated column '" + column + "' in the header of [" + format.name + "]",
-                       file_line(path, number));
-    }
-  }
-  for (const std::string& column : format.columns) {
-    if (!given.count(column) && !format.defaults.count(column)) {
-      throw InputError("header of [" + format.name + "] lacks column '" + column + "'", file_line(path, number));
-    }
+  bool known = fields == format.columns ||
+               std::find(format.earlier.begin(), format.earlier.end(), fields) != format.earlier.end();
+  if (!known) {
+    throw InputError("missing or wrong header of [" + format.name + "], expected '" + join(format.columns, " ") + "'",
+                     file_line(path, number));
   }
   return fields;
 }
@@ -51,7 +33,7 @@ std::vector<std::string> read_header(const SectionFormat& format, const std::vec
 // A row's fields in the format's column order, defaults filled in
 std::vector<std::string> in_format_order(const SectionFormat& format, const std::vector<std::string>& header,
                                          std::vector<std::string>& fields) {
-  if (format.defaults.empty()) return std::move(fields);
+  if (header == format.columns) return std::move(fields);
   std::vector<std::string> ordered;
   for (const std::string& column : format.columns) {
     auto found = std::find(header.begin(), header.end(), column);

@@ -19,14 +19,16 @@ struct Section {
   std::vector<Row> rows;
 };
 
-// A section whose format gives defaults is read by header name: its columns may come in any order, and a column
-// with a default may be left out, in which case every row takes the default. Other sections need the exact header.
+// A section needs its exact header, or one of the earlier headers it lists. Columns that an earlier header lacks
+// take their defaults in every row.
 struct SectionFormat {
-  SectionFormat(std::string name, std::vector<std::string> columns, std::map<std::string, std::string> defaults = {})
-      : name(std::move(name)), columns(std::move(columns)), defaults(std::move(defaults)) {}
+  SectionFormat(std::string name, std::vector<std::string> columns, std::vector<std::vector<std::string>> earlier = {},
+                std::map<std::string, std::string> defaults = {})
+      : name(std::move(name)), columns(std::move(columns)), earlier(std::move(earlier)), defaults(std::move(defaults)) {}
 
   std::string name;
   std::vector<std::string> columns;
+  std::vector<std::vector<std::string>> earlier;
   std::map<std::string, std::string> defaults;
 };
 
