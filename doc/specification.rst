@@ -227,17 +227,22 @@ own margin. The flow should therefore give ``-hold_margin`` the stock repair's h
 Cells stacked at one SI pin delay less than their listed delays add up to (three cells of 64.5 ps listed gave about
 50 ps on the two_trees case), so a hop padded up to its target can still be timed short of it. After a later round
 adds cells, every hop is timed again, and the next round works on that timing. The rounds stop after round 4, or
-earlier when a round adds no cell. A round gives one hop at most 16 cells. A hop that would need more is unfixed with
-the cause ``cell_limit`` and gets no cells in that round.
+earlier when a round adds no cell. Such a round is not counted among the rounds run, but its unfixed hops are kept. A
+round gives one stage of a hop at most 16 cells. A stage whose shortfall at either corner is more than 16 times the
+largest listed cell's delay at that corner is unfixed with the cause ``cell_limit`` and gets no cells in that round.
 
-A hop that cannot reach its targets is unfixed with the causes of the first round: ``dont_touch``, ``no_cells``,
-``hold_and_setup`` (its timed setup is already below ``setup_margin``, or no set of cells meets both margins),
-``no_room``, and ``setup`` (only its timed setup is below ``setup_margin``). The report, ``[measured]`` in the kept
+A hop that cannot reach its targets is unfixed with the causes of the first round, taken in this order:
+``dont_touch``, ``no_cells``, ``hold_and_setup`` (its timed setup is already below ``setup_margin``), ``cell_limit``,
+then ``no_room`` where no set of cells fits the room, or ``hold_and_setup`` where no set meets both margins even
+without a room limit. A hop that meets its hold targets gets no cells, and is unfixed as ``setup`` when its timed setup
+is below ``setup_margin``. The report, ``[measured]`` in the kept
 results and the final message give the last timing, as raw slack. Every hop whose last timed hold at either corner is
 below ``hold_margin``, or whose last cross-clock hold at either corner is below ``cross_clock_hold_margin``, and that has
-no other cause is unfixed with the cause ``timed_hold`` and left to the stock repair. The plan's slacks keep the margins
-subtracted, as in the first round, so a hop with later-round cells has its fast timed slack plus the fast delays of
-those cells, less the margin, as its predicted slack.
+no other cause is unfixed with the cause ``timed_hold`` and left to the stock repair. A scan_in hop is judged against
+``hold_margin`` here, not against its port target. The plan's slacks keep ``hold_margin`` and ``setup_margin``
+subtracted, as in the first round, for scan_in hops too, so a hop with later-round cells has its fast timed slack plus
+the fast delays of those cells, less the margin, as its predicted slack. A latched hop's slack is the worse of its two
+stages.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -267,9 +272,11 @@ setup at the slow corner, as ``latch_hold``, ``latch_slow_hold`` and ``latch_set
 and on the full rv64_core the stock repair had to add a buffer ahead of the one latch, whose D pin refine had left at
 14.6 ps of hold at FF. A latch stage short of ``hold_margin`` at either corner gets the fewest delay cells that bring it
 there while ``latch_setup`` stays at ``setup_margin`` or above. These cells lie between the launching flop's output and
-the latch's D pin, beside the launching flop, within the room of the launching element. Cells on the hop itself lie
-after the latch and cannot help that stage. A latch stage still short after the last round is unfixed with the cause
-``timed_hold``, its object being the latch.
+the latch's D pin, beside the launching element's exit pin, within the room of the launching element, which its own
+SI cells share. A dont-touch net on the launching element stops them as it stops a hop's cells. Cells on the hop itself
+lie after the latch and cannot help that stage. A latch stage is unfixed with the causes of a hop and, when it is still
+short after the last round with no other cause, with ``timed_hold``. Its ``[unfixed]`` row names the latch as its
+object. The core learns which hops have a latch from ``[measured]``, where only they carry latch figures.
 
 Port hops and the chain ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,9 +312,9 @@ where the constraints put it, while routing lengthens the capture leaf's latency
 routing than a hop between two flops of one tree, whose ends move together. On the reduced rv64_core at 1500 ps, timed
 after the tree stage with placement parasitics and again routed with sign-off's parasitics, the scan_in[1] hop lost
 26.3 ps at SS and 20.3 ps at FF, and the other scan_in hops lost 3 to 14 ps at SS. The default is ``hold_margin`` plus
-30 ps, which covers the 26.3 ps seen with about 4 ps to spare. Where the setup margin or the room does not allow a
-scan_in hop to reach ``port_hold_margin``, it gets the fewest cells that bring it to ``hold_margin`` at both corners, and
-it is unfixed only when it stays below ``hold_margin``. scan_out hops keep ``hold_margin``, since routing delays their
+30 ps, which covers the 26.3 ps seen with about 4 ps to spare. Where a scan_in hop cannot reach ``port_hold_margin``
+for any of the causes below (setup, room or the cell limit), it gets the fewest cells that bring it to ``hold_margin``
+at both corners, and it is unfixed only when even that fails, with that attempt's cause. scan_out hops keep ``hold_margin``, since routing delays their
 launch leaf, which adds to their hold.
 
 A chain's head and tail are kept to elements whose leaf arrivals lie inside sign-off's window for registers on port
@@ -400,7 +407,11 @@ First line ``ladysmith_scan_problem<TAB>1``.
      - ps, later rounds only, the hold target of scan_in hops (absent: hold_margin; below hold_margin: an input error)
      - refine
    * - round
-     - later rounds only, the round the problem is for, 2 to 4 (absent: 2), which numbers its delay cells
+     - the round the problem is for: 1 without ``[measured]``, 2 to 4 with it (absent: 1 or 2), which numbers its
+       delay cells; any other value is an input error
+     - refine
+   * - rounds
+     - results file of the report only, the rounds the pass ran, 1 to 4
      - refine
    * - port_window
      - ps, head and tail window
@@ -561,10 +572,10 @@ First line ``ladysmith_scan_problem<TAB>1``.
    * - chain, position
      - the hop
    * - hold, slow_hold
-     - timed hold in ps at the fast and at the slow corner, raw (no margin is subtracted), each the worse of the two
-       modes with ``-func_sdc``
+     - timed hold in ps at the fast and at the slow corner of the hop's SI pin (after the latch on a latched hop),
+       raw (no margin is subtracted), each the worse of the two modes with ``-func_sdc``
    * - setup
-     - timed setup in ps at the slow corner, raw
+     - timed setup in ps at the slow corner of the same pin, raw
    * - cross_hold, slow_cross_hold
      - timed hold in ps at the fast and at the slow corner, raw, of the worst functional register-to-register path into
        the hop that changes clock, or ``-`` where there is none
@@ -573,7 +584,8 @@ First line ``ladysmith_scan_problem<TAB>1``.
        ``-``
 
 A reader also takes ``[measured]`` with the earlier header ``chain position hold setup cross_hold``, whose missing
-columns are ``-``. Any other header is an error.
+columns are ``-``. Any other header is an error, and so are latch figures on a port hop, ``latch_hold`` without
+``latch_setup``, and ``latch_slow_hold`` or ``latch_setup`` without ``latch_hold``.
 
 Scan plan
 ~~~~~~~~~
@@ -611,7 +623,8 @@ hop from the scan_in port to the first element, and the last position is the hop
    * - lockup
      - latch instance name or ``-``
    * - delay_cells
-     - planned delay cell masters, comma separated, or ``-``
+     - planned delay cell masters on the hop's own SI branch, comma separated, or ``-`` (latch-stage cells are listed
+       in ``[delays]`` only)
    * - hold, setup
      - predicted slack, ps, with the planned cells and the margins subtracted (``-`` in the form pass)
    * - status
@@ -644,7 +657,7 @@ hop from the scan_in port to the first element, and the last position is the hop
      - meaning
    * - name
      - new instance name, ``ladysmith_delay_<n>``; round k of the later rounds numbers from (k - 1) times 1,000,000, so
-       that the names of two rounds never meet
+       that the names of two rounds never meet; within a hop the latch stage's cells are named first
    * - cell
      - master
    * - chain, position
@@ -724,7 +737,8 @@ Scan trace
    * - edge, domain
      - from the timer
 
-Buffers, inverters and delay cells between two chain members are followed and not listed, up to 72 in series. An inverter on the path is
+Buffers, inverters and delay cells between two chain members are followed and not listed, up to 72 in series. A
+longer series is not followed, so its chain fails the check. An inverter on the path is
 reported, because it changes the chain's parity.
 
 SCANDEF
@@ -809,24 +823,26 @@ The report is plain text with one section per topic, each a table with a header 
    * - chains
      - chain, ports, length, domains and edges in order, wirelength, bounding box, macro crossings
    * - latches
-     - every latch with its hop, cell, clock source and reason, and its latch stage's last timed hold at both corners
-       and setup where it was timed
+     - every latch with its hop, cell, clock source, its latch stage's last timed hold at both corners and setup
+       (``timed_latch_hold``, ``timed_latch_slow_hold``, ``timed_latch_setup``) where it was timed, and reason
    * - delay cells
-     - every hop with delay cells, their masters
+     - every hop and stage with delay cells, their masters
    * - unfixed
      - every hop or flop left unfixed, with its cause
    * - wirelength budget
      - refine only, every chain with its present length, cap, new length, refused steps and state (``free``, ``held``
        or ``above``)
    * - hops
-     - every hop with predicted hold and setup, timed hold at both corners and setup where measured, and the model's
-       error (predicted slack plus its margin, less the fast timed hold, and the same for setup)
+     - every hop with predicted hold and setup, timed hold at both corners (``timed_hold``, ``timed_slow_hold``) and
+       setup where measured, and the model's error (predicted slack plus its margin, less the fast timed hold, and the
+       same for setup)
    * - cross-clock hops
      - refine only, when hops were timed: every hop with a functional path between two clocks, and its last
        ``cross_hold`` and ``slow_cross_hold``
    * - summary
-     - counts, worst predicted and timed slacks (timed hold at each corner), worst model error, held and above-cap
-       chains (refine), rounds run, runtime of each step
+     - counts, worst predicted and timed slacks (``worst_timed_hold`` and ``worst_timed_slow_hold`` over the hops and
+       latch stages), worst model error, held and above-cap chains (refine), ``rounds`` and ``unfixed_latch_stages``,
+       runtime of each step
 
 A chain's bounding box spans the entry and exit pins of its elements, with the ports left out. A hop is a macro crossing
 when a macro's outline with its halo lies across the hop's rectangle from one side to the other, so that the
