@@ -25,17 +25,25 @@ or foreign SCANDEF. The routed slacks come from the scan timing judge's FF.rpt (
 
 Every slack in the output is raw. The report's `hold` and `setup` columns are predicted with the margins subtracted,
 so the script adds the margins back, recovering them from the report's error columns (predicted plus margin, less
-timed) and stopping if the rows disagree. A hop through a lockup latch takes the worse of the latch's D pin and the
-next SI pin, as refine times it. The per-hop table has these columns:
+timed) and stopping if the rows disagree. The script reads reports of both forms that refine has written. In the
+earlier form a hop through a lockup latch has one timed figure, the worse of the latch's D pin and the next SI pin,
+so the routed side takes the worse of the two pins as well. In the present form (with `timed_slow_hold` in the hops
+section and the latch stage's own figures in the latches section) the hop's figures are its SI pin alone and the
+latch's D pin is a row of its own. The per-hop table has these columns:
 
 | column | meaning |
 |---|---|
-| `endpoint` | the hop's SI pin or scan_out port, and the latch D pin where there is one |
-| `cells`, `second_round` | delay cells on the hop, and whether refine's second round added any |
-| `predicted_hold`, `predicted_setup` | the hop model's slack, margin added back |
-| `timed_hold`, `timed_setup` | refine's last timing before the stock repair, with estimated parasitics |
+| `endpoint` | the hop's SI pin or scan_out port |
+| `stage` | `hop`, or `latch` for the row of a latch's D pin (present form only; in the earlier form every row is `hop` and a latched hop's endpoint gives both pins) |
+| `cells`, `later_rounds` | delay cells of the stage, and whether a later round added any (a cell numbered 1,000,000 or more) |
+| `predicted_hold`, `predicted_setup` | the hop model's slack, margin added back (`-` on a latch row) |
+| `timed_hold`, `timed_setup` | refine's last timing before the stock repair at the fast and slow corner, with estimated parasitics |
+| `timed_slow_hold` | refine's last hold at the slow corner (`-` in the earlier form) |
 | `routed_hold`, `routed_setup` | the judge's slack at the fast and slow corners |
-| `routed_minus_*` | routed less timed, and routed less predicted |
+| `routed_minus_*` | routed less timed, and routed less predicted (`-` where either side is `-`) |
+
+Latch-stage cells drive the latch's D pin, so they are traced to it and counted against the latch stage, and the hop's
+own cells against its SI pin.
 
 The summary gives the worst, mean and best difference for flop-to-flop hops, for those whose predicted slack came
 from the model alone, for port hops and for all hops, and then the five hops that lost the most hold slack between
@@ -43,8 +51,8 @@ refine and the routed layout.
 
 Three differences between the columns are not model error. Refine times hold in the functional mode as well
 (`-func_sdc`, as the stitched flow runs it) and keeps the lower figure, while FF.rpt is the shift mode only, so a hop
-held back by the functional mode shows a routed gain. A hop with second-round cells has as its predicted slack its
-first timed slack plus those cells' delays. The routed figures also include whatever the stock repair, detailed
+held back by the functional mode shows a routed gain. A hop with later-round cells has as its predicted slack its
+timed slack plus those cells' delays. The routed figures also include whatever the stock repair, detailed
 placement and routing did after refine.
 
 Any hop without an endpoint, a chain endpoint missing or untimed in either corner report, an unparsed line, a missing
