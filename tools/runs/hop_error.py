@@ -6,21 +6,36 @@ import math
 import re
 import sys
 
-REPORT_SECTIONS = {
+# The refine report has two forms. The present one times a latch's D pin as a stage of its own and gives hold at
+# both corners, while the earlier one folds the latch stage into its hop.
+SHARED_HEADERS = {
     "chains": ["chain", "scan_in", "scan_out", "length", "runs", "wirelength", "bounding_box", "crossings"],
-    "latches": ["latch", "chain", "position", "cell", "clock_from", "reason"],
-    "delay cells": ["chain", "position", "cells"],
     "unfixed": ["chain", "position", "object", "cause"],
     "wirelength budget": ["chain", "present", "cap", "length", "refused", "state"],
-    "hops": ["chain", "position", "from", "to", "edges", "length", "hold", "setup", "timed_hold", "timed_setup",
-             "error_hold", "error_setup"],
-    "cross-clock hops": ["chain", "position", "timed_cross_hold"],
     "summary": ["figure", "value"],
 }
+FORM_HEADERS = {
+    "earlier": {
+        "latches": ["latch", "chain", "position", "cell", "clock_from", "reason"],
+        "delay cells": ["chain", "position", "cells"],
+        "hops": ["chain", "position", "from", "to", "edges", "length", "hold", "setup", "timed_hold", "timed_setup",
+                 "error_hold", "error_setup"],
+        "cross-clock hops": ["chain", "position", "timed_cross_hold"],
+    },
+    "present": {
+        "latches": ["latch", "chain", "position", "cell", "clock_from", "timed_latch_hold", "timed_latch_slow_hold",
+                    "timed_latch_setup", "reason"],
+        "delay cells": ["chain", "position", "stage", "cells"],
+        "hops": ["chain", "position", "from", "to", "edges", "length", "hold", "setup", "timed_hold",
+                 "timed_slow_hold", "timed_setup", "error_hold", "error_setup"],
+        "cross-clock hops": ["chain", "position", "timed_cross_hold", "timed_slow_cross_hold"],
+    },
+}
+REPORT_SECTIONS = set(SHARED_HEADERS) | set(FORM_HEADERS["present"])
 NEEDED_SECTIONS = ["chains", "latches", "delay cells", "unfixed", "hops", "summary"]
 FLOP_EDGES = {"rr", "ff", "fr"}
 PORT_EDGES = {"in", "out"}
-SECOND_ROUND_FIRST = 1000000
+LATER_ROUND_FIRST = 1000000
 MARGIN_TOLERANCE = 0.005
 LISTED_ERRORS = 20
 
@@ -84,19 +99,32 @@ def read_report(path):
             if line in sections:
                 raise InputError(f"{where}: second '{line}' section")
             title = line
-            sections[title] = {"header": None, "rows": [], "line": number_}
+            sections[title] = {"header": None, "form": None, "rows": [], "line": number_}
             continue
         section = sections[title]
         if section["header"] is None:
-            if line.split() != REPORT_SECTIONS[title]:
-                raise InputError(f"{where}: header of '{title}' is not {' '.join(REPORT_SECTIONS[title])}")
-            section["header"] = line
+            section["header"] = line.split()
+            if title in SHARED_HEADERS:
+                if section["header"] != SHARED_HEADERS[title]:
+                    raise InputError(f"{where}: header of '{title}' is not {' '.join(SHARED_HEADERS[title])}")
+                continue
+            for form, headers in FORM_HEADERS.items():
+                if section["header"] == headers[title]:
+                    section["form"] = form
+            if section["form"] is None:
+                known = " nor ".join(f"'{' '.join(headers[title])}'" for headers in FORM_HEADERS.values())
+                raise InputError(f"{where}: header of '{title}' is neither {known}")
             continue
         section["rows"].append((where, line))
     missing = [name for name in NEEDED_SECTIONS if name not in sections or sections[name]["header"] is None]
     if missing:
         raise InputError(f"{path}: no {', '.join(repr(name) for name in missing)} section (truncated report?)")
-    return sections
+
+    forms = {title: section["form"] for title, section in sections.items() if section["form"]}
+    if len(set(forms.values())) > 1:
+        listed = ", ".join(f"'{title}' {form}" for title, form in sorted(forms.items()))
+        raise InputError(f"{path}: sections of both report forms ({listed})")
+    return sections, forms["hops"]
 
 
 def report_chains(sections):
@@ -110,73 +138,124 @@ def report_chains(sections):
     return chains
 
 
-def report_latches(sections):
+def optional_number(text, where):
+    return None if text == "-" else number(text, where)
+
+
+def report_latches(sections, form):
+    width = len(FORM_HEADERS[form]["latches"])
     latches = {}
     for where, line in sections["latches"]["rows"]:
-        fields = line.split(None, 5)
-        if len(fields) != 6:
+        fields = line.split(None, width - 1)
+        if len(fields) != width:
             raise InputError(f"{where}: unparsed latch row '{line}'")
-        latches[(fields[1], integer(fields[2], where))] = fields[0]
+        latch = {"name": fields[0], "hold": None, "slow_hold": None, "setup": None}
+        if form == "present":
+            for key, text in zip(("hold", "slow_hold", "setup"), fields[5:8]):
+                latch[key] = optional_number(text, where)
+        key = (fields[1], integer(fields[2], where))
+        if key in latches:
+            raise InputError(f"{where}: second latch on {key[0]} hop {key[1]}")
+        latches[key] = latch
     return latches
 
 
-def report_cells(sections):
+def report_cells(sections, form):
     cells = {}
     for where, line in sections["delay cells"]["rows"]:
         fields = line.split()
-        if len(fields) != 3:
+        if len(fields) != len(FORM_HEADERS[form]["delay cells"]):
             raise InputError(f"{where}: unparsed delay cell row '{line}'")
-        cells[(fields[0], integer(fields[1], where))] = len(fields[2].split(","))
+        stage = fields[2] if form == "present" else "hop"
+        if stage not in ("hop", "latch"):
+            raise InputError(f"{where}: unknown stage '{stage}'")
+        key = (fields[0], integer(fields[1], where), stage)
+        if key in cells:
+            raise InputError(f"{where}: second {stage} stage row for {key[0]} hop {key[1]}")
+        cells[key] = len(fields[-1].split(","))
     return cells
 
 
-def report_unfixed(sections):
+def report_unfixed(sections, latches):
     unfixed = {}
     for where, line in sections["unfixed"]["rows"]:
         fields = line.split()
         if len(fields) != 4:
             raise InputError(f"{where}: unparsed unfixed row '{line}'")
-        if fields[1] != "-":
-            unfixed[(fields[0], integer(fields[1], where))] = fields[3]
-    return unfixed
+        if fields[1] == "-":
+            continue
+        chain, position = fields[0], integer(fields[1], where)
+        latch = latches.get((chain, position))
+        stage = "latch" if latch and latch["name"] == fields[2] else "hop"
+        causes = unfixed.setdefault((chain, position, stage), [])
+        if fields[3] not in causes:
+            causes.append(fields[3])
+    return {key: ",".join(causes) for key, causes in unfixed.items()}
 
 
-def report_summary(sections):
+def report_cross_clock(sections, form):
+    if "cross-clock hops" not in sections:
+        return
+    width = len(FORM_HEADERS[form]["cross-clock hops"])
+    for where, line in sections["cross-clock hops"]["rows"]:
+        fields = line.split()
+        if len(fields) != width:
+            raise InputError(f"{where}: unparsed cross-clock row '{line}'")
+        integer(fields[1], where)
+        for text in fields[2:]:
+            optional_number(text, where)
+
+
+def report_summary(sections, form):
     figures = {}
     for where, line in sections["summary"]["rows"]:
         fields = line.split()
         if len(fields) != 2:
             raise InputError(f"{where}: unparsed summary row '{line}'")
         figures[fields[0]] = fields[1]
-    for figure in ("hops", "flops", "latches"):
+    needed = ["hops", "flops", "latches"] + (["unfixed_latch_stages"] if form == "present" else [])
+    for figure in needed:
         if figure not in figures:
             raise InputError(f"summary of the report lacks '{figure}' (truncated report?)")
     return figures
 
 
-def report_hops(sections):
+def report_hops(sections, form):
+    keys = FORM_HEADERS[form]["hops"][6:]
     hops = []
     for where, line in sections["hops"]["rows"]:
         fields = line.split()
-        if len(fields) != 12:
+        if len(fields) != len(FORM_HEADERS[form]["hops"]):
             raise InputError(f"{where}: unparsed hop row '{line}'")
         chain, position, source, target, edges = fields[:5]
         if edges not in FLOP_EDGES | PORT_EDGES:
             raise InputError(f"{where}: unknown edges '{edges}'")
         values = {}
-        for key, text in zip(("hold", "setup", "timed_hold", "timed_setup", "error_hold", "error_setup"), fields[6:]):
-            if text == "-":
+        for key, text in zip(keys, fields[6:]):
+            if key == "timed_slow_hold":
+                values[key] = optional_number(text, where)
+            elif text == "-":
                 raise InputError(f"{where}: hop {chain} {position} has no {key} (is this a refine report?)")
-            values[key] = number(text, where)
+            else:
+                values[key] = number(text, where)
+        values.setdefault("timed_slow_hold", None)
         hops.append({"chain": chain, "position": integer(position, where), "from": source, "to": target,
                      "edges": edges, "where": where, **values})
     return hops
 
 
 # The report subtracts the margins from the predicted slacks only, and its error columns are predicted plus margin
-# less timed, so each row gives the margin back. Every row must agree, or the columns mean something else.
-def recover_margin(hops, check):
-    margins = [hop[f"error_{check}"] + hop[f"timed_{check}"] - hop[check] for hop in hops]
+# less timed, so each row gives the margin back. Every row must agree, or the columns mean something else. In the
+# present form a latched hop is predicted as the worse of its two stages, and its error is taken against the worse
+# of their timings.
+def recover_margin(hops, latches, form, check):
+    margins = []
+    for hop in hops:
+        timed = hop[f"timed_{check}"]
+        latch = latches.get((hop["chain"], hop["position"]))
+        if form == "present" and latch and latch[check] is not None:
+            timed = min(timed, latch[check])
+        margins.append(hop[f"error_{check}"] + timed - hop[check])
     if not margins:
         raise InputError("the report has no hops")
     low, high = min(margins), max(margins)
@@ -412,15 +491,16 @@ def delay_cells_by_pin(path):
     return cells
 
 
-def check_cells(hops, cells, path):
+def check_cells(rows, traced, path):
     problems = []
-    for hop in hops:
-        traced = [number_ for pin in hop["pins"] for number_ in cells.get(pin, [])]
-        if len(traced) != hop["cells"]:
-            problems.append(f"{hop['chain']} hop {hop['position']}: {hop['cells']} delay cells in the report, "
-                            f"{len(traced)} at {','.join(hop['pins'])} in {path}")
-        hop["second_round"] = any(number_ >= SECOND_ROUND_FIRST for number_ in traced)
-    raise_all(problems, "hops whose delay cells differ between the report and the change list")
+    for row in rows:
+        numbers = [number_ for pin in row["pins"] for number_ in traced.get(pin, [])]
+        if len(numbers) != row["cells"]:
+            what = "delay cells" if row["stage"] == "hop" else "latch stage cells"
+            problems.append(f"{row['chain']} hop {row['position']}: {row['cells']} {what} in the report, "
+                            f"{len(numbers)} at {','.join(row['pins'])} in {path}")
+        row["later_rounds"] = any(number_ >= LATER_ROUND_FIRST for number_ in numbers)
+    raise_all(problems, "stages whose delay cells differ between the report and the change list")
 
 
 # matching
@@ -446,7 +526,7 @@ def match_hops(hops, report_chain_rows, report_latch_rows, scandef_chains):
         if row["length"] != chain["flops"]:
             problems.append(f"{name}: {row['length']} flops in the report, {chain['flops']} in the SCANDEF")
         for position, latch in chain["latches"].items():
-            if report_latch_rows.get((name, position)) != latch["name"]:
+            if report_latch_rows.get((name, position), {}).get("name") != latch["name"]:
                 problems.append(f"{name} hop {position}: latch {latch['name']} in the SCANDEF is not in the report")
         elements = chain["elements"]
         identities = {}
@@ -475,19 +555,48 @@ def match_hops(hops, report_chain_rows, report_latch_rows, scandef_chains):
                     problems.append(f"{label}: element {hop['to']} is {first} here but {owners[hop['to']]} "
                                     "on another hop")
                 hop["endpoint"] = f"{elements[index][0]['name']}/{elements[index][0]['in']}"
-            hop["pins"] = [hop.get("endpoint")]
+            hop["latch_pin"] = None
             if index in chain["latches"]:
                 latch = chain["latches"][index]
-                hop["pins"].append(f"{latch['name']}/{latch['in']}")
+                hop["latch_pin"] = f"{latch['name']}/{latch['in']}"
         else:
             if len(by_chain[name]) != len(elements) + 1:
                 problems.append(f"{name}: {len(by_chain[name])} hops in the report, {len(elements)} elements "
                                 f"and so {len(elements) + 1} hops in the SCANDEF")
     for (name, position), latch in report_latch_rows.items():
         chain = scandef_chains.get(name)
-        if not chain or chain["latches"].get(position, {}).get("name") != latch:
-            problems.append(f"{name} hop {position}: latch {latch} of the report is not in the SCANDEF there")
+        if not chain or chain["latches"].get(position, {}).get("name") != latch["name"]:
+            problems.append(f"{name} hop {position}: latch {latch['name']} of the report is not in the SCANDEF there")
     raise_all(problems, "hops that do not match the SCANDEF")
+
+
+# The earlier form gives a latched hop one row that covers both pins. The present form gives the hop its SI pin
+# alone and the latch's D pin a row of its own, with the latch stage's timing and cells.
+def stage_rows(hops, latches, cells, unfixed, margins, form):
+    rows = []
+    for hop in sorted(hops, key=lambda hop: (hop["chain"], hop["position"])):
+        key = (hop["chain"], hop["position"])
+        row = {"chain": hop["chain"], "position": hop["position"], "stage": "hop", "edges": hop["edges"],
+               "pins": [hop["endpoint"]], "cells": cells.pop((*key, "hop"), 0), "unfixed": unfixed.get((*key, "hop")),
+               "predicted_hold": hop["hold"] + margins["hold"], "predicted_setup": hop["setup"] + margins["setup"],
+               "timed_hold": hop["timed_hold"], "timed_setup": hop["timed_setup"],
+               "timed_slow_hold": hop["timed_slow_hold"], "latched": hop["latch_pin"] is not None}
+        rows.append(row)
+        if not hop["latch_pin"]:
+            continue
+        if form == "earlier":
+            row["pins"].append(hop["latch_pin"])
+            continue
+        latch = latches[key]
+        rows.append({"chain": hop["chain"], "position": hop["position"], "stage": "latch", "edges": hop["edges"],
+                     "pins": [hop["latch_pin"]], "cells": cells.pop((*key, "latch"), 0),
+                     "unfixed": unfixed.get((*key, "latch")), "predicted_hold": None, "predicted_setup": None,
+                     "timed_hold": latch["hold"], "timed_setup": latch["setup"],
+                     "timed_slow_hold": latch["slow_hold"], "latched": True})
+    if cells:
+        stray = ", ".join(f"{chain} hop {position} ({stage})" for chain, position, stage in sorted(cells))
+        raise InputError(f"delay cells in the report on no hop or latch stage of the SCANDEF: {stray}")
+    return rows
 
 
 def chain_endpoints(scandef_chains):
@@ -502,7 +611,7 @@ def chain_endpoints(scandef_chains):
     return endpoints
 
 
-def routed_slacks(hops, endpoints, corners):
+def routed_slacks(rows, endpoints, corners):
     problems = []
     for label, (path, slacks) in corners.items():
         for endpoint in sorted(endpoints):
@@ -511,41 +620,63 @@ def routed_slacks(hops, endpoints, corners):
             elif slacks[endpoint] == "untimed":
                 problems.append(f"{endpoint}: untimed in {path}")
     raise_all(problems, "chain endpoints without a routed slack")
-    for hop in hops:
+    for row in rows:
         for label, (path, slacks) in corners.items():
-            hop[f"routed_{label}"] = min(slacks[pin] for pin in hop["pins"])
+            row[f"routed_{label}"] = min(slacks[pin] for pin in row["pins"])
 
 
 # output
 
 def fmt(value):
-    return f"{value:.2f}"
+    return "-" if value is None else f"{value:.2f}"
 
 
-def write_table(out, hops):
-    columns = ["chain", "position", "endpoint", "edges", "cells", "second_round", "unfixed", "predicted_hold",
-               "predicted_setup", "timed_hold", "timed_setup", "routed_hold", "routed_setup",
-               "routed_minus_timed_hold", "routed_minus_timed_setup", "routed_minus_predicted_hold",
+def difference(row, key, base):
+    if row[key] is None or row[base] is None:
+        return None
+    return row[key] - row[base]
+
+
+def table_columns(form):
+    columns = ["chain", "position", "endpoint", "stage", "edges", "cells", "later_rounds", "unfixed",
+               "predicted_hold", "predicted_setup", "timed_hold", "timed_setup", "timed_slow_hold", "routed_hold",
+               "routed_setup", "routed_minus_timed_hold", "routed_minus_timed_setup", "routed_minus_predicted_hold",
                "routed_minus_predicted_setup"]
+    if form == "earlier":
+        columns = [column for column in columns if column not in ("stage", "timed_slow_hold")]
+    return columns
+
+
+def write_table(out, rows, form):
+    columns = table_columns(form)
     print("\t".join(columns), file=out)
-    for hop in hops:
-        endpoint = ",".join(hop["pins"])
-        second = "yes" if hop["second_round"] else "no"
-        print("\t".join([hop["chain"], str(hop["position"]), endpoint, hop["edges"], str(hop["cells"]), second,
-                         hop["unfixed"] or "-",
-                         fmt(hop["predicted_hold"]), fmt(hop["predicted_setup"]),
-                         fmt(hop["timed_hold"]), fmt(hop["timed_setup"]),
-                         fmt(hop["routed_hold"]), fmt(hop["routed_setup"]),
-                         fmt(hop["routed_hold"] - hop["timed_hold"]), fmt(hop["routed_setup"] - hop["timed_setup"]),
-                         fmt(hop["routed_hold"] - hop["predicted_hold"]),
-                         fmt(hop["routed_setup"] - hop["predicted_setup"])]), file=out)
+    for row in rows:
+        cells = {"chain": row["chain"], "position": str(row["position"]), "endpoint": ",".join(row["pins"]),
+                 "stage": row["stage"], "edges": row["edges"], "cells": str(row["cells"]),
+                 "later_rounds": "yes" if row["later_rounds"] else "no", "unfixed": row["unfixed"] or "-"}
+        for key in ("predicted_hold", "predicted_setup", "timed_hold", "timed_setup", "timed_slow_hold",
+                    "routed_hold", "routed_setup"):
+            cells[key] = fmt(row[key])
+        for check in ("hold", "setup"):
+            cells[f"routed_minus_timed_{check}"] = fmt(difference(row, f"routed_{check}", f"timed_{check}"))
+            cells[f"routed_minus_predicted_{check}"] = fmt(difference(row, f"routed_{check}", f"predicted_{check}"))
+        print("\t".join(cells[column] for column in columns), file=out)
 
 
-def header_lines(args, margins, func_hold):
+def header_lines(args, margins, func_hold, form, figures):
     hold_note = ("refine's timed hold is the lower of the shift and functional modes (-func_sdc), while the routed "
                  "hold is shift mode only, so a hop held back by the functional mode shows a positive routed minus "
                  "timed hold" if func_hold else
                  "refine's timed hold is taken as shift mode only (-no_func_sdc given)")
+    if form == "earlier":
+        form_notes = ["# earlier report form: a hop with a latch takes the worse of its two endpoints"]
+    else:
+        rounds = f", {figures['rounds']} rounds" if "rounds" in figures else ""
+        form_notes = [
+            f"# present report form{rounds}: a hop's figures are its SI pin or port alone, and a latch's D pin has "
+            "a row of stage latch with the cells between the launching flop and the latch",
+            "# a latched hop's predicted slack is the worse of its two stages, while its routed slack is the SI pin's",
+        ]
     return [
         f"# refine report {args.report}",
         f"# SCANDEF {args.scandef}",
@@ -556,9 +687,10 @@ def header_lines(args, margins, func_hold):
         "# timed = refine's last timing before routing, estimated parasitics; routed = judge slack after routing "
         "and extraction, after the stock repair",
         f"# {hold_note}",
-        "# a hop with a latch takes the worse of its two endpoints; differences are routed minus the other, in ps",
-        "# second_round = yes where refine's second round put cells on the hop, whose predicted slack is then its "
-        "first timed slack plus those cells' delays, not the hop model's",
+        *form_notes,
+        "# differences are routed minus the other, in ps, and '-' where either side has no figure",
+        "# later_rounds = yes where a later refine round put cells on the stage, and a hop's predicted slack is then "
+        "its timed slack plus those cells' delays, not the hop model's",
     ]
 
 
@@ -572,9 +704,10 @@ def statistics_rows(groups):
                                 ("routed - predicted hold", "routed_hold", "predicted_hold"),
                                 ("routed - timed setup", "routed_setup", "timed_setup"),
                                 ("routed - predicted setup", "routed_setup", "predicted_setup")):
-            values = [hop[key] - hop[base] for hop in members]
-            rows.append([label, str(len(members)), name, fmt(min(values)), fmt(sum(values) / len(values)),
-                         fmt(max(values))])
+            values = [value for value in (difference(row, key, base) for row in members) if value is not None]
+            if values:
+                rows.append([label, str(len(values)), name, fmt(min(values)), fmt(sum(values) / len(values)),
+                             fmt(max(values))])
     return rows
 
 
@@ -583,33 +716,60 @@ def aligned(rows):
     return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
 
 
-def summary_lines(hops, segment_endpoints, extra_endpoints):
+def worst(rows, key):
+    values = [row[key] for row in rows if row[key] is not None]
+    return fmt(min(values)) if values else "-"
+
+
+def summary_lines(rows, form, segment_endpoints, extra_endpoints):
+    hops = [row for row in rows if row["stage"] == "hop"]
+    stages = [row for row in rows if row["stage"] == "latch"]
     flop_hops = [hop for hop in hops if hop["edges"] in FLOP_EDGES]
     port_hops = [hop for hop in hops if hop["edges"] in PORT_EDGES]
-    groups = [("flop to flop", flop_hops),
-              ("flop to flop, model only", [hop for hop in flop_hops if not hop["second_round"]]),
+
+    # In the present form a latched hop's predicted slack covers both stages but its routed slack is the SI pin's,
+    # so only the earlier form leaves it among the hops that measure the model.
+    later = {(row["chain"], row["position"]) for row in rows if row["later_rounds"]}
+    model_only = [hop for hop in flop_hops if (hop["chain"], hop["position"]) not in later
+                  and not (form == "present" and hop["latched"])]
+    groups = [("flop to flop", flop_hops), ("flop to flop, model only", model_only),
               ("port", port_hops), ("all", hops)]
+    if form == "present":
+        groups.append(("latch stage", stages))
+
     lines = [f"hops matched: {len(hops)} ({len(flop_hops)} flop to flop, {len(port_hops)} port, "
-             f"{sum(1 for hop in hops if len(hop['pins']) > 1)} through a latch)"]
-    lines.append(f"hops with second-round cells: {sum(1 for hop in hops if hop['second_round'])}")
+             f"{sum(1 for hop in hops if hop['latched'])} through a latch)"]
+    lines.append(f"hops with later-round cells: {sum(1 for hop in hops if hop['later_rounds'])}")
+    if form == "present":
+        lines.append(f"latch stages: {len(stages)}, {sum(1 for row in stages if row['cells'])} with cells, "
+                     f"{sum(1 for row in stages if row['later_rounds'])} with later-round cells, "
+                     f"{sum(1 for row in stages if row['unfixed'])} unfixed")
     lines.append(f"segment-internal endpoints (no hop, present in both reports): {segment_endpoints}")
     lines.append(f"reported endpoints on no chain of the SCANDEF: {len(extra_endpoints)}"
                  + (f" ({', '.join(sorted(extra_endpoints)[:5])}{' ...' if len(extra_endpoints) > 5 else ''})"
                     if extra_endpoints else ""))
-    worst = lambda key: min(hop[key] for hop in hops)
-    lines.append(f"worst hop slack: predicted hold {fmt(worst('predicted_hold'))}, timed hold {fmt(worst('timed_hold'))}, "
-                 f"routed hold {fmt(worst('routed_hold'))}, predicted setup {fmt(worst('predicted_setup'))}, "
-                 f"timed setup {fmt(worst('timed_setup'))}, routed setup {fmt(worst('routed_setup'))} ps")
+    slow_hold = f", timed slow hold {worst(hops, 'timed_slow_hold')}" if form == "present" else ""
+    lines.append(f"worst hop slack: predicted hold {worst(hops, 'predicted_hold')}, timed hold "
+                 f"{worst(hops, 'timed_hold')}{slow_hold}, routed hold {worst(hops, 'routed_hold')}, predicted setup "
+                 f"{worst(hops, 'predicted_setup')}, timed setup {worst(hops, 'timed_setup')}, routed setup "
+                 f"{worst(hops, 'routed_setup')} ps")
+    if stages:
+        lines.append(f"worst latch stage slack: timed hold {worst(stages, 'timed_hold')}, timed slow hold "
+                     f"{worst(stages, 'timed_slow_hold')}, routed hold {worst(stages, 'routed_hold')}, timed setup "
+                     f"{worst(stages, 'timed_setup')}, routed setup {worst(stages, 'routed_setup')} ps")
     lines.append("")
     lines.extend(aligned(statistics_rows(groups)))
     lines.append("")
+
+    # Latch stages rank beside the hops here, since their D pins lose hold to routing as SI pins do.
     lines.append("hops that lost the most hold slack from refine's timing to the routed layout")
-    rows = [["chain", "position", "endpoint", "edges", "cells", "timed_hold", "routed_hold", "difference"]]
-    for hop in sorted(hops, key=lambda hop: (hop["routed_hold"] - hop["timed_hold"], hop["chain"],
-                                             hop["position"]))[:5]:
-        rows.append([hop["chain"], str(hop["position"]), ",".join(hop["pins"]), hop["edges"], str(hop["cells"]),
-                     fmt(hop["timed_hold"]), fmt(hop["routed_hold"]), fmt(hop["routed_hold"] - hop["timed_hold"])])
-    lines.extend(aligned(rows))
+    ranked = [row for row in rows if difference(row, "routed_hold", "timed_hold") is not None]
+    table = [["chain", "position", "endpoint", "edges", "cells", "timed_hold", "routed_hold", "difference"]]
+    for row in sorted(ranked, key=lambda row: (row["routed_hold"] - row["timed_hold"], row["chain"],
+                                               row["position"], row["stage"]))[:5]:
+        table.append([row["chain"], str(row["position"]), ",".join(row["pins"]), row["edges"], str(row["cells"]),
+                      fmt(row["timed_hold"]), fmt(row["routed_hold"]), fmt(row["routed_hold"] - row["timed_hold"])])
+    lines.extend(aligned(table))
     return lines
 
 
@@ -621,64 +781,66 @@ def main():
     parser.add_argument("--setup", required=True, help="the judge's slow-corner setup report (SS.rpt)")
     parser.add_argument("--changes", required=True,
                         help="refine's change list (refine_changes.tcl), which ties the delay cells of the report's "
-                             "hops to their pins and marks the second round's")
+                             "hops and latch stages to their pins and marks the later rounds'")
     parser.add_argument("--table", help="write the per-hop table here instead of before the summary")
     parser.add_argument("--no-func-sdc", action="store_true",
                         help="refine ran without -func_sdc, so its timed hold is shift mode only")
     args = parser.parse_args()
 
     try:
-        sections = read_report(args.report)
-        hops = report_hops(sections)
-        figures = report_summary(sections)
+        sections, form = read_report(args.report)
+        hops = report_hops(sections, form)
+        figures = report_summary(sections, form)
         if len(hops) != int(figures["hops"]):
             raise InputError(f"{args.report}: {len(hops)} hop rows, but its summary counts {figures['hops']}")
-        margins = {check: recover_margin(hops, check) for check in ("hold", "setup")}
-        latch_rows = report_latches(sections)
-        cells = report_cells(sections)
-        unfixed = report_unfixed(sections)
+        latches = report_latches(sections, form)
+        if len(latches) != int(figures["latches"]):
+            raise InputError(f"{args.report}: {len(latches)} latch rows, but its summary counts {figures['latches']}")
+        margins = {check: recover_margin(hops, latches, form, check) for check in ("hold", "setup")}
+        cells = report_cells(sections, form)
+        unfixed = report_unfixed(sections, latches)
+        latch_stages = sum(1 for chain, position, stage in unfixed if stage == "latch")
+        if form == "present" and latch_stages != int(figures["unfixed_latch_stages"]):
+            raise InputError(f"{args.report}: {latch_stages} unfixed latch stages, but its summary counts "
+                             f"{figures['unfixed_latch_stages']}")
+        report_cross_clock(sections, form)
         scandef_chains = read_scandef(args.scandef)
-        match_hops(hops, report_chains(sections), latch_rows, scandef_chains)
+        match_hops(hops, report_chains(sections), latches, scandef_chains)
+        rows = stage_rows(hops, latches, cells, unfixed, margins, form)
 
         corners = {"hold": read_corner(args.hold, "hold"), "setup": read_corner(args.setup, "setup")}
         endpoints = chain_endpoints(scandef_chains)
-        routed_slacks(hops, endpoints, {check: (path, corners[check][1])
+        routed_slacks(rows, endpoints, {check: (path, corners[check][1])
                                         for check, path in (("hold", args.hold), ("setup", args.setup))})
         reported = set(corners["hold"][1]) | set(corners["setup"][1])
         extra_endpoints = reported - set(endpoints)
 
         # The report names elements by id only, so the hop to pin match rests on the SCANDEF order. The delay cells
-        # of every hop, traced through the change list to their pins, confirm it.
-        for hop in hops:
-            hop["cells"] = cells.get((hop["chain"], hop["position"]), 0)
+        # of every stage, traced through the change list to their pins, confirm it.
         traced = delay_cells_by_pin(args.changes)
-        stray = set(traced) - {pin for hop in hops for pin in hop["pins"]}
+        stray = set(traced) - {pin for row in rows for pin in row["pins"]}
         if stray:
             raise InputError(f"{args.changes}: delay cells drive {', '.join(sorted(stray))}, "
-                             "which is no hop endpoint of the SCANDEF")
-        check_cells(hops, traced, args.changes)
+                             "which is no hop or latch stage endpoint of the SCANDEF")
+        check_cells(rows, traced, args.changes)
     except InputError as error:
         print(f"hop_error: error: {error}", file=sys.stderr)
         sys.exit(2)
 
-    for hop in hops:
-        hop["predicted_hold"] = hop["hold"] + margins["hold"]
-        hop["predicted_setup"] = hop["setup"] + margins["setup"]
-        hop["unfixed"] = unfixed.get((hop["chain"], hop["position"]))
-    hops.sort(key=lambda hop: (hop["chain"], hop["position"]))
-
-    for line in header_lines(args, margins, not args.no_func_sdc):
+    header = header_lines(args, margins, not args.no_func_sdc, form, figures)
+    for line in header:
         print(line)
     if args.table:
         with open(args.table, "w") as handle:
-            for line in header_lines(args, margins, not args.no_func_sdc):
+            for line in header:
                 print(line, file=handle)
-            write_table(handle, hops)
+            write_table(handle, rows, form)
     else:
         print()
-        write_table(sys.stdout, hops)
+        write_table(sys.stdout, rows, form)
     print()
-    for line in summary_lines(hops, sum(1 for kind in endpoints.values() if kind == "segment"), extra_endpoints):
+    for line in summary_lines(rows, form, sum(1 for kind in endpoints.values() if kind == "segment"),
+                              extra_endpoints):
         print(line)
 
 

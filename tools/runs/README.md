@@ -34,16 +34,18 @@ latch's D pin is a row of its own. The per-hop table has these columns:
 | column | meaning |
 |---|---|
 | `endpoint` | the hop's SI pin or scan_out port |
-| `stage` | `hop`, or `latch` for the row of a latch's D pin (present form only; in the earlier form every row is `hop` and a latched hop's endpoint gives both pins) |
+| `stage` | `hop`, or `latch` for the row of a latch's D pin (present form only) |
 | `cells`, `later_rounds` | delay cells of the stage, and whether a later round added any (a cell numbered 1,000,000 or more) |
 | `predicted_hold`, `predicted_setup` | the hop model's slack, margin added back (`-` on a latch row) |
 | `timed_hold`, `timed_setup` | refine's last timing before the stock repair at the fast and slow corner, with estimated parasitics |
-| `timed_slow_hold` | refine's last hold at the slow corner (`-` in the earlier form) |
+| `timed_slow_hold` | refine's last hold at the slow corner (present form only) |
 | `routed_hold`, `routed_setup` | the judge's slack at the fast and slow corners |
 | `routed_minus_*` | routed less timed, and routed less predicted (`-` where either side is `-`) |
 
-Latch-stage cells drive the latch's D pin, so they are traced to it and counted against the latch stage, and the hop's
-own cells against its SI pin.
+A table from an earlier-form report keeps the columns it always had, without `stage` and `timed_slow_hold`, so it
+compares line for line with the tables of earlier runs. Its latched hop gives both pins as its endpoint. Latch-stage
+cells drive the latch's D pin, so they are traced to it and counted against the latch stage, and the hop's own cells
+against its SI pin.
 
 The summary gives the worst, mean and best difference for flop-to-flop hops, for those whose predicted slack came
 from the model alone, for port hops and for all hops, and then the five hops that lost the most hold slack between
