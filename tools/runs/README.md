@@ -25,7 +25,8 @@ or foreign SCANDEF. The routed slacks come from the scan timing judge's FF.rpt (
 
 Every slack in the output is raw. The report's `hold` and `setup` columns are predicted with the margins subtracted,
 so the script adds the margins back, recovering them from the report's error columns (predicted plus margin, less
-timed) and stopping if the rows disagree. The script reads reports of both forms that refine has written. In the
+timed) and stopping if the rows disagree. On a latched hop refine takes that error against the worse of its two
+stages, and so does the script. The script reads reports of both forms that refine has written. In the
 earlier form a hop through a lockup latch has one timed figure, the worse of the latch's D pin and the next SI pin,
 so the routed side takes the worse of the two pins as well. In the present form (with `timed_slow_hold` in the hops
 section and the latch stage's own figures in the latches section) the hop's figures are its SI pin alone and the
@@ -40,12 +41,14 @@ latch's D pin is a row of its own. The per-hop table has these columns:
 | `timed_hold`, `timed_setup` | refine's last timing before the stock repair at the fast and slow corner, with estimated parasitics |
 | `timed_slow_hold` | refine's last hold at the slow corner (present form only) |
 | `routed_hold`, `routed_setup` | the judge's slack at the fast and slow corners |
-| `routed_minus_*` | routed less timed, and routed less predicted (`-` where either side is `-`) |
+| `routed_minus_timed_hold`, `routed_minus_timed_setup`, `routed_minus_predicted_hold`, `routed_minus_predicted_setup` | routed less timed, and routed less predicted (`-` where either side is `-`) |
 
 A table from an earlier-form report keeps the columns it always had, without `stage` and `timed_slow_hold`, so it
 compares line for line with the tables of earlier runs. Its latched hop gives both pins as its endpoint. Latch-stage
 cells drive the latch's D pin, so they are traced to it and counted against the latch stage, and the hop's own cells
-against its SI pin.
+against its SI pin. A latched hop's predicted slack covers both stages while its routed figure is the SI pin alone, so
+its routed less predicted figure says little. The present form leaves such hops out of the model-only group, and
+sets the latch rows apart in a group of their own with routed less timed only.
 
 The summary gives the worst, mean and best difference for flop-to-flop hops, for those whose predicted slack came
 from the model alone, for port hops and for all hops, and then the five hops that lost the most hold slack between
@@ -72,6 +75,10 @@ tests/cases/hop_error, where each bad case is the good one with the files of its
 | bad_row | a slack in FF.rpt that is not a number | exit 2 |
 | wrong_cells | a second-round cell moved to another SI pin in the change list | exit 2 |
 | stale_scandef | two flops swapped in the SCANDEF | exit 2 |
+| present_good | present form: a latched hop with hop and latch-stage cells, later-round cells, a falling-to-rising hop, port hops | exit 0, hand-worked figures for 5 hops and the latch row |
+| present_missing_column | present form without `timed_setup` in the hops table | exit 2 |
+| present_latch_cell_on_si | the latch-stage cell wired ahead of the SI pin in the change list | exit 2 |
+| present_unknown_stage | a delay cells row of stage `capture` | exit 2 |
 
 ## Two timing probes on a tree-stage database
 
