@@ -50,13 +50,13 @@ and `FAST_LIB_FILES`, which ORFS sets.
 
 ## Status
 
-rv64_core is frozen at 1650 ps at full size with seeds 1 to 5 (manifest last written at 10393b1,
-`tests/cases/rv64_core/frozen.sha256`, checked in CI). It was frozen first at 1500 ps (03c7031), which could not close
-at the tree stage, then at 1650 ps (0f221df, runs/rv64_core/refreeze_1650.md), and again at d0fe50b and 10393b1 when
-the scan enable port got its buffer before the tree (runs/rv64_core/scan_enable_port_full.md). The reduced
-configuration runs at 1500 ps. The figures below come from the runs recorded in runs/, each at the commit its record
-names. The stitcher is that of d1de06d in the reduced run of the table and d59983e in the earlier ones. No full-size
-run has been routed yet, so no bar is met at full size.
+rv64_core is frozen at 1650 ps at full size with seeds 1 to 5 (manifest last written at a0020d6, with no setting
+changed, `tests/cases/rv64_core/frozen.sha256`, checked in CI). It was frozen first at 1500 ps (03c7031), which could
+not close at the tree stage, then at 1650 ps (0f221df, runs/rv64_core/refreeze_1650.md), and again at d0fe50b and
+10393b1 when the scan enable port got its buffer before the tree (runs/rv64_core/scan_enable_port_full.md). The
+reduced configuration runs at 1500 ps. The figures below come from the runs recorded in runs/, each at the commit its
+record names. The stitcher is that of d1de06d in the reduced run of the table and d59983e in the earlier ones. No
+full-size run has been routed and judged yet, so no bar is met at full size.
 
 | bar | status | evidence |
 |---|---|---|
@@ -65,51 +65,47 @@ run has been routed yet, so no bar is met at full size.
 | 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | same reduced run: chain check and flush pass (4 chains, 2,278 flops, 587 cycles), equiv, rtl and crossings pass (2 of 7,060 rtl compare points rest on random cycles), and structure is open only because that seed has no lockup latch for its allow entry to match; full core at 1650 ps, seeds 1 to 3: 9,925 flops in 16 chains of 620 and 621, formed in 55 to 408 s on a shared machine |
 | 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open at full size; met on the reduced core, seed 1 | same reduced run against the baseline of the same inputs: DRC 0 and overflow 0 in both, cell area -1.79%, scan wirelength -4.31%, functional setup +7.0 ps against -0.54 ps, functional hold +12.86 ps against +11.2 ps (compared by hand with the recorded baseline figures, since the baseline's judge folder was lost with the machine; with one seed there is no spread to allow for noise); full core, seeds 1 to 3: standard-cell area 3.0 to 3.2% below the baseline's after the tree stage and 2.4 to 2.6% below it after global routing, with overflow 0 in both flows (runs/rv64_core/full_1650_restart.md) |
 
-At full size, every run started again from synthesis on 2026-12-21 after the machine holding the earlier stage
-databases was replaced: baseline seeds 1 to 5 on the frozen inputs, which no commit since d59983e has changed, and
-stitched seeds 1 to 5 with the stitcher of d1de06d, which adds the cross-clock hold margin. On seeds 1 to 3 refine
-placed one lockup latch and 7,552 to 7,882 delay cells per seed in 12 to 13 minutes beside nine other flows. The
-stitched tree stage took 1.7 to 2.5 hours against 4.6 to 4.9 hours for the baseline's, whose stock hold repair pads the
-scan hops one endpoint at a time. Global routing then finished on seeds 1 to 3 of both flows in 3.1 to 3.7 hours,
-with overflow 0 everywhere. Its repair padded 760 to 790 SI pins of each stitched layout and 1 to 86 endpoints of each
-baseline, and left the stitched layouts 2.4 to 2.6% smaller in standard-cell area than the baseline of the same seed
-(3.0 to 3.2% after the tree stage). Detailed routing could not end within the session, so each flow was stopped as its
-router started, with its global-route database kept (runs/rv64_core/full_1650_restart.md). Baseline seeds 4 and 5
-and stitched seed 4 finished global routing too, and at the stop stitched seed 5 was in it. `make baseline-full SEED=n`
-or `make stitched-full SEED=n` resumes from the last finished stage as long as its inputs are unchanged, and no
-commit on main after d1de06d changes them. In the third session baseline seed 1 was routed in full (detailed routing 0
-violations in 5.2 hours at seven threads, then fill, final report and GDS, kept), while the stitched seed 1 router was
-in its 7th iteration with 8 violations at the stop; neither was judged yet.
+At full size, the machine that held the stage databases was replaced twice, and each time every run started again
+from synthesis. The routed baseline seed 1 of the third session went with the second change. The runs now in progress
+started on 2026-12-22 (runs/rv64_core/full_1650_second_restart.md): baseline seeds 1 to 5 on the frozen inputs, which
+no commit since d59983e has changed, stitched seed 1 with the stitcher of d1de06d (`STITCHER_REV=d1de06d`, in the
+usual build folder), and stitched seeds 1 to 3 with the stitcher of be4868e in a build folder of their own. Each run
+gave the figures of its earlier starts exactly, and the tree stage took 29 minutes (stitched) and 80 to 110 minutes
+(baseline) with six to nine flows on the machine. Detailed routing of the full core takes about 34 CPU hours, so no
+full-size layout can be routed and judged in the session that builds it, and the runs resume stage by stage from their
+kept databases in the next session.
 
-The fixes for review rows S7 and S8 (hold timed at both corners, a port margin for scan_in hops, and repeated later
-rounds) are on the branch refine-both-corners with their tests and a record of its tree-stage runs on both cores
-(runs/rv64_core/refine_both_corners.md there). They stay off main until the full-size stitched runs of d1de06d are
-routed and judged, because any stitcher change empties those runs. The full-size stitched run of that branch has been
-started in a build folder of its own.
+Since be4868e refine's later rounds time every hop's hold at both corners and pad to both, pad scan_in hops to a port
+hold margin 30 ps above the hold margin, repeat up to round 4 on new timing, and time and pad the stage into a lockup
+latch (review rows S7 to S10, with unit and hand tests written from the specification by a helper that did not write
+the code). On the full core, seed 1, the pass ran three rounds in 377 s, placed 7,892 delay cells (10 more than
+d1de06d's), left no hop to the stock repair (d1de06d left the latched hop), lifted the latch's D pin from 14.6 to
+26.7 ps of hold at FF with one cell, and left every scan_in hop at 45.4 ps or more at both corners. No layout with
+this stitcher is routed yet.
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
 | period | frozen again at 1650 ps, since all five seeds at 1500 ps stood 71 to 92 ps short in the tree-stage repair and could not finish it within a session (runs/rv64_core/refreeze_1650.md). At 1650 ps seed 1 closed the tree-stage setup repair in both flows. It is not yet the five-seed median the period should come from: if the median of the five routed baseline seeds misses functional setup at the slow corner, the period moves up by the shortfall, and if it passes widely, the closing point lies between 1500 and 1650 ps. |
-| full-size runs | a full-size run takes longer than a working session: on a shared machine the stitched tree stage took 65 to 110 minutes and the baseline's 3.8 to 4.3 hours, and global routing's setup repair, which starts 74 to 133 ps short on the stitched runs, moves at about a pass a minute (three hours on the earlier stitched seed 1). Runs resume stage by stage from their kept databases, so the five seeds of both flows span several sessions. Detailed routing of the full core takes 14 to 20 GB and about 34 CPU hours (5.2 hours at seven threads on baseline seed 1), so no more than two routers fit the machine at once and one session holds one route a flow; tools/runs/drt_gate.sh stops any further router as it starts and continues it when one ends |
-| functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`), and since d1de06d it pads the functional paths that change clock to `-cross_clock_hold_margin` (30 ps in the flow). On the routed reduced core that hop went from +3.2 ps to +16.1 ps, having lost 15.6 ps to routing from the 31.7 ps it had after the tree stage, so 15 ps above the hold margin only just covers it. On the full core, seeds 1 to 3, the one such hop passes the lockup latch and ended round two at 23.7, 26.7 and 19.9 ps, short of 30 because of the stacked delay cells below; it is left to the stock repair, which times it with the flow SDC, and has not been routed yet |
+| full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes 14 to 20 GB and about 34 CPU hours (5.2 hours at seven threads on baseline seed 1, the third session), about nine times the cost per millimetre of wire of the flow's asap7 ibex reference, which is placed far less densely (runs/rv64_core/full_1650_second_restart.md). No setting was found that would cut it without changing the frozen floorplan. The machine that holds the stage databases has been replaced twice, and each time every run started again from synthesis; a full route therefore needs two sessions on one machine. tools/runs/drt_gate.sh keeps further routers stopped while one runs |
+| functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`), and since d1de06d it pads the functional paths that change clock to `-cross_clock_hold_margin` (30 ps in the flow). On the routed reduced core that hop went from +3.2 ps to +16.1 ps, having lost 15.6 ps to routing from the 31.7 ps it had after the tree stage, so 15 ps above the hold margin only just covers it. On the full core, seeds 1 to 3, the one such hop passes the lockup latch and ended round two at 23.7, 26.7 and 19.9 ps, short of 30 because of the stacked delay cells below, and was left to the stock repair. Since be4868e the later rounds take it to 34.4 ps at FF and 136.1 ps at SS on seed 1; not routed yet |
 | functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps before refine read the functional SDC; the layout with it passed at +12.8 ps, and the baseline of the same inputs missed by 0.5 ps (runs/rv64_core/compare_reduced_1500_seed1.md). One seed cannot tell noise from the cost of legalizing about 1,360 delay cells among the logic |
 | shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block |
 | baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md) |
 | scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops. Before any repair the full baseline missed that setup by up to 150 ps (u_core.mcycle[30]/SE) and the hold on late predictor leaves by 46 ps, and fixing the one deepens the other. Neither judged mode times SE (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
 | refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%, and the stitched layout still came out 2.5% smaller than the baseline's, whose hold repair inserted 1,446 buffers; at full size refine planned 7,552 to 7,882 (531 to 543 um2, 7.2% of the placed standard-cell area), which still left the stitched layouts 3% smaller than the baseline's after the tree stage. Each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% |
-| port hop hold at the slow corner | refine times hold at the fast corner only. A scan_in hop whose input delay comes from another tree's clock can be shorter at SS, where the capture tree's latency grows against a fixed budget: on the routed reduced core (d1de06d) the scan_in[1] hop had +23.65 ps at FF and -0.175 ps at SS, the one shift-mode hold miss of signoff's slack group. The scan judge and bar 1 look at FF only. Timing both corners at refine would not have caught it alone: tools/runs/port_hops.tcl on that run put the hop at +33.06 ps at SS after the tree stage (placement estimate) and +6.81 ps on the routed layout with sign-off's SPEF (plain OpenSTA, no derates), so routing took 26.3 ps at SS and 20.3 ps at FF, and the other scan_in hops lost 3 to 14 ps at SS, because the port's input delay stays put while the capture leaf's latency grows. The branch refine-both-corners times every hop at both corners and pads scan_in hops to a port margin 30 ps above the hold margin; it is held back from main, with its tests, because any stitcher change restarts the full-size stitched runs now in progress. On the reduced core it padded scan_in[1] and scan_in[3] to 50.5 and 46.8 ps at SS for two more cells than before, and on the full core, seed 1, every scan_in hop ended at 45.4 ps or more at SS; neither layout has been routed. On the full core (stitched seed 1 after the tree stage, tools/runs/scan_in_hold.tcl) the 16 scan_in hops have at least 60.75 ps at SS and 58.96 ps at FF |
+| port hop hold at the slow corner | refine's first round models hold at the fast corner only. A scan_in hop whose input delay comes from another tree's clock can be shorter at SS, where the capture tree's latency grows against a fixed budget: on the routed reduced core (d1de06d) the scan_in[1] hop had +23.65 ps at FF and -0.175 ps at SS, the one shift-mode hold miss of signoff's slack group, and routing took 26.3 ps at SS and 20.3 ps at FF from it (tools/runs/port_hops.tcl). Since be4868e the later rounds time every hop at both corners and pad scan_in hops to a port margin 30 ps above the hold margin. At the tree stage this left the reduced core's scan_in hops at 46.8 ps or more at SS and the full core's at 45.4 ps or more at both corners (seed 1). Neither layout is routed yet, so whether 30 ps covers routing is not shown. The scan judge and bar 1 look at FF only |
 | scan hops padded again at global routing | refine's second round and the tree-stage repair leave many scan hops just above the 15 ps margin with placement parasitics, and global routing's repair pads those that the global-route parasitics pull below it (784 buffers, 715 of them on SI pins, on full stitched seed 2 at d59983e). On the reduced core (stitched, seed 1, d1de06d, tools/runs/si_hold_at_grt.tcl on 4_cts.odb) the global-route estimate moved the 2,278 SI holds by +0.53 ps on average, 5% of them by -2.4 ps or more and the worst by -9.0 ps, and 82 fell below the margin; 690 hops stood between 15 and 18 ps. A 3 ps target above the margin would pad those 690 hops to spare the repair about 82, so the round keeps aiming at the margin |
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
-| CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. With nine flows running beside it, the hand cases' 180 s time-outs were exceeded |
+| CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. A clean checkout of be4868e passed `.ci/run` in 2,051 s beside ten full-size and reduced flows (load about 30 on 15 cores), the minicore flow taking 1,980 s of it, so that figure says nothing of an idle machine. With nine flows running beside it, the hand cases' 180 s time-outs were exceeded once |
 | hop model error | before routing, over the full core's 9,906 flop-to-flop hops on seeds 1 to 3, the worst error against the timed slack was 9.7 to 20.6 ps on hold and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, always with large slack where optimistic. Not yet compared on a routed and extracted core |
-| stacked delay cells | the second round adds up the listed fast delays of the cells it stacks at one SI pin, and in series they delay less (three cells of 64.5 ps listed gave about 50 ps on two_trees), so a hop can be timed short of the margin after the last round. Since e7add20 such hops are reported unfixed as timed_hold and left to the stock repair. On the full core one hop per seed is left so, always the hop through the lockup latch: at d59983e its timed hold stood at 8.6 to 12.2 ps, and at d1de06d its cross-clock hold at 19.9 to 26.7 ps against 30. The branch refine-both-corners repeats the round on the new timing up to round four, not on main yet for the reason above. On the full core, seed 1, at the tree stage (runs/rv64_core/refine_both_corners.md on that branch) it took the latch hop's cross-clock hold from 23.7 to 45.9 ps for ten more cells, and the pass took 707 s against 800 s; the hop's fast hold of 14.593 ps did not move, which points to the latch's D pin (below), so that hop is still left to the stock repair and round four spent two cells on it |
+| stacked delay cells | cells stacked at one SI pin delay less than their listed sum (three cells of 64.5 ps listed gave about 50 ps on two_trees), and the core still plans with each cell's single-cell delay, so one round can leave a hop short. Since be4868e the later rounds repeat on the new timing up to round 4, and on the full core, seed 1, the third round cleared the latched hop that d1de06d left to the stock repair (its cross-clock hold went from 23.7 to 34.4 ps at FF). A hop still short after round 4 is unfixed as timed_hold |
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, and on the full rv64_core 48,412 of 52,841, 8.65 um on average (runs/rv64_core/frozen_full_start.md). Whether that spread stands for the rerun noise of a real seed is not known |
 | stock chains | execute_dft_plan with clock domains kept apart gives very unbalanced chains (104, 69, 1,975 and 65 flops on the reduced core), and needed two mends to meet the block's rules (synchronizer order, port buffers), both in `flow/stitch_baseline.tcl` |
-| latch D setup and hold | the problem carries no setup or hold time for a latch's D pin, so the into-latch stage takes both as zero, and round-two delay cells go after a latch, where they cannot help that stage |
+| latch D setup and hold | the first round's model takes the latch D pin's setup and hold as zero. Since be4868e the later rounds time the D pin at both corners and pad the stage into the latch from the launching flop's side: on the full core, seed 1, one HB1xp67 took the D pin from 14.6 to 26.7 ps at FF, where the stock repair had added an HB4 before. The room of that stage is counted at the launching element's entry pin, though its cells go at the exit pin, which differ for a segment |
 | entry buffers | not in the hop model; on the dont-touch case a hop timed 39.9 ps worse on setup than predicted |
 | dont-touch flops and CTS | OpenROAD's tree builder cannot rewire a dont-touch flop's clock pin (ODB-0370), so a flow must lift the flag around CTS; the hand cases do |
 | sign-off on rv64_core | the first run, on a reduced baseline before the freeze, found the items now mended in the flow (signoff/pending); on the routed reduced stitched layout judged at e0ee6af, power and ir passed, and drc and lvs were not run |

@@ -1,0 +1,68 @@
+# Full core at 1650 ps, started again after a second machine change
+
+The machine that held the full-size stage databases was replaced again before this session. The routed baseline seed 1
+(6_final.odb, SPEF and GDS), every global-route database and the tree-stage runs of the branch that held the S7 and S8
+fixes were lost with it, and so was that branch, which had not landed. Every run started again from synthesis at
+14:45 UTC on the frozen inputs: baseline seeds 1 to 5 and stitched seed 1.
+
+## What changed in the harness first
+
+Nothing was running, so the flow harness changed before the runs started (a0020d6):
+
+- `STITCHER_REV=commit` builds that commit's stitcher and flow scripts under build/stitcher and runs the stitched flow
+  with them. Stitched seed 1 runs with `STITCHER_REV=d1de06d`, the stitcher that every earlier full-size stitched run
+  used, so the working tree can take the later-round fixes without emptying it.
+- A block's flow/route.mk, where it has one, is stamped apart from the other inputs. When only it changes, the stages
+  from global routing on are dropped and every earlier stage is kept. rv64_core has no route.mk yet; its common.mk
+  includes one where it exists, so the manifest was written again with no setting changed.
+- flow.mk and run_stamp.py are no longer run inputs, since they are the harness. The settings they pass stay stamped.
+
+## Stitched seed 1 (stitcher of d1de06d)
+
+The same inputs gave the same figures as the two earlier starts. Form built 16 chains of 620 and 621 flops over 9,925
+flops, refine placed one DLLx1 (scan_clk_bus to scan_clk_core, -59.351 ps predicted without it) and 7,882 delay cells,
+and left the same hop unfixed (chain_11 position 176, timed_hold, 14.593 ps). With six flows beside it rather than
+nine, the passes took 31 s and 229 s (re-timing 170 s), well within the aim of ten minutes, where the earlier start
+took 100 s and 800 s.
+
+| figure | this start | earlier start |
+|---|---|---|
+| tree stage (min) | 29.4 | 120.7 |
+| setup endpoints at the start, repair end | 270, +0.833 ps | 270, +0.833 ps |
+| hold endpoints at the start, buffers, repair end | 531, 43, +15.000 ps | 531, 43, +15.000 ps |
+| synthesis to the end of placement (min) | 9.0 | |
+
+## Why detailed routing takes so long
+
+The first full route (baseline seed 1, the last session) took 34.0 CPU hours at 7 threads for about 62,000 instances
+and 342 mm of wire. For scale, the flow's own asap7 ibex reference (22,229 instances at 26% utilization, its metadata of
+2022) routed in 4,743 CPU seconds for 122 mm of wire. rv64_core costs about nine times as much per millimetre of wire.
+It is placed at a density of 0.70 against ibex's 0.26 utilization, and its early iterations spend most of their time on
+M2 end-of-line keep-outs and M3 spacing, which is where a dense placement meets ASAP7's pin access. The minicore (2,655
+instances, density 0.55) routed in 666 CPU seconds here, 0.25 CPU seconds an instance against about 2 on rv64_core.
+Nothing here shows a setting that would make it cheaper without changing the frozen floorplan, so a full route stays at
+about 34 CPU hours, which at 14 threads is a session's afternoon and at seven threads most of a session.
+
+## Refine's later rounds on the tree-stage databases
+
+The later rounds (be4868e, review rows S7 to S10) were built and tested this session, and three runs took them to the
+tree stage: the reduced core at 1500 ps and the full core at 1650 ps, both seed 1, and the full core with d1de06d's
+stitcher above for comparison. The full core with be4868e runs in a build folder of its own
+(`FLOW_BUILD=/var/cache/ladysmith/flow-be4868e`), because the d1de06d run holds the usual one.
+
+| figure, seed 1 | full, d1de06d | full, be4868e | reduced, be4868e |
+|---|---|---|---|
+| rounds | 2 | 3 | 2 |
+| delay cells | 7,882 | 7,892 | 1,365 |
+| latch stage cells | none | 1 HB1xp67 | no latch |
+| latch D hold at FF, timed | 14.593 ps | 26.665 ps | |
+| cross-clock hold of the latched hop at FF | 23.736 ps | 34.398 ps | |
+| worst timed hold at FF, at SS | 14.593 ps, not timed | 15.000 ps, 32.664 ps | 15.013 ps, 25.439 ps |
+| scan_in hops, least hold at FF, at SS | 26.001 ps, not timed | 54.130 ps, 45.374 ps | 46.844 ps at SS |
+| hops left to the stock repair | 1 (timed_hold) | none | none |
+| refine pass | 229 s | 377 s | 87 s |
+
+The extra round and the slow-corner timers cost 148 s on the full core, which leaves the pass at 6.3 minutes under a
+load of about 28 on 15 cores. Ten more cells cleared the one hop that d1de06d left to the stock repair. The latch
+stage took its cell, which lifted the latch's D pin from 14.6 to 26.7 ps, where the stock repair had put an HB4 in the
+earlier run. Every scan_in hop now has at least 45.4 ps at both corners, against a port margin of 45 ps.
