@@ -154,7 +154,7 @@ what that test or run showed at the commit named in the README.
      - The later rounds time every hop's hold at both corners, each the worse of the two modes, and pad to both.
      - unit test of a later round whose hop is short at the slow corner only; hand case timed at both corners; the
        routed reduced core judged by signoff's slack group at every corner
-     - not yet run
+     - unit tests (later_rounds) and the lockup hand case pass at be4868e; at the tree stage the full core, seed 1, has every hop at 15.0 ps or more at FF and 32.7 ps or more at SS; no routed layout with the fix yet, so the reduced core's -0.175 ps at SS stands
    * - S8
      - medium
      - A scan_in hop's input delay stays put while routing lengthens its capture leaf, so such a hop padded to the
@@ -164,7 +164,7 @@ what that test or run showed at the commit named in the README.
        hold margin where setup or room does not allow more.
      - unit tests of the port target and its fallback; an input error for a port margin below the hold margin; the
        routed reduced core judged by signoff
-     - not yet run
+     - unit tests (port_margin), the error case and the lockup hand case pass at be4868e; every scan_in hop of the full core, seed 1, ends at 45.4 ps or more at both corners at the tree stage, and the reduced core's at 46.8 ps or more at SS; not routed yet
    * - S9
      - medium
      - Cells stacked at one SI pin delay less than their listed sum, so a hop padded once to its margin is timed short
@@ -173,7 +173,7 @@ what that test or run showed at the commit named in the README.
      - Later rounds repeat on the new timing up to round 4, at most 16 cells a hop a round (``cell_limit`` beyond). The
        netlist tracers follow 72 cells in series.
      - unit test of a hop padded in two rounds; unit test of ``cell_limit``; chain check through a long delay chain
-     - not yet run
+     - unit tests and the 72-cell chain check pass at be4868e; on the full core, seed 1, round 3 took the latched hop from 23.7 to 34.4 ps of cross-clock hold and no hop was left to the stock repair; not routed yet
    * - S10
      - medium
      - The problem carries no setup or hold time for a lockup latch's D pin, so the stage into the latch is never padded
@@ -182,4 +182,4 @@ what that test or run showed at the commit named in the README.
      - The later rounds time the latch's D pin and pad that stage with cells between the launching flop and the latch.
        ``[delays]`` gives each cell its stage.
      - unit test of a short latch stage; hand case with a latch, flushed through the latch-stage cells
-     - not yet run
+     - unit tests (latch_stage) and the lockup hand case, flushed through its latch-stage cell, pass at be4868e; on the full core, seed 1, one HB1xp67 took the latch's D pin from 14.6 to 26.7 ps at FF; not routed yet

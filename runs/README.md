@@ -21,3 +21,4 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/full_1650_tree_stage.md | rv64_core full | through the tree stage on seeds 1 to 3, the stitched layouts are 3.0 to 3.2% smaller than the baseline's and take 1.1 to 1.8 hours against 3.8 to 4.3; the baseline's hold repair takes the scan enable pins last, and on seed 3 leaves them failing in the flow SDC |
 | rv64_core/full_1650_global_route.md | rv64_core full | global routing's repairs on seeds 1 to 3: the stitched flow's hold repair pads several hundred scan hops again (715 SI pins of 784 buffers on seed 2), the baseline's a few; every stage database then lost with the machine |
 | rv64_core/full_1650_restart.md | rv64_core full | all runs started again; with the cross-clock margin refine finds exactly one cross-clock hop per seed, through the lockup latch, and leaves it at 19.9 to 26.7 ps against 30; refine took 12 to 13 minutes a pass beside nine flows; global routing on seeds 1 to 3 leaves the stitched layouts 2.4 to 2.6% smaller than the baseline's after its hold repair padded 760 to 790 SI pins |
+| rv64_core/full_1650_second_restart.md | rv64_core full and reduced | every run started again after a second machine change, with the same figures; a full route costs about 34 CPU hours, nine times the flow's asap7 reference per millimetre of wire; refine's later rounds leave no hop to the stock repair on the full core and every scan_in hop at 45.4 ps or more at both corners |
