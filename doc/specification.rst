@@ -193,6 +193,8 @@ the hop. The core chooses the fewest cells of the listed types that bring the ho
 setup slack stays at zero or above and the entry element has room for them. Room is the number of free placement sites
 within ``max_displacement`` of the entry pin, given per element in the problem. The cells are placed beside the SI pin.
 A hop with no room, or whose nets are dont-touch, is reported as unfixed with that cause and left to the stock repair.
+A hop whose shortfall is more than 16 of the largest listed cells cover is unfixed as ``cell_limit``, in the first
+round as in the later ones, and so is a hop that some set of more than 16 cells would fix while no set of 16 does.
 
 Later rounds work on timed slack. After the first round's cells are legalized, every real hop is timed again and the
 raw slacks, without any margin, go to the core as ``[measured]``. Hold is taken at both corners. The hop model is
@@ -235,7 +237,9 @@ A hop that cannot reach its targets is unfixed with the causes of the first roun
 ``dont_touch``, ``no_cells``, ``hold_and_setup`` (its timed setup is already below ``setup_margin``), ``cell_limit``,
 then ``no_room`` where no set of cells fits the room, or ``hold_and_setup`` where no set meets both margins even
 without a room limit. A hop that meets its hold targets gets no cells, and is unfixed as ``setup`` when its timed setup
-is below ``setup_margin``. The report, ``[measured]`` in the kept
+is below ``setup_margin``. A hop's status and causes in the final plan and the report are those of the last round
+that timed it, so a cause from an earlier round that a later round cleared is dropped, and a hop has at most one
+``[unfixed]`` row for each stage. The report, ``[measured]`` in the kept
 results and the final message give the last timing, as raw slack. Every hop whose last timed hold at either corner is
 below ``hold_margin``, or whose last cross-clock hold at either corner is below ``cross_clock_hold_margin``, and that has
 no other cause is unfixed with the cause ``timed_hold`` and left to the stock repair. A scan_in hop is judged against
@@ -313,8 +317,12 @@ routing than a hop between two flops of one tree, whose ends move together. On t
 after the tree stage with placement parasitics and again routed with sign-off's parasitics, the scan_in[1] hop lost
 26.3 ps at SS and 20.3 ps at FF, and the other scan_in hops lost 3 to 14 ps at SS. The default is ``hold_margin`` plus
 30 ps, which covers the 26.3 ps seen with about 4 ps to spare. Where a scan_in hop cannot reach ``port_hold_margin``
-for any of the causes below (setup, room or the cell limit), it gets the fewest cells that bring it to ``hold_margin``
-at both corners, and it is unfixed only when even that fails, with that attempt's cause. scan_out hops keep ``hold_margin``, since routing delays their
+for any of the causes below (setup, room or the cell limit), it gets the fewest cells that bring it to the highest
+target between ``hold_margin`` and ``port_hold_margin``, in steps of 1 ps, that setup, room and the limit allow at both
+corners. A hop already above that target gets none. It is unfixed only when it cannot reach ``hold_margin``, with
+that attempt's cause. The report's port hops section lists every scan_in hop whose last timed hold at either corner
+is below ``port_hold_margin``, with the corner figures and the reason it stopped there (``setup``, ``no_room`` or
+``cell_limit``). scan_out hops keep ``hold_margin``, since routing delays their
 launch leaf, which adds to their hold.
 
 A chain's head and tail are kept to elements whose leaf arrivals lie inside sign-off's window for registers on port
@@ -326,7 +334,11 @@ Input checks and errors
 -----------------------
 
 Every error stops the command before any edit, with a message that names the object, in the form
-``ladysmith: error: <what>: <object>``. The design database and netlist are left unchanged.
+``ladysmith: error: <what>: <object>``. The design database and netlist are left unchanged. Refine therefore reads
+every mode and corner that its later rounds will time (the shift SDC at both corners and, with ``-func_sdc``, the
+functional SDC at both corners) in child processes on the unedited database before its first edit, and checks there
+that every SI pin has hold at both corners and setup at the slow corner, and that the lockup cell masters have setup
+and hold on their D pin at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +367,7 @@ Every error stops the command before any edit, with a message that names the obj
    * - a missing corner, Liberty file, SDC or child process failure
      - the corner or file
    * - an option value that is not a finite number, or is out of range (a negative ``-max_wirelength_growth``, a
-       ``-cross_clock_hold_margin`` or ``-port_hold_margin`` below ``-hold_margin``)
+       ``-cross_clock_hold_margin`` or ``-port_hold_margin`` below ``-hold_margin``, a negative ``-setup_margin``)
      - the option and the value
    * - a problem or plan file with an unknown version, an unknown section or an unparsed line
      - the file and line number
@@ -836,6 +848,9 @@ The report is plain text with one section per topic, each a table with a header 
      - every hop with predicted hold and setup, timed hold at both corners (``timed_hold``, ``timed_slow_hold``) and
        setup where measured, and the model's error (predicted slack plus its margin, less the fast timed hold, and the
        same for setup)
+   * - port hops
+     - refine only, when hops were timed: every scan_in hop whose last timed hold at either corner is below
+       ``port_hold_margin``, with both corner figures and the reason (``setup``, ``no_room`` or ``cell_limit``)
    * - cross-clock hops
      - refine only, when hops were timed: every hop with a functional path between two clocks, and its last
        ``cross_hold`` and ``slow_cross_hold``
