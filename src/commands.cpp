@@ -56,12 +56,11 @@ int plan_command(const std::string& problem_path, const std::string& plan_path, 
   write_plan(text, plan);
   write_file(plan_path, text.str());
 
-  int flops = 0, cells = 0;
+  int flops = 0;
   for (const PlanChain& chain : plan.chains) flops += chain.length;
-  for (const PlanHop& hop : plan.hops) cells += static_cast<int>(hop.delay_cells.size());
   out << "ladysmith: " << (problem.design.pass == Pass::form ? "form" : "refine") << " plan of "
       << problem.design.block << ": " << plan.chains.size() << " chains, " << flops << " flops, "
-      << plan.lockups.size() << " latches, " << cells << " delay cells, " << plan.unfixed.size() << " unfixed\n";
+      << plan.lockups.size() << " latches, " << plan.delays.size() << " delay cells, " << plan.unfixed.size() << " unfixed\n";
   for (const auto& step : times.steps) {
     char seconds[32];
     std::snprintf(seconds, sizeof seconds, "%.3f", step.second);
