@@ -136,6 +136,7 @@ void check_refine(Problem& problem) {
     throw InputError("port_hold_margin below hold_margin",
                      format_number(design.port_hold_margin) + " < " + format_number(design.hold_margin));
   }
+  if (design.setup_margin < 0) throw InputError("setup_margin below zero", format_number(design.setup_margin));
   // A problem with timed slacks plans a later round, 2 unless it says otherwise, and one without plans the first.
   if (problem.has("measured")) {
     if (!design.keys.count("round")) design.round = 2;

@@ -955,7 +955,7 @@ proc ladysmith::refine_pass {options} {
     fail "-port_hold_margin is below -hold_margin" "$port_margin < $hold_margin"
   }
   set setup_margin [option $options -setup_margin 0]
-  check_number -setup_margin $setup_margin
+  check_number -setup_margin $setup_margin 0
   set max_displacement [option $options -max_displacement 10]
   check_number -max_displacement $max_displacement 0
   set max_wirelength_growth [option $options -max_wirelength_growth 0.02]
