@@ -93,8 +93,37 @@ CellChoice choose_cells(const std::vector<CellType>& types, const CellNeed& need
   return best;
 }
 
+// Whether cells of any count meet the need within its setup limit. Types are tried best fast-to-slow ratio first, and
+// a branch is cut when even the best remaining ratio cannot make up the fast shortfall in the setup left.
+bool any_count_meets(const std::vector<CellType>& types, const CellNeed& need) {
+  std::vector<const CellType*> sorted;
+  for (const CellType& cell : types) {
+    if (cell.delay[fast] > 0 && cell.delay[slow] > 0) sorted.push_back(&cell);
+  }
+  if (sorted.empty()) return false;
+  auto ratio = [](const CellType* cell) { return cell->delay[fast] / cell->delay[slow]; };
+  std::sort(sorted.begin(), sorted.end(), [&](const CellType* a, const CellType* b) { return ratio(a) > ratio(b); });
+
+  std::function<bool(size_t, double, double)> search = [&](size_t first, double fast_sum, double slow_sum) {
+    if (slow_sum > need.slow_limit) return false;
+    if (fast_sum >= need.fast && slow_sum >= need.slow) return true;
+    if (first == sorted.size()) return false;
+    if (fast_sum + (need.slow_limit - slow_sum) * ratio(sorted[first]) < need.fast) return false;
+    const CellType* cell = sorted[first];
+    const int most = static_cast<int>(std::floor((need.slow_limit - slow_sum) / cell->delay[slow]));
+    for (int count = most; count >= 0; --count) {
+      if (search(first + 1, fast_sum + count * cell->delay[fast], slow_sum + count * cell->delay[slow])) return true;
+    }
+    return false;
+  };
+  return search(0, 0.0, 0.0);
+}
+
+// Why no set of cells was found within the room: no_room when the room alone stood in the way, cell_limit when only
+// more than the per-hop limit of cells would do, else hold_and_setup
 std::string fixed_cause(const std::vector<CellType>& types, const CellNeed& need) {
-  return choose_cells(types, need, LLONG_MAX).found ? "no_room" : "hold_and_setup";
+  if (choose_cells(types, need, LLONG_MAX).found) return "no_room";
+  return any_count_meets(types, need) ? "cell_limit" : "hold_and_setup";
 }
 
 // A shortfall that even the per-hop limit of the largest cells leaves short at either corner
@@ -307,6 +336,10 @@ void Refiner::fix_hold(HopResult& result, int target, bool dont_touch) {
   CellNeed need;
   need.fast = -result.slack.hold;
   need.slow_limit = result.slack.setup;
+  if (beyond_cell_limit(problem_.delay_cells, need)) {
+    result.cause = "cell_limit";
+    return;
+  }
   CellChoice choice = choose_cells(problem_.delay_cells, need, room_[target]);
   if (!choice.found) {
     result.cause = fixed_cause(problem_.delay_cells, need);
