@@ -593,13 +593,22 @@ Plan later_round(const Problem& problem, const ObstacleMap& obstacles) {
         }
       }
 
-      // A scan_in hop aims at the port margin, and where its setup or room falls short of that, at the hold margin.
+      // A scan_in hop aims at the port margin. Where setup, room or the cell limit rule that out, it steps down 1 ps
+      // at a time to the highest target it can reach, and it is unfixed only when even the hold margin fails. The
+      // cause of the port margin attempt goes on the hop as the reason it stopped short.
       const int target = to >= 0 ? to : from;
       StageFix fix = fix_stage(problem, hop_need(timed, position == 0 ? port_margin : hold_margin, cross_margin,
                                                  setup_margin),
                                room[target], dont_touch);
-      if (position == 0 && !fix.choice.found && port_margin > hold_margin) {
-        fix = fix_stage(problem, hop_need(timed, hold_margin, cross_margin, setup_margin), room[target], dont_touch);
+      std::string port_reason = "-";
+      if (position == 0 && fix.cause != "-" && fix.cause != "setup" && port_margin > hold_margin) {
+        port_reason = fix.cause == "hold_and_setup" ? "setup" : fix.cause;
+        for (double step = port_margin - 1.0;; step -= 1.0) {
+          const double lower = std::max(step, hold_margin);
+          const CellNeed need = hop_need(timed, lower, cross_margin, setup_margin);
+          fix = fix_stage(problem, need, room[target], dont_touch);
+          if (fix.choice.found || !need.short_of_hold() || lower <= hold_margin) break;
+        }
       }
       if (fix.choice.found) {
         room[target] -= fix.choice.sites;
@@ -619,6 +628,8 @@ Plan later_round(const Problem& problem, const ObstacleMap& obstacles) {
         hop.cause = fix.cause;
         plan.unfixed.push_back({chain.name, position,
                                 to >= 0 ? std::to_string(problem.elements[to].id) : chain.scan_out, fix.cause, 0});
+      } else if (port_reason != "-") {
+        hop.cause = port_reason;
       }
       plan.hops.push_back(hop);
     }

@@ -221,6 +221,31 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
     }
   }
 
+  // scan_in hops left below the port margin, and why. The reason is the hop's unfixed cause, else the cause its last
+  // round gave for stopping short, else timed_hold for one padded to the margin and still timed short of it.
+  TextTable port_hops({"chain", "position", "timed_hold", "timed_slow_hold", "reason"});
+  if (measured) {
+    std::map<std::pair<std::string, int>, std::string> hop_causes;
+    for (const PlanUnfixed& entry : plan.unfixed) {
+      if (entry.position && *entry.position == 0 && !hop_causes.count({entry.chain, 0})) {
+        hop_causes[{entry.chain, 0}] = entry.cause;
+      }
+    }
+    for (const PlanHop& hop : plan.hops) {
+      if (hop.edges != "in") continue;
+      auto found = timed.find({hop.chain, hop.position});
+      if (found == timed.end()) continue;
+      const Measured& entry = *found->second;
+      const double margin = problem.design.port_hold_margin;
+      if (entry.hold >= margin && (!entry.slow_hold || *entry.slow_hold >= margin)) continue;
+      auto cause = hop_causes.find({hop.chain, hop.position});
+      std::string reason = cause != hop_causes.end() ? cause->second : hop.cause;
+      if (reason == "-") reason = "timed_hold";
+      port_hops.add({hop.chain, std::to_string(hop.position), format_number(entry.hold),
+                     optional_text(entry.slow_hold), reason});
+    }
+  }
+
   // A row that names a latch is its stage from the launching flop, and one that names neither an element, a port
   // nor a latch is a new cell placed beyond the legalizer's radius.
   TextTable unfixed({"chain", "position", "object", "cause"});
@@ -285,6 +310,7 @@ void write_report(std::ostream& out, const Problem& problem, const Plan& plan, c
   unfixed.write(out, "unfixed");
   if (budgeted) budget.write(out, "wirelength budget");
   hops.write(out, "hops");
+  if (measured) port_hops.write(out, "port hops");
   if (measured) cross.write(out, "cross-clock hops");
   summary.write(out, "summary");
 }
