@@ -473,23 +473,23 @@ proc ladysmith::apply_later_round {plan plan_chains elements lockups} {
 }
 
 # Final plan of every round. A later round's cells follow those already on their stage, so their index goes on from
-# there, and its latch-stage rows, which name the launching element, name the latch.
+# there, and its latch-stage rows, which name the launching element, name the latch. A hop's status and causes are
+# those of the last round, which times every hop, so an earlier cause that a later round cleared is dropped. Only the
+# chain-end rows of the first round, which no later round looks at, are kept throughout.
 proc ladysmith::merge_plans {first later_plans plan_chains} {
   set merged $first
   set hops [dict get $first hops]
   set delays [dict get $first delays]
   set unfixed [dict get $first unfixed]
-  set seen [dict create]
-  foreach row $unfixed {
-    dict set seen [dict get $row chain],[dict get $row position],[dict get $row object],[dict get $row cause] 1
-  }
   set count [dict create]
   foreach row $delays {
     dict incr count [dict get $row chain],[dict get $row position],[dict get $row stage]
   }
   set latches [dict create]
+  set reasons [dict create]
   foreach row [dict get $first lockups] {
     dict set latches [dict get $row chain],[dict get $row position] [dict get $row name]
+    dict set reasons [dict get $row chain],[dict get $row position] [dict get $row reason]
   }
   set launching [dict create]
   foreach chain $plan_chains {
@@ -511,20 +511,22 @@ proc ladysmith::merge_plans {first later_plans plan_chains} {
       set key [dict get $row chain],[dict get $row position]
       if {[dict exists $extra $key]} {
         set next [dict get $extra $key]
-        set added [split_list [dict get $next delay_cells]]
         if {[dict exists $padded $key]} {
           dict set row hold [dict get $next hold]
           dict set row setup [dict get $next setup]
         }
-        if {[llength $added] > 0} {
-          set cells [concat [split_list [dict get $row delay_cells]] $added]
+        set cells [concat [split_list [dict get $row delay_cells]] [split_list [dict get $next delay_cells]]]
+        if {[llength $cells] > 0} {
           dict set row delay_cells [join $cells ,]
-          if {[dict get $row status] eq "ok"} {
-            dict set row status delay
-          }
         }
-        if {[dict get $next status] eq "unfixed" && [dict get $row status] ne "unfixed"} {
+        if {[dict get $next status] eq "unfixed"} {
           dict set row status unfixed
+          dict set row cause [dict get $next cause]
+        } elseif {[dict exists $latches $key]} {
+          dict set row status latch
+          dict set row cause [dict get $reasons $key]
+        } else {
+          dict set row status [expr {[llength $cells] > 0 ? "delay" : "ok"}]
           dict set row cause [dict get $next cause]
         }
       }
@@ -543,17 +545,14 @@ proc ladysmith::merge_plans {first later_plans plan_chains} {
       lappend delays $row
     }
 
+    set unfixed [lmap row $unfixed {expr {[dict get $row position] eq "-" ? $row : [continue]}}]
     foreach row [dict get $later unfixed] {
       set hop [dict get $row chain],[dict get $row position]
       if {[dict exists $latches $hop] && [dict exists $launching $hop]
           && [dict get $row object] eq [dict get $launching $hop]} {
         dict set row object [dict get $latches $hop]
       }
-      set key $hop,[dict get $row object],[dict get $row cause]
-      if {![dict exists $seen $key]} {
-        dict set seen $key 1
-        lappend unfixed $row
-      }
+      lappend unfixed $row
     }
   }
   dict set merged hops $hops
@@ -1054,46 +1053,54 @@ proc ladysmith::refine_pass {options} {
       }
     }
 
-    # A new cell that the legalizer had to move beyond the radius stays where it is legal, and its hop is
-    # reported as short of room.
+    # A hop stage has one [unfixed] row at most. A latch row stands for the stage into the latch.
     set final_plan [merge_plans $plan $later_plans $plan_chains]
-    set hop_of [dict create]
-    foreach row [concat [dict get $final_plan lockups] [dict get $final_plan delays]] {
-      dict set hop_of [dict get $row name] [list [dict get $row chain] [dict get $row position]]
+    set latch_names [dict create]
+    dict for {hop latch} $lockups {
+      dict set latch_names $latch $hop
     }
     set unfixed [dict get $final_plan unfixed]
+    set reported [dict create]
+    foreach row $unfixed {
+      set stage [expr {[dict exists $latch_names [dict get $row object]] ? "latch" : "hop"}]
+      dict set reported [dict get $row chain],[dict get $row position],$stage 1
+    }
+
+    # A new cell that the legalizer had to move beyond the radius stays where it is legal, and its stage is
+    # reported as short of room.
+    set stage_of [dict create]
+    foreach row [dict get $final_plan lockups] {
+      dict set stage_of [dict get $row name] [list [dict get $row chain] [dict get $row position] latch]
+    }
+    foreach row [dict get $final_plan delays] {
+      dict set stage_of [dict get $row name] [list [dict get $row chain] [dict get $row position] [dict get $row stage]]
+    }
     foreach move $moves {
       lassign $move name distance
       if {$distance > $max_displacement} {
         message "warning: new cell moved [format %.2f $distance] um by legalization, beyond -max_displacement: $name"
-        lassign [dict get $hop_of $name] chain position
-        lappend unfixed [dict create chain $chain position $position object $name cause no_room]
+        lassign [dict get $stage_of $name] chain position stage
+        if {![dict exists $reported $chain,$position,$stage]} {
+          dict set reported $chain,$position,$stage 1
+          lappend unfixed [dict create chain $chain position $position object $name cause no_room]
+        }
       }
     }
 
     # A hop or latch stage still timed short of the hold margin after the last round, at either corner, is reported
     # and left to the stock repair, unless a round gave it a cause already. A scan_in hop short of the port margin
     # alone is not.
-    set reported [dict create]
-    set latch_names [dict create]
-    dict for {hop latch} $lockups {
-      dict set latch_names $latch $hop
-    }
-    foreach row $unfixed {
-      set object [dict get $row object]
-      dict set reported [dict get $row chain],[dict get $row position],[dict exists $latch_names $object] 1
-    }
     set receivers [dict create]
     foreach chain $plan_chains {
       dict set receivers [dict get $chain chain] [concat [dict get $chain elements] [list [dict get $chain scan_out]]]
     }
     foreach row $measured {
       lassign $row chain position
-      if {[hop_short $row $hold_margin $cross_margin] && ![dict exists $reported $chain,$position,0]} {
+      if {[hop_short $row $hold_margin $cross_margin] && ![dict exists $reported $chain,$position,hop]} {
         lappend unfixed [dict create chain $chain position $position \
           object [lindex [dict get $receivers $chain] $position] cause timed_hold]
       }
-      if {[latch_stage_short $row $hold_margin] && ![dict exists $reported $chain,$position,1]} {
+      if {[latch_stage_short $row $hold_margin] && ![dict exists $reported $chain,$position,latch]} {
         lappend unfixed [dict create chain $chain position $position object [dict get $lockups $chain,$position] \
           cause timed_hold]
       }
