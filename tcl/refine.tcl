@@ -600,12 +600,16 @@ proc ladysmith::present_chains {} {
   return [dict create traced $traced chain_groups $chain_groups flops $flops]
 }
 
-# timer reads, one child per corner
-proc ladysmith::refine_timing {work sdc libraries traced flops delay_cells lockup_cells} {
+# Timer reads, one child per corner. The later rounds time the design after its edits in every mode and corner, so
+# those reads are tried here on the unedited database first: an SDC the timer rejects, an SI pin or scan_out port
+# left untimed, or a latch master without a D pin check then stops the pass before any edit.
+proc ladysmith::refine_timing {work sdc func_sdc libraries traced flops delay_cells lockup_cells} {
   set database [save_design $work]
   set input {}
+  set endpoints {}
   foreach flop $flops {
     lappend input [join [list flop $flop] "\t"]
+    lappend endpoints $flop/SI
   }
   foreach chain $traced {
     lappend input [join [list port [dict get $chain scan_in]] "\t"]
@@ -615,6 +619,10 @@ proc ladysmith::refine_timing {work sdc libraries traced flops delay_cells locku
       lappend row [[$object getInst] getName]/[[$object getMTerm] getName]
     }
     lappend input [join $row "\t"]
+    lappend endpoints [dict get $chain scan_out]
+  }
+  foreach pin $endpoints {
+    lappend input [join [list endpoint $pin] "\t"]
   }
 
   # The child inserts each cell once between two flops, so those flops must allow the edit.
@@ -659,11 +667,47 @@ proc ladysmith::refine_timing {work sdc libraries traced flops delay_cells locku
     lappend input [join [list cell $cell lockup $launch $target] "\t"]
     incr trial 2
   }
+  # The functional children run beside the shift ones and only load the SDC and time the endpoints. The search for
+  # cross-clock paths is left to the later rounds, because it reads nothing that plain timing has not read here.
   set jobs {}
   foreach corner {fast slow} {
     lappend jobs [dict create name timing_$corner corner $corner task timing input $input estimate 1 tree_built 1]
+    if {$func_sdc ne ""} {
+      lappend jobs [dict create name func_check_$corner corner $corner task measure input $endpoints estimate 1 \
+        tree_built 1 sdc $func_sdc]
+    }
   }
   set results [run_children $work $database $sdc $libraries $jobs]
+
+  # endpoint and latch checks
+  set slack [dict create]
+  foreach corner {fast slow} {
+    foreach row [dict get $results timing_$corner] {
+      switch [lindex $row 0] {
+        slack {
+          lassign $row kind pin hold setup
+          dict set slack $corner $pin [list $hold $setup]
+        }
+        latch_check {
+          lassign $row kind cell hold setup
+          if {$hold eq "-" || $setup eq "-"} {
+            fail "lockup cell has no [expr {$hold eq "-" ? "hold" : "setup"}] check on its D pin at the $corner corner" $cell
+          }
+          dict set latch_checked $cell $corner 1
+        }
+      }
+    }
+  }
+  foreach pin $endpoints {
+    pin_slacks $slack $pin
+  }
+  foreach cell $lockup_cells {
+    foreach corner {fast slow} {
+      if {![info exists latch_checked] || ![dict exists $latch_checked $cell $corner]} {
+        fail "timer result lacks the D pin check of a lockup cell at the $corner corner" $cell
+      }
+    }
+  }
 
   # timer results
   set per_flop [dict create]
@@ -981,7 +1025,7 @@ proc ladysmith::refine_pass {options} {
   set work [start_work refine]
   in_work $work {
     # timer reads and the problem
-    set timing [refine_timing $work $sdc $libraries $traced $flops $delay_cells $lockup_cells]
+    set timing [refine_timing $work $sdc $func_sdc $libraries $traced $flops $delay_cells $lockup_cells]
     lap timer timer_reads
     set built [refine_problem $timing $present $delay_cells $lockup_cells [dict create period $period \
       hold_margin $hold_margin cross_clock_hold_margin $cross_margin port_hold_margin $port_margin \

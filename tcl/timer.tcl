@@ -82,7 +82,7 @@ proc ladysmith::check_child_log {log} {
 }
 
 proc ladysmith::parse_child_result {path} {
-  set arity {class 4 derate 3 wire 3 flop 13 node 5 cell 5 slack 4 cross 3 port 4 drive 3}
+  set arity {class 4 derate 3 wire 3 flop 13 node 5 cell 5 slack 4 cross 3 port 4 drive 3 latch_check 4}
   if {![file exists $path]} {
     error "timer process wrote no result"
   }

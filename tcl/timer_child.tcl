@@ -479,6 +479,13 @@ proc ladysmith_child::task_timing {} {
     }
   }
 
+  # endpoint checks, as the later rounds time them
+  foreach row $rows {
+    if {[lindex $row 0] eq "endpoint"} {
+      emit slack [lindex $row 1] {*}[pin_slack_values [find_pin [lindex $row 1]]]
+    }
+  }
+
   # Cell delays come from trial insertions on this copy, which is why they are read last.
   set trials {}
   foreach row $rows {
@@ -543,6 +550,40 @@ proc ladysmith_child::task_timing {} {
     }
     emit cell $master $kind $serves [ps [expr {$arrival_out - $arrival_in}]]
   }
+
+  # Each trial latch's D pin is then driven from its launching flop, so that the D pin's setup and hold are timed
+  # as in the later rounds. This comes after the delays above, which the extra load would otherwise touch.
+  set latches {}
+  foreach trial $trials probe $probes {
+    lassign $trial master kind driver
+    if {$kind eq "lockup"} {
+      set latch [$block findInst [lindex [split [lindex $probe 2] /] 0]]
+      [$latch findITerm D] connect [[[$block findInst $driver] findITerm QN] getNet]
+      lappend latches [list $master [$latch getName]/D]
+    }
+  }
+  if {[llength $latches] > 0} {
+    estimate_parasitics -placement
+    update_timing
+  }
+  foreach latch $latches {
+    lassign $latch master pin
+    emit latch_check $master {*}[pin_slack_values [find_pin $pin]]
+  }
+}
+
+# hold and setup slack of a pin, - where it has no check
+proc ladysmith_child::pin_slack_values {pin} {
+  set values {}
+  foreach property {slack_min slack_max} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      lappend values -
+    } else {
+      lappend values [format %.3f $slack]
+    }
+  }
+  return $values
 }
 
 proc ladysmith_child::signal_terms {master direction} {
@@ -561,17 +602,7 @@ proc ladysmith_child::task_measure {} {
   update_timing
   foreach row [input_rows] {
     set name [lindex $row 0]
-    set pin [find_pin $name]
-    set values {}
-    foreach property {slack_min slack_max} {
-      set slack [get_property $pin $property]
-      if {![string is double -strict $slack] || abs($slack) > 1e20} {
-        lappend values -
-      } else {
-        lappend values [format %.3f $slack]
-      }
-    }
-    emit slack $name {*}$values
+    emit slack $name {*}[pin_slack_values [find_pin $name]]
   }
   if {[dict exists $settings cross]} {
     measure_cross
