@@ -295,71 +295,80 @@ proc ladysmith::wire_chains {chains elements {hop_cells {}}} {
 # never cleared here. A hop that would need such an edit stops the pass before any edit. A hop already in place,
 # such as one inside a pre-stitched segment, needs no edit and passes.
 proc ladysmith::check_hop_nets {chains elements {cells_on {}}} {
+  set scannable [scannable_members $elements]
+  foreach hop [chain_hops $chains $elements] {
+    check_hop_net $hop $scannable [dict exists $cells_on [lindex $hop 2]]
+  }
+}
+
+proc ladysmith::scannable_members {elements} {
   set scannable [dict create]
   foreach element $elements {
     foreach member [dict get $element members] {
       dict set scannable $member 1
     }
   }
-  foreach hop [chain_hops $chains $elements] {
-    lassign $hop driver receiver key
-    lassign $driver driver_kind driver_name
-    lassign $receiver receiver_kind receiver_name
-    set label "hop from $driver_name to $receiver_name"
-    if {$driver_kind eq "port"} {
-      set net [scan_in_net $driver_name]
-    } else {
-      set inst [find_inst $driver_name]
-      set net [net_of [iterm $inst QN]]
-      if {$net eq "" && [$inst isDoNotTouch]} {
-        fail "scan output of a dont-touch flop is unconnected ($label)" $driver_name/QN
-      }
+  return $scannable
+}
+
+proc ladysmith::check_hop_net {hop scannable with_cells} {
+  lassign $hop driver receiver key
+  lassign $driver driver_kind driver_name
+  lassign $receiver receiver_kind receiver_name
+  set label "hop from $driver_name to $receiver_name"
+  if {$driver_kind eq "port"} {
+    set net [scan_in_net $driver_name]
+  } else {
+    set inst [find_inst $driver_name]
+    set net [net_of [iterm $inst QN]]
+    if {$net eq "" && [$inst isDoNotTouch]} {
+      fail "scan output of a dont-touch flop is unconnected ($label)" $driver_name/QN
     }
-    set feed [hop_feed $receiver]
-    set fed [feed_net $feed]
-    if {$net ne "" && $fed ne "" && [$fed getName] eq [$net getName] && ![dict exists $cells_on $key]} {
-      continue
+  }
+  set feed [hop_feed $receiver]
+  set fed [feed_net $feed]
+  if {$net ne "" && $fed ne "" && [$fed getName] eq [$net getName] && !$with_cells} {
+    return
+  }
+  if {$net ne "" && [$net isDoNotTouch]} {
+    fail "hop would connect to a dont-touch net ($label)" [$net getName]
+  }
+  lassign $feed kind object
+  if {$kind eq "iterm"} {
+    set pin "[[$object getInst] getName]/[[$object getMTerm] getName]"
+    if {[[$object getInst] isDoNotTouch]} {
+      fail "hop would move a pin of a dont-touch instance ($label)" $pin
     }
-    if {$net ne "" && [$net isDoNotTouch]} {
-      fail "hop would connect to a dont-touch net ($label)" [$net getName]
+    set old [net_of $object]
+    if {$old ne "" && [$old isDoNotTouch]} {
+      fail "hop would move a pin off a dont-touch net ([$old getName], $label)" $pin
     }
-    lassign $feed kind object
-    if {$kind eq "iterm"} {
-      set pin "[[$object getInst] getName]/[[$object getMTerm] getName]"
-      if {[[$object getInst] isDoNotTouch]} {
-        fail "hop would move a pin of a dont-touch instance ($label)" $pin
+  } elseif {$kind eq "net"} {
+    if {$object eq ""} {
+      fail "scan input of a dont-touch flop is unconnected ($label)" $receiver_name/SI
+    }
+    set target [$object getName]
+    if {[$object isDoNotTouch]} {
+      fail "hop would drive a dont-touch net ($label)" $target
+    }
+    set tie [net_driver $object]
+    if {[driven_by_port $object] || ($tie ne "" && ![is_constant_driver [$tie getInst]])} {
+      fail "net of a dont-touch scan input or a scan_out port is driven by logic ($label)" $target
+    }
+    if {$tie ne "" && [[$tie getInst] isDoNotTouch]} {
+      fail "tie cell to replace is dont-touch ($label)" [[$tie getInst] getName]
+    }
+    foreach load [$object getITerms] {
+      if {![$load isInputSignal]} {
+        continue
       }
-      set old [net_of $object]
-      if {$old ne "" && [$old isDoNotTouch]} {
-        fail "hop would move a pin off a dont-touch net ([$old getName], $label)" $pin
+      set load_inst [$load getInst]
+      set load_name [$load_inst getName]
+      if {$receiver_kind eq "si" && $load_name eq $receiver_name} {
+        continue
       }
-    } elseif {$kind eq "net"} {
-      if {$object eq ""} {
-        fail "scan input of a dont-touch flop is unconnected ($label)" $receiver_name/SI
-      }
-      set target [$object getName]
-      if {[$object isDoNotTouch]} {
-        fail "hop would drive a dont-touch net ($label)" $target
-      }
-      set tie [net_driver $object]
-      if {[driven_by_port $object] || ($tie ne "" && ![is_constant_driver [$tie getInst]])} {
-        fail "net of a dont-touch scan input or a scan_out port is driven by logic ($label)" $target
-      }
-      if {$tie ne "" && [[$tie getInst] isDoNotTouch]} {
-        fail "tie cell to replace is dont-touch ($label)" [[$tie getInst] getName]
-      }
-      foreach load [$object getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set load_inst [$load getInst]
-        set load_name [$load_inst getName]
-        if {$receiver_kind eq "si" && $load_name eq $receiver_name} {
-          continue
-        }
-        if {[[$load getMTerm] getName] ne "SI" || ![dict exists $scannable $load_name] || [$load_inst isDoNotTouch]} {
-          fail "net that the hop must drive also feeds other logic ($label)" "$target: $load_name"
-        }
+      if {[[$load getMTerm] getName] ne "SI" || ![dict exists $scannable $load_name] || [$load_inst isDoNotTouch]} {
+        fail "net that the hop must drive also feeds other logic ($label)" "$target: $load_name"
       }
     }
   }

@@ -472,6 +472,34 @@ proc ladysmith::apply_later_round {plan plan_chains elements lockups} {
   return $new_names
 }
 
+# Hops that round one leaves as they are and that a later round could not pad, found before any edit. Such a hop
+# from an element gets that element's dont_touch_net in the later rounds' problems, so the core gives it no cells and
+# reports it as dont_touch. A scan_in hop has no element to carry the flag and stops the pass instead, since the later
+# rounds pad every scan_in hop short of the port margin.
+proc ladysmith::later_blocked_elements {plan_chains elements padded} {
+  set scannable [scannable_members $elements]
+  set launcher [dict create]
+  foreach element $elements {
+    dict set launcher [lindex [dict get $element members] end] $element
+  }
+  set blocked {}
+  foreach hop [chain_hops $plan_chains $elements] {
+    set key [lindex $hop 2]
+    lassign [lindex $hop 0] kind name
+    if {$key eq "" || [dict exists $padded $key]
+        || ($kind eq "flop" && [dict get [dict get $launcher $name] dont_touch_net])} {
+      continue
+    }
+    if {[catch {check_hop_net $hop $scannable 1} message]} {
+      if {$kind eq "port"} {
+        error $message
+      }
+      lappend blocked [dict get [dict get $launcher $name] id]
+    }
+  }
+  return $blocked
+}
+
 # Final plan of every round. A later round's cells follow those already on their stage, so their index goes on from
 # there, and its latch-stage rows, which name the launching element, name the latch. A hop's status and causes are
 # those of the last round, which times every hop, so an earlier cause that a later round cleared is dropped. Only the
@@ -1047,6 +1075,11 @@ proc ladysmith::refine_pass {options} {
           [dict get $row clock_from]/CLK
       }
     }
+    set blocked [later_blocked_elements $plan_chains $elements \
+      [hops_with_cells [concat [dict get $plan lockups] [dict get $plan delays]]]]
+    set later_elements [lmap row [dict get $problem elements] {
+      expr {[lindex $row 0] in $blocked ? [lreplace $row end end 1] : $row}
+    }]
     lap timer core
 
     set later_plans {}
@@ -1071,7 +1104,7 @@ proc ladysmith::refine_pass {options} {
       }]
       for {set round 2} {$round <= 4 && [any_short $measured $margins]} {incr round} {
         set later [dict merge $problem [dict create chains $chain_list measured $measured \
-          room [room_rows $elements $max_displacement]]]
+          elements $later_elements room [room_rows $elements $max_displacement]]]
         dict set later design round $round
         lap timer gather
         set later_plan [lindex [plan_refine $work refine_round$round $later $elements $lockup_cells $delay_cells \
