@@ -472,24 +472,52 @@ proc ladysmith::apply_later_round {plan plan_chains elements lockups} {
   return $new_names
 }
 
+# Hops that round one leaves as they are and that a later round could not pad, found before any edit. Such a hop
+# from an element gets that element's dont_touch_net in the later rounds' problems, so the core gives it no cells and
+# reports it as dont_touch. A scan_in hop has no element to carry the flag and stops the pass instead, since the later
+# rounds pad every scan_in hop short of the port margin.
+proc ladysmith::later_blocked_elements {plan_chains elements padded} {
+  set scannable [scannable_members $elements]
+  set launcher [dict create]
+  foreach element $elements {
+    dict set launcher [lindex [dict get $element members] end] $element
+  }
+  set blocked {}
+  foreach hop [chain_hops $plan_chains $elements] {
+    set key [lindex $hop 2]
+    lassign [lindex $hop 0] kind name
+    if {$key eq "" || [dict exists $padded $key]
+        || ($kind eq "flop" && [dict get [dict get $launcher $name] dont_touch_net])} {
+      continue
+    }
+    if {[catch {check_hop_net $hop $scannable 1} message]} {
+      if {$kind eq "port"} {
+        error $message
+      }
+      lappend blocked [dict get [dict get $launcher $name] id]
+    }
+  }
+  return $blocked
+}
+
 # Final plan of every round. A later round's cells follow those already on their stage, so their index goes on from
-# there, and its latch-stage rows, which name the launching element, name the latch.
+# there, and its latch-stage rows, which name the launching element, name the latch. A hop's status and causes are
+# those of the last round, which times every hop, so an earlier cause that a later round cleared is dropped. Only the
+# chain-end rows of the first round, which no later round looks at, are kept throughout.
 proc ladysmith::merge_plans {first later_plans plan_chains} {
   set merged $first
   set hops [dict get $first hops]
   set delays [dict get $first delays]
   set unfixed [dict get $first unfixed]
-  set seen [dict create]
-  foreach row $unfixed {
-    dict set seen [dict get $row chain],[dict get $row position],[dict get $row object],[dict get $row cause] 1
-  }
   set count [dict create]
   foreach row $delays {
     dict incr count [dict get $row chain],[dict get $row position],[dict get $row stage]
   }
   set latches [dict create]
+  set reasons [dict create]
   foreach row [dict get $first lockups] {
     dict set latches [dict get $row chain],[dict get $row position] [dict get $row name]
+    dict set reasons [dict get $row chain],[dict get $row position] [dict get $row reason]
   }
   set launching [dict create]
   foreach chain $plan_chains {
@@ -511,20 +539,22 @@ proc ladysmith::merge_plans {first later_plans plan_chains} {
       set key [dict get $row chain],[dict get $row position]
       if {[dict exists $extra $key]} {
         set next [dict get $extra $key]
-        set added [split_list [dict get $next delay_cells]]
         if {[dict exists $padded $key]} {
           dict set row hold [dict get $next hold]
           dict set row setup [dict get $next setup]
         }
-        if {[llength $added] > 0} {
-          set cells [concat [split_list [dict get $row delay_cells]] $added]
+        set cells [concat [split_list [dict get $row delay_cells]] [split_list [dict get $next delay_cells]]]
+        if {[llength $cells] > 0} {
           dict set row delay_cells [join $cells ,]
-          if {[dict get $row status] eq "ok"} {
-            dict set row status delay
-          }
         }
-        if {[dict get $next status] eq "unfixed" && [dict get $row status] ne "unfixed"} {
+        if {[dict get $next status] eq "unfixed"} {
           dict set row status unfixed
+          dict set row cause [dict get $next cause]
+        } elseif {[dict exists $latches $key]} {
+          dict set row status latch
+          dict set row cause [dict get $reasons $key]
+        } else {
+          dict set row status [expr {[llength $cells] > 0 ? "delay" : "ok"}]
           dict set row cause [dict get $next cause]
         }
       }
@@ -543,17 +573,14 @@ proc ladysmith::merge_plans {first later_plans plan_chains} {
       lappend delays $row
     }
 
+    set unfixed [lmap row $unfixed {expr {[dict get $row position] eq "-" ? $row : [continue]}}]
     foreach row [dict get $later unfixed] {
       set hop [dict get $row chain],[dict get $row position]
       if {[dict exists $latches $hop] && [dict exists $launching $hop]
           && [dict get $row object] eq [dict get $launching $hop]} {
         dict set row object [dict get $latches $hop]
       }
-      set key $hop,[dict get $row object],[dict get $row cause]
-      if {![dict exists $seen $key]} {
-        dict set seen $key 1
-        lappend unfixed $row
-      }
+      lappend unfixed $row
     }
   }
   dict set merged hops $hops
@@ -601,12 +628,16 @@ proc ladysmith::present_chains {} {
   return [dict create traced $traced chain_groups $chain_groups flops $flops]
 }
 
-# timer reads, one child per corner
-proc ladysmith::refine_timing {work sdc libraries traced flops delay_cells lockup_cells} {
+# Timer reads, one child per corner. The later rounds time the design after its edits in every mode and corner, so
+# those reads are tried here on the unedited database first: an SDC the timer rejects, an SI pin or scan_out port
+# left untimed, or a latch master without a D pin check then stops the pass before any edit.
+proc ladysmith::refine_timing {work sdc func_sdc libraries traced flops delay_cells lockup_cells} {
   set database [save_design $work]
   set input {}
+  set endpoints {}
   foreach flop $flops {
     lappend input [join [list flop $flop] "\t"]
+    lappend endpoints $flop/SI
   }
   foreach chain $traced {
     lappend input [join [list port [dict get $chain scan_in]] "\t"]
@@ -616,6 +647,10 @@ proc ladysmith::refine_timing {work sdc libraries traced flops delay_cells locku
       lappend row [[$object getInst] getName]/[[$object getMTerm] getName]
     }
     lappend input [join $row "\t"]
+    lappend endpoints [dict get $chain scan_out]
+  }
+  foreach pin $endpoints {
+    lappend input [join [list endpoint $pin] "\t"]
   }
 
   # The child inserts each cell once between two flops, so those flops must allow the edit.
@@ -660,11 +695,47 @@ proc ladysmith::refine_timing {work sdc libraries traced flops delay_cells locku
     lappend input [join [list cell $cell lockup $launch $target] "\t"]
     incr trial 2
   }
+  # The functional children run beside the shift ones and only load the SDC and time the endpoints. The search for
+  # cross-clock paths is left to the later rounds, because it reads nothing that plain timing has not read here.
   set jobs {}
   foreach corner {fast slow} {
     lappend jobs [dict create name timing_$corner corner $corner task timing input $input estimate 1 tree_built 1]
+    if {$func_sdc ne ""} {
+      lappend jobs [dict create name func_check_$corner corner $corner task measure input $endpoints estimate 1 \
+        tree_built 1 sdc $func_sdc]
+    }
   }
   set results [run_children $work $database $sdc $libraries $jobs]
+
+  # endpoint and latch checks
+  set slack [dict create]
+  foreach corner {fast slow} {
+    foreach row [dict get $results timing_$corner] {
+      switch [lindex $row 0] {
+        slack {
+          lassign $row kind pin hold setup
+          dict set slack $corner $pin [list $hold $setup]
+        }
+        latch_check {
+          lassign $row kind cell hold setup
+          if {$hold eq "-" || $setup eq "-"} {
+            fail "lockup cell has no [expr {$hold eq "-" ? "hold" : "setup"}] check on its D pin at the $corner corner" $cell
+          }
+          dict set latch_checked $cell $corner 1
+        }
+      }
+    }
+  }
+  foreach pin $endpoints {
+    pin_slacks $slack $pin
+  }
+  foreach cell $lockup_cells {
+    foreach corner {fast slow} {
+      if {![info exists latch_checked] || ![dict exists $latch_checked $cell $corner]} {
+        fail "timer result lacks the D pin check of a lockup cell at the $corner corner" $cell
+      }
+    }
+  }
 
   # timer results
   set per_flop [dict create]
@@ -955,7 +1026,7 @@ proc ladysmith::refine_pass {options} {
     fail "-port_hold_margin is below -hold_margin" "$port_margin < $hold_margin"
   }
   set setup_margin [option $options -setup_margin 0]
-  check_number -setup_margin $setup_margin
+  check_number -setup_margin $setup_margin 0
   set max_displacement [option $options -max_displacement 10]
   check_number -max_displacement $max_displacement 0
   set max_wirelength_growth [option $options -max_wirelength_growth 0.02]
@@ -982,7 +1053,7 @@ proc ladysmith::refine_pass {options} {
   set work [start_work refine]
   in_work $work {
     # timer reads and the problem
-    set timing [refine_timing $work $sdc $libraries $traced $flops $delay_cells $lockup_cells]
+    set timing [refine_timing $work $sdc $func_sdc $libraries $traced $flops $delay_cells $lockup_cells]
     lap timer timer_reads
     set built [refine_problem $timing $present $delay_cells $lockup_cells [dict create period $period \
       hold_margin $hold_margin cross_clock_hold_margin $cross_margin port_hold_margin $port_margin \
@@ -1004,6 +1075,11 @@ proc ladysmith::refine_pass {options} {
           [dict get $row clock_from]/CLK
       }
     }
+    set blocked [later_blocked_elements $plan_chains $elements \
+      [hops_with_cells [concat [dict get $plan lockups] [dict get $plan delays]]]]
+    set later_elements [lmap row [dict get $problem elements] {
+      expr {[lindex $row 0] in $blocked ? [lreplace $row end end 1] : $row}
+    }]
     lap timer core
 
     set later_plans {}
@@ -1028,7 +1104,7 @@ proc ladysmith::refine_pass {options} {
       }]
       for {set round 2} {$round <= 4 && [any_short $measured $margins]} {incr round} {
         set later [dict merge $problem [dict create chains $chain_list measured $measured \
-          room [room_rows $elements $max_displacement]]]
+          elements $later_elements room [room_rows $elements $max_displacement]]]
         dict set later design round $round
         lap timer gather
         set later_plan [lindex [plan_refine $work refine_round$round $later $elements $lockup_cells $delay_cells \
@@ -1054,46 +1130,54 @@ proc ladysmith::refine_pass {options} {
       }
     }
 
-    # A new cell that the legalizer had to move beyond the radius stays where it is legal, and its hop is
-    # reported as short of room.
+    # A hop stage has one [unfixed] row at most. A latch row stands for the stage into the latch.
     set final_plan [merge_plans $plan $later_plans $plan_chains]
-    set hop_of [dict create]
-    foreach row [concat [dict get $final_plan lockups] [dict get $final_plan delays]] {
-      dict set hop_of [dict get $row name] [list [dict get $row chain] [dict get $row position]]
+    set latch_names [dict create]
+    dict for {hop latch} $lockups {
+      dict set latch_names $latch $hop
     }
     set unfixed [dict get $final_plan unfixed]
+    set reported [dict create]
+    foreach row $unfixed {
+      set stage [expr {[dict exists $latch_names [dict get $row object]] ? "latch" : "hop"}]
+      dict set reported [dict get $row chain],[dict get $row position],$stage 1
+    }
+
+    # A new cell that the legalizer had to move beyond the radius stays where it is legal, and its stage is
+    # reported as short of room.
+    set stage_of [dict create]
+    foreach row [dict get $final_plan lockups] {
+      dict set stage_of [dict get $row name] [list [dict get $row chain] [dict get $row position] latch]
+    }
+    foreach row [dict get $final_plan delays] {
+      dict set stage_of [dict get $row name] [list [dict get $row chain] [dict get $row position] [dict get $row stage]]
+    }
     foreach move $moves {
       lassign $move name distance
       if {$distance > $max_displacement} {
         message "warning: new cell moved [format %.2f $distance] um by legalization, beyond -max_displacement: $name"
-        lassign [dict get $hop_of $name] chain position
-        lappend unfixed [dict create chain $chain position $position object $name cause no_room]
+        lassign [dict get $stage_of $name] chain position stage
+        if {![dict exists $reported $chain,$position,$stage]} {
+          dict set reported $chain,$position,$stage 1
+          lappend unfixed [dict create chain $chain position $position object $name cause no_room]
+        }
       }
     }
 
     # A hop or latch stage still timed short of the hold margin after the last round, at either corner, is reported
     # and left to the stock repair, unless a round gave it a cause already. A scan_in hop short of the port margin
     # alone is not.
-    set reported [dict create]
-    set latch_names [dict create]
-    dict for {hop latch} $lockups {
-      dict set latch_names $latch $hop
-    }
-    foreach row $unfixed {
-      set object [dict get $row object]
-      dict set reported [dict get $row chain],[dict get $row position],[dict exists $latch_names $object] 1
-    }
     set receivers [dict create]
     foreach chain $plan_chains {
       dict set receivers [dict get $chain chain] [concat [dict get $chain elements] [list [dict get $chain scan_out]]]
     }
     foreach row $measured {
       lassign $row chain position
-      if {[hop_short $row $hold_margin $cross_margin] && ![dict exists $reported $chain,$position,0]} {
+      if {[hop_short $row $hold_margin $cross_margin] && ![dict exists $reported $chain,$position,hop]} {
         lappend unfixed [dict create chain $chain position $position \
           object [lindex [dict get $receivers $chain] $position] cause timed_hold]
       }
-      if {[latch_stage_short $row $hold_margin] && ![dict exists $reported $chain,$position,1]} {
+      if {[latch_stage_short $row $hold_margin] && ![dict exists $reported $chain,$position,latch]} {
         lappend unfixed [dict create chain $chain position $position object [dict get $lockups $chain,$position] \
           cause timed_hold]
       }
