@@ -18,6 +18,7 @@ set(unit_tests
   later_rounds
   port_margin
   latch_stage
+  cell_limit
 )
 
 foreach(name IN LISTS unit_tests)

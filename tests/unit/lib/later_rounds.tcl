@@ -466,3 +466,139 @@ proc design_error {name problem key value} {
     expect messages {[string first $value $output] >= 0} "message does not give the value $value: $output"
     return $messages
 }
+
+# Cell limit and the port fallback
+
+# Fewest cells, at most limit of them, that meet every target within the setup margin and free_sites. Zero when the
+# targets are met already, empty when no such set exists.
+proc fewest_within {problem targets setup free_sites limit} {
+    if {![short_of $targets]} {
+        return 0
+    }
+    set fewest [fewest_cells_for $problem $targets $setup $free_sites]
+    if {$fewest eq "" || $fewest > $limit} {
+        return ""
+    }
+    return $fewest
+}
+
+# The highest hold target of the scan_in hop, from port_hold_margin down to hold_margin in 1 ps steps, that at most
+# 16 cells reach at both corners within setup and room, as {target cells}. Empty when not even hold_margin is reached.
+proc port_fallback {problem free_sites} {
+    set setup [dict get [measured_row $problem 0] setup]
+    set hold_margin [design_value $problem hold_margin]
+    for {set target [hold_target $problem 0]} {$target >= $hold_margin} {set target [expr {$target - 1}]} {
+        set fewest [fewest_within $problem [hop_targets $problem 0 $target] $setup $free_sites 16]
+        if {$fewest ne ""} {
+            return [list $target $fewest]
+        }
+    }
+    return {}
+}
+
+# The scan_in hop of a later round gets the fewest cells for its fallback target and is not unfixed
+proc port_fallback_messages {problem plan} {
+    set messages {}
+    set row [measured_row $problem 0]
+    set hop [hop_at $plan chain_0 0]
+    set room [room_of $problem [dict get $hop to]]
+    set cells [stage_cells $plan 0 hop]
+    lassign [cell_sums $problem $cells] fast slow sites
+    set where "scan_in hop (timed hold [dict get $row hold] slow [dict get $row slow_hold] setup [dict get $row setup])"
+    set fallback [port_fallback $problem $room]
+    if {$fallback eq ""} {
+        return [list "$where: the test wants a hop that reaches the hold margin"]
+    }
+    lassign $fallback target fewest
+    expect messages {[llength $cells] == $fewest} \
+        "$where: {$cells}, the fewest cells for the $target ps target are $fewest"
+    expect messages {[cells_meet [hop_targets $problem 0 $target] $fast $slow]} \
+        "$where: cells {$cells} add $fast and $slow ps, short of the $target ps target"
+    expect messages {[dict get $row setup] - $slow >= [design_value $problem setup_margin]} \
+        "$where: cells {$cells} take $slow ps, below the setup margin"
+    expect messages {$sites <= $room} "$where: cells {$cells} take $sites sites, its room is $room"
+    expect messages {[dict get $hop status] ne "unfixed"} "$where: unfixed [dict get $hop cause]"
+    expect messages {[llength [unfixed_rows $plan 0]] == 0} "$where: \[unfixed\] gives [unfixed_causes $plan 0]"
+    return $messages
+}
+
+# At most one [unfixed] row for each stage, a stage being the hop or its latch
+proc single_unfixed_messages {plan} {
+    set messages {}
+    set seen [dict create]
+    foreach row [section_rows $plan unfixed] {
+        set key [list [dict get $row chain] [dict get $row position] [dict get $row object]]
+        if {[dict exists $seen $key]} {
+            lappend messages "\[unfixed\] lists $key twice: [dict get $seen $key] and [dict get $row cause]"
+        }
+        dict lappend seen $key [dict get $row cause]
+    }
+    return $messages
+}
+
+# Header and rows of one report section, found by its title line. The header is split on blanks.
+proc report_table {path title} {
+    set rows {}
+    set header {}
+    set inside 0
+    foreach line [split [read_text $path] "\n"] {
+        set fields [regexp -all -inline {\S+} $line]
+        if {!$inside} {
+            set inside [expr {[string trim $line] eq $title}]
+            continue
+        }
+        if {[llength $fields] == 0} {
+            break
+        }
+        if {$header eq ""} {
+            set header $fields
+            continue
+        }
+        set row [dict create]
+        foreach column $header field $fields {
+            dict set row $column $field
+        }
+        lappend rows $row
+    }
+    return [list $inside $header $rows]
+}
+
+# Writes the report of a plan, with results that carry the given [measured] rows
+proc write_report {name problem measured} {
+    set results [work_file $name.results]
+    write_problem $results [dict create design [dict create block unit pass refine chains 1 rounds 2] \
+        measured $measured]
+    set report [work_file $name.report]
+    lassign [run_core report [work_file $name.problem] [work_file $name.plan] $results $report] status output
+    if {$status != 0} {
+        error "scan_plan report $name exited $status: $output"
+    }
+    return $report
+}
+
+# The delay cell count of the summary message of scan_plan plan
+proc plan_message_cells {name problem} {
+    set path [work_file $name.problem]
+    write_problem $path $problem
+    lassign [run_core plan $path [work_file $name.plan]] status output
+    if {$status != 0} {
+        error "scan_plan plan $name exited $status: $output"
+    }
+    if {![regexp {([0-9]+) delay cells} $output -> count]} {
+        error "scan_plan plan $name gives no delay cell count: $output"
+    }
+    return [list $count [read_sections [work_file $name.plan]]]
+}
+
+# A plan with one column of one hop row changed, for tests that plant a fault
+proc plant_hop {plan position column value} {
+    set rows {}
+    foreach row [section_rows $plan hops] {
+        if {[dict get $row chain] eq "chain_0" && [dict get $row position] == $position} {
+            dict set row $column $value
+        }
+        lappend rows $row
+    }
+    dict set plan sections hops $rows
+    return $plan
+}
