@@ -19,6 +19,7 @@ set(unit_tests
   port_margin
   latch_stage
   cell_limit
+  port_fallback
 )
 
 foreach(name IN LISTS unit_tests)
