@@ -20,6 +20,7 @@ set(unit_tests
   latch_stage
   cell_limit
   port_fallback
+  plan_message
 )
 
 foreach(name IN LISTS unit_tests)
