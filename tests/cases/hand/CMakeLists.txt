@@ -71,3 +71,12 @@ foreach(stage check refine)
   hand_test(hand_long_path_${stage}_two_trees two_trees ${two_trees_dir}/long_path.tcl LONG_PATH_STAGE=${stage})
   set_tests_properties(hand_long_path_${stage}_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_formed)
 endforeach()
+
+# inputs of the later rounds checked before the first edit: functional SDC, lockup Liberty, setup margin
+foreach(variant func_sdc_syntax func_sdc_bad_value func_sdc_unknown_command lockup_liberty setup_margin
+    setup_margin_small)
+  hand_test(hand_refine_input_checks_${variant}_lockup lockup ${lockup_dir}/refine_input_checks.tcl
+    INPUT_CHECK=${variant})
+  set_tests_properties(hand_refine_input_checks_${variant}_lockup PROPERTIES
+    FIXTURES_REQUIRED hand_lockup_formed TIMEOUT 300)
+endforeach()
