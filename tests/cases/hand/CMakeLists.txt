@@ -80,3 +80,7 @@ foreach(variant func_sdc_syntax func_sdc_bad_value func_sdc_unknown_command lock
   set_tests_properties(hand_refine_input_checks_${variant}_lockup PROPERTIES
     FIXTURES_REQUIRED hand_lockup_formed TIMEOUT 300)
 endforeach()
+
+# a first-round cause that the later rounds cleared is dropped from the plan and report
+hand_test(hand_refine_last_round_lockup lockup ${lockup_dir}/refine_last_round.tcl)
+set_tests_properties(hand_refine_last_round_lockup PROPERTIES FIXTURES_REQUIRED hand_lockup_formed TIMEOUT 300)
