@@ -18,6 +18,9 @@ set(unit_tests
   later_rounds
   port_margin
   latch_stage
+  cell_limit
+  port_fallback
+  plan_message
 )
 
 foreach(name IN LISTS unit_tests)
