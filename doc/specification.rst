@@ -642,7 +642,8 @@ hop from the scan_in port to the first element, and the last position is the hop
    * - status
      - ``ok``, ``latch``, ``delay`` or ``unfixed``
    * - cause
-     - why a hop is unfixed or a latch was placed, else ``-``
+     - why a hop is unfixed or a latch was placed, or why a scan_in hop stopped below ``port_hold_margin`` (its status
+       then stays ``delay`` or ``ok``), else ``-``
 
 .. list-table:: ``[lockups]``
    :header-rows: 1
