@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
 plan. Each row below is a fault shown with a failing case, the fix taken into the specification, and the test or run that
-covers it. Rows R1 to R9 come from the first review, rows S1 to S4 from a second reading of the plan, and S5 to S10 from
-routed and tree-stage runs that showed a fault the plan had missed. The last column says
+covers it. Rows R1 to R9 come from the first review, rows S1 to S4 from a second reading of the plan, S5 to S10 from
+routed and tree-stage runs that showed a fault the plan had missed, and S11 and S12 from a reading of the later rounds'
+code. The last column says
 what that test or run showed at the commit named in the README.
 
 .. list-table::
@@ -183,3 +184,21 @@ what that test or run showed at the commit named in the README.
        ``[delays]`` gives each cell its stage.
      - unit test of a short latch stage; hand case with a latch, flushed through the latch-stage cells
      - unit tests (latch_stage) and the lockup hand case, flushed through its latch-stage cell, pass at be4868e; on the full core, seed 1, one HB1xp67 took the latch's D pin from 14.6 to 26.7 ps at FF; not routed yet
+   * - S11
+     - medium
+     - Everything after refine's first round runs on the edited design, so a functional SDC that the timer rejects, an
+       SI pin without hold at the slow corner, a lockup master without D setup or hold at one corner, or a hop whose
+       nets cannot take cells stopped the pass after its edits.
+     - Every mode and corner that the later rounds time is read on the unedited database before the first edit, with
+       those pins checked, and a hop that could not take cells is found there too.
+     - hand cases with a bad functional SDC, a lockup master without D checks at one corner and a negative setup
+       margin, each leaving the netlist and placement unchanged
+     - the hand cases pass at 14af675
+   * - S12
+     - medium
+     - A scan_in hop that could not reach the port margin fell back to the hold margin, which adds nothing to a hop
+       already above it, so setup or room that would still have allowed some padding went unused and nothing reported it.
+     - The fallback pads to the highest target between the two margins that fits, and the report lists every scan_in
+       hop left below the port margin with its reason.
+     - unit tests of the fallback targets and the port hops section
+     - the unit tests pass at 14af675
