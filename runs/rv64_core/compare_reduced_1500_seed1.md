@@ -178,3 +178,36 @@ endpoints, -54.1 ps) is the constraint issue described above.
 
 tools/runs/hop_error.py on this layout gave, over 2,271 flop-to-flop hops, routed minus refine's timed hold of -22.34
 ps at worst and +3.25 ps on average, as on the earlier layout.
+
+## With the later rounds (be4868e)
+
+The reduced stitched flow ran once more from synthesis with the stitcher of be4868e (`STITCHER_REV=be4868e`), whose
+later rounds time hold at both corners and pad scan_in hops to the port margin of 45 ps. Refine ran two rounds, placed
+1,365 delay cells and no latch, and left every scan_in hop at 46.8 ps or more at SS. The tree stage took 12.2
+minutes, global routing 10.6 and detailed routing 73.1 at six threads (0 violations after the 6th iteration), beside
+eleven other flows. It was judged as above at 28c3e64's judges, against the same baseline.
+
+| figure | baseline | stitched, d1de06d | stitched, be4868e |
+|---|---|---|---|
+| shift hold at FF, scan endpoints | +12.83 ps | +12.86 ps | +12.49 ps, 0 of 2,282 failing |
+| shift hold at SS (signoff's slack group) | | -0.175 ps (scan_in[1] hop) | +16.18 ps (scan_in[3] hop) |
+| shift setup at SS, scan endpoints | +114.63 ps | +256.29 ps | +256.35 ps, 0 failing |
+| functional setup, worst corner (SS) | -0.54 ps | +7.0 ps | +7.3 ps |
+| functional hold, worst corner (FF) | +11.2 ps | +12.86 ps | +11.81 ps (the bus-to-core scan hop) |
+| hold buffers, tree stage and global route | 1,394 and 97 | 211 and 155 | 211 and 154 |
+| router DRC, global-route overflow | 0, 0 | 0, 0 | 0, 0 |
+| cell area | 2,536.4 um2 | 2,491.0 um2 | 2,491.0 um2 (-1.79%) |
+| scan wirelength | 5,861.3 um | 5,608.6 um | 5,610.3 um (-4.28%) |
+
+The one miss that signoff's slack group had found on scan paths is gone: the scan_in[1] hop now has +40.13 ps at FF,
+and the worst shift-mode hold at SS is +16.18 ps on the scan_in[3] hop, which refine had timed at 51.87 ps at FF and
+routing took 15.0 ps from. The bus-to-core hop lost more to routing this time (+11.81 ps against +16.12 ps), which is
+still above the baseline's worst functional hold, and its slow-corner figure is not the limit. The chain check and the
+flush passed (4 chains, 2,278 flops, 587 cycles), equiv, rtl and crossings passed as before, and structure is open for
+the same reason as before (no lockup latch on this seed for the allow to match). The shift-mode setup miss on
+bus_resp_valid (65 endpoints, -57.6 ps) and the divider flop's clock slew at TT (60.47 ps against 60) are the known
+items above, and not scan paths.
+
+tools/runs/hop_error.py (present form) over 2,271 flop-to-flop hops gave routed minus refine's timed hold of -22.73 ps
+at worst and +3.22 ps on average, and over the 8 port hops -15.01 ps at worst. With one seed there is still no spread
+to allow for noise.
