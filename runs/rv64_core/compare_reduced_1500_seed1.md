@@ -200,8 +200,9 @@ eleven other flows. It was judged as above at 28c3e64's judges, against the same
 | scan wirelength | 5,861.3 um | 5,608.6 um | 5,610.3 um (-4.28%) |
 
 The one miss that signoff's slack group had found on scan paths is gone: the scan_in[1] hop now has +40.13 ps at FF,
-and the worst shift-mode hold at SS is +16.18 ps on the scan_in[3] hop, which refine had timed at 51.87 ps at FF and
-routing took 15.0 ps from. The bus-to-core hop lost more to routing this time (+11.81 ps against +16.12 ps), which is
+and the worst shift-mode hold at SS is +16.18 ps on the scan_in[3] hop, which refine had timed at 51.87 ps at FF
+and 46.84 ps at SS. At FF routing took 15.0 ps from it; the routed SS figure of each hop is not in the scan judge's
+reports, so the loss at SS is known only for this worst hop (30.7 ps). The bus-to-core hop lost more to routing this time (+11.81 ps against +16.12 ps), which is
 still above the baseline's worst functional hold, and its slow-corner figure is not the limit. The chain check and the
 flush passed (4 chains, 2,278 flops, 587 cycles), equiv, rtl and crossings passed as before, and structure is open for
 the same reason as before (no lockup latch on this seed for the allow to match). The shift-mode setup miss on
