@@ -60,10 +60,10 @@ full-size run has been routed and judged yet, so no bar is met at full size.
 
 | bar | status | evidence |
 |---|---|---|
-| 1. shift hold at the fast corner, scan paths | open at full size | reduced core, 1500 ps, seed 1, stitcher of d1de06d (a working copy just before it, runs/rv64_core/full_1650_restart.md), routed and judged at 9d52e64: +12.86 ps, 0 of 2,282 scan endpoints failing (runs/rv64_core/compare_reduced_1500_seed1.md; the baseline of the same inputs +12.83 ps). Signoff's slack group also times hold at SS, where the scan_in[1] port hop misses by 0.175 ps (known issues); minicore routed in the landing check of a97a6ca: +13.51 ps, 0 of 318 failing |
-| 2. shift setup at the slow corner, functional period | open at full size | same reduced run: +256.29 ps, 0 failing (baseline of the same inputs +114.63 ps); minicore in the landing check of a97a6ca: +35.75 ps at 500 ps |
-| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | same reduced run: chain check and flush pass (4 chains, 2,278 flops, 587 cycles), equiv, rtl and crossings pass (2 of 7,060 rtl compare points rest on random cycles), and structure is open only because that seed has no lockup latch for its allow entry to match; full core at 1650 ps, seeds 1 to 3: 9,925 flops in 16 chains of 620 and 621, formed in 55 to 408 s on a shared machine |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open at full size; met on the reduced core, seed 1 | same reduced run against the baseline of the same inputs: DRC 0 and overflow 0 in both, cell area -1.79%, scan wirelength -4.31%, functional setup +7.0 ps against -0.54 ps, functional hold +12.86 ps against +11.2 ps (compared by hand with the recorded baseline figures, since the baseline's judge folder was lost with the machine; with one seed there is no spread to allow for noise); full core, seeds 1 to 3: standard-cell area 3.0 to 3.2% below the baseline's after the tree stage and 2.4 to 2.6% below it after global routing, with overflow 0 in both flows (runs/rv64_core/full_1650_restart.md) |
+| 1. shift hold at the fast corner, scan paths | open at full size | reduced core, 1500 ps, seed 1, stitcher of be4868e, routed and judged at this session's judges: +12.49 ps at FF, 0 of 2,282 failing, and +16.18 ps at SS in signoff's slack group, where d1de06d's layout missed by 0.175 ps (runs/rv64_core/compare_reduced_1500_seed1.md, "With the later rounds"). Earlier: reduced core, 1500 ps, seed 1, stitcher of d1de06d (a working copy just before it, runs/rv64_core/full_1650_restart.md), routed and judged at 9d52e64: +12.86 ps, 0 of 2,282 scan endpoints failing (runs/rv64_core/compare_reduced_1500_seed1.md; the baseline of the same inputs +12.83 ps). Signoff's slack group also times hold at SS, where the scan_in[1] port hop misses by 0.175 ps (known issues); minicore routed in the landing check of a97a6ca: +13.51 ps, 0 of 318 failing |
+| 2. shift setup at the slow corner, functional period | open at full size | reduced core with be4868e: +256.35 ps, 0 failing. Earlier: same reduced run: +256.29 ps, 0 failing (baseline of the same inputs +114.63 ps); minicore in the landing check of a97a6ca: +35.75 ps at 500 ps |
+| 3. every flop chained, balance, SCANDEF, flush, equivalence | open at full size | reduced core with be4868e: chain check, flush, equiv, rtl and crossings pass, structure open for the same reason as below. Earlier: same reduced run: chain check and flush pass (4 chains, 2,278 flops, 587 cycles), equiv, rtl and crossings pass (2 of 7,060 rtl compare points rest on random cycles), and structure is open only because that seed has no lockup latch for its allow entry to match; full core at 1650 ps, seeds 1 to 3: 9,925 flops in 16 chains of 620 and 621, formed in 55 to 408 s on a shared machine |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | open at full size; met on the reduced core, seed 1 | reduced core with be4868e against the same baseline: DRC 0, overflow 0, cell area -1.79%, scan wirelength -4.28%, functional setup +7.3 ps against -0.54 ps, functional hold +11.81 ps against +11.2 ps. Earlier: same reduced run against the baseline of the same inputs: DRC 0 and overflow 0 in both, cell area -1.79%, scan wirelength -4.31%, functional setup +7.0 ps against -0.54 ps, functional hold +12.86 ps against +11.2 ps (compared by hand with the recorded baseline figures, since the baseline's judge folder was lost with the machine; with one seed there is no spread to allow for noise); full core, seeds 1 to 3: standard-cell area 3.0 to 3.2% below the baseline's after the tree stage and 2.4 to 2.6% below it after global routing, with overflow 0 in both flows (runs/rv64_core/full_1650_restart.md) |
 
 At full size, the machine that held the stage databases was replaced twice, and each time every run started again
 from synthesis. The routed baseline seed 1 of the third session went with the second change. The runs now in progress
@@ -95,7 +95,7 @@ this stitcher is routed yet.
 | baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md) |
 | scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops. Before any repair the full baseline missed that setup by up to 150 ps (u_core.mcycle[30]/SE) and the hold on late predictor leaves by 46 ps, and fixing the one deepens the other. Neither judged mode times SE (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
 | refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%, and the stitched layout still came out 2.5% smaller than the baseline's, whose hold repair inserted 1,446 buffers; at full size refine planned 7,552 to 7,882 (531 to 543 um2, 7.2% of the placed standard-cell area), which still left the stitched layouts 3% smaller than the baseline's after the tree stage. Each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% |
-| port hop hold at the slow corner | refine's first round models hold at the fast corner only. A scan_in hop whose input delay comes from another tree's clock can be shorter at SS, where the capture tree's latency grows against a fixed budget: on the routed reduced core (d1de06d) the scan_in[1] hop had +23.65 ps at FF and -0.175 ps at SS, the one shift-mode hold miss of signoff's slack group, and routing took 26.3 ps at SS and 20.3 ps at FF from it (tools/runs/port_hops.tcl). Since be4868e the later rounds time every hop at both corners and pad scan_in hops to a port margin 30 ps above the hold margin. At the tree stage this left the reduced core's scan_in hops at 46.8 ps or more at SS and the full core's at 45.4 ps or more at both corners (seed 1). Neither layout is routed yet, so whether 30 ps covers routing is not shown. The scan judge and bar 1 look at FF only |
+| port hop hold at the slow corner | refine's first round models hold at the fast corner only. A scan_in hop whose input delay comes from another tree's clock can be shorter at SS, where the capture tree's latency grows against a fixed budget: on the routed reduced core (d1de06d) the scan_in[1] hop had +23.65 ps at FF and -0.175 ps at SS, the one shift-mode hold miss of signoff's slack group, and routing took 26.3 ps at SS and 20.3 ps at FF from it (tools/runs/port_hops.tcl). Since be4868e the later rounds time every hop at both corners and pad scan_in hops to a port margin 30 ps above the hold margin. At the tree stage this left the reduced core's scan_in hops at 46.8 ps or more at SS and the full core's at 45.4 ps or more at both corners (seed 1). The reduced layout was routed with it: its worst scan_in hop at SS kept +16.18 ps, having lost 30.7 ps to routing, more than the 26.3 ps the margin was derived from, so the 15 ps hold margin below the port margin carried part of it. The full core is not routed yet. The scan judge and bar 1 look at FF only |
 | scan hops padded again at global routing | refine's second round and the tree-stage repair leave many scan hops just above the 15 ps margin with placement parasitics, and global routing's repair pads those that the global-route parasitics pull below it (784 buffers, 715 of them on SI pins, on full stitched seed 2 at d59983e). On the reduced core (stitched, seed 1, d1de06d, tools/runs/si_hold_at_grt.tcl on 4_cts.odb) the global-route estimate moved the 2,278 SI holds by +0.53 ps on average, 5% of them by -2.4 ps or more and the worst by -9.0 ps, and 82 fell below the margin; 690 hops stood between 15 and 18 ps. A 3 ps target above the margin would pad those 690 hops to spare the repair about 82, so the round keeps aiming at the margin |
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
