@@ -66,3 +66,11 @@ The extra round and the slow-corner timers cost 148 s on the full core, which le
 load of about 28 on 15 cores. Ten more cells cleared the one hop that d1de06d left to the stock repair. The latch
 stage took its cell, which lifted the latch's D pin from 14.6 to 26.7 ps, where the stock repair had put an HB4 in the
 earlier run. Every scan_in hop now has at least 45.4 ps at both corners, against a port margin of 45 ps.
+
+## The review fixes change no full-core plan
+
+A reading of the later rounds' code found six faults, fixed at 14af675 (review rows S11 and S12). Stitched seed 1 was
+started again with that stitcher in a folder of its own to see whether the fixes move the full core's plan. Its refine
+pass (379.8 s) wrote a change list and a SCANDEF identical byte for byte to be4868e's, and its report differs only by
+the new, empty port hops section. The be4868e runs therefore stand for the present stitcher, and the 14af675 run was
+stopped after its refine.
