@@ -55,7 +55,7 @@ changed, `tests/cases/rv64_core/frozen.sha256`, checked in CI). It was frozen fi
 not close at the tree stage, then at 1650 ps (0f221df, runs/rv64_core/refreeze_1650.md), and again at d0fe50b and
 10393b1 when the scan enable port got its buffer before the tree (runs/rv64_core/scan_enable_port_full.md). The
 reduced configuration runs at 1500 ps. The figures below come from the runs recorded in runs/, each at the commit its
-record names. The stitcher is that of d1de06d in the reduced run of the table and d59983e in the earlier ones. No
+record names. The table's newest reduced run used the stitcher of be4868e, the runs before it d1de06d and d59983e. The stitcher of main (14af675 and later) gives the full core, seed 1, a refine plan identical byte for byte to be4868e's. No
 full-size run has been routed and judged yet, so no bar is met at full size.
 
 | bar | status | evidence |
