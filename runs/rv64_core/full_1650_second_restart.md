@@ -74,3 +74,26 @@ started again with that stitcher in a folder of its own to see whether the fixes
 pass (379.8 s) wrote a change list and a SCANDEF identical byte for byte to be4868e's, and its report differs only by
 the new, empty port hops section. The be4868e runs therefore stand for the present stitcher, and the 14af675 run was
 stopped after its refine.
+
+## Global routing
+
+tools/runs/grt_figures.py read the finished global routes. Every figure repeats the earlier starts, and the stages ran
+in about half their earlier time:
+
+| figure | baseline 1 | baseline 2 | baseline 3 | stitched 1, d1de06d | stitched 1, be4868e |
+|---|---|---|---|---|---|
+| total overflow | 0 | 0 | 0 | 0 | 0 |
+| setup endpoints and WNS at the start | 3245, -362.821 ps | 3105, -474.559 ps | 3143, -465.440 ps | 1074, -91.666 ps | 1061, -90.757 ps |
+| setup WNS at the end | -1.009 ps | +0.316 ps | +0.390 ps | +0.069 ps | +0.574 ps |
+| hold endpoints below the margin, buffers | 264, 1 | 193, 86 | 213, 2 | 781, 760 | 784, 770 |
+| hold WNS at the end | 13.992 ps | 15.004 ps | 15.011 ps | 15.002 ps | 15.002 ps |
+| stage (min) | 94.5 | 112.3 | 106.9 | 84.1 | 88.7 |
+
+Baseline seeds 4 and 5 repeated their figures too (69.3 and 69.6 minutes). tools/runs/cell_area.tcl put the standard-cell
+area of the global-route databases at 8,827.2 um2 for baseline seed 1, 8,612.1 um2 for stitched seed 1 with d1de06d and
+8,612.6 um2 with be4868e, 2.43% below the baseline. The later rounds' ten extra cells took 0.5 um2, and global routing's
+hold repair still padded 770 SI pins of the be4868e layout.
+
+Every detailed router of the full core was held stopped as it started (tools/runs/drt_gate.sh while the reduced core
+routed, then a loop that stopped full-size routers only, after the gate had also stopped CI's minicore router once),
+since none could finish before the stop.
