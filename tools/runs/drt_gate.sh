@@ -12,10 +12,11 @@ if ! [[ $max =~ ^[1-9][0-9]*$ ]]; then
     exit 2
 fi
 
-# oldest first, by start time, since process ids wrap
+# full-size routers only, oldest first by start time, since process ids wrap. Any other router (the reduced core,
+# CI's minicore) is left alone: stopping CI's router once held a landing check.
 routers() {
     local pids
-    pids=$(pgrep -d, -f 'openroad.bin .*detail_route\.tcl') || return 0
+    pids=$(pgrep -d, -f 'openroad.bin .*detail_route\.tcl.*/rv64_core-full/') || return 0
     ps -o pid= --sort=start_time -p "$pids"
 }
 
