@@ -13,7 +13,7 @@ if ! [[ $max =~ ^[1-9][0-9]*$ ]]; then
 fi
 
 # full-size routers only, oldest first by start time, since process ids wrap. Any other router (the reduced core,
-# CI's minicore) is left alone: stopping CI's router once held a landing check.
+# CI's minicore) is left alone: stopping CI's router once held up a CI run beside the flows.
 routers() {
     local pids
     pids=$(pgrep -d, -f 'openroad.bin .*detail_route\.tcl.*/rv64_core-full/') || return 0
