@@ -73,7 +73,10 @@ usual build folder), and stitched seeds 1 to 3 with the stitcher of be4868e in a
 gave the figures of its earlier starts exactly, and the tree stage took 29 minutes (stitched) and 80 to 110 minutes
 (baseline) with six to nine flows on the machine. Detailed routing of the full core takes about 34 CPU hours, so no
 full-size layout can be routed and judged in the session that builds it, and the runs resume stage by stage from their
-kept databases in the next session.
+kept databases in the next session. At the stop, global routing was finished and kept on baseline seeds 1 to 5 and on
+stitched seed 1 with both stitchers, and the be4868e runs were moved into the usual build folder, so that
+`make stitched-full SEED=n STITCHER_REV=be4868e` and `make baseline-full SEED=n` resume them at detailed routing
+(runs/rv64_core/full_1650_second_restart.md gives where each stood).
 
 Since be4868e refine's later rounds time every hop's hold at both corners and pad to both, pad scan_in hops to a port
 hold margin 30 ps above the hold margin, repeat up to round 4 on new timing, and time and pad the stage into a lockup
