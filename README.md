@@ -73,8 +73,9 @@ usual build folder), and stitched seeds 1 to 3 with the stitcher of be4868e in a
 gave the figures of its earlier starts exactly, and the tree stage took 29 minutes (stitched) and 80 to 110 minutes
 (baseline) with six to nine flows on the machine. Detailed routing of the full core takes about 34 CPU hours, so no
 full-size layout can be routed and judged in the session that builds it, and the runs resume stage by stage from their
-kept databases in the next session. At the stop, global routing was finished and kept on baseline seeds 1 to 5 and on
-stitched seed 1 with both stitchers, and the be4868e runs were moved into the usual build folder, so that
+kept databases in the next session. At the stop, global routing was finished and kept on baseline seeds 1 to 5, on
+stitched seeds 1 to 3 with be4868e and on stitched seed 1 with d1de06d, and the be4868e runs were moved into the usual
+build folder (a resume of seed 3 went straight to detailed routing), so that
 `make stitched-full SEED=n STITCHER_REV=be4868e` and `make baseline-full SEED=n` resume them at detailed routing
 (runs/rv64_core/full_1650_second_restart.md gives where each stood).
 

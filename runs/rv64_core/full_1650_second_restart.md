@@ -97,3 +97,12 @@ hold repair still padded 770 SI pins of the be4868e layout.
 Every detailed router of the full core was held stopped as it started (tools/runs/drt_gate.sh while the reduced core
 routed, then a loop that stopped full-size routers only, after the gate had also stopped CI's minicore router once),
 since none could finish before the stop.
+
+## Where the runs stood at the stop
+
+Global routing was finished and kept on baseline seeds 1 to 5 and on stitched seeds 1 to 3 with be4868e (seeds 2 and 3
+finished at 19:18 and 19:33), and on stitched seed 1 with d1de06d. Every router was stopped. The be4868e runs were
+moved into the usual build folder and the d1de06d run out of it, to /var/cache/ladysmith/flow-d1de06d. `make
+stitched-full SEED=3 STITCHER_REV=be4868e` then kept the moved run (its stamp matched) and started detailed routing at
+once, and was stopped. Stitched seeds 4 and 5 were not started. The next step is the detailed route of seed 1 in both
+flows, seven threads each, then their judges.
