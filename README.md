@@ -104,7 +104,7 @@ this stitcher is routed yet.
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
-| CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. A clean checkout of be4868e passed `.ci/run` in 2,051 s beside ten full-size and reduced flows (load about 30 on 15 cores), the minicore flow taking 1,980 s of it, so that figure says nothing of an idle machine. With nine flows running beside it, the hand cases' 180 s time-outs were exceeded once |
+| CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. A clean checkout of be4868e passed `.ci/run` in 2,051 s beside ten full-size and reduced flows (load about 30 on 15 cores), the minicore flow taking 1,980 s of it, so that figure says nothing of an idle machine. A clean checkout of bd6910c, in a bare environment with nothing else running, passed in 659 s (minicore flow 614 s). With nine flows running beside it, the hand cases' 180 s time-outs were exceeded once |
 | hop model error | before routing, over the full core's 9,906 flop-to-flop hops on seeds 1 to 3, the worst error against the timed slack was 9.7 to 20.6 ps on hold and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, always with large slack where optimistic. Not yet compared on a routed and extracted core |
 | stacked delay cells | cells stacked at one SI pin delay less than their listed sum (three cells of 64.5 ps listed gave about 50 ps on two_trees), and the core still plans with each cell's single-cell delay, so one round can leave a hop short. Since be4868e the later rounds repeat on the new timing up to round 4, and on the full core, seed 1, the third round cleared the latched hop that d1de06d left to the stock repair (its cross-clock hold went from 23.7 to 34.4 ps at FF). A hop still short after round 4 is unfixed as timed_hold |
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, and on the full rv64_core 48,412 of 52,841, 8.65 um on average (runs/rv64_core/frozen_full_start.md). Whether that spread stands for the rerun noise of a real seed is not known |
