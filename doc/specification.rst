@@ -280,7 +280,8 @@ the latch's D pin, beside the launching element's exit pin, within the room of t
 SI cells share. A dont-touch net on the launching element stops them as it stops a hop's cells. Cells on the hop itself
 lie after the latch and cannot help that stage. A latch stage is unfixed with the causes of a hop and, when it is still
 short after the last round with no other cause, with ``timed_hold``. Its ``[unfixed]`` row names the latch as its
-object. The core learns which hops have a latch from ``[measured]``, where only they carry latch figures.
+object. The core learns which hops have a latch from ``[measured]``, where only they carry latch figures, so a hop
+between like edges and two domains that carries them is taken as latched.
 
 Port hops and the chain ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,6 +372,9 @@ and hold on their D pin at both corners.
      - the option and the value
    * - a problem or plan file with an unknown version, an unknown section or an unparsed line
      - the file and line number
+   * - latch figures in ``[measured]`` on a hop between unlike edges, or on a hop whose launching and capturing
+       elements share a shift domain, since neither kind of hop ever takes a lockup latch
+     - the chain and the hop position
    * - an object name containing a tab, a comma or a newline
      - the name
 
