@@ -197,8 +197,22 @@ void check_refine(Problem& problem) {
     if (measured[{entry.chain, entry.position}]++) {
       throw InputError("repeated measured hop", file_line(problem.path, entry.line));
     }
-    if (entry.has_latch_stage() && (entry.position == 0 || entry.position == static_cast<int>(chain->elements.size()))) {
+    if (!entry.has_latch_stage()) continue;
+    if (entry.position == 0 || entry.position == static_cast<int>(chain->elements.size())) {
       throw InputError("latch stage timed on a port hop", file_line(problem.path, entry.line));
+    }
+
+    // latch figures only where the latch rule allows a latch
+    const Element& launch = problem.elements[chain->elements[entry.position - 1]];
+    const Element& capture = problem.elements[chain->elements[entry.position]];
+    const std::string hop = chain->name + " position " + std::to_string(entry.position);
+    if (launch.exit_edge != capture.entry_edge) {
+      throw InputError("latch figures on a hop between unlike edges, which never takes a lockup latch", hop);
+    }
+    if (launch.exit_domain == capture.entry_domain) {
+      throw InputError("latch figures on a hop inside shift domain " + launch.exit_domain +
+                           ", which never takes a lockup latch",
+                       hop);
     }
   }
   if (problem.has("measured")) {
