@@ -805,6 +805,11 @@ The shift SDC is read by the child processes only. Each corner is given to them 
 the lists from the environment variables the flow sets (``SLOW_LIB_FILES``, ``FAST_LIB_FILES``) or from
 ``-slow_libs`` and ``-fast_libs``, and stops if either is missing.
 
+Each command works in a folder of its own whose name begins with ``ladysmith_``, made under ``LADYSMITH_WORK`` when that
+is set and not empty, else under ``TMPDIR`` on the same terms, else under /tmp. The folder is removed when the command
+succeeds and kept when it fails, with its path at the end of the error message (``work folder kept: <folder>``), and
+under ``LADYSMITH_WORK`` every folder is kept.
+
 The core as a command
 ~~~~~~~~~~~~~~~~~~~~~
 
