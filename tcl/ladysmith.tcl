@@ -118,7 +118,13 @@ proc ladysmith::start_work {command} {
 }
 
 proc ladysmith::make_work_dir {command} {
-  set root [expr {[keep_work] ? $::env(LADYSMITH_WORK) : "/tmp"}]
+  if {[keep_work]} {
+    set root $::env(LADYSMITH_WORK)
+  } elseif {[info exists ::env(TMPDIR)] && $::env(TMPDIR) ne ""} {
+    set root $::env(TMPDIR)
+  } else {
+    set root /tmp
+  }
   set base [file join $root "ladysmith_[pid]_$command"]
   set work $base
   set count 0
