@@ -84,3 +84,8 @@ endforeach()
 # a first-round cause that the later rounds cleared is dropped from the plan and report
 hand_test(hand_refine_last_round_lockup lockup ${lockup_dir}/refine_last_round.tcl)
 set_tests_properties(hand_refine_last_round_lockup PROPERTIES FIXTURES_REQUIRED hand_lockup_formed TIMEOUT 300)
+
+# every hand test on the TMPDIR of the unit tests, once its setup test has emptied it
+get_property(hand_tests DIRECTORY PROPERTY TESTS)
+set_property(TEST ${hand_tests} APPEND PROPERTY ENVIRONMENT TMPDIR=${test_tmpdir})
+set_property(TEST ${hand_tests} APPEND PROPERTY FIXTURES_REQUIRED test_tmpdir)
