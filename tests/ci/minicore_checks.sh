@@ -10,6 +10,11 @@ work=build/ci/minicore_checks
 case_dir=tests/cases/hand/minicore
 mkdir -p "$work"
 
+# A failed chain check keeps its work folder, so it goes to a TMPDIR of this run.
+export TMPDIR=$repository/$work/tmp
+rm -rf "$TMPDIR"
+mkdir -p "$TMPDIR"
+
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 corner_libs() {
     ls $nldm/asap7sc7p5t_*_{L,R,SL}VT_$1_nldm_2*.lib* | grep -v _250407

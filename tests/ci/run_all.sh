@@ -5,6 +5,12 @@ cd "$(dirname "$0")/../.."
 
 logs=build/ci
 mkdir -p "$logs"
+
+# Scratch files of every step, and the work folders of failed stitcher commands, stay in the build folder.
+export TMPDIR=$PWD/build/ci/tmp
+rm -rf "$TMPDIR"
+mkdir -p "$TMPDIR"
+
 passed=0
 failed=0
 failures=()
