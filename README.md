@@ -19,7 +19,9 @@ The test command, which CI runs through `.ci/run`, is
 It builds the core, runs the unit tests and the hand cases under CTest, the reduced rv64_core smoke test on RTL, the
 self-tests of the flush, wirelength and timing judges, the check of rv64_core's frozen inputs, the planted faults, and,
 beside all of these, takes the stitched minicore through ORFS to routing and checks its chains, flushes them and times its scan paths.
-It ends with a line `ci: N passed, M failed`. It needs the tools of this machine: OpenROAD, Yosys, Verilator, Icarus, ORFS in `$FLOW_HOME` and its ASAP7
+It ends with a line `ci: N passed, M failed`. Every test runs with `TMPDIR` in the build folder (build/core/tmp
+under CTest, build/ci/tmp for the rest of the test command), emptied at the start of each run, so the work folders
+that failed commands keep stay there. It needs the tools of this machine: OpenROAD, Yosys, Verilator, Icarus, ORFS in `$FLOW_HOME` and its ASAP7
 platform.
 
 | target | what it does |
@@ -110,11 +112,10 @@ this stitcher is routed yet.
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, and on the full rv64_core 48,412 of 52,841, 8.65 um on average (runs/rv64_core/frozen_full_start.md). Whether that spread stands for the rerun noise of a real seed is not known |
 | stock chains | execute_dft_plan with clock domains kept apart gives very unbalanced chains (104, 69, 1,975 and 65 flops on the reduced core), and needed two mends to meet the block's rules (synchronizer order, port buffers), both in `flow/stitch_baseline.tcl` |
 | latch D setup and hold | the first round's model takes the latch D pin's setup and hold as zero. Since be4868e the later rounds time the D pin at both corners and pad the stage into the latch from the launching flop's side: on the full core, seed 1, one HB1xp67 took the D pin from 14.6 to 26.7 ps at FF, where the stock repair had added an HB4 before. The room of that stage is counted at the launching element's entry pin, though its cells go at the exit pin, which differ for a segment |
-| later rounds' limits | found by a review of the later rounds' code at be4868e, not by a failing run. Six faults it found were fixed at 14af675 (review rows S11 and S12, a stale unfixed cause in the report, cell_limit labels, the plan message's cell count, a negative setup margin). What stays: a stage beyond the 16-cell limit never gets cells in any round, since its timing does not change, so it goes whole to the stock repair; the tracers follow 72 cells in series, and four rounds can stack 64 at one SI pin before the stock repair adds its own; the cell search tries every multiset of up to 16 cells, which grows fast with the number of `-delay_cells` types; on a dont-touch head or a scan_out port, later-round cells are wired ahead of the entry or port buffers but placed beside the SI pin, and the detour is not modelled; the latch stage's setup check relies on the timer measuring a latch's D slack to its opening edge, as OpenSTA does; the core accepts latch figures in `[measured]` on a hop without a latch (the Tcl layer stops on it); each round starts four full-design timer children at once, which counts against memory on the full core |
+| later rounds' limits | found by a review of the later rounds' code at be4868e, not by a failing run. Six faults it found were fixed at 14af675 (review rows S11 and S12, a stale unfixed cause in the report, cell_limit labels, the plan message's cell count, a negative setup margin). What stays: a stage beyond the 16-cell limit never gets cells in any round, since its timing does not change, so it goes whole to the stock repair; the tracers follow 72 cells in series, and four rounds can stack 64 at one SI pin before the stock repair adds its own; the cell search tries every multiset of up to 16 cells, which grows fast with the number of `-delay_cells` types; on a dont-touch head or a scan_out port, later-round cells are wired ahead of the entry or port buffers but placed beside the SI pin, and the detour is not modelled; the latch stage's setup check relies on the timer measuring a latch's D slack to its opening edge, as OpenSTA does; `[measured]` is the core's only record of the latches, so it rejects latch figures only on a hop that never takes a latch (between unlike edges or inside one domain) and takes them on any other inner hop as a latch; the Tcl layer writes them only for the latches it placed, so only a hand-written problem reaches that case; each round starts four full-design timer children at once, which counts against memory on the full core |
 | entry buffers | not in the hop model; on the dont-touch case a hop timed 39.9 ps worse on setup than predicted |
 | dont-touch flops and CTS | OpenROAD's tree builder cannot rewire a dont-touch flop's clock pin (ODB-0370), so a flow must lift the flag around CTS; the hand cases do |
 | sign-off on rv64_core | the first run, on a reduced baseline before the freeze, found the items now mended in the flow (signoff/pending); on the routed reduced stitched layout judged at e0ee6af, power and ir passed, and drc and lvs were not run |
 | netlist drop | second release, not built; its rules are in the specification |
 | scan trace parity | the trace format has no row for an inverter on a scan path, so the chain check cannot see one; the flush does |
 | obstacle distance | an approximation: blockers in one direction are passed on one common side |
-| check work folders | `check_scan_chains` keeps its work folder under /tmp after a failed check, for diagnosis, and nothing removes them, so the test suite's failing-input cases leave hundreds behind |
