@@ -21,6 +21,7 @@ set(unit_tests
   cell_limit
   port_fallback
   plan_message
+  latch_figures
 )
 
 # One TMPDIR in the build folder for every test, emptied by a setup test at the start of each run. A command that
