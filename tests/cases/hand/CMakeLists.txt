@@ -85,6 +85,15 @@ endforeach()
 hand_test(hand_refine_last_round_lockup lockup ${lockup_dir}/refine_last_round.tcl)
 set_tests_properties(hand_refine_last_round_lockup PROPERTIES FIXTURES_REQUIRED hand_lockup_formed TIMEOUT 300)
 
+# work folders under LADYSMITH_WORK, TMPDIR or /tmp, kept only on failure or under LADYSMITH_WORK
+foreach(variant failed_check failed_form passed_check passed_form kept_work empty_work no_tmpdir)
+  hand_test(hand_work_folders_${variant}_two_trees two_trees ${two_trees_dir}/work_folders.tcl
+    WORK_VARIANT=${variant})
+  # One at a time, because each looks for new folders in /tmp and no_tmpdir makes some there on purpose
+  set_tests_properties(hand_work_folders_${variant}_two_trees PROPERTIES
+    FIXTURES_REQUIRED hand_two_trees_formed RESOURCE_LOCK system_tmp)
+endforeach()
+
 # every hand test on the TMPDIR of the unit tests, once its setup test has emptied it
 get_property(hand_tests DIRECTORY PROPERTY TESTS)
 set_property(TEST ${hand_tests} APPEND PROPERTY ENVIRONMENT TMPDIR=${test_tmpdir})
