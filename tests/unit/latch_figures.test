@@ -17,7 +17,7 @@ proc figures_setup {hops domains edges} {
     return $problem
 }
 
-# Inner hops at fine_hop, with latch figures added to the hop at position
+# Inner hops at fine_hop, with latch figures added to the hop at position (0 for none)
 proc figures_hops {count position {figures ""}} {
     if {$figures eq ""} {
         set figures $::latch_figures
@@ -138,15 +138,13 @@ proc latched_messages {problem plan} {
 
     # slack of the worse stage
     set row [measured_row $problem 2]
+    lassign [cell_sums $problem [stage_cells $plan 2 latch]] latch_fast latch_slow
+    lassign [cell_sums $problem [stage_cells $plan 2 hop]] hop_fast hop_slow
     set hold_margin [design_value $problem hold_margin]
-    lassign [cell_sums $problem [stage_cells $plan 2 latch]] latch_fast
-    lassign [cell_sums $problem [stage_cells $plan 2 hop]] hop_fast
     set expected [expr {min([dict get $row hold] + $hop_fast, [dict get $row latch_hold] + $latch_fast) - $hold_margin}]
     set hold [dict get [hop_at $plan chain_0 2] hold]
     expect messages {[near $hold $expected]} "hop 2 plan hold $hold, the worse of its two stages is $expected"
     set setup_margin [design_value $problem setup_margin]
-    lassign [cell_sums $problem [stage_cells $plan 2 latch]] - latch_slow
-    lassign [cell_sums $problem [stage_cells $plan 2 hop]] - hop_slow
     set expected [expr {min([dict get $row setup] - $hop_slow, [dict get $row latch_setup] - $latch_slow) - $setup_margin}]
     set setup [dict get [hop_at $plan chain_0 2] setup]
     expect messages {[near $setup $expected]} "hop 2 plan setup $setup, the worse of its two stages is $expected"
