@@ -807,8 +807,9 @@ the lists from the environment variables the flow sets (``SLOW_LIB_FILES``, ``FA
 
 Each command works in a folder of its own whose name begins with ``ladysmith_``, made under ``LADYSMITH_WORK`` when that
 is set and not empty, else under ``TMPDIR`` on the same terms, else under /tmp. The folder is removed when the command
-succeeds and kept when it fails, with its path at the end of the error message (``work folder kept: <folder>``), and
-under ``LADYSMITH_WORK`` every folder is kept.
+succeeds. A command that fails after making it keeps it and ends its error message with the note
+``(work folder kept: <folder>)``, while an error found before the folder is made (many of the input checks) leaves
+none. Under ``LADYSMITH_WORK`` every folder is kept.
 
 The core as a command
 ~~~~~~~~~~~~~~~~~~~~~
