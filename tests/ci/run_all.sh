@@ -37,7 +37,7 @@ step core           make core
     passed=0
     failed=0
     failures=()
-    step minicore_flow  make -o core ci-flow FLOW_CORES=8
+    step minicore_flow  tests/ci/abc_watchdog.sh make -o core ci-flow FLOW_CORES=8
     step minicore_check make ci-checks
     echo "$passed $failed ${failures[*]}" > "$logs/minicore.result"
 ) > "$logs/minicore.steps" 2>&1 &
@@ -51,6 +51,7 @@ step faults_self    bash tests/faults/selftest.sh
 step judge_tests    make judge-tests
 step freeze         bash -c 'bash tools/freeze/test_freeze.sh && python3 tools/freeze/freeze.py check tests/cases/rv64_core/frozen.sha256'
 step run_stamp      bash flow/test_run_stamp.sh
+step abc_watchdog   bash tests/ci/test_abc_watchdog.sh
 step faults         python3 tests/faults/run.py
 
 wait $minicore
