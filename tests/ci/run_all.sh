@@ -37,7 +37,9 @@ step core           make core
     passed=0
     failed=0
     failures=()
-    step minicore_flow  tests/ci/abc_watchdog.sh make -o core ci-flow FLOW_CORES=8
+    # The flow keeps the system temp folder. ABC reads yosys's commands through readline, which hangs without TERM
+    # on a line over 80 columns, and a temp path in the build folder makes that line longer.
+    step minicore_flow  env -u TMPDIR tests/ci/abc_watchdog.sh make -o core ci-flow FLOW_CORES=8
     step minicore_check make ci-checks
     echo "$passed $failed ${failures[*]}" > "$logs/minicore.result"
 ) > "$logs/minicore.steps" 2>&1 &
