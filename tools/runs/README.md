@@ -83,7 +83,7 @@ tests/cases/hop_error, where each bad case is the good one with the files of its
 ## Two timing probes on a tree-stage database
 
 `si_hold_at_grt.tcl` times every SI pin's hold at FF in shift mode with the placement estimate, then runs global
-routing and times it again with the global-route estimate, and writes both figures a pin. `scan_in_hold.tcl` lists
+routing and times it again with the global-route estimate, and writes both figures a pin. PINS (a pin pattern, default `*/SI`) and STAGE (default `4_cts`) point it at other pins or another stage's database. `scan_in_hold.tcl` lists
 the hold of each scan_in hop in shift mode at SS or FF. Both read RUN (the ORFS work folder), PERIOD and MACROS from
 the environment, and stop when they find nothing to time. `port_hops.tcl` times every scan_in and scan_out hop's
 hold in shift mode at one corner, on any database given as DB: with the placement estimate, or with a SPEF (SPEF,

@@ -1,0 +1,96 @@
+# Full core at 1650 ps, seed 1, routed and judged in both flows
+
+The stage databases of the last session survived, so seed 1 of both flows went on from global routing on 2026-12-22:
+the stitched flow with the stitcher of be4868e (`make stitched-full SEED=1 STITCHER_REV=be4868e`), whose refine plan
+on this seed is identical byte for byte to that of the present stitcher, and the baseline on the frozen inputs. Both
+layouts were then judged at main's judges (f7066b1 and later): `make judge-rv64_core`, `make chains-rv64_core` on
+the stitched layout, `make logic-rv64_core` on both, `make compare-rv64_core SEEDS=1` and tools/runs/hop_error.py.
+
+## Detailed routing is cheaper one router at a time
+
+The two routers first started together at eight and seven threads. We stopped them after pin access and ran them one
+after the other with the whole machine instead. Alone at 15 threads the stitched router finished in 72.4 minutes and
+13.1 CPU hours, against 5 hours 10 minutes and 34.0 CPU hours for baseline seed 1 two sessions ago beside a second
+router at seven threads. The baseline router then took 74.5 minutes at 13 threads, beside the stitched layout's
+judges. Iteration 0 alone went from 58.5 to 12.3 minutes (2.6 CPU hours), so two routers on this machine slow each
+other far more than their thread counts explain, most likely through the memory system. A full-size run now routes
+in about 75 minutes, and the runs are queued one router at a time.
+
+| iteration | stitched violations | stitched min | baseline violations | baseline min |
+|---|---|---|---|---|
+| 0 | 23,250 | 12.3 | 23,899 | 16.0 |
+| 1 | 3,332 | 16.9 | 3,456 | 19.4 |
+| 2 | 2,735 | 13.9 | 2,923 | 16.8 |
+| 3 | 85 | 9.5 | 108 | 12.0 |
+| 4 to end | 10, 7, 7, 0 | 13.1 | 9, 2, 1, 1, 0 | 7.5 |
+
+Both routed with 0 violations, and the final stage (fill, extraction, report, GDS) took 3 minutes.
+
+## Sign-off and the bars
+
+`make compare-rv64_core SEEDS=1` set the two layouts side by side. With one seed there is no spread, so the noise
+tolerance is zero and a figure worse than the baseline's by any amount counts as a miss.
+
+| bar | figure | baseline | stitched | verdict |
+|---|---|---|---|---|
+| 1 | shift hold at FF, scan paths | +10.98 ps, 0 failing | +7.70 ps, 0 of 9,942 failing | met |
+| 2 | shift setup at SS, scan paths | +81.26 ps, 0 failing | +183.72 ps, 0 failing | met |
+| 3 | chain check, flush | stock chains of 9,925 flops | pass, 16 chains of 620 and 621, 1 lockup latch, 638 cycles | met |
+| 3 | equiv, rtl, structure, crossings | | pass (structure lists the 1 latch) | met |
+| 4 | functional setup at SS | -57.95 ps, 515 failing | -2.82 ps, 14 failing | met |
+| 4 | functional hold, worst of FF, TT, SS | +9.68 ps | +5.56 ps | missed |
+| 4 | routing DRC, overflow | 0, 0 | 0, 0 | met |
+| 4 | standard-cell area | 8,827.2 um2 | 8,612.6 um2 (-2.43%) | met |
+| 4 | scan wirelength | 32,136.8 um | 27,996.1 um (-12.88%) | met |
+
+The functional hold miss is on a scan hop, not on functional logic. Signoff times hold on SI pins in the functional
+mode as well, and the stitched layout's worst is the hop out of the lockup latch (ladysmith_lockup_0/Q to
+u_core.u_regfile.g_reg[27].value[10]/SI) at +5.56 ps. Refine had timed that hop's functional hold at +34.40 ps at the
+tree stage, against its cross-clock margin of 30 ps, and routing took 28.8 ps of it. On the reduced core the same kind
+of hop lost 15.6 ps, from which the margin was set. On functional D pins alone the stitched layout's worst hold at FF
+is +8.24 ps (u_core.ex_pc[31]/D) and the baseline's +9.68 ps, both left by the stock repair.
+
+| signoff group | baseline | stitched |
+|---|---|---|
+| slack | setup func SS -57.95 ps (515), setup shift SS -57.95 ps (579) | setup func SS -2.82 ps (14), setup shift SS -25.34 ps (83, the bus_resp inputs), hold shift FF -5.84 ps (7) |
+| electrical | slew over 320 ps on 188 pins at SS, worst 490 ps | slew over 320 ps on 41 pins at SS, worst 350 ps |
+| clocks | divider flop's clock slew 94.6 ps at TT (limit 60) | 95.8 ps at TT |
+| placement, grid, macros, parasitics, corners, routing, power, ir, constrained, exceptions, sdc | pass | pass |
+
+Three of these need a word. The stitched layout fails shift-mode hold at FF by up to 5.84 ps on 7 functional D pins,
+u_core.u_bus_port.staged_data[n]/D from u_bus_bridge.response_data[n], a bus-to-core crossing of falling-edge flops
+that signoff times in shift mode with both domains on scan_clk. No scan path is among them. Over all 64 of these D pins
+the stitched layout's routed slack has a median of 11.1 ps and the baseline's 29.9 ps. tools/runs/si_hold_at_grt.tcl
+timed the same pins on the global-route databases (`STAGE=5_1_grt`, global-route estimate, no derate): stitched
++16.3 ps worst and +22.8 ps median, baseline +29.1 and +39.7 ps. The difference is therefore already in the clock
+trees before routing, where the stitched layout's hold on these pins sat just above the stock repair's 15 ps margin,
+so the repair left them alone, and routing took 11 to 22 ps from each. The slew misses are on nets that global placement's buffering
+left with large fanout (net8556, 95 sinks behind a BUFx8 in the stitched layout) and on cloned drivers in the
+baseline, which detailed routing pushed past the Liberty limit. The divider clock's slew is the open item of the clocks
+group in both flows, larger at full size than on the reduced core (60.5 ps).
+
+## Refine's figures against the routed layout
+
+tools/runs/hop_error.py over 9,938 hops (9,906 flop to flop, 32 port, 1 through the latch):
+
+| group | routed less timed hold: worst, mean | routed less predicted hold: worst, mean |
+|---|---|---|
+| flop to flop | -15.73, +3.13 ps | -14.59, +2.97 ps |
+| flop to flop, model only | -15.73, +3.34 ps | -12.56, +3.40 ps |
+| port | -39.91, -10.45 ps | -48.17, -5.14 ps |
+| latch stage | -0.70 ps | |
+
+Setup lost at most 161.9 ps from refine's timing to the routed layout, on hops with over 1 ns of slack. The worst SI
+hold, +7.70 ps at u_core.u_regfile.g_reg[29].value[10]/SI, was timed at +15.44 ps after refine, so routing took 7.7 ps
+from a hop that refine and the stock repair had left just above the 15 ps margin. The scan_in hops kept at least
+31.28 ps at FF (scan_in[13], which lost 26.2 ps), and signoff's hold group passed at SS. Chains stayed local: 7 macro
+crossings in all, a mean chain box of 1,474 um2 against the baseline's 4,295 um2, and box overlap 0.53 against 2.60.
+
+## What was not run or is open
+
+- Only seed 1 of each flow is routed, so the noise tolerance of bar 4 is zero; the release comparison takes five seeds.
+- Signoff's drc and lvs groups were not run (the judge runs timing and layout only); the router reported 0 violations.
+- The baseline's chain check and flush were not run: the judges check the stitcher's chains, and the baseline's stock
+  chains are timed by the scan judge only.
+- Why the stitched flow's clock trees leave the staged_data crossing 13 to 17 ps closer to a hold miss than the
+  baseline's is not known; the tree stage (4_cts) was not timed for it.
