@@ -43,7 +43,7 @@ what that test or run showed at the commit named in the README.
      - Timer reads in child processes with one corner each. Early and late arrivals per element. Common-path credit from
        the clock tree.
      - predicted hop slacks against a fresh one-corner OpenSTA run on the same database, worst difference recorded
-     - predicted against timed before routing: worst error 23.5 ps hold and 30.9 ps setup on the minicore and 39.2 ps and 63.5 ps on the full core before four model faults were fixed; after them the minicore's flop-to-flop hops are 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup. On the full core at 1650 ps, seeds 1 to 3 (stitcher of d59983e), the worst error over each seed's 9,906 flop-to-flop hops was 9.7 to 20.6 ps on hold (99% within 5.4 ps on seed 2) and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, and wherever the model was optimistic on a port hop's hold the timed hold was at least 69 ps. After routing (tools/runs/hop_error.py against the scan judge, reduced core at 1500 ps, seed 1, judged at e0ee6af), the routed hold of the 2,271 flop-to-flop hops differed from refine's last timing by -22.8 ps at worst and +3.2 ps on average (1% lost more than 5.4 ps), and the worst routed hop held +12.14 ps; the full core is not yet compared
+     - predicted against timed before routing: worst error 23.5 ps hold and 30.9 ps setup on the minicore and 39.2 ps and 63.5 ps on the full core before four model faults were fixed; after them the minicore's flop-to-flop hops are 3 to 5 ps pessimistic on hold and 11 to 15 ps on setup. On the full core at 1650 ps, seeds 1 to 3 (stitcher of d59983e), the worst error over each seed's 9,906 flop-to-flop hops was 9.7 to 20.6 ps on hold (99% within 5.4 ps on seed 2) and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, and wherever the model was optimistic on a port hop's hold the timed hold was at least 69 ps. After routing (tools/runs/hop_error.py against the scan judge, reduced core at 1500 ps, seed 1, judged at e0ee6af), the routed hold of the 2,271 flop-to-flop hops differed from refine's last timing by -22.8 ps at worst and +3.2 ps on average (1% lost more than 5.4 ps), and the worst routed hop held +12.14 ps. On the routed full core, seed 1 (stitcher of be4868e), routed less timed hold over the 9,906 flop-to-flop hops was -15.73 ps at worst and +3.13 ps on average, routed less predicted -14.59 and +2.97 ps, and the 32 port hops lost up to 39.9 ps against refine's timing
    * - R4
      - high
      - The form pass in the flow session sees the union SDC with the mux clocks left out until after the tree, so every
@@ -58,7 +58,7 @@ what that test or run showed at the commit named in the README.
        that sat west of an SRAM ends up east of it and stays chained west.
      - Both flows stitch after the full global placement. Scan ports are pinned by the floorplan.
      - run record of macro crossings and chain bounding boxes at final placement, both flows
-     - not run: no full-size run of the frozen block has reached final placement
+     - routed full core, seed 1: 7 macro crossings over the 16 stitched chains against 3 for the stock chains, a mean chain bounding box of 1,474 um2 against 4,295 um2, and box overlap 0.53 against 2.60 (scan_wirelength.sh -geometry); both flows stitch after the full global placement
    * - R6
      - medium
      - One SCANDEF partition per domain and edge fits no chain that mixes them, and a reader may reorder a FLOATING list
@@ -89,7 +89,7 @@ what that test or run showed at the commit named in the README.
      - Both flows on the same five seeds, medians compared, the baseline's spread as the tolerance. Period set from the
        baseline's median seed.
      - release run of both flows on five seeds
-     - not run: the block was frozen again at 1650 ps after 1500 ps could not close at the tree stage, and the five seeds of both flows were started from synthesis; no full-size run has been routed yet
+     - not run: seed 1 of both flows is routed and judged, with one seed and so no spread; the routed baseline, seed 1, misses functional setup at SS by 57.95 ps, so the period may move once five baseline seeds are routed
    * - S1
      - high
      - A dont-touch half-cycle synchronizer, F1 (falling) then R1 (rising), classified by its exit flop follows rising flop
@@ -146,7 +146,9 @@ what that test or run showed at the commit named in the README.
        seeds 1 to 3, the one such hop runs through the lockup latch and ended round two at 19.9 to 26.7 ps, short of
        the margin because stacked delay cells delay less than their sum, and is left to the stock repair; routed and
        judged at 9d52e64, the reduced core's hop had +16.1 ps of functional hold at FF (+3.2 ps without the margin),
-       having lost 15.6 ps to routing; no full-size layout is routed yet
+       having lost 15.6 ps to routing; on the routed full core, seed 1 (be4868e), the latched hop kept +5.56 ps of
+       functional hold at FF from the 34.4 ps refine left it, a loss of 28.8 ps that the 30 ps margin only just covers,
+       and below the baseline's worst functional hold of +9.68 ps, so bar 4 is missed on that seed
    * - S7
      - medium
      - Refine times hold at the fast corner only. A scan_in hop whose input delay is taken from the bus tree's clock and
@@ -155,7 +157,7 @@ what that test or run showed at the commit named in the README.
      - The later rounds time every hop's hold at both corners, each the worse of the two modes, and pad to both.
      - unit test of a later round whose hop is short at the slow corner only; hand case timed at both corners; the
        routed reduced core judged by signoff's slack group at every corner
-     - unit tests (later_rounds) and the lockup hand case pass at be4868e; at the tree stage the full core, seed 1, has every hop at 15.0 ps or more at FF and 32.7 ps or more at SS; no routed layout with the fix yet, so the reduced core's -0.175 ps at SS stands
+     - unit tests (later_rounds) and the lockup hand case pass at be4868e; at the tree stage the full core, seed 1, has every hop at 15.0 ps or more at FF and 32.7 ps or more at SS; routed and judged, the reduced core (be4868e) passed shift hold at SS with +16.18 ps where it had missed by 0.175 ps, and the full core, seed 1, passed signoff's shift hold at SS
    * - S8
      - medium
      - A scan_in hop's input delay stays put while routing lengthens its capture leaf, so such a hop padded to the
@@ -165,7 +167,7 @@ what that test or run showed at the commit named in the README.
        hold margin where setup or room does not allow more.
      - unit tests of the port target and its fallback; an input error for a port margin below the hold margin; the
        routed reduced core judged by signoff
-     - unit tests (port_margin), the error case and the lockup hand case pass at be4868e; every scan_in hop of the full core, seed 1, ends at 45.4 ps or more at both corners at the tree stage, and the reduced core's at 46.8 ps or more at SS; not routed yet
+     - unit tests (port_margin), the error case and the lockup hand case pass at be4868e; every scan_in hop of the full core, seed 1, ends at 45.4 ps or more at both corners at the tree stage, and the reduced core's at 46.8 ps or more at SS; routed, the reduced core's worst scan_in hop kept +16.18 ps at SS after losing 30.7 ps, and the full core's scan_in hops kept 31.28 ps or more at FF
    * - S9
      - medium
      - Cells stacked at one SI pin delay less than their listed sum, so a hop padded once to its margin is timed short
@@ -174,7 +176,7 @@ what that test or run showed at the commit named in the README.
      - Later rounds repeat on the new timing up to round 4, at most 16 cells a hop a round (``cell_limit`` beyond). The
        netlist tracers follow 72 cells in series.
      - unit test of a hop padded in two rounds; unit test of ``cell_limit``; chain check through a long delay chain
-     - unit tests and the 72-cell chain check pass at be4868e; on the full core, seed 1, round 3 took the latched hop from 23.7 to 34.4 ps of cross-clock hold and no hop was left to the stock repair; not routed yet
+     - unit tests and the 72-cell chain check pass at be4868e; on the full core, seed 1, round 3 took the latched hop from 23.7 to 34.4 ps of cross-clock hold and no hop was left to the stock repair; routed, that hop kept +5.56 ps (row S6)
    * - S10
      - medium
      - The problem carries no setup or hold time for a lockup latch's D pin, so the stage into the latch is never padded
@@ -183,7 +185,7 @@ what that test or run showed at the commit named in the README.
      - The later rounds time the latch's D pin and pad that stage with cells between the launching flop and the latch.
        ``[delays]`` gives each cell its stage.
      - unit test of a short latch stage; hand case with a latch, flushed through the latch-stage cells
-     - unit tests (latch_stage) and the lockup hand case, flushed through its latch-stage cell, pass at be4868e; on the full core, seed 1, one HB1xp67 took the latch's D pin from 14.6 to 26.7 ps at FF; not routed yet
+     - unit tests (latch_stage) and the lockup hand case, flushed through its latch-stage cell, pass at be4868e; on the full core, seed 1, one HB1xp67 took the latch's D pin from 14.6 to 26.7 ps at FF, and the routed layout kept 25.97 ps there
    * - S11
      - medium
      - Everything after refine's first round runs on the edited design, so a functional SDC that the timer rejects, an
