@@ -92,17 +92,27 @@ stitched-reduced stitched-full: $(if $(STITCHER_REV),stitcher-pinned,core)
 baseline-reduced stitched-reduced: %-reduced:
 	$(call flow_run,$(RV64_FLOW)/reduced.mk,$(FLOW_BUILD)/rv64_core-reduced/$*/seed$(SEED),$*,$(SEED),finish)
 
+# Detailed routing of the full core takes about 20 GB, and two routers on one machine each ran four times slower than
+# one alone, so the stages from detailed routing on wait for a lock that one full-size run holds at a time.
+ROUTE_LOCK := $(FLOW_BUILD)/detailed_route.lock
+
+# $(call full_run,flow,seed)
+define full_run
+	$(call flow_run,$(RV64_FLOW)/full.mk,$(FLOW_BUILD)/rv64_core-full/$(1)/seed$(2),$(1),$(2),grt)
+	flock $(ROUTE_LOCK) $(call orfs,$(RV64_FLOW)/full.mk,$(FLOW_BUILD)/rv64_core-full/$(1)/seed$(2),$(1),$(2),finish,$(FLOW_DONT_USE))
+endef
+
 baseline-full stitched-full: %-full:
-	$(call flow_run,$(RV64_FLOW)/full.mk,$(FLOW_BUILD)/rv64_core-full/$*/seed$(SEED),$*,$(SEED),finish)
+	$(call full_run,$*,$(SEED))
 
 # full-size release from a clean checkout: both flows on every frozen seed, each judged, then the bar table.
-# make -j 4 release runs four flows at a time. Mind the memory: detailed routing of the reduced core alone took 8 GB.
+# make -j 4 release runs four flows at a time up to global routing, and routes them one at a time.
 RV64_SEEDS = $(shell sed -n 's/^seeds //p' $(LADYSMITH_ROOT)/tests/cases/rv64_core/frozen.sha256)
 
 define release_run
 .PHONY: release-$(1)-$(2)
 release-$(1)-$(2): $(if $(filter stitched,$(1)),core,$(SCAN_LIBERTY))
-	$$(call flow_run,$$(RV64_FLOW)/full.mk,$$(FLOW_BUILD)/rv64_core-full/$(1)/seed$(2),$(1),$(2),finish)
+	$$(call full_run,$(1),$(2))
 	$$(MAKE) --no-print-directory judge-rv64_core FLOW=$(1) SEED=$(2)
 endef
 $(foreach flow,baseline stitched,$(foreach seed,$(RV64_SEEDS),$(eval $(call release_run,$(flow),$(seed)))))

@@ -218,5 +218,14 @@ make --no-print-directory -C "$repository" stitcher-pinned STITCHER_REV= FLOW_BU
 check pinned_empty_fails [ $? -ne 0 ]
 check pinned_empty_nothing_made [ -z "$(ls -A "$work/flow_build")" ]
 
+# full-size flows: global routing outside the route lock, everything after it inside
+for target in baseline-full release-stitched-2; do
+    make -n --no-print-directory -C "$repository" $target SEED=3 FLOW_BUILD="$work/flow_build" > "$work/last.log" 2>&1
+    check ${target}_dry_run [ $? -eq 0 ]
+    check ${target}_grt_unlocked grep -q '^make .* grt$' "$work/last.log"
+    check ${target}_finish_locked grep -q "^flock $work/flow_build/detailed_route.lock make .* finish$" "$work/last.log"
+    check ${target}_one_lock [ "$(grep -c '^flock' "$work/last.log")" -eq 1 ]
+done
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
