@@ -138,7 +138,8 @@ what that test or run showed at the commit named in the README.
        routing then moves the two trees' latencies apart. On the routed reduced core that hop fell from 15 ps or more
        to +3.2 ps, where the other hops gained 3.2 ps on average.
      - Round two times each hop's functional register-to-register paths that change clock on their own and pads them to
-       ``-cross_clock_hold_margin``, by default 15 ps above the hold margin.
+       ``-cross_clock_hold_margin``, by default 15 ps above the hold margin, and 30 ps above it since the routed full
+       core lost 28.8 ps on such a hop.
      - unit test of the core's second round with cross-clock slacks; two_trees hand test with a functional SDC that
        splits a chain between two clocks; a routed stitched reduced run judged by signoff
      - unit and hand tests pass at the README's commit; on the reduced core at 1500 ps, seed 1, refine padded the one

@@ -212,9 +212,12 @@ A functional-mode path from one register to another that changes clock on the wa
 say) has a larger margin, ``cross_clock_hold_margin``. Routing changes the latency of each clock tree on its own, so
 the two ends of such a hop do not move together as they do on one tree. On the reduced rv64_core at 1500 ps the one
 hop of this kind was timed at 15 ps or more by refine and at +3.2 ps after routing, while the other hops of that run
-gained 3.2 ps on average. The default is therefore ``hold_margin`` plus 15 ps, which covers the 12 ps seen there with
-3 ps to spare. With the margin, the same hop lost 15.6 ps to routing and kept +16.1 ps, so 15 ps is the least that
-serves rather than a generous allowance. The clock of a path is its SDC clock, so two generated clocks on one tree
+gained 3.2 ps on average, and with a margin 15 ps above ``hold_margin`` it lost 15.6 ps to routing. On the full core at
+1650 ps, seed 1, the one such hop (from the bus clock through a lockup latch into a gated core leaf) was timed at
+34.4 ps and kept +5.6 ps, a loss of 28.8 ps. Both the placement and the global-route estimates put the bus clock's
+path through the divider and the bus mux about 43 ps later than the extracted layout does, and the core leaf about
+20 ps later, so the launch moves ahead of the capture. The default is therefore ``hold_margin`` plus 30 ps, which
+covers the 28.8 ps seen there and is the same allowance as the port margin below. The clock of a path is its SDC clock, so two generated clocks on one tree
 count as two clocks. Paths from a port or to a port keep ``hold_margin``, because a port's budget is not a clock tree.
 The worst such path into each hop goes to the core as ``cross_hold`` and ``slow_cross_hold``.
 
@@ -787,7 +790,7 @@ Commands
    * - ``form_scan_chains -chains N -scan_in PORTS -scan_out PORTS -scan_enable PORT -shift_sdc FILE [-segments FILE] [-exclude PATTERNS] [-change_list FILE] [-report FILE] [-scandef FILE] [-seed N] [-slow_libs FILES] [-fast_libs FILES]``
      - the form pass; it stores the segments, exclusions and scan ports on the block, where the later commands read them
    * - ``refine_scan_chains -shift_sdc FILE [-func_sdc FILE] -period PS [-hold_margin PS] [-cross_clock_hold_margin PS] [-port_hold_margin PS] [-setup_margin PS] [-lockup_cells CELLS] [-delay_cells CELLS] [-max_displacement UM] [-max_wirelength_growth FRACTION] [-change_list FILE] [-report FILE] [-scandef FILE] [-slow_libs FILES] [-fast_libs FILES]``
-     - the refine pass (defaults: hold margin 10 ps, cross-clock hold margin 15 ps and port hold margin 30 ps above the
+     - the refine pass (defaults: hold margin 10 ps, cross-clock hold margin and port hold margin 30 ps above the
        hold margin, setup margin 0, 10 um, wirelength growth 0.02, DLLx1 and DHLx1,
        HB1xp67 to HB4xp67)
    * - ``write_scandef FILE``, ``read_scandef FILE``

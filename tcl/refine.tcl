@@ -1013,7 +1013,7 @@ proc ladysmith::refine_pass {options} {
   check_number -period $period 1
   set hold_margin [option $options -hold_margin 10]
   check_number -hold_margin $hold_margin
-  set cross_margin [option $options -cross_clock_hold_margin [expr {$hold_margin + 15}]]
+  set cross_margin [option $options -cross_clock_hold_margin [expr {$hold_margin + 30}]]
   check_number -cross_clock_hold_margin $cross_margin
   if {$cross_margin < $hold_margin} {
     fail "-cross_clock_hold_margin is below -hold_margin" "$cross_margin < $hold_margin"

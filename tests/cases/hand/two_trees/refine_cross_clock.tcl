@@ -401,12 +401,12 @@ if {$stacked ne ""} {
     check_run stacked $stacked $report 10 85 stacked
 }
 
-# default cross margin, 15 ps above the hold margin
+# default cross margin, 30 ps above the hold margin
 set report [file join $out_dir refine_cross_clock_default.report]
 set default_run [refine_in_child default [list -func_sdc $func_sdc -hold_margin 20 -port_hold_margin 20 \
     -report $report]]
 if {$default_run ne ""} {
-    check_run default $default_run $report 20 35 padded
+    check_run default $default_run $report 20 50 padded
 }
 
 # cross margin that no cell set reaches within the setup slack

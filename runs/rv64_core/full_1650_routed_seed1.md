@@ -50,6 +50,23 @@ tree stage, against its cross-clock margin of 30 ps, and routing took 28.8 ps of
 of hop lost 15.6 ps, from which the margin was set. On functional D pins alone the stitched layout's worst hold at FF
 is +8.24 ps (u_core.ex_pc[31]/D) and the baseline's +9.68 ps, both left by the stock repair.
 
+To see where the 28.8 ps went, the hop was timed in the functional mode at FF with the block's SDC (5% derates) on the
+tree-stage database with the placement estimate, on the tree-stage and global-route databases with a fresh global
+route and its estimate, and on the extracted layout through signoff's own timing script with one report added:
+
+| database, parasitics | latch clock pin | bus mux delay | flop clock pin | hold |
+|---|---|---|---|---|
+| 4_cts, placement estimate | 333.1 ps | 60.6 ps | 440.6 ps | +28.93 ps |
+| 4_cts, global-route estimate | 337.1 ps | 62.1 ps | 449.7 ps | +28.39 ps |
+| 5_1_grt, global-route estimate | 340.2 ps | 63.5 ps | 447.2 ps | +35.35 ps |
+| 6_final, extracted (signoff) | 290.3 ps | 47.1 ps | 421.0 ps | +5.56 ps |
+
+Clock arrivals are given from the clock edge. Both estimates put the launch through the divider flop, the bus mux and
+the bus tree about 43 ps later than extraction, and the capturing core leaf about 20 ps later, so the launch moves ahead
+of the capture by about 23 ps and the hold falls with it. The error lies in the clock nets' estimated parasitics, so a
+later global-route estimate would not have helped. The stitcher's default cross-clock margin is now 30 ps above the
+hold margin, as the port margin is, which covers the 28.8 ps seen here; no layout has been built with it yet.
+
 | signoff group | baseline | stitched |
 |---|---|---|
 | slack | setup func SS -57.95 ps (515), setup shift SS -57.95 ps (579) | setup func SS -2.82 ps (14), setup shift SS -25.34 ps (83, the bus_resp inputs), hold shift FF -5.84 ps (7) |
