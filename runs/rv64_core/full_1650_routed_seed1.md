@@ -6,6 +6,19 @@ on this seed is identical byte for byte to that of the present stitcher, and the
 layouts were then judged at main's judges (f7066b1 and later): `make judge-rv64_core`, `make chains-rv64_core` on
 the stitched layout, `make logic-rv64_core` on both, `make compare-rv64_core SEEDS=1` and tools/runs/hop_error.py.
 
+## The stitcher's passes on this run
+
+The passes ran at the tree stage of this run in the last session (runs/rv64_core/full_1650_second_restart.md) and
+are repeated here from their reports, since the layout judged below is theirs.
+
+| figure | form | refine |
+|---|---|---|
+| time | 28.9 s (timer reads 24.2 s) | 374.6 s (timer reads 54.0 s, re-timing 290.3 s), 3 rounds |
+| chains | 16 chains of 620 and 621 flops, 9,925 flops | order kept within chains |
+| lockup latches | | 1 DLLx1 on chain_11 at position 176, scan_clk_bus to scan_clk_core, -59.351 ps of hold without it |
+| delay cells | | 7,892, 1 of them on the latch stage |
+| unfixed hops | | none |
+
 ## Detailed routing is cheaper one router at a time
 
 The two routers first started together at eight and seven threads. We stopped them after pin access and ran them one
