@@ -14,7 +14,7 @@ are repeated here from their reports, since the layout judged below is theirs.
 | figure | form | refine |
 |---|---|---|
 | time | 28.9 s (timer reads 24.2 s) | 374.6 s (timer reads 54.0 s, re-timing 290.3 s), 3 rounds |
-| chains | 16 chains of 620 and 621 flops, 9,925 flops | the same 16 chains, reordered: 4,281 neighbour pairs of form's SCANDEF are not neighbours in refine's |
+| chains | 16 chains of 620 and 621 flops, 9,925 flops | the same 16 chains, reordered: 4,267 of the 9,896 neighbour pairs in form's SCANDEF are not neighbours in refine's |
 | lockup latches | | 1 DLLx1 on chain_11 at position 176, scan_clk_bus to scan_clk_core, -59.351 ps of hold without it |
 | delay cells | | 7,892, 1 of them on the latch stage |
 | unfixed hops | | none |
