@@ -184,8 +184,12 @@ puts "final worst timed hold with -func_sdc: [summary_figure [dict get $reports 
     unfixed hops: $unfixed"
 
 # shift SDC given as the functional one
-set shift_as_functional [refine_in_child shift_as_functional \
-    [list -func_sdc [shift_sdc] -port_hold_margin $hold_margin -report [dict get $reports shift_as_functional]]]
+# Its two scan clocks make every hop between the trees a functional path that changes clock, and the default cross
+# margin would pad those hops beyond the shift mode's needs. The cross margin is set to the hold margin here, so the run
+# must match the shift-only one.
+set shift_as_functional [refine_in_child shift_as_functional [list -func_sdc [shift_sdc] \
+    -cross_clock_hold_margin $hold_margin -port_hold_margin $hold_margin \
+    -report [dict get $reports shift_as_functional]]]
 if {[require_run shift_as_functional $shift_as_functional]} {
     require {[dict get $shift_as_functional chains_after] eq [dict get $shift_only chains_after]} \
         "chains differ when -func_sdc names the shift SDC"
