@@ -13,8 +13,10 @@ proc fresh_folder {name} {
     return $path
 }
 
+# In /tmp only this process's folders count, since flows running beside the test make their own there.
 proc work_entries {dir} {
-    return [lsort [lmap path [glob -nocomplain -directory $dir ladysmith_*] {file normalize $path}]]
+    set pattern [expr {$dir eq "/tmp" ? "ladysmith_[pid]_*" : "ladysmith_*"}]
+    return [lsort [lmap path [glob -nocomplain -directory $dir $pattern] {file normalize $path}]]
 }
 
 proc new_entries {before after} {
