@@ -78,7 +78,10 @@ Clock arrivals are given from the clock edge. Both estimates put the launch thro
 the bus tree about 43 ps later than extraction, and the capturing core leaf about 20 ps later, so the launch moves ahead
 of the capture by about 23 ps and the hold falls with it. The error lies in the clock nets' estimated parasitics, so a
 later global-route estimate would not have helped. The stitcher's default cross-clock margin is now 30 ps above the
-hold margin, as the port margin is, which covers the 28.8 ps seen here; no layout has been built with it yet.
+hold margin, as the port margin is, which covers the 28.8 ps seen here. Stitched seed 1 was started again from
+synthesis with that stitcher (32fd571, in a build folder of its own): refine ran three rounds in 225.7 s, placed
+7,893 delay cells, one more than before, and left the latched hop's cross-clock hold at 49.3 ps at FF and 165.0 ps
+at SS, where be4868e had left 34.4 and 136.1 ps. That run was in global routing at the stop.
 
 | signoff group | baseline | stitched |
 |---|---|---|
