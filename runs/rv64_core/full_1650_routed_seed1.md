@@ -102,6 +102,25 @@ left with large fanout (net8556, 95 sinks behind a BUFx8 in the stitched layout)
 baseline, which detailed routing pushed past the Liberty limit. The divider clock's slew is the open item of the clocks
 group in both flows, larger at full size than on the reduced core (60.5 ps).
 
+## Baseline seed 2
+
+Baseline seed 2 routed next, in 91.5 minutes beside the judges, a full-size stitched flow and CI, with 0 violations
+after eight iterations, and was judged the same way. With two baseline seeds the bar table has a first spread
+(`tools/compare/compare.tcl` with both baseline folders and the stitched seed 1):
+
+| figure | baseline 1 | baseline 2 | baseline median, spread | stitched 1 | verdict |
+|---|---|---|---|---|---|
+| shift hold at FF, scan paths | +10.98 ps | +9.66 ps | +10.32, 1.32 ps | +7.70 ps, 0 failing | met |
+| shift setup at SS, scan paths | +81.26 ps | +109.63 ps | +95.45, 28.37 ps | +183.72 ps | met |
+| functional setup at SS | -57.95 ps (515) | -20.36 ps (147) | -39.15, 37.60 ps | -2.82 ps (14) | met |
+| functional hold | +9.68 ps | +9.66 ps | +9.67, 0.03 ps | +5.56 ps | missed |
+| standard-cell area | 8,827.2 um2 | 8,868.1 um2 | 8,847.6 um2 | 8,612.6 um2 (-2.66%) | met |
+| scan wirelength | 32,136.8 um | 31,171.9 um | 31,654.3 um | 27,996.1 um (-11.56%) | met |
+
+Both baseline seeds miss functional setup at SS, and both fail slew (506 pins over 320 ps on seed 2) and the divider
+clock's slew (97.0 ps). The staged_data D pins of the bus-to-core crossing kept +10.5 ps of shift-mode hold on seed
+2, against +15.7 ps on seed 1 and -5.84 ps in the stitched layout.
+
 ## Refine's figures against the routed layout
 
 tools/runs/hop_error.py over 9,938 hops (9,906 flop to flop, 32 port, 1 through the latch):
@@ -121,7 +140,8 @@ crossings in all, a mean chain box of 1,474 um2 against the baseline's 4,295 um2
 
 ## What was not run or is open
 
-- Only seed 1 of each flow is routed, so the noise tolerance of bar 4 is zero; the release comparison takes five seeds.
+- Only seed 1 of the stitched flow and seeds 1 and 2 of the baseline are routed, so the spread that bar 4 allows is
+  that of two seeds; the release comparison takes five of each.
 - Signoff's drc and lvs groups were not run (the judge runs timing and layout only); the router reported 0 violations.
 - The baseline's chain check and flush were not run: the judges check the stitcher's chains, and the baseline's stock
   chains are timed by the scan judge only.
