@@ -95,8 +95,9 @@ u_core.u_bus_port.staged_data[n]/D from u_bus_bridge.response_data[n], a bus-to-
 that signoff times in shift mode with both domains on scan_clk. No scan path is among them. Over all 64 of these D pins
 the stitched layout's routed slack has a median of 11.1 ps and the baseline's 29.9 ps. tools/runs/si_hold_at_grt.tcl
 timed the same pins on the global-route databases (`STAGE=5_1_grt`, global-route estimate, no derate): stitched
-+16.3 ps worst and +22.8 ps median, baseline +29.1 and +39.7 ps. The difference is therefore already in the clock
-trees before routing, where the stitched layout's hold on these pins sat just above the stock repair's 15 ps margin,
++16.3 ps worst and +22.8 ps median, baseline +29.1 and +39.7 ps. On the tree-stage databases with the placement
+estimate they stood at +18.3 and +25.1 ps against +36.5 and +45.6 ps. The difference is therefore already in the
+clock trees as built, where the stitched layout's hold on these pins sat just above the stock repair's 15 ps margin,
 so the repair left them alone, and routing took 11 to 22 ps from each. The slew misses are on nets that global placement's buffering
 left with large fanout (net8556, 95 sinks behind a BUFx8 in the stitched layout) and on cloned drivers in the
 baseline, which detailed routing pushed past the Liberty limit. The divider clock's slew is the open item of the clocks
@@ -145,5 +146,5 @@ crossings in all, a mean chain box of 1,474 um2 against the baseline's 4,295 um2
 - Signoff's drc and lvs groups were not run (the judge runs timing and layout only); the router reported 0 violations.
 - The baseline's chain check and flush were not run: the judges check the stitcher's chains, and the baseline's stock
   chains are timed by the scan judge only.
-- Why the stitched flow's clock trees leave the staged_data crossing 13 to 17 ps closer to a hold miss than the
-  baseline's is not known; the tree stage (4_cts) was not timed for it.
+- Why the stitched flow's clock trees leave the staged_data crossing about 18 ps closer to a hold miss than the
+  baseline's at the tree stage is not known.
