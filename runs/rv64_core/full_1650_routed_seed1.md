@@ -49,7 +49,7 @@ tolerance is zero and a figure worse than the baseline's by any amount counts as
 | 1 | shift hold at FF, scan paths | +10.98 ps, 0 failing | +7.70 ps, 0 of 9,942 failing | met |
 | 2 | shift setup at SS, scan paths | +81.26 ps, 0 failing | +183.72 ps, 0 failing | met |
 | 3 | chain check, flush | stock chains of 9,925 flops | pass, 16 chains of 620 and 621, 1 lockup latch, 638 cycles | met |
-| 3 | equiv, rtl, structure, crossings | | pass (structure lists the 1 latch) | met |
+| 3 | equiv, rtl, structure, crossings | pass | pass (structure lists the 1 latch) | met |
 | 4 | functional setup at SS | -57.95 ps, 515 failing | -2.82 ps, 14 failing | met |
 | 4 | functional hold, worst of FF, TT, SS | +9.68 ps | +5.56 ps | missed |
 | 4 | routing DRC, overflow | 0, 0 | 0, 0 | met |
