@@ -122,6 +122,16 @@ Both baseline seeds miss functional setup at SS, and both fail slew (506 pins ov
 clock's slew (97.0 ps). The staged_data D pins of the bus-to-core crossing kept +10.5 ps of shift-mode hold on seed
 2, against +15.7 ps on seed 1 and -5.84 ps in the stitched layout.
 
+## Baseline seed 3
+
+Baseline seed 3 routed last, in about 79 minutes, and was judged at the stop. Against the three baseline seeds
+(tools/compare/compare.tcl, medians, the baseline's spread as noise) every figure of the bar table is met by the
+stitched seed 1: shift hold at FF +7.70 ps against a median of +9.66 ps (seed 3: +3.51 ps), shift setup +183.72 ps
+against +81.26 ps, functional setup -2.82 ps against -33.94 ps (seed 3: -33.94 ps on 71 endpoints), functional hold
++5.56 ps against +9.66 ps with a spread of 6.18 ps (seed 3's worst is +3.48 ps), cell area -2.82% and scan wirelength
+-12.88% against the medians. The functional hold that missed against one and two seeds is thus inside the baseline's
+own spread once a third seed is routed. It is still one stitched seed against three baseline seeds.
+
 ## Refine's figures against the routed layout
 
 tools/runs/hop_error.py over 9,938 hops (9,906 flop to flop, 32 port, 1 through the latch):
