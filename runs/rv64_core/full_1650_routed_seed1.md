@@ -124,7 +124,7 @@ clock's slew (97.0 ps). The staged_data D pins of the bus-to-core crossing kept 
 
 ## Baseline seed 3
 
-Baseline seed 3 routed last, in about 79 minutes, and was judged at the stop. Against the three baseline seeds
+Baseline seed 3 routed last (detailed routing and the final stage from 00:24 to 01:43 UTC) and was judged at the stop. Against the three baseline seeds
 (tools/compare/compare.tcl, medians, the baseline's spread as noise) every figure of the bar table is met by the
 stitched seed 1: shift hold at FF +7.70 ps against a median of +9.66 ps (seed 3: +3.51 ps), shift setup +183.72 ps
 against +81.26 ps, functional setup -2.82 ps against -33.94 ps (seed 3: -33.94 ps on 71 endpoints), functional hold
