@@ -8,4 +8,4 @@ design = "designs/rv64_core.json"
 flow = "baseline"
 seed = "1"
 size = "full"
-period = "1650"
+period = "1700"

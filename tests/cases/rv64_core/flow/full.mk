@@ -5,7 +5,7 @@ RV64_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 export VERILOG_TOP_PARAMS = CONFIG 0
 export SCAN_CHAINS = 16
 export DFT_MAX_CHAINS = 13
-export PERIOD ?= 1650
+export PERIOD ?= 1700
 
 # macros
 RV64_MACROS := fakeram7_128x64 fakeram7_64x25 fakeram7_64x28

@@ -52,18 +52,19 @@ and `FAST_LIB_FILES`, which ORFS sets.
 
 ## Status
 
-rv64_core is frozen at 1650 ps at full size with seeds 1 to 5 (manifest last written at a0020d6, with no setting
-changed, `tests/cases/rv64_core/frozen.sha256`, checked in CI). It was frozen first at 1500 ps (03c7031), which could
-not close at the tree stage, then at 1650 ps (0f221df, runs/rv64_core/refreeze_1650.md), and again at d0fe50b and
-10393b1 when the scan enable port got its buffer before the tree (runs/rv64_core/scan_enable_port_full.md). The
-reduced configuration runs at 1500 ps. The figures below come from the runs recorded in runs/, each at the commit its
+rv64_core is frozen at 1700 ps at full size with seeds 1 to 5 (`tests/cases/rv64_core/frozen.sha256`, checked in CI,
+runs/rv64_core/refreeze_1700.md). It was frozen first at 1500 ps (03c7031), which could not close at the tree stage, then
+at 1650 ps (0f221df, runs/rv64_core/refreeze_1650.md, written again at d0fe50b, 10393b1 and a0020d6), where the routed
+baseline missed functional setup at SS on seeds 1 to 3, so that the median of five seeds misses whatever seeds 4 and 5
+give. Every full-size figure below was made at 1650 ps, before the refreeze, and is not a result of the frozen block;
+no run at 1700 ps is routed yet. The reduced configuration runs at 1500 ps. The figures below come from the runs recorded in runs/, each at the commit its
 record names. The full-size figures come from seed 1 of both flows, routed and judged on 2026-12-22 with the stitcher of be4868e
 (runs/rv64_core/full_1650_routed_seed1.md), judged at f7066b1; the stitcher of main (14af675 and later) gives that seed a refine plan
 identical byte for byte. Baseline seeds 2 and 3 are routed and judged as well, so bar 4's noise tolerance is the spread
 of three baseline seeds, and no bar counts as met for a release until five seeds of each flow are. The reduced figures come from the stitcher of be4868e
 (runs/rv64_core/compare_reduced_1500_seed1.md, "With the later rounds").
 
-| bar | full core, seed 1 | evidence |
+| bar | full core at 1650 ps, seed 1 | evidence |
 |---|---|---|
 | 1. shift hold at the fast corner, scan paths | met on seed 1 | +7.70 ps, 0 of 9,942 scan endpoints failing (9,925 SI, 1 latch D, 16 ports), against the baseline's +10.98 ps; signoff's slack group passes shift hold at SS. Reduced core: +12.49 ps at FF, 0 of 2,282 failing, +16.18 ps at SS |
 | 2. shift setup at the slow corner, functional period | met on seed 1 | +183.72 ps, 0 failing, against the baseline's +81.26 ps. Reduced core: +256.35 ps |
@@ -92,7 +93,7 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 
 | item | status and reason |
 |---|---|
-| period | frozen again at 1650 ps, since all five seeds at 1500 ps stood 71 to 92 ps short in the tree-stage repair and could not finish it within a session (runs/rv64_core/refreeze_1650.md). At 1650 ps seed 1 closed the tree-stage setup repair in both flows, but the routed baseline, seed 1, misses functional setup at SS by 57.95 ps on 515 endpoints, 476 of them in the branch predictor (415 in its direction table), read from signoff's slack table, seed 2 by 20.36 ps on 147 and seed 3 by 33.94 ps on 71 (runs/rv64_core/full_1650_routed_seed1.md). 1650 ps is not yet the five-seed median the period should come from: if the median of the five routed baseline seeds misses like seed 1, the period moves up by the shortfall and the block is frozen again, with every run after it |
+| period | frozen at 1700 ps (runs/rv64_core/refreeze_1700.md). At 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 by 57.95 ps (515 endpoints, 476 of them in the branch predictor), 20.36 ps (147) and 33.94 ps (71), after the global-route repair had ended within about 1 ps of zero on every seed, so detailed routing took 20 to 58 ps that the flow does not repair. The median of five seeds misses whatever seeds 4 and 5 give; 1700 ps is the three seeds' median shortfall (33.94 ps) rounded up on the 50 ps grid of the earlier periods. It is short if seeds 4 and 5 both miss by more than 50 ps at 1650 ps; seed 4 was routed at 1650 ps to check. Whether the baseline just closes at 1700 ps is for its five routed seeds to show, and the period moves again if their median misses |
 | full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). The machine that holds the stage databases has been replaced twice, and each time every run started again from synthesis |
 | functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`), and since d1de06d it pads the functional paths that change clock to `-cross_clock_hold_margin` (30 ps in every layout built so far, and 45 ps by default in the present stitcher). On the routed reduced core that hop went from +3.2 ps to +16.1 ps, having lost 15.6 ps to routing from the 31.7 ps it had after the tree stage, so 15 ps above the hold margin only just covers it. On the full core, seeds 1 to 3, the one such hop passes the lockup latch and ended round two at 23.7, 26.7 and 19.9 ps, short of 30 because of the stacked delay cells below, and was left to the stock repair. Since be4868e the later rounds take it to 34.4 ps at FF and 136.1 ps at SS on seed 1. On the routed full core, seed 1, that hop (the SI pin after the lockup latch, ladysmith_lockup_0/Q to u_core.u_regfile.g_reg[27].value[10]/SI) kept +5.56 ps of functional hold at FF, having lost 28.8 ps to routing, so the 30 ps margin derived from the reduced core's 15.6 ps loss was barely enough, and bar 4 counts it as a miss against the baseline's worst functional hold of +9.68 ps. Timing that hop at the tree stage and on the extracted layout showed both the placement and the global-route estimates putting the bus clock's path through the divider and the bus mux about 43 ps later than extraction, and the core leaf about 20 ps later (runs/rv64_core/full_1650_routed_seed1.md). The default cross-clock margin is therefore 30 ps above the hold margin, as the port margin is. With it (stitcher of 32fd571) refine took that hop to 49.3 ps at FF at the tree stage of the full core, seed 1, with one cell more than before; that run was in global routing at the stop and no layout with it is routed |
 | bus-to-core crossing hold in shift mode | the stitched full core, seed 1, fails signoff's shift-mode hold at FF by up to 5.84 ps on 7 functional D pins, u_core.u_bus_port.staged_data[n]/D from u_bus_bridge.response_data[n], a crossing of falling-edge flops that the shift mode times with both domains on scan_clk. No scan path is involved, and the baseline passes with +15.7 ps. Over the 64 pins the tree-stage databases already differ (placement estimate: stitched +18.3 ps worst and +25.1 ps median, baseline +36.5 and +45.6 ps), and so do the global-route databases (stitched +16.3 ps worst, baseline +29.1 ps, tools/runs/si_hold_at_grt.tcl), so the stitched flow's clock trees put these leaves closer to a hold miss, just above the stock repair's 15 ps margin, and routing took 11 to 22 ps. Why the trees differ there is not known. The stitcher pads SI pins only, so the fix lies in the repair margin of the flow, which is frozen with the block |

@@ -26,6 +26,6 @@ The SDCs take the core period in ps from `period` in `[vars]`. The make targets 
 beside its results (`clock_period.txt`), so a layout is never timed at another period than its own, and they stop
 when that file is missing. A direct `signoff run` takes the default in `[vars]` unless `-D period=` is given.
 
-The full configuration is frozen at 1650 ps, with target_ns 1.65, and the reduced one runs at 1500 ps, with target_ns
+The full configuration is frozen at 1700 ps, with target_ns 1.7, and the reduced one runs at 1500 ps, with target_ns
 1.5. The divided bus clock, the bus mux output and the forwarded bus clock (clk_bus_div, clk_bus and clk_bus_out) are
-held to twice the core period, 3.3 ns and 3.0 ns.
+held to twice the core period, 3.4 ns and 3.0 ns.
