@@ -184,8 +184,8 @@ arrival.
 The crossing stands near the 15 ps hold margin in both flows: the worst pin is below it at global routing on three
 baseline seeds and on all stitched seeds, and routed baseline seed 3 passed signoff's shift-mode hold at FF by only
 +0.918 ps, on u_bus_bridge.response_data[55] to u_core.u_bus_port.staged_data[55]/D, the same crossing. Stitched seed 1
-is the one run whose leveling tapped the bypass input ahead of the divided clock (one buffer step of about 25 ps lies
-between taps), which clocks the launching bus registers about 22 ps earlier in shift mode than on the other runs, and
+is the one run whose leveling tapped the bypass input ahead of the divided clock (its next tap, being farther from the target, lay at
+least 25.2 ps above the one taken), which clocks the launching bus registers about 22 ps earlier in shift mode than on the other runs, and
 it has the lowest median. The difference on seed 1 is therefore the shared hook's tap on that seed, not the stitcher:
 the stitched flow does not leave these leaves closer to a miss than the baseline over the seeds read. The stock
 repairs time the flow SDC, where this crossing runs between the divided clock and the core clock, and not the shift
