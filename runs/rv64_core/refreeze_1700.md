@@ -51,3 +51,12 @@ at 1650 ps: the cross-clock hold margin of the hold margin plus 30 ps, from the 
 
 Every full-size figure at 1650 ps stays in its record as a result at 1650 ps and is not a result of the frozen block.
 All five baseline seeds and all five stitched seeds were started again from synthesis at 1700 ps.
+
+## Start at 1700 ps
+
+Synthesis at 1700 ps gave the netlist of 1650 ps byte for byte (1_2_yosys.v and 1_synth.odb of baseline seed 1 at
+both periods): 51,895 cells with the macros, 9,728 rising-edge and 198 falling-edge flops before the scan swap, 12
+fakeram7 macros, and an effective utilization of 58.7% at the floorplan, as in the start recorded at 1500 ps (record
+"Frozen rv64_core at full size: the start of five baseline seeds"). Placement and everything after it depend on the
+period.
+
