@@ -35,7 +35,7 @@ judge-rv64_core judge-rv64_core_reduced: judge-%:
 	@$(call check_period,$(call flow_period,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
 	mkdir -p $(call run_dir,$*,$(FLOW),$(SEED))
 	-signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -D period=$(call flow_period,$(SIZE),$(FLOW),$(SEED)) \
-	  -j $(SIGNOFF_CORES) --only timing,layout --out build/signoff/$*-$(FLOW)-seed$(SEED)
+	  -j $(SIGNOFF_CORES) --only timing,layout,decks --out build/signoff/$*-$(FLOW)-seed$(SEED)
 	ln -sfn $(abspath build/signoff/$*-$(FLOW)-seed$(SEED)) $(call run_dir,$*,$(FLOW),$(SEED))/signoff
 	-tclsh tools/scan_timing/scan_timing.tcl \
 	  -odb $(call flow_results,$(SIZE),$(FLOW),$(SEED))/results/asap7/rv64_core/base/6_final.odb \

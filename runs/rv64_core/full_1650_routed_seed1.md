@@ -191,3 +191,12 @@ the stitched flow does not leave these leaves closer to a miss than the baseline
 repairs time the flow SDC, where this crossing runs between the divided clock and the core clock, and not the shift
 mode's single scan clock, so neither flow pads it against shift-mode hold.
 
+## Decks
+
+On 2026-12-23 signoff's decks group ran on the routed stitched layout, seed 1 (`signoff run signoff/rv64_core.toml -D
+flow=stitched -D seed=1 -D period=1650 -j 2 --only drc,lvs`, from the sources of 4787a82, beside the other runs). Both
+passed: lvs in 62 s (asap7 has no LVS deck, so signoff traced the GDS's metal and vias to the cells' pins and extracted
+no device), drc in 725 s (the kit's deck on 40 of the die's 196 windows, drawn by signoff; 15,910 markers in 15 rules
+that stock blocks break too were set aside and not judged). The three fakeram7 types have no layout and were taken as
+their LEF pins in both. No baseline layout was put through the decks.
+

@@ -5,7 +5,7 @@ folder for each placement seed, laid out as `make judge-rv64_core_reduced FLOW=.
 
 | file | from |
 |---|---|
-| `signoff/report.json` | `signoff run ... --only timing,layout` or a whole run |
+| `signoff/report.json` | `signoff run ... --only timing,layout,decks` or a whole run |
 | `scan_timing/scan_timing.json` | `tools/scan_timing/scan_timing.tcl` |
 | `wirelength.txt` | `tools/wirelength/scan_wirelength.sh` |
 | `5_1_grt.log` | the flow's global-route log |
