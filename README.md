@@ -118,7 +118,7 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | later rounds' limits | found by a review of the later rounds' code at be4868e, not by a failing run. Six faults it found were fixed at 14af675 (review rows S11 and S12, a stale unfixed cause in the report, cell_limit labels, the plan message's cell count, a negative setup margin). What stays: a stage beyond the 16-cell limit never gets cells in any round, since its timing does not change, so it goes whole to the stock repair; the tracers follow 72 cells in series, and four rounds can stack 64 at one SI pin before the stock repair adds its own; the cell search tries every multiset of up to 16 cells, which grows fast with the number of `-delay_cells` types; on a dont-touch head or a scan_out port, later-round cells are wired ahead of the entry or port buffers but placed beside the SI pin, and the detour is not modelled; the latch stage's setup check relies on the timer measuring a latch's D slack to its opening edge, as OpenSTA does; `[measured]` is the core's only record of the latches, so it rejects latch figures only on a hop that never takes a latch (between unlike edges or inside one domain) and takes them on any other inner hop as a latch; the Tcl layer writes them only for the latches it placed, so only a hand-written problem reaches that case; each round starts four full-design timer children at once, which counts against memory on the full core |
 | entry buffers | not in the hop model; on the dont-touch case a hop timed 39.9 ps worse on setup than predicted |
 | dont-touch flops and CTS | OpenROAD's tree builder cannot rewire a dont-touch flop's clock pin (ODB-0370), so a flow must lift the flag around CTS; the hand cases do |
-| sign-off on rv64_core | the first run, on a reduced baseline before the freeze, found the items now mended in the flow (signoff/pending); on the routed reduced stitched layout judged at e0ee6af, power and ir passed, and drc and lvs were not run. The full-size judges ran signoff's timing, layout and logic groups at 1650 ps; the router reported 0 violations. Signoff's decks group (drc, lvs) was run once, on the routed stitched full core at 1650 ps, seed 1, and passed: its DRC ran the kit's deck on 40 of the die's 196 windows, drawn by signoff, and set aside 15,910 markers in 15 rules that stock blocks break too; its LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck; the SRAMs are black boxes in both (runs/rv64_core/full_1650_routed_seed1.md, "Decks"). The judge runs the decks group too from the commit after 78bbcbb on; no baseline layout has been through it. The divider flop's clock slew (clocks group, open) reads about 95 ps at TT on both full-size layouts, against 60.5 ps on the reduced core |
+| sign-off on rv64_core | the first run, on a reduced baseline before the freeze, found the items now mended in the flow (signoff/pending); on the routed reduced stitched layout judged at e0ee6af, power and ir passed, and drc and lvs were not run. The full-size judges ran signoff's timing, layout and logic groups at 1650 ps; the router reported 0 violations. Signoff's decks group (drc, lvs) was run once, on the routed stitched full core at 1650 ps, seed 1, and passed: its DRC ran the kit's deck on 40 of the die's 196 windows, drawn by signoff, and set aside 15,910 markers in 15 rules that stock blocks break too; its LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck; the SRAMs are black boxes in both (runs/rv64_core/full_1650_routed_seed1.md, "Decks"). The judge runs the decks group too from 4e6d7c1 on; no baseline layout has been through it. The divider flop's clock slew (clocks group, open) reads about 95 ps at TT on both full-size layouts, against 60.5 ps on the reduced core |
 | netlist drop | second release, not built; its rules are in the specification |
 | scan trace parity | the trace format has no row for an inverter on a scan path, so the chain check cannot see one; the flush does |
 | obstacle distance | an approximation: blockers in one direction are passed on one common side |
