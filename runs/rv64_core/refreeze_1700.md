@@ -29,8 +29,10 @@ seeds, mostly in the branch predictor on seed 1 (476 of its 515 endpoints).
 The median of the three routed seeds misses by 33.94 ps, which gives 1683.94 ps. The block's periods so far were
 chosen on a 50 ps grid (1500 and 1650 ps), and 1700 ps is that figure rounded up on it, leaving 16 ps above the
 median of the three seeds and 8 ps short of covering seed 1's miss. Should seeds 4 and 5 both miss by more than 50 ps
-at 1650 ps, the median of five would stand beyond 50 ps and 1700 ps would be short; baseline seed 4 was being routed
-at 1650 ps to check this when the new runs started, from the databases kept outside the checkout. Whether 1700 ps is
+at 1650 ps, the median of five would stand beyond 50 ps and 1700 ps would be short; baseline seed 4 was started on detailed
+routing at 1650 ps to check this, from the databases kept outside the checkout, and stopped after 23 minutes in its
+first pass, since its eight threads slowed the ten runs at 1700 ps and those show more directly whether 1700 ps
+closes. Seeds 4 and 5 at 1650 ps keep their global-route databases and are not routed. Whether 1700 ps is
 where the baseline just closes is for the five routed seeds at 1700 ps to show, by the same rule.
 
 A second way was considered and not tried: keeping 1650 ps and giving the flow's repairs a setup slack margin to
