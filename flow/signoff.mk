@@ -16,6 +16,12 @@ flow_results = build/flow/rv64_core-$(1)/$(2)/seed$(3)
 flow_period = $(shell cat $(call flow_results,$(1),$(2),$(3))/results/asap7/rv64_core/base/clock_period.txt 2>/dev/null)
 check_period = test -n "$(1)" || { echo "signoff.mk: no clock_period.txt in $(call flow_results,$(2),$(FLOW),$(SEED))" >&2; exit 2; }
 
+# Signoff fails an allow entry that matches nothing, so the lockup latches' entry is included only for a final netlist
+# that has one.
+flow_netlist = $(call flow_results,$(1),$(2),$(3))/results/asap7/rv64_core/base/6_final.v
+flow_latches = $(shell f=$(call flow_netlist,$(1),$(2),$(3)); test -f $$f && { grep -q ladysmith_lockup_ $$f && echo some || echo none; })
+check_latches = test -n "$(1)" || { echo "signoff.mk: no final netlist $(call flow_netlist,$(2),$(FLOW),$(SEED))" >&2; exit 2; }
+
 .PHONY: signoff-rv64_core signoff-rv64_core_reduced judge-rv64_core judge-rv64_core_reduced \
   compare-rv64_core compare-rv64_core_reduced judge-tests
 
@@ -27,14 +33,18 @@ signoff-rv64_core_reduced judge-rv64_core_reduced: CHAINS := 4
 # whole sign-off of one flow and seed
 signoff-rv64_core signoff-rv64_core_reduced: signoff-%:
 	@$(call check_period,$(call flow_period,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
+	@$(call check_latches,$(call flow_latches,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
 	signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -D period=$(call flow_period,$(SIZE),$(FLOW),$(SEED)) \
+	  -D latches=$(call flow_latches,$(SIZE),$(FLOW),$(SEED)) \
 	  -j $(SIGNOFF_CORES) --out build/signoff/$*-$(FLOW)-seed$(SEED)
 
 # what the bar table needs of one flow and seed
 judge-rv64_core judge-rv64_core_reduced: judge-%:
 	@$(call check_period,$(call flow_period,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
+	@$(call check_latches,$(call flow_latches,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
 	mkdir -p $(call run_dir,$*,$(FLOW),$(SEED))
 	-signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -D period=$(call flow_period,$(SIZE),$(FLOW),$(SEED)) \
+	  -D latches=$(call flow_latches,$(SIZE),$(FLOW),$(SEED)) \
 	  -j $(SIGNOFF_CORES) --only timing,layout,decks --out build/signoff/$*-$(FLOW)-seed$(SEED)
 	ln -sfn $(abspath build/signoff/$*-$(FLOW)-seed$(SEED)) $(call run_dir,$*,$(FLOW),$(SEED))/signoff
 	-tclsh tools/scan_timing/scan_timing.tcl \
@@ -61,7 +71,9 @@ chains-rv64_core chains-rv64_core_reduced: chains-%:
 
 logic-rv64_core logic-rv64_core_reduced: logic-%:
 	@$(call check_period,$(call flow_period,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
+	@$(call check_latches,$(call flow_latches,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
 	signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -D period=$(call flow_period,$(SIZE),$(FLOW),$(SEED)) \
+	  -D latches=$(call flow_latches,$(SIZE),$(FLOW),$(SEED)) \
 	  -j $(SIGNOFF_CORES) --only equiv,rtl,structure,crossings --out build/signoff/$*-$(FLOW)-seed$(SEED)-logic
 
 # bar table over the seeds of both flows

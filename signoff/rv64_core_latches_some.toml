@@ -1,4 +1,4 @@
-# Stitched flow
+# A layout with lockup latches (make passes latches = "some" when the final netlist has one)
 
 [[allow]]
 what = "latch"

@@ -1,1 +1,0 @@
-# Stock stitching: no lockup latches, so nothing to allow
