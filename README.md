@@ -68,7 +68,7 @@ of three baseline seeds, and no bar counts as met for a release until five seeds
 |---|---|---|
 | 1. shift hold at the fast corner, scan paths | met on seed 1 | +7.70 ps, 0 of 9,942 scan endpoints failing (9,925 SI, 1 latch D, 16 ports), against the baseline's +10.98 ps; signoff's slack group passes shift hold at SS. Reduced core: +12.49 ps at FF, 0 of 2,282 failing, +16.18 ps at SS |
 | 2. shift setup at the slow corner, functional period | met on seed 1 | +183.72 ps, 0 failing, against the baseline's +81.26 ps. Reduced core: +256.35 ps |
-| 3. every flop chained, balance, SCANDEF, flush, equivalence | met on seed 1 | chain check and flush pass (16 chains of 620 and 621 flops, 9,925 flops, 1 lockup latch, 638 cycles); signoff's equiv, rtl, structure (the latch listed) and crossings pass. Reduced core: all pass but structure, which failed because that seed has no latch for its allow entry to match; since the commit after c2a8832 the entry is included only for a layout with a latch (signoff/README.md), and the reduced core has not been judged again |
+| 3. every flop chained, balance, SCANDEF, flush, equivalence | met on seed 1 | chain check and flush pass (16 chains of 620 and 621 flops, 9,925 flops, 1 lockup latch, 638 cycles); signoff's equiv, rtl, structure (the latch listed) and crossings pass. Reduced core: all pass but structure, which failed because that seed has no latch for its allow entry to match; since 2010ab5 the entry is included only for a layout with a latch (signoff/README.md), and the reduced core has not been judged again |
 | 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | met on seed 1 against baseline seeds 1 to 3, missed against seeds 1 and 2 alone | against baseline seeds 1 to 3 (medians, their spread as noise) every figure is met: functional hold +5.56 ps against +9.66 ps with a spread of 6.18 ps (seed 3 +3.48 ps), functional setup -2.82 ps against -33.94 ps, cell area -2.82%, scan wirelength -12.88%. Against the median of baseline seeds 1 and 2: functional setup at SS -2.82 ps (14 endpoints) against -39.15 ps (seed 1 -57.95 ps on 515, seed 2 -20.36 ps on 147), standard-cell area -2.66%, scan wirelength -11.56%; against seed 1 alone: DRC 0 and overflow 0 in both, standard-cell area -2.43%, scan wirelength -12.88%. Functional hold +5.56 ps against +9.68 and +9.66 ps: the worst is the SI pin after the lockup latch, timed in the functional mode, which lost 28.8 ps to routing from the 34.4 ps refine left it (known issues). On functional D pins alone the worst is +8.24 ps. Reduced core: every figure of bar 4 met |
 
 Signoff also fails both full-size layouts on slew (188 pins over 320 ps in the baseline, 41 in the stitched layout)
