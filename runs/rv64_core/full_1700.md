@@ -41,3 +41,30 @@ Three things went wrong on the way to detailed routing, and were mended by hand 
 - The router of stitched seed 1 was killed by the kernel's out-of-memory killer after 49 minutes, in its second pass,
   at a peak of 23.5 GB beside nine flows of about 3 GB each. Stitched seeds 3 to 5 were stopped in global routing to
   make room (their tree-stage databases are kept), and stitched seed 2, which took the lock, routed next.
+
+## Stitched seed 2, routed and judged
+
+Detailed routing took 72.5 minutes at thirteen threads and ended with 0 violations (22,785, 3,154, 2,350, 77, 6, 6 and
+0 after each pass), with a peak of 22.2 GB. Global routing had no overflow, and its hold repair added 764 buffers, most
+of them on SI pins again (known issues, "scan hops padded again at global routing"). `make judge-rv64_core FLOW=stitched
+SEED=2`, `make chains-rv64_core` and `make logic-rv64_core` read it at 06:21 to 07:10.
+
+| figure | stitched seed 2 |
+|---|---|
+| shift hold at FF, scan paths (scan judge) | +8.09 ps, 0 of 9,941 endpoints failing (9,925 SI, 16 ports), at u_core.u_regfile.g_reg[10].value[11]/SI |
+| shift setup at SS, scan paths | +219.23 ps, 0 failing |
+| functional setup at SS (signoff) | -15.03 ps, 18 of 20,671 endpoints, u_core.mem_rd[0] to u_core.u_predictor.ras[7][7]/D |
+| functional hold at FF | +8.09 ps on registers, +1.20 ps to the port scan_out[12] |
+| signoff's shift-mode hold at FF | -5.99 ps on 7 endpoints, u_bus_bridge.response_data[2] to u_core.u_bus_port.staged_data[2]/D |
+| standard-cell area | 8,598.0 um2 |
+| scan wirelength | 27,965.4 um, 7 macro crossings |
+| DRC (router), overflow | 0, 0 |
+| signoff decks | drc and lvs pass |
+| signoff electrical | pass (no slew over the limit) |
+| chains, flush | pass: 16 chains of 620 and 621 flops, 9,925 flops, no latch, 638 cycles, 0 mismatches |
+
+The shift-mode hold miss is the staged_data crossing again, on the seed whose leveling tapped early in both flows,
+as the tree stage had shown. Functional setup at SS still misses by 15.03 ps at 1700 ps; whether the baseline's
+median does is what decides the period (review row R9). Signoff's structure check first failed on the stitched
+flow's allow entry for lockup latches, which matched nothing in a layout without one, and passed once the entry was
+included only for layouts that have a latch (2010ab5).
