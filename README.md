@@ -53,35 +53,40 @@ and `FAST_LIB_FILES`, which ORFS sets.
 ## Status
 
 rv64_core is frozen at 1700 ps at full size with seeds 1 to 5 (`tests/cases/rv64_core/frozen.sha256`, checked in CI,
-runs/rv64_core/refreeze_1700.md). It was frozen first at 1500 ps (03c7031), which could not close at the tree stage, then
-at 1650 ps (0f221df, runs/rv64_core/refreeze_1650.md, written again at d0fe50b, 10393b1 and a0020d6), where the routed
-baseline missed functional setup at SS on seeds 1 to 3, so that the median of five seeds misses whatever seeds 4 and 5
-give. Every full-size figure below was made at 1650 ps, before the refreeze, and is not a result of the frozen block;
-no run at 1700 ps is routed yet. The reduced configuration runs at 1500 ps. The figures below come from the runs recorded in runs/, each at the commit its
-record names. The full-size figures come from seed 1 of both flows, routed and judged on 2026-12-22 with the stitcher of be4868e
-(runs/rv64_core/full_1650_routed_seed1.md), judged at f7066b1; the stitcher of main (14af675 and later) gives that seed a refine plan
-identical byte for byte. Baseline seeds 2 and 3 are routed and judged as well, so bar 4's noise tolerance is the spread
-of three baseline seeds, and no bar counts as met for a release until five seeds of each flow are. The reduced figures come from the stitcher of be4868e
+runs/rv64_core/refreeze_1700.md). It was frozen first at 1500 ps (03c7031), which could not close at the tree stage,
+then at 1650 ps (0f221df, runs/rv64_core/refreeze_1650.md, written again at d0fe50b, 10393b1 and a0020d6), where the
+routed baseline missed functional setup at SS on seeds 1 to 3, so that the median of five seeds misses whatever seeds
+4 and 5 give. The reduced configuration runs at 1500 ps.
+
+At 1700 ps all ten full-size runs were started at bbd0fe6, the stitched ones with the stitcher of that commit
+(runs/rv64_core/full_1700.md). Stitched seed 2 is routed and judged (judges of 9a8e28a and earlier), BASELINE_LINE
+Every seed has its tree-stage database, and global routing is kept on baseline seeds 1, 2, 4 and 5 and stitched seeds
+1 and 2. No bar counts as met for a release until five seeds of each flow are routed and judged at 1700 ps, and
+whether the baseline's median just closes functional setup at 1700 ps (review row R9) is open.
+
+The 1650 ps column below comes from seed 1 of both flows, routed and judged on 2026-12-22 with the stitcher of be4868e
+(runs/rv64_core/full_1650_routed_seed1.md), judged at f7066b1, against baseline seeds 1 to 3; these are results of the
+block before the refreeze. The reduced figures come from the stitcher of be4868e
 (runs/rv64_core/compare_reduced_1500_seed1.md, "With the later rounds").
 
-| bar | full core at 1650 ps, seed 1 | evidence |
-|---|---|---|
-| 1. shift hold at the fast corner, scan paths | met on seed 1 | +7.70 ps, 0 of 9,942 scan endpoints failing (9,925 SI, 1 latch D, 16 ports), against the baseline's +10.98 ps; signoff's slack group passes shift hold at SS. Reduced core: +12.49 ps at FF, 0 of 2,282 failing, +16.18 ps at SS |
-| 2. shift setup at the slow corner, functional period | met on seed 1 | +183.72 ps, 0 failing, against the baseline's +81.26 ps. Reduced core: +256.35 ps |
-| 3. every flop chained, balance, SCANDEF, flush, equivalence | met on seed 1 | chain check and flush pass (16 chains of 620 and 621 flops, 9,925 flops, 1 lockup latch, 638 cycles); signoff's equiv, rtl, structure (the latch listed) and crossings pass. Reduced core: all pass but structure, which failed because that seed has no latch for its allow entry to match; since 2010ab5 the entry is included only for a layout with a latch (signoff/README.md), and the reduced core has not been judged again |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | met on seed 1 against baseline seeds 1 to 3, missed against seeds 1 and 2 alone | against baseline seeds 1 to 3 (medians, their spread as noise) every figure is met: functional hold +5.56 ps against +9.66 ps with a spread of 6.18 ps (seed 3 +3.48 ps), functional setup -2.82 ps against -33.94 ps, cell area -2.82%, scan wirelength -12.88%. Against the median of baseline seeds 1 and 2: functional setup at SS -2.82 ps (14 endpoints) against -39.15 ps (seed 1 -57.95 ps on 515, seed 2 -20.36 ps on 147), standard-cell area -2.66%, scan wirelength -11.56%; against seed 1 alone: DRC 0 and overflow 0 in both, standard-cell area -2.43%, scan wirelength -12.88%. Functional hold +5.56 ps against +9.68 and +9.66 ps: the worst is the SI pin after the lockup latch, timed in the functional mode, which lost 28.8 ps to routing from the 34.4 ps refine left it (known issues). On functional D pins alone the worst is +8.24 ps. Reduced core: every figure of bar 4 met |
+| bar | full core at 1700 ps (frozen) | full core at 1650 ps, seed 1 | reduced core at 1500 ps |
+|---|---|---|---|
+| 1. shift hold at the fast corner, scan paths | met on stitched seed 2: +8.09 ps, 0 of 9,941 scan endpoints failing (9,925 SI, 16 ports)BAR1_BASE | met: +7.70 ps, 0 of 9,942 failing (1 latch D), baseline seeds 1 to 3 +10.98, +9.66 and +3.51 ps | met: +12.49 ps, 0 of 2,282 failing |
+| 2. shift setup at the slow corner, functional period | met on stitched seed 2: +219.23 ps, 0 failingBAR2_BASE | met: +183.72 ps, baseline +81.26 ps | met: +256.35 ps |
+| 3. every flop chained, balance, SCANDEF, flush, equivalence | met on stitched seed 2: chain check and flush pass (16 chains of 620 and 621 flops, no latch, 638 cycles); signoff's equiv, rtl, structure and crossings pass | met: 1 lockup latch, 638 cycles; equiv, rtl, structure (the latch listed) and crossings pass | all pass but structure, which failed because that seed has no latch for its allow entry to match; since 2010ab5 the entry is included only for a layout with a latch, and the reduced core has not been judged again |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | BAR4_1700 | met against baseline seeds 1 to 3 (medians, their spread as noise): functional hold +5.56 ps against +9.66 ps (spread 6.18 ps), functional setup -2.82 ps against -33.94 ps, cell area -2.82%, scan wirelength -12.88%; missed on functional hold against seeds 1 and 2 alone (+9.68, +9.66 ps), on the SI pin after the lockup latch, which lost 28.8 ps to routing | every figure met |
 
-Signoff also fails both full-size layouts on slew (188 pins over 320 ps in the baseline, 41 in the stitched layout)
-and on the divider flop's clock slew (about 95 ps against 60), and fails the stitched layout's shift-mode hold at FF on
-7 functional D pins of the bus-to-core crossing by up to 5.84 ps, where the baseline passes. None of these is on a scan
-path; each is in the known issues.
+Signoff fails other figures that no bar covers, each in the known issues: stitched seed 2 at 1700 ps fails
+shift-mode hold at FF on 7 functional D pins of the bus-to-core crossing by up to 5.99 ps (stitched seed 1 at 1650 ps
+by 5.84 ps), functional setup at SS by 15.03 ps on 18 endpoints, and the divider flop's clock slew (92.5 ps against 60
+at TT). At 1650 ps both flows also failed slew over the Liberty limit (188 pins in baseline seed 1, 41 in stitched seed
+1); stitched seed 2 at 1700 ps passes it.
 
-Detailed routing of the full core takes about 75 minutes with one router on the machine, and more than four times as
-long with two (runs/rv64_core/full_1650_routed_seed1.md). At the stop, global routing is finished and kept on baseline
-seeds 1 to 5 and stitched seeds 1 to 3 (be4868e), and baseline seeds 1 to 3 and stitched seed 1 are routed and judged. `make
-baseline-full SEED=n` and `make stitched-full SEED=n STITCHER_REV=be4868e` resume the others at detailed routing, one
-at a time. Stitched seeds 4 and 5 have not been started. The machine that holds the stage databases was replaced twice
-before, and each time every run started again from synthesis (runs/rv64_core/full_1650_second_restart.md).
+Detailed routing of the full core takes about 73 minutes with one router on the machine and the others held back
+(runs/rv64_core/full_1700.md), and more than four times as long with two. `make baseline-full SEED=n` and `make
+stitched-full SEED=n STITCHER_REV=bbd0fe6` resume each run where it stopped. The machine that holds the stage databases
+was replaced twice before, and each time every run started again from synthesis
+(runs/rv64_core/full_1650_second_restart.md).
 
 Since be4868e refine's later rounds time every hop's hold at both corners and pad to both, pad scan_in hops to a port
 hold margin 30 ps above the hold margin, repeat up to round 4 on new timing, and time and pad the stage into a lockup

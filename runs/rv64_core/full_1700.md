@@ -68,3 +68,49 @@ as the tree stage had shown. Functional setup at SS still misses by 15.03 ps at 
 median does is what decides the period (review row R9). Signoff's structure check first failed on the stitched
 flow's allow entry for lockup latches, which matched nothing in a layout without one, and passed once the entry was
 included only for layouts that have a latch (2010ab5).
+
+## Baseline seed 1, routed and judged, and the first pair at 1700 ps
+
+Detailed routing took 87.0 minutes at thirteen threads (0 violations, peak 29.0 GB). The tree stage's hold repair ended
+with the predictor's SE pins at -96.7 ps in the flow SDC, as at 1650 ps (known issues, "baseline scan enable"). The
+judges read it at 07:51 to 08:00 with eight and four cores.
+
+| figure | baseline seed 1 | stitched seed 2 |
+|---|---|---|
+| shift hold at FF, scan paths | +11.89 ps, 0 of 9,941 failing | +8.09 ps, 0 failing |
+| shift setup at SS, scan paths | +88.24 ps | +219.23 ps |
+| functional setup at SS | -13.18 ps, 29 endpoints (u_core.mem_result[24] to u_core.wb_data[9]/D) | -15.03 ps, 18 endpoints |
+| functional hold at FF | +7.90 ps | +1.20 ps, to the port scan_out[12] |
+| signoff's shift-mode hold at FF | -3.81 ps on 3 staged_data D pins | -5.99 ps on 7 staged_data D pins |
+| standard-cell area | 8,811.9 um2 | 8,598.0 um2 (-2.43%) |
+| scan wirelength | 31,298.1 um, 3 macro crossings | 27,965.4 um (-10.65%), 7 crossings |
+| DRC (router), overflow | 0, 0 | 0, 0 |
+| signoff decks | pass | pass |
+| signoff electrical | slew over the limit on 23 to 29 pins (worst 408 ps at FF, on cloned drivers) | pass |
+| signoff clocks | divider clock slew 97.3 ps, port skew 86.1 ps against 85 ps (u_reset_seq.count[1]) | divider clock slew 92.5 ps |
+| signoff logic (equiv, rtl, structure, crossings) | pass | pass |
+
+tools/compare/compare.tcl over these two (one seed each, so no spread) finds bars 1 and 2 met and, of bar 4, DRC,
+overflow, area and scan wirelength met and functional setup and hold missed:
+
+    4   functional setup (ps)           -13.182          0                    -15.0       >= -13.2  MISSED
+    4   functional hold (ps)              7.896          0                      1.2         >= 7.9  MISSED
+
+The functional hold miss is a scan_out port. Chain 12 of stitched seed 2 ends on a bus-domain flop
+(u_bus_bridge.bus_req_wstrb[5]), and the functional SDC times every scan_out port against the core clock's mean
+arrival, so in the functional mode that hop crosses from the divided bus clock to the core clock at a port, with
++1.20 ps at FF. Refine times SI pins in the functional mode too, but not the scan_out hops, which it times in the
+shift mode only, where this one had more than 8 ps. Neither refine's report nor the scan judge, which reads the shift
+mode, shows it. This is a gap in the stitcher and is listed in the known issues; no fix was tried in this session.
+
+Baseline seed 1 misses functional setup at SS at 1700 ps too, by 13.18 ps. One seed does not decide the period:
+that is the median of the five (review row R9), and four baseline seeds are still to be routed. The staged_data
+crossing fails shift-mode hold in the baseline as well, on a seed whose leveling tapped 7.8 ps behind the divided
+clock, which confirms that the crossing is the block's and the flow's, not the stitcher's.
+
+## Unchecked and open at the stop
+
+- Baseline seeds 2 to 5 and stitched seeds 1, 3, 4 and 5 are not routed. Global routing is kept on baseline seeds 1 to
+  5 and stitched seeds 1 and 2; stitched seeds 3 to 5 keep their tree-stage databases only.
+- The R9 check at 1700 ps needs the five routed baseline seeds.
+- Refine does not time scan_out hops in the functional mode (above).
