@@ -59,9 +59,9 @@ routed baseline missed functional setup at SS on seeds 1 to 3, so that the media
 4 and 5 give. The reduced configuration runs at 1500 ps.
 
 At 1700 ps all ten full-size runs were started at bbd0fe6, the stitched ones with the stitcher of that commit
-(runs/rv64_core/full_1700.md). Stitched seed 2 is routed and judged (judges of 9a8e28a and earlier), BASELINE_LINE
-Every seed has its tree-stage database, and global routing is kept on baseline seeds 1, 2, 4 and 5 and stitched seeds
-1 and 2. No bar counts as met for a release until five seeds of each flow are routed and judged at 1700 ps, and
+(runs/rv64_core/full_1700.md). Stitched seed 2 and baseline seed 1 are routed and judged (judged at 4e6d7c1 and later), one seed each, so bar 4 has no
+noise tolerance yet. Every seed has its tree-stage database, and global routing is kept on baseline seeds 1 to 5 and
+stitched seeds 1 and 2. No bar counts as met for a release until five seeds of each flow are routed and judged at 1700 ps, and
 whether the baseline's median just closes functional setup at 1700 ps (review row R9) is open.
 
 The 1650 ps column below comes from seed 1 of both flows, routed and judged on 2026-12-22 with the stitcher of be4868e
@@ -71,16 +71,16 @@ block before the refreeze. The reduced figures come from the stitcher of be4868e
 
 | bar | full core at 1700 ps (frozen) | full core at 1650 ps, seed 1 | reduced core at 1500 ps |
 |---|---|---|---|
-| 1. shift hold at the fast corner, scan paths | met on stitched seed 2: +8.09 ps, 0 of 9,941 scan endpoints failing (9,925 SI, 16 ports)BAR1_BASE | met: +7.70 ps, 0 of 9,942 failing (1 latch D), baseline seeds 1 to 3 +10.98, +9.66 and +3.51 ps | met: +12.49 ps, 0 of 2,282 failing |
-| 2. shift setup at the slow corner, functional period | met on stitched seed 2: +219.23 ps, 0 failingBAR2_BASE | met: +183.72 ps, baseline +81.26 ps | met: +256.35 ps |
+| 1. shift hold at the fast corner, scan paths | met on stitched seed 2: +8.09 ps, 0 of 9,941 scan endpoints failing (9,925 SI, 16 ports), baseline seed 1 +11.89 ps | met: +7.70 ps, 0 of 9,942 failing (1 latch D), baseline seeds 1 to 3 +10.98, +9.66 and +3.51 ps | met: +12.49 ps, 0 of 2,282 failing |
+| 2. shift setup at the slow corner, functional period | met on stitched seed 2: +219.23 ps, 0 failing, baseline seed 1 +88.24 ps | met: +183.72 ps, baseline +81.26 ps | met: +256.35 ps |
 | 3. every flop chained, balance, SCANDEF, flush, equivalence | met on stitched seed 2: chain check and flush pass (16 chains of 620 and 621 flops, no latch, 638 cycles); signoff's equiv, rtl, structure and crossings pass | met: 1 lockup latch, 638 cycles; equiv, rtl, structure (the latch listed) and crossings pass | all pass but structure, which failed because that seed has no latch for its allow entry to match; since 2010ab5 the entry is included only for a layout with a latch, and the reduced core has not been judged again |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | BAR4_1700 | met against baseline seeds 1 to 3 (medians, their spread as noise): functional hold +5.56 ps against +9.66 ps (spread 6.18 ps), functional setup -2.82 ps against -33.94 ps, cell area -2.82%, scan wirelength -12.88%; missed on functional hold against seeds 1 and 2 alone (+9.68, +9.66 ps), on the SI pin after the lockup latch, which lost 28.8 ps to routing | every figure met |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | against baseline seed 1 alone: DRC 0 and overflow 0 in both, cell area -2.43%, scan wirelength -10.65% met; functional setup at SS -15.03 ps against -13.18 ps missed; functional hold +1.20 ps against +7.90 ps missed, on the port scan_out[12], whose chain ends on a bus-domain flop that the functional SDC times against the core clock (known issues, "scan_out hops in the functional mode") | met against baseline seeds 1 to 3 (medians, their spread as noise): functional hold +5.56 ps against +9.66 ps (spread 6.18 ps), functional setup -2.82 ps against -33.94 ps, cell area -2.82%, scan wirelength -12.88%; missed on functional hold against seeds 1 and 2 alone (+9.68, +9.66 ps), on the SI pin after the lockup latch, which lost 28.8 ps to routing | every figure met |
 
-Signoff fails other figures that no bar covers, each in the known issues: stitched seed 2 at 1700 ps fails
-shift-mode hold at FF on 7 functional D pins of the bus-to-core crossing by up to 5.99 ps (stitched seed 1 at 1650 ps
-by 5.84 ps), functional setup at SS by 15.03 ps on 18 endpoints, and the divider flop's clock slew (92.5 ps against 60
-at TT). At 1650 ps both flows also failed slew over the Liberty limit (188 pins in baseline seed 1, 41 in stitched seed
-1); stitched seed 2 at 1700 ps passes it.
+Signoff fails other figures that no bar covers, each in the known issues: at 1700 ps shift-mode hold at FF on the
+functional D pins of the bus-to-core crossing, by up to 5.99 ps on 7 pins in stitched seed 2 and 3.81 ps on 3 in
+baseline seed 1 (stitched seed 1 at 1650 ps by 5.84 ps), functional setup at SS in both flows (-15.03 and -13.18 ps), and the divider flop's clock slew (92.5 ps against 60
+at TT). Slew over the Liberty limit fails baseline seed 1 at 1700 ps on 23 to 29 pins, and failed both flows at 1650
+ps (188 pins in baseline seed 1, 41 in stitched seed 1); stitched seed 2 at 1700 ps passes it.
 
 Detailed routing of the full core takes about 73 minutes with one router on the machine and the others held back
 (runs/rv64_core/full_1700.md), and more than four times as long with two. `make baseline-full SEED=n` and `make
@@ -98,9 +98,10 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 
 | item | status and reason |
 |---|---|
-| period | frozen at 1700 ps (runs/rv64_core/refreeze_1700.md). At 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 by 57.95 ps (515 endpoints, 476 of them in the branch predictor), 20.36 ps (147) and 33.94 ps (71), after the global-route repair had ended within about 1 ps of zero on every seed, so detailed routing took 20 to 58 ps that the flow does not repair. The median of five seeds misses whatever seeds 4 and 5 give; 1700 ps is the three seeds' median shortfall (33.94 ps) rounded up on the 50 ps grid of the earlier periods. It is short if seeds 4 and 5 both miss by more than 50 ps at 1650 ps; they were not routed there, so that the runs at 1700 ps had the machine. Whether the baseline just closes at 1700 ps is for its five routed seeds to show, and the period moves again if their median misses |
-| full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). The machine that holds the stage databases has been replaced twice, and each time every run started again from synthesis |
+| period | frozen at 1700 ps (runs/rv64_core/refreeze_1700.md). At 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 by 57.95 ps (515 endpoints, 476 of them in the branch predictor), 20.36 ps (147) and 33.94 ps (71), after the global-route repair had ended within about 1 ps of zero on every seed, so detailed routing took 20 to 58 ps that the flow does not repair. The median of five seeds misses whatever seeds 4 and 5 give; 1700 ps is the three seeds' median shortfall (33.94 ps) rounded up on the 50 ps grid of the earlier periods. It is short if seeds 4 and 5 both miss by more than 50 ps at 1650 ps; they were not routed there, so that the runs at 1700 ps had the machine. Whether the baseline just closes at 1700 ps is for its five routed seeds to show, and the period moves again if their median misses. The first routed seed at 1700 ps, baseline seed 1, misses by 13.18 ps on 29 endpoints (runs/rv64_core/full_1700.md) |
+| full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). A router beside nine flows of about 3 GB each was killed for memory at its 23.5 GB peak, and the kernel's autogroup scheduling gives each session an equal share whatever the nice values, so runs started in sessions of their own must have their /proc/PID/autogroup nice set for the router to get the machine (runs/rv64_core/full_1700.md); `make -j 4 release` runs in one session. The machine that holds the stage databases has been replaced twice, and each time every run started again from synthesis |
 | functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`), and since d1de06d it pads the functional paths that change clock to `-cross_clock_hold_margin` (30 ps in every layout built so far, and 45 ps by default in the present stitcher). On the routed reduced core that hop went from +3.2 ps to +16.1 ps, having lost 15.6 ps to routing from the 31.7 ps it had after the tree stage, so 15 ps above the hold margin only just covers it. On the full core, seeds 1 to 3, the one such hop passes the lockup latch and ended round two at 23.7, 26.7 and 19.9 ps, short of 30 because of the stacked delay cells below, and was left to the stock repair. Since be4868e the later rounds take it to 34.4 ps at FF and 136.1 ps at SS on seed 1. On the routed full core, seed 1, that hop (the SI pin after the lockup latch, ladysmith_lockup_0/Q to u_core.u_regfile.g_reg[27].value[10]/SI) kept +5.56 ps of functional hold at FF, having lost 28.8 ps to routing, so the 30 ps margin derived from the reduced core's 15.6 ps loss was barely enough, and bar 4 counts it as a miss against the baseline's worst functional hold of +9.68 ps. Timing that hop at the tree stage and on the extracted layout showed both the placement and the global-route estimates putting the bus clock's path through the divider and the bus mux about 43 ps later than extraction, and the core leaf about 20 ps later (runs/rv64_core/full_1650_routed_seed1.md). The default cross-clock margin is therefore 30 ps above the hold margin, as the port margin is. With it (stitcher of 32fd571) refine took that hop to 49.3 ps at FF at the tree stage of the full core, seed 1, with one cell more than before; that run was in global routing at the stop and no layout with it is routed |
+| scan_out hops in the functional mode | the functional SDC times every scan_out port against the core clock's mean arrival. A chain that ends on a bus-domain flop therefore has a cross-clock hop at its scan_out port in the functional mode, which refine does not time (it times SI pins in both modes and scan_out hops in the shift mode only), and the scan judge reads the shift mode only. On stitched seed 2 at 1700 ps chain 12 ends on u_bus_bridge.bus_req_wstrb[5] and signoff's functional output hold at FF to scan_out[12] is +1.20 ps, which sets bar 4's functional hold figure against the baseline's +7.90 ps (runs/rv64_core/full_1700.md). Refine should time scan_out hops in the functional mode as well, with the cross-clock margin where the clocks differ; not done yet |
 | bus-to-core crossing hold in shift mode | the stitched full core at 1650 ps, seed 1, fails signoff's shift-mode hold at FF by up to 5.84 ps on 7 functional D pins, u_core.u_bus_port.staged_data[n]/D from u_bus_bridge.response_data[n], a crossing of falling-edge flops that the shift mode times with both domains on scan_clk. No scan path is involved. Read over all nine 1650 ps tree-stage databases, the crossing stands near the 15 ps hold margin in both flows (worst pin at global routing +4.2 to +33.4 ps in the baseline, +12.3 to +14.4 ps in the stitched flow), and routed baseline seed 3 passed on it by only +0.918 ps. Stitched seed 1 is the one run whose bus tree leveling (the shared tree-stage hook) tapped the bus registers' shift-mode clock ahead of the divided clock, by 12.6 ps where the others are 8.6 to 12.3 ps behind it, so its launch comes about 22 ps earlier (runs/rv64_core/full_1650_routed_seed1.md, "The staged_data crossing on every seed"). The stock repairs time the flow SDC, where the crossing runs between the divided and the core clock, and not the shift mode, so neither flow pads it. The stitcher pads SI pins only; the leveling and the repair margin are flow settings frozen with the block, and the crossing can fail in either flow on a seed whose tap falls early |
 | slew after routing | signoff's electrical group fails both full-size layouts, seed 1, on slew over the Liberty limit of 320 ps: 188 pins in the baseline (worst 490 ps, on cloned drivers) and 41 in the stitched layout (worst 350 ps, net8556 with 95 sinks behind a BUFx8 from global placement's buffering). The flow's repairs run on estimated parasitics and do not run after detailed routing; the flow settings are frozen with the block |
 | functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps before refine read the functional SDC; the layout with it passed at +12.8 ps, and the baseline of the same inputs missed by 0.5 ps (runs/rv64_core/compare_reduced_1500_seed1.md). One seed cannot tell noise from the cost of legalizing about 1,360 delay cells among the logic |
