@@ -218,8 +218,13 @@ gained 3.2 ps on average, and with a margin 15 ps above ``hold_margin`` it lost 
 path through the divider and the bus mux about 43 ps later than the extracted layout does, and the core leaf about
 20 ps later, so the launch moves ahead of the capture. The default is therefore ``hold_margin`` plus 30 ps, which
 covers the 28.8 ps seen there and is the same allowance as the port margin below. The clock of a path is its SDC clock, so two generated clocks on one tree
-count as two clocks. Paths from a port or to a port keep ``hold_margin``, because a port's budget is not a clock tree.
-The worst such path into each hop goes to the core as ``cross_hold`` and ``slow_cross_hold``.
+count as two clocks. A path between a register and a port changes clock in the same way when the port's delay is
+given against another clock than the register's, because a port budget counts from the mean arrival at that clock's
+registers and so moves with that clock's tree. On the full core at 1700 ps, stitched seed 2, chain 12 ended on a
+bus-clock flop whose hop to scan_out[12], budgeted against the core clock, was timed at 24.1 ps at FF and kept only
++1.20 ps of functional hold after routing. A path between a port and a register of the port's own clock keeps
+``hold_margin``. The worst such path into each hop, port hops included, goes to the core as ``cross_hold`` and
+``slow_cross_hold``.
 
 A hop's hold target is ``hold_margin``, or ``port_hold_margin`` for a scan_in hop (below). In a later round the order
 and the latches stand, and each hop that is short gets the fewest delay cells that bring its timed hold to its target
@@ -327,7 +332,8 @@ corners. A hop already above that target gets none. It is unfixed only when it c
 that attempt's cause. The report's port hops section lists every scan_in hop whose last timed hold at either corner
 is below ``port_hold_margin``, with the corner figures and the reason it stopped there (``setup``, ``no_room`` or
 ``cell_limit``). scan_out hops keep ``hold_margin``, since routing delays their
-launch leaf, which adds to their hold.
+launch leaf, which adds to their hold. A port hop whose functional path changes clock has the cross-clock target as
+well, at both corners, and the fallback to lower port targets leaves that target where it is.
 
 A chain's head and tail are kept to elements whose leaf arrivals lie inside sign-off's window for registers on port
 paths: within ``port_window`` of their domain's mean arrival at both corners. On ASAP7 the window is 5% of the period or
@@ -596,8 +602,9 @@ First line ``ladysmith_scan_problem<TAB>1``.
    * - setup
      - timed setup in ps at the slow corner of the same pin, raw
    * - cross_hold, slow_cross_hold
-     - timed hold in ps at the fast and at the slow corner, raw, of the worst functional register-to-register path into
-       the hop that changes clock, or ``-`` where there is none
+     - timed hold in ps at the fast and at the slow corner, raw, of the worst functional path into the hop that changes
+       clock (between two registers, or between a register and a port whose delay is given against another clock), or
+       ``-`` where there is none
    * - latch_hold, latch_slow_hold, latch_setup
      - for a hop with a lockup latch, the timed hold at both corners and the timed setup of the latch's D pin, raw, else
        ``-``
@@ -866,8 +873,8 @@ The report is plain text with one section per topic, each a table with a header 
      - refine only, when hops were timed: every scan_in hop whose last timed hold at either corner is below
        ``port_hold_margin``, with both corner figures and the reason (``setup``, ``no_room`` or ``cell_limit``)
    * - cross-clock hops
-     - refine only, when hops were timed: every hop with a functional path between two clocks, and its last
-       ``cross_hold`` and ``slow_cross_hold``
+     - refine only, when hops were timed: every hop with a functional path between two clocks, port hops included,
+       and its last ``cross_hold`` and ``slow_cross_hold``
    * - summary
      - counts, worst predicted and timed slacks (``worst_timed_hold`` and ``worst_timed_slow_hold`` over the hops and
        latch stages), worst model error, held and above-cap chains (refine), ``rounds`` and ``unfixed_latch_stages``,
