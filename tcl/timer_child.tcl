@@ -609,8 +609,8 @@ proc ladysmith_child::task_measure {} {
   }
 }
 
-# Hold of the register-to-register paths that change clock on their way to each input pin. A port's budget is not a
-# clock tree, so paths from ports and to ports are left out.
+# Hold of the paths that change clock on their way to each input pin. A port budget counts from the mean arrival of
+# its clock's registers, so a path between a port and a register of another clock counts as well.
 proc ladysmith_child::measure_cross {} {
   set names [dict create]
   set pins {}
@@ -626,8 +626,7 @@ proc ladysmith_child::measure_cross {} {
                     -endpoint_path_count 1] {
       set capture [get_property $path endpoint_clock]
       set endpoint [get_property $path endpoint]
-      if {$capture eq "" || [get_name $capture] eq $launch || [[get_property $path startpoint] is_top_level_port]
-          || [$endpoint is_top_level_port]} {
+      if {$capture eq "" || [get_name $capture] eq $launch} {
         continue
       }
       set name [dict get $names [get_full_name $endpoint]]
