@@ -42,11 +42,13 @@ flow_inputs = $(addprefix $(call case_dir,$(1))/,rtl constraints flow) $(LADYSMI
   $(filter-out %/run_timing.tcl %_stitched.tcl %/run_stamp.py,$(wildcard $(3)/flow/*.tcl $(3)/flow/*.py)) \
   $(if $(filter stitched,$(2)),$(wildcard $(3)/flow/*_stitched.tcl) $(3)/src $(3)/tcl $(3)/CMakeLists.txt)
 
-# the stitcher of STITCHER_REV, built outside the working tree
+# the stitcher of STITCHER_REV, built outside the working tree. Runs started together wait for one build, since each
+# would otherwise empty the folder that another is compiling in.
 .PHONY: stitcher-pinned
 stitcher-pinned:
 	@test -n "$(stitcher_hash)" || { echo "flow.mk: STITCHER_REV '$(STITCHER_REV)' is not a commit of this repository" >&2; exit 2; }
-	@if [ ! -f $(STITCHER_ROOT)/build/core/src/libladysmith.so ]; then \
+	@mkdir -p $(FLOW_BUILD)/stitcher && exec 9> $(FLOW_BUILD)/stitcher/build.lock && flock 9 && \
+	if [ ! -f $(STITCHER_ROOT)/build/core/src/libladysmith.so ]; then \
 	  rm -rf $(STITCHER_ROOT) && mkdir -p $(STITCHER_ROOT) && \
 	  git -C $(LADYSMITH_ROOT) archive $(stitcher_hash) src tcl flow CMakeLists.txt | tar -x -C $(STITCHER_ROOT) && \
 	  cmake -S $(STITCHER_ROOT) -B $(STITCHER_ROOT)/build/core -DCMAKE_BUILD_TYPE=Release >/dev/null && \
