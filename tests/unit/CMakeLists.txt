@@ -22,6 +22,7 @@ set(unit_tests
   port_fallback
   plan_message
   latch_figures
+  port_cross
 )
 
 # One TMPDIR in the build folder for every test, emptied by a setup test at the start of each run. A command that
