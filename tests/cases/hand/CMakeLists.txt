@@ -43,6 +43,8 @@ hand_test(hand_refine_func_sdc_two_trees two_trees ${two_trees_dir}/refine_func_
 set_tests_properties(hand_refine_func_sdc_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_formed TIMEOUT 300)
 hand_test(hand_refine_cross_clock_two_trees two_trees ${two_trees_dir}/refine_cross_clock.tcl)
 set_tests_properties(hand_refine_cross_clock_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_formed TIMEOUT 480)
+hand_test(hand_refine_port_cross_two_trees two_trees ${two_trees_dir}/refine_port_cross.tcl)
+set_tests_properties(hand_refine_port_cross_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_formed TIMEOUT 480)
 hand_test(hand_timing_unchanged_two_trees two_trees ${two_trees_dir}/timing_unchanged.tcl)
 set_tests_properties(hand_timing_unchanged_two_trees PROPERTIES FIXTURES_REQUIRED hand_two_trees_placed)
 
