@@ -40,8 +40,8 @@ write_text @RESULT@ $result
 }
 
 # Functional hold at the fast corner, read by a fresh timer on the refined database. For each endpoint it gives the
-# worst hold slack and the worst of the register-to-register paths into it that change clock ("-" for none), and
-# for each flop the clocks at its clock pin.
+# worst hold slack and the worst of the paths into it that change clock, between two registers or between a port and
+# a register ("-" for none), and for each flop the clocks at its clock pin.
 proc functional_timing {tag db endpoints flops} {
     set timing_path [file join $::out_dir cross_clock_$tag.timing]
     file delete $timing_path
@@ -71,7 +71,7 @@ foreach endpoint @ENDPOINTS@ {
         set to_register [expr {[string first / $endpoint] >= 0}]
         set start_clock [get_name [get_property $path startpoint_clock]]
         set end_clock [get_name [get_property $path endpoint_clock]]
-        if {$from_register && $to_register && $start_clock ne $end_clock && ($cross eq "-" || $slack < $cross)} {
+        if {($from_register || $to_register) && $start_clock ne $end_clock && ($cross eq "-" || $slack < $cross)} {
             set cross $slack
         }
     }
@@ -142,8 +142,8 @@ proc second_round {name} {
     return [expr {[regexp {_([0-9]+)$} $name -> number] && $number >= 1000000}]
 }
 
-# Checks one run against a fresh functional timing. Every hop whose register-to-register path changes clock must
-# end at the cross margin or be unfixed, and every other hop, the port hops included, is held to the hold margin.
+# Checks one run against a fresh functional timing. Every hop whose functional path changes clock, the port hops
+# included, must end at the cross margin or be unfixed, and every other hop is held to the hold margin.
 # Outcome says what the cross-clock hops must show: padded (second-round cells on at least one), stacked (two or
 # more second-round cells on at least one) or unfixed (no cell set meets the setup margin).
 proc check_run {tag result report hold_margin cross_margin outcome} {
@@ -254,7 +254,7 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
     set cross_stacked 0
     set cross_unfixed 0
     set plain_at_ordinary 0
-    set ports_below_cross 0
+    set port_crossings 0
     foreach row $hops {
         set hop "[dict get $row chain] [dict get $row position]"
         set where "$tag hop $hop ([dict get $row from] to [dict get $row to])"
@@ -267,7 +267,7 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
         set endpoint [dict get [dict get $timing endpoints] [dict get $row endpoint]]
         set position [dict get $row position]
         set port_hop [expr {$position == 0 || $position == [dict get $last_position [dict get $row chain]]}]
-        set crossing [expr {!$port_hop && [dict get $endpoint cross] ne "-"}]
+        set crossing [expr {[dict get $endpoint cross] ne "-"}]
         require {[string is double -strict $hold]} "$where: timed hold '$hold' is not a number"
         require {$cross_hold eq "-" || [string is double -strict $cross_hold]} \
             "$where: cross_hold '$cross_hold' is neither - nor a number"
@@ -302,6 +302,7 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
 
         if {$crossing} {
             incr cross_hops
+            incr port_crossings $port_hop
             set final_cross [dict get $endpoint cross]
             require {$cross_hold ne "-" && abs($cross_hold - $final_cross) <= $tolerance} \
                 "$where: cross_hold $cross_hold, the timer gives $final_cross"
@@ -351,9 +352,6 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
                 "$where: second-round cells {$cells} on a round-one hold of $round_one pass the hold margin\
                 by a whole cell"
         }
-        if {$port_hop && $hold < $cross_margin} {
-            incr ports_below_cross
-        }
         if {!$port_hop && $hold >= $hold_margin && $hold < $cross_margin && [llength $cells] == 0} {
             incr plain_at_ordinary
         }
@@ -376,12 +374,14 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
         }
     }
     require {$plain_at_ordinary > 0} "$tag: no hop without a clock change ends between the two margins"
-    require {$ports_below_cross > 0} "$tag: no port hop ends below the cross margin"
+    require {$port_crossings > 0} "$tag: no port hop changes clock in the functional SDC"
     puts "$tag: $cross_hops cross-clock hops, $cross_padded padded ($cross_stacked stacked), $cross_unfixed unfixed;\
-        $plain_at_ordinary plain hops and $ports_below_cross port hops between the margins"
+        $plain_at_ordinary plain hops between the margins; $port_crossings port hops change clock"
 }
 
 # Every run keeps the scan_in hops at the hold margin, which the checks above hold every hop without a clock change to.
+# The functional SDC budgets every scan port against clk_core, so a port hop keeps its own clock only where its
+# chain end is an ungated core flop.
 
 # cross margin well above the hold margin
 set report [file join $out_dir refine_cross_clock_wide.report]
