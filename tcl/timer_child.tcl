@@ -105,6 +105,12 @@ proc ladysmith_child::load_design {} {
     set ::clock_tree_built 1
   }
   read_sdc [setting sdc]
+
+  # The SDC's set_load on an output port drops the estimate on that port's net, which left every scan_out hop 0.4 to
+  # 0.8 ps optimistic, so the estimate is made again once the SDC is in.
+  if {[setting estimate]} {
+    estimate_parasitics -placement
+  }
   free_clock_gate_test_pins
   if {[setting tree_built]} {
     set_propagated_clock [all_clocks]
