@@ -331,9 +331,14 @@ target between ``hold_margin`` and ``port_hold_margin``, in steps of 1 ps, that 
 corners. A hop already above that target gets none. It is unfixed only when it cannot reach ``hold_margin``, with
 that attempt's cause. The report's port hops section lists every scan_in hop whose last timed hold at either corner
 is below ``port_hold_margin``, with the corner figures and the reason it stopped there (``setup``, ``no_room`` or
-``cell_limit``). scan_out hops keep ``hold_margin``, since routing delays their
-launch leaf, which adds to their hold. A port hop whose functional path changes clock has the cross-clock target as
-well, at both corners, and the fallback to lower port targets leaves that target where it is.
+``cell_limit``, or the unfixed cause of a hop that got no cells). scan_out hops keep ``hold_margin``, since routing
+delays their launch leaf, which adds to their hold.
+
+A port hop whose functional path changes clock has the cross-clock target as well, at both corners, and the fallback
+lowers only the port target. Such a hop that cannot reach its cross-clock target is unfixed with that attempt's cause
+and gets no cells, as any other hop would, even where cells could bring it to ``hold_margin``, and the stock repair
+pads it after refine. On the two_trees hand case with a functional SDC that budgets scan_in[1] on another clock, that
+hop keeps -28.1 ps at FF after refine, unfixed as ``hold_and_setup``, where the earlier rule padded it to +22.5 ps.
 
 A chain's head and tail are kept to elements whose leaf arrivals lie inside sign-off's window for registers on port
 paths: within ``port_window`` of their domain's mean arrival at both corners. On ASAP7 the window is 5% of the period or
@@ -598,7 +603,8 @@ First line ``ladysmith_scan_problem<TAB>1``.
      - the hop
    * - hold, slow_hold
      - timed hold in ps at the fast and at the slow corner of the hop's SI pin (after the latch on a latched hop),
-       raw (no margin is subtracted), each the worse of the two modes with ``-func_sdc``
+       or of the scan_out port on a chain's last hop, raw (no margin is subtracted), each the worse of the two modes
+       with ``-func_sdc``
    * - setup
      - timed setup in ps at the slow corner of the same pin, raw
    * - cross_hold, slow_cross_hold
