@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
 plan. Each row below is a fault shown with a failing case, the fix taken into the specification, and the test or run that
 covers it. Rows R1 to R9 come from the first review, rows S1 to S4 from a second reading of the plan, S5 to S10 from
-routed and tree-stage runs that showed a fault the plan had missed, and S11 and S12 from a reading of the later rounds'
-code. The last column says
+routed and tree-stage runs that showed a fault the plan had missed, S11 and S12 from a reading of the later rounds'
+code, and S13 from the routed full core at 1700 ps. The last column says
 what that test or run showed at the commit named in the README.
 
 .. list-table::
@@ -205,3 +205,19 @@ what that test or run showed at the commit named in the README.
        hop left below the port margin with its reason.
      - unit tests of the fallback targets and the port hops section
      - the unit tests pass at 14af675
+   * - S13
+     - medium
+     - Refine left paths from and to ports out of the cross-clock holds. A chain that ends on a bus-clock flop has a
+       functional hop to its scan_out port, whose budget counts from the core clock's registers, so routing moves the
+       two ends apart as on any cross-clock hop. On stitched seed 2 at 1700 ps (bbd0fe6) the scan_out[12] hop was timed
+       at 24.1 ps at FF and kept +1.20 ps of functional hold, the layout's worst, against the baseline's +7.90 ps.
+     - A path between a register and a port whose delay is given against another clock counts as cross-clock, so the
+       port hop is padded to ``cross_clock_hold_margin`` at both corners, and the scan_in fallback leaves that target
+       where it is.
+     - unit tests of port hops with cross-clock holds; two_trees hand test with a functional SDC that budgets a port on
+       the other clock; the routed full core judged by signoff
+     - unit tests (port_cross) and the two_trees hand tests (refine_port_cross, refine_cross_clock) pass at f95a4a0,
+       after the hand test found scan_out hops timed 0.4 to 0.8 ps optimistic (the SDC's port load dropped the port
+       net's estimate), fixed there; on the full core, stitched seed 2, refine at 1c4c164 took the scan_out[12] hop to
+       53.56 ps of cross-clock hold at FF with four cells (that run was stopped before routing for the fix); no routed
+       layout at f95a4a0 yet
