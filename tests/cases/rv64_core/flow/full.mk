@@ -7,6 +7,11 @@ export SCAN_CHAINS = 16
 export DFT_MAX_CHAINS = 13
 export PERIOD ?= 1700
 
+# timing repair
+# Detailed routing took 13 to 58 ps of functional setup at SS from paths that the global-route repair had left at
+# zero, whatever the period, so the repairs aim 50 ps above it.
+export SETUP_SLACK_MARGIN = 50
+
 # macros
 RV64_MACROS := fakeram7_128x64 fakeram7_64x25 fakeram7_64x28
 export ADDITIONAL_LEFS = $(foreach macro,$(RV64_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
