@@ -52,39 +52,42 @@ and `FAST_LIB_FILES`, which ORFS sets.
 
 ## Status
 
-rv64_core is frozen at 1700 ps at full size with seeds 1 to 5 (`tests/cases/rv64_core/frozen.sha256`, checked in CI,
-runs/rv64_core/refreeze_1700.md). It was frozen first at 1500 ps (03c7031), which could not close at the tree stage,
-then at 1650 ps (0f221df, runs/rv64_core/refreeze_1650.md, written again at d0fe50b, 10393b1 and a0020d6), where the
-routed baseline missed functional setup at SS on seeds 1 to 3, so that the median of five seeds misses whatever seeds
-4 and 5 give. The reduced configuration runs at 1500 ps.
+rv64_core is frozen at 1700 ps at full size with seeds 1 to 5, and its setup repairs aim 50 ps above zero
+(`tests/cases/rv64_core/frozen.sha256`, checked in CI, 55d2cea, runs/rv64_core/refreeze_1700_margin.md). It was
+frozen first at 1500 ps (03c7031), which could not close at the tree stage, then at 1650 ps (0f221df,
+runs/rv64_core/refreeze_1650.md), then at 1700 ps with the repairs aiming at zero (bbd0fe6,
+runs/rv64_core/refreeze_1700.md). At both of the last two, the routed baseline missed functional setup at SS on every
+seed routed (three at 1650 ps, four at 1700 ps, by 11.71 to 57.95 ps), because the global-route repair stops at zero
+and detailed routing takes 13 to 57 ps from the paths it repaired, whatever the period. The reduced configuration
+runs at 1500 ps.
 
-At 1700 ps all ten full-size runs were started at bbd0fe6, the stitched ones with the stitcher of that commit
-(runs/rv64_core/full_1700.md). Stitched seed 2 and baseline seed 1 are routed and judged (judged at 4e6d7c1 and later), one seed each, so bar 4 has no
-noise tolerance yet. Every seed has its tree-stage database, and global routing is kept on baseline seeds 1 to 5 and
-stitched seeds 1 and 2. No bar counts as met for a release until five seeds of each flow are routed and judged at 1700 ps, and
-whether the baseline's median just closes functional setup at 1700 ps (review row R9) is open.
+All ten full-size runs were started again at 55d2cea on 2026-12-23, the stitched ones with the stitcher of f95a4a0.
+None is routed yet, so no bar has a figure at the frozen settings, and whether the baseline's median closes
+functional setup with the margin (review row R9) is open.
 
-The 1650 ps column below comes from seed 1 of both flows, routed and judged on 2026-12-22 with the stitcher of be4868e
+The 1700 ps column below is from the settings of bbd0fe6, without the margin: stitched seed 2 (stitcher of bbd0fe6)
+against baseline seeds 1 to 4, routed and judged on 2026-12-23 (runs/rv64_core/full_1700.md). The 1650 ps column below comes from seed 1 of both flows, routed and judged on 2026-12-22 with the stitcher of be4868e
 (runs/rv64_core/full_1650_routed_seed1.md), judged at f7066b1, against baseline seeds 1 to 3; these are results of the
 block before the refreeze. The reduced figures come from the stitcher of be4868e
 (runs/rv64_core/compare_reduced_1500_seed1.md, "With the later rounds").
 
-| bar | full core at 1700 ps (frozen) | full core at 1650 ps, seed 1 | reduced core at 1500 ps |
+| bar | full core at 1700 ps without the setup margin | full core at 1650 ps, seed 1 | reduced core at 1500 ps |
 |---|---|---|---|
-| 1. shift hold at the fast corner, scan paths | met on stitched seed 2: +8.09 ps, 0 of 9,941 scan endpoints failing (9,925 SI, 16 ports), baseline seed 1 +11.89 ps | met: +7.70 ps, 0 of 9,942 failing (1 latch D), baseline seeds 1 to 3 +10.98, +9.66 and +3.51 ps | met: +12.49 ps, 0 of 2,282 failing |
-| 2. shift setup at the slow corner, functional period | met on stitched seed 2: +219.23 ps, 0 failing, baseline seed 1 +88.24 ps | met: +183.72 ps, baseline +81.26 ps | met: +256.35 ps |
+| 1. shift hold at the fast corner, scan paths | met on stitched seed 2: +8.09 ps, 0 of 9,941 scan endpoints failing (9,925 SI, 16 ports), baseline seeds 1 to 4 +9.87 to +11.89 ps | met: +7.70 ps, 0 of 9,942 failing (1 latch D), baseline seeds 1 to 3 +10.98, +9.66 and +3.51 ps | met: +12.49 ps, 0 of 2,282 failing |
+| 2. shift setup at the slow corner, functional period | met on stitched seed 2: +219.23 ps, 0 failing, baseline seeds 1 to 4 +53.05 to +109.81 ps | met: +183.72 ps, baseline +81.26 ps | met: +256.35 ps |
 | 3. every flop chained, balance, SCANDEF, flush, equivalence | met on stitched seed 2: chain check and flush pass (16 chains of 620 and 621 flops, no latch, 638 cycles); signoff's equiv, rtl, structure and crossings pass | met: 1 lockup latch, 638 cycles; equiv, rtl, structure (the latch listed) and crossings pass | all pass but structure, which failed because that seed has no latch for its allow entry to match; since 2010ab5 the entry is included only for a layout with a latch, and the reduced core has not been judged again |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | against baseline seed 1 alone: DRC 0 and overflow 0 in both, cell area -2.43%, scan wirelength -10.65% met; functional setup at SS -15.03 ps against -13.18 ps missed; functional hold +1.20 ps against +7.90 ps missed, on the port scan_out[12], whose chain ends on a bus-domain flop that the functional SDC times against the core clock (known issues, "scan_out hops in the functional mode") | met against baseline seeds 1 to 3 (medians, their spread as noise): functional hold +5.56 ps against +9.66 ps (spread 6.18 ps), functional setup -2.82 ps against -33.94 ps, cell area -2.82%, scan wirelength -12.88%; missed on functional hold against seeds 1 and 2 alone (+9.68, +9.66 ps), on the SI pin after the lockup latch, which lost 28.8 ps to routing | every figure met |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | met against the medians of baseline seeds 1 to 4 with their spread as the tolerance: DRC 0 and overflow 0 in both, cell area -2.66%, scan wirelength -11.61%, functional setup at SS -15.03 ps against -22.24 ps, functional hold at FF +1.20 ps against +6.87 ps (spread 7.32 ps); the hold figure is the port scan_out[12], whose hop refine did not yet treat as cross-clock (known issues, "scan_out hops in the functional mode"), and it is below each baseline seed alone (+2.75 to +10.07 ps) | met against baseline seeds 1 to 3 (medians, their spread as noise): functional hold +5.56 ps against +9.66 ps (spread 6.18 ps), functional setup -2.82 ps against -33.94 ps, cell area -2.82%, scan wirelength -12.88%; missed on functional hold against seeds 1 and 2 alone (+9.68, +9.66 ps), on the SI pin after the lockup latch, which lost 28.8 ps to routing | every figure met |
 
-Signoff fails other figures that no bar covers, each in the known issues: at 1700 ps shift-mode hold at FF on the
-functional D pins of the bus-to-core crossing, by up to 5.99 ps on 7 pins in stitched seed 2 and 3.81 ps on 3 in
-baseline seed 1 (stitched seed 1 at 1650 ps by 5.84 ps), functional setup at SS in both flows (-15.03 and -13.18 ps), and the divider flop's clock slew (92.5 ps against 60
-at TT). Slew over the Liberty limit fails baseline seed 1 at 1700 ps on 23 to 29 pins, and failed both flows at 1650
-ps (188 pins in baseline seed 1, 41 in stitched seed 1); stitched seed 2 at 1700 ps passes it.
+Signoff fails other figures that no bar covers, each in the known issues: at 1700 ps without the margin, shift-mode
+hold at FF on the functional D pins of the bus-to-core crossing, by up to 5.99 ps on 7 pins in stitched seed 2 and by
+0.53 to 3.81 ps on 1 to 3 pins in baseline seeds 1 to 3 (stitched seed 1 at 1650 ps by 5.84 ps), functional setup at
+SS in both flows (above), and the divider flop's clock slew (92.5 to 97.3 ps against 60 at TT). Slew over the Liberty
+limit fails every baseline seed at 1700 ps (9 to 333 pins), and failed both flows at 1650 ps (188 pins in baseline
+seed 1, 41 in stitched seed 1); stitched seed 2 at 1700 ps passes it.
 
 Detailed routing of the full core takes about 73 minutes with one router on the machine and the others held back
 (runs/rv64_core/full_1700.md), and more than four times as long with two. `make baseline-full SEED=n` and `make
-stitched-full SEED=n STITCHER_REV=bbd0fe6` resume each run where it stopped. The machine that holds the stage databases
+stitched-full SEED=n STITCHER_REV=f95a4a0` resume each run where it stopped. The machine that holds the stage databases
 was replaced twice before, and each time every run started again from synthesis
 (runs/rv64_core/full_1650_second_restart.md).
 
@@ -98,7 +101,7 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 
 | item | status and reason |
 |---|---|
-| period | frozen at 1700 ps (runs/rv64_core/refreeze_1700.md). At 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 by 57.95 ps (515 endpoints, 476 of them in the branch predictor), 20.36 ps (147) and 33.94 ps (71), after the global-route repair had ended within about 1 ps of zero on every seed, so detailed routing took 20 to 58 ps that the flow does not repair. The median of five seeds misses whatever seeds 4 and 5 give; 1700 ps is the three seeds' median shortfall (33.94 ps) rounded up on the 50 ps grid of the earlier periods. It is short if seeds 4 and 5 both miss by more than 50 ps at 1650 ps; they were not routed there, so that the runs at 1700 ps had the machine. Whether the baseline just closes at 1700 ps is for its five routed seeds to show, and the period moves again if their median misses. The first routed seed at 1700 ps, baseline seed 1, misses by 13.18 ps on 29 endpoints (runs/rv64_core/full_1700.md) |
+| period | frozen at 1700 ps with the setup repairs aiming 50 ps above zero (runs/rv64_core/refreeze_1700_margin.md). At 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 by 57.95, 20.36 and 33.94 ps, and the period moved to 1700 ps, the median shortfall rounded up on the 50 ps grid (runs/rv64_core/refreeze_1700.md). At 1700 ps seeds 1 to 4 missed by 13.18, 31.29, 44.75 and 11.71 ps: seed 1 gained 45 ps and seeds 2 and 3 lost 11 ps each. The global-route repair ends within 3 ps of zero on every seed at either period, and detailed routing then takes 13 to 57 ps from the repaired paths, so a longer period alone does not close it. The margin covers six of the seven routing losses seen; whether the repair reaches +50 ps, and the baseline's median then closes at 1700 ps, is for the five routed seeds to show. This is the second attempt at the period rule |
 | full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). A router beside nine flows of about 3 GB each was killed for memory at its 23.5 GB peak, and the kernel's autogroup scheduling gives each session an equal share whatever the nice values, so runs started in sessions of their own must have their /proc/PID/autogroup nice set for the router to get the machine (runs/rv64_core/full_1700.md); `make -j 4 release` runs in one session. The machine that holds the stage databases has been replaced twice, and each time every run started again from synthesis |
 | functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`), and since d1de06d it pads the functional paths that change clock to `-cross_clock_hold_margin` (30 ps in every layout built so far, and 45 ps by default in the present stitcher). On the routed reduced core that hop went from +3.2 ps to +16.1 ps, having lost 15.6 ps to routing from the 31.7 ps it had after the tree stage, so 15 ps above the hold margin only just covers it. On the full core, seeds 1 to 3, the one such hop passes the lockup latch and ended round two at 23.7, 26.7 and 19.9 ps, short of 30 because of the stacked delay cells below, and was left to the stock repair. Since be4868e the later rounds take it to 34.4 ps at FF and 136.1 ps at SS on seed 1. On the routed full core, seed 1, that hop (the SI pin after the lockup latch, ladysmith_lockup_0/Q to u_core.u_regfile.g_reg[27].value[10]/SI) kept +5.56 ps of functional hold at FF, having lost 28.8 ps to routing, so the 30 ps margin derived from the reduced core's 15.6 ps loss was barely enough, and bar 4 counts it as a miss against the baseline's worst functional hold of +9.68 ps. Timing that hop at the tree stage and on the extracted layout showed both the placement and the global-route estimates putting the bus clock's path through the divider and the bus mux about 43 ps later than extraction, and the core leaf about 20 ps later (runs/rv64_core/full_1650_routed_seed1.md). The default cross-clock margin is therefore 30 ps above the hold margin, as the port margin is. With it (stitcher of 32fd571) refine took that hop to 49.3 ps at FF at the tree stage of the full core, seed 1, with one cell more than before; that run was in global routing at the stop and no layout with it is routed |
 | scan_out hops in the functional mode | the functional SDC times every scan_out port against the core clock's mean arrival, so a chain that ends on a bus-domain flop has a cross-clock hop at its scan_out port. Refine left port paths out of its cross-clock holds until f95a4a0: on stitched seed 2 at 1700 ps (bbd0fe6) chain 12 ends on u_bus_bridge.bus_req_wstrb[5], refine timed that hop at 24.1 ps at FF, and signoff's functional output hold to scan_out[12] was +1.20 ps, which sets bar 4's functional hold figure against the baseline's +7.90 ps (runs/rv64_core/full_1700.md). Since f95a4a0 such a port hop is padded to the cross-clock margin (review row S13); no routed layout at that commit has been judged yet. A port hop that cannot reach its cross-clock target gets no cells at all, even where cells would bring it to the hold margin, and is left to the stock repair (two_trees hand case: scan_in[1] stays at -28.1 ps at FF where the earlier rule padded it to +22.5 ps); on the full core, stitched seed 2 at 1c4c164, all four cross-clock hops (two of them port hops) ended above the margin at both corners |
@@ -115,7 +118,7 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
 | yosys and ABC deadlock | yosys 0.69 keeps its ABC child alive between calls and sends it each command through readline. With TERM unset and a temp folder path that takes the command line past 80 columns, the two deadlock, each idle on the other's pipe, after ABC has written its result. It stopped CI's minicore synthesis when CI first gave every step a `TMPDIR` in the build folder (1315299 failed with it twice in a row). Run by hand in a bare environment, the synthesis hung with `TMPDIR` in the build folder and finished in 10 to 16 s without it, with TERM=xterm, or with a short `TMPDIR`. CI's minicore flow therefore runs with the system temp folder, under tests/ci/abc_watchdog.sh, which kills a yosys-abc that has been idle with its yosys for 300 s and runs the flow once more. A user who runs the flows from a batch job with a long `TMPDIR` meets the same hang |
-| CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. A clean checkout of be4868e passed `.ci/run` in 2,051 s beside ten full-size and reduced flows (load about 30 on 15 cores), the minicore flow taking 1,980 s of it, so that figure says nothing of an idle machine. A clean checkout of bd6910c, in a bare environment with nothing else running, passed in 659 s (minicore flow 614 s). With nine flows running beside it, the hand cases' 180 s time-outs were exceeded once. A clean checkout of c86d9b6 passed in 669 s in a bare environment beside a full-size detailed router at 13 threads, and one of 87477dc in 718 s beside a router and a full-size stitched flow. A clean checkout of 95f6c7e passed in 1,298 s beside ten full-size flows and a router, and one of 7b1ca86 in 580 s with the full-size flows held |
+| CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. A clean checkout of be4868e passed `.ci/run` in 2,051 s beside ten full-size and reduced flows (load about 30 on 15 cores), the minicore flow taking 1,980 s of it, so that figure says nothing of an idle machine. A clean checkout of bd6910c, in a bare environment with nothing else running, passed in 659 s (minicore flow 614 s). With nine flows running beside it, the hand cases' 180 s time-outs were exceeded once. A clean checkout of c86d9b6 passed in 669 s in a bare environment beside a full-size detailed router at 13 threads, and one of 87477dc in 718 s beside a router and a full-size stitched flow. A clean checkout of 95f6c7e passed in 1,298 s beside ten full-size flows and a router, and one of 7b1ca86 in 580 s with the full-size flows held. A clean checkout of 4a2f882 failed: with the run's scheduling group at nice 5 beside a router at -10 and three flows, 20 hand cases ran past their time-outs (the other twelve steps passed) |
 | hop model error | before routing, over the full core's 9,906 flop-to-flop hops on seeds 1 to 3, the worst error against the timed slack was 9.7 to 20.6 ps on hold and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, always with large slack where optimistic. On the routed full core, seed 1, routed less predicted hold was -14.59 ps at worst and +2.97 ps on average over the flop-to-flop hops, and -48.17 ps at worst on the 32 port hops (tools/runs/hop_error.py) |
 | stacked delay cells | cells stacked at one SI pin delay less than their listed sum (three cells of 64.5 ps listed gave about 50 ps on two_trees), and the core still plans with each cell's single-cell delay, so one round can leave a hop short. Since be4868e the later rounds repeat on the new timing up to round 4, and on the full core, seed 1, the third round cleared the latched hop that d1de06d left to the stock repair (its cross-clock hold went from 23.7 to 34.4 ps at FF). A hop still short after round 4 is unfixed as timed_hold |
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, and on the full rv64_core 48,412 of 52,841, 8.65 um on average (runs/rv64_core/frozen_full_start.md). Whether that spread stands for the rerun noise of a real seed is not known |

@@ -24,4 +24,5 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/full_1650_second_restart.md | rv64_core full and reduced | every run started again after a second machine change, with the same figures; a full route costs about 34 CPU hours, nine times the flow's asap7 reference per millimetre of wire; refine's later rounds leave no hop to the stock repair on the full core and every scan_in hop at 45.4 ps or more at both corners |
 | rv64_core/full_1650_routed_seed1.md | rv64_core full | the first routed and judged full-size pair: bars 1 to 3 met on seed 1, bar 4 missed by functional hold on the SI pin after the lockup latch (+5.56 ps against the baseline's +9.68 ps); the stitched layout also fails shift-mode hold on 7 functional D pins of the bus-to-core crossing; one router at a time routes the full core in about 75 minutes instead of 5 hours |
 | rv64_core/refreeze_1700.md | rv64_core full | the routed baseline misses functional setup at SS at 1650 ps on seeds 1 to 3, so the five-seed median misses; the block is frozen again at 1700 ps and every full-size run starts again |
-| rv64_core/full_1700.md | rv64_core full | both flows on the five frozen seeds at 1700 ps: the tree stage in 26 to 40 minutes stitched against 89 to 105 baseline; three cores reached the router, autogroup scheduling starved it, and the out-of-memory killer stopped one route |
+| rv64_core/full_1700.md | rv64_core full | both flows on the five frozen seeds at 1700 ps: the tree stage in 26 to 40 minutes stitched against 89 to 105 baseline; three cores reached the router, autogroup scheduling starved it, and the out-of-memory killer stopped one route; baseline seeds 1 to 4 routed and all miss functional setup at SS (-11.71 to -44.75 ps); refine's port hops that change clock are padded to the cross-clock margin since f95a4a0 |
+| rv64_core/refreeze_1700_margin.md | rv64_core full | the routed baseline's miss does not follow the period, since the global-route repair stops at zero and routing takes 13 to 57 ps; the repairs aim 50 ps above zero, the period stays at 1700 ps, and every full-size run starts again |

@@ -108,9 +108,57 @@ that is the median of the five (review row R9), and four baseline seeds are stil
 crossing fails shift-mode hold in the baseline as well, on a seed whose leveling tapped 7.8 ps behind the divided
 clock, which confirms that the crossing is the block's and the flow's, not the stitcher's.
 
+## Baseline seeds 2 to 4, routed and judged
+
+Routed one at a time at thirteen threads from 08:35 (0 router violations each) and judged by the same targets
+(`make judge-rv64_core FLOW=baseline SEED=n`, then `make logic-rv64_core`).
+
+| figure | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| functional setup at SS | -13.18 ps | -31.29 ps, 43 endpoints | -44.75 ps, 44 endpoints | -11.71 ps, 1 endpoint |
+| functional hold at FF | +7.90 ps | +10.07 ps | +2.75 ps | +5.84 ps |
+| shift hold at FF, scan paths | +11.89 ps | +10.07 ps | +10.21 ps | +9.87 ps |
+| shift setup at SS, scan paths | +88.24 ps | +53.05 ps | +109.81 ps | +97.70 ps |
+| signoff's shift-mode hold at FF (staged_data) | -3.81 ps | -0.53 ps | -3.31 ps | +1.25 ps |
+| standard-cell area | 8,811.9 um2 | 8,828.5 um2 | 8,858.0 um2 | 8,838.1 um2 |
+| scan wirelength | 31,298.1 um | 31,690.7 um | 31,589.6 um | 32,499.8 um |
+| signoff electrical | fail (slew, 23 to 29 pins) | fail (slew, 295 to 333 pins) | fail (slew, 236 to 285 pins) | fail (slew, 9 pins at FF) |
+| signoff logic | pass | pass | pass | not run |
+
+Every seed misses functional setup at SS, so the median of five misses and seed 5 was not routed. Why the step from
+1650 ps did not help, and what changed, is in the record "Refreeze of rv64_core at 1700 ps with a setup margin in the
+repairs". Against stitched seed 2 (bbd0fe6), tools/compare/compare.tcl over the four baselines finds every figure of
+bar 4 met with the baseline's spread as the tolerance (functional hold +1.20 ps against a median of +6.87 ps and a
+spread of 7.32 ps), but these are figures of a setting that no longer stands.
+
+The restart for the margin emptied the four baselines' work folders, since their stamps no longer matched. Their judge
+folders are kept, and seed 4's judge had finished eight minutes before, but its logic group was not run.
+
+## Stitched runs again, with port hops timed as cross-clock hops
+
+The scan_out[12] miss above came from a rule of refine's, which left paths from and to ports out of the cross-clock
+holds. The rule was changed at 1c4c164 (review row S13), and the new hand test then found that the timer's children
+timed every scan_out hop 0.4 to 0.8 ps optimistic, because the SDC's set_load on the port dropped the estimate on the
+port's net. That was fixed at 180b069. The five stitched runs of bbd0fe6 were stopped, their work folders kept outside
+the build folder, and stitched seeds 1 to 3 were started again from synthesis at 09:36 with the stitcher of f95a4a0
+(`make stitched-full SEED=n STITCHER_REV=f95a4a0`). The block's sources, constraints and settings are unchanged.
+
+An earlier start at 1c4c164 had reached refine on seeds 1 and 2 before it was stopped for the fix. On seed 2 refine
+padded the scan_out[12] hop with four cells to 53.56 ps of cross-clock hold at FF (181.55 ps at SS), where bbd0fe6
+had left it at 24.1 ps, and seed 2's other three cross-clock hops ended above the margin too.
+
+The first start at 1c4c164 stopped at once: three runs that pin one new stitcher each emptied the folder that another
+was compiling in. The pinned build now holds a lock (a1e1219), and two builds of one commit started together both
+passed.
+
+The sign-off tool's notes now warn that a session with several corners gives a divided clock the slow corner's
+latency up to its divider at the fast corner too. Refine is not exposed to this, since each of its timer children
+loads the libraries of one corner only. The stock repairs of both flows run with both corners loaded, so they may pad
+hold misses that signoff does not see. That costs area in both flows alike and was not measured.
+
 ## Unchecked and open at the stop
 
-- Baseline seeds 2 to 5 and stitched seeds 1, 3, 4 and 5 are not routed. Global routing is kept on baseline seeds 1 to
-  5 and stitched seeds 1 and 2; stitched seeds 3 to 5 keep their tree-stage databases only.
-- The R9 check at 1700 ps needs the five routed baseline seeds.
-- Refine does not time scan_out hops in the functional mode (above).
+- No run at 1700 ps without the setup margin will be routed again. Baseline seed 5 and stitched seeds 1 and 3 to 5 at
+  bbd0fe6 were not routed, and the stitched runs of f95a4a0 were stopped in global routing for the margin.
+- All ten runs with the margin were started at 12:10 (record "Refreeze of rv64_core at 1700 ps with a setup margin in
+  the repairs").
