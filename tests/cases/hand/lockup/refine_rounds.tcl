@@ -259,8 +259,8 @@ foreach corner {fast slow} column {hold slow_hold} latch_column {latch_hold latc
         if {[dict exists $measured $position $kept_column]} {
             set kept [dict get $measured $position $kept_column]
         }
-        # The scan_out hop is timed at its port buffer, and a latched hop's own hold may be given as the worse of
-        # its two stages
+        # The scan_out hop is compared at the port itself, not at the input of its port buffer where the hop model
+        # ends it. A latched hop's own hold may be given as the worse of its two stages.
         set agreed [expr {[number $kept] && abs($kept - $slack) <= $tolerance}]
         foreach latch $latches {
             if {$kind eq "flop" && [dict get $latch position] == $position && [number $kept]} {
@@ -268,7 +268,7 @@ foreach corner {fast slow} column {hold slow_hold} latch_column {latch_hold latc
                 set agreed [expr {$agreed || ([number $stage] && abs($kept - min($slack, $stage)) <= $tolerance)}]
             }
         }
-        require {$kind eq "port" || $agreed} "$where: the results give $kept_column $kept"
+        require {$agreed} "$where: the results give $kept_column $kept"
         if {$slack >= $wanted - $tolerance} {
             continue
         }
