@@ -46,6 +46,27 @@ The manifest was written again with tools/freeze/freeze.py over the same 39 file
 hash changed. All ten full-size runs were started again from synthesis at 12:10 UTC on 2026-12-23, the stitched ones
 with the stitcher of f95a4a0.
 
+## First figures with the margin
+
+Read from the flow logs at 13:16, about an hour after the start. Stitched seeds 1 to 3 have passed refine and seeds 1
+and 2 are in global routing:
+
+| stitched seed | refine | lockup latches | delay cells | rounds | worst timed hold, FF and SS |
+|---|---|---|---|---|---|
+| 1 | 257.5 s | 1 | 8,189 | 3 | 15.005 ps, 31.776 ps |
+| 2 | 294.6 s | 1 | 7,593 | 3 | 15.000 ps, 28.823 ps |
+| 3 | 222.8 s | 0 | 7,316 | 3 | 15.000 ps, 27.923 ps |
+
+Seeds 1 and 2 had no latch at bbd0fe6. Refine places a latch only where the timed skew needs one, and the trees are
+built on placements that differ from those of bbd0fe6, so this is not a change in the rule. Why those two trees
+differ was not looked into.
+
+The baselines' tree-stage setup repair was still running on all five seeds, 2,300 to 3,550 iterations in, with its
+worst endpoint on the branch predictor's scan enable pins at -69 to -123 ps in the flow SDC and the area up 2.0 to
+3.1%. Without the margin those pins ended this stage at -96.7 ps on seed 1 (known issues, "baseline scan
+enable"), so the margin mostly adds iterations there. How long the stage now takes was not known at the time of
+writing.
+
 ## Attempts at the period rule
 
 This is the second attempt at a frozen block that the baseline closes on the median seed. The first moved the period
