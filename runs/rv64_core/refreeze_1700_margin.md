@@ -67,6 +67,33 @@ worst endpoint on the branch predictor's scan enable pins at -69 to -123 ps in t
 enable"), so the margin mostly adds iterations there. How long the stage now takes was not known at the time of
 writing.
 
+## Tree stage and global routing with the margin
+
+Read from the stage logs (4_1_cts.log, 5_1_grt.log) of the runs started at 12:10 and resumed at 15:05 on 2026-12-23.
+The setup columns are the final rows of the flow's repair_timing, on placement parasitics after the tree and on
+global-route parasitics after global routing. The worst hold row is the hold repair's final WNS in the flow SDC.
+
+| run | tree stage | setup after the tree | worst hold after the tree | global route | setup after global route | endpoints below +50 ps |
+|---|---|---|---|---|---|---|
+| baseline 1 | 2 h 05 min | +50.74 ps | -91.05 ps (predictor SE) | 1 h 10 min | +36.15 ps | 1 (muldiv ICG enable) |
+| baseline 2 | 1 h 55 min | +50.49 ps | -97.64 ps (predictor SE) | 59 min | +51.32 ps | 0 |
+| baseline 3 | 2 h 05 min | +51.06 ps | +11.13 ps | 1 h 14 min | +50.56 ps | 0 |
+| baseline 4 | 2 h 07 min | +50.55 ps | -7.18 ps (predictor SE) | 49 min | +45.63 ps | 1 (decode ICG enable) |
+| baseline 5 | 1 h 49 min | +51.24 ps | +15.00 ps | 53 min | +43.03 ps | 3 (wb_data) |
+| stitched 1 | 34 min | +33.85 ps | +15.01 ps | running | | |
+| stitched 2 | 24 min | +50.44 ps | +15.00 ps | 56 min | +50.36 ps | 0 |
+| stitched 3 | 25 min | +51.81 ps | +15.00 ps | 1 h 10 min | +39.04 ps | 1 (muldiv ICG enable) |
+| stitched 4 | 30 min | +51.95 ps | +15.00 ps | 50 min | +56.22 ps | 0 |
+| stitched 5 | 36 min | +55.21 ps | +15.00 ps | 44 min | +50.63 ps | 0 |
+
+With the margin the global-route repair ends 36 to 56 ps above zero, where it ended within 3 ps of zero without it.
+The paths it leaves short are clock-gate enables, which the repair cannot speed up by sizing alone, and one group of
+wb_data registers. The baseline's tree stage takes four times the stitched one, and nearly all of it is the hold
+repair working on the branch predictor's scan enable pins (known issues, "baseline scan enable"). Its final row gives
+an area change of +6.9 to +7.1% with 266 to 590 cells resized, against +0.3 to +0.4% in the stitched runs, whose hold
+repair starts from the same -99 ps on those pins and ends at +15 ps. Why the two repairs part there was not looked
+into.
+
 ## Attempts at the period rule
 
 This is the second attempt at a frozen block that the baseline closes on the median seed. The first moved the period
