@@ -154,7 +154,9 @@ passed.
 The sign-off tool's notes now warn that a session with several corners gives a divided clock the slow corner's
 latency up to its divider at the fast corner too. Refine is not exposed to this, since each of its timer children
 loads the libraries of one corner only. The stock repairs of both flows run with both corners loaded, so they may pad
-hold misses that signoff does not see. That costs area in both flows alike and was not measured.
+hold misses that signoff does not see. Measured later on one database of each flow (record "Two corners in one
+session"), the second corner changed no latency and no hold endpoint below the margin, because the flow SDC has
+no generated clock once the tree is built.
 
 ## Unchecked and open at the stop
 

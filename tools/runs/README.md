@@ -106,3 +106,16 @@ spacers, for comparing two flows at a stage before sign-off.
 
 `drt_gate.sh [MAX]` keeps at most MAX (default 2) detailed routers of the flows running. A router that starts beyond
 the limit is stopped at once and continued, oldest first, when another ends; stopping the script continues them all.
+
+## Corners in one session
+
+`corner_sessions.tcl` loads one database in OpenROAD with the corners named in PROBE_CORNERS, as ORFS loads them, and
+writes every register clock pin's latency and every hold endpoint under 100 ps of slack for each pair of clocks.
+`corner_compare.py` compares one corner of a two-corner session with the same corner loaded alone. PROBE_LIBS names a
+file of `read_liberty -corner CORNER PATH` lines, taken from the stage log; PROBE_PARASITICS is `placement` or
+`global_routing`.
+
+    PROBE_CORNERS="slow fast" PROBE_DB=.../4_cts.odb PROBE_SDC=.../4_cts.sdc PROBE_LIBS=libs.tcl \
+        PROBE_PARASITICS=placement PROBE_OUT=out/both LADYSMITH_ROOT=$PWD \
+        openroad -threads 2 -no_init -no_splash -exit tools/runs/corner_sessions.tcl
+    python3 tools/runs/corner_compare.py out/both out/fast fast
