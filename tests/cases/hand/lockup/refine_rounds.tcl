@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. support session.tcl]
 source [file join $hand_dir support trace.tcl]
+source [file join $case_dir setup_unfixed.tcl]
 
 # After round one the scan_in hop holds about 78 ps at FF and -340 ps at SS, where its capture tree of thirty
 # buffers runs late against the fixed input delay. The flop hops hold 13 to 22 ps at FF and the latch's D pin 30.5 ps,
@@ -322,6 +323,15 @@ foreach latch $latches {
         }
         require {$found} "the report's row of [dict get $latch name] does not give its $column of $value"
     }
+}
+
+# hops that meet their holds and miss setup
+# The run passes neither -setup_margin nor -cross_clock_hold_margin, so refine takes 0 and the hold margin plus 30.
+set margins [list hold $hold_margin port $port_margin cross [expr {$hold_margin + 30}] setup 0]
+puts "hops short of setup alone: [lmap row [setup_only_hops $results $margins] {dict get $row position}]"
+foreach message [setup_unfixed_messages [dict get $ladysmith::last_run plan] [dict get $ladysmith::last_run results] \
+        $text $margins] {
+    require 0 $message
 }
 
 # latch-stage cells between the launching flop and the latch, hop cells between the latch and the SI pin
