@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] .. support session.tcl]
 set hold_margin 40
 set port_margin 70
 set setup_margin 0
-set cross_margin [expr {$hold_margin + 15}]
+# refine's default, since the run passes no -cross_clock_hold_margin
+set cross_margin [expr {$hold_margin + 30}]
 
 open_case cts.odb
 load_stitcher
