@@ -882,8 +882,8 @@ The report is plain text with one section per topic, each a table with a header 
      - refine only, when hops were timed: every hop with a functional path between two clocks, port hops included,
        and its last ``cross_hold`` and ``slow_cross_hold``
    * - summary
-     - counts, worst predicted and timed slacks (``worst_timed_hold`` and ``worst_timed_slow_hold`` over the hops and
-       latch stages), worst model error, held and above-cap chains (refine), ``rounds`` and ``unfixed_latch_stages``,
+     - counts, worst predicted and timed slacks (``worst_timed_hold``, ``worst_timed_slow_hold`` and
+       ``worst_timed_setup`` over the hops and latch stages), worst model error, held and above-cap chains (refine), ``rounds`` and ``unfixed_latch_stages``,
        runtime of each step
 
 A chain's bounding box spans the entry and exit pins of its elements, with the ports left out. A hop is a macro crossing
