@@ -593,21 +593,26 @@ Plan later_round(const Problem& problem, const ObstacleMap& obstacles) {
         }
       }
 
-      // A scan_in hop aims at the port margin. Where setup, room or the cell limit rule that out, it steps down 1 ps
-      // at a time to the highest target it can reach, and it is unfixed only when even the hold margin fails. The
-      // cause of the port margin attempt goes on the hop as the reason it stopped short.
+      // A scan_in hop aims at the port margin, and a hop with a functional path between clocks at the cross-clock
+      // margin as well. Where setup, room or the cell limit rule that out, both targets come down 1 ps at a time, to
+      // the first pair the hop can reach, and it is unfixed only when even the hold margin fails. The cause of the
+      // first attempt goes on the hop as the reason it stopped short.
       const int target = to >= 0 ? to : from;
-      StageFix fix = fix_stage(problem, hop_need(timed, position == 0 ? port_margin : hold_margin, cross_margin,
-                                                 setup_margin),
-                               room[target], dont_touch);
+      const double hold_target = position == 0 ? port_margin : hold_margin;
+      const bool cross = timed.cross_hold || timed.slow_cross_hold;
+      StageFix fix = fix_stage(problem, hop_need(timed, hold_target, cross_margin, setup_margin), room[target],
+                               dont_touch);
       std::string port_reason = "-";
-      if (position == 0 && fix.cause != "-" && fix.cause != "setup" && port_margin > hold_margin) {
+      const bool raised = hold_target > hold_margin || (cross && cross_margin > hold_margin);
+      if (raised && fix.cause != "-" && fix.cause != "setup") {
         port_reason = fix.cause == "hold_and_setup" ? "setup" : fix.cause;
-        for (double step = port_margin - 1.0;; step -= 1.0) {
-          const double lower = std::max(step, hold_margin);
-          const CellNeed need = hop_need(timed, lower, cross_margin, setup_margin);
+        for (double step = 1.0;; step += 1.0) {
+          const double hold_lower = std::max(hold_target - step, hold_margin);
+          const double cross_lower = std::max(cross_margin - step, hold_margin);
+          const CellNeed need = hop_need(timed, hold_lower, cross_lower, setup_margin);
           fix = fix_stage(problem, need, room[target], dont_touch);
-          if (fix.choice.found || !need.short_of_hold() || lower <= hold_margin) break;
+          if (fix.choice.found || !need.short_of_hold()) break;
+          if (hold_lower <= hold_margin && (!cross || cross_lower <= hold_margin)) break;
         }
       }
       if (fix.choice.found) {
@@ -628,7 +633,7 @@ Plan later_round(const Problem& problem, const ObstacleMap& obstacles) {
         hop.cause = fix.cause;
         plan.unfixed.push_back({chain.name, position,
                                 to >= 0 ? std::to_string(problem.elements[to].id) : chain.scan_out, fix.cause, 0});
-      } else if (port_reason != "-") {
+      } else if (port_reason != "-" && !timed.has_latch_stage()) {
         hop.cause = port_reason;
       }
       plan.hops.push_back(hop);
