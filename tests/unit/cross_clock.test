@@ -298,16 +298,59 @@ test plan_hold_ordinary "a hop padded for the cross margin shows timed hold plus
 
 # Cross shortfalls that cannot be covered
 
-test cross_breaks_setup "a cross shortfall whose cells would break the setup margin is unfixed hold_and_setup" -body {
+# A hop short of the cross margin that falls back: exactly the cells given, not unfixed, the reason it stopped short in
+# its cause column, and the plan's slacks from its timed figures and those cells
+proc fallback_messages {problem plan position reason cells} {
+    set messages {}
+    set measured [measured_row $problem $position]
+    set hop [hop_at $plan chain_0 $position]
+    set planned [cell_list [dict get $hop delay_cells]]
+    lassign [cell_sums $problem $planned] fast slow
+    set where "hop $position (timed hold [dict get $measured hold] setup [dict get $measured setup]\
+        cross_hold [dict get $measured cross_hold])"
+    expect messages {$planned eq $cells} "$where: delay cells {$planned}, expected {$cells}"
+    if {[llength $cells] > 0} {
+        expect messages {[dict get $hop status] eq "delay"} "$where: status [dict get $hop status], expected delay"
+    } else {
+        expect messages {[dict get $hop status] ne "unfixed"} "$where: unfixed [dict get $hop cause]"
+    }
+    expect messages {[dict get $hop cause] eq $reason} "$where: cause [dict get $hop cause], expected $reason"
+    expect messages {[unfixed_cause $plan $position] eq ""} \
+        "$where: \[unfixed\] row gives '[unfixed_cause $plan $position]', expected none"
+    set expected_hold [expr {[dict get $measured hold] + $fast - [design_value $problem hold_margin]}]
+    set expected_setup [expr {[dict get $measured setup] - $slow - [design_value $problem setup_margin]}]
+    expect messages {[near [dict get $hop hold] $expected_hold]} \
+        "$where: plan hold [dict get $hop hold], timed plus cells less hold margin is $expected_hold"
+    expect messages {[near [dict get $hop setup] $expected_setup]} \
+        "$where: plan setup [dict get $hop setup], timed less cells less margin is $expected_setup"
+    return $messages
+}
+
+# Any HB1xp67 would take the setup from 24 to 4 ps, below the 5 ps margin, so the cross target comes down to the
+# 14 ps the hop already holds
+test cross_breaks_setup "a cross shortfall that any cell would break setup for falls back to what it holds" -body {
     lassign [cross_problem cross_breaks_setup [list $port_hop {14 24 14} {30 300} $port_hop]] problem plan
     concat [round_messages $problem $plan] \
-        [cross_hop_messages $problem $plan 1 hold_and_setup] [cross_hop_messages $problem $plan 2 none]
+        [fallback_messages $problem $plan 1 setup {}] [cross_hop_messages $problem $plan 2 none]
 } -result {}
 
-test cross_setup_already_short "a hop short of the cross and setup margins is unfixed hold_and_setup" -body {
+# One HB1xp67 keeps 8 ps of setup and takes both paths from 2 to 14 ps, and HB2xp67 would leave -2 ps
+test cross_setup_part "a hop short of the hold and cross margins gets the one cell that setup allows" -body {
+    lassign [cross_problem cross_setup_part [list $port_hop {2 28 2} {30 300} $port_hop]] problem plan
+    concat [round_messages $problem $plan] [fallback_messages $problem $plan 1 setup HB1xp67_ASAP7_75t_R]
+} -result {}
+
+# Whether the hop is then unfixed for its setup is left open, but nothing stands in for setup
+test cross_setup_already_short "a hop short of the cross and setup margins gets no cells and the reason setup" -body {
     lassign [cross_problem cross_setup_already_short [list $port_hop {14 3 14} {30 300} $port_hop]] problem plan
-    concat [round_messages $problem $plan] \
-        [cross_hop_messages $problem $plan 1 hold_and_setup] [cross_hop_messages $problem $plan 2 none]
+    set hop [hop_at $plan chain_0 1]
+    set messages [concat [round_messages $problem $plan] [cross_hop_messages $problem $plan 2 none]]
+    expect messages {[dict get $hop delay_cells] eq "-"} "hop 1 has [dict get $hop delay_cells], expected none"
+    expect messages {[dict get $hop cause] eq "setup"} "hop 1 cause [dict get $hop cause], expected setup"
+    expect messages {[unfixed_cause $plan 1] in {"" setup}} "hop 1 \[unfixed\] gives [unfixed_cause $plan 1]"
+    expect messages {[near [dict get $hop hold] 4] && [near [dict get $hop setup] -2]} \
+        "hop 1 plan slacks [dict get $hop hold] and [dict get $hop setup], 4 and -2 expected"
+    set messages
 } -result {}
 
 test cross_setup_dash "the same hop without cross_hold needs no cells" -body {
@@ -315,18 +358,40 @@ test cross_setup_dash "the same hop without cross_hold needs no cells" -body {
     concat [round_messages $problem $plan] [cross_hop_messages $problem $plan 1 none]
 } -result {}
 
-test cross_no_room "a cross shortfall with no room left is unfixed no_room" -body {
+# One site cannot hold an HB1xp67, so the cross target comes down to the 14 ps the hop holds
+test cross_no_room "a cross shortfall with no room left falls back to what it holds, reason no_room" -body {
     lassign [cross_problem cross_no_room [list $port_hop {14 300 14} {30 300} $port_hop] 1] problem plan
     concat [round_messages $problem $plan] \
-        [cross_hop_messages $problem $plan 1 no_room] [cross_hop_messages $problem $plan 2 none]
+        [fallback_messages $problem $plan 1 no_room {}] [cross_hop_messages $problem $plan 2 none]
 } -result {}
 
-test cross_dont_touch "a cross shortfall on a dont-touch net is unfixed dont_touch" -body {
-    set problem [cross_setup [list $port_hop {14 300 14} {30 300} $port_hop]]
+test cross_no_room_below_hold "a hop below the hold margin with no room left is unfixed no_room" -body {
+    lassign [cross_problem cross_no_room_below_hold [list $port_hop {4 300 4} {30 300} $port_hop] 1] problem plan
+    concat [round_messages $problem $plan] [cross_hop_messages $problem $plan 1 no_room]
+} -result {}
+
+proc dont_touch_problem {name hops} {
+    set problem [cross_setup $hops]
     set elements [dict get $problem elements]
     lset elements 2 [dict replace [lindex $elements 2] dont_touch_net 1]
     dict set problem elements $elements
-    set plan [solve cross_dont_touch $problem]
+    return [list $problem [solve $name $problem]]
+}
+
+# A dont-touch net is not among the causes the fallback steps down for, and the hop already holds the hold margin,
+# so whether it stands unfixed is left open. Its cause is dont_touch either way.
+test cross_dont_touch "a cross shortfall on a dont-touch net gets no cells and the cause dont_touch" -body {
+    lassign [dont_touch_problem cross_dont_touch [list $port_hop {14 300 14} {30 300} $port_hop]] problem plan
+    set hop [hop_at $plan chain_0 1]
+    set messages [round_messages $problem $plan]
+    expect messages {[dict get $hop delay_cells] eq "-"} "hop 1 has [dict get $hop delay_cells] on a dont-touch net"
+    expect messages {[dict get $hop cause] eq "dont_touch"} "hop 1 cause [dict get $hop cause], expected dont_touch"
+    expect messages {[unfixed_cause $plan 1] in {"" dont_touch}} "hop 1 \[unfixed\] gives [unfixed_cause $plan 1]"
+    set messages
+} -result {}
+
+test cross_dont_touch_below_hold "a hop below the hold margin on a dont-touch net is unfixed dont_touch" -body {
+    lassign [dont_touch_problem cross_dont_touch_below_hold [list $port_hop {4 300 4} {30 300} $port_hop]] problem plan
     concat [round_messages $problem $plan] [cross_hop_messages $problem $plan 1 dont_touch]
 } -result {}
 
@@ -479,6 +544,27 @@ test check_sees_short_cross "the hop check rejects cells that stop short of the 
     set messages [cross_hop_messages $problem $plan 1 fixed]
     set found [expr {[lsearch -glob $messages "*short of the*cross margin*"] >= 0}]
     expr {$found ? {} : [list "no cross margin message in: $messages"]}
+} -result {}
+
+test check_sees_unfixed_fallback "the fallback check rejects the earlier rule's unfixed hop without cells" -body {
+    lassign [cross_problem planted_unfixed_fallback [list $port_hop {2 28 2} $port_hop]] problem plan
+    set path [work_file planted_unfixed_fallback.plan]
+    set rows {}
+    foreach hop [section_rows $plan hops] {
+        if {[dict get $hop position] == 1} {
+            dict set hop delay_cells -
+            dict set hop status unfixed
+            dict set hop cause hold_and_setup
+            dict set hop hold -8
+            dict set hop setup 23
+        }
+        lappend rows $hop
+    }
+    rewrite_section $path hops $rows
+    rewrite_section $path delays {}
+    rewrite_section $path unfixed [list [dict create chain chain_0 position 1 object 1 cause hold_and_setup]]
+    set messages [fallback_messages $problem [read_sections $path] 1 setup HB1xp67_ASAP7_75t_R]
+    expr {[llength $messages] >= 4 ? {} : [list "the planted plan passed: $messages"]}
 } -result {}
 
 finish_tests

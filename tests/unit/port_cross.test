@@ -83,26 +83,30 @@ test scan_out_cross_met "a scan_out hop at the cross margin at both corners gets
     concat [later_round_messages $problem $plan] [later_hop_messages $problem $plan 2 none]
 } -result {}
 
-test scan_out_cross_setup "a scan_out cross shortfall whose cells would break setup is unfixed hold_and_setup" -body {
+# The 20 ps cross shortfall at FF needs two cells, which the 40 ps of setup cannot pay for. One HB2xp67 keeps 10 ps of
+# setup and takes the cross path to 38 ps.
+test scan_out_cross_setup "a scan_out cross shortfall that setup caps gets the HB2xp67 that reaches 38 ps" -body {
     set scan_out [hop_with $port_hop hold 20 slow_hold 45 cross_hold 20 slow_cross_hold 45 setup 40]
     lassign [cross_port_problem scan_out_cross_setup [list $port_hop $fine_hop $scan_out]] problem plan
-    set messages [concat [later_round_messages $problem $plan] [later_hop_messages $problem $plan 2 hold_and_setup] \
-        [single_unfixed_messages $plan]]
-    expect messages {![short_of [hop_targets [without_cross $problem] 2]]} \
-        "the test needs a hop that meets the hold margin without its cross path"
-    set messages
+    concat [later_round_messages $problem $plan] [cross_fallback_messages $problem $plan 2 setup] \
+        [pair_messages $problem $plan 2 {10 38}] [cells_messages $plan 2 HB2xp67_ASAP7_75t_R] \
+        [single_unfixed_messages $plan]
 } -result {}
 
-test scan_out_cross_setup_short "a scan_out hop short of the cross and setup margins is unfixed hold_and_setup" -body {
+# Whether the hop is then unfixed for its setup is left open, but nothing stands in for setup
+test scan_out_cross_setup_short "a scan_out hop short of the cross and setup margins gets no cells, reason setup" -body {
     set scan_out [hop_with $port_hop hold 30 slow_hold 45 cross_hold 30 slow_cross_hold 45 setup -20]
     lassign [cross_port_problem scan_out_cross_setup_short [list $port_hop $fine_hop $scan_out]] problem plan
-    concat [later_round_messages $problem $plan] [later_hop_messages $problem $plan 2 hold_and_setup]
+    concat [later_round_messages $problem $plan] [setup_bound_messages $problem $plan 2] \
+        [single_unfixed_messages $plan]
 } -result {}
 
-test scan_out_cross_no_room "a scan_out cross shortfall with room for one cell is unfixed no_room" -body {
+# Element 0 has 3 sites, enough for one HB2xp67 and not for the two cells that reach 40 ps
+test scan_out_cross_no_room "a scan_out cross shortfall with room for one cell gets the HB2xp67 that reaches 38 ps" -body {
     set scan_out [hop_with $port_hop hold 20 slow_hold 45 cross_hold 20 slow_cross_hold 45]
     lassign [cross_port_problem scan_out_cross_no_room [list $port_hop $fine_hop $scan_out] room {0 3}] problem plan
-    concat [later_round_messages $problem $plan] [later_hop_messages $problem $plan 2 no_room]
+    concat [later_round_messages $problem $plan] [cross_fallback_messages $problem $plan 2 no_room] \
+        [pair_messages $problem $plan 2 {10 38}] [cells_messages $plan 2 HB2xp67_ASAP7_75t_R]
 } -result {}
 
 test scan_out_own_clock "a scan_out hop between the margins without a cross path keeps the hold margin" -body {
@@ -146,48 +150,40 @@ test scan_in_cross_slow "a scan_in cross path short at SS alone is padded to the
 
 # scan_in hops under the port fallback
 
-test fallback_cross_setup "a scan_in hop whose cross margin setup rules out is unfixed hold_and_setup" -body {
+# Setup allows one HB1xp67, which takes the hold to 16 ps and the cross path to 32 ps. The port and cross targets come
+# down together from 40 and 35 ps until the hold target reaches 16 ps, with the cross target at 11 ps.
+test fallback_cross_setup "a scan_in hop whose targets setup rules out gets the one HB1xp67 it allows" -body {
     set scan_in [hop_with $port_hop hold 4 slow_hold 30 cross_hold 20 slow_cross_hold 30 setup 27]
     lassign [cross_scan_in_problem fallback_cross_setup $scan_in] problem plan
-    set messages [concat [later_round_messages $problem $plan] [later_hop_messages $problem $plan 0 hold_and_setup] \
-        [single_unfixed_messages $plan]]
-    lassign [port_fallback [without_cross $problem] 200] target fewest
-    expect messages {$fewest eq "1"} \
-        "the test needs a stepped-down target that one cell reaches without the cross path, got '$target' '$fewest'"
-    set messages
+    concat [later_round_messages $problem $plan] [cross_fallback_messages $problem $plan 0 setup] \
+        [pair_messages $problem $plan 0 {16 11}] [cells_messages $plan 0 HB1xp67_ASAP7_75t_R] \
+        [single_unfixed_messages $plan]
 } -result {}
 
-test fallback_cross_room "a scan_in hop whose cross margin room rules out is unfixed no_room" -body {
+test fallback_cross_room "a scan_in hop whose targets room rules out gets the one HB1xp67 that fits" -body {
     set scan_in [hop_with $port_hop hold 4 slow_hold 30 cross_hold 20 slow_cross_hold 30]
     lassign [cross_scan_in_problem fallback_cross_room $scan_in room {1 2}] problem plan
-    set messages [concat [later_round_messages $problem $plan] [later_hop_messages $problem $plan 0 no_room] \
-        [single_unfixed_messages $plan]]
-    lassign [port_fallback [without_cross $problem] 2] target fewest
-    expect messages {$fewest eq "1"} \
-        "the test needs a stepped-down target that one cell reaches without the cross path, got '$target' '$fewest'"
-    set messages
+    concat [later_round_messages $problem $plan] [cross_fallback_messages $problem $plan 0 no_room] \
+        [pair_messages $problem $plan 0 {16 11}] [cells_messages $plan 0 HB1xp67_ASAP7_75t_R] \
+        [single_unfixed_messages $plan]
 } -result {}
 
-test fallback_cross_slow_setup "a scan_in cross path that setup keeps short at SS is unfixed hold_and_setup" -body {
+# One HB1xp67 takes both slow paths from 4 to 24 ps, so the targets stop at 24 and 19 ps
+test fallback_cross_slow_setup "a scan_in cross path that setup keeps short at SS gets the one HB1xp67" -body {
     set scan_in [hop_with $port_hop hold 60 slow_hold 4 cross_hold 60 slow_cross_hold 4 setup 30]
     lassign [cross_scan_in_problem fallback_cross_slow_setup $scan_in] problem plan
-    set messages [concat [later_round_messages $problem $plan] [later_hop_messages $problem $plan 0 hold_and_setup]]
-    lassign [port_fallback [without_cross $problem] 200] target fewest
-    expect messages {$fewest eq "1"} \
-        "the test needs a stepped-down target that one cell reaches without the cross path, got '$target' '$fewest'"
-    set messages
+    concat [later_round_messages $problem $plan] [cross_fallback_messages $problem $plan 0 setup] \
+        [pair_messages $problem $plan 0 {24 19}] [cells_messages $plan 0 HB1xp67_ASAP7_75t_R]
 } -result {}
 
-test fallback_cross_cell_limit "a scan_in cross shortfall beyond 16 cells is unfixed cell_limit" -body {
+# Both margins are 300 ps, 298 ps above the fast holds. Sixteen HB2xp67 add 288 ps, so the targets come down to 290 ps.
+test fallback_cross_cell_limit "a scan_in cross shortfall beyond 16 cells gets the 16 that reach 290 ps" -body {
     set scan_in [hop_with $port_hop hold 2 slow_hold 300 cross_hold 2 slow_cross_hold 300 setup 2000]
     lassign [later_problem fallback_cross_cell_limit [list $scan_in $fine_hop $port_hop] port_hold_margin 300 \
         cross_clock_hold_margin 300] problem plan
-    set messages [concat [later_round_messages $problem $plan] [later_hop_messages $problem $plan 0 cell_limit] \
-        [single_unfixed_messages $plan]]
-    lassign [port_fallback [without_cross $problem] 200] target fewest
-    expect messages {$fewest eq "16"} \
-        "the test needs a hop that gets 16 cells toward the port margin without the cross path, got '$target' '$fewest'"
-    set messages
+    concat [later_round_messages $problem $plan] [cross_fallback_messages $problem $plan 0 cell_limit] \
+        [pair_messages $problem $plan 0 {290 290}] [cells_messages $plan 0 [lrepeat 16 HB2xp67_ASAP7_75t_R]] \
+        [single_unfixed_messages $plan]
 } -result {}
 
 test fallback_cross_reached "under the fallback the fewest cells also reach the cross margin" -body {
@@ -268,16 +264,16 @@ test check_sees_scan_out_hold_margin "the hop check rejects a scan_out hop padde
     expr {[lsearch -glob $messages "*short of 40*"] >= 0 ? {} : [list "no cross margin message in: $messages"]}
 } -result {}
 
-test check_sees_stepped_cross "the hop check rejects a scan_in hop padded to a target below the cross margin" -body {
+test check_sees_stepped_cross "the fallback check rejects an HB2xp67 that setup does not allow on a scan_in hop" -body {
     set scan_in [hop_with $port_hop hold 4 slow_hold 30 cross_hold 20 slow_cross_hold 30 setup 27]
     lassign [cross_scan_in_problem planted_stepped_cross $scan_in] problem plan
-    set delays [list [dict create name ladysmith_delay_1000000 cell HB1xp67_ASAP7_75t_R chain chain_0 position 0 \
+    set delays [list [dict create name ladysmith_delay_1000000 cell HB2xp67_ASAP7_75t_R chain chain_0 position 0 \
         index 0 x 26 y 50 stage hop]]
     dict set plan sections delays $delays
     dict set plan sections unfixed {}
-    set plan [plant_hop [plant_hop [plant_hop $plan 0 delay_cells HB1xp67_ASAP7_75t_R] 0 status delay] 0 cause -]
-    set messages [later_hop_messages $problem $plan 0 hold_and_setup]
-    expr {[llength $messages] >= 3 ? {} : [list "the planted cell passed: $messages"]}
+    set plan [plant_hop [plant_hop [plant_hop $plan 0 delay_cells HB2xp67_ASAP7_75t_R] 0 status delay] 0 cause setup]
+    set messages [cross_fallback_messages $problem $plan 0 setup]
+    expr {[lsearch -glob $messages "*below the setup margin*"] >= 0 ? {} : [list "the planted cell passed: $messages"]}
 } -result {}
 
 finish_tests

@@ -602,3 +602,143 @@ proc plant_hop {plan position column value} {
     dict set plan sections hops $rows
     return $plan
 }
+
+# Cross-clock fallback
+
+# What cells on the hop's own SI branch must reach for one pair of targets: the hold target on each timed hold and
+# the cross target on each cross-clock hold, as a list of {timed target corner}
+proc pair_targets {problem position hold_target cross_target} {
+    set row [measured_row $problem $position]
+    set targets {}
+    foreach column {hold slow_hold} corner {fast slow} {
+        if {[dict get $row $column] ne "-"} {
+            lappend targets [list [dict get $row $column] $hold_target $corner]
+        }
+    }
+    foreach column {cross_hold slow_cross_hold} corner {fast slow} {
+        if {[dict get $row $column] ne "-"} {
+            lappend targets [list [dict get $row $column] $cross_target $corner]
+        }
+    }
+    return $targets
+}
+
+# The pairs a cross-clock hop steps through: its hold target and the cross margin, lowered together 1 ps at a time,
+# each held at the hold margin once it gets there, down to the hold margin on both
+proc target_pairs {problem position} {
+    set hold_margin [design_value $problem hold_margin]
+    set hold_target [hold_target $problem $position]
+    set cross_target [optional_design $problem cross_clock_hold_margin $hold_margin]
+    set pairs {}
+    for {set step 0} {1} {incr step} {
+        set hold [expr {max($hold_target - $step, $hold_margin)}]
+        set cross [expr {max($cross_target - $step, $hold_margin)}]
+        lappend pairs [list $hold $cross]
+        if {$hold == $hold_margin && $cross == $hold_margin} {
+            return $pairs
+        }
+    }
+}
+
+# The room a hop's own SI cells draw on: the capture element's, or the launching element's on the scan_out hop
+proc hop_room {problem plan position} {
+    set hop [hop_at $plan chain_0 $position]
+    set owner [expr {$position == [last_position $problem] ? [dict get $hop from] : [dict get $hop to]}]
+    return [room_of $problem $owner]
+}
+
+# The first pair that at most 16 cells reach at both corners within setup and room, as {hold cross cells}. Empty
+# when no pair does, the hold margin on every path included.
+proc cross_fallback {problem position free_sites} {
+    set setup [dict get [measured_row $problem $position] setup]
+    foreach pair [target_pairs $problem $position] {
+        lassign $pair hold cross
+        set fewest [fewest_within $problem [pair_targets $problem $position $hold $cross] $setup $free_sites 16]
+        if {$fewest ne ""} {
+            return [list $hold $cross $fewest]
+        }
+    }
+    return {}
+}
+
+# The pair of targets a hop falls back to, against the figures a test works out by hand
+proc pair_messages {problem plan position expected} {
+    set messages {}
+    set found [lrange [cross_fallback $problem $position [hop_room $problem $plan $position]] 0 1]
+    expect messages {$found eq $expected} "hop $position falls back to targets {$found}, the test works out {$expected}"
+    return $messages
+}
+
+# The cells on a hop's own SI branch, in order
+proc cells_messages {plan position expected} {
+    set messages {}
+    set cells [stage_cells $plan $position hop]
+    expect messages {$cells eq $expected} "hop $position has {$cells}, expected {$expected}"
+    return $messages
+}
+
+# A cross-clock hop that falls back: the fewest cells for the first pair that fits, not unfixed, and the reason it
+# stopped short in its cause column. A latched hop keeps the latch's reason there, so reason latch asks only that
+# no fallback reason stands in its place.
+proc cross_fallback_messages {problem plan position reason} {
+    set messages {}
+    set row [measured_row $problem $position]
+    set hop [hop_at $plan chain_0 $position]
+    set cells [stage_cells $plan $position hop]
+    lassign [cell_sums $problem $cells] fast slow sites
+    set room [hop_room $problem $plan $position]
+    set setup [dict get $row setup]
+    set where "hop $position (timed hold [dict get $row hold] slow [dict get $row slow_hold]\
+        cross [dict get $row cross_hold] slow [dict get $row slow_cross_hold] setup $setup)"
+    set fallback [cross_fallback $problem $position $room]
+    if {$fallback eq ""} {
+        return [list "$where: the test wants a hop that reaches the hold margin on every path"]
+    }
+    lassign $fallback hold_target cross_target fewest
+    expect messages {[lindex [target_pairs $problem $position] 0] ne [list $hold_target $cross_target]} \
+        "$where: the test wants a hop that cannot reach its own margins"
+
+    expect messages {[llength $cells] == $fewest} \
+        "$where: {$cells}, the fewest cells for targets of $hold_target and $cross_target ps are $fewest"
+    expect messages {[cells_meet [pair_targets $problem $position $hold_target $cross_target] $fast $slow]} \
+        "$where: cells {$cells} add $fast and $slow ps, short of targets of $hold_target and $cross_target ps"
+    if {[llength $cells] > 0} {
+        expect messages {$setup - $slow >= [design_value $problem setup_margin]} \
+            "$where: cells {$cells} take $slow ps, below the setup margin"
+        expect messages {[dict get $hop status] in {delay latch}} "$where: status [dict get $hop status] with cells"
+    }
+    expect messages {$sites <= $room} "$where: cells {$cells} take $sites sites, its room is $room"
+    expect messages {[dict get $hop status] ne "unfixed"} "$where: unfixed [dict get $hop cause]"
+    expect messages {[llength [unfixed_rows $plan $position]] == 0} \
+        "$where: \[unfixed\] gives [unfixed_causes $plan $position]"
+
+    if {$reason eq "latch"} {
+        expect messages {[dict get $hop cause] ni {setup no_room cell_limit hold_and_setup}} \
+            "$where: cause [dict get $hop cause] on a latched hop, whose latch reason stays there"
+        return $messages
+    }
+    expect messages {[dict get $hop cause] eq $reason} "$where: cause [dict get $hop cause], expected $reason"
+    set hold_margin [design_value $problem hold_margin]
+    expect messages {[near [dict get $hop hold] [expr {[dict get $row hold] + $fast - $hold_margin}]]} \
+        "$where: plan hold [dict get $hop hold], timed fast hold plus cells less the margin is\
+        [expr {[dict get $row hold] + $fast - $hold_margin}]"
+    expect messages {[near [dict get $hop setup] [expr {$setup - $slow - [design_value $problem setup_margin]}]]} \
+        "$where: plan setup [dict get $hop setup], timed less cells less margin is\
+        [expr {$setup - $slow - [design_value $problem setup_margin]}]"
+    return $messages
+}
+
+# A hop whose cells are ruled out by a setup already below the margin: no cells, the reason setup in its cause
+# column, and no [unfixed] cause but setup
+proc setup_bound_messages {problem plan position} {
+    set messages {}
+    set hop [hop_at $plan chain_0 $position]
+    set cells [stage_cells $plan $position hop]
+    set where "hop $position (timed setup [dict get [measured_row $problem $position] setup])"
+    expect messages {[llength $cells] == 0} "$where: cells {$cells} on a hop whose setup is below the margin"
+    expect messages {[dict get $hop cause] eq "setup"} "$where: cause [dict get $hop cause], expected setup"
+    foreach cause [unfixed_causes $plan $position] {
+        expect messages {$cause eq "setup"} "$where: \[unfixed\] gives $cause, only setup may stand"
+    }
+    return $messages
+}
