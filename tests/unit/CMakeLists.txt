@@ -23,6 +23,7 @@ set(unit_tests
   plan_message
   latch_figures
   port_cross
+  cross_fallback
 )
 
 # One TMPDIR in the build folder for every test, emptied by a setup test at the start of each run. A command that
