@@ -143,13 +143,21 @@ proc second_round {name} {
 }
 
 # Checks one run against a fresh functional timing. Every hop whose functional path changes clock, the port hops
-# included, must end at the cross margin or be unfixed, and every other hop is held to the hold margin.
+# included, must end at the cross margin or be unfixed, and every other hop is held to the hold margin. A cross-clock
+# hop that ends at or above the hold margin on every path has fallen back and is unfixed timed_hold, or setup where
+# its own setup is short, never with a cause that says it could not be fixed. The scan_in hop of chain 1, budgeted on
+# another clock, leaves round one near -28 ps at FF with setup for several cells, so it must get later-round cells.
 # Outcome says what the cross-clock hops must show: padded (second-round cells on at least one), stacked (two or
-# more second-round cells on at least one) or unfixed (no cell set meets the setup margin).
+# more second-round cells on at least one) or fallback (a margin that no cell set reaches within setup, so that at
+# least one hop gets cells and still ends below it).
 proc check_run {tag result report hold_margin cross_margin outcome} {
     set tolerance $::tolerance
 
     # margins in the problem
+    set setup_margin [design_key $result setup_margin]
+    if {$setup_margin eq ""} {
+        set setup_margin 0
+    }
     foreach {key expected} [list hold_margin $hold_margin cross_clock_hold_margin $cross_margin] {
         set value [design_key $result $key]
         require {$value eq "" || abs($value - $expected) <= $tolerance} \
@@ -252,7 +260,8 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
     set cross_hops 0
     set cross_padded 0
     set cross_stacked 0
-    set cross_unfixed 0
+    set cross_fallen_back 0
+    set port_fallback_cells 0
     set plain_at_ordinary 0
     set port_crossings 0
     foreach row $hops {
@@ -330,13 +339,31 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
                         "$where: padded but short of the cross margin, cause $cause, timed_hold expected"
                 }
             }
-            if {$outcome eq "unfixed"} {
-                set cause [expr {[dict exists $unfixed $hop] ? [dict get $unfixed $hop] : "none"}]
-                require {$cause eq "hold_and_setup"} "$where: unfixed cause $cause, hold_and_setup expected"
-                require {[llength $cells] == 0} "$where: second-round cells {$cells} on a hop that cannot be fixed"
-                if {$cause eq "hold_and_setup" && $cross_hold ne "-"} {
-                    incr cross_unfixed
+
+            # the fallback toward the hold margin
+            set paths [lmap column {hold slow_hold cross_hold slow_cross_hold} {lookup_row [dict get $measured $hop] $column}]
+            set at_hold_margin 1
+            foreach value $paths {
+                if {$value ne "-" && (![string is double -strict $value] || $value < $hold_margin - $tolerance)} {
+                    set at_hold_margin 0
                 }
+            }
+            set setup [lookup_row [dict get $measured $hop] setup]
+            set setup_short [expr {[string is double -strict $setup] && $setup < $setup_margin - $tolerance}]
+            set cause [expr {[dict exists $unfixed $hop] ? [dict get $unfixed $hop] : "none"}]
+            if {$at_hold_margin && $final_cross < $cross_margin - $tolerance} {
+                set allowed [expr {$setup_short ? {timed_hold setup} : {timed_hold}}]
+                require {$cause in $allowed} \
+                    "$where: at the hold margin on every path and short of the cross margin, unfixed $cause,\
+                    [join $allowed { or }] expected"
+                if {[llength $cells] > 0} {
+                    incr cross_fallen_back
+                }
+            }
+            if {$position == 0 && [dict get $row from] eq "scan_in\[1\]"} {
+                require {[llength $cells] > 0} \
+                    "$where: round one leaves $round_one ps at FF with timed setup $setup, and no later-round cells"
+                incr port_fallback_cells [expr {[llength $cells] > 0}]
             }
             puts [format "%s: cross-clock, round one %.3f, cells {%s}, cross hold %.3f%s" $where $round_one $cells \
                 $final_cross [expr {[dict exists $unfixed $hop] ? ", unfixed [dict get $unfixed $hop]" : ""}]]
@@ -369,13 +396,15 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
         stacked {
             require {$cross_stacked > 0} "$tag: the second round stacked cells on no cross-clock hop"
         }
-        unfixed {
-            require {$cross_unfixed > 0} "$tag: no cross-clock hop is unfixed with its cross_hold given"
+        fallback {
+            require {$cross_fallen_back > 0} \
+                "$tag: no cross-clock hop got later-round cells and ended between the hold and cross margins"
         }
     }
+    require {$port_fallback_cells > 0} "$tag: the scan_in hop of chain 1 is missing or got no later-round cells"
     require {$plain_at_ordinary > 0} "$tag: no hop without a clock change ends between the two margins"
     require {$port_crossings > 0} "$tag: no port hop changes clock in the functional SDC"
-    puts "$tag: $cross_hops cross-clock hops, $cross_padded padded ($cross_stacked stacked), $cross_unfixed unfixed;\
+    puts "$tag: $cross_hops cross-clock hops, $cross_padded padded ($cross_stacked stacked), $cross_fallen_back fallen back;\
         $plain_at_ordinary plain hops between the margins; $port_crossings port hops change clock"
 }
 
@@ -409,12 +438,12 @@ if {$default_run ne ""} {
     check_run default $default_run $report 20 50 padded
 }
 
-# cross margin that no cell set reaches within the setup slack
+# cross margin that no cell set reaches within the setup slack, so every cross-clock hop falls back
 set report [file join $out_dir refine_cross_clock_unreachable.report]
 set unreachable [refine_in_child unreachable [list -func_sdc $func_sdc -hold_margin 10 -cross_clock_hold_margin 300 \
     -port_hold_margin 10 -report $report]]
 if {$unreachable ne ""} {
-    check_run unreachable $unreachable $report 10 300 unfixed
+    check_run unreachable $unreachable $report 10 300 fallback
 }
 
 # cross margin below the hold margin

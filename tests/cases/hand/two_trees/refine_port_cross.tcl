@@ -141,12 +141,18 @@ proc below {value margin} {
 
 # Checks the port hops of one run against a fresh functional timing at both corners. A port hop whose functional
 # path changes clock must carry that path's hold in [measured] and in the report's cross-clock hops, and end at the
-# cross margin at both corners or be unfixed. A port hop on its own clock has neither. Outcome is padded (a scan_out
-# hop reaches the cross margin with later-round cells, and a port hop on its own clock stays below it) or unfixed
-# (a scan_out hop short of the cross margin is unfixed).
+# cross margin at both corners or be unfixed. One that ends at or above the hold margin on every path has fallen back
+# and is unfixed timed_hold, or setup where its own setup is short, never with a cause that says it could not be
+# fixed. A port hop on its own clock has neither. Outcome is padded (a scan_out hop reaches the cross margin with
+# later-round cells, and a port hop on its own clock stays below it) or setup_bound (a scan_out hop short of the
+# cross margin whose setup is already short gets no later-round cells and is unfixed setup or timed_hold).
 proc check_ports {tag result report hold_margin cross_margin outcome} {
     # margins in the problem
+    set setup_margin 0
     foreach row [rows $result problem design] {
+        if {[dict get $row key] eq "setup_margin"} {
+            set setup_margin [dict get $row value]
+        }
         if {[dict get $row key] in {hold_margin cross_clock_hold_margin}} {
             set expected [expr {[dict get $row key] eq "hold_margin" ? $hold_margin : $cross_margin}]
             require {[near [dict get $row value] $expected]} \
@@ -226,7 +232,7 @@ proc check_ports {tag result report hold_margin cross_margin outcome} {
     set own_clock 0
     set padded 0
     set own_below_cross 0
-    set scan_out_unfixed 0
+    set scan_out_setup_bound 0
     foreach hop $port_hops {
         set key "[dict get $hop chain] [dict get $hop position]"
         set kind [dict get $hop kind]
@@ -294,7 +300,25 @@ proc check_ports {tag result report hold_margin cross_margin outcome} {
                     set listed [dict get $reported_unfixed $key]
                 }
                 require {$listed eq $cause} "$where: unfixed $cause in the plan, the report gives $listed"
-                incr scan_out_unfixed [expr {$kind eq "scan_out"}]
+            }
+
+            # the fallback toward the hold margin
+            set at_hold_margin 1
+            foreach column {hold slow_hold cross_hold slow_cross_hold} {
+                if {[dict get $row $column] ne "-" && [below [dict get $row $column] $hold_margin]} {
+                    set at_hold_margin 0
+                }
+            }
+            set setup_short [below [dict get $row setup] $setup_margin]
+            if {$at_hold_margin} {
+                set allowed [expr {$setup_short ? {timed_hold setup} : {timed_hold}}]
+                require {$cause in $allowed} "$where: at the hold margin on every path and short of the cross margin,\
+                    unfixed '$cause', [join $allowed { or }] expected"
+            }
+            if {$kind eq "scan_out" && $setup_short} {
+                require {[llength $cells] == 0} "$where: later-round cells {$cells} on a hop whose setup is short"
+                incr scan_out_setup_bound [expr {$at_hold_margin && $cause in {setup timed_hold}
+                    && [llength $cells] == 0}]
             }
         } elseif {$kind eq "scan_out" && [llength $cells] > 0} {
             incr padded
@@ -312,13 +336,14 @@ proc check_ports {tag result report hold_margin cross_margin outcome} {
             require {$padded > 0} "$tag: no scan_out hop reached the cross margin with later-round cells"
             require {$own_below_cross > 0} "$tag: no port hop on its own clock ends between the two margins"
         }
-        unfixed {
-            require {$scan_out_unfixed > 0} "$tag: no scan_out hop short of the cross margin is unfixed"
+        setup_bound {
+            require {$scan_out_setup_bound > 0} \
+                "$tag: no scan_out hop short of the cross margin and of setup is unfixed setup or timed_hold without cells"
         }
     }
     puts "$tag: [dict get $crossing scan_in] scan_in and [dict get $crossing scan_out] scan_out hops change clock,\
-        $padded padded, $scan_out_unfixed scan_out unfixed; $own_clock on their own clock, $own_below_cross of them\
-        between the margins"
+        $padded padded, $scan_out_setup_bound scan_out held by setup; $own_clock on their own clock, $own_below_cross\
+        of them between the margins"
 }
 
 # late scan_out strobe, so the scan_out hops have setup for cells
@@ -335,7 +360,7 @@ set report [file join $out_dir refine_port_cross_unfixed.report]
 set unfixed_run [refine_in_child unfixed [list -shift_sdc [shift_sdc] -func_sdc $func_sdc -period $case_period \
     -hold_margin 10 -port_hold_margin 20 -cross_clock_hold_margin 50 -report $report]]
 if {$unfixed_run ne ""} {
-    check_ports unfixed $unfixed_run $report 10 50 unfixed
+    check_ports unfixed $unfixed_run $report 10 50 setup_bound
 }
 
 finish
