@@ -335,18 +335,21 @@ is below ``port_hold_margin``, with the corner figures and the reason it stopped
 delays their launch leaf, which adds to their hold.
 
 A port hop whose functional path changes clock has the cross-clock target as well, at both corners. Every hop with a
-cross-clock hold, port hop or not, falls back in the same way as a scan_in hop when setup, room or the cell limit rule
-out its targets: its hold target and its cross-clock target are lowered together, 1 ps at a time and neither below
-``hold_margin``, and the hop gets the fewest cells for the first pair of targets that setup, room and the limit allow at
-both corners. It is unfixed only when it cannot reach ``hold_margin`` on every path, with the cause
-of that last attempt. Otherwise the cause of the first attempt is the reason it stopped short, with ``setup`` for
-``hold_and_setup``, and it goes in the plan's cause column of the hop unless the hop has a latch, whose reason stays
-there. A hop whose only shortfall is its setup gets no fallback. A cross-clock hop still below
-``cross_clock_hold_margin`` after the last round is unfixed ``timed_hold``, as above, and the stock repair pads it after
-refine. For example, on the two_trees hand case with a functional SDC that budgets scan_in[1] on another clock, refine
-at f95a4a0 had no fallback for cross-clock hops, so that hop got no cells and kept -28.1 ps at FF, unfixed as
-``hold_and_setup``, where the rule before f95a4a0, which gave port hops no cross-clock target, had padded it to
-+22.5 ps.
+cross-clock hold, port hop or not, falls back in the same way as a scan_in hop when its first attempt fails for any
+cause but ``setup``: its hold target and its cross-clock target are lowered together, 1 ps at a time and neither below
+``hold_margin``, and the hop gets the fewest cells for the first pair of targets that setup, room and the limit allow
+at both corners. It is unfixed only when it cannot reach ``hold_margin`` on every path, with the cause of that last
+attempt. Otherwise the cause of the first attempt is the reason it stopped short, with ``setup`` for
+``hold_and_setup``, and it goes in the plan's cause column of the hop unless the hop has a latch, whose reason the
+final plan keeps in that column. A hop whose only shortfall is its setup gets no fallback. A step whose targets the
+hop already meets ends the fallback without cells, and the hop is then unfixed ``setup`` if its timed setup is below
+``setup_margin``, as any hop that meets its hold targets. A hop on a dont-touch net gets no cells at any step, so it
+is unfixed ``dont_touch`` only when it is below ``hold_margin``. A cross-clock hop still below
+``cross_clock_hold_margin`` after the last round is unfixed ``timed_hold``, as above, and the stock repair pads it
+after refine. For example, on the two_trees hand case with a functional SDC that budgets scan_in[1] on another clock,
+refine at f95a4a0 had no fallback for cross-clock hops, so that hop got no cells and kept -28.1 ps at FF, unfixed as
+``hold_and_setup``, where the rule before f95a4a0, which gave port hops no cross-clock target, had padded it to +22.5
+ps.
 
 A chain's head and tail are kept to elements whose leaf arrivals lie inside sign-off's window for registers on port
 paths: within ``port_window`` of their domain's mean arrival at both corners. On ASAP7 the window is 5% of the period or
