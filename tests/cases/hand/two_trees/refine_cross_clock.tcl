@@ -93,8 +93,8 @@ close $channel
     return [read_text $timing_path]
 }
 
-proc design_key {result key} {
-    foreach row [rows $result problem design] {
+proc design_key {result key {file problem}} {
+    foreach row [rows $result $file design] {
         if {[dict get $row key] eq $key} {
             return [dict get $row value]
         }
@@ -145,7 +145,8 @@ proc second_round {name} {
 # Checks one run against a fresh functional timing. Every hop whose functional path changes clock, the port hops
 # included, must end at the cross margin or be unfixed, and every other hop is held to the hold margin. A cross-clock
 # hop that ends at or above the hold margin on every path has fallen back and is unfixed timed_hold, or setup where
-# its own setup is short, never with a cause that says it could not be fixed. The scan_in hop of chain 1, budgeted on
+# its own setup is short, never with a cause that says it could not be fixed. One still below the hold margin keeps
+# the cause of its last round, which the last timing and the cell delays give. The scan_in hop of chain 1, budgeted on
 # another clock, leaves round one near -28 ps at FF with setup for several cells, so it must get later-round cells.
 # Outcome says what the cross-clock hops must show: padded (second-round cells on at least one), stacked (two or
 # more second-round cells on at least one) or fallback (a margin that no cell set reaches within setup, so that at
@@ -212,12 +213,23 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
         dict set fast [dict get $row cell] [dict get $row fast]
         dict set slow [dict get $row cell] [dict get $row slow]
     }
+    set largest_fast [tcl::mathfunc::max {*}[dict values $fast]]
+    set largest_slow [tcl::mathfunc::max {*}[dict values $slow]]
+    set smallest_slow [tcl::mathfunc::min {*}[dict values $slow]]
+    set rounds [design_key $result rounds results]
+    require {[string is integer -strict $rounds]} "$tag: results give rounds '$rounds'"
+
+    # Round k names its cells from (k - 1) times 1,000,000.
     set added [dict create]
     set added_slow [dict create]
+    set last_cell_round [dict create]
     foreach row [rows $result plan delays] {
         if {[second_round [dict get $row name]]} {
-            dict lappend added "[dict get $row chain] [dict get $row position]" [dict get $fast [dict get $row cell]]
-            dict lappend added_slow "[dict get $row chain] [dict get $row position]" [dict get $slow [dict get $row cell]]
+            set hop "[dict get $row chain] [dict get $row position]"
+            dict lappend added $hop [dict get $fast [dict get $row cell]]
+            dict lappend added_slow $hop [dict get $slow [dict get $row cell]]
+            regexp {_([0-9]+)$} [dict get $row name] -> number
+            dict set last_cell_round $hop [expr {$number / 1000000 + 1}]
         }
     }
     set unfixed [dict create]
@@ -312,6 +324,26 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
         if {$crossing} {
             incr cross_hops
             incr port_crossings $port_hop
+
+            # last timing against the hold margin
+            set fast_worst {}
+            set slow_worst {}
+            foreach column {hold cross_hold} slow_column {slow_hold slow_cross_hold} {
+                lappend fast_worst [lookup_row [dict get $measured $hop] $column]
+                lappend slow_worst [lookup_row [dict get $measured $hop] $slow_column]
+            }
+            set at_hold_margin 1
+            foreach value [concat $fast_worst $slow_worst] {
+                if {$value ne "-" && (![string is double -strict $value] || $value < $hold_margin - $tolerance)} {
+                    set at_hold_margin 0
+                }
+            }
+            set fast_worst [tcl::mathfunc::min {*}[lsearch -all -inline -not -exact $fast_worst -]]
+            set slow_worst [lsearch -all -inline -not -exact $slow_worst -]
+            set slow_worst [expr {[llength $slow_worst] > 0 ? [tcl::mathfunc::min {*}$slow_worst] : $hold_margin}]
+            set setup [lookup_row [dict get $measured $hop] setup]
+            set setup_short [expr {[string is double -strict $setup] && $setup < $setup_margin - $tolerance}]
+            set cause [expr {[dict exists $unfixed $hop] ? [dict get $unfixed $hop] : "none"}]
             set final_cross [dict get $endpoint cross]
             require {$cross_hold ne "-" && abs($cross_hold - $final_cross) <= $tolerance} \
                 "$where: cross_hold $cross_hold, the timer gives $final_cross"
@@ -333,24 +365,38 @@ proc check_run {tag result report hold_margin cross_margin outcome} {
                 require {$spare < $cross_margin} \
                     "$where: second-round cells {$cells} on a round-one hold of $round_one pass the cross margin\
                     by a whole cell"
+
+                # Rounds end with one that adds no cell, and that round worked on the last timing. After round 4 the
+                # causes come from the timing before its cells, so only a hop padded in round 4 is known there.
                 if {$final_cross < $cross_margin - $tolerance} {
-                    set cause [expr {[dict exists $unfixed $hop] ? [dict get $unfixed $hop] : "none"}]
-                    require {$cause eq "timed_hold"} \
-                        "$where: padded but short of the cross margin, cause $cause, timed_hold expected"
+                    set padded_last [expr {[dict exists $last_cell_round $hop] ? [dict get $last_cell_round $hop] : 0}]
+                    if {$rounds < 4} {
+                        if {$at_hold_margin} {
+                            set expected [expr {$setup_short ? "setup" : "timed_hold"}]
+                        } elseif {$setup_short} {
+                            set expected hold_and_setup
+                        } elseif {$hold_margin - $fast_worst > 16 * $largest_fast
+                                || $hold_margin - $slow_worst > 16 * $largest_slow} {
+                            set expected cell_limit
+                        } elseif {[string is double -strict $setup] && $setup - $setup_margin < $smallest_slow} {
+                            set expected hold_and_setup
+                        } else {
+                            set expected {no_room hold_and_setup}
+                        }
+                    } elseif {$padded_last == 4} {
+                        set expected timed_hold
+                    } elseif {$at_hold_margin} {
+                        set expected {timed_hold setup}
+                    } else {
+                        set expected {hold_and_setup no_room cell_limit timed_hold}
+                    }
+                    require {$cause in $expected} \
+                        "$where: padded but short of the cross margin, hold $fast_worst at FF and $slow_worst at SS,\
+                        setup $setup, unfixed $cause, [join $expected { or }] expected"
                 }
             }
 
             # the fallback toward the hold margin
-            set paths [lmap column {hold slow_hold cross_hold slow_cross_hold} {lookup_row [dict get $measured $hop] $column}]
-            set at_hold_margin 1
-            foreach value $paths {
-                if {$value ne "-" && (![string is double -strict $value] || $value < $hold_margin - $tolerance)} {
-                    set at_hold_margin 0
-                }
-            }
-            set setup [lookup_row [dict get $measured $hop] setup]
-            set setup_short [expr {[string is double -strict $setup] && $setup < $setup_margin - $tolerance}]
-            set cause [expr {[dict exists $unfixed $hop] ? [dict get $unfixed $hop] : "none"}]
             if {$at_hold_margin && $final_cross < $cross_margin - $tolerance} {
                 set allowed [expr {$setup_short ? {timed_hold setup} : {timed_hold}}]
                 require {$cause in $allowed} \
@@ -422,7 +468,7 @@ if {$wide ne ""} {
 
 # cross margin that needs two cells on a hop
 # Cells stacked at one SI pin delay less than their listed sum, so these hops may end short of the margin, and
-# must then be unfixed with the cause timed_hold.
+# must then be unfixed with the cause timed_hold where they reach the hold margin.
 set report [file join $out_dir refine_cross_clock_stacked.report]
 set stacked [refine_in_child stacked [list -func_sdc $func_sdc -hold_margin 10 -cross_clock_hold_margin 85 \
     -port_hold_margin 10 -report $report]]
