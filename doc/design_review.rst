@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 plan. Each row below is a fault shown with a failing case, the fix taken into the specification, and the test or run that
 covers it. Rows R1 to R9 come from the first review, rows S1 to S4 from a second reading of the plan, S5 to S10 from
 routed and tree-stage runs that showed a fault the plan had missed, S11 and S12 from a reading of the later rounds'
-code, and S13 from the routed full core at 1700 ps. The last column says
+code, S13 from the routed full core at 1700 ps, and S14 from the hand test of S13. The last column says
 what that test or run showed at the commit named in the README.
 
 .. list-table::
@@ -221,3 +221,15 @@ what that test or run showed at the commit named in the README.
        net's estimate), fixed there; on the full core, stitched seed 2, refine at 1c4c164 took the scan_out[12] hop to
        53.56 ps of cross-clock hold at FF with four cells (that run was stopped before routing for the fix); no routed
        layout at f95a4a0 yet
+   * - S14
+     - low
+     - A hop with a cross-clock hold that could not reach ``cross_clock_hold_margin`` got no cells at all, even where
+       cells would have brought it to ``hold_margin``. On the two_trees hand case with a functional SDC that budgets
+       scan_in[1] on another clock, that hop kept its round-one -28.1 ps at FF, left to the stock repair.
+     - Such a hop falls back as a scan_in hop does for the port margin: its hold and cross-clock targets come down
+       together, 1 ps at a time and neither below ``hold_margin``, and it gets the fewest cells for the first pair it
+       can reach. It is unfixed only when it cannot reach ``hold_margin``.
+     - unit tests of register, scan_in and scan_out hops capped by setup, room and the cell limit; the two_trees hand
+       tests with cross margins the hops cannot reach
+     - unit tests (cross_fallback, cross_clock, port_cross) and the two_trees and lockup hand tests pass at b6d2414;
+       scan_in[1] on two_trees ends at +31.7 ps at FF and +42.5 ps at SS; no full-size layout with the fallback yet
