@@ -65,7 +65,7 @@ All ten full-size runs were started again at 55d2cea on 2026-12-23, the stitched
 With the margin the global-route repair ends 36 to 56 ps above zero on every run. Baseline seeds 4 and 1 were routed
 and judged first: both close functional setup at SS, by +0.79 and +29.41 ps, where they missed by 11.71 and 13.18 ps
 without the margin, and both pass the scan judge (settings of 55d2cea, routed and judged on 2026-12-23, runs/rv64_core/full_1700_margin.md).
-Seed 2 closes too, by +21.0 ps, so three of the five seeds close and the median of five closes whatever seeds 3 and 5
+Seed 2 closes too, by +21.05 ps, so three of the five seeds close and the median of five closes whatever seeds 3 and 5
 give: the period rule of review row R9 is met at 1700 ps with the margin, at the second attempt. Seeds 3 and 5 wait
 at the route lock, so the five-seed record of the baseline is not complete. No stitched run at the frozen
 settings is routed yet (all five have finished global routing), so no bar has a figure at the frozen settings.
