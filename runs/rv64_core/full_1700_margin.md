@@ -36,8 +36,9 @@ Seed 2 closes by 21.05 ps, having lost 30.3 ps, where it missed by 31.29 ps with
 
 Three of the five seeds close functional setup at SS (+0.79, +21.05 and +29.41 ps), so the median of the five is at
 least +0.79 ps whatever seeds 3 and 5 give, and the period of 1700 ps with the 50 ps margin stands. This was the
-second attempt at the period rule, after the move from 1650 to 1700 ps. The lowest seed closes by less than a
-picosecond, so the baseline just closes at this period, as the rule asks. Seeds 3 and 5 have finished global routing
+second attempt at the period rule, after the move from 1650 to 1700 ps. Depending on seeds 3 and 5 the median lies
+between +0.79 and +29.41 ps, and one seed closes by less than a picosecond, so the baseline closes at this period
+with little to spare. Seeds 3 and 5 have finished global routing
 (+50.56 and +43.03 ps at the repair's end) and were not routed in this session; the block's record of five routed
 and signed-off baselines needs them.
 
