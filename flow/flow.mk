@@ -13,9 +13,11 @@ include $(LADYSMITH_ROOT)/flow/dont_use.mk
 FLOW_LIBERTY := $(FLOW_BUILD)/liberty
 SCAN_LIBERTY := $(foreach vt,L R SL,$(foreach corner,SS FF,$(FLOW_LIBERTY)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
 
+# Each copy is written under a name of its own process and renamed into place, since two runs started together from
+# separate make commands both build it (seen: the second rename failed and stopped that run).
 $(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(LADYSMITH_ROOT)/flow/scan_liberty.tcl
 	mkdir -p $(@D)
-	tclsh $(LADYSMITH_ROOT)/flow/scan_liberty.tcl $< $@
+	tclsh $(LADYSMITH_ROOT)/flow/scan_liberty.tcl $< $@.$$$$ && mv -f $@.$$$$ $@
 
 # $(call orfs,config,work folder,stitching,seed,targets,dont use)
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
