@@ -26,5 +26,5 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/refreeze_1700.md | rv64_core full | the routed baseline misses functional setup at SS at 1650 ps on seeds 1 to 3, so the five-seed median misses; the block is frozen again at 1700 ps and every full-size run starts again |
 | rv64_core/full_1700.md | rv64_core full | both flows on the five frozen seeds at 1700 ps: the tree stage in 26 to 40 minutes stitched against 89 to 105 baseline; three cores reached the router, autogroup scheduling starved it, and the out-of-memory killer stopped one route; baseline seeds 1 to 4 routed and all miss functional setup at SS (-11.71 to -44.75 ps); refine's port hops that change clock are padded to the cross-clock margin since f95a4a0 |
 | rv64_core/refreeze_1700_margin.md | rv64_core full | the routed baseline's miss does not follow the period, since the global-route repair stops at zero and routing takes 13 to 57 ps; the repairs aim 50 ps above zero, the period stays at 1700 ps, and every full-size run starts again |
-| rv64_core/full_1700_margin.md | rv64_core full | baseline seeds routed with the setup margin, one at a time: seeds 4, 2 and 1 close functional setup at SS (+0.79, +21.05 and +29.41 ps), so the median of five closes and the period of 1700 ps stands (review row R9) |
+| rv64_core/full_1700_margin.md | rv64_core full | the five baseline seeds routed with the setup margin, one at a time, seeds 3 and 5 again from synthesis on a replaced machine: all close functional setup at SS (+0.04 to +32.92 ps, median +21.05 ps) and pass the scan judge, so the period of 1700 ps stands (review row R9); the rerun repeated the tree stage to the last digit; the stock chains run 65 to 740 flops; the stitched runs of 0d01906 reach global routing with the same setup figures as f95a4a0 |
 | rv64_core/two_corner_sessions.md | rv64_core full | the stock repairs load both corners, which the sign-off notes say gives a divided clock the slow latency at FF; on one database of each flow the second corner changed no latency and no hold endpoint below the margin, since the flow SDC has no generated clock after the tree |
