@@ -89,7 +89,7 @@ what that test or run showed at the commit named in the README.
      - Both flows on the same five seeds, medians compared, the baseline's spread as the tolerance. Period set from the
        baseline's median seed.
      - release run of both flows on five seeds
-     - not run at the frozen settings: at 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 and at 1700 ps on seeds 1 to 4, because the global-route repair stops at zero and routing takes 13 to 57 ps, so the repairs now aim 50 ps above zero (55d2cea); with that setting baseline seeds 4, 2 and 1 close functional setup at SS (+0.79, +21.05 and +29.41 ps, runs/rv64_core/full_1700_margin.md), so the median of five closes and the period stands; seeds 3 and 5 and every stitched run are not routed yet, so the comparison of both flows on five seeds is not run
+     - not run at the frozen settings: at 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 and at 1700 ps on seeds 1 to 4, because the global-route repair stops at zero and routing takes 13 to 57 ps, so the repairs now aim 50 ps above zero (55d2cea); with that setting all five baseline seeds close functional setup at SS (+0.04, +0.79, +21.05, +29.41 and +32.92 ps, median +21.05 ps, runs/rv64_core/full_1700_margin.md), so the period stands; no stitched run at the frozen settings is routed yet, so the comparison of both flows on five seeds is not run
    * - S1
      - high
      - A dont-touch half-cycle synchronizer, F1 (falling) then R1 (rising), classified by its exit flop follows rising flop

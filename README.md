@@ -62,13 +62,17 @@ and detailed routing takes 13 to 57 ps from the paths it repaired, whatever the 
 runs at 1500 ps.
 
 All ten full-size runs were started again at 55d2cea on 2026-12-23, the stitched ones with the stitcher of f95a4a0.
-With the margin the global-route repair ends 36 to 56 ps above zero on every run. Baseline seeds 4 and 1 were routed
-and judged first: both close functional setup at SS, by +0.79 and +29.41 ps, where they missed by 11.71 and 13.18 ps
-without the margin, and both pass the scan judge (settings of 55d2cea, routed and judged on 2026-12-23, runs/rv64_core/full_1700_margin.md).
-Seed 2 closes too, by +21.05 ps, so three of the five seeds close and the median of five closes whatever seeds 3 and 5
-give: the period rule of review row R9 is met at 1700 ps with the margin, at the second attempt. Seeds 3 and 5 wait
-at the route lock, so the five-seed record of the baseline is not complete. No stitched run at the frozen
-settings is routed yet (all five have finished global routing), so no bar has a figure at the frozen settings.
+With the margin the global-route repair ends 36 to 56 ps above zero on every run. The five baseline seeds are routed,
+judged and recorded (runs/rv64_core/full_1700_margin.md): seeds 4, 1 and 2 on 2026-12-23, and seeds 3 and 5 again
+from synthesis on a replaced machine in the night to 2026-12-24, from a checkout of 0d01906. All five close
+functional setup at SS (+0.04, +0.79, +21.05, +29.41 and +32.92 ps, median +21.05 ps), so the period rule of review
+row R9 is met at 1700 ps with the margin, at the second attempt, with two seeds closing by less than a picosecond.
+All five pass the scan judge (shift hold at FF +7.13 to +12.03 ps, shift setup at SS +76.72 to +120.68 ps, no failing
+scan endpoint), with router DRC 0, overflow 0, the decks and the logic group passing. No stitched run at the frozen
+settings is routed yet, so no bar has a figure at the frozen settings: the five stitched runs of this session
+(stitcher of 0d01906) finished global routing with overflow 0 and were not routed. Signoff's other misses on the
+baselines (shift-mode setup on the bus inputs, the staged_data crossing's shift hold, slew, port skew and the divider
+flop's clock slew) are listed seed by seed in the record.
 
 The 1700 ps column below is from the settings of bbd0fe6, without the margin: stitched seed 2 (stitcher of bbd0fe6)
 against baseline seeds 1 to 4, routed and judged on 2026-12-23 (runs/rv64_core/full_1700.md). The 1650 ps column below comes from seed 1 of both flows, routed and judged on 2026-12-22 with the stitcher of be4868e
@@ -92,9 +96,9 @@ seed 1, 41 in stitched seed 1); stitched seed 2 at 1700 ps passes it.
 
 Detailed routing of the full core takes about 73 minutes with one router on the machine and the others held back
 (runs/rv64_core/full_1700.md), and more than four times as long with two. `make baseline-full SEED=n` and `make
-stitched-full SEED=n STITCHER_REV=f95a4a0` resume each run where it stopped. The machine that holds the stage databases
-was replaced twice before, and each time every run started again from synthesis
-(runs/rv64_core/full_1650_second_restart.md).
+stitched-full SEED=n STITCHER_REV=commit` resume each run where it stopped. The machine that holds the stage databases
+has been replaced three times, and each time every run started again from synthesis
+(runs/rv64_core/full_1650_second_restart.md, runs/rv64_core/full_1700_margin.md).
 
 Since be4868e refine's later rounds time every hop's hold at both corners and pad to both, pad scan_in hops to a port
 hold margin 30 ps above the hold margin, repeat up to round 4 on new timing, and time and pad the stage into a lockup
@@ -106,8 +110,8 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 
 | item | status and reason |
 |---|---|
-| period | frozen at 1700 ps with the setup repairs aiming 50 ps above zero (runs/rv64_core/refreeze_1700_margin.md). At 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 by 57.95, 20.36 and 33.94 ps, and the period moved to 1700 ps, the median shortfall rounded up on the 50 ps grid (runs/rv64_core/refreeze_1700.md). At 1700 ps seeds 1 to 4 missed by 13.18, 31.29, 44.75 and 11.71 ps: seed 1 gained 45 ps and seeds 2 and 3 lost 11 ps each. The global-route repair ends within 3 ps of zero on every seed at either period, and detailed routing then takes 13 to 57 ps from the repaired paths, so a longer period alone does not close it. The margin covers six of the seven routing losses seen; whether the repair reaches +50 ps, and the baseline's median then closes at 1700 ps, is for the five routed seeds to show. This is the second attempt at the period rule |
-| full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). A router beside nine flows of about 3 GB each was killed for memory at its 23.5 GB peak, and the kernel's autogroup scheduling gives each session an equal share whatever the nice values, so runs started in sessions of their own must have their /proc/PID/autogroup nice set for the router to get the machine (runs/rv64_core/full_1700.md); `make -j 4 release` runs in one session. The machine that holds the stage databases has been replaced twice, and each time every run started again from synthesis |
+| period | frozen at 1700 ps with the setup repairs aiming 50 ps above zero (runs/rv64_core/refreeze_1700_margin.md). At 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 by 57.95, 20.36 and 33.94 ps, and the period moved to 1700 ps, the median shortfall rounded up on the 50 ps grid (runs/rv64_core/refreeze_1700.md). At 1700 ps seeds 1 to 4 missed by 13.18, 31.29, 44.75 and 11.71 ps: seed 1 gained 45 ps and seeds 2 and 3 lost 11 ps each. The global-route repair ends within 3 ps of zero on every seed at either period, and detailed routing then takes 13 to 57 ps from the repaired paths, so a longer period alone does not close it. With the margin the repair ends 36 to 56 ps above zero and all five routed seeds close functional setup at SS, by +0.04 to +32.92 ps (median +21.05 ps, runs/rv64_core/full_1700_margin.md); routing took up to 50.8 ps (seed 5), so two seeds close by less than a picosecond. This was the second attempt at the period rule |
+| full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). A router beside nine flows of about 3 GB each was killed for memory at its 23.5 GB peak, and the kernel's autogroup scheduling gives each session an equal share whatever the nice values, so runs started in sessions of their own must have their /proc/PID/autogroup nice set for the router to get the machine (runs/rv64_core/full_1700.md); `make -j 4 release` runs in one session. The machine that holds the stage databases has been replaced three times, and each time every run started again from synthesis. Rerun from synthesis with seven cores, baseline seeds 3 and 5 repeated their tree-stage figures to the last digit in 57 to 62 minutes (against 1 h 49 min to 2 h 05 min beside nine flows), and seed 3 its global-route figure; seed 5's global-route repair ended at +50.85 ps where the earlier run ended at +43.03 ps, which was not looked into. Two runs started together from separate make commands collided on the run-time Liberty copies until d1622bc |
 | functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`), and since d1de06d it pads the functional paths that change clock to `-cross_clock_hold_margin` (30 ps in every layout built so far, and 45 ps by default in the present stitcher). On the routed reduced core that hop went from +3.2 ps to +16.1 ps, having lost 15.6 ps to routing from the 31.7 ps it had after the tree stage, so 15 ps above the hold margin only just covers it. On the full core, seeds 1 to 3, the one such hop passes the lockup latch and ended round two at 23.7, 26.7 and 19.9 ps, short of 30 because of the stacked delay cells below, and was left to the stock repair. Since be4868e the later rounds take it to 34.4 ps at FF and 136.1 ps at SS on seed 1. On the routed full core, seed 1, that hop (the SI pin after the lockup latch, ladysmith_lockup_0/Q to u_core.u_regfile.g_reg[27].value[10]/SI) kept +5.56 ps of functional hold at FF, having lost 28.8 ps to routing, so the 30 ps margin derived from the reduced core's 15.6 ps loss was barely enough, and bar 4 counts it as a miss against the baseline's worst functional hold of +9.68 ps. Timing that hop at the tree stage and on the extracted layout showed both the placement and the global-route estimates putting the bus clock's path through the divider and the bus mux about 43 ps later than extraction, and the core leaf about 20 ps later (runs/rv64_core/full_1650_routed_seed1.md). The default cross-clock margin is therefore 30 ps above the hold margin, as the port margin is. With it (stitcher of 32fd571) refine took that hop to 49.3 ps at FF at the tree stage of the full core, seed 1, with one cell more than before; that run was in global routing at the stop and no layout with it is routed |
 | scan_out hops in the functional mode | the functional SDC times every scan_out port against the core clock's mean arrival, so a chain that ends on a bus-domain flop has a cross-clock hop at its scan_out port. Refine left port paths out of its cross-clock holds until f95a4a0: on stitched seed 2 at 1700 ps (bbd0fe6) chain 12 ends on u_bus_bridge.bus_req_wstrb[5], refine timed that hop at 24.1 ps at FF, and signoff's functional output hold to scan_out[12] was +1.20 ps, which sets bar 4's functional hold figure against the baseline's +7.90 ps (runs/rv64_core/full_1700.md). Since f95a4a0 such a port hop is padded to the cross-clock margin (review row S13); no routed layout at that commit has been judged yet. Until 852aa2b a hop that could not reach its cross-clock target got no cells at all, even where cells would bring it to the hold margin (two_trees hand case: scan_in[1] stayed at its round-one -28.1 ps at FF). Since then such a hop, port hop or not, lowers its hold and cross-clock targets together toward the hold margin and gets the cells for the highest pair it can reach (review row S14); in the two_trees runs whose cross margin it cannot reach, scan_in[1] now ends at +31.7 ps at FF and +42.5 ps at SS (hand tests at b6d2414), still unfixed as timed_hold and left to the stock repair for the rest. No full-size layout has been built with it; on the full core, stitched seed 2 at 1c4c164, all four cross-clock hops (two of them port hops) ended above the margin at both corners |
 | bus-to-core crossing hold in shift mode | the stitched full core at 1650 ps, seed 1, fails signoff's shift-mode hold at FF by up to 5.84 ps on 7 functional D pins, u_core.u_bus_port.staged_data[n]/D from u_bus_bridge.response_data[n], a crossing of falling-edge flops that the shift mode times with both domains on scan_clk. No scan path is involved. Read over all nine 1650 ps tree-stage databases, the crossing stands near the 15 ps hold margin in both flows (worst pin at global routing +4.2 to +33.4 ps in the baseline, +12.3 to +14.4 ps in the stitched flow), and routed baseline seed 3 passed on it by only +0.918 ps. Stitched seed 1 is the one run whose bus tree leveling (the shared tree-stage hook) tapped the bus registers' shift-mode clock ahead of the divided clock, by 12.6 ps where the others are 8.6 to 12.3 ps behind it, so its launch comes about 22 ps earlier (runs/rv64_core/full_1650_routed_seed1.md, "The staged_data crossing on every seed"). The stock repairs time the flow SDC, where the crossing runs between the divided and the core clock, and not the shift mode, so neither flow pads it. The stitcher pads SI pins only; the leveling and the repair margin are flow settings frozen with the block, and the crossing can fail in either flow on a seed whose tap falls early |
@@ -123,7 +127,7 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, so CI takes the stitched minicore to routing instead, and sign-off's size check fails on the reduced configuration |
 | yosys and ABC deadlock | yosys 0.69 keeps its ABC child alive between calls and sends it each command through readline. With TERM unset and a temp folder path that takes the command line past 80 columns, the two deadlock, each idle on the other's pipe, after ABC has written its result. It stopped CI's minicore synthesis when CI first gave every step a `TMPDIR` in the build folder (1315299 failed with it twice in a row). Run by hand in a bare environment, the synthesis hung with `TMPDIR` in the build folder and finished in 10 to 16 s without it, with TERM=xterm, or with a short `TMPDIR`. CI's minicore flow therefore runs with the system temp folder, under tests/ci/abc_watchdog.sh, which kills a yosys-abc that has been idle with its yosys for 300 s and runs the flow once more. A user who runs the flows from a batch job with a long `TMPDIR` meets the same hang |
-| CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. A clean checkout of be4868e passed `.ci/run` in 2,051 s beside ten full-size and reduced flows (load about 30 on 15 cores), the minicore flow taking 1,980 s of it, so that figure says nothing of an idle machine. A clean checkout of bd6910c, in a bare environment with nothing else running, passed in 659 s (minicore flow 614 s). With nine flows running beside it, the hand cases' 180 s time-outs were exceeded once. A clean checkout of c86d9b6 passed in 669 s in a bare environment beside a full-size detailed router at 13 threads, and one of 87477dc in 718 s beside a router and a full-size stitched flow. A clean checkout of 95f6c7e passed in 1,298 s beside ten full-size flows and a router, and one of 7b1ca86 in 580 s with the full-size flows held. A clean checkout of 4a2f882 failed: with the run's scheduling group at nice 5 beside a router at -10 and three flows, 20 hand cases ran past their time-outs (the other twelve steps passed). A clean checkout of 9b08a1e passed in 680 s with its scheduling group at nice -10 beside ten full-size flows at 5 A clean checkout of b6d2414 passed in 1,061 s at -10 beside a router and a signoff judge, and the hand cases run by hand at nice 10 beside them ran past their time-outs again, as at 4a2f882. |
+| CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. A clean checkout of be4868e passed `.ci/run` in 2,051 s beside ten full-size and reduced flows (load about 30 on 15 cores), the minicore flow taking 1,980 s of it, so that figure says nothing of an idle machine. A clean checkout of bd6910c, in a bare environment with nothing else running, passed in 659 s (minicore flow 614 s). With nine flows running beside it, the hand cases' 180 s time-outs were exceeded once. A clean checkout of c86d9b6 passed in 669 s in a bare environment beside a full-size detailed router at 13 threads, and one of 87477dc in 718 s beside a router and a full-size stitched flow. A clean checkout of 95f6c7e passed in 1,298 s beside ten full-size flows and a router, and one of 7b1ca86 in 580 s with the full-size flows held. A clean checkout of 4a2f882 failed: with the run's scheduling group at nice 5 beside a router at -10 and three flows, 20 hand cases ran past their time-outs (the other twelve steps passed). A clean checkout of 9b08a1e passed in 680 s with its scheduling group at nice -10 beside ten full-size flows at 5 A clean checkout of b6d2414 passed in 1,061 s at -10 beside a router and a signoff judge, and the hand cases run by hand at nice 10 beside them ran past their time-outs again, as at 4a2f882. A clean checkout of 5adeb4c passed in 762 s at -10 beside seven full-size flows. |
 | hop model error | before routing, over the full core's 9,906 flop-to-flop hops on seeds 1 to 3, the worst error against the timed slack was 9.7 to 20.6 ps on hold and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, always with large slack where optimistic. On the routed full core, seed 1, routed less predicted hold was -14.59 ps at worst and +2.97 ps on average over the flop-to-flop hops, and -48.17 ps at worst on the 32 port hops (tools/runs/hop_error.py) |
 | stacked delay cells | cells stacked at one SI pin delay less than their listed sum (three cells of 64.5 ps listed gave about 50 ps on two_trees), and the core still plans with each cell's single-cell delay, so one round can leave a hop short. Since be4868e the later rounds repeat on the new timing up to round 4, and on the full core, seed 1, the third round cleared the latched hop that d1de06d left to the stock repair (its cross-clock hold went from 23.7 to 34.4 ps at FF). A hop still short after round 4 is unfixed as timed_hold |
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, and on the full rv64_core 48,412 of 52,841, 8.65 um on average (runs/rv64_core/frozen_full_start.md). Whether that spread stands for the rerun noise of a real seed is not known |
