@@ -45,6 +45,17 @@ step core           make core
 ) > "$logs/minicore.steps" 2>&1 &
 minicore=$!
 
+# The reduced rv64_core through the baseline flow, the longest step, also beside the others with every core.
+(
+    passed=0
+    failed=0
+    failures=()
+    step reduced_flow   env -u TMPDIR tests/ci/abc_watchdog.sh make baseline-reduced SEED=1 FLOW_CORES=$(nproc)
+    step reduced_check  bash tests/ci/reduced_checks.sh
+    echo "$passed $failed ${failures[*]}" > "$logs/reduced.result"
+) > "$logs/reduced.steps" 2>&1 &
+reduced=$!
+
 step ctest          ctest --test-dir build/core -j 4 --output-on-failure
 step smoke_rtl      make smoke-rtl-reduced
 step flush_tests    bash tools/flush/test_flush.sh
@@ -55,19 +66,22 @@ step freeze         bash -c 'bash tools/freeze/test_freeze.sh && python3 tools/f
 step run_stamp      bash flow/test_run_stamp.sh
 step abc_watchdog   bash tests/ci/test_abc_watchdog.sh
 step faults         python3 tests/faults/run.py
+step stock_run_check bash tests/ci/test_stock_run_check.sh
 
-wait $minicore
-cat "$logs/minicore.steps"
-if [ -f "$logs/minicore.result" ]; then
-    read -r minicore_passed minicore_failed minicore_failures < "$logs/minicore.result"
-    passed=$((passed + minicore_passed))
-    failed=$((failed + minicore_failed))
-    [ -n "${minicore_failures:-}" ] && failures+=($minicore_failures)
-else
-    echo "FAIL  minicore steps left no result"
-    failed=$((failed + 1))
-    failures+=(minicore)
-fi
+for branch in minicore reduced; do
+    wait ${!branch}
+    cat "$logs/$branch.steps"
+    if [ -f "$logs/$branch.result" ]; then
+        read -r branch_passed branch_failed branch_failures < "$logs/$branch.result"
+        passed=$((passed + branch_passed))
+        failed=$((failed + branch_failed))
+        [ -n "${branch_failures:-}" ] && failures+=($branch_failures)
+    else
+        echo "FAIL  $branch steps left no result"
+        failed=$((failed + 1))
+        failures+=($branch)
+    fi
+done
 
 grep -h "tests passed" "$logs/ctest.log" || true
 if [ "$failed" -gt 0 ]; then

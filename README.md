@@ -18,7 +18,11 @@ The test command, which CI runs through `.ci/run`, is
 
 It builds the core, runs the unit tests and the hand cases under CTest, the reduced rv64_core smoke test on RTL, the
 self-tests of the flush, wirelength and timing judges, the check of rv64_core's frozen inputs, the planted faults, and,
-beside all of these, takes the stitched minicore through ORFS to routing and checks its chains, flushes them and times its scan paths.
+beside all of these, two flows. It takes the stitched minicore through ORFS to routing and checks its chains, flushes
+them and times its scan paths. It takes the reduced rv64_core through the baseline flow (`make baseline-reduced SEED=1`)
+to routing, checks the stock chains as routed against execute_dft_plan's report, the router's violation count and the
+global-route overflow (tests/ci/reduced_checks.sh), flushes the chains and times its scan paths in shift mode. That
+flow sets CI's time, about 40 to 80 minutes (known issues, "CI time").
 It ends with a line `ci: N passed, M failed`. Every test runs with `TMPDIR` in the build folder (build/core/tmp
 under CTest, build/ci/tmp for the rest of the test command), emptied at the start of each run, so the work folders
 that failed commands keep stay there. It needs the tools of this machine: OpenROAD, Yosys, Verilator, Icarus, ORFS in `$FLOW_HOME` and its ASAP7
@@ -30,7 +34,7 @@ platform.
 | `make unit`, `make hand` | the unit tests or the hand cases alone |
 | `make smoke-rtl`, `make smoke-rtl-reduced` | the rv64_core smoke test on RTL |
 | `make baseline-full SEED=n`, `make stitched-full SEED=n` | a full-size rv64_core flow (outside CI) |
-| `make baseline-reduced`, `make stitched-reduced` | the reduced rv64_core flow (outside CI) |
+| `make baseline-reduced`, `make stitched-reduced` | the reduced rv64_core flow (CI runs the baseline on seed 1) |
 | `make judge-rv64_core FLOW=... SEED=...` | signoff, scan timing and wirelength of one full-size run |
 | `make chains-rv64_core FLOW=stitched SEED=...` | chain check and flush of one routed stitched run |
 | `make logic-rv64_core FLOW=... SEED=...` | signoff's equiv, rtl, structure and crossings of one routed run |
