@@ -81,7 +81,7 @@ what that test or run showed at the commit named in the README.
        sign-off's window for registers on port paths, and scan_in hold loses those 40 ps.
      - Heads and tails only from elements inside the port window. Port hops costed against the port budgets.
      - unit test of head and tail choice; signoff's clocks check in shift mode
-     - unit tests of the window pass; signoff's clocks check passed in shift mode on the routed reduced core at 1500 ps, seed 1, in both flows (stitched: scan_clk_core port skew 66.6 ps at SS against 75 ps). Not met on the full core at 1700 ps, stitched seed 1 (stitcher of 0d01906): chain_12's falling run held no element inside the window, refine reported the chain end as unfixed, and the routed head arrives 89.5 ps after the mean at SS against 85 ps, so port skew fails and the scan_in hop misses shift hold at SS by 2.58 ps; stitched seed 3 has no unfixed chain end, and its port skew miss (86.3 ps in shift mode) is on u_core.u_bus_port.staged_data[10], a register on a functional port path, not a chain end
+     - unit tests of the window pass; signoff's clocks check passed in shift mode on the routed reduced core at 1500 ps, seed 1, in both flows (stitched: scan_clk_core port skew 66.6 ps at SS against 75 ps). Not met on the full core at 1700 ps, stitched seed 1 (stitcher of 0d01906): chain_12's falling run held no element inside the window, refine reported the chain end as unfixed, and the routed head arrives 89.5 ps after the mean at SS against 85 ps, so port skew fails and the scan_in hop misses shift hold at SS by 2.58 ps; stitched seeds 3 and 5 have no unfixed chain end, and their port skew misses (86.3 and 85.7 ps in shift mode) are on u_core.u_bus_port.staged_data registers on a functional port path, not chain ends
    * - R9
      - high
      - One stitched run against a three-seed baseline spread fails an equal flow 27 to 44% of the time on setup and hold

@@ -70,31 +70,32 @@ recorded (runs/rv64_core/full_1700_margin.md). All five close functional setup a
 +21.05 ps), so the period rule of review row R9 is met at 1700 ps with the margin, at the second attempt, and all five
 pass the scan judge with router DRC 0, overflow 0, the decks and the logic group passing.
 
-Stitched seeds 1 and 3 (stitcher of 0d01906) were routed and judged on 2026-12-24, the first stitched layouts of the
-frozen block (runs/rv64_core/stitched_full_1700_margin.md). Seed 5 was routing at this commit, and seeds 2 and 4
-stopped after global routing. The first column below compares them with all five baseline seeds, from the figures
-recorded for each, since the judge folders of baseline seeds 1, 2 and 4 went with a replaced machine (tools/compare
-ran on baseline seeds 3 and 5 and agrees). Every bar is met on both stitched seeds, but stitched seed 1 fails
-signoff's shift-mode hold at SS on one scan path, the scan_in[12] port hop, by 2.58 ps, which bar 1 (FF only) does
-not see and no baseline seed fails (known issues, "falling chain heads").
+Stitched seeds 1, 3 and 5 (stitcher of 0d01906) were routed and judged on 2026-12-24, the first stitched layouts of
+the frozen block (runs/rv64_core/stitched_full_1700_margin.md); seeds 2 and 4 stopped after global routing. The first
+column below compares their medians with those of all five baseline seeds, from the figures recorded for each, since
+the judge folders of baseline seeds 1, 2 and 4 went with a replaced machine (tools/compare, run on baseline seeds 3
+and 5, agrees). Every bar is met, but stitched seed 1 fails signoff's shift-mode hold at SS on one scan path, the
+scan_in[12] port hop, by 2.58 ps, which bar 1 (FF only) does not see and which baseline seeds 3 and 5 pass by 35 ps
+or more (known issues, "falling chain heads"). They were judged with the judges of 2fe8239, which no later commit
+changes.
 
 The 1650 ps column comes from seed 1 of both flows, routed and judged on 2026-12-22 with the stitcher of be4868e
 (runs/rv64_core/full_1650_routed_seed1.md), against baseline seeds 1 to 3, before the refreeze. The reduced figures
 come from the stitcher of be4868e (runs/rv64_core/compare_reduced_1500_seed1.md, "With the later rounds"). The
 column at 1700 ps without the margin (stitched seed 2 of bbd0fe6) is in runs/rv64_core/full_1700.md.
 
-| bar | full core at 1700 ps with the margin, stitched seeds 1 and 3 | full core at 1650 ps, seed 1 | reduced core at 1500 ps |
+| bar | full core at 1700 ps with the margin, stitched seeds 1, 3 and 5 against baseline seeds 1 to 5 | full core at 1650 ps, seed 1 | reduced core at 1500 ps |
 |---|---|---|---|
-| 1. shift hold at the fast corner, scan paths | met: +8.37 and +4.73 ps, 0 failing scan endpoints (9,942 and 9,941), baseline +7.13 to +12.03 ps | met: +7.70 ps, 0 of 9,942 failing (1 latch D), baseline seeds 1 to 3 +10.98, +9.66 and +3.51 ps | met: +12.49 ps, 0 of 2,282 failing |
-| 2. shift setup at the slow corner, functional period | met: +220.67 and +243.96 ps, 0 failing, baseline +76.72 to +120.68 ps | met: +183.72 ps, baseline +81.26 ps | met: +256.35 ps |
-| 3. every flop chained, balance, SCANDEF, flush, equivalence | met on both: chain check and flush pass (16 chains of 620 and 621 flops, 638 cycles, 1 latch on seed 1, none on seed 3); signoff's equiv, rtl, structure and crossings pass | met: 1 lockup latch, 638 cycles; equiv, rtl, structure (the latch listed) and crossings pass | all pass but structure, which failed because that seed has no latch for its allow entry to match; since 2010ab5 the entry is included only for a layout with a latch, and the reduced core has not been judged again |
-| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | met against the medians of baseline seeds 1 to 5, their spread as the tolerance: DRC 0 and overflow 0, functional setup at SS +36.23 and +32.88 ps against +21.05 ps (spread 32.88 ps), functional hold at FF +8.36 and +4.73 ps against +7.87 ps (spread 7.41 ps), cell area -2.62% and -2.79%, scan wirelength -13.03% and -13.93% | met against baseline seeds 1 to 3 (medians, their spread as noise): functional hold +5.56 ps against +9.66 ps (spread 6.18 ps), functional setup -2.82 ps against -33.94 ps, cell area -2.82%, scan wirelength -12.88%; missed on functional hold against seeds 1 and 2 alone (+9.68, +9.66 ps), on the SI pin after the lockup latch, which lost 28.8 ps to routing | every figure met |
+| 1. shift hold at the fast corner, scan paths | met: median +7.62 ps (+4.73 to +8.37), 0 failing scan endpoints on each seed (9,941 or 9,942), baseline median +9.78 ps (+7.13 to +12.03) | met: +7.70 ps, 0 of 9,942 failing (1 latch D), baseline seeds 1 to 3 +10.98, +9.66 and +3.51 ps | met: +12.49 ps, 0 of 2,282 failing |
+| 2. shift setup at the slow corner, functional period | met: median +237.05 ps (+220.67 to +243.96), 0 failing, baseline median +96.31 ps | met: +183.72 ps, baseline +81.26 ps | met: +256.35 ps |
+| 3. every flop chained, balance, SCANDEF, flush, equivalence | met on all three: chain check and flush pass (16 chains of 620 and 621 flops, 638 cycles against the baseline's 740, 1 latch on seed 1, none on seeds 3 and 5); signoff's equiv, rtl, structure and crossings pass | met: 1 lockup latch, 638 cycles; equiv, rtl, structure (the latch listed) and crossings pass | all pass but structure, which failed because that seed has no latch for its allow entry to match; since 2010ab5 the entry is included only for a layout with a latch, and the reduced core has not been judged again |
+| 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | met, medians against medians with the baseline's spread as the tolerance: DRC 0 and overflow 0 on every seed, functional setup at SS +32.88 ps (+6.90 to +36.23) against +21.05 ps (spread 32.88 ps), functional hold at FF +7.62 ps (+4.73 to +8.36) against +7.87 ps (spread 7.41 ps), cell area -2.64% (-2.62 to -2.79%), scan wirelength -13.03% (-12.69 to -13.93%) | met against baseline seeds 1 to 3 (medians, their spread as noise): functional hold +5.56 ps against +9.66 ps (spread 6.18 ps), functional setup -2.82 ps against -33.94 ps, cell area -2.82%, scan wirelength -12.88%; missed on functional hold against seeds 1 and 2 alone (+9.68, +9.66 ps), on the SI pin after the lockup latch, which lost 28.8 ps to routing | every figure met |
 
 Signoff fails other figures that no bar covers, each in the known issues. At 1700 ps with the margin these are, in
-both flows, shift-mode hold at FF on the functional D pins of the bus-to-core crossing (stitched seeds 1 and 3 by 0.89
-and 6.53 ps on 1 and 11 pins, baseline seeds 1 to 4 by 0.02 to 3.83 ps), shift-mode setup on the bus inputs, port
-skew at SS (stitched seeds 1 and 3, baseline seeds 2 and 5) and the divider flop's clock slew; slew over the Liberty
-limit fails baseline seeds 2, 3 and 4 and passes both stitched seeds.
+both flows, shift-mode hold at FF on the functional D pins of the bus-to-core crossing (stitched seeds 1, 3 and 5 by
+0.89 to 6.53 ps on 1 to 11 pins, baseline seeds 1 to 4 by 0.02 to 3.83 ps), shift-mode setup on the bus inputs, port
+skew at SS (all three stitched seeds, baseline seeds 2 and 5) and the divider flop's clock slew. Slew over the Liberty
+limit fails baseline seeds 2, 3 and 4 and stitched seed 5, and passes stitched seeds 1 and 3.
 
 Detailed routing of the full core takes about 73 minutes with one router on the machine and the others held back
 (runs/rv64_core/full_1700.md), and more than four times as long with two. `make baseline-full SEED=n` and `make
@@ -116,7 +117,7 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). A router beside nine flows of about 3 GB each was killed for memory at its 23.5 GB peak, and the kernel's autogroup scheduling gives each session an equal share whatever the nice values, so runs started in sessions of their own must have their /proc/PID/autogroup nice set for the router to get the machine (runs/rv64_core/full_1700.md); `make -j 4 release` runs in one session. The machine that holds the stage databases has been replaced three times, and each time every run started again from synthesis. Rerun from synthesis with seven cores, baseline seeds 3 and 5 repeated their tree-stage figures to the last digit in 57 to 62 minutes (against 1 h 49 min to 2 h 05 min beside nine flows), and seed 3 its global-route figure; seed 5's global-route repair ended at +50.85 ps where the earlier run ended at +43.03 ps, which was not looked into. Two runs started together from separate make commands collided on the run-time Liberty copies until d1622bc |
 | functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`), and since d1de06d it pads the functional paths that change clock to `-cross_clock_hold_margin` (30 ps in every layout built so far, and 45 ps by default in the present stitcher). On the routed reduced core that hop went from +3.2 ps to +16.1 ps, having lost 15.6 ps to routing from the 31.7 ps it had after the tree stage, so 15 ps above the hold margin only just covers it. On the full core, seeds 1 to 3, the one such hop passes the lockup latch and ended round two at 23.7, 26.7 and 19.9 ps, short of 30 because of the stacked delay cells below, and was left to the stock repair. Since be4868e the later rounds take it to 34.4 ps at FF and 136.1 ps at SS on seed 1. On the routed full core, seed 1, that hop (the SI pin after the lockup latch, ladysmith_lockup_0/Q to u_core.u_regfile.g_reg[27].value[10]/SI) kept +5.56 ps of functional hold at FF, having lost 28.8 ps to routing, so the 30 ps margin derived from the reduced core's 15.6 ps loss was barely enough, and bar 4 counts it as a miss against the baseline's worst functional hold of +9.68 ps. Timing that hop at the tree stage and on the extracted layout showed both the placement and the global-route estimates putting the bus clock's path through the divider and the bus mux about 43 ps later than extraction, and the core leaf about 20 ps later (runs/rv64_core/full_1650_routed_seed1.md). The default cross-clock margin is therefore 30 ps above the hold margin, as the port margin is. With it (stitcher of 32fd571) refine took that hop to 49.3 ps at FF at the tree stage of the full core, seed 1, with one cell more than before; that run was in global routing at the stop and no layout with it is routed |
 | scan_out hops in the functional mode | the functional SDC times every scan_out port against the core clock's mean arrival, so a chain that ends on a bus-domain flop has a cross-clock hop at its scan_out port. Refine left port paths out of its cross-clock holds until f95a4a0: on stitched seed 2 at 1700 ps (bbd0fe6) chain 12 ends on u_bus_bridge.bus_req_wstrb[5], refine timed that hop at 24.1 ps at FF, and signoff's functional output hold to scan_out[12] was +1.20 ps, which sets bar 4's functional hold figure against the baseline's +7.90 ps (runs/rv64_core/full_1700.md). Since f95a4a0 such a port hop is padded to the cross-clock margin (review row S13); no routed layout at that commit has been judged yet. Until 852aa2b a hop that could not reach its cross-clock target got no cells at all, even where cells would bring it to the hold margin (two_trees hand case: scan_in[1] stayed at its round-one -28.1 ps at FF). Since then such a hop, port hop or not, lowers its hold and cross-clock targets together toward the hold margin and gets the cells for the highest pair it can reach (review row S14); in the two_trees runs whose cross margin it cannot reach, scan_in[1] now ends at +31.7 ps at FF and +42.5 ps at SS (hand tests at b6d2414), still unfixed as timed_hold and left to the stock repair for the rest. No full-size layout has been built with it; on the full core, stitched seed 2 at 1c4c164, all four cross-clock hops (two of them port hops) ended above the margin at both corners |
-| falling chain heads | the order rules put a chain's falling run at its head, and a falling head gets no half cycle of hold budget from its scan_in port. On the full core at 1700 ps, stitched seed 1, chain_12 begins with nine falling mcycle flops, all late on the tree, so refine found no head inside the port window and reported the chain end as unfixed (port_window), having padded the hop to 53.67 ps of hold at SS at the tree stage. Routed, the head's clock arrives 89.5 ps after the core clock's mean at SS, over signoff's port skew limit of 85 ps, and signoff's shift-mode hold at SS misses by 2.58 ps on scan_in[12] to u_core.mcycle[47]/SI; the hop lost 56 ps to routing, about twice what the port margin was derived from. Bar 1 and the scan judge time hold at FF, where the hop passes. No baseline seed fails shift hold at SS (35 ps or more). A fix in the stitcher (a head from inside the window taken at formation, or padding by the distance outside it) was not built (runs/rv64_core/stitched_full_1700_margin.md) |
+| falling chain heads | the order rules put a chain's falling run at its head, and a falling head gets no half cycle of hold budget from its scan_in port. On the full core at 1700 ps, stitched seed 1, chain_12 begins with nine falling mcycle flops, all late on the tree, so refine found no head inside the port window and reported the chain end as unfixed (port_window), having padded the hop to 53.67 ps of hold at SS at the tree stage. Routed, the head's clock arrives 89.5 ps after the core clock's mean at SS, over signoff's port skew limit of 85 ps, and signoff's shift-mode hold at SS misses by 2.58 ps on scan_in[12] to u_core.mcycle[47]/SI; the hop lost 56 ps to routing, about twice what the port margin was derived from. Bar 1 and the scan judge time hold at FF, where the hop passes. Baseline seeds 3 and 5 pass shift hold at SS by 35.25 and 37.02 ps (not recorded for seeds 1, 2 and 4). Stitched seeds 3 and 5 have no unfixed chain end and pass shift hold at SS. A fix in the stitcher (a head from inside the window taken at formation, or padding by the distance outside it) was not built (runs/rv64_core/stitched_full_1700_margin.md) |
 | bus-to-core crossing hold in shift mode | the stitched full core at 1650 ps, seed 1, fails signoff's shift-mode hold at FF by up to 5.84 ps on 7 functional D pins, u_core.u_bus_port.staged_data[n]/D from u_bus_bridge.response_data[n], a crossing of falling-edge flops that the shift mode times with both domains on scan_clk. No scan path is involved. Read over all nine 1650 ps tree-stage databases, the crossing stands near the 15 ps hold margin in both flows (worst pin at global routing +4.2 to +33.4 ps in the baseline, +12.3 to +14.4 ps in the stitched flow), and routed baseline seed 3 passed on it by only +0.918 ps. Stitched seed 1 is the one run whose bus tree leveling (the shared tree-stage hook) tapped the bus registers' shift-mode clock ahead of the divided clock, by 12.6 ps where the others are 8.6 to 12.3 ps behind it, so its launch comes about 22 ps earlier (runs/rv64_core/full_1650_routed_seed1.md, "The staged_data crossing on every seed"). The stock repairs time the flow SDC, where the crossing runs between the divided and the core clock, and not the shift mode, so neither flow pads it. The stitcher pads SI pins only; the leveling and the repair margin are flow settings frozen with the block, and the crossing can fail in either flow on a seed whose tap falls early |
 | slew after routing | signoff's electrical group fails both full-size layouts, seed 1, on slew over the Liberty limit of 320 ps: 188 pins in the baseline (worst 490 ps, on cloned drivers) and 41 in the stitched layout (worst 350 ps, net8556 with 95 sinks behind a BUFx8 from global placement's buffering). The flow's repairs run on estimated parasitics and do not run after detailed routing; the flow settings are frozen with the block |
 | functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps before refine read the functional SDC; the layout with it passed at +12.8 ps, and the baseline of the same inputs missed by 0.5 ps (runs/rv64_core/compare_reduced_1500_seed1.md). One seed cannot tell noise from the cost of legalizing about 1,360 delay cells among the logic |

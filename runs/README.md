@@ -29,4 +29,4 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/full_1700_margin.md | rv64_core full | the five baseline seeds routed with the setup margin, one at a time, seeds 3 and 5 again from synthesis on a replaced machine: all close functional setup at SS (+0.04 to +32.92 ps, median +21.05 ps) and pass the scan judge, so the period of 1700 ps stands (review row R9); the rerun repeated the tree stage to the last digit; the stock chains run 65 to 740 flops; the stitched runs of 0d01906 reach global routing with the same setup figures as f95a4a0 |
 | rv64_core/two_corner_sessions.md | rv64_core full | the stock repairs load both corners, which the sign-off notes say gives a divided clock the slow latency at FF; on one database of each flow the second corner changed no latency and no hold endpoint below the margin, since the flow SDC has no generated clock after the tree |
 | rv64_core/ci_reduced_baseline.md | rv64_core reduced | CI takes the reduced core through the baseline flow and checks its stock chains, routing, flush and scan timing; a clean checkout passed in 72 minutes beside a full-size router, so CI misses its 20-minute aim |
-| rv64_core/stitched_full_1700_margin.md | rv64_core full | the first stitched layouts of the frozen block, seeds 1 and 3, meet every bar against the five baseline seeds (area -2.6 to -2.8%, scan wirelength -13.0 to -13.9%); stitched seed 1 fails signoff's shift hold at SS by 2.58 ps on a falling chain head outside the port window |
+| rv64_core/stitched_full_1700_margin.md | rv64_core full | the first stitched layouts of the frozen block, seeds 1, 3 and 5, meet every bar against the five baseline seeds (medians: area -2.64%, scan wirelength -13.03%, 638 shift cycles against 740); stitched seed 1 fails signoff's shift hold at SS by 2.58 ps on a falling chain head outside the port window |
