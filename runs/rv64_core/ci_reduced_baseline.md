@@ -25,6 +25,7 @@ The reduced configuration is the frozen one (55d2cea manifest, 1500 ps, 16,848 c
 |---|---|---|---|
 | `make baseline-reduced SEED=1 FLOW_CORES=8` at 9c71e1d's parent | beside a full-size router at 13 threads | 75.7 min (detailed route 51.5) | 91 s, all pass |
 | `.ci/run` on a clean checkout of 9c71e1d, scheduling group at nice -10 | beside a full-size router at 13 threads and a sign-off judge | 70.3 min (detailed route 39.6) | 59 s, all pass |
+| `.ci/run` on a clean checkout of 23faf63, nice -10 | nothing else running | 37.0 min (detailed route 18.4) | 54 s, all pass |
 
 The clean checkout passed with `ci: 16 passed, 0 failed` in 4,291 s. The reduced flow set the time: the minicore flow
 (958 s) and every other step had ended long before it.
@@ -52,8 +53,8 @@ Both runs gave the same figures, which are those of the earlier reduced baseline
 
 ## What stays open
 
-CI now takes over an hour where the requirements aim at twenty minutes. Detailed routing of 16,848 cells is most of
+CI now takes 39 minutes on an idle machine (2,320 s at 23faf63) and over an hour beside a full-size router, where the
+requirements aim at twenty minutes. Detailed routing of 16,848 cells is most of
 it, and the reduced configuration stays above the 8,000 cells planned for it, since its 64-bit datapath with M already
-exceeds that. On an idle machine the flow should take less than the 70 minutes above, which ran beside a full-size
-router; no CI run on an idle machine has been timed yet. The reduced run is not signed off in CI (signoff's groups take
+exceeds that. The reduced run is not signed off in CI (signoff's groups take
 longer than the flow's own figures), and its functional timing is not checked there.
