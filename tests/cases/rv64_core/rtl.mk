@@ -30,15 +30,21 @@ VERILATOR_FLAGS := --binary --timing -j $(RV64_JOBS) --build-jobs $(RV64_JOBS) -
 ICARUS_FLAGS := -g2012 -Wno-timescale -s tb_rv64_core
 
 .PHONY: rv64-sw smoke-rtl smoke-rtl-reduced smoke-rtl-midreset smoke-icarus smoke-icarus-reduced smoke-netlist \
-        smoke-netlist-icarus rv64-quick-synth smoke-quick-netlist smoke-quick-netlist-reduced smoke-bad-input
+        smoke-netlist-icarus rv64-quick-synth smoke-quick-netlist smoke-quick-netlist-reduced smoke-bad-input \
+        directed-rtl directed-rtl-reduced directed-bad-input powerup-rtl powerup-rtl-reduced \
+        midreset-waiting-rtl-reduced
 
 # Program images, generated and committed beside their generator
 RV64_SW := $(RV64_DIR)/sw
-rv64-sw: $(foreach c,full reduced,$(RV64_SW)/smoke_$(c).hex)
+RV64_DIRECTED := $(RV64_SW)/directed
+rv64-sw: $(foreach c,full reduced,$(RV64_SW)/smoke_$(c).hex $(RV64_DIRECTED)/directed_$(c).list)
 
 $(RV64_SW)/smoke_%.hex $(RV64_SW)/smoke_%_sig.hex: $(RV64_SW)/gen_smoke.py
 	$(PYTHON3) $< --config $* --addr-w $(RV64_ADDR_W_$*) \
 	  --image $(RV64_SW)/smoke_$*.hex --signature $(RV64_SW)/smoke_$*_sig.hex
+
+$(RV64_DIRECTED)/directed_%.list: $(RV64_SW)/gen_directed.py $(RV64_SW)/gen_smoke.py
+	cd $(RV64_SW) && $(PYTHON3) gen_directed.py --config $* --addr-w $(RV64_ADDR_W_$*) --out $(RV64_DIRECTED)
 
 # A run passes as sign-off judges it: BENCH PASS printed and BENCH FAIL never
 rv64_passed = grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL' $(1)
@@ -125,3 +131,94 @@ smoke-bad-input: $(RV64_SW)/smoke_reduced.hex
 	  RV64_SIGNATURE=$(RV64_BUILD)/smoke_bad_input/bad_sig.hex > $(RV64_BUILD)/smoke_bad_input/run.log 2>&1 \
 	  && (echo "smoke-bad-input: FAIL, corrupted signature was accepted"; exit 1) \
 	  || (grep '^FAIL: signature word' $(RV64_BUILD)/smoke_bad_input/run.log && echo "smoke-bad-input: PASS")
+
+# Build only: $(1) name, $(2) config, $(3) sources, $(4) extra compile flags
+define rv64_build
+	@mkdir -p $(RV64_BUILD)/$(1)
+	verilator $(VERILATOR_FLAGS) -DRV64_CORE_CONFIG=$(RV64_CONFIG_$(2)) $(4) --Mdir $(RV64_BUILD)/$(1)/obj \
+	  -o sim $(RV64_TB) $(3) > $(RV64_BUILD)/$(1)/build.log 2>&1 || (tail -20 $(RV64_BUILD)/$(1)/build.log; exit 1)
+endef
+
+# Judge one run of a loop: $(1) target name; the shell supplies label, log, passed and failed
+define rv64_judge
+	if $(call rv64_passed,$$log); then echo "$(1) $$label: PASS"; passed=$$((passed + 1)); \
+	else grep '^FAIL' $$log | head -4 | sed 's/^/  /'; grep -q '^FAIL' $$log || tail -2 $$log | sed 's/^/  /'; \
+	  echo "$(1) $$label: FAIL"; failed=$$((failed + 1)); fi
+endef
+
+define rv64_summary
+	echo "$(1): $$passed passed, $$failed failed"; \
+	if [ $$failed -eq 0 ] && [ $$passed -gt 0 ]; then echo "$(1): PASS"; else echo "$(1): FAIL"; exit 1; fi
+endef
+
+# Directed programs, one image each, as listed by the generator
+RV64_DIRECTED_TIMEOUT ?= 20000
+RV64_DIRECTED_ONLY    ?=
+
+define rv64_directed
+	$(call rv64_build,$(1),$(2),$(RV64_RTL) $(RV64_MODELS) $(VERILATOR_CELLS))
+	@grep -v '^#' $(RV64_DIRECTED)/directed_$(2).list | { passed=0; failed=0; \
+	  while read -r label arguments; do \
+	    if [ -n "$(RV64_DIRECTED_ONLY)" ] && [ "$$label" != "$(RV64_DIRECTED_ONLY)" ]; then continue; fi; \
+	    log=$(RV64_BUILD)/$(1)/$$label.log; \
+	    $(RV64_BUILD)/$(1)/obj/sim +image=$(RV64_DIRECTED)/$${label}_$(2).hex \
+	      +signature=$(or $(RV64_SIGNATURE),$(RV64_DIRECTED)/$${label}_$(2)_sig.hex) \
+	      +skip_events +timeout=$(RV64_DIRECTED_TIMEOUT) $$arguments $(RV64_PLUSARGS) < /dev/null > $$log 2>&1; \
+	    $(call rv64_judge,$(1)); \
+	  done; \
+	  $(call rv64_summary,$(1)); }
+endef
+
+directed-rtl: $(RV64_DIRECTED)/directed_full.list
+	$(call rv64_directed,directed_rtl_full,full)
+
+directed-rtl-reduced: $(RV64_DIRECTED)/directed_reduced.list
+	$(call rv64_directed,directed_rtl_reduced,reduced)
+
+# A directed program must fail when one expected word is corrupted
+directed-bad-input: $(RV64_DIRECTED)/directed_reduced.list
+	@mkdir -p $(RV64_BUILD)/directed_bad_input
+	awk 'NR == 3 { $$0 = "00000000deadbeef" } { print }' $(RV64_DIRECTED)/ecall_shadow_reduced_sig.hex \
+	  > $(RV64_BUILD)/directed_bad_input/bad_sig.hex
+	$(MAKE) -f $(RV64_DIR)/rtl.mk directed-rtl-reduced RV64_DIRECTED_ONLY=ecall_shadow \
+	  RV64_SIGNATURE=$(RV64_BUILD)/directed_bad_input/bad_sig.hex > $(RV64_BUILD)/directed_bad_input/run.log 2>&1 \
+	  && (echo "directed-bad-input: FAIL, corrupted signature was accepted"; exit 1) \
+	  || (grep '^FAIL: signature word 0 is 000000000000000b, 00000000deadbeef expected' \
+	        $(RV64_BUILD)/directed_rtl_reduced/ecall_shadow.log && echo "directed-bad-input: PASS" \
+	      || (echo "directed-bad-input: FAIL, the corrupted word was not the one reported"; exit 1))
+
+# Power-up: every variable starts at a random value, one run per seed
+RV64_SEEDS ?= 1 2 3 4 5
+
+define rv64_powerup
+	$(call rv64_build,$(1),$(2),$(RV64_RTL) $(RV64_MODELS) $(VERILATOR_CELLS),--x-initial unique)
+	@passed=0; failed=0; \
+	for seed in $(RV64_SEEDS); do \
+	  label=seed$$seed; log=$(RV64_BUILD)/$(1)/seed$$seed.log; \
+	  $(RV64_BUILD)/$(1)/obj/sim +image=$(RV64_SW)/smoke_$(2).hex +signature=$(RV64_SW)/smoke_$(2)_sig.hex \
+	    +verilator+rand+reset+2 +verilator+seed+$$seed $(RV64_PLUSARGS) < /dev/null > $$log 2>&1; \
+	  $(call rv64_judge,$(1)); \
+	done; \
+	$(call rv64_summary,$(1))
+endef
+
+powerup-rtl: $(RV64_SW)/smoke_full.hex
+	$(call rv64_powerup,powerup_rtl_full,full)
+
+powerup-rtl-reduced: $(RV64_SW)/smoke_reduced.hex
+	$(call rv64_powerup,powerup_rtl_reduced,reduced)
+
+# Reset while a read is held off by bus_req_ready, rst_n low for each count of core cycles
+RV64_MIDRESET_CYCLES ?= 4 13
+
+midreset-waiting-rtl-reduced: $(RV64_SW)/smoke_reduced.hex
+	$(call rv64_build,midreset_waiting_rtl_reduced,reduced,$(RV64_RTL) $(RV64_MODELS) $(VERILATOR_CELLS))
+	@passed=0; failed=0; \
+	for count in $(RV64_MIDRESET_CYCLES); do \
+	  label=cycles$$count; log=$(RV64_BUILD)/midreset_waiting_rtl_reduced/cycles$$count.log; \
+	  $(RV64_BUILD)/midreset_waiting_rtl_reduced/obj/sim +image=$(RV64_SW)/smoke_reduced.hex \
+	    +signature=$(RV64_SW)/smoke_reduced_sig.hex +midreset=45 +midreset_waiting +midreset_cycles=$$count \
+	    $(RV64_PLUSARGS) < /dev/null > $$log 2>&1; \
+	  $(call rv64_judge,midreset_waiting_rtl_reduced); \
+	done; \
+	$(call rv64_summary,midreset_waiting_rtl_reduced)

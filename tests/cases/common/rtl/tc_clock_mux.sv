@@ -9,6 +9,6 @@ module tc_clock_mux (
   logic select_a;
 
   INVx1_ASAP7_75t_R u_inv (.A(select_b), .Y(select_a));
-  AO22x1_ASAP7_75t_R u_mux (.A1(clk_a), .A2(select_a), .B1(clk_b), .B2(select_b), .Y(clk_out));
+  AO22x2_ASAP7_75t_R u_mux (.A1(clk_a), .A2(select_a), .B1(clk_b), .B2(select_b), .Y(clk_out));
 
 endmodule

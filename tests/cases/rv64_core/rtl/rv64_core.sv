@@ -86,6 +86,7 @@ module rv64_core #(
   logic [7:0]        command_wstrb;
   logic              response_toggle;
   logic [63:0]       response_data;
+  logic              bridge_req_valid;
 
   rv_core #(
     .ADDR_W      (ADDR_W),
@@ -120,7 +121,7 @@ module rv64_core #(
 
   rv_bus_bridge #(.ADDR_W(ADDR_W)) u_bus_bridge (
     .clk            (clk_bus_root),
-    .rst            (!rst_bus_n),
+    .rst            (!rst_bus_n || !core_release),
     .scan_en        (scan_en),
     .command_toggle (command_toggle),
     .command_write  (command_write),
@@ -129,7 +130,7 @@ module rv64_core #(
     .command_wstrb  (command_wstrb),
     .response_toggle(response_toggle),
     .response_data  (response_data),
-    .bus_req_valid  (bus_req_valid),
+    .bus_req_valid  (bridge_req_valid),
     .bus_req_ready  (bus_req_ready),
     .bus_req_write  (bus_req_write),
     .bus_req_addr   (bus_req_addr),
@@ -138,6 +139,11 @@ module rv64_core #(
     .bus_resp_valid (bus_resp_valid),
     .bus_resp_data  (bus_resp_data)
   );
+
+  // clk_bus stands still while the core domain is in reset, so the bridge is reset only at the first bus edge after
+  // the divider restarts. The request is gated with rst_n and core_release so that no state from before the reset,
+  // or from power-up, reaches the port in the meantime.
+  assign bus_req_valid = bridge_req_valid && rst_n && core_release;
 
   assign scan_out = '0;
 

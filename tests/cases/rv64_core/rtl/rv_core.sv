@@ -49,12 +49,14 @@ module rv_core #(
                          AluSltu = 4'd4, AluXor = 4'd5, AluSrl = 4'd6, AluSra = 4'd7,
                          AluOr = 4'd8, AluAnd = 4'd9, AluPassB = 4'd10;
 
-  localparam logic [3:0] CauseFetchFault = 4'd12, CauseLoadFault = 4'd13,
-                         CauseStoreFault = 4'd15, CauseEcall = 4'd11, CauseExternal = 4'd11;
+  localparam logic [3:0] CauseMisaligned = 4'd0, CauseBreakpoint = 4'd3, CauseFetchFault = 4'd12,
+                         CauseLoadFault = 4'd13, CauseStoreFault = 4'd15, CauseEcall = 4'd11,
+                         CauseExternal = 4'd11;
 
   // Pipeline control
   logic mem_redirect;
   logic [VA_W-1:0] mem_redirect_pc;
+  logic mem_redirect_bad;
   logic ex_redirect;
   logic [VA_W-1:0] ex_redirect_pc;
   logic redirect;
@@ -100,10 +102,11 @@ module rv_core #(
   // Page walker
   logic            satp_mode;
   logic [PpnW-1:0] satp_ppn;
-  logic            walk_inst_request, walk_data_request;
+  logic            walk_inst_request, walk_data_request, walk_data_write;
   logic [26:0]     walk_inst_vpn, walk_data_vpn;
   logic            walk_inst_done, walk_data_done, walk_fault;
   logic [PpnW-1:0] walk_ppn;
+  logic [1:0]      walk_permit;
 
   assign translate = satp_mode;
 
@@ -115,10 +118,12 @@ module rv_core #(
     .inst_vpn    (walk_inst_vpn),
     .data_request(walk_data_request),
     .data_vpn    (walk_data_vpn),
+    .data_write  (walk_data_write),
     .inst_done   (walk_inst_done),
     .data_done   (walk_data_done),
     .fault       (walk_fault),
     .result_ppn  (walk_ppn),
+    .result_permit(walk_permit),
     .bus_request (bus_request[1]),
     .bus_addr    (bus_request_addr[1*ADDR_W +: ADDR_W]),
     .bus_done    (bus_done[1]),
@@ -135,10 +140,12 @@ module rv_core #(
   localparam logic [1:0] FetchIdle = 2'd0, FetchWalk = 2'd1, FetchRefill = 2'd2;
 
   logic [VA_W-1:0]      pc_f, pc_f_next;
+  logic                 pc_f_bad, pc_f_next_bad;
   logic                 fetch_read_ok;
   logic [1:0]           fetch_state;
   logic                 fetch_fault_pending;
   logic                 fetch_walk_stale;
+  logic                 fetch_walk_bad;
   logic [26:0]          fetch_walk_vpn;
   logic [ADDR_W-6:0]    refill_line;
   logic [IcSetBits-1:0] refill_set;
@@ -153,12 +160,15 @@ module rv_core #(
     .rst       (rst),
     .scan_en   (scan_en),
     .flush     (tlb_flush),
-    .lookup_vpn(pc_f[38:12]),
-    .lookup_hit(itlb_hit),
-    .lookup_ppn(itlb_ppn),
-    .fill      (fetch_state == FetchWalk && walk_inst_done && !walk_fault),
-    .fill_vpn  (fetch_walk_vpn),
-    .fill_ppn  (walk_ppn)
+    .lookup_vpn      (pc_f[38:12]),
+    .lookup_canonical(!pc_f_bad),
+    .lookup_need     (2'b00),
+    .lookup_hit      (itlb_hit),
+    .lookup_ppn      (itlb_ppn),
+    .fill            (fetch_state == FetchWalk && walk_inst_done && !walk_fault && !fetch_walk_stale),
+    .fill_vpn        (fetch_walk_vpn),
+    .fill_ppn        (walk_ppn),
+    .fill_permit     (walk_permit)
   );
 
   logic [ADDR_W-1:0] fetch_pa;
@@ -274,6 +284,9 @@ module rv_core #(
     else pc_f_next = pc_f;
   end
 
+  // Only MEM redirects to a non-canonical pc, and fetch stays there until the trap
+  assign pc_f_next_bad = mem_redirect ? mem_redirect_bad : (pc_f_bad && !ex_redirect);
+
   // Miss handling
   logic [IcWayBits-1:0] fetch_victim;
 
@@ -283,7 +296,7 @@ module rv_core #(
       if (!ic_valid[way]) fetch_victim = IcWayBits'(way);
   end
 
-  assign walk_inst_request = fetch_state == FetchWalk;
+  assign walk_inst_request = fetch_state == FetchWalk && !fetch_walk_bad;
   assign walk_inst_vpn     = fetch_walk_vpn;
 
   assign bus_request[2]                = fetch_state == FetchRefill;
@@ -295,12 +308,14 @@ module rv_core #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pc_f                <= RESET_PC;
+      pc_f_bad            <= 1'b0;
       fetch_read_ok       <= 1'b0;
       fetch_state         <= FetchIdle;
       fetch_fault_pending <= 1'b0;
       fetch_walk_stale    <= 1'b0;
     end else begin
       pc_f          <= pc_f_next;
+      pc_f_bad      <= pc_f_next_bad;
       fetch_read_ok <= !ic_data_write;
       if (redirect || if_deliver) fetch_fault_pending <= 1'b0;
       case (fetch_state)
@@ -308,6 +323,7 @@ module rv_core #(
           if (!fetch_translated) begin
             fetch_state      <= FetchWalk;
             fetch_walk_vpn   <= pc_f[38:12];
+            fetch_walk_bad   <= pc_f_bad;
             fetch_walk_stale <= 1'b0;
           end else if (!(|ic_way_hit)) begin
             fetch_state <= FetchRefill;
@@ -319,9 +335,9 @@ module rv_core #(
         end
         FetchWalk: begin
           if (redirect) fetch_walk_stale <= 1'b1;
-          if (walk_inst_done) begin
+          if (walk_inst_done || fetch_walk_bad) begin
             fetch_state <= FetchIdle;
-            if (walk_fault && !fetch_walk_stale && !redirect) fetch_fault_pending <= 1'b1;
+            if ((walk_fault || fetch_walk_bad) && !fetch_walk_stale && !redirect) fetch_fault_pending <= 1'b1;
           end
         end
         FetchRefill: if (bus_done[2]) begin
@@ -338,6 +354,7 @@ module rv_core #(
   // ==========================================================================
   logic            id_valid;
   logic [VA_W-1:0] id_pc;
+  logic            id_pc_bad;
   logic [31:0]     id_inst;
   logic            id_fault;
 
@@ -353,6 +370,7 @@ module rv_core #(
 
   always_ff @(posedge clk_decode) begin
     id_pc             <= pc_f;
+    id_pc_bad         <= pc_f_bad;
     id_inst           <= fetch_hit ? fetch_inst : 32'h0000_0013;
     id_fault          <= !fetch_hit;
   end
@@ -379,7 +397,7 @@ module rv_core #(
   logic [1:0]  dec_iterative;
   logic        dec_write, dec_uses_rs1, dec_uses_rs2;
   logic        dec_branch, dec_jal, dec_jalr, dec_load, dec_store, dec_muldiv;
-  logic        dec_csr, dec_ecall, dec_mret, dec_sfence;
+  logic        dec_csr, dec_ecall, dec_ebreak, dec_mret, dec_sfence;
   logic [1:0]  dec_kind;
   logic [3:0]  op_alu;
 
@@ -419,6 +437,7 @@ module rv_core #(
     dec_muldiv    = 1'b0;
     dec_csr       = 1'b0;
     dec_ecall     = 1'b0;
+    dec_ebreak    = 1'b0;
     dec_mret      = 1'b0;
     dec_sfence    = 1'b0;
     dec_kind      = 2'd1;
@@ -502,6 +521,8 @@ module rv_core #(
           dec_sfence = 1'b1;
         end else if (id_inst[31:20] == 12'h000) begin
           dec_ecall = 1'b1;
+        end else if (id_inst[31:20] == 12'h001) begin
+          dec_ebreak = 1'b1;
         end else if (id_inst[31:20] == 12'h302) begin
           dec_mret = 1'b1;
         end
@@ -556,6 +577,7 @@ module rv_core #(
   // Execute
   // ==========================================================================
   logic [VA_W-1:0]    ex_pc;
+  logic               ex_pc_bad;
   logic [3:0]         ex_alu_op;
   logic               ex_word, ex_src_a_pc, ex_src_b_imm;
   logic [31:0]        ex_imm;
@@ -564,7 +586,7 @@ module rv_core #(
   logic [RegBits-1:0] ex_rs1, ex_rs2;
   logic [63:0]        ex_rs1_value, ex_rs2_value;
   logic               ex_branch, ex_jal, ex_jalr, ex_load, ex_store, ex_muldiv;
-  logic               ex_csr, ex_ecall, ex_mret, ex_sfence, ex_fault;
+  logic               ex_csr, ex_ecall, ex_ebreak, ex_mret, ex_sfence, ex_fault;
   logic [2:0]         ex_funct3;
   logic [11:0]        ex_csr_addr;
   logic [1:0]         ex_kind;
@@ -582,6 +604,7 @@ module rv_core #(
 
   always_ff @(posedge clk_execute) begin
       ex_pc             <= id_pc;
+      ex_pc_bad         <= id_pc_bad;
       ex_rs1_value      <= id_rs1_value;
       ex_rs2_value      <= id_rs2_value;
       ex_alu_op         <= dec_alu_op;
@@ -602,6 +625,7 @@ module rv_core #(
       ex_muldiv         <= dec_muldiv;
       ex_csr            <= dec_csr;
       ex_ecall          <= dec_ecall;
+      ex_ebreak         <= dec_ebreak;
       ex_mret           <= dec_mret;
       ex_sfence         <= dec_sfence;
       ex_fault          <= id_fault;
@@ -661,6 +685,15 @@ module rv_core #(
   assign target         = ((ex_jalr ? forward_a[VA_W-1:0] : ex_pc) + VA_W'($signed(ex_imm))) & ~VA_W'(ex_jalr);
   assign link           = ex_pc + VA_W'(4);
   assign actual_next    = taken ? target : link;
+
+  // Checks on the next pc, acted on in MEM
+  logic misaligned, target_bad, next_bad;
+
+  assign misaligned = taken && target[1];
+  assign target_bad = ex_jalr ? !(&alu_result[63:VA_W-1] || !(|alu_result[63:VA_W-1]))
+                              : ex_pc[VA_W-1] == ex_imm[31] && target[VA_W-1] != ex_pc[VA_W-1];
+  assign next_bad   = taken ? target_bad : !ex_pc[VA_W-1] && link[VA_W-1];
+
   // Fetch is in order, so the prediction made for EX is the pc behind it
   assign predicted_next = id_valid ? id_pc : pc_f;
 
@@ -711,7 +744,9 @@ module rv_core #(
   // ==========================================================================
   logic [VA_W-1:0] mem_pc;
   logic [63:0]     mem_wdata;
-  logic            mem_load, mem_store, mem_csr, mem_ecall, mem_mret, mem_sfence, mem_fault;
+  logic            mem_pc_bad;
+  logic            mem_load, mem_store, mem_csr, mem_ecall, mem_ebreak, mem_mret, mem_sfence, mem_fault;
+  logic            mem_misaligned, mem_next_bad;
   logic [2:0]      mem_funct3;
   logic [11:0]     mem_csr_addr;
   logic            mem_first;
@@ -721,8 +756,8 @@ module rv_core #(
       mem_valid <= 1'b0;
       mem_first <= 1'b0;
     end else begin
-      mem_first <= ex_advance;
-      if (ex_advance) mem_valid <= 1'b1;
+      mem_first <= ex_advance && !mem_redirect;
+      if (ex_advance && !mem_redirect) mem_valid <= 1'b1;
       else if (mem_done) mem_valid <= 1'b0;
     end
   end
@@ -733,6 +768,7 @@ module rv_core #(
 
   always_ff @(posedge clk_memory) begin
         mem_pc       <= ex_pc;
+        mem_pc_bad   <= ex_pc_bad;
         mem_result   <= ex_result;
         mem_wdata    <= forward_b;
         mem_write    <= ex_write;
@@ -742,6 +778,9 @@ module rv_core #(
         mem_store    <= ex_store;
         mem_csr      <= ex_csr;
         mem_ecall    <= ex_ecall;
+        mem_ebreak   <= ex_ebreak;
+        mem_misaligned <= misaligned;
+        mem_next_bad <= next_bad;
         mem_mret     <= ex_mret;
         mem_sfence   <= ex_sfence;
         mem_fault    <= ex_fault;
@@ -756,6 +795,9 @@ module rv_core #(
   logic            mem_translated;
   logic [ADDR_W-1:0] mem_pa;
   logic            mem_uncached;
+  logic            mem_canonical;
+
+  assign mem_canonical = &mem_result[63:VA_W-1] || !(|mem_result[63:VA_W-1]);
 
   localparam logic [2:0] DataIdle = 3'd0, DataStore = 3'd1, DataWalk = 3'd2, DataWriteback = 3'd3,
                          DataRefill = 3'd4, DataReread = 3'd5, DataUncached = 3'd6;
@@ -767,12 +809,15 @@ module rv_core #(
     .rst       (rst),
     .scan_en   (scan_en),
     .flush     (tlb_flush),
-    .lookup_vpn(mem_result[38:12]),
-    .lookup_hit(dtlb_hit),
-    .lookup_ppn(dtlb_ppn),
-    .fill      (data_state == DataWalk && walk_data_done && !walk_fault),
-    .fill_vpn  (mem_result[38:12]),
-    .fill_ppn  (walk_ppn)
+    .lookup_vpn      (mem_result[38:12]),
+    .lookup_canonical(mem_canonical),
+    .lookup_need     ({mem_store, !mem_store}),
+    .lookup_hit      (dtlb_hit),
+    .lookup_ppn      (dtlb_ppn),
+    .fill            (data_state == DataWalk && walk_data_done && !walk_fault),
+    .fill_vpn        (mem_result[38:12]),
+    .fill_ppn        (walk_ppn),
+    .fill_permit     (walk_permit)
   );
 
   assign mem_access     = mem_valid && (mem_load || mem_store);
@@ -940,7 +985,7 @@ module rv_core #(
       end
       DataWalk: begin
         dc_word = ex_pa_index[4:3];
-        if (walk_data_done && walk_fault) begin
+        if (!mem_canonical || (walk_data_done && walk_fault)) begin
           data_complete = 1'b1;
           data_fault    = 1'b1;
         end
@@ -969,8 +1014,9 @@ module rv_core #(
   end
 
   assign dc_set = present_mem ? mem_result[5 +: DcSetBits] : ex_pa_index[5 +: DcSetBits];
-  assign walk_data_request = data_state == DataWalk;
+  assign walk_data_request = data_state == DataWalk && mem_canonical;
   assign walk_data_vpn     = mem_result[38:12];
+  assign walk_data_write   = mem_store;
 
   // Bus client 0
   always_comb begin
@@ -1024,7 +1070,7 @@ module rv_core #(
           end
         end
         DataStore: data_state <= DataIdle;
-        DataWalk: if (walk_data_done) data_state <= DataIdle;
+        DataWalk: if (walk_data_done || !mem_canonical) data_state <= DataIdle;
         DataWriteback: begin
           data_primed <= 1'b1;
           if (bus_done[0]) begin
@@ -1049,9 +1095,11 @@ module rv_core #(
   // ==========================================================================
   logic            mstatus_mie, mstatus_mpie, mie_meie;
   logic [VA_W-1:0] mtvec, mepc;
+  logic            mtvec_bad, mepc_bad;
   logic            mcause_interrupt;
   logic [3:0]      mcause_code;
-  logic [63:0]     mcycle;
+  logic [63:0]     mscratch;
+  logic [63:0]     mcycle, minstret;
   logic [63:0]     csr_old, csr_new;
   logic            csr_write;
   logic            exception;
@@ -1069,17 +1117,25 @@ module rv_core #(
     assign mcycle = '0;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) minstret <= '0;
+    else if (mem_commit) minstret <= minstret + 64'd1;
+  end
+
   always_comb begin
     case (mem_csr_addr)
       12'h300: csr_old = {51'b0, 2'b11, 3'b0, mstatus_mpie, 3'b0, mstatus_mie, 3'b0};
       12'h304: csr_old = {52'b0, mie_meie, 11'b0};
-      12'h305: csr_old = {{25{mtvec[VA_W-1]}}, mtvec};
-      12'h341: csr_old = {{25{mepc[VA_W-1]}}, mepc};
+      12'h305: csr_old = {{25{mtvec[VA_W-1] ^ mtvec_bad}}, mtvec};
+      12'h340: csr_old = mscratch;
+      12'h341: csr_old = {{25{mepc[VA_W-1] ^ mepc_bad}}, mepc};
       12'h342: csr_old = {mcause_interrupt, 59'b0, mcause_code};
       12'h344: csr_old = {52'b0, irq, 11'b0};
       12'h180: csr_old = {satp_mode, 3'b000, 16'b0, 44'(satp_ppn)};
       12'hb00,
       12'hc00: csr_old = mcycle;
+      12'hb02,
+      12'hc02: csr_old = minstret;
       default: csr_old = '0;
     endcase
     case (mem_funct3[1:0])
@@ -1090,20 +1146,30 @@ module rv_core #(
   end
 
   assign interrupt_take  = mem_valid && mem_first && mstatus_mie && mie_meie && irq;
-  assign exception       = mem_valid && (mem_fault || mem_ecall || data_fault);
+  assign exception       = mem_valid && (mem_fault || mem_ecall || mem_ebreak || mem_misaligned || data_fault);
   assign exception_cause = mem_fault ? CauseFetchFault : (mem_ecall ? CauseEcall :
-                           (mem_store ? CauseStoreFault : CauseLoadFault));
+                           (mem_ebreak ? CauseBreakpoint : (mem_misaligned ? CauseMisaligned :
+                           (mem_store ? CauseStoreFault : CauseLoadFault))));
   assign trap            = interrupt_take || exception;
   assign mem_done        = !mem_valid || trap || !mem_access || data_complete;
   assign mem_commit      = mem_valid && mem_done && !trap;
   assign csr_write       = mem_commit && mem_csr;
   assign tlb_flush       = (csr_write && mem_csr_addr == 12'h180) || (mem_commit && mem_sfence);
 
-  assign mem_redirect    = trap || (mem_commit && mem_mret) || tlb_flush;
+  // A next pc that is not canonical under Sv39 is refetched from MEM, marked,
+  // so that its fetch faults
+  assign mem_redirect    = trap || (mem_commit && (mem_mret || (translate && mem_next_bad))) || tlb_flush;
   always_comb begin
-    if (trap) mem_redirect_pc = mtvec;
-    else if (mem_mret) mem_redirect_pc = mepc;
-    else mem_redirect_pc = mem_pc + VA_W'(4);
+    if (trap) begin
+      mem_redirect_pc  = mtvec;
+      mem_redirect_bad = translate && mtvec_bad;
+    end else if (mem_mret) begin
+      mem_redirect_pc  = mepc;
+      mem_redirect_bad = translate && mepc_bad;
+    end else begin
+      mem_redirect_pc  = mem_pc + VA_W'(4);
+      mem_redirect_bad = translate && mem_next_bad;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1114,11 +1180,14 @@ module rv_core #(
       satp_mode        <= 1'b0;
       satp_ppn         <= '0;
       mtvec            <= '0;
+      mtvec_bad        <= 1'b0;
       mepc             <= '0;
+      mepc_bad         <= 1'b0;
       mcause_interrupt <= 1'b0;
       mcause_code      <= '0;
     end else if (trap) begin
       mepc             <= mem_pc;
+      mepc_bad         <= mem_pc_bad;
       mcause_interrupt <= interrupt_take;
       mcause_code      <= interrupt_take ? CauseExternal : exception_cause;
       mstatus_mpie     <= mstatus_mie;
@@ -1133,8 +1202,14 @@ module rv_core #(
           mstatus_mpie <= csr_new[7];
         end
         12'h304: mie_meie <= csr_new[11];
-        12'h305: mtvec <= {csr_new[VA_W-1:2], 2'b00};
-        12'h341: mepc <= {csr_new[VA_W-1:2], 2'b00};
+        12'h305: begin
+          mtvec     <= {csr_new[VA_W-1:2], 2'b00};
+          mtvec_bad <= !(&csr_new[63:VA_W-1] || !(|csr_new[63:VA_W-1]));
+        end
+        12'h341: begin
+          mepc     <= {csr_new[VA_W-1:2], 2'b00};
+          mepc_bad <= !(&csr_new[63:VA_W-1] || !(|csr_new[63:VA_W-1]));
+        end
         12'h342: begin
           mcause_interrupt <= csr_new[63];
           mcause_code      <= csr_new[3:0];
@@ -1147,6 +1222,9 @@ module rv_core #(
       endcase
     end
   end
+
+  always_ff @(posedge clk)
+    if (csr_write && mem_csr_addr == 12'h340) mscratch <= csr_new;
 
   // ==========================================================================
   // Write back

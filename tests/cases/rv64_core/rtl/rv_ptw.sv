@@ -12,10 +12,12 @@ module rv_ptw #(
   input  logic [26:0]         inst_vpn,
   input  logic                data_request,
   input  logic [26:0]         data_vpn,
+  input  logic                data_write,
   output logic                inst_done,
   output logic                data_done,
   output logic                fault,
   output logic [PpnWidth-1:0] result_ppn,
+  output logic [1:0]          result_permit,
   output logic                bus_request,
   output logic [ADDR_W-1:0]   bus_addr,
   input  logic                bus_done,
@@ -24,6 +26,7 @@ module rv_ptw #(
 
   logic                busy;
   logic                for_data;
+  logic                for_write;
   logic [1:0]          level;
   logic [26:0]         vpn;
   logic [PpnWidth-1:0] table_ppn;
@@ -35,13 +38,15 @@ module rv_ptw #(
 
   // PTE decode
   logic [PpnWidth-1:0] pte_ppn;
-  logic                pte_valid, pte_leaf, pte_bad;
+  logic                pte_valid, pte_leaf, pte_denied, pte_bad;
   logic [PpnWidth-1:0] leaf_ppn;
 
   assign pte_ppn   = bus_rdata[10 +: PpnWidth];
   assign pte_valid = bus_rdata[0];
   assign pte_leaf  = bus_rdata[1] || bus_rdata[3];
-  assign pte_bad   = !pte_valid || (!bus_rdata[1] && bus_rdata[2]) || (!pte_leaf && level == 2'd0);
+  assign pte_denied = for_data && (for_write ? !bus_rdata[2] : !bus_rdata[1]);
+  assign pte_bad    = !pte_valid || (!bus_rdata[1] && bus_rdata[2]) || (!pte_leaf && level == 2'd0) ||
+                      (pte_leaf && pte_denied);
 
   // Superpage leaves take their low PPN bits from the VPN
   always_comb begin
@@ -59,6 +64,7 @@ module rv_ptw #(
   assign data_done  = finish && for_data;
   assign fault      = pte_bad;
   assign result_ppn = leaf_ppn;
+  assign result_permit = bus_rdata[2:1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,6 +73,7 @@ module rv_ptw #(
       if (data_request || inst_request) begin
         busy      <= 1'b1;
         for_data  <= data_request;
+        for_write <= data_write;
         vpn       <= data_request ? data_vpn : inst_vpn;
         level     <= 2'd2;
         table_ppn <= root_ppn;

@@ -1,4 +1,6 @@
-// Fully associative TLB of 4 KiB translations with round-robin refill
+// Fully associative TLB of 4 KiB translations with round-robin refill. An entry
+// hits only when its R and W bits allow the access, so a denied access walks
+// and faults there.
 module rv_tlb #(
   parameter int ENTRIES = 8,
   parameter int PPN_W   = 20
@@ -8,11 +10,14 @@ module rv_tlb #(
   input  logic             scan_en,
   input  logic             flush,
   input  logic [26:0]      lookup_vpn,
+  input  logic             lookup_canonical,
+  input  logic [1:0]       lookup_need,
   output logic             lookup_hit,
   output logic [PPN_W-1:0] lookup_ppn,
   input  logic             fill,
   input  logic [26:0]      fill_vpn,
-  input  logic [PPN_W-1:0] fill_ppn
+  input  logic [PPN_W-1:0] fill_ppn,
+  input  logic [1:0]       fill_permit
 );
 
   localparam int PointerWidth = ENTRIES > 1 ? $clog2(ENTRIES) : 1;
@@ -20,6 +25,7 @@ module rv_tlb #(
   logic [ENTRIES-1:0]   valid;
   logic [26:0]          vpn [ENTRIES];
   logic [PPN_W-1:0]     ppn [ENTRIES];
+  logic [1:0]           permit [ENTRIES];
   logic [PointerWidth-1:0] victim;
 
   always_ff @(posedge clk) begin
@@ -44,21 +50,25 @@ module rv_tlb #(
 
     logic [26:0]      entry_vpn;
     logic [PPN_W-1:0] entry_ppn;
+    logic [1:0]       entry_permit;
 
     always_ff @(posedge clk_entry) begin
-      entry_vpn <= fill_vpn;
-      entry_ppn <= fill_ppn;
+      entry_vpn    <= fill_vpn;
+      entry_ppn    <= fill_ppn;
+      entry_permit <= fill_permit;
     end
 
-    assign vpn[entry] = entry_vpn;
-    assign ppn[entry] = entry_ppn;
+    assign vpn[entry]    = entry_vpn;
+    assign ppn[entry]    = entry_ppn;
+    assign permit[entry] = entry_permit;
   end
 
   always_comb begin
     lookup_hit = 1'b0;
     lookup_ppn = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (valid[entry] && vpn[entry] == lookup_vpn) begin
+      if (valid[entry] && vpn[entry] == lookup_vpn && lookup_canonical &&
+          (permit[entry] & lookup_need) == lookup_need) begin
         lookup_hit = 1'b1;
         lookup_ppn = lookup_ppn | ppn[entry];
       end

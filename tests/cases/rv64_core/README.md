@@ -13,24 +13,37 @@ in order, EX checks its actual next pc against the pc of the next instruction be
 carried down the pipe. EX forwards from MEM and WB. A load or CSR read that has not left MEM stalls a dependent
 instruction in ID, and WB holds its value while MEM is busy so that a stalled EX can keep forwarding from it. Multiply,
 divide and (in the reduced configuration) shifts run in an iterative unit in EX: a radix-2 signed shift-add multiplier of
-65 steps and a restoring divider of 64 steps on the dividend's magnitude, which share one 66-bit adder.
+65 steps and a restoring divider of 64 steps on the dividend's magnitude, which share one 66-bit adder. The unit takes
+one step a clk_core cycle, with one cycle to start and one to hand over the result, so a multiply holds EX for 67 cycles,
+a divide for 66 to 68 (one more for a negative dividend and one more when the result is negated), and a shift in the
+reduced configuration for its shift amount plus 3.
 
 MEM is the commit point. It runs the data cache, takes traps and interrupts, and writes CSRs. An interrupt is taken only in
-the first cycle of an instruction in MEM, before any of its side effects. A write to satp or an sfence.vma flushes both
+the first cycle of an instruction in MEM, before any of its side effects, and an enabled interrupt is taken by the next
+instruction to enter MEM after irq has passed its synchronizer. A write to satp or an sfence.vma flushes both
 TLBs and refetches the next instruction.
 
 Both caches have 32-byte lines, read the data and tag macros one cycle after the address, and compare physical tags
 (the index lies inside the page offset). The data cache is write-back and write-allocate. A store takes two cycles
 because the macros have no byte mask: the word is read, merged and written back. Valid, dirty and LRU bits are flops.
-Physical addresses with the top bit set (bit ADDR_W-1) are uncached IO and go to the bus as single words.
+Loads and stores to physical addresses with the top bit set (bit ADDR_W-1) are uncached IO and go to the bus as single
+words. Instruction fetch still fills whole lines there, so code must not be fetched from IO space.
 
 The page-table walker reads PTEs straight from the bus, not through the data cache, so page tables must be in memory. It
-follows Sv39 from satp.PPN and checks only the V, R and W bits and leaf placement. A superpage leaf is entered in the TLB
-as the 4 KiB translation that was asked for. The TLBs are fully associative with round-robin refill.
+follows Sv39 from satp.PPN and checks the V bit, leaf placement, and the R and W bits against the kind of access, so a
+load needs R and a store needs W. The TLB entries keep R and W, and a hit is checked the same way. A superpage leaf is
+entered in the TLB as the 4 KiB translation that was asked for. The TLBs are fully associative with round-robin refill.
 
-The core runs in machine mode only, and translation applies to it whenever satp.MODE is Sv39. This differs from the
-privileged specification and exists so that the smoke test can use the TLBs without a second privilege level. The other
-simplifications are listed under known limits.
+After reset the core fetches from address 0, satp is Bare and mtvec is 0. mtvec is writable in direct mode only (bits
+1:0 read 0). The core runs in machine mode only, and translation applies to it whenever satp.MODE is Sv39. This differs
+from the privileged specification and exists so that the smoke test can use the TLBs without a second privilege level.
+With Sv39 on, a load or store address whose bits 63 to 39 are not all equal to bit 38 raises a page fault of its access
+type.
+
+The CSRs are mstatus (MIE and MPIE), mie (MEIE), mip (MEIP), mtvec, mscratch, mepc, mcause, satp, minstret and, in the
+full configuration, mcycle. minstret counts the instructions that commit in MEM, so a trapping one, ecall and ebreak
+included, does not count. ecall, ebreak (cause 3) and a taken jump or branch to a target that is not a multiple of four
+(cause 0, rd not written) trap with mepc at the instruction. The other simplifications are listed under known limits.
 
 ### Configurations
 
@@ -56,22 +69,25 @@ The configuration is chosen by the `CONFIG` parameter, whose default comes from 
 | clk_core | in | 1 | | functional core clock |
 | rst_n | in | 1 | async | active-low reset, synchronized into each domain |
 | irq | in | 1 | async | level interrupt request (machine external), synchronized into clk_core |
-| bus_req_valid | out | 1 | clk_bus | request valid, held until accepted |
+| bus_req_valid | out | 1 | clk_bus | request valid, held until accepted, with bus_req_write, bus_req_addr, bus_req_wdata and bus_req_wstrb steady |
 | bus_req_ready | in | 1 | clk_bus | request accepted when high with bus_req_valid at a rising edge |
 | bus_req_write | out | 1 | clk_bus | 1 for a write |
 | bus_req_addr | out | ADDR_W | clk_bus | byte address, always 8-byte aligned |
 | bus_req_wdata | out | 64 | clk_bus | write data |
 | bus_req_wstrb | out | 8 | clk_bus | byte enables of a write |
-| bus_resp_valid | in | 1 | clk_bus | one-cycle pulse with the data of the oldest outstanding read |
-| bus_resp_data | in | 64 | clk_bus | read data, captured on the falling edge of clk_bus |
+| bus_resp_valid | in | 1 | clk_bus | one-cycle pulse with the data of the oldest outstanding read, sampled on the falling edge of clk_bus |
+| bus_resp_data | in | 64 | clk_bus | read data, sampled with bus_resp_valid on the falling edge of clk_bus |
 | clk_bus_out | out | 1 | | the bus clock itself (clk_bus_root), for the bus partner |
 | scan_clk | in | 1 | | test clock |
-| test_mode | in | 1 | static | selects scan_clk at the root mux and bypasses the divider |
+| test_mode | in | 1 | static | selects scan_clk at the root mux and bypasses the divider, and changes only while clk_core and scan_clk are both held low and rst_n is low |
 | scan_en | in | 1 | scan_clk | scan enable, drives the SE pin of every clock gate |
 | scan_in | in | SCAN_CHAINS | scan_clk | unused until stitching |
 | scan_out | out | SCAN_CHAINS | scan_clk | tied low until stitching |
 
-Each read gets exactly one response and responses come in request order. A write gets no response. The block has at most
+Each read gets exactly one response and responses come in request order. A read may be answered at the first falling
+edge of clk_bus after its accepting rising edge or at any later one, with no upper bound on the latency. A write gets no
+response. A read still outstanding when rst_n falls is void, and the partner must not answer it once rst_n has risen,
+because the block cannot tell that answer from the answer to its first read after reset. The block has at most
 one request outstanding, and requests bus_req_valid only after its bus domain has left reset.
 
 ### Clocks and resets
@@ -81,10 +97,10 @@ pins keep these names after flattening:
 
 | object | flat name | cells |
 |---|---|---|
-| root mux output, clk_core_root | `u_clk_root_mux.u_mux/Y` | INVx1 `u_clk_root_mux.u_inv`, AO22x1 `u_clk_root_mux.u_mux` |
+| root mux output, clk_core_root | `u_clk_root_mux.u_mux/Y` | INVx1 `u_clk_root_mux.u_inv`, AO22x2 `u_clk_root_mux.u_mux` |
 | divider flop | `u_clk_div.u_flop` (CLK, D, QN) | DFFHQNx1, with INVx1 `u_clk_div.u_rst_inv` and OR2x2 `u_clk_div.u_next` |
 | divided clock (define the generated clock here) | `u_clk_div.u_buf/Y` | BUFx2 |
-| bus mux output, clk_bus_root | `u_clk_bus_mux.u_mux/Y` | INVx1 `u_clk_bus_mux.u_inv`, AO22x1 `u_clk_bus_mux.u_mux` |
+| bus mux output, clk_bus_root | `u_clk_bus_mux.u_mux/Y` | INVx1 `u_clk_bus_mux.u_inv`, AO22x2 `u_clk_bus_mux.u_mux` |
 | core reset synchronizer | `u_sync_rst_core.u_stage1`, `u_sync_rst_core.u_stage2` | DFFHQNx1 on clk_core_root |
 | bus reset synchronizer | `u_sync_rst_bus.u_stage1`, `u_sync_rst_bus.u_stage2` | DFFHQNx1 on clk_bus_root |
 | irq synchronizer | `u_sync_irq.u_stage1`, `u_sync_irq.u_stage2` | DFFHQNx1 on clk_core_root |
@@ -98,9 +114,19 @@ stage drives only its second stage, and the two QN inversions cancel.
 
 Because clk_bus stops while the core domain is in reset, the bus domain could miss a reset that it never clocks. A
 falling-edge counter on clk_core_root (`u_reset_seq`) therefore starts when the core domain leaves reset, keeps the input
-of the bus reset synchronizer low for 8 core cycles while clk_bus runs, and releases the core logic after 15 cycles, by
-which time the bus domain has left reset. The bus synchronizer's D pin is `rst_n AND bus_release`, so it has both the
-asynchronous rst_n path and a timed path from the counter's falling-edge flops.
+of the bus reset synchronizer low for 8 core cycles while clk_bus runs, and releases the core logic after 15 cycles. The
+bus bridge is also held in reset while the core logic is (its reset is `NOT rst_bus_n OR NOT core_release`), so it is
+reset at the first bus edge after the divider restarts and never runs from the state it had before the reset or at
+power-up. Until then that state stands still on a stopped clock, so the port's bus_req_valid is gated with rst_n and
+core_release. The bus synchronizer's D pin is `rst_n AND bus_release`, so it has both the asynchronous rst_n path and a
+timed path from the counter's falling-edge flops.
+
+rst_n must stay low across at least 4 rising edges of clk_core. A shorter pulse is forbidden, because the core
+synchronizer may miss it while the bus synchronizer does not, and that would reset the bus domain alone and leave the
+command and response toggles one answer apart. With that minimum, neither domain is ever reset alone. Counting the
+first rising edge of clk_core after rst_n rises as edge 1, clk_bus_out has its first rising edge at edge 3, the core
+logic runs from edge 17, and bus_req_valid rises at edge 21 at the earliest, with the fetch of the reset-vector line.
+From rst_n falling until edge 17 bus_req_valid is low.
 
 Commands cross from core to bus as a toggle with the owner's request held steady until it is answered, and answers cross
 back as a toggle, so either domain may sample the other one edge early or late. The bus side loads its request buffer one
@@ -161,9 +187,12 @@ The testbench (`tb/tb_rv64_core.sv`) runs clk_core at 10 ns, or at `+period_ns=`
 rst_n 3.7 ns after the 13th rising edge, checks that clk_bus_out runs at twice the core period, changes irq at times
 unrelated to either clock, and ends with BENCH PASS or BENCH FAIL. The define GATE_LEVEL, which the bench gets in
 sign-off, leaves out the event checks, because they look inside the design. Its memory model has 64 KiB, stalls bus_req_ready about one cycle in eight and answers
-reads one to four bus cycles late. It samples requests on the falling edge of clk_bus_out, so it sees the same values
+reads one to four bus cycles late. It holds bus_req_ready low while rst_n is low and high from the rise of rst_n until
+the first request is accepted, and it drops every request and read of an earlier reset. It samples requests on the falling edge of clk_bus_out, so it sees the same values
 whichever way the simulator orders the clock tree against the flops. A run passes only if every signature word matches, the
-interrupt was requested exactly once, no control output is unknown after reset, and, on RTL, each of these events
+interrupt was requested exactly once, no control output is unknown from the rise of rst_n on, bus_req_valid is low
+whenever rst_n is low, the first request after each rise of rst_n is a read of the reset-vector line, and, on RTL, no
+request comes before the core logic is released and each of these events
 happened at least once: instruction cache refill, data cache write-back and refill, page walk, predicted-taken fetch,
 return predicted from the stack, mispredict, interrupt, and an iterative operation.
 
@@ -177,6 +206,10 @@ return predicted from the stack, mispredict, interrupt, and an iterative operati
 | `rv64-quick-synth` | a quick yosys synthesis of both configurations into `build/rtl/quick_synth_*` |
 | `smoke-quick-netlist`, `smoke-quick-netlist-reduced` | quick synthesis, then `smoke-netlist` on its netlist |
 | `smoke-bad-input` | the reduced RTL test against a signature with one corrupted word, which must fail |
+| `directed-rtl`, `directed-rtl-reduced` | the directed programs of `sw/gen_directed.py` (traps and redirects, the ITLB after a satp write, R and W checks, ebreak, mscratch, minstret, misaligned jump targets, non-canonical addresses), one image each |
+| `directed-bad-input` | one directed program against a corrupted expected word, which must fail |
+| `powerup-rtl`, `powerup-rtl-reduced` | the smoke test from a random power-up state of every flop, seeds 1 to 5 (`RV64_SEEDS`) |
+| `midreset-waiting-rtl-reduced` | rst_n asserted while a read is held off by bus_req_ready, for 4 and 13 core cycles (`RV64_MIDRESET_CYCLES`), then the whole program from the fresh image |
 
 Every target prints a line ending in PASS or FAIL and exits non-zero on failure. `RV64_PLUSARGS=+trace` prints bus
 transfers and, on RTL, committed pcs.
@@ -228,8 +261,12 @@ outputs. All counts include the macros.
   mux. It is not resolved. A full run of the reduced netlist in Icarus would take about 25 minutes.
 - Misaligned loads and stores are not detected and give wrong data. Unknown opcodes execute as no-ops, with no
   illegal-instruction trap. There is no mtval, no PMP, no A extension, and fence.i does not invalidate the instruction cache.
-- PTE permission bits other than V, R and W, and superpage alignment, are not checked. PPN bits above ADDR_W are dropped.
-- mcycle cannot be written. mstatus holds only MIE and MPIE, with MPP fixed at machine mode.
+- A jump, branch, mret or trap vector to a pc that is not canonical under Sv39 retires, and the fetch at that pc raises
+  an instruction page fault (cause 12) with an invalid address in mepc, so a handler cannot return to mepc plus 4.
+- PTE permission bits other than V, R and W, and superpage alignment, are not checked. Physical address bits above ADDR_W are dropped, in Bare mode as in PTEs.
+- mcycle and minstret cannot be written. mstatus holds only MIE and MPIE, with MPP fixed at machine mode.
+- A store that hits a DTLB entry without write permission walks again, and if the PTE was changed without an
+  sfence.vma the DTLB can then hold two entries for one page, whose physical page numbers are ORed.
 - The return stack is not repaired after a flush, so a wrong-path call or return can cost a later mispredict.
 - The instruction cache updates its LRU bit only on refill, so its replacement is round-robin per set.
 - Long combinational paths run from the macros' rd_out through the hit compare to the pipeline stall and back into the

@@ -16,7 +16,7 @@ The clock cells are ASAP7 cells instantiated in the RTL, so their flat names are
 
 The core domain holds an accumulator, a 4-entry register bank behind two clock gates and 16 falling-edge flops. The
 bus domain holds the request and response registers, a gated write-data register, 8 falling-edge flops and the SRAM.
-The request and response ports belong to the bus domain. rst_n and irq are asynchronous.
+The request and response ports belong to the bus domain. rst_n and irq are asynchronous. minicore is a structural case, so its request, response and status ports carry no specified protocol and their behaviour is free. scan_out is tied low until stitching.
 
 | domain | rising | falling |
 |---|---|---|
