@@ -109,15 +109,20 @@ endef
 baseline-full stitched-full: %-full:
 	$(call full_run,$*,$(SEED))
 
-# full-size release from a clean checkout: both flows on every frozen seed, each judged, then the bar table.
+# full-size release from a clean checkout: both flows on every frozen seed, each judged, the stitched chains checked
+# and flushed, both flows' logic signed off, then the bar table.
 # make -j 4 release runs four flows at a time up to global routing, and routes them one at a time.
 RV64_SEEDS = $(shell sed -n 's/^seeds //p' $(LADYSMITH_ROOT)/tests/cases/rv64_core/frozen.sha256)
 
+# A failing chain or logic check leaves its result for the bar table, which then fails, and does not stop the other
+# seeds.
 define release_run
 .PHONY: release-$(1)-$(2)
 release-$(1)-$(2): $(if $(filter stitched,$(1)),core,$(SCAN_LIBERTY))
 	$$(call full_run,$(1),$(2))
 	$$(MAKE) --no-print-directory judge-rv64_core FLOW=$(1) SEED=$(2)
+	$(if $(filter stitched,$(1)),-$$(MAKE) --no-print-directory chains-rv64_core FLOW=$(1) SEED=$(2))
+	-$$(MAKE) --no-print-directory logic-rv64_core FLOW=$(1) SEED=$(2)
 endef
 $(foreach flow,baseline stitched,$(foreach seed,$(RV64_SEEDS),$(eval $(call release_run,$(flow),$(seed)))))
 

@@ -59,17 +59,26 @@ judge-rv64_core judge-rv64_core_reduced: judge-%:
 	  > $(call run_dir,$*,$(FLOW),$(SEED))/wirelength.txt
 
 # chain check and flush of a stitched run, and sign-off's logic checks of either flow, each in a folder of its own
+# that the bar table reads from the run's judge folder
 .PHONY: chains-rv64_core chains-rv64_core_reduced logic-rv64_core logic-rv64_core_reduced
 chains-rv64_core logic-rv64_core: SIZE := full
 chains-rv64_core logic-rv64_core: CHAINS := 16
 chains-rv64_core_reduced logic-rv64_core_reduced: SIZE := reduced
 chains-rv64_core_reduced logic-rv64_core_reduced: CHAINS := 4
 
+# The summary ends in the checks' exit status, so one cut short is never read as a pass.
 chains-rv64_core chains-rv64_core_reduced: chains-%:
+	@mkdir -p $(call run_dir,$*,$(FLOW),$(SEED))/chains
+	@summary=$(call run_dir,$*,$(FLOW),$(SEED))/chains/summary.txt; \
 	tools/chains/rv64_chain_checks.sh $(call flow_results,$(SIZE),$(FLOW),$(SEED)) $(CHAINS) \
-	  $(call run_dir,$*,$(FLOW),$(SEED))/chains
+	  $(call run_dir,$*,$(FLOW),$(SEED))/chains > $$summary; \
+	status=$$?; echo "exit $$status" >> $$summary; cat $$summary; exit $$status
 
+# The old report goes first, so a run that stops before signoff writes its own leaves no report to be read.
 logic-rv64_core logic-rv64_core_reduced: logic-%:
+	rm -rf build/signoff/$*-$(FLOW)-seed$(SEED)-logic
+	mkdir -p $(call run_dir,$*,$(FLOW),$(SEED))
+	ln -sfn $(abspath build/signoff/$*-$(FLOW)-seed$(SEED)-logic) $(call run_dir,$*,$(FLOW),$(SEED))/logic
 	@$(call check_period,$(call flow_period,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
 	@$(call check_latches,$(call flow_latches,$(SIZE),$(FLOW),$(SEED)),$(SIZE))
 	signoff run signoff/$*.toml -D flow=$(FLOW) -D seed=$(SEED) -D period=$(call flow_period,$(SIZE),$(FLOW),$(SEED)) \

@@ -1,18 +1,28 @@
 #!/usr/bin/env bash
-# Chains, routing figures, flush and shift-mode scan timing of the routed reduced rv64_core baseline
+# Chains, flush and shift-mode scan timing of a routed reduced rv64_core run: reduced_checks.sh baseline|stitched [RUN] [WORK]
 set -u
 cd "$(dirname "$0")/../.."
 
-run=${1:-build/flow/rv64_core-reduced/baseline/seed1}
-work=${2:-build/ci/reduced_checks}
+flow=${1:-}
+if [ "$flow" != baseline ] && [ "$flow" != stitched ]; then
+    echo "usage: $0 baseline|stitched [RUN] [WORK]" >&2
+    exit 2
+fi
+run=${2:-build/flow/rv64_core-reduced/$flow/seed1}
+work=${3:-build/ci/reduced_checks/$flow}
 results=$run/results/asap7/rv64_core/base
 logs=$run/logs/asap7/rv64_core/base
 case_dir=tests/cases/rv64_core
 chains=4
 mkdir -p "$work"
 
-for file in $results/6_final.odb $results/6_final.v $results/6_final.spef $results/clock_period.txt \
-    $logs/3_3_place_gp.log $logs/5_1_grt.log $logs/5_2_route.log; do
+needed=($results/6_final.odb $results/6_final.v $results/6_final.spef $results/clock_period.txt)
+if [ "$flow" = baseline ]; then
+    needed+=($logs/3_3_place_gp.log $logs/5_1_grt.log $logs/5_2_route.log)
+else
+    needed+=($results/scan/4_cts.scandef)
+fi
+for file in "${needed[@]}"; do
     if [ ! -f "$file" ]; then
         echo "missing $file"
         exit 2
@@ -21,38 +31,48 @@ done
 period=$(cat $results/clock_period.txt)
 status=0
 
-# chains as routed
-if tools/wirelength/scan_wirelength.sh $results/6_final.odb -chains $chains -trace "$work/chains.trace" \
-    > "$work/wirelength.txt" 2>&1; then
-    echo "scan wirelength: $(tail -1 "$work/wirelength.txt")"
-else
-    echo "scan wirelength: FAIL ($work/wirelength.txt)"
-    tail -5 "$work/wirelength.txt"
-    exit 1
-fi
+if [ "$flow" = baseline ]; then
+    # chains as routed
+    if tools/wirelength/scan_wirelength.sh $results/6_final.odb -chains $chains -trace "$work/chains.trace" \
+        > "$work/wirelength.txt" 2>&1; then
+        echo "scan wirelength: $(tail -1 "$work/wirelength.txt")"
+    else
+        echo "scan wirelength: FAIL ($work/wirelength.txt)"
+        tail -5 "$work/wirelength.txt"
+        exit 1
+    fi
 
-# stock chains against the plan, routing figures
-if python3 tests/ci/stock_run_check.py --plan-log $logs/3_3_place_gp.log --trace "$work/chains.trace" \
-    --chains $chains --grt-log $logs/5_1_grt.log --route-log $logs/5_2_route.log > "$work/run_check.txt" 2>&1; then
-    echo "run check: pass ($(grep -c '^pass' "$work/run_check.txt") checks)"
-else
-    echo "run check: FAIL ($work/run_check.txt)"
-    grep -v '^pass' "$work/run_check.txt" | tail -8
-    status=1
-fi
+    # stock chains against the plan, routing figures
+    if python3 tests/ci/stock_run_check.py --plan-log $logs/3_3_place_gp.log --trace "$work/chains.trace" \
+        --chains $chains --grt-log $logs/5_1_grt.log --route-log $logs/5_2_route.log > "$work/run_check.txt" 2>&1; then
+        echo "run check: pass ($(grep -c '^pass' "$work/run_check.txt") checks)"
+    else
+        echo "run check: FAIL ($work/run_check.txt)"
+        grep -v '^pass' "$work/run_check.txt" | tail -8
+        status=1
+    fi
 
-# flush
-models=()
-for model in $case_dir/rtl/models/*.sv; do
-    models+=(-model "$model")
-done
-if tclsh tools/flush/flush.tcl -netlist $results/6_final.v -top rv64_core -trace "$work/chains.trace" \
-    -chains $chains -sequential own "${models[@]}" -work "$work/flush" > "$work/flush.log" 2>&1; then
-    echo "flush: pass ($(tail -1 "$work/flush.log"))"
+    # flush
+    models=()
+    for model in $case_dir/rtl/models/*.sv; do
+        models+=(-model "$model")
+    done
+    if tclsh tools/flush/flush.tcl -netlist $results/6_final.v -top rv64_core -trace "$work/chains.trace" \
+        -chains $chains -sequential own "${models[@]}" -work "$work/flush" > "$work/flush.log" 2>&1; then
+        echo "flush: pass ($(tail -1 "$work/flush.log"))"
+    else
+        echo "flush: FAIL ($work/flush.log)"
+        tail -5 "$work/flush.log"
+        status=1
+    fi
 else
-    echo "flush: FAIL ($work/flush.log)"
-    tail -5 "$work/flush.log"
-    status=1
+    # chain check against the run's SCANDEF, and flush
+    tools/chains/rv64_chain_checks.sh $run $chains "$work/chains" 2>&1
+    chain_status=$?
+    if [ "$chain_status" -ne 0 ]; then
+        echo "chain checks: exit $chain_status"
+        status=1
+    fi
 fi
 
 # shift-mode scan timing on the flow's OpenRCX parasitics

@@ -32,32 +32,37 @@ step() {
 
 step core           make core
 
-# The minicore flow takes most of the time, so it runs beside the other checks with its own cores.
+# The three flows take most of the time, so each runs beside the other checks with cores of its own: of CI's 15, 3
+# for minicore and 6 for each reduced rv64_core flow, whose detailed routing is the longest step.
+# Each flow keeps the system temp folder. ABC reads yosys's commands through readline, which hangs without TERM on a
+# line over 80 columns, and a temp path in the build folder makes that line longer.
 (
     passed=0
     failed=0
     failures=()
-    # The flow keeps the system temp folder. ABC reads yosys's commands through readline, which hangs without TERM
-    # on a line over 80 columns, and a temp path in the build folder makes that line longer.
-    step minicore_flow  env -u TMPDIR tests/ci/abc_watchdog.sh make -o core ci-flow FLOW_CORES=8
+    step minicore_flow  env -u TMPDIR tests/ci/abc_watchdog.sh make -o core ci-flow FLOW_CORES=3
     step minicore_check make ci-checks
     echo "$passed $failed ${failures[*]}" > "$logs/minicore.result"
 ) > "$logs/minicore.steps" 2>&1 &
 minicore=$!
 
-# The reduced rv64_core through the baseline flow, the longest step, also beside the others with every core.
-(
-    passed=0
-    failed=0
-    failures=()
-    step reduced_flow   env -u TMPDIR tests/ci/abc_watchdog.sh make baseline-reduced SEED=1 FLOW_CORES=$(nproc)
-    step reduced_check  bash tests/ci/reduced_checks.sh
-    echo "$passed $failed ${failures[*]}" > "$logs/reduced.result"
-) > "$logs/reduced.steps" 2>&1 &
-reduced=$!
+for flow in baseline stitched; do
+    (
+        passed=0
+        failed=0
+        failures=()
+        step ${flow}_reduced_flow  env -u TMPDIR tests/ci/abc_watchdog.sh \
+            make -o core $flow-reduced SEED=1 FLOW_CORES=6
+        step ${flow}_reduced_check bash tests/ci/reduced_checks.sh $flow
+        echo "$passed $failed ${failures[*]}" > "$logs/${flow}_reduced.result"
+    ) > "$logs/${flow}_reduced.steps" 2>&1 &
+    declare "${flow}_reduced=$!"
+done
 
 step ctest          ctest --test-dir build/core -j 4 --output-on-failure
 step smoke_rtl      make smoke-rtl-reduced
+step rtl_tests      make smoke-icarus-reduced directed-rtl-reduced directed-bad-input powerup-rtl-reduced \
+    midreset-waiting-rtl-reduced RV64_JOBS=4
 step flush_tests    bash tools/flush/test_flush.sh
 step wirelength     bash tools/wirelength/test_wirelength.sh
 step faults_self    bash tests/faults/selftest.sh
@@ -68,7 +73,7 @@ step abc_watchdog   bash tests/ci/test_abc_watchdog.sh
 step faults         python3 tests/faults/run.py
 step stock_run_check bash tests/ci/test_stock_run_check.sh
 
-for branch in minicore reduced; do
+for branch in minicore baseline_reduced stitched_reduced; do
     wait ${!branch}
     cat "$logs/$branch.steps"
     if [ -f "$logs/$branch.result" ]; then

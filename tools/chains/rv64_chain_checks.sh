@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Chain check and flush of a routed stitched rv64_core run: rv64_chain_checks.sh WORK_HOME CHAINS OUT
+# Standard output holds only the two result lines, which the bar table reads, and the rest goes to standard error.
 set -u
 if [ $# -ne 3 ]; then
     echo "usage: $0 WORK_HOME CHAINS OUT" >&2
@@ -16,7 +17,7 @@ mkdir -p "$work"
 
 for file in 6_final.odb 6_final.v scan/4_cts.scandef clock_period.txt; do
     if [ ! -f "$results/$file" ]; then
-        echo "missing $results/$file"
+        echo "missing $results/$file" >&2
         exit 2
     fi
 done
@@ -49,7 +50,7 @@ if PERIOD=$period openroad -no_init -no_splash -exit "$work/check.tcl" > "$work/
     echo "chain check: pass"
 else
     echo "chain check: FAIL ($work/check.log)"
-    tail -5 "$work/check.log"
+    tail -5 "$work/check.log" >&2
     status=1
 fi
 
@@ -63,7 +64,7 @@ if tclsh tools/flush/flush.tcl -netlist $results/6_final.v -top rv64_core -scand
     echo "flush: pass ($(tail -1 "$work/flush.log"))"
 else
     echo "flush: FAIL ($work/flush.log)"
-    tail -5 "$work/flush.log"
+    tail -5 "$work/flush.log" >&2
     status=1
 fi
 exit $status

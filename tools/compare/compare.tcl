@@ -1,5 +1,6 @@
 #!/usr/bin/env tclsh
-# Bar table of the baseline and stitched flows, from their signoff, scan timing, wirelength and global-route results
+# Bar table of the baseline and stitched flows, from their signoff, scan timing, wirelength, global-route, chain and
+# logic results
 
 package require json
 package require json::write
@@ -10,7 +11,10 @@ Each DIR is one seed of one flow and holds
   signoff/report.json             signoff run CONFIG --out DIR/signoff (timing, placement and routing at least)
   scan_timing/scan_timing.json    tools/scan_timing/scan_timing.tcl ... -out DIR/scan_timing
   wirelength.txt                  the output of tools/wirelength/scan_wirelength.sh
-  5_1_grt.log                     the flow's global-route log}
+  5_1_grt.log                     the flow's global-route log
+and each stitched DIR also
+  chains/summary.txt              make chains-rv64_core (chain check and flush, then the exit status)
+  logic/report.json               make logic-rv64_core (signoff's equiv, rtl, structure and crossings)}
 
 set runs [dict create baseline {} stitched {}]
 set mode func
@@ -60,10 +64,13 @@ proc read_text {file} {
 proc read_json {file} {
   set text [read_text $file]
   if {$text eq ""} {
+    if {[file exists $file]} {
+      missing "$file is empty"
+    }
     return {}
   }
-  if {[catch {json::json2dict $text} data]} {
-    missing "$file is no JSON: $data"
+  if {[catch {json::json2dict $text} data] || [catch {dict size $data}]} {
+    missing "$file is no JSON object"
     return {}
   }
   return $data
@@ -93,7 +100,80 @@ proc figure {report file name} {
   return [dict get $report figures $name]
 }
 
-proc read_run {dir} {
+# Chain check and flush of a stitched run: pass, or what failed. Every line must be one that
+# tools/chains/rv64_chain_checks.sh prints, so a summary cut short or from another script is never read as a pass.
+proc read_chains {dir} {
+  set file [file join $dir chains summary.txt]
+  set text [string trimright [read_text $file]]
+  if {$text eq ""} {
+    if {[file exists $file]} {
+      missing "$file is empty"
+    }
+    return ""
+  }
+  set lines [split $text \n]
+  if {![regexp {^exit (\d+)$} [lindex $lines end] -> status]} {
+    missing "$file does not end in the checks' exit status"
+    return ""
+  }
+  if {$status ni {0 1}} {
+    missing "$file: the chain checks ended in exit $status, which is no verdict"
+    return ""
+  }
+  set results [dict create]
+  foreach line [lrange $lines 0 end-1] {
+    if {[regexp {^chain check: (pass)$} $line -> result] || [regexp {^chain check: (FAIL) \(.*\)$} $line -> result]} {
+      set check "chain check"
+    } elseif {[regexp {^flush: (pass|FAIL) \(.*\)$} $line -> result]} {
+      set check flush
+    } else {
+      missing "$file: unknown line '$line'"
+      return ""
+    }
+    if {[dict exists $results $check]} {
+      missing "$file has two $check lines"
+      return ""
+    }
+    dict set results $check $result
+  }
+  foreach check {"chain check" flush} {
+    if {![dict exists $results $check]} {
+      missing "$file has no $check line"
+      return ""
+    }
+  }
+  set failed [lmap check {"chain check" flush} {
+    if {[dict get $results $check] eq "pass"} continue
+    string cat $check " FAIL"
+  }]
+  if {![llength $failed] && $status != 0} {
+    lappend failed "exit $status"
+  }
+  return [expr {[llength $failed] ? [join $failed ", "] : "pass"}]
+}
+
+# signoff's logic checks of a stitched run: pass, or each check that did not pass with its status
+proc read_logic {dir} {
+  set file [file join $dir logic report.json]
+  set report [read_json $file]
+  if {![dict size $report]} {
+    return ""
+  }
+  set failed {}
+  foreach check {equiv rtl structure crossings} {
+    if {![dict exists $report checks $check status]} {
+      missing "$file has no $check check (run make logic-rv64_core)"
+      return ""
+    }
+    set status [dict get $report checks $check status]
+    if {$status ne "pass"} {
+      lappend failed "$check $status"
+    }
+  }
+  return [expr {[llength $failed] ? [join $failed ", "] : "pass"}]
+}
+
+proc read_run {flow dir} {
   set run [dict create dir $dir]
 
   # signoff
@@ -143,6 +223,12 @@ proc read_run {dir} {
   } elseif {$text ne ""} {
     missing "$file holds no final congestion report"
   }
+
+  # bar 3, stitched runs only
+  if {$flow eq "stitched"} {
+    dict set run chains [read_chains $dir]
+    dict set run logic [read_logic $dir]
+  }
   return $run
 }
 
@@ -162,7 +248,7 @@ proc spread {values} {
 
 set data [dict create]
 foreach flow {baseline stitched} {
-  dict set data $flow [lmap dir [dict get $runs $flow] {read_run $dir}]
+  dict set data $flow [lmap dir [dict get $runs $flow] {read_run $flow $dir}]
 }
 
 proc values {flow key} {
@@ -177,11 +263,13 @@ proc values {flow key} {
 }
 
 # bars
-# kind: zero (every stitched seed), higher or lower (against the baseline's median less or plus its spread),
-# or a ratio of the baseline's median.
+# kind: zero (every stitched seed), every (every stitched seed passes), higher or lower (against the baseline's
+# median less or plus its spread), or a ratio of the baseline's median.
 set bars {
   1 "shift hold, fast (ps)"         shift_hold      failing_hold  zero   0
   2 "shift setup, slow (ps)"        shift_setup     failing_setup zero   0
+  3 "chain check and flush"         chains          -             every  0
+  3 "equivalence, rtl, structure and crossings" logic -           every  0
   4 "functional setup (ps)"         func_setup      -             higher 0
   4 "functional hold (ps)"          func_hold       -             higher 0
   4 "router DRC violations"         drc             -             lower  0
@@ -192,6 +280,20 @@ set bars {
 set rows {}
 set misses 0
 foreach {bar title key count_key kind factor} $bars {
+  if {$kind eq "every"} {
+    set ours [values stitched $key]
+    if {![llength $ours]} {
+      lappend rows [list $bar $title - - - - "not judged"]
+      continue
+    }
+    set passing [llength [lsearch -all -exact $ours pass]]
+    set met [expr {$passing == [llength $ours]}]
+    if {!$met} {
+      incr misses
+    }
+    lappend rows [list $bar $title - - "$passing of [llength $ours] seeds pass" "every seed" [expr {$met ? "met" : "MISSED"}]]
+    continue
+  }
   set base [values baseline $key]
   set ours [values stitched $key]
   if {![llength $base] || ![llength $ours]} {
@@ -235,15 +337,21 @@ foreach {bar title key count_key kind factor} $bars {
 set seeds [list [llength [dict get $data baseline]] [llength [dict get $data stitched]]]
 set lines {}
 lappend lines "Bars of the requirements: baseline [lindex $seeds 0] seeds, stitched [lindex $seeds 1] seeds, medians, the baseline's spread as noise"
-lappend lines [format "%-3s %-26s %12s %10s %24s %14s  %s" bar figure baseline spread stitched limit verdict]
+set row_format "%-3s %-41s %12s %10s %24s %14s  %s"
+lappend lines [format $row_format bar figure baseline spread stitched limit verdict]
 foreach row $rows {
-  lappend lines [format "%-3s %-26s %12s %10s %24s %14s  %s" {*}$row]
+  lappend lines [format $row_format {*}$row]
 }
-lappend lines "bar 3 (chain check, flush, equivalence) is judged by check_scan_chains, the flush and signoff's equiv and rtl"
 foreach flow {baseline stitched} {
   foreach run [dict get $data $flow] {
-    if {[dict exists $run signoff]} {
-      lappend lines "$flow [dict get $run dir]: signoff [dict get $run signoff]"
+    set parts {}
+    foreach {key label} {signoff "signoff" chains "chains:" logic "logic:"} {
+      if {[dict exists $run $key] && [dict get $run $key] ne ""} {
+        lappend parts "$label [dict get $run $key]"
+      }
+    }
+    if {[llength $parts]} {
+      lappend lines "$flow [dict get $run dir]: [join $parts {; }]"
     }
   }
 }
