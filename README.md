@@ -16,13 +16,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It builds the core, runs the unit tests and the hand cases under CTest, the reduced rv64_core smoke test on RTL, the
-self-tests of the flush, wirelength and timing judges, the check of rv64_core's frozen inputs, the planted faults, and,
-beside all of these, two flows. It takes the stitched minicore through ORFS to routing and checks its chains, flushes
-them and times its scan paths. It takes the reduced rv64_core through the baseline flow (`make baseline-reduced SEED=1`)
-to routing, checks the stock chains as routed against execute_dft_plan's report, the router's violation count and the
-global-route overflow (tests/ci/reduced_checks.sh), flushes the chains and times its scan paths in shift mode. That
-flow sets CI's time, 39 minutes on an otherwise idle machine (known issues, "CI time").
+It builds the core, runs the unit tests and the hand cases under CTest, the reduced rv64_core's RTL tests (the smoke
+test in Verilator and in four-state Icarus, the directed programs, a random power-up and a reset while a read waits),
+the self-tests of the flush, wirelength, timing and bar-table judges, the check of rv64_core's frozen inputs, the
+planted faults, and, beside all of these, three flows. It takes the stitched minicore through ORFS to routing and checks
+its chains, flushes them and times its scan paths. It takes the reduced rv64_core through the baseline flow (`make
+baseline-reduced SEED=1`) to routing, checks the stock chains as routed against execute_dft_plan's report, the router's
+violation count and the global-route overflow, flushes the chains and times its scan paths in shift mode. And it takes
+the reduced rv64_core through the stitched flow (`make stitched-reduced SEED=1`) to routing, checks its chains against
+the stitcher's SCANDEF with `check_scan_chains`, flushes them and times its scan paths in shift mode
+(tests/ci/reduced_checks.sh). The two reduced flows set CI's time (known issues, "CI time").
 It ends with a line `ci: N passed, M failed`. Every test runs with `TMPDIR` in the build folder (build/core/tmp
 under CTest, build/ci/tmp for the rest of the test command), emptied at the start of each run, so the work folders
 that failed commands keep stay there. It needs the tools of this machine: OpenROAD, Yosys, Verilator, Icarus, ORFS in `$FLOW_HOME` and its ASAP7
@@ -34,12 +37,12 @@ platform.
 | `make unit`, `make hand` | the unit tests or the hand cases alone |
 | `make smoke-rtl`, `make smoke-rtl-reduced` | the rv64_core smoke test on RTL |
 | `make baseline-full SEED=n`, `make stitched-full SEED=n` | a full-size rv64_core flow (outside CI) |
-| `make baseline-reduced`, `make stitched-reduced` | the reduced rv64_core flow (CI runs the baseline on seed 1) |
+| `make baseline-reduced`, `make stitched-reduced` | the reduced rv64_core flow (CI runs both on seed 1) |
 | `make judge-rv64_core FLOW=... SEED=...` | signoff, scan timing and wirelength of one full-size run |
 | `make chains-rv64_core FLOW=stitched SEED=...` | chain check and flush of one routed stitched run |
 | `make logic-rv64_core FLOW=... SEED=...` | signoff's equiv, rtl, structure and crossings of one routed run |
 | `make compare-rv64_core` | the bar table over the seeds of both flows |
-| `make -j 4 release` | both full-size flows on every frozen seed, each judged, then the bar table; detailed routing runs one flow at a time |
+| `make -j 4 release` | both full-size flows on every frozen seed, each judged, the stitched chains checked and flushed, both flows' logic signed off, then the bar table; detailed routing runs one flow at a time |
 
 ## Using it in a flow
 
@@ -57,15 +60,19 @@ and `FAST_LIB_FILES`, which ORFS sets.
 ## Status
 
 rv64_core is frozen at 1700 ps at full size with seeds 1 to 5, and its setup repairs aim 50 ps above zero
-(`tests/cases/rv64_core/frozen.sha256`, checked in CI, 55d2cea, runs/rv64_core/refreeze_1700_margin.md). It was
-frozen first at 1500 ps (03c7031), which could not close at the tree stage, then at 1650 ps (0f221df,
+(`tests/cases/rv64_core/frozen.sha256`, checked in CI). The last freeze, 30f8ca2, follows RTL mends (d9f7c50: the bus
+bridge's reset, the instruction behind a MEM redirect, a stale ITLB fill, R and W checks, ebreak, mscratch, minstret,
+misaligned jump targets, non-canonical addresses, and AO22x2 clock muxes) with the same period, margin, settings and
+seeds (runs/rv64_core/refreeze_rtl_mends.md). No full-size layout of this freeze has been judged yet, so at 30f8ca2
+every full-size bar is open, and the release comparison of five seeds of each flow has not been run. The figures
+below belong to the earlier RTL (freeze 55d2cea) and are kept as the record of what the stitcher gave on it. Earlier
+still, the block was frozen at 1500 ps (03c7031), which could not close at the tree stage, then at 1650 ps (0f221df,
 runs/rv64_core/refreeze_1650.md), then at 1700 ps with the repairs aiming at zero (bbd0fe6,
 runs/rv64_core/refreeze_1700.md). At both of the last two, the routed baseline missed functional setup at SS on every
-seed routed (three at 1650 ps, four at 1700 ps, by 11.71 to 57.95 ps), because the global-route repair stops at zero
-and detailed routing takes 13 to 57 ps from the paths it repaired, whatever the period. The reduced configuration
-runs at 1500 ps.
+seed routed, because the global-route repair stops at zero and detailed routing takes 13 to 57 ps from the paths it
+repaired. The reduced configuration runs at 1500 ps.
 
-All ten full-size runs were started again at 55d2cea on 2026-12-23. The five baseline seeds are routed, judged and
+On the earlier RTL, all ten full-size runs were started again at 55d2cea on 2026-12-23. The five baseline seeds are routed, judged and
 recorded (runs/rv64_core/full_1700_margin.md). All five close functional setup at SS (+0.04 to +32.92 ps, median
 +21.05 ps), so the period rule of review row R9 is met at 1700 ps with the margin, at the second attempt, and all five
 pass the scan judge with router DRC 0, overflow 0, the decks and the logic group passing.
@@ -85,7 +92,7 @@ The 1650 ps column comes from seed 1 of both flows, routed and judged on 2026-12
 come from the stitcher of be4868e (runs/rv64_core/compare_reduced_1500_seed1.md, "With the later rounds"). The
 column at 1700 ps without the margin (stitched seed 2 of bbd0fe6) is in runs/rv64_core/full_1700.md.
 
-| bar | full core at 1700 ps with the margin, stitched seeds 1, 3 and 5 against baseline seeds 1 to 5 | full core at 1650 ps, seed 1 | reduced core at 1500 ps |
+| bar (earlier RTL, freeze 55d2cea) | full core at 1700 ps with the margin, stitched seeds 1, 3 and 5 against baseline seeds 1 to 5 | full core at 1650 ps, seed 1 | reduced core at 1500 ps |
 |---|---|---|---|
 | 1. shift hold at the fast corner, scan paths | met: median +7.62 ps (+4.73 to +8.37), 0 failing scan endpoints on each seed (9,941 or 9,942), baseline median +9.78 ps (+7.13 to +12.03) | met: +7.70 ps, 0 of 9,942 failing (1 latch D), baseline seeds 1 to 3 +10.98, +9.66 and +3.51 ps | met: +12.49 ps, 0 of 2,282 failing |
 | 2. shift setup at the slow corner, functional period | met: median +237.05 ps (+220.67 to +243.96), 0 failing, baseline median +96.31 ps | met: +183.72 ps, baseline +81.26 ps | met: +256.35 ps |
@@ -115,12 +122,13 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | item | status and reason |
 |---|---|
 | period | frozen at 1700 ps with the setup repairs aiming 50 ps above zero (runs/rv64_core/refreeze_1700_margin.md). At 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 by 57.95, 20.36 and 33.94 ps, and the period moved to 1700 ps, the median shortfall rounded up on the 50 ps grid (runs/rv64_core/refreeze_1700.md). At 1700 ps seeds 1 to 4 missed by 13.18, 31.29, 44.75 and 11.71 ps: seed 1 gained 45 ps and seeds 2 and 3 lost 11 ps each. The global-route repair ends within 3 ps of zero on every seed at either period, and detailed routing then takes 13 to 57 ps from the repaired paths, so a longer period alone does not close it. With the margin the repair ends 36 to 56 ps above zero and all five routed seeds close functional setup at SS, by +0.04 to +32.92 ps (median +21.05 ps, runs/rv64_core/full_1700_margin.md); routing took up to 50.8 ps (seed 5), so two seeds close by less than a picosecond. This was the second attempt at the period rule |
-| full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). A router beside nine flows of about 3 GB each was killed for memory at its 23.5 GB peak, and the kernel's autogroup scheduling gives each session an equal share whatever the nice values, so runs started in sessions of their own must have their /proc/PID/autogroup nice set for the router to get the machine (runs/rv64_core/full_1700.md); `make -j 4 release` runs in one session. The machine that holds the stage databases has been replaced three times, and each time every run started again from synthesis. Rerun from synthesis with seven cores, baseline seeds 3 and 5 repeated their tree-stage figures to the last digit in 57 to 62 minutes (against 1 h 49 min to 2 h 05 min beside nine flows), and seed 3 its global-route figure; seed 5's global-route repair ended at +50.85 ps where the earlier run ended at +43.03 ps, which was not looked into. Two runs started together from separate make commands collided on the run-time Liberty copies until d1622bc |
+| full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). A router beside nine flows of about 3 GB each was killed for memory at its 23.5 GB peak, and the kernel's autogroup scheduling gives each session an equal share whatever the nice values, so runs started in sessions of their own must have their /proc/PID/autogroup nice set for the router to get the machine (runs/rv64_core/full_1700.md); `make -j 4 release` runs in one session. The machine that holds the stage databases has been replaced four times, and each time every run started again from synthesis. Rerun from synthesis with seven cores, baseline seeds 3 and 5 repeated their tree-stage figures to the last digit in 57 to 62 minutes (against 1 h 49 min to 2 h 05 min beside nine flows), and seed 3 its global-route figure; seed 5's global-route repair ended at +50.85 ps where the earlier run ended at +43.03 ps, which was not looked into. Two runs started together from separate make commands collided on the run-time Liberty copies until d1622bc |
 | functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`), and since d1de06d it pads the functional paths that change clock to `-cross_clock_hold_margin` (30 ps in every layout built so far, and 45 ps by default in the present stitcher). On the routed reduced core that hop went from +3.2 ps to +16.1 ps, having lost 15.6 ps to routing from the 31.7 ps it had after the tree stage, so 15 ps above the hold margin only just covers it. On the full core, seeds 1 to 3, the one such hop passes the lockup latch and ended round two at 23.7, 26.7 and 19.9 ps, short of 30 because of the stacked delay cells below, and was left to the stock repair. Since be4868e the later rounds take it to 34.4 ps at FF and 136.1 ps at SS on seed 1. On the routed full core, seed 1, that hop (the SI pin after the lockup latch, ladysmith_lockup_0/Q to u_core.u_regfile.g_reg[27].value[10]/SI) kept +5.56 ps of functional hold at FF, having lost 28.8 ps to routing, so the 30 ps margin derived from the reduced core's 15.6 ps loss was barely enough, and bar 4 counts it as a miss against the baseline's worst functional hold of +9.68 ps. Timing that hop at the tree stage and on the extracted layout showed both the placement and the global-route estimates putting the bus clock's path through the divider and the bus mux about 43 ps later than extraction, and the core leaf about 20 ps later (runs/rv64_core/full_1650_routed_seed1.md). The default cross-clock margin is therefore 30 ps above the hold margin, as the port margin is. With it (stitcher of 32fd571) refine took that hop to 49.3 ps at FF at the tree stage of the full core, seed 1, with one cell more than before; that run was in global routing at the stop and no layout with it is routed |
 | scan_out hops in the functional mode | the functional SDC times every scan_out port against the core clock's mean arrival, so a chain that ends on a bus-domain flop has a cross-clock hop at its scan_out port. Refine left port paths out of its cross-clock holds until f95a4a0: on stitched seed 2 at 1700 ps (bbd0fe6) chain 12 ends on u_bus_bridge.bus_req_wstrb[5], refine timed that hop at 24.1 ps at FF, and signoff's functional output hold to scan_out[12] was +1.20 ps, which sets bar 4's functional hold figure against the baseline's +7.90 ps (runs/rv64_core/full_1700.md). Since f95a4a0 such a port hop is padded to the cross-clock margin (review row S13); no routed layout at that commit has been judged yet. Until 852aa2b a hop that could not reach its cross-clock target got no cells at all, even where cells would bring it to the hold margin (two_trees hand case: scan_in[1] stayed at its round-one -28.1 ps at FF). Since then such a hop, port hop or not, lowers its hold and cross-clock targets together toward the hold margin and gets the cells for the highest pair it can reach (review row S14); in the two_trees runs whose cross margin it cannot reach, scan_in[1] now ends at +31.7 ps at FF and +42.5 ps at SS (hand tests at b6d2414), still unfixed as timed_hold and left to the stock repair for the rest. No full-size layout has been built with it; on the full core, stitched seed 2 at 1c4c164, all four cross-clock hops (two of them port hops) ended above the margin at both corners |
 | falling chain heads | the order rules put a chain's falling run at its head, and a falling head gets no half cycle of hold budget from its scan_in port. On the full core at 1700 ps, stitched seed 1, chain_12 begins with nine falling mcycle flops, all late on the tree, so refine found no head inside the port window and reported the chain end as unfixed (port_window), having padded the hop to 53.67 ps of hold at SS at the tree stage. Routed, the head's clock arrives 89.5 ps after the core clock's mean at SS, over signoff's port skew limit of 85 ps, and signoff's shift-mode hold at SS misses by 2.58 ps on scan_in[12] to u_core.mcycle[47]/SI; the hop lost 56 ps to routing, about twice what the port margin was derived from. Bar 1 and the scan judge time hold at FF, where the hop passes. Baseline seeds 3 and 5 pass shift hold at SS by 35.25 and 37.02 ps (not recorded for seeds 1, 2 and 4). Stitched seeds 3 and 5 have no unfixed chain end and pass shift hold at SS. A fix in the stitcher (a head from inside the window taken at formation, or padding by the distance outside it) was not built (runs/rv64_core/stitched_full_1700_margin.md) |
-| bus-to-core crossing hold in shift mode | the stitched full core at 1650 ps, seed 1, fails signoff's shift-mode hold at FF by up to 5.84 ps on 7 functional D pins, u_core.u_bus_port.staged_data[n]/D from u_bus_bridge.response_data[n], a crossing of falling-edge flops that the shift mode times with both domains on scan_clk. No scan path is involved. Read over all nine 1650 ps tree-stage databases, the crossing stands near the 15 ps hold margin in both flows (worst pin at global routing +4.2 to +33.4 ps in the baseline, +12.3 to +14.4 ps in the stitched flow), and routed baseline seed 3 passed on it by only +0.918 ps. Stitched seed 1 is the one run whose bus tree leveling (the shared tree-stage hook) tapped the bus registers' shift-mode clock ahead of the divided clock, by 12.6 ps where the others are 8.6 to 12.3 ps behind it, so its launch comes about 22 ps earlier (runs/rv64_core/full_1650_routed_seed1.md, "The staged_data crossing on every seed"). The stock repairs time the flow SDC, where the crossing runs between the divided and the core clock, and not the shift mode, so neither flow pads it. The stitcher pads SI pins only; the leveling and the repair margin are flow settings frozen with the block, and the crossing can fail in either flow on a seed whose tap falls early |
+| bus-to-core crossing hold in shift mode | the stitched full core at 1650 ps, seed 1, fails signoff's shift-mode hold at FF by up to 5.84 ps on 7 functional D pins, u_core.u_bus_port.staged_data[n]/D from u_bus_bridge.response_data[n], a crossing of falling-edge flops that the shift mode times with both domains on scan_clk. No scan path is involved, but in test mode both trees run on scan_clk, so response_data_fall launches into staged_data on the same falling edge, and in every capture pulse (test_mode 1, scan_en 0) that D pin is what staged_data captures. Neither func.sdc (test_mode 0) nor shift.sdc (scan_en 1) times that capture cycle, and the shift-mode hold miss at FF is the same race, so a capture pattern that changes response_data_fall can capture the new word into staged_data at the fast corner. Those flops must be masked in patterns while the miss stands. Read over all nine 1650 ps tree-stage databases, the crossing stands near the 15 ps hold margin in both flows (worst pin at global routing +4.2 to +33.4 ps in the baseline, +12.3 to +14.4 ps in the stitched flow), and routed baseline seed 3 passed on it by only +0.918 ps. Stitched seed 1 is the one run whose bus tree leveling (the shared tree-stage hook) tapped the bus registers' shift-mode clock ahead of the divided clock, by 12.6 ps where the others are 8.6 to 12.3 ps behind it, so its launch comes about 22 ps earlier (runs/rv64_core/full_1650_routed_seed1.md, "The staged_data crossing on every seed"). The stock repairs time the flow SDC, where the crossing runs between the divided and the core clock, and not the shift mode, so neither flow pads it. The stitcher pads SI pins only; the leveling and the repair margin are flow settings frozen with the block, and the crossing can fail in either flow on a seed whose tap falls early |
 | slew after routing | signoff's electrical group fails both full-size layouts, seed 1, on slew over the Liberty limit of 320 ps: 188 pins in the baseline (worst 490 ps, on cloned drivers) and 41 in the stitched layout (worst 350 ps, net8556 with 95 sinks behind a BUFx8 from global placement's buffering). The flow's repairs run on estimated parasitics and do not run after detailed routing; the flow settings are frozen with the block |
+| clock slew at the registers | signoff's clocks check limits clock-pin slew to 60 ps at TT, with one item for each mode (slew/func/TT) that names only the worst pin, so an open row cannot be narrowed to one pin. On the full core at 1700 ps on the earlier RTL, the divider flop's clock pin (u_clk_div.u_flop/CLK) read 72.1 to 100.0 ps on baseline seeds 1 to 5 and 92.7 to 94.7 ps on stitched seeds 1, 3 and 5, and ten clock pins were over the limit on baseline seeds 1 and 3 and seven on seed 2. Those other pins were not named in the records, so they are not listed here. The check therefore fails on the full core, and signoff/pending holds it open on the reduced core only, where the divider flop read 60.8 ps (stitched) and 61.3 ps (baseline) at 1500 ps, seed 1. The root and bus clock muxes are AO22x2 since d9f7c50, a repair attempt that no judged layout has tested yet |
 | functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps before refine read the functional SDC; the layout with it passed at +12.8 ps, and the baseline of the same inputs missed by 0.5 ps (runs/rv64_core/compare_reduced_1500_seed1.md). One seed cannot tell noise from the cost of legalizing about 1,360 delay cells among the logic |
 | shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block |
 | baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md) |
