@@ -142,8 +142,13 @@ module rv64_core #(
 
   // clk_bus stands still while the core domain is in reset, so the bridge is reset only at the first bus edge after
   // the divider restarts. The request is gated with rst_n and core_release so that no state from before the reset,
-  // or from power-up, reaches the port in the meantime.
-  assign bus_req_valid = bridge_req_valid && rst_n && core_release;
+  // or from power-up, reaches the port in the meantime. core_release comes from falling-edge flops, so a rising-edge
+  // copy gates the port, which would otherwise have half a cycle to its output budget.
+  logic port_release;
+
+  always_ff @(posedge clk_core_root) port_release <= core_release;
+
+  assign bus_req_valid = bridge_req_valid && rst_n && port_release;
 
   assign scan_out = '0;
 

@@ -118,7 +118,7 @@ of the bus reset synchronizer low for 8 core cycles while clk_bus runs, and rele
 bus bridge is also held in reset while the core logic is (its reset is `NOT rst_bus_n OR NOT core_release`), so it is
 reset at the first bus edge after the divider restarts and never runs from the state it had before the reset or at
 power-up. Until then that state stands still on a stopped clock, so the port's bus_req_valid is gated with rst_n and
-core_release. The bus synchronizer's D pin is `rst_n AND bus_release`, so it has both the asynchronous rst_n path and a
+with a rising-edge copy of core_release (`port_release`), which keeps the port's path a full cycle long. The bus synchronizer's D pin is `rst_n AND bus_release`, so it has both the asynchronous rst_n path and a
 timed path from the counter's falling-edge flops.
 
 rst_n must stay low across at least 4 rising edges of clk_core. A shorter pulse is forbidden, because the core
@@ -228,26 +228,30 @@ outputs. All counts include the macros.
 
 | figure | full | reduced |
 |---|---|---|
-| cells, ORFS synthesis of the frozen RTL (commit 03c7031, 1500 ps) | 51,895 | 16,848 |
-| cells, ORFS synthesis before the capture register | 48,068 | 16,425 |
-| cells, quick synthesis | 38,452 | 12,995 |
-| flops | 9,860 | 2,213 |
-| core rising / falling | 9,551 / 133 | 1,976 / 69 |
-| bus rising / falling | 111 / 65 | 103 / 65 |
-| falling-edge share | 2.0% | 6.1% |
+| cells, ORFS synthesis of the frozen RTL (30f8ca2; full at 1700 ps, baseline seed 1) | 52,635 | REDUCED_CELLS |
+| cells, ORFS synthesis before the RTL mends (03c7031, 1500 ps) | 51,895 | 16,848 |
+| cells, quick synthesis (30f8ca2) | 39,509 | 13,824 |
+| flops | 10,098 | REDUCED_FLOPS |
+| core rising / falling | 9,788 / 133 | REDUCED_CORE |
+| bus rising / falling | 112 / 65 | REDUCED_BUS |
+| falling-edge share | 1.9% | REDUCED_SHARE |
 | clock gates core / bus | 132 / 1 | 22 / 1 |
 | macros | 12 | 2 |
 
 | run | full | reduced |
 |---|---|---|
-| RTL, Verilator | PASS, 6,703 core cycles | PASS, 9,857 core cycles |
-| RTL, Verilator, reset after 45 signature words (`smoke-rtl-midreset`) | PASS, 12,746 core cycles | PASS |
-| RTL, Verilator, `+period_ns=1.5`, plain and mid-reset | PASS, 7,235 and 12,753 core cycles | PASS, 10,713 and 18,296 core cycles |
-| sign-off's bench group (`--only bench`) | PASS | PASS |
-| RTL, Icarus four-state | PASS, 7,227 core cycles | PASS, 10,709 core cycles |
-| quick-synthesis netlist, Verilator | PASS | PASS |
-| ORFS-synthesis netlist (1_2_yosys.v), Verilator | PASS | PASS (frozen RTL, 1.5 ns, plain and mid-reset) |
-| quick-synthesis netlist, Icarus four-state | not run | FAIL, see known issues |
+| RTL, Verilator | PASS, 7,231 core cycles | PASS, 10,665 core cycles |
+| RTL, Verilator, reset after 45 signature words (`smoke-rtl-midreset`) | not a target | PASS, 18,290 core cycles |
+| RTL, Verilator, directed programs (`directed-rtl`, `directed-rtl-reduced`) | PASS, 12 of 12 | PASS, 12 of 12 |
+| RTL, Verilator, random power-up, seeds 1 to 5 (`powerup-rtl`, `powerup-rtl-reduced`) | PASS, 5 of 5 | PASS, 5 of 5 |
+| RTL, Verilator, reset while a read waits, 4 and 13 cycles | not a target | PASS |
+| RTL, Icarus four-state | PASS, 7,351 core cycles | PASS, 10,819 core cycles |
+| RTL before the mends, Verilator, `+period_ns=1.5`, plain and mid-reset | PASS, 7,235 and 12,753 core cycles | PASS, 10,713 and 18,296 core cycles |
+| sign-off's bench group (`--only bench`), RTL before the mends | PASS | PASS |
+| ORFS-synthesis netlist of 30f8ca2 (1_2_yosys.v, baseline seed 1), Verilator | PASS | not run |
+| quick-synthesis netlist before the mends, Verilator | PASS | PASS |
+| ORFS-synthesis netlist before the mends (1_2_yosys.v), Verilator | PASS | PASS (1.5 ns, plain and mid-reset) |
+| quick-synthesis netlist before the mends, Icarus four-state | not run | FAIL, see known issues |
 | corrupted signature word (`smoke-bad-input`) | not run | fails as it must |
 
 ## Known issues and limits
