@@ -21,3 +21,23 @@ The mends add logic at flop endpoints and one AND input on each TLB entry's matc
 yosys synthesis grew from 38,346 to 39,509 cells (full) and from 13,175 to 13,824 (reduced), mostly minstret's 64 flops
 and its incrementer and the two permission bits of each TLB entry. Whether the baseline still closes at 1700 ps is
 not known until its seeds are routed, and the rule of review row R9 then applies as before.
+
+## A second freeze a few hours later
+
+The freeze of 30f8ca2 was started on all ten full-size runs at 19:05 UTC on 2026-12-24. At the tree stage, baseline
+seed 1's setup repair had its worst endpoint at the bus_req_valid port, at -125.4 ps against its 50 ps margin, and
+did not move it. A timing run on that seed's placed database with the flow SDC at SS and ideal clocks showed the
+cause:
+
+    u_reset_seq.count[2]$_SDFFE_NN0P_ (falling edge-triggered flip-flop clocked by clk_core)
+    2550.0   clock clk_core (fall edge)
+    2744.7   data arrival time
+    3400.0   clock clk_bus_div (rise edge)
+    -680.0   output external delay
+     -44.7   slack (VIOLATED)
+
+The port gate took core_release straight from the reset counter's falling-edge flops, so the path had half a core
+cycle less the 40% output budget. The gate now takes a rising-edge copy, `port_release`, which gives it a full cycle
+(fc2d723, README "Clocks and resets"). The RTL tests pass again, and the reset figures are unchanged. The manifest was
+written again, and only rv64_core.sv's hash changed. The ten runs of 30f8ca2 were stopped in their tree stages and
+started again from synthesis on the new freeze.
