@@ -60,10 +60,10 @@ and `FAST_LIB_FILES`, which ORFS sets.
 ## Status
 
 rv64_core is frozen at 1700 ps at full size with seeds 1 to 5, and its setup repairs aim 50 ps above zero
-(`tests/cases/rv64_core/frozen.sha256`, checked in CI). The last freeze, 30f8ca2, follows RTL mends (d9f7c50: the bus
-bridge's reset, the instruction behind a MEM redirect, a stale ITLB fill, R and W checks, ebreak, mscratch, minstret,
+(`tests/cases/rv64_core/frozen.sha256`, checked in CI). The last freeze, d1a3ef0, follows RTL mends (d9f7c50 and
+fc2d723: the bus bridge's reset and the port gate, the instruction behind a MEM redirect, a stale ITLB fill, R and W checks, ebreak, mscratch, minstret,
 misaligned jump targets, non-canonical addresses, and AO22x2 clock muxes) with the same period, margin, settings and
-seeds (runs/rv64_core/refreeze_rtl_mends.md). No full-size layout of this freeze has been judged yet, so at 30f8ca2
+seeds (runs/rv64_core/refreeze_rtl_mends.md). No full-size layout of this freeze has been judged yet, so at d1a3ef0
 every full-size bar is open, and the release comparison of five seeds of each flow has not been run. The figures
 below belong to the earlier RTL (freeze 55d2cea) and are kept as the record of what the stitcher gave on it. Earlier
 still, the block was frozen at 1500 ps (03c7031), which could not close at the tree stage, then at 1650 ps (0f221df,

@@ -18,8 +18,10 @@ manifest was written again with tools/freeze/freeze.py over the same 39 files, a
 files above and tc_clock_mux.sv).
 
 The mends add logic at flop endpoints and one AND input on each TLB entry's match, beside the VPN compare. The quick
-yosys synthesis grew from 38,346 to 39,509 cells (full) and from 13,175 to 13,824 (reduced), mostly minstret's 64 flops
-and its incrementer and the two permission bits of each TLB entry. Whether the baseline still closes at 1700 ps is
+yosys synthesis (`rv64-quick-synth`) grew from 38,346 to 38,623 cells (full) and from 13,175 to 13,900 (reduced), and
+ORFS synthesis of the full core at 1700 ps from 51,895 cells (at 1500 ps, 03c7031) to 52,675 with 10,099 flops
+against 9,860, mostly minstret's 64 flops and its incrementer, mscratch and the two permission bits of each DTLB
+entry. These counts are of the second freeze below. Whether the baseline still closes at 1700 ps is
 not known until its seeds are routed, and the rule of review row R9 then applies as before.
 
 ## A second freeze a few hours later
