@@ -138,7 +138,7 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | scan hops padded again at global routing | refine's second round and the tree-stage repair leave many scan hops just above the 15 ps margin with placement parasitics, and global routing's repair pads those that the global-route parasitics pull below it (784 buffers, 715 of them on SI pins, on full stitched seed 2 at d59983e). On the reduced core (stitched, seed 1, d1de06d, tools/runs/si_hold_at_grt.tcl on 4_cts.odb) the global-route estimate moved the 2,278 SI holds by +0.53 ps on average, 5% of them by -2.4 ps or more and the worst by -9.0 ps, and 82 fell below the margin; 690 hops stood between 15 and 18 ps. A 3 ps target above the margin would pad those 690 hops to spare the repair about 82, so the round keeps aiming at the margin |
 | delay-cell detour | the wirelength cap counts the hop model's lengths, and each delay cell adds about 0.78 um that it does not count |
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
-| reduced rv64_core | 16,848 cells against the plan's 8,000. A 64-bit datapath with M already exceeds it, and the block is not cut further to meet an estimate, so sign-off's size check fails on the reduced configuration. Since 9c71e1d CI takes it through the baseline flow to routing and checks its stock chains, routing figures, flush and shift-mode scan timing (runs/rv64_core/ci_reduced_baseline.md); it is not signed off in CI, and its functional timing is not checked there |
+| reduced rv64_core | 17,942 cells after synthesis at d1a3ef0 (16,848 before the RTL mends) against the plan's 8,000. A 64-bit datapath with M already exceeds it, and the block is not cut further to meet an estimate, so sign-off's size check fails on the reduced configuration. Since 9c71e1d CI takes it through the baseline flow to routing and checks its stock chains, routing figures, flush and shift-mode scan timing (runs/rv64_core/ci_reduced_baseline.md); it is not signed off in CI, and its functional timing is not checked there |
 | yosys and ABC deadlock | yosys 0.69 keeps its ABC child alive between calls and sends it each command through readline. With TERM unset and a temp folder path that takes the command line past 80 columns, the two deadlock, each idle on the other's pipe, after ABC has written its result. It stopped CI's minicore synthesis when CI first gave every step a `TMPDIR` in the build folder (1315299 failed with it twice in a row). Run by hand in a bare environment, the synthesis hung with `TMPDIR` in the build folder and finished in 10 to 16 s without it, with TERM=xterm, or with a short `TMPDIR`. CI's minicore flow therefore runs with the system temp folder, under tests/ci/abc_watchdog.sh, which kills a yosys-abc that has been idle with its yosys for 300 s and runs the flow once more. A user who runs the flows from a batch job with a long `TMPDIR` meets the same hang |
 | CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. A clean checkout of be4868e passed `.ci/run` in 2,051 s beside ten full-size and reduced flows (load about 30 on 15 cores), the minicore flow taking 1,980 s of it, so that figure says nothing of an idle machine. A clean checkout of bd6910c, in a bare environment with nothing else running, passed in 659 s (minicore flow 614 s). With nine flows running beside it, the hand cases' 180 s time-outs were exceeded once. A clean checkout of c86d9b6 passed in 669 s in a bare environment beside a full-size detailed router at 13 threads, and one of 87477dc in 718 s beside a router and a full-size stitched flow. A clean checkout of 95f6c7e passed in 1,298 s beside ten full-size flows and a router, and one of 7b1ca86 in 580 s with the full-size flows held. A clean checkout of 4a2f882 failed: with the run's scheduling group at nice 5 beside a router at -10 and three flows, 20 hand cases ran past their time-outs (the other twelve steps passed). A clean checkout of 9b08a1e passed in 680 s with its scheduling group at nice -10 beside ten full-size flows at 5 A clean checkout of b6d2414 passed in 1,061 s at -10 beside a router and a signoff judge, and the hand cases run by hand at nice 10 beside them ran past their time-outs again, as at 4a2f882. A clean checkout of 5adeb4c passed in 762 s at -10 beside seven full-size flows. Since 9c71e1d CI also takes the reduced rv64_core through the baseline flow, which sets its time and misses the aim of 20 minutes: a clean checkout of 9c71e1d passed in 4,291 s at -10 beside a full-size router and a sign-off judge, the reduced flow taking 4,219 s of it (detailed routing 39.6 minutes). A clean checkout of 23faf63 passed in 2,320 s with nothing else running, the reduced flow taking 2,252 s (detailed routing 18.4 minutes). The hard limit is three hours |
 | hop model error | before routing, over the full core's 9,906 flop-to-flop hops on seeds 1 to 3, the worst error against the timed slack was 9.7 to 20.6 ps on hold and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, always with large slack where optimistic. On the routed full core, seed 1, routed less predicted hold was -14.59 ps at worst and +2.97 ps on average over the flop-to-flop hops, and -48.17 ps at worst on the 32 port hops (tools/runs/hop_error.py) |

@@ -228,13 +228,13 @@ outputs. All counts include the macros.
 
 | figure | full | reduced |
 |---|---|---|
-| cells, ORFS synthesis of the frozen RTL (30f8ca2; full at 1700 ps, baseline seed 1) | 52,635 | REDUCED_CELLS |
+| cells, ORFS synthesis of the frozen RTL (d1a3ef0; full at 1700 ps, reduced at 1500 ps, baseline seed 1) | 52,675 | 17,942 |
 | cells, ORFS synthesis before the RTL mends (03c7031, 1500 ps) | 51,895 | 16,848 |
-| cells, quick synthesis (30f8ca2) | 39,509 | 13,824 |
-| flops | 10,098 | REDUCED_FLOPS |
-| core rising / falling | 9,788 / 133 | REDUCED_CORE |
-| bus rising / falling | 112 / 65 | REDUCED_BUS |
-| falling-edge share | 1.9% | REDUCED_SHARE |
+| cells, quick synthesis (d1a3ef0) | 38,623 | 13,900 |
+| flops | 10,099 | 2,424 |
+| core rising / falling | 9,789 / 133 | 2,186 / 69 |
+| bus rising / falling | 112 / 65 | 104 / 65 |
+| falling-edge share | 1.9% | 5.5% |
 | clock gates core / bus | 132 / 1 | 22 / 1 |
 | macros | 12 | 2 |
 
@@ -248,7 +248,7 @@ outputs. All counts include the macros.
 | RTL, Icarus four-state | PASS, 7,351 core cycles | PASS, 10,819 core cycles |
 | RTL before the mends, Verilator, `+period_ns=1.5`, plain and mid-reset | PASS, 7,235 and 12,753 core cycles | PASS, 10,713 and 18,296 core cycles |
 | sign-off's bench group (`--only bench`), RTL before the mends | PASS | PASS |
-| ORFS-synthesis netlist of 30f8ca2 (1_2_yosys.v, baseline seed 1), Verilator | PASS | not run |
+| ORFS-synthesis netlist of d1a3ef0 (1_2_yosys.v, baseline seed 1), Verilator | PASS, 7,231 core cycles | PASS, 10,665 core cycles (the baseline-reduced run of CI at d1a3ef0) |
 | quick-synthesis netlist before the mends, Verilator | PASS | PASS |
 | ORFS-synthesis netlist before the mends (1_2_yosys.v), Verilator | PASS | PASS (1.5 ns, plain and mid-reset) |
 | quick-synthesis netlist before the mends, Icarus four-state | not run | FAIL, see known issues |
@@ -256,8 +256,8 @@ outputs. All counts include the macros.
 
 ## Known issues and limits
 
-- The reduced configuration has 16,425 cells after ORFS synthesis, against a limit of 8,000. The largest parts in a
-  hierarchical ORFS synthesis are the pipeline itself (6,598), the iterative unit (3,257), the ALU (2,465) and the
+- The reduced configuration has 17,942 cells after ORFS synthesis of the frozen RTL (16,425 before the capture register and the RTL mends), against a limit of 8,000. The largest parts in a
+  hierarchical ORFS synthesis before the mends are the pipeline itself (6,598), the iterative unit (3,257), the ALU (2,465) and the
   register file of 8 registers (2,139). The 64-bit datapath with M alone exceeds the limit, so the limit is not met.
 - The four-state gate-level run in Icarus stops at the first bus read, which carries unknown bits in bus_req_addr[3:0].
   The four-state RTL run is clean, so this is taken to be gate-level X pessimism: the unselected clients of the bus
