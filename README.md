@@ -140,7 +140,7 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | flop flipping | ORFS's tree-stage detailed placement undoes the placer's flop mirroring in both flows, which lengthened the reduced core's chains by about 9% before refine. Since 0f221df the tree-stage hook runs optimize_mirroring after it; the reduced runs at 1500 ps predate that |
 | reduced rv64_core | 17,942 cells after synthesis at d1a3ef0 (16,848 before the RTL mends) against the plan's 8,000. A 64-bit datapath with M already exceeds it, and the block is not cut further to meet an estimate, so sign-off's size check fails on the reduced configuration. Since 9c71e1d CI takes it through the baseline flow to routing and checks its stock chains, routing figures, flush and shift-mode scan timing (runs/rv64_core/ci_reduced_baseline.md); it is not signed off in CI, and its functional timing is not checked there |
 | yosys and ABC deadlock | yosys 0.69 keeps its ABC child alive between calls and sends it each command through readline. With TERM unset and a temp folder path that takes the command line past 80 columns, the two deadlock, each idle on the other's pipe, after ABC has written its result. It stopped CI's minicore synthesis when CI first gave every step a `TMPDIR` in the build folder (1315299 failed with it twice in a row). Run by hand in a bare environment, the synthesis hung with `TMPDIR` in the build folder and finished in 10 to 16 s without it, with TERM=xterm, or with a short `TMPDIR`. CI's minicore flow therefore runs with the system temp folder, under tests/ci/abc_watchdog.sh, which kills a yosys-abc that has been idle with its yosys for 300 s and runs the flow once more. A user who runs the flows from a batch job with a long `TMPDIR` meets the same hang |
-| CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. A clean checkout of be4868e passed `.ci/run` in 2,051 s beside ten full-size and reduced flows (load about 30 on 15 cores), the minicore flow taking 1,980 s of it, so that figure says nothing of an idle machine. A clean checkout of bd6910c, in a bare environment with nothing else running, passed in 659 s (minicore flow 614 s). With nine flows running beside it, the hand cases' 180 s time-outs were exceeded once. A clean checkout of c86d9b6 passed in 669 s in a bare environment beside a full-size detailed router at 13 threads, and one of 87477dc in 718 s beside a router and a full-size stitched flow. A clean checkout of 95f6c7e passed in 1,298 s beside ten full-size flows and a router, and one of 7b1ca86 in 580 s with the full-size flows held. A clean checkout of 4a2f882 failed: with the run's scheduling group at nice 5 beside a router at -10 and three flows, 20 hand cases ran past their time-outs (the other twelve steps passed). A clean checkout of 9b08a1e passed in 680 s with its scheduling group at nice -10 beside ten full-size flows at 5 A clean checkout of b6d2414 passed in 1,061 s at -10 beside a router and a signoff judge, and the hand cases run by hand at nice 10 beside them ran past their time-outs again, as at 4a2f882. A clean checkout of 5adeb4c passed in 762 s at -10 beside seven full-size flows. Since 9c71e1d CI also takes the reduced rv64_core through the baseline flow, which sets its time and misses the aim of 20 minutes: a clean checkout of 9c71e1d passed in 4,291 s at -10 beside a full-size router and a sign-off judge, the reduced flow taking 4,219 s of it (detailed routing 39.6 minutes). A clean checkout of 23faf63 passed in 2,320 s with nothing else running, the reduced flow taking 2,252 s (detailed routing 18.4 minutes). The hard limit is three hours |
+| CI time | the landing check of a97a6ca ran `.ci/run` on a clean checkout with the full-size flows paused and passed in 1,165 s, within the aim of 20 minutes; the minicore flow (1,087 s) runs beside the other steps and sets the time. A clean checkout of be4868e passed `.ci/run` in 2,051 s beside ten full-size and reduced flows (load about 30 on 15 cores), the minicore flow taking 1,980 s of it, so that figure says nothing of an idle machine. A clean checkout of bd6910c, in a bare environment with nothing else running, passed in 659 s (minicore flow 614 s). With nine flows running beside it, the hand cases' 180 s time-outs were exceeded once. A clean checkout of c86d9b6 passed in 669 s in a bare environment beside a full-size detailed router at 13 threads, and one of 87477dc in 718 s beside a router and a full-size stitched flow. A clean checkout of 95f6c7e passed in 1,298 s beside ten full-size flows and a router, and one of 7b1ca86 in 580 s with the full-size flows held. A clean checkout of 4a2f882 failed: with the run's scheduling group at nice 5 beside a router at -10 and three flows, 20 hand cases ran past their time-outs (the other twelve steps passed). A clean checkout of 9b08a1e passed in 680 s with its scheduling group at nice -10 beside ten full-size flows at 5 A clean checkout of b6d2414 passed in 1,061 s at -10 beside a router and a signoff judge, and the hand cases run by hand at nice 10 beside them ran past their time-outs again, as at 4a2f882. A clean checkout of 5adeb4c passed in 762 s at -10 beside seven full-size flows. Since 9c71e1d CI also takes the reduced rv64_core through the baseline flow, which sets its time and misses the aim of 20 minutes: a clean checkout of 9c71e1d passed in 4,291 s at -10 beside a full-size router and a sign-off judge, the reduced flow taking 4,219 s of it (detailed routing 39.6 minutes). A clean checkout of 23faf63 passed in 2,320 s with nothing else running, the reduced flow taking 2,252 s (detailed routing 18.4 minutes). Since 4b7fcbb CI takes the reduced rv64_core through the stitched flow too, beside the baseline flow, six cores each: a clean checkout of d1a3ef0 passed (19 passed) in 8,169 s at -10 beside ten full-size flows, held for its last 46 minutes, with detailed routing taking 80 minutes in each reduced flow (runs/rv64_core/ci_reduced_both_flows.md). CI's time with both flows on an idle machine was not measured. The hard limit is three hours |
 | hop model error | before routing, over the full core's 9,906 flop-to-flop hops on seeds 1 to 3, the worst error against the timed slack was 9.7 to 20.6 ps on hold and 19.2 to 35.3 ps on setup; port hops were off by up to 77.5 ps on hold and 199.6 ps on setup, always with large slack where optimistic. On the routed full core, seed 1, routed less predicted hold was -14.59 ps at worst and +2.97 ps on average over the flop-to-flop hops, and -48.17 ps at worst on the 32 port hops (tools/runs/hop_error.py) |
 | stacked delay cells | cells stacked at one SI pin delay less than their listed sum (three cells of 64.5 ps listed gave about 50 ps on two_trees), and the core still plans with each cell's single-cell delay, so one round can leave a hop short. Since be4868e the later rounds repeat on the new timing up to round 4, and on the full core, seed 1, the third round cleared the latched hop that d1de06d left to the stock repair (its cross-clock hold went from 23.7 to 34.4 ps at FF). A hop still short after round 4 is unfixed as timed_hold |
 | placement seed | global placement has no seed, so a seed scales its initial density penalty by 1 + (seed - 1) / 100; on minicore seed 2 moved 851 of 2,275 instances by over 1 um, and on the full rv64_core 48,412 of 52,841, 8.65 um on average (runs/rv64_core/frozen_full_start.md). Whether that spread stands for the rerun noise of a real seed is not known |
