@@ -128,7 +128,7 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | falling chain heads | the order rules put a chain's falling run at its head, and a falling head gets no half cycle of hold budget from its scan_in port. On the full core at 1700 ps, stitched seed 1, chain_12 begins with nine falling mcycle flops, all late on the tree, so refine found no head inside the port window and reported the chain end as unfixed (port_window), having padded the hop to 53.67 ps of hold at SS at the tree stage. Routed, the head's clock arrives 89.5 ps after the core clock's mean at SS, over signoff's port skew limit of 85 ps, and signoff's shift-mode hold at SS misses by 2.58 ps on scan_in[12] to u_core.mcycle[47]/SI; the hop lost 56 ps to routing, about twice what the port margin was derived from. Bar 1 and the scan judge time hold at FF, where the hop passes. Baseline seeds 3 and 5 pass shift hold at SS by 35.25 and 37.02 ps (not recorded for seeds 1, 2 and 4). Stitched seeds 3 and 5 have no unfixed chain end and pass shift hold at SS. A fix in the stitcher (a head from inside the window taken at formation, or padding by the distance outside it) was not built (runs/rv64_core/stitched_full_1700_margin.md) |
 | bus-to-core crossing hold in shift mode | the stitched full core at 1650 ps, seed 1, fails signoff's shift-mode hold at FF by up to 5.84 ps on 7 functional D pins, u_core.u_bus_port.staged_data[n]/D from u_bus_bridge.response_data[n], a crossing of falling-edge flops that the shift mode times with both domains on scan_clk. No scan path is involved, but in test mode both trees run on scan_clk, so response_data_fall launches into staged_data on the same falling edge, and in every capture pulse (test_mode 1, scan_en 0) that D pin is what staged_data captures. Neither func.sdc (test_mode 0) nor shift.sdc (scan_en 1) times that capture cycle, and the shift-mode hold miss at FF is the same race, so a capture pattern that changes response_data_fall can capture the new word into staged_data at the fast corner. Those flops must be masked in patterns while the miss stands. Read over all nine 1650 ps tree-stage databases, the crossing stands near the 15 ps hold margin in both flows (worst pin at global routing +4.2 to +33.4 ps in the baseline, +12.3 to +14.4 ps in the stitched flow), and routed baseline seed 3 passed on it by only +0.918 ps. Stitched seed 1 is the one run whose bus tree leveling (the shared tree-stage hook) tapped the bus registers' shift-mode clock ahead of the divided clock, by 12.6 ps where the others are 8.6 to 12.3 ps behind it, so its launch comes about 22 ps earlier (runs/rv64_core/full_1650_routed_seed1.md, "The staged_data crossing on every seed"). The stock repairs time the flow SDC, where the crossing runs between the divided and the core clock, and not the shift mode, so neither flow pads it. The stitcher pads SI pins only; the leveling and the repair margin are flow settings frozen with the block, and the crossing can fail in either flow on a seed whose tap falls early |
 | slew after routing | signoff's electrical group fails both full-size layouts, seed 1, on slew over the Liberty limit of 320 ps: 188 pins in the baseline (worst 490 ps, on cloned drivers) and 41 in the stitched layout (worst 350 ps, net8556 with 95 sinks behind a BUFx8 from global placement's buffering). The flow's repairs run on estimated parasitics and do not run after detailed routing; the flow settings are frozen with the block |
-| clock slew at the registers | signoff's clocks check limits clock-pin slew to 60 ps at TT, with one item for each mode (slew/func/TT) that names only the worst pin, so an open row cannot be narrowed to one pin. On the full core at 1700 ps on the earlier RTL, the divider flop's clock pin (u_clk_div.u_flop/CLK) read 72.1 to 100.0 ps on baseline seeds 1 to 5 and 92.7 to 94.7 ps on stitched seeds 1, 3 and 5, and ten clock pins were over the limit on baseline seeds 1 and 3 and seven on seed 2. Those other pins were not named in the records, so they are not listed here. The check therefore fails on the full core, and signoff/pending holds it open on the reduced core only, where the divider flop read 60.8 ps (stitched) and 61.3 ps (baseline) at 1500 ps, seed 1. The root and bus clock muxes are AO22x2 since d9f7c50, a repair attempt that no judged layout has tested yet |
+| clock slew at the registers | signoff's clocks check limits clock-pin slew to 60 ps at TT, with one item for each mode (slew/func/TT) that names only the worst pin, so an open row cannot be narrowed to one pin. On the full core at 1700 ps on the earlier RTL, the divider flop's clock pin (u_clk_div.u_flop/CLK) read 72.1 to 100.0 ps on baseline seeds 1 to 5 and 92.7 to 94.7 ps on stitched seeds 1, 3 and 5, and ten clock pins were over the limit on baseline seeds 1 and 3 and seven on seed 2. Those other pins were not named in the records, so they are not listed here. The check therefore fails on the full core, and signoff/pending holds it open on the reduced core only, where the divider flop read 60.8 ps (stitched) and 61.3 ps (baseline) at 1500 ps, seed 1. The root and bus clock muxes are AO22x2 since d9f7c50, a repair attempt that did not repair it: on the stitched reduced layout of d1a3ef0 from CI, seed 1, the divider flop reads 63.9 ps, the only one of 2,424 clock pins over the limit (signoff run --only clocks, runs/rv64_core/ci_reduced_both_flows.md). The full core with AO22x2 has not been judged |
 | functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps before refine read the functional SDC; the layout with it passed at +12.8 ps, and the baseline of the same inputs missed by 0.5 ps (runs/rv64_core/compare_reduced_1500_seed1.md). One seed cannot tell noise from the cost of legalizing about 1,360 delay cells among the logic |
 | shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block |
 | baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md) |

@@ -29,6 +29,12 @@ The two reduced layouts of the refrozen RTL, seed 1 at 1500 ps:
 
 Detailed routing took 80 minutes in each flow, against 18.4 minutes on fifteen idle cores for the baseline alone at
 23faf63, because each router had six threads and the two ran together beside the full-size flows. CI's time on an idle
-machine with both flows was not measured. Neither layout was signed off (signoff's timing, clocks and logic groups
-did not run on it), so whether the reduced core's clock-slew row in signoff/pending still has a failing item with the
-AO22x2 clock muxes is not known.
+machine with both flows was not measured. Neither layout was signed off in full. Signoff's clocks check alone was run on the stitched layout afterwards
+(`signoff run signoff/rv64_core_reduced.toml -D flow=stitched -D seed=1 -D period=1500 -D latches=none --only clocks`),
+to see whether the AO22x2 clock muxes repaired the divider flop's clock slew:
+
+    fail slew/func/TT: 63.9 ps (at most 60), u_clk_div.u_flop/CLK; 1 of 2424 pins over [open: ...]
+
+The divider flop is still the one pin over the limit, at 63.9 ps where the AO22x1 layouts of the earlier RTL read
+60.8 ps (stitched) and 61.3 ps (baseline), so the stronger mux did not repair it, and the pending row still matches
+exactly that pin. The baseline layout's clocks and both layouts' logic groups were not run.
