@@ -30,3 +30,6 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/two_corner_sessions.md | rv64_core full | the stock repairs load both corners, which the sign-off notes say gives a divided clock the slow latency at FF; on one database of each flow the second corner changed no latency and no hold endpoint below the margin, since the flow SDC has no generated clock after the tree |
 | rv64_core/ci_reduced_baseline.md | rv64_core reduced | CI takes the reduced core through the baseline flow and checks its stock chains, routing, flush and scan timing; a clean checkout passed in 72 minutes beside a full-size router, so CI misses its 20-minute aim |
 | rv64_core/stitched_full_1700_margin.md | rv64_core full | the first stitched layouts of the frozen block, seeds 1, 3 and 5, meet every bar against the five baseline seeds (medians: area -2.64%, scan wirelength -13.03%, 638 shift cycles against 740); stitched seed 1 fails signoff's shift hold at SS by 2.58 ps on a falling chain head outside the port window |
+| rv64_core/refreeze_rtl_mends.md | rv64_core full | the RTL mends change five frozen sources, so the block is frozen again with the same period, margin, settings and seeds; the first refreeze was stopped at the tree stage by the port gate's half-cycle path, mended with a rising-edge copy of the release (d1a3ef0) |
+| rv64_core/ci_reduced_both_flows.md | rv64_core reduced | CI takes the reduced core through both flows; both pass their checks at d1a3ef0, and the AO22x2 clock muxes leave the divider flop at 63.9 ps, the only clock pin over the limit |
+| rv64_core/full_d1a3ef0_seed1.md | rv64_core full | seed 1 of both flows at the freeze of d1a3ef0: bars 1 to 3 met, bar 4 met on hold, DRC, overflow, area (-2.72%) and scan wirelength (-13.25%) and missed on functional setup at SS (+9.76 against +21.81 ps, one seed); the five clock pins over the slew limit named; seeds 2 to 5 not run |
