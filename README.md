@@ -104,7 +104,7 @@ column at 1700 ps without the margin (stitched seed 2 of bbd0fe6) is in runs/rv6
 |---|---|---|---|---|
 | 1. shift hold at the fast corner, scan paths | met: +7.2 ps, 0 of 10,115 scan endpoints failing (1 latch D), baseline +10.61 ps | met: median +7.62 ps (+4.73 to +8.37), 0 failing scan endpoints on each seed (9,941 or 9,942), baseline median +9.78 ps (+7.13 to +12.03) | met: +7.70 ps, 0 of 9,942 failing (1 latch D), baseline seeds 1 to 3 +10.98, +9.66 and +3.51 ps | met: +12.49 ps, 0 of 2,282 failing |
 | 2. shift setup at the slow corner, functional period | met: +249.87 ps, 0 failing, baseline +104.9 ps | met: median +237.05 ps (+220.67 to +243.96), 0 failing, baseline median +96.31 ps | met: +183.72 ps, baseline +81.26 ps | met: +256.35 ps |
-| 3. every flop chained, balance, SCANDEF, flush, equivalence | met: chain check and flush pass (16 chains of 631 and 632 flops, 10,098 flops, 1 latch, 649 cycles against the stock chains' 753 flops); signoff's equiv, rtl, structure and crossings pass | met on all three: chain check and flush pass (16 chains of 620 and 621 flops, 638 cycles against the baseline's 740, 1 latch on seed 1, none on seeds 3 and 5); signoff's equiv, rtl, structure and crossings pass | met: 1 lockup latch, 638 cycles; equiv, rtl, structure (the latch listed) and crossings pass | all pass but structure, which failed because that seed has no latch for its allow entry to match; since 2010ab5 the entry is included only for a layout with a latch, and the reduced core has not been judged again |
+| 3. every flop chained, balance, SCANDEF, flush, equivalence | met: chain check and flush pass (16 chains of 631 and 632 flops, 10,098 flops, 1 latch, 649 flush cycles; the longest stock chain has 753 flops); signoff's equiv, rtl, structure and crossings pass | met on all three: chain check and flush pass (16 chains of 620 and 621 flops, 638 cycles against the baseline's 740, 1 latch on seed 1, none on seeds 3 and 5); signoff's equiv, rtl, structure and crossings pass | met: 1 lockup latch, 638 cycles; equiv, rtl, structure (the latch listed) and crossings pass | all pass but structure, which failed because that seed has no latch for its allow entry to match; since 2010ab5 the entry is included only for a layout with a latch, and the reduced core has not been judged again |
 | 4. functional timing, DRC, overflow, area 2%, scan wirelength 5% against the baseline | missed on functional setup at SS, +9.76 ps against +21.81 ps (one seed of each flow, so no spread as noise); met on functional hold at FF (+7.20 against +6.38 ps), DRC 0, overflow 0, cell area 8,744.2 against 8,988.7 um2 (-2.72%) and scan wirelength 27,856.6 against 32,112.7 um (-13.25%) | met, medians against medians with the baseline's spread as the tolerance: DRC 0 and overflow 0 on every seed, functional setup at SS +32.88 ps (+6.90 to +36.23) against +21.05 ps (spread 32.88 ps), functional hold at FF +7.62 ps (+4.73 to +8.36) against +7.87 ps (spread 7.41 ps), cell area -2.64% (-2.62 to -2.79%), scan wirelength -13.03% (-12.69 to -13.93%) | met against baseline seeds 1 to 3 (medians, their spread as noise): functional hold +5.56 ps against +9.66 ps (spread 6.18 ps), functional setup -2.82 ps against -33.94 ps, cell area -2.82%, scan wirelength -12.88%; missed on functional hold against seeds 1 and 2 alone (+9.68, +9.66 ps), on the SI pin after the lockup latch, which lost 28.8 ps to routing | every figure met |
 
 Signoff fails other figures that no bar covers, each in the known issues. On the earlier RTL at 1700 ps with the margin these
@@ -138,9 +138,9 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | slew after routing | signoff's electrical group fails both full-size layouts, seed 1, on slew over the Liberty limit of 320 ps: 188 pins in the baseline (worst 490 ps, on cloned drivers) and 41 in the stitched layout (worst 350 ps, net8556 with 95 sinks behind a BUFx8 from global placement's buffering). The flow's repairs run on estimated parasitics and do not run after detailed routing; the flow settings are frozen with the block. At d1a3ef0, seed 1, the baseline has 30 pins over at SS (worst 354.5 ps) and the stitched layout 20 (worst 332.4 ps), in both on net7740, which a BUFx5 from placement's buffering drives with 51 loads (runs/rv64_core/full_d1a3ef0_seed1.md) |
 | clock slew at the registers | signoff's clocks check limits clock-pin slew to 60 ps at TT, with one item for each mode (slew/func/TT) that names only the worst pin, so an open row cannot be narrowed to one pin. On the full core at 1700 ps on the earlier RTL, the divider flop's clock pin (u_clk_div.u_flop/CLK) read 72.1 to 100.0 ps on baseline seeds 1 to 5 and 92.7 to 94.7 ps on stitched seeds 1, 3 and 5, and ten clock pins were over the limit on baseline seeds 1 and 3 and seven on seed 2. Those other pins were not named in the records of that RTL. The check therefore fails on the full core, and signoff/pending holds it open on the reduced core only, where the divider flop read 60.8 ps (stitched) and 61.3 ps (baseline) at 1500 ps, seed 1. The root and bus clock muxes are AO22x2 since d9f7c50, a repair attempt that did not repair it: on the stitched reduced layout of d1a3ef0 from CI, seed 1, the divider flop reads 63.9 ps, the only one of 2,424 clock pins over the limit (signoff run --only clocks, runs/rv64_core/ci_reduced_both_flows.md). On the full core at d1a3ef0, seed 1 (runs/rv64_core/full_d1a3ef0_seed1.md, pins read from the `register` rows of signoff's timing facts at TT), the stitched layout has 5 of 10,100 register clock pins over: u_clk_div.u_flop/CLK 79.65 ps, u_core.refill_line[26] 71.79 ps, u_core.refill_line[17] 69.18 ps, u_core.refill_line[24] 63.18 ps and u_core.u_icache.bank_q 60.79 ps; the baseline only the divider flop, at 74.94 ps. None of them was repaired |
 | functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps before refine read the functional SDC; the layout with it passed at +12.8 ps, and the baseline of the same inputs missed by 0.5 ps (runs/rv64_core/compare_reduced_1500_seed1.md). One seed cannot tell noise from the cost of legalizing about 1,360 delay cells among the logic |
-| functional setup on the seed 1 pair | at d1a3ef0, seed 1, the stitched layout closes functional setup at SS by +9.76 ps and the baseline by +21.81 ps, so tools/compare counts bar 4's functional setup as missed on that pair. Both global-route repairs ended about 50 ps above zero (+50.33 and +51.10 ps), and detailed routing took 40.6 ps from the stitched layout's worst path and 29.3 ps from the baseline's, both into u_core.wb_data[37]/D. On the earlier RTL the five baseline seeds spread over 32.88 ps after routing, but one seed of each flow at this freeze cannot tell the gap from routing noise, and the cause on the stitched side was not looked into (runs/rv64_core/full_d1a3ef0_seed1.md) |
+| functional setup on the seed 1 pair | at d1a3ef0, seed 1, the stitched layout closes functional setup at SS by +9.76 ps and the baseline by +21.81 ps, so tools/compare counts bar 4's functional setup as missed on that pair. Both global-route repairs ended about 50 ps above zero (+50.33 and +51.10 ps), and the worst slack then fell by 40.6 ps to signoff's figure on the extracted stitched layout and by 29.3 ps on the baseline's, both worst into u_core.wb_data[37]/D. On the earlier RTL the five baseline seeds spread over 32.88 ps after routing, but one seed of each flow at this freeze cannot tell the gap from routing noise, and the cause on the stitched side was not looked into. The worst paths come from one launching flop's cone: the stitched layout's eight worst setup endpoints all start at u_core.mem_result[32], and it has more endpoints below 30 ps than the baseline (7 against 4) but fewer below 50 ps (23 against 67) and below 100 ps (679 against 993), read from signoff's timing facts (runs/rv64_core/full_d1a3ef0_seed1.md) |
 | shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block. At d1a3ef0, seed 1, both flows pass them at SS (stitched +8.68 ps, baseline +13.93 ps on bus_resp_valid to u_bus_bridge.response_data[5]/D) |
-| baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md). At d1a3ef0, seed 1, it gave up (RSZ-0064) after 92 minutes at -9.74 ps on the predictor's SE pins, area +6.7% (runs/rv64_core/full_d1a3ef0_seed1.md) |
+| baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md). At d1a3ef0, seed 1, it gave up (RSZ-0064) after 92 minutes at -9.74 ps on the predictor's SE pins, its area column at +6.7% (runs/rv64_core/full_d1a3ef0_seed1.md) |
 | scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops. Before any repair the full baseline missed that setup by up to 150 ps (u_core.mcycle[30]/SE) and the hold on late predictor leaves by 46 ps, and fixing the one deepens the other. Neither judged mode times SE (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |
 | refine's delay cells | on the reduced core refine planned 1,330 delay cells for 2,278 flops at the default wirelength cap of 2%, and the stitched layout still came out 2.5% smaller than the baseline's, whose hold repair inserted 1,446 buffers; at full size refine planned 7,552 to 7,882 (531 to 543 um2, 7.2% of the placed standard-cell area), which still left the stitched layouts 3% smaller than the baseline's after the tree stage. Each percent of growth saves 26 to 31 cells up to 10% (runs/rv64_core/refine_budget_reduced.md). The default stays at 2% |
 | port hop hold at the slow corner | refine's first round models hold at the fast corner only. A scan_in hop whose input delay comes from another tree's clock can be shorter at SS, where the capture tree's latency grows against a fixed budget: on the routed reduced core (d1de06d) the scan_in[1] hop had +23.65 ps at FF and -0.175 ps at SS, the one shift-mode hold miss of signoff's slack group, and routing took 26.3 ps at SS and 20.3 ps at FF from it (tools/runs/port_hops.tcl). Since be4868e the later rounds time every hop at both corners and pad scan_in hops to a port margin 30 ps above the hold margin. At the tree stage this left the reduced core's scan_in hops at 46.8 ps or more at SS and the full core's at 45.4 ps or more at both corners (seed 1). The reduced layout was routed with it: its worst scan_in hop at SS kept +16.18 ps, having lost 30.7 ps to routing, more than the 26.3 ps the margin was derived from, so the 15 ps hold margin below the port margin carried part of it. On the routed full core, seed 1, the scan_in hops kept at least 31.28 ps at FF (scan_in[13] lost 26.2 ps) and signoff's shift hold at SS passed. The scan judge and bar 1 look at FF only |

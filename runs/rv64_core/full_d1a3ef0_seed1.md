@@ -5,8 +5,8 @@ settings and seeds (record "Refreeze of rv64_core after the RTL mends"). The bui
 the session of 2026-12-25 (the machine had been replaced), so seed 1 of both flows ran from synthesis at 9e30de1,
 whose stitcher, flow and frozen inputs are those of d1a3ef0 (`git diff d1a3ef0 9e30de1` touches README.md,
 signoff/pending, tests/cases/rv64_core/README.md and runs/ only). Both ran to global routing side by side, the stitched
-one with eight cores and the baseline with seven (`make -f <scratch makefile> grt-<flow>-full SEED=1`, the flow
-harness's `flow_run` up to the stage `grt`), then were routed one at a time, the stitched one first with thirteen
+one with eight cores and the baseline with seven (a scratch makefile outside the repository that includes the
+project's Makefile and calls its `flow_run` up to the stage `grt`), then were routed one at a time, the stitched one first with thirteen
 threads (`make stitched-full SEED=1 FLOW_CORES=13`) and the baseline with twelve, and judged with `make
 judge-rv64_core`, `make chains-rv64_core` (stitched) and `make logic-rv64_core`. A CI run of a clean checkout of
 9e30de1 ran beside them at a lower priority from 00:19 to about 01:34 UTC. Seeds 2 to 5 of either flow were not run for lack of
@@ -18,7 +18,7 @@ time: one seed of each flow takes about five hours of this machine with the rout
 |---|---|---|
 | synthesis | 52,675 cells, 10,099 flops | same netlist |
 | chains | formed 16 chains of 10,098 flops in 39.1 s; refine: 3 rounds, 1 latch, 7,513 delay cells, worst timed hold 15.000 ps at FF and 31.728 ps at SS, in 295.3 s; no unfixed hop, chain end or latch stage | execute_dft_plan: 16 chains of 112, 133 and 65 flops and thirteen of 752 or 753 (flow/stitch_baseline.tcl) |
-| tree stage | 34.2 min; setup repair ended at +50.48 ps (flow SDC); hold repair 359 buffers, ended at +15.00 ps | 92.0 min; setup repair ended at +55.81 ps; hold repair gave up after 8,000 iterations (RSZ-0064) at -9.74 ps on the predictor's SE pins, area +6.7% |
+| tree stage | 34.2 min; setup repair ended at +50.48 ps (flow SDC); hold repair 359 buffers, ended at +15.00 ps | 92.0 min; setup repair ended at +55.81 ps; hold repair gave up after 8,000 iterations (RSZ-0064) at -9.74 ps on the predictor's SE pins, its area column at +6.7% |
 | global routing | 36.2 min, overflow 0; setup repair ended at +50.33 ps; hold repair 617 buffers, ended at +15.00 ps | 35.5 min, overflow 0; setup repair ended at +51.10 ps; hold repair on 139 endpoints ended at +15.00 ps |
 | detailed routing | 72.7 min alone with thirteen threads, 0 violations, peak 24.0 GB | 76.5 min alone with twelve threads, 0 violations, peak 23.1 GB |
 
@@ -40,7 +40,7 @@ time: one seed of each flow takes about five hours of this machine with the rout
 | other timing and layout checks, decks | placement, grid, routing, parasitics, corners, power, ir, macros, exceptions, constrained, sdc, lvs, drc pass | the same checks pass |
 | standard-cell area (signoff) | 8,744.2 um2 | 8,988.7 um2 |
 | scan wirelength | 27,856.6 um, 6 macro crossings | 32,112.7 um, 6 macro crossings |
-| chain check, flush | pass; 16 chains of 631 and 632 flops, 10,098 flops, 1 latch, 649 cycles | the stock chains above (753 shift cycles), not flushed: the chain check and flush run on the stitched flow |
+| chain check, flush | pass; 16 chains of 631 and 632 flops, 10,098 flops, 1 latch, 649 cycles | not run: the chain check and flush run on the stitched flow; the longest stock chain has 753 flops |
 | signoff logic (structure, equiv, crossings, rtl) | pass | pass |
 
 The clock pins over the slew limit at TT, read from signoff's own timing facts (the `register` rows of
@@ -79,12 +79,27 @@ build/judge/runs/rv64_core/stitched/seed1`, with one seed of each flow and so no
     COMPARE FAIL: 1 bars missed, 0 inputs missing or unread
 
 The stitched layout misses the baseline's functional setup at SS by 12.05 ps on this pair. Both global-route repairs
-ended 50 ps above zero (+50.33 stitched, +51.10 baseline), and detailed routing then took 40.6 ps from the stitched
-layout's worst path and 29.3 ps from the baseline's, both on the wb_data[37] D pin from mem_result. On the earlier RTL
+ended 50 ps above zero in the flow SDC (+50.33 stitched, +51.10 baseline), and the worst setup slack then fell by
+40.6 ps to signoff's figure on the extracted stitched layout and by 29.3 ps on the baseline's, both worst on the
+wb_data[37] D pin from a mem_result flop. On the earlier RTL
 the five baseline seeds' routed setup at SS spread over 32.88 ps (+0.04 to +32.92 ps, record "Full core at 1700 ps
 with the setup margin: the baseline seeds"), more than this gap, but that spread is of another netlist, and one seed
 of each flow cannot tell the gap from routing noise. So bar 4 stays open at this freeze until the five seeds of each
-flow are compared. No cause on the stitched side was looked into.
+flow are compared.
+
+The `slack` rows of signoff's timing facts at SS (timing/func/SS/sta.tsv, 21,142 setup endpoints) put the worst
+paths of each layout in one launching flop's cone: the stitched layout's eight worst endpoints all start at
+u_core.mem_result[32] and end on wb_data D pins, as the baseline's eight worst all start at u_core.mem_result[14], and
+the stitched layout has more endpoints below 30 ps but fewer below 50 and 100 ps:
+
+| setup endpoints at SS | stitched seed 1 | baseline seed 1 |
+|---|---|---|
+| below 20 ps | 2 | 0 |
+| below 30 ps | 7 | 4 |
+| below 50 ps | 23 | 67 |
+| below 100 ps | 679 | 993 |
+
+Why detailed routing took more from mem_result[32]'s cone on the stitched layout was not looked into.
 
 Both layouts pass every slack item of signoff (30 of 30), so at this freeze neither flow shows the earlier RTL's
 shift-mode setup misses on the bus inputs or hold misses on the staged_data crossing at seed 1; the bus inputs'
