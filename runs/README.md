@@ -33,3 +33,4 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/refreeze_rtl_mends.md | rv64_core full | the RTL mends change five frozen sources, so the block is frozen again with the same period, margin, settings and seeds; the first refreeze was stopped at the tree stage by the port gate's half-cycle path, mended with a rising-edge copy of the release (d1a3ef0) |
 | rv64_core/ci_reduced_both_flows.md | rv64_core reduced | CI takes the reduced core through both flows; both pass their checks at d1a3ef0, and the AO22x2 clock muxes leave the divider flop at 63.9 ps, the only clock pin over the limit |
 | rv64_core/full_d1a3ef0_seed1.md | rv64_core full | seed 1 of both flows at the freeze of d1a3ef0: bars 1 to 3 met, bar 4 met on hold, DRC, overflow, area (-2.72%) and scan wirelength (-13.25%) and missed on functional setup at SS (+9.76 against +21.81 ps, one seed); the five clock pins over the slew limit named; seeds 2 to 5 not run |
+| rv64_core/full_d1a3ef0_seeds2_3.md | rv64_core full | seeds 2 and 3 of both flows at d1a3ef0: bars 1 to 3 met on every seed; on three seeds of each flow bar 4 misses functional setup at SS (median +0.64 against +21.81 ps, spread 20.89) and functional hold by 0.006 ps; the flow SDC's stand-in for the divided clock times core-to-bus setup about 92 ps better than signoff in both flows; seeds 4 and 5 not run |
