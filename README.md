@@ -149,6 +149,7 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | divided clock in the flow SDC | after the tree the flow SDC stands a port clock on clk_core, through the level chain's tap and the bus mux's bypass input, for the divided bus clock, and the tree stage's leveling (flow/post_cts.tcl) matches that tap to the divider output on the rising edge at the slow corner with placement parasitics. Timed on the same routed, extracted layouts with the flow SDC and with signoff's func SDC (SS Liberty alone, signoff's final.odb and SS.spef), the falling-edge bus register u_bus_bridge.response_valid_fall/D reads 92.6, 93.5 and 91.9 ps better in the flow SDC (stitched seeds 2 and 3, baseline seed 2 at d1a3ef0) and the bus clock gate's enable 55.3 to 56.5 ps better: the stand-in reaches the falling-edge bus registers about 63 ps later than the divided clock does at SS, and its trunk shared with the core launch earns 47 ps of reconvergence credit against 9 ps. So neither flow's repairs see core-to-bus setup at SS as signoff does, and stitched seed 2 misses functional setup at SS on that register by 6.68 ps while the flow read it at +85.92 ps (runs/rv64_core/full_d1a3ef0_seeds2_3.md, "Where the functional setup misses come from"). On baseline seed 5 the same model error reads 61.0 ps on a rising-edge bus register (u_bus_bridge.bus_req_wstrb[3]/D, +56.15 ps in the flow SDC, -4.88 ps in signoff: capture 40.5 ps later, reconvergence credit 37.5 against 9.0 ps), and baseline seed 4 misses by 3.49 ps at the bus clock gate's enable (runs/rv64_core/full_d1a3ef0_seeds4_5.md). The flow SDC and the leveling are frozen with the block; matching the falling edge as well, or timing the bus registers through the divider in a session of one corner, would change both flows' repairs and needs a new freeze |
 | core release fan-out | the core release leaves u_reset_seq.count[2], a falling-edge flop, and reaches registers with a synchronous reset across the core and the bus bridge through a buffer tree from placement's repairs, with half a core period. On stitched seeds 2 and 3 at d1a3ef0 its paths are the worst functional setup at SS: -6.68 ps into u_bus_bridge.response_valid_fall/D on seed 2 (see "divided clock in the flow SDC") and +0.64 ps into u_core.u_predictor.bht[380][0]/D on seed 3, which fails signoff's shift-mode setup at SS on 6 such endpoints by 1.33 ps at worst. The flow SDC times the seed 3 path at -6.65 ps on the routed layout; on the global-route stage's own database it reads +28.93 ps, against the +50.05 ps with which that stage's setup repair ended, so at least 21 ps went inside the stage after the repair and 35.6 ps in detailed routing (runs/rv64_core/full_d1a3ef0_seeds4_5.md). Baseline seeds 4 and 5 miss functional setup at SS on this fan-out into the bus bridge (-3.49 and -4.88 ps). Baseline seed 2 has the same path at +20.37 ps. No repair after routing runs in either flow |
 | setup lost after the global-route repair | the global-route stage repairs setup, then hold, then legalizes and reroutes the changed nets incrementally, and does not time setup again. On stitched seed 4 at d1a3ef0 the worst path (u_core.mem_rd[1] to u_core.u_predictor.ras[4][27]/D) reads -17.96 ps on that stage's own database with global-route parasitics, where its setup repair ended at +50.09 ps, and -22.80 ps routed in signoff: 172 ps of it is one stage on net6992 (a BUFx10 from placement's repairs with 74 loads), 61 ps with placement parasitics. On stitched seed 3 at least 21 ps went the same way. The stitched flow's global-route hold repair inserts 617 to 751 buffers on four of its five seeds against 133 to 168 in the baseline ("scan hops padded again at global routing"); that the incremental reroute after it lengthened net6992 is the likeliest cause and was not shown (runs/rv64_core/full_d1a3ef0_seeds4_5.md). Timing setup again after the hold repair needs a new freeze and was not done |
+| compare's seed note | tools/compare prints its note that the release comparison takes five seeds of each flow only when the baseline has fewer than five: run on baseline seeds 1 to 5 against stitched seeds 1 to 4 at d1a3ef0 it printed none (runs/rv64_core/full_d1a3ef0_seeds4_5.md). Found by reading its output and code; not mended |
 | port skew at the bus port | signoff's clocks check fails stitched seed 2 at d1a3ef0 on port skew at SS: u_core.u_bus_port.staged_data[11], a falling-edge core register on a functional port path, arrives 90.0 ps (func) and 91.9 ps (shift) after its clock's mean against 85 ps. It is no chain end; on the earlier RTL stitched seeds 3 and 5 failed the same way on staged_data registers (86.3 and 85.7 ps). Stitched seeds 1 and 3 and baseline seeds 1 and 2 pass (runs/rv64_core/full_d1a3ef0_seeds2_3.md) |
 | shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block. At d1a3ef0, seed 1, both flows pass them at SS (stitched +8.68 ps, baseline +13.93 ps on bus_resp_valid to u_bus_bridge.response_data[5]/D), and stitched seed 2 by +9.15 ps. Stitched seed 3 fails signoff's shift-mode setup at SS elsewhere, by 1.33 ps on the core release's fan-out (known issue "core release fan-out") |
 | baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md). At d1a3ef0, seed 1, it gave up (RSZ-0064) after 92 minutes at -9.74 ps on the predictor's SE pins, its area column at +6.7% (runs/rv64_core/full_d1a3ef0_seed1.md); on seeds 2 and 3 it finished at +15.00 ps (runs/rv64_core/full_d1a3ef0_seeds2_3.md) |
