@@ -78,6 +78,12 @@ module rv64_core #(
   tc_sync2 u_sync_rst_bus (.clk(clk_bus_root), .d(rst_n && bus_release), .q(rst_bus_n));
   tc_sync2 u_sync_irq (.clk(clk_core_root), .d(irq), .q(irq_sync));
 
+  // core_release leaves falling-edge flops. Rising-edge registers, the bus bridge's included, take it through a
+  // rising-edge copy, so that every release path has a full clk_core period.
+  logic core_release_rise;
+
+  always_ff @(posedge clk_core_root) core_release_rise <= core_release;
+
   // Core and bus bridge
   logic              command_toggle;
   logic              command_write;
@@ -107,7 +113,8 @@ module rv64_core #(
     .HAS_CYCLE   (Full)
   ) u_core (
     .clk            (clk_core_root),
-    .rst            (!core_release),
+    .rst            (!core_release_rise),
+    .rst_fall       (!core_release),
     .scan_en        (scan_en),
     .irq            (irq_sync),
     .command_toggle (command_toggle),
@@ -121,7 +128,7 @@ module rv64_core #(
 
   rv_bus_bridge #(.ADDR_W(ADDR_W)) u_bus_bridge (
     .clk            (clk_bus_root),
-    .rst            (!rst_bus_n || !core_release),
+    .rst            (!rst_bus_n || !core_release_rise),
     .scan_en        (scan_en),
     .command_toggle (command_toggle),
     .command_write  (command_write),
@@ -141,14 +148,9 @@ module rv64_core #(
   );
 
   // clk_bus stands still while the core domain is in reset, so the bridge is reset only at the first bus edge after
-  // the divider restarts. The request is gated with rst_n and core_release so that no state from before the reset,
-  // or from power-up, reaches the port in the meantime. core_release comes from falling-edge flops, so a rising-edge
-  // copy gates the port, which would otherwise have half a cycle to its output budget.
-  logic port_release;
-
-  always_ff @(posedge clk_core_root) port_release <= core_release;
-
-  assign bus_req_valid = bridge_req_valid && rst_n && port_release;
+  // the divider restarts. The request is gated with rst_n and the core release so that no state from before the
+  // reset, or from power-up, reaches the port in the meantime.
+  assign bus_req_valid = bridge_req_valid && rst_n && core_release_rise;
 
   assign scan_out = '0;
 

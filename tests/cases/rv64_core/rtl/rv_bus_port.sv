@@ -10,6 +10,7 @@ module rv_bus_port #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      rst_fall,
 
   input  logic [CLIENTS-1:0]        request,
   input  logic [CLIENTS-1:0]        request_write,
@@ -40,7 +41,7 @@ module rv_bus_port #(
 
   // Falling-edge staging
   always_ff @(negedge clk) begin
-    if (rst) staged_toggle <= 1'b0;
+    if (rst_fall) staged_toggle <= 1'b0;
     else staged_toggle <= response_toggle;
     staged_data <= response_data;
   end

@@ -23,6 +23,7 @@ module rv_core #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              rst_fall,
   input  logic              scan_en,
   input  logic              irq,
 
@@ -83,6 +84,7 @@ module rv_core #(
   rv_bus_port #(.ADDR_W(ADDR_W), .CLIENTS(3)) u_bus_port (
     .clk            (clk),
     .rst            (rst),
+    .rst_fall       (rst_fall),
     .request        (bus_request),
     .request_write  (bus_request_write),
     .request_addr   (bus_request_addr),
@@ -397,7 +399,7 @@ module rv_core #(
   logic [1:0]  dec_iterative;
   logic        dec_write, dec_uses_rs1, dec_uses_rs2;
   logic        dec_branch, dec_jal, dec_jalr, dec_load, dec_store, dec_muldiv;
-  logic        dec_csr, dec_ecall, dec_ebreak, dec_mret, dec_sfence;
+  logic        dec_csr, dec_csr_write, dec_ecall, dec_ebreak, dec_mret, dec_sfence;
   logic [1:0]  dec_kind;
   logic [3:0]  op_alu;
 
@@ -436,6 +438,7 @@ module rv_core #(
     dec_store     = 1'b0;
     dec_muldiv    = 1'b0;
     dec_csr       = 1'b0;
+    dec_csr_write = 1'b0;
     dec_ecall     = 1'b0;
     dec_ebreak    = 1'b0;
     dec_mret      = 1'b0;
@@ -514,9 +517,10 @@ module rv_core #(
         dec_alu_op = funct3[2] ? AluPassB : AluOr;
         dec_imm    = funct3[2] ? {27'b0, rs1_field} : 32'b0;
         if (funct3 != 3'b000) begin
-          dec_csr      = 1'b1;
-          dec_write    = 1'b1;
-          dec_uses_rs1 = !funct3[2];
+          dec_csr       = 1'b1;
+          dec_csr_write = funct3[1:0] == 2'b01 || rs1_field != 5'd0;
+          dec_write     = 1'b1;
+          dec_uses_rs1  = !funct3[2];
         end else if (id_inst[31:25] == 7'b0001001) begin
           dec_sfence = 1'b1;
         end else if (id_inst[31:20] == 12'h000) begin
@@ -586,7 +590,7 @@ module rv_core #(
   logic [RegBits-1:0] ex_rs1, ex_rs2;
   logic [63:0]        ex_rs1_value, ex_rs2_value;
   logic               ex_branch, ex_jal, ex_jalr, ex_load, ex_store, ex_muldiv;
-  logic               ex_csr, ex_ecall, ex_ebreak, ex_mret, ex_sfence, ex_fault;
+  logic               ex_csr, ex_csr_write, ex_ecall, ex_ebreak, ex_mret, ex_sfence, ex_fault;
   logic [2:0]         ex_funct3;
   logic [11:0]        ex_csr_addr;
   logic [1:0]         ex_kind;
@@ -624,6 +628,7 @@ module rv_core #(
       ex_store          <= dec_store;
       ex_muldiv         <= dec_muldiv;
       ex_csr            <= dec_csr;
+      ex_csr_write      <= dec_csr_write;
       ex_ecall          <= dec_ecall;
       ex_ebreak         <= dec_ebreak;
       ex_mret           <= dec_mret;
@@ -745,7 +750,7 @@ module rv_core #(
   logic [VA_W-1:0] mem_pc;
   logic [63:0]     mem_wdata;
   logic            mem_pc_bad;
-  logic            mem_load, mem_store, mem_csr, mem_ecall, mem_ebreak, mem_mret, mem_sfence, mem_fault;
+  logic            mem_load, mem_store, mem_csr, mem_csr_write, mem_ecall, mem_ebreak, mem_mret, mem_sfence, mem_fault;
   logic            mem_misaligned, mem_next_bad;
   logic [2:0]      mem_funct3;
   logic [11:0]     mem_csr_addr;
@@ -777,6 +782,7 @@ module rv_core #(
         mem_load     <= ex_load;
         mem_store    <= ex_store;
         mem_csr      <= ex_csr;
+        mem_csr_write <= ex_csr_write;
         mem_ecall    <= ex_ecall;
         mem_ebreak   <= ex_ebreak;
         mem_misaligned <= misaligned;
@@ -1110,15 +1116,17 @@ module rv_core #(
   // Cycle counter on the falling edge
   if (HAS_CYCLE) begin : g_cycle
     always_ff @(negedge clk) begin
-      if (rst) mcycle <= '0;
+      if (rst_fall) mcycle <= '0;
       else mcycle <= mcycle + 64'd1;
     end
   end else begin : g_no_cycle
     assign mcycle = '0;
   end
 
+  // A write to minstret overrides the writing instruction's own count
   always_ff @(posedge clk) begin
     if (rst) minstret <= '0;
+    else if (csr_write && mem_csr_addr == 12'hb02) minstret <= csr_new;
     else if (mem_commit) minstret <= minstret + 64'd1;
   end
 
@@ -1153,7 +1161,8 @@ module rv_core #(
   assign trap            = interrupt_take || exception;
   assign mem_done        = !mem_valid || trap || !mem_access || data_complete;
   assign mem_commit      = mem_valid && mem_done && !trap;
-  assign csr_write       = mem_commit && mem_csr;
+  // csrrs and csrrc with x0, and their immediate forms with 0, only read
+  assign csr_write       = mem_commit && mem_csr && mem_csr_write;
   assign tlb_flush       = (csr_write && mem_csr_addr == 12'h180) || (mem_commit && mem_sfence);
 
   // A next pc that is not canonical under Sv39 is refetched from MEM, marked,

@@ -333,7 +333,7 @@ module tb_rv64_core;
 `ifndef GATE_LEVEL
   // No request before the core logic is released
   always @(negedge clk_core) begin
-    if (bus_req_valid === 1'b1 && dut.u_reset_seq.core_release !== 1'b1)
+    if (bus_req_valid === 1'b1 && dut.core_release_rise !== 1'b1)
       port_failed(2, "bus_req_valid before the core logic is released");
   end
 

@@ -42,7 +42,8 @@ type.
 
 The CSRs are mstatus (MIE and MPIE), mie (MEIE), mip (MEIP), mtvec, mscratch, mepc, mcause, satp, minstret and, in the
 full configuration, mcycle. minstret counts the instructions that commit in MEM, so a trapping one, ecall and ebreak
-included, does not count. ecall, ebreak (cause 3) and a taken jump or branch to a target that is not a multiple of four
+included, does not count. A write to minstret replaces the writing instruction's own count, so the next instruction
+reads the value written. csrrs and csrrc with x0, and their immediate forms with 0, do not write their CSR. ecall, ebreak (cause 3) and a taken jump or branch to a target that is not a multiple of four
 (cause 0, rd not written) trap with mepc at the instruction. The other simplifications are listed under known limits.
 
 ### Configurations
@@ -114,19 +115,22 @@ stage drives only its second stage, and the two QN inversions cancel.
 
 Because clk_bus stops while the core domain is in reset, the bus domain could miss a reset that it never clocks. A
 falling-edge counter on clk_core_root (`u_reset_seq`) therefore starts when the core domain leaves reset, keeps the input
-of the bus reset synchronizer low for 8 core cycles while clk_bus runs, and releases the core logic after 15 cycles. The
-bus bridge is also held in reset while the core logic is (its reset is `NOT rst_bus_n OR NOT core_release`), so it is
-reset at the first bus edge after the divider restarts and never runs from the state it had before the reset or at
-power-up. Until then that state stands still on a stopped clock, so the port's bus_req_valid is gated with rst_n and
-with a rising-edge copy of core_release (`port_release`), which keeps the port's path a full cycle long. The bus synchronizer's D pin is `rst_n AND bus_release`, so it has both the asynchronous rst_n path and a
-timed path from the counter's falling-edge flops.
+of the bus reset synchronizer low for 8 core cycles while clk_bus runs, and releases the core logic after 15 cycles.
+Its release, core_release, leaves falling-edge flops, so it resets only the core's falling-edge flops (`mcycle` and the
+bus port's `staged_toggle`) directly. Every rising-edge register, in the core, in the bus bridge and at the port, is
+reset by a rising-edge copy (`core_release_rise`), so that each release path has a full core period. The bus bridge is
+held in reset while the core logic is (its reset is `NOT rst_bus_n OR NOT core_release_rise`), so it is reset at the
+first bus edge after the divider restarts and never runs from the state it had before the reset or at power-up. Until
+then that state stands still on a stopped clock, so the port's bus_req_valid is gated with rst_n and with
+core_release_rise. The bus synchronizer's D pin is `rst_n AND bus_release`, so it has both the asynchronous rst_n path
+and a timed path from the counter's falling-edge flops.
 
 rst_n must stay low across at least 4 rising edges of clk_core. A shorter pulse is forbidden, because the core
 synchronizer may miss it while the bus synchronizer does not, and that would reset the bus domain alone and leave the
 command and response toggles one answer apart. With that minimum, neither domain is ever reset alone. Counting the
 first rising edge of clk_core after rst_n rises as edge 1, clk_bus_out has its first rising edge at edge 3, the core
-logic runs from edge 17, and bus_req_valid rises at edge 21 at the earliest, with the fetch of the reset-vector line.
-From rst_n falling until edge 17 bus_req_valid is low.
+logic runs from edge 18, and bus_req_valid rises at edge 23 at the earliest, with the fetch of the reset-vector line.
+From rst_n falling until edge 18 bus_req_valid is low.
 
 Commands cross from core to bus as a toggle with the owner's request held steady until it is answered, and answers cross
 back as a toggle, so either domain may sample the other one edge early or late. The bus side loads its request buffer one
@@ -268,7 +272,7 @@ outputs. All counts include the macros.
 - A jump, branch, mret or trap vector to a pc that is not canonical under Sv39 retires, and the fetch at that pc raises
   an instruction page fault (cause 12) with an invalid address in mepc, so a handler cannot return to mepc plus 4.
 - PTE permission bits other than V, R and W, and superpage alignment, are not checked. Physical address bits above ADDR_W are dropped, in Bare mode as in PTEs.
-- mcycle and minstret cannot be written. mstatus holds only MIE and MPIE, with MPP fixed at machine mode.
+- mcycle cannot be written. mstatus holds only MIE and MPIE, with MPP fixed at machine mode.
 - A store that hits a DTLB entry without write permission walks again, and if the PTE was changed without an
   sfence.vma the DTLB can then hold two entries for one page, whose physical page numbers are ORed.
 - The return stack is not repaired after a flush, so a wrong-path call or return can cost a later mispredict.
