@@ -454,6 +454,31 @@ def program_minstret(p):
     finish(p)
 
 
+def program_minstret_write(p):
+    """A CSR write to minstret is done instead of the writing instruction's own
+    increment, so the next instruction reads exactly the value written."""
+    prologue(p, trap_handler())
+
+    # Read right after a write
+    for value in (1_000_000, 0, 0x1_2345_6789):
+        p.li("t1", value)
+        p.csrw("minstret", "t1")
+        p.csrr("t0", "minstret")
+        p.check(0, lambda: p.sub("t0", "t0", "t1"))
+
+    # Set bits with csrrs
+    # The count shares bit 2 with the mask, so an OR and an addition differ.
+    retired, mask = 5, 0x104
+    p.li("t1", mask)
+    p.csrw("minstret", "zero")
+    for _ in range(retired):
+        p.addi(COUNT, COUNT, 1)
+    p.csrrs("k0", DIRECTED_CSR["minstret"], "t1")
+    p.check(retired | mask, lambda: p.csrr("t0", "minstret"))
+    p.check(retired, lambda: p.addi("t0", "k0", 0))
+    finish(p)
+
+
 def program_misaligned(p):
     marker = 0x5e
     prologue(p, trap_handler())
@@ -533,6 +558,7 @@ PROGRAMS = {
     "ebreak": program_ebreak,
     "mscratch": program_mscratch,
     "minstret": program_minstret,
+    "minstret_write": program_minstret_write,
     "misaligned": program_misaligned,
     "noncanonical": program_noncanonical,
 }

@@ -210,7 +210,7 @@ return predicted from the stack, mispredict, interrupt, and an iterative operati
 | `rv64-quick-synth` | a quick yosys synthesis of both configurations into `build/rtl/quick_synth_*` |
 | `smoke-quick-netlist`, `smoke-quick-netlist-reduced` | quick synthesis, then `smoke-netlist` on its netlist |
 | `smoke-bad-input` | the reduced RTL test against a signature with one corrupted word, which must fail |
-| `directed-rtl`, `directed-rtl-reduced` | the directed programs of `sw/gen_directed.py` (traps and redirects, the ITLB after a satp write, R and W checks, ebreak, mscratch, minstret, misaligned jump targets, non-canonical addresses), one image each |
+| `directed-rtl`, `directed-rtl-reduced` | the directed programs of `sw/gen_directed.py` (traps and redirects, the ITLB after a satp write, R and W checks, ebreak, mscratch, minstret counting and writes, misaligned jump targets, non-canonical addresses), one image each |
 | `directed-bad-input` | one directed program against a corrupted expected word, which must fail |
 | `powerup-rtl`, `powerup-rtl-reduced` | the smoke test from a random power-up state of every flop, seeds 1 to 5 (`RV64_SEEDS`) |
 | `midreset-waiting-rtl-reduced` | rst_n asserted while a read is held off by bus_req_ready, for 4 and 13 core cycles (`RV64_MIDRESET_CYCLES`), then the whole program from the fresh image |
@@ -246,7 +246,7 @@ outputs. All counts include the macros.
 |---|---|---|
 | RTL, Verilator | PASS, 7,231 core cycles | PASS, 10,665 core cycles |
 | RTL, Verilator, reset after 45 signature words (`smoke-rtl-midreset`) | not a target | PASS, 18,290 core cycles |
-| RTL, Verilator, directed programs (`directed-rtl`, `directed-rtl-reduced`) | PASS, 12 of 12 | PASS, 12 of 12 |
+| RTL, Verilator, directed programs (`directed-rtl`, `directed-rtl-reduced`) | PASS, 13 of 13 | PASS, 13 of 13 |
 | RTL, Verilator, random power-up, seeds 1 to 5 (`powerup-rtl`, `powerup-rtl-reduced`) | PASS, 5 of 5 | PASS, 5 of 5 |
 | RTL, Verilator, reset while a read waits, 4 and 13 cycles | not a target | PASS |
 | RTL, Icarus four-state | PASS, 7,351 core cycles | PASS, 10,819 core cycles |
