@@ -252,7 +252,7 @@ outputs. All counts include the macros.
 | RTL, Icarus four-state | PASS, 7,351 core cycles | PASS, 10,819 core cycles |
 | RTL before the mends, Verilator, `+period_ns=1.5`, plain and mid-reset | PASS, 7,235 and 12,753 core cycles | PASS, 10,713 and 18,296 core cycles |
 | sign-off's bench group (`--only bench`), RTL before the mends | PASS | PASS |
-| ORFS-synthesis netlist of d1a3ef0 (1_2_yosys.v, baseline seed 1), Verilator | PASS, 7,231 core cycles | PASS, 10,665 core cycles (the baseline-reduced run of CI at d1a3ef0) |
+| ORFS-synthesis netlist of 861b1e2 (1_2_yosys.v, baseline seed 1 at full size), Verilator | PASS, 7,231 core cycles | PASS, 10,665 core cycles at d1a3ef0 (the baseline-reduced run of CI); not run at 861b1e2 |
 | quick-synthesis netlist before the mends, Verilator | PASS | PASS |
 | ORFS-synthesis netlist before the mends (1_2_yosys.v), Verilator | PASS | PASS (1.5 ns, plain and mid-reset) |
 | quick-synthesis netlist before the mends, Icarus four-state | not run | FAIL, see known issues |
