@@ -81,7 +81,7 @@ what that test or run showed at the commit named in the README.
        sign-off's window for registers on port paths, and scan_in hold loses those 40 ps.
      - Heads and tails only from elements inside the port window. Port hops costed against the port budgets.
      - unit test of head and tail choice; signoff's clocks check in shift mode
-     - unit tests of the window pass; signoff's clocks check passed in shift mode on the routed reduced core at 1500 ps, seed 1, in both flows (stitched: scan_clk_core port skew 66.6 ps at SS against 75 ps). Not met on the full core at 1700 ps, stitched seed 1 (stitcher of 0d01906): chain_12's falling run held no element inside the window, refine reported the chain end as unfixed, and the routed head arrives 89.5 ps after the mean at SS against 85 ps, so port skew fails and the scan_in hop misses shift hold at SS by 2.58 ps; stitched seeds 3 and 5 have no unfixed chain end, and their port skew misses (86.3 and 85.7 ps in shift mode) are on u_core.u_bus_port.staged_data registers on a functional port path, not chain ends. At the freeze of d1a3ef0, stitched seed 1 (run at 9e30de1) has no unfixed chain end, its port skew passes at 70.1 ps at SS in shift mode, and signoff's shift-mode hold at SS passes at +28.93 ps. Stitched seed 2 (run at 0751931, runs/rv64_core/full_d1a3ef0_seeds2_3.md) has two unfixed chain ends (chain_11 and chain_13, port_window), and its routed scan paths still pass the scan judge and signoff's shift-mode hold at SS (+32.47 ps); its port skew miss at SS (91.9 ps in shift mode) is on u_core.u_bus_port.staged_data[11], a functional port register, not a chain end. Stitched seed 3 has no unfixed chain end and passes port skew at 73.5 ps. Stitched seed 4 (run at c0290ea, runs/rv64_core/full_d1a3ef0_seeds4_5.md) has no unfixed chain end, passes port skew at 67.3 ps and signoff's shift-mode hold at SS at +26.27 ps. Stitched seed 5 stopped after global routing (no unfixed chain end at the tree stage) and is not judged
+     - unit tests of the window pass; signoff's clocks check passed in shift mode on the routed reduced core at 1500 ps, seed 1, in both flows (stitched: scan_clk_core port skew 66.6 ps at SS against 75 ps). Not met on the full core at 1700 ps, stitched seed 1 (stitcher of 0d01906): chain_12's falling run held no element inside the window, refine reported the chain end as unfixed, and the routed head arrives 89.5 ps after the mean at SS against 85 ps, so port skew fails and the scan_in hop misses shift hold at SS by 2.58 ps; stitched seeds 3 and 5 have no unfixed chain end, and their port skew misses (86.3 and 85.7 ps in shift mode) are on u_core.u_bus_port.staged_data registers on a functional port path, not chain ends. At the freeze of d1a3ef0, stitched seed 1 (run at 9e30de1) has no unfixed chain end, its port skew passes at 70.1 ps at SS in shift mode, and signoff's shift-mode hold at SS passes at +28.93 ps. Stitched seed 2 (run at 0751931, runs/rv64_core/full_d1a3ef0_seeds2_3.md) has two unfixed chain ends (chain_11 and chain_13, port_window), and its routed scan paths still pass the scan judge and signoff's shift-mode hold at SS (+32.47 ps); its port skew miss at SS (91.9 ps in shift mode) is on u_core.u_bus_port.staged_data[11], a functional port register, not a chain end. Stitched seed 3 has no unfixed chain end and passes port skew at 73.5 ps. Stitched seed 4 (run at c0290ea, runs/rv64_core/full_d1a3ef0_seeds4_5.md) has no unfixed chain end, passes port skew at 67.3 ps and signoff's shift-mode hold at SS at +26.27 ps. Stitched seed 5 of d1a3ef0 was never routed, its router killed for memory. At the freeze of 861b1e2 (run at 9d358f6, runs/rv64_core/full_861b1e2_first_runs.md) refine left no unfixed chain end on stitched seeds 1, 2, 4 and 5 and one on seed 3 at the tree stage; stitched seed 5, the only one routed, passes signoff's shift-mode hold at SS (+31.62 ps), and its port skew miss (86.8 ps in shift mode at SS) is on u_core.u_bus_port.staged_data[17], a functional port register, not a chain end
    * - R9
      - high
      - One stitched run against a three-seed baseline spread fails an equal flow 27 to 44% of the time on setup and hold
@@ -89,7 +89,7 @@ what that test or run showed at the commit named in the README.
      - Both flows on the same five seeds, medians compared, the baseline's spread as the tolerance. Period set from the
        baseline's median seed.
      - release run of both flows on five seeds
-     - not run at the frozen settings: at 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 and at 1700 ps on seeds 1 to 4, because the global-route repair stops at zero and routing takes 13 to 57 ps, so the repairs now aim 50 ps above zero (55d2cea); with that setting all five baseline seeds close functional setup at SS (+0.04, +0.79, +21.05, +29.41 and +32.92 ps, median +21.05 ps, runs/rv64_core/full_1700_margin.md), so the period stands on that RTL. At the freeze of d1a3ef0 (RTL mends, same period and margin) only seed 1 of each flow is routed and judged (runs/rv64_core/full_d1a3ef0_seed1.md): the baseline closes functional setup at SS by +21.81 ps and the stitched layout by +9.76 ps. Seeds 2 and 3 of both flows followed (run at 0751931, runs/rv64_core/full_d1a3ef0_seeds2_3.md): baseline +10.24 and +31.13 ps, stitched -6.68 and +0.64 ps, and tools/compare on the three seeds of each flow misses functional setup and, by 0.006 ps, functional hold. Seeds 4 and 5 followed (run at c0290ea, runs/rv64_core/full_d1a3ef0_seeds4_5.md): baseline seeds 4 and 5 close functional setup at SS by -3.49 and -4.88 ps, so the five baseline seeds give a median of +10.24 ps and the period stands by the rule, with two seeds missing by under 5 ps on core-to-bus paths that the flow SDC times 56 to 61 ps better than signoff. Stitched seed 4 misses by 22.80 ps; stitched seed 5 stopped after global routing, so the comparison of both flows on five seeds has not been run. tools/compare on baseline seeds 1 to 5 against stitched seeds 1 to 4 misses functional hold (+5.66 against +5.91 ps) and meets the other bars
+     - not run at the frozen settings: at 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 and at 1700 ps on seeds 1 to 4, because the global-route repair stops at zero and routing takes 13 to 57 ps, so the repairs now aim 50 ps above zero (55d2cea); with that setting all five baseline seeds close functional setup at SS (+0.04, +0.79, +21.05, +29.41 and +32.92 ps, median +21.05 ps, runs/rv64_core/full_1700_margin.md), so the period stands on that RTL. At the freeze of d1a3ef0 (RTL mends, same period and margin) only seed 1 of each flow is routed and judged (runs/rv64_core/full_d1a3ef0_seed1.md): the baseline closes functional setup at SS by +21.81 ps and the stitched layout by +9.76 ps. Seeds 2 and 3 of both flows followed (run at 0751931, runs/rv64_core/full_d1a3ef0_seeds2_3.md): baseline +10.24 and +31.13 ps, stitched -6.68 and +0.64 ps, and tools/compare on the three seeds of each flow misses functional setup and, by 0.006 ps, functional hold. Seeds 4 and 5 followed (run at c0290ea, runs/rv64_core/full_d1a3ef0_seeds4_5.md): baseline seeds 4 and 5 close functional setup at SS by -3.49 and -4.88 ps, so the five baseline seeds give a median of +10.24 ps and the period stands by the rule, with two seeds missing by under 5 ps on core-to-bus paths that the flow SDC times 56 to 61 ps better than signoff. Stitched seed 4 misses by 22.80 ps; stitched seed 5 stopped after global routing, so the comparison of both flows on five seeds has not been run. tools/compare on baseline seeds 1 to 5 against stitched seeds 1 to 4 misses functional hold (+5.66 against +5.91 ps) and meets the other bars. Stitched seed 5 of d1a3ef0 was never routed (its router killed for memory), so that freeze ends at four stitched seeds. The freeze of 861b1e2 (minstret writes, a full core period on the core release) keeps the period, margin, settings and seeds; of its ten runs only stitched seed 5 is routed and judged (functional setup at SS +33.51 ps, runs/rv64_core/full_861b1e2_first_runs.md), and the baseline seeds that the period rule needs are not yet routed
    * - S1
      - high
      - A dont-touch half-cycle synchronizer, F1 (falling) then R1 (rising), classified by its exit flop follows rising flop

@@ -60,7 +60,16 @@ and `FAST_LIB_FILES`, which ORFS sets.
 ## Status
 
 rv64_core is frozen at 1700 ps at full size with seeds 1 to 5, and its setup repairs aim 50 ps above zero
-(`tests/cases/rv64_core/frozen.sha256`, checked in CI). The last freeze, d1a3ef0, follows RTL mends (d9f7c50 and
+(`tests/cases/rv64_core/frozen.sha256`, checked in CI). The present freeze, 861b1e2, mends minstret writes and gives
+the core release a full core period on every path, with the same period, margin, settings and seeds
+(runs/rv64_core/refreeze_release_minstret.md). Its ten full-size runs were started from synthesis on 2026-12-25 at
+9d358f6 (runs/rv64_core/full_861b1e2_first_runs.md). Only stitched seed 5 is routed and judged so far: bars 1 to 3
+pass on it (shift hold at FF +5.59 ps with 0 failing scan endpoints, shift setup at SS +240.83 ps, chain check and
+flush pass), signoff's slack group passes with functional setup at SS at +33.51 ps, and the release paths have
++439.5 ps or more at SS; it fails signoff's clocks check (two clock pins over the slew limit, port skew 86.8 ps
+against 85) and its electrical check at FF. Stitched seed 1's router was killed for memory, the other eight runs
+stopped at or before the end of global routing, and no comparison with the baseline exists at this freeze, so every
+bar is open for it. The figures below are those of the previous freeze. That freeze, d1a3ef0, follows RTL mends (d9f7c50 and
 fc2d723: the bus bridge's reset and the port gate, the instruction behind a MEM redirect, a stale ITLB fill, R and W checks, ebreak, mscratch, minstret,
 misaligned jump targets, non-canonical addresses, and AO22x2 clock muxes) with the same period, margin, settings and
 seeds (runs/rv64_core/refreeze_rtl_mends.md). At this freeze, seed 1 of both flows was run from synthesis, routed
@@ -68,7 +77,8 @@ and judged on 2026-12-25 at 9e30de1 (runs/rv64_core/full_d1a3ef0_seed1.md), seed
 day at 0751931 (runs/rv64_core/full_d1a3ef0_seeds2_3.md), and seeds 4 and 5 of both flows from synthesis at c0290ea,
 of which stitched seed 4 and baseline seeds 4 and 5 were routed and judged and stitched seed 5 stopped after global
 routing (runs/rv64_core/full_d1a3ef0_seeds4_5.md); the stitcher, flow and frozen inputs of these commits are those of
-d1a3ef0. The first column of the table below is tools/compare on baseline seeds 1 to 5 against stitched seeds 1 to 4,
+d1a3ef0. Stitched seed 5 of d1a3ef0 was never routed: its router was killed for memory, and the new freeze's run then
+emptied its folder (runs/rv64_core/refreeze_release_minstret.md), so that freeze ends at four stitched seeds. The first column of the table below is tools/compare on baseline seeds 1 to 5 against stitched seeds 1 to 4,
 which is not the release comparison (five seeds of each flow), still open. Bars 1, 2 and 3 are met on every stitched
 seed. Bar 4 is met on functional setup at SS (stitched median -3.02 ps against the baseline's +10.24 ps less its
 spread of 36.01 ps), DRC, overflow, cell area (-2.66%) and scan wirelength (-13.26%), and missed on functional hold at
@@ -137,20 +147,20 @@ After routing, the scan_in hops kept at least 31.28 ps at FF and the latch's D p
 | item | status and reason |
 |---|---|
 | period | frozen at 1700 ps with the setup repairs aiming 50 ps above zero (runs/rv64_core/refreeze_1700_margin.md). At 1650 ps the routed baseline missed functional setup at SS on seeds 1 to 3 by 57.95, 20.36 and 33.94 ps, and the period moved to 1700 ps, the median shortfall rounded up on the 50 ps grid (runs/rv64_core/refreeze_1700.md). At 1700 ps seeds 1 to 4 missed by 13.18, 31.29, 44.75 and 11.71 ps: seed 1 gained 45 ps and seeds 2 and 3 lost 11 ps each. The global-route repair ends within 3 ps of zero on every seed at either period, and detailed routing then takes 13 to 57 ps from the repaired paths, so a longer period alone does not close it. With the margin the repair ends 36 to 56 ps above zero and all five routed seeds close functional setup at SS, by +0.04 to +32.92 ps (median +21.05 ps, runs/rv64_core/full_1700_margin.md); routing took up to 50.8 ps (seed 5), so two seeds close by less than a picosecond. This was the second attempt at the period rule. At d1a3ef0 (RTL mends) baseline seeds 1 to 3 close functional setup at SS by +21.81, +10.24 and +31.13 ps (runs/rv64_core/full_d1a3ef0_seeds2_3.md); seeds 4 and 5 miss by 3.49 and 4.88 ps (runs/rv64_core/full_d1a3ef0_seeds4_5.md), so the five-seed median is +10.24 ps and the period stands by the rule; both misses are core-to-bus paths from the core release that the flow SDC times 56 to 61 ps better than signoff ("divided clock in the flow SDC") |
-| full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). A router beside nine flows of about 3 GB each was killed for memory at its 23.5 GB peak, and the kernel's autogroup scheduling gives each session an equal share whatever the nice values, so runs started in sessions of their own must have their /proc/PID/autogroup nice set for the router to get the machine (runs/rv64_core/full_1700.md); `make -j 4 release` runs in one session. The machine that holds the stage databases has been replaced five times, and each time every run started again from synthesis. Rerun from synthesis with seven cores, baseline seeds 3 and 5 repeated their tree-stage figures to the last digit in 57 to 62 minutes (against 1 h 49 min to 2 h 05 min beside nine flows), and seed 3 its global-route figure; seed 5's global-route repair ended at +50.85 ps where the earlier run ended at +43.03 ps, which was not looked into. Two runs started together from separate make commands collided on the run-time Liberty copies until d1622bc |
+| full-size runs | a full-size run takes longer than a working session, and runs resume stage by stage from their kept databases. Detailed routing of the full core takes about 75 minutes and 13 CPU hours with one router on the machine, against 5.2 hours and 34 CPU hours with two routers at seven threads each, so the full-size targets take a lock (build/flow/detailed_route.lock) from detailed routing on, and one run routes at a time (runs/rv64_core/full_1650_routed_seed1.md). A router beside nine flows of about 3 GB each was killed for memory at its 23.5 GB peak, and the kernel's autogroup scheduling gives each session an equal share whatever the nice values, so runs started in sessions of their own must have their /proc/PID/autogroup nice set for the router to get the machine (runs/rv64_core/full_1700.md); `make -j 4 release` runs in one session. The machine that holds the stage databases has been replaced five times, and each time every run started again from synthesis. Rerun from synthesis with seven cores, baseline seeds 3 and 5 repeated their tree-stage figures to the last digit in 57 to 62 minutes (against 1 h 49 min to 2 h 05 min beside nine flows), and seed 3 its global-route figure; seed 5's global-route repair ended at +50.85 ps where the earlier run ended at +43.03 ps, which was not looked into. Two runs started together from separate make commands collided on the run-time Liberty copies until d1622bc. On 2026-12-25 two routers of the full core were killed for memory at 22.3 and 25.0 GB resident, each beside three or four flows in their tree and global-route stages and a judge or CI's two reduced routers (runs/rv64_core/refreeze_release_minstret.md, runs/rv64_core/full_861b1e2_first_runs.md); the router's peak reached 23.7 to 25.0 GB at 861b1e2, against 22.2 to 22.4 GB before, so a router needs the machine to itself beside at most a judge |
 | functional hold on scan hops | signoff times an SI pin's hold in the functional mode too, where a hop from the bus domain into the core sees the divided clock up to 112 ps ahead of a gated core leaf. Since 05a9281 refine pads to the worse of the two modes (`-func_sdc`), and since d1de06d it pads the functional paths that change clock to `-cross_clock_hold_margin` (30 ps in every layout built so far, and 45 ps by default in the present stitcher). On the routed reduced core that hop went from +3.2 ps to +16.1 ps, having lost 15.6 ps to routing from the 31.7 ps it had after the tree stage, so 15 ps above the hold margin only just covers it. On the full core, seeds 1 to 3, the one such hop passes the lockup latch and ended round two at 23.7, 26.7 and 19.9 ps, short of 30 because of the stacked delay cells below, and was left to the stock repair. Since be4868e the later rounds take it to 34.4 ps at FF and 136.1 ps at SS on seed 1. On the routed full core, seed 1, that hop (the SI pin after the lockup latch, ladysmith_lockup_0/Q to u_core.u_regfile.g_reg[27].value[10]/SI) kept +5.56 ps of functional hold at FF, having lost 28.8 ps to routing, so the 30 ps margin derived from the reduced core's 15.6 ps loss was barely enough, and bar 4 counts it as a miss against the baseline's worst functional hold of +9.68 ps. Timing that hop at the tree stage and on the extracted layout showed both the placement and the global-route estimates putting the bus clock's path through the divider and the bus mux about 43 ps later than extraction, and the core leaf about 20 ps later (runs/rv64_core/full_1650_routed_seed1.md). The default cross-clock margin is therefore 30 ps above the hold margin, as the port margin is. With it (stitcher of 32fd571) refine took that hop to 49.3 ps at FF at the tree stage of the full core, seed 1, with one cell more than before; that run was in global routing at the stop and no layout with it is routed |
 | scan_out hops in the functional mode | the functional SDC times every scan_out port against the core clock's mean arrival, so a chain that ends on a bus-domain flop has a cross-clock hop at its scan_out port. Refine left port paths out of its cross-clock holds until f95a4a0: on stitched seed 2 at 1700 ps (bbd0fe6) chain 12 ends on u_bus_bridge.bus_req_wstrb[5], refine timed that hop at 24.1 ps at FF, and signoff's functional output hold to scan_out[12] was +1.20 ps, which sets bar 4's functional hold figure against the baseline's +7.90 ps (runs/rv64_core/full_1700.md). Since f95a4a0 such a port hop is padded to the cross-clock margin (review row S13); no routed layout at that commit has been judged yet. Until 852aa2b a hop that could not reach its cross-clock target got no cells at all, even where cells would bring it to the hold margin (two_trees hand case: scan_in[1] stayed at its round-one -28.1 ps at FF). Since then such a hop, port hop or not, lowers its hold and cross-clock targets together toward the hold margin and gets the cells for the highest pair it can reach (review row S14); in the two_trees runs whose cross margin it cannot reach, scan_in[1] now ends at +31.7 ps at FF and +42.5 ps at SS (hand tests at b6d2414), still unfixed as timed_hold and left to the stock repair for the rest. No full-size layout has been built with it; on the full core, stitched seed 2 at 1c4c164, all four cross-clock hops (two of them port hops) ended above the margin at both corners |
 | falling chain heads | the order rules put a chain's falling run at its head, and a falling head gets no half cycle of hold budget from its scan_in port. On the full core at 1700 ps, stitched seed 1, chain_12 begins with nine falling mcycle flops, all late on the tree, so refine found no head inside the port window and reported the chain end as unfixed (port_window), having padded the hop to 53.67 ps of hold at SS at the tree stage. Routed, the head's clock arrives 89.5 ps after the core clock's mean at SS, over signoff's port skew limit of 85 ps, and signoff's shift-mode hold at SS misses by 2.58 ps on scan_in[12] to u_core.mcycle[47]/SI; the hop lost 56 ps to routing, about twice what the port margin was derived from. Bar 1 and the scan judge time hold at FF, where the hop passes. Baseline seeds 3 and 5 pass shift hold at SS by 35.25 and 37.02 ps (not recorded for seeds 1, 2 and 4). Stitched seeds 3 and 5 have no unfixed chain end and pass shift hold at SS. A fix in the stitcher (a head from inside the window taken at formation, or padding by the distance outside it) was not built (runs/rv64_core/stitched_full_1700_margin.md). At d1a3ef0, stitched seed 1 has no unfixed chain end and passes shift hold at SS by +28.93 ps; stitched seed 2 has two (chain_11 and chain_13, port_window) and still passes shift hold at SS by +32.47 ps and the scan judge at FF, and seed 3 has none and passes by +23.75 ps (runs/rv64_core/full_d1a3ef0_seeds2_3.md); seeds 4 and 5 have not been run |
 | bus-to-core crossing hold in shift mode | the stitched full core at 1650 ps, seed 1, fails signoff's shift-mode hold at FF by up to 5.84 ps on 7 functional D pins, u_core.u_bus_port.staged_data[n]/D from u_bus_bridge.response_data[n], a crossing of falling-edge flops that the shift mode times with both domains on scan_clk. No scan path is involved, but in test mode both trees run on scan_clk, so response_data_fall launches into staged_data on the same falling edge, and in every capture pulse (test_mode 1, scan_en 0) that D pin is what staged_data captures. Neither func.sdc (test_mode 0) nor shift.sdc (scan_en 1) times that capture cycle, and the shift-mode hold miss at FF is the same race, so a capture pattern that changes response_data_fall can capture the new word into staged_data at the fast corner. Those flops must be masked in patterns while the miss stands. Read over all nine 1650 ps tree-stage databases, the crossing stands near the 15 ps hold margin in both flows (worst pin at global routing +4.2 to +33.4 ps in the baseline, +12.3 to +14.4 ps in the stitched flow), and routed baseline seed 3 passed on it by only +0.918 ps. Stitched seed 1 is the one run whose bus tree leveling (the shared tree-stage hook) tapped the bus registers' shift-mode clock ahead of the divided clock, by 12.6 ps where the others are 8.6 to 12.3 ps behind it, so its launch comes about 22 ps earlier (runs/rv64_core/full_1650_routed_seed1.md, "The staged_data crossing on every seed"). The stock repairs time the flow SDC, where the crossing runs between the divided and the core clock, and not the shift mode, so neither flow pads it. The stitcher pads SI pins only; the leveling and the repair margin are flow settings frozen with the block, and the crossing can fail in either flow on a seed whose tap falls early. At d1a3ef0, seed 1, both flows pass signoff's shift-mode hold at FF (stitched +7.20 ps, baseline +6.38 ps, neither on the crossing); on stitched seed 3 the crossing is the worst shift-mode hold at FF and passes by +3.27 ps (response_data[34] to staged_data[34]/D), and stitched seed 2 and baseline seed 2 pass at FF by +6.33 and +11.23 ps on other paths (runs/rv64_core/full_d1a3ef0_seeds2_3.md); seeds 4 and 5 have not been run |
 | slew after routing | signoff's electrical group fails both full-size layouts, seed 1, on slew over the Liberty limit of 320 ps: 188 pins in the baseline (worst 490 ps, on cloned drivers) and 41 in the stitched layout (worst 350 ps, net8556 with 95 sinks behind a BUFx8 from global placement's buffering). The flow's repairs run on estimated parasitics and do not run after detailed routing; the flow settings are frozen with the block. At d1a3ef0, seed 1, the baseline has 30 pins over at SS (worst 354.5 ps) and the stitched layout 20 (worst 332.4 ps), in both on net7740, which a BUFx5 from placement's buffering drives with 51 loads (runs/rv64_core/full_d1a3ef0_seed1.md). Stitched and baseline seed 2 pass the electrical check; stitched seed 3 fails it on 6 pins at SS (worst 321.4 ps), the SE pins of predictor clock gates on net9085, a BUFx8 from placement's buffering with 69 loads (runs/rv64_core/full_d1a3ef0_seeds2_3.md) |
-| clock slew at the registers | signoff's clocks check limits clock-pin slew to 60 ps at TT, with one item for each mode (slew/func/TT) that names only the worst pin, so an open row cannot be narrowed to one pin. On the full core at 1700 ps on the earlier RTL, the divider flop's clock pin (u_clk_div.u_flop/CLK) read 72.1 to 100.0 ps on baseline seeds 1 to 5 and 92.7 to 94.7 ps on stitched seeds 1, 3 and 5, and ten clock pins were over the limit on baseline seeds 1 and 3 and seven on seed 2. Those other pins were not named in the records of that RTL. The check therefore fails on the full core, and signoff/pending holds it open on the reduced core only, where the divider flop read 60.8 ps (stitched) and 61.3 ps (baseline) at 1500 ps, seed 1. The root and bus clock muxes are AO22x2 since d9f7c50, a repair attempt that did not repair it: on the stitched reduced layout of d1a3ef0 from CI, seed 1, the divider flop reads 63.9 ps, the only one of 2,424 clock pins over the limit (signoff run --only clocks, runs/rv64_core/ci_reduced_both_flows.md). On the full core at d1a3ef0, seed 1 (runs/rv64_core/full_d1a3ef0_seed1.md, pins read from the `register` rows of signoff's timing facts at TT), the stitched layout has 5 of 10,100 register clock pins over: u_clk_div.u_flop/CLK 79.65 ps, u_core.refill_line[26] 71.79 ps, u_core.refill_line[17] 69.18 ps, u_core.refill_line[24] 63.18 ps and u_core.u_icache.bank_q 60.79 ps; the baseline only the divider flop, at 74.94 ps. The four core register pins of stitched seed 1 share one leaf (BUFx24, 22 loads) to which the tree builder also gave two SRAM clock pins, one of them about 29 um away; on the baseline the same flops sit on a leaf that reaches only one SRAM, beside it. On seeds 2 and 3 (runs/rv64_core/full_d1a3ef0_seeds2_3.md) the divider flop is the only pin over on stitched seed 2 (77.55 ps) and seed 3 (76.64 ps), and baseline seed 2 has it (79.24 ps) and u_core.u_dcache.lru_bits[50] (65.36 ps). On seeds 4 and 5 (runs/rv64_core/full_d1a3ef0_seeds4_5.md) stitched seed 4 has 13 pins over (the divider flop at 72.71 ps and twelve icache valid_bits and lru_bits flops, up to 92.12 ps, eleven on one leaf that also clocks two icache data SRAMs), baseline seed 4 only the divider flop (70.32 ps), and baseline seed 5 the divider flop (73.99 ps) and twelve refill_line and bank_q flops (up to 66.39 ps) on a leaf that also clocks an icache data and a tag SRAM: leaves shared between flops and SRAM clock pins, in both flows. None of them was repaired |
+| clock slew at the registers | signoff's clocks check limits clock-pin slew to 60 ps at TT, with one item for each mode (slew/func/TT) that names only the worst pin, so an open row cannot be narrowed to one pin. On the full core at 1700 ps on the earlier RTL, the divider flop's clock pin (u_clk_div.u_flop/CLK) read 72.1 to 100.0 ps on baseline seeds 1 to 5 and 92.7 to 94.7 ps on stitched seeds 1, 3 and 5, and ten clock pins were over the limit on baseline seeds 1 and 3 and seven on seed 2. Those other pins were not named in the records of that RTL. The check therefore fails on the full core, and signoff/pending holds it open on the reduced core only, where the divider flop read 60.8 ps (stitched) and 61.3 ps (baseline) at 1500 ps, seed 1. The root and bus clock muxes are AO22x2 since d9f7c50, a repair attempt that did not repair it: on the stitched reduced layout of d1a3ef0 from CI, seed 1, the divider flop reads 63.9 ps, the only one of 2,424 clock pins over the limit (signoff run --only clocks, runs/rv64_core/ci_reduced_both_flows.md). On the full core at d1a3ef0, seed 1 (runs/rv64_core/full_d1a3ef0_seed1.md, pins read from the `register` rows of signoff's timing facts at TT), the stitched layout has 5 of 10,100 register clock pins over: u_clk_div.u_flop/CLK 79.65 ps, u_core.refill_line[26] 71.79 ps, u_core.refill_line[17] 69.18 ps, u_core.refill_line[24] 63.18 ps and u_core.u_icache.bank_q 60.79 ps; the baseline only the divider flop, at 74.94 ps. The four core register pins of stitched seed 1 share one leaf (BUFx24, 22 loads) to which the tree builder also gave two SRAM clock pins, one of them about 29 um away; on the baseline the same flops sit on a leaf that reaches only one SRAM, beside it. On seeds 2 and 3 (runs/rv64_core/full_d1a3ef0_seeds2_3.md) the divider flop is the only pin over on stitched seed 2 (77.55 ps) and seed 3 (76.64 ps), and baseline seed 2 has it (79.24 ps) and u_core.u_dcache.lru_bits[50] (65.36 ps). On seeds 4 and 5 (runs/rv64_core/full_d1a3ef0_seeds4_5.md) stitched seed 4 has 13 pins over (the divider flop at 72.71 ps and twelve icache valid_bits and lru_bits flops, up to 92.12 ps, eleven on one leaf that also clocks two icache data SRAMs), baseline seed 4 only the divider flop (70.32 ps), and baseline seed 5 the divider flop (73.99 ps) and twelve refill_line and bank_q flops (up to 66.39 ps) on a leaf that also clocks an icache data and a tag SRAM: leaves shared between flops and SRAM clock pins, in both flows. At 861b1e2 stitched seed 5 has 2 of 10,102 pins over: u_core.u_dtlb.valid[1] at 68.62 ps, whose leaf was not looked at, and the divider flop at 65.53 ps (runs/rv64_core/full_861b1e2_first_runs.md). None of them was repaired |
 | functional setup behind refine | on the reduced core, seed 1, the stitched layout missed functional setup by 14.8 ps before refine read the functional SDC; the layout with it passed at +12.8 ps, and the baseline of the same inputs missed by 0.5 ps (runs/rv64_core/compare_reduced_1500_seed1.md). One seed cannot tell noise from the cost of legalizing about 1,360 delay cells among the logic |
 | functional setup and hold at d1a3ef0 | on seeds 1 to 3 at d1a3ef0 the stitched layouts close functional setup at SS by +9.76, -6.68 and +0.64 ps and the baselines by +21.81, +10.24 and +31.13 ps, so tools/compare counts bar 4's functional setup as missed on the three seeds (runs/rv64_core/full_d1a3ef0_seeds2_3.md). On seed 1 the worst paths of both layouts start at one mem_result flop (runs/rv64_core/full_d1a3ef0_seed1.md), and why routing took more from that cone on the stitched layout was not looked into; on seeds 2 and 3 they lie on the core release's fan-out (see "core release fan-out" and "divided clock in the flow SDC"). Functional hold at FF is missed by 0.006 ps on the same three seeds: +7.20, +6.33 and +5.00 ps against +6.38, +11.23 and +11.27 ps, each stitched worst on an SI pin that refine and the global-route hold repair had left at 15 ps or more. Seeds 4 and 5 (runs/rv64_core/full_d1a3ef0_seeds4_5.md): stitched seed 4 closes functional setup at SS by -22.80 ps (see "setup lost after the global-route repair") and functional hold at FF by +2.50 ps on an SRAM address pin; baseline seeds 4 and 5 by -3.49 and -4.88 ps and +10.74 and +10.81 ps. Against the five baseline seeds, tools/compare on stitched seeds 1 to 4 meets functional setup (median -3.02 against +10.24 ps less 36.01) and misses functional hold (+5.66 against +5.91 ps). Stitched seed 5 was not routed, so the release comparison of five seeds of each flow is open |
-| divided clock in the flow SDC | after the tree the flow SDC stands a port clock on clk_core, through the level chain's tap and the bus mux's bypass input, for the divided bus clock, and the tree stage's leveling (flow/post_cts.tcl) matches that tap to the divider output on the rising edge at the slow corner with placement parasitics. Timed on the same routed, extracted layouts with the flow SDC and with signoff's func SDC (SS Liberty alone, signoff's final.odb and SS.spef), the falling-edge bus register u_bus_bridge.response_valid_fall/D reads 92.6, 93.5 and 91.9 ps better in the flow SDC (stitched seeds 2 and 3, baseline seed 2 at d1a3ef0) and the bus clock gate's enable 55.3 to 56.5 ps better: the stand-in reaches the falling-edge bus registers about 63 ps later than the divided clock does at SS, and its trunk shared with the core launch earns 47 ps of reconvergence credit against 9 ps. So neither flow's repairs see core-to-bus setup at SS as signoff does, and stitched seed 2 misses functional setup at SS on that register by 6.68 ps while the flow read it at +85.92 ps (runs/rv64_core/full_d1a3ef0_seeds2_3.md, "Where the functional setup misses come from"). On baseline seed 5 the same model error reads 61.0 ps on a rising-edge bus register (u_bus_bridge.bus_req_wstrb[3]/D, +56.15 ps in the flow SDC, -4.88 ps in signoff: capture 40.5 ps later, reconvergence credit 37.5 against 9.0 ps), and baseline seed 4 misses by 3.49 ps at the bus clock gate's enable (runs/rv64_core/full_d1a3ef0_seeds4_5.md). The flow SDC and the leveling are frozen with the block; matching the falling edge as well, or timing the bus registers through the divider in a session of one corner, would change both flows' repairs and needs a new freeze |
-| core release fan-out | the core release leaves u_reset_seq.count[2], a falling-edge flop, and reaches registers with a synchronous reset across the core and the bus bridge through a buffer tree from placement's repairs, with half a core period. On stitched seeds 2 and 3 at d1a3ef0 its paths are the worst functional setup at SS: -6.68 ps into u_bus_bridge.response_valid_fall/D on seed 2 (see "divided clock in the flow SDC") and +0.64 ps into u_core.u_predictor.bht[380][0]/D on seed 3, which fails signoff's shift-mode setup at SS on 6 such endpoints by 1.33 ps at worst. The flow SDC times the seed 3 path at -6.65 ps on the routed layout; on the global-route stage's own database it reads +28.93 ps, against the +50.05 ps with which that stage's setup repair ended, so at least 21 ps went inside the stage after the repair and 35.6 ps in detailed routing (runs/rv64_core/full_d1a3ef0_seeds4_5.md). Baseline seeds 4 and 5 miss functional setup at SS on this fan-out into the bus bridge (-3.49 and -4.88 ps). Baseline seed 2 has the same path at +20.37 ps. No repair after routing runs in either flow |
-| setup lost after the global-route repair | the global-route stage repairs setup, then hold, then legalizes and reroutes the changed nets incrementally, and does not time setup again. On stitched seed 4 at d1a3ef0 the worst path (u_core.mem_rd[1] to u_core.u_predictor.ras[4][27]/D) reads -17.96 ps on that stage's own database with global-route parasitics, where its setup repair ended at +50.09 ps, and -22.80 ps routed in signoff: 172 ps of it is one stage on net6992 (a BUFx10 from placement's repairs with 74 loads), 61 ps with placement parasitics. On stitched seed 3 at least 21 ps went the same way. The stitched flow's global-route hold repair inserts 617 to 751 buffers on four of its five seeds against 133 to 168 in the baseline ("scan hops padded again at global routing"); that the incremental reroute after it lengthened net6992 is the likeliest cause and was not shown (runs/rv64_core/full_d1a3ef0_seeds4_5.md). Timing setup again after the hold repair needs a new freeze and was not done |
+| divided clock in the flow SDC | after the tree the flow SDC stands a port clock on clk_core, through the level chain's tap and the bus mux's bypass input, for the divided bus clock, and the tree stage's leveling (flow/post_cts.tcl) matches that tap to the divider output on the rising edge at the slow corner with placement parasitics. Timed on the same routed, extracted layouts with the flow SDC and with signoff's func SDC (SS Liberty alone, signoff's final.odb and SS.spef), the falling-edge bus register u_bus_bridge.response_valid_fall/D reads 92.6, 93.5 and 91.9 ps better in the flow SDC (stitched seeds 2 and 3, baseline seed 2 at d1a3ef0) and the bus clock gate's enable 55.3 to 56.5 ps better: the stand-in reaches the falling-edge bus registers about 63 ps later than the divided clock does at SS, and its trunk shared with the core launch earns 47 ps of reconvergence credit against 9 ps. So neither flow's repairs see core-to-bus setup at SS as signoff does, and stitched seed 2 misses functional setup at SS on that register by 6.68 ps while the flow read it at +85.92 ps (runs/rv64_core/full_d1a3ef0_seeds2_3.md, "Where the functional setup misses come from"). On baseline seed 5 the same model error reads 61.0 ps on a rising-edge bus register (u_bus_bridge.bus_req_wstrb[3]/D, +56.15 ps in the flow SDC, -4.88 ps in signoff: capture 40.5 ps later, reconvergence credit 37.5 against 9.0 ps), and baseline seed 4 misses by 3.49 ps at the bus clock gate's enable (runs/rv64_core/full_d1a3ef0_seeds4_5.md). The flow SDC and the leveling are frozen with the block; matching the falling edge as well, or timing the bus registers through the divider in a session of one corner, would change both flows' repairs and needs a new freeze; the freeze of 861b1e2 was made for two RTL mends alone and keeps both |
+| core release fan-out | at d1a3ef0 the core release left u_reset_seq.count[2], a falling-edge flop, and reached registers with a synchronous reset across the core and the bus bridge through a buffer tree from placement's repairs, with half a core period. On stitched seeds 2 and 3 at d1a3ef0 its paths were the worst functional setup at SS: -6.68 ps into u_bus_bridge.response_valid_fall/D on seed 2 (see "divided clock in the flow SDC") and +0.64 ps into u_core.u_predictor.bht[380][0]/D on seed 3, which failed signoff's shift-mode setup at SS on 6 such endpoints by 1.33 ps at worst; baseline seeds 4 and 5 missed functional setup at SS on it into the bus bridge (-3.49 and -4.88 ps). Since 861b1e2 a rising-edge copy resets every rising-edge register, and only the falling-edge mcycle and staged_toggle take the falling-edge release, so every release path has a full core period. On stitched seed 5 at 861b1e2 the release paths have +439.52 ps or more at SS (+878.40 ps into the core, +1,000.12 ps into the bridge, runs/rv64_core/full_861b1e2_first_runs.md); no baseline layout of that freeze is routed yet |
+| setup lost after the global-route repair | the global-route stage repairs setup, then hold, then legalizes and reroutes the changed nets incrementally, and does not time setup again. On stitched seed 4 at d1a3ef0 the worst path (u_core.mem_rd[1] to u_core.u_predictor.ras[4][27]/D) reads -17.96 ps on that stage's own database with global-route parasitics, where its setup repair ended at +50.09 ps, and -22.80 ps routed in signoff: 172 ps of it is one stage on net6992 (a BUFx10 from placement's repairs with 74 loads), 61 ps with placement parasitics. On stitched seed 3 at least 21 ps went the same way. The stitched flow's global-route hold repair inserts 617 to 751 buffers on four of its five seeds against 133 to 168 in the baseline ("scan hops padded again at global routing"); that the incremental reroute after it lengthened net6992 is the likeliest cause and was not shown (runs/rv64_core/full_d1a3ef0_seeds4_5.md). Timing setup again after the hold repair changes the frozen flow; the freeze of 861b1e2 was made for two RTL mends alone and keeps the flow as it was, so it was not done |
 | compare's seed note | tools/compare prints its note that the release comparison takes five seeds of each flow only when the baseline has fewer than five: run on baseline seeds 1 to 5 against stitched seeds 1 to 4 at d1a3ef0 it printed none (runs/rv64_core/full_d1a3ef0_seeds4_5.md). Found by reading its output and code; not mended |
-| port skew at the bus port | signoff's clocks check fails stitched seed 2 at d1a3ef0 on port skew at SS: u_core.u_bus_port.staged_data[11], a falling-edge core register on a functional port path, arrives 90.0 ps (func) and 91.9 ps (shift) after its clock's mean against 85 ps. It is no chain end; on the earlier RTL stitched seeds 3 and 5 failed the same way on staged_data registers (86.3 and 85.7 ps). Stitched seeds 1 and 3 and baseline seeds 1 and 2 pass (runs/rv64_core/full_d1a3ef0_seeds2_3.md) |
+| port skew at the bus port | signoff's clocks check fails stitched seed 2 at d1a3ef0 on port skew at SS: u_core.u_bus_port.staged_data[11], a falling-edge core register on a functional port path, arrives 90.0 ps (func) and 91.9 ps (shift) after its clock's mean against 85 ps. It is no chain end; on the earlier RTL stitched seeds 3 and 5 failed the same way on staged_data registers (86.3 and 85.7 ps). Stitched seeds 1 and 3 and baseline seeds 1 and 2 pass (runs/rv64_core/full_d1a3ef0_seeds2_3.md). At 861b1e2 stitched seed 5 fails the same way on u_core.u_bus_port.staged_data[17], 86.8 ps in shift mode at SS (runs/rv64_core/full_861b1e2_first_runs.md) |
 | shift-mode setup on bus inputs | in both flows the shift SDC times bus_resp_valid and bus_resp_data at speed into the falling-edge response registers, which fail by 56 to 59 ps on the reduced core; they capture nothing while scan_en is high, and no scan path is involved. The constraints are frozen with the block. At d1a3ef0, seed 1, both flows pass them at SS (stitched +8.68 ps, baseline +13.93 ps on bus_resp_valid to u_bus_bridge.response_data[5]/D), and stitched seed 2 by +9.15 ps. Stitched seed 3 fails signoff's shift-mode setup at SS elsewhere, by 1.33 ps on the core release's fan-out (known issue "core release fan-out") |
 | baseline scan enable | with the scan enable port behind its buffer (d0fe50b), the full baseline's tree-stage hold repair finished at +15.0 ps on seeds 1 and 2, and on seed 3 it gave up (RSZ-0064) with the predictor's SE pins at -86.6 ps, which neither judged mode times. It keeps a few SE pins of the predictor at their starting slack (-90.3 ps on seed 2) until the end, because it takes every endpoint below its margin first, so its progress lines look stalled for hours (runs/rv64_core/full_1650_tree_stage.md). At d1a3ef0, seed 1, it gave up (RSZ-0064) after 92 minutes at -9.74 ps on the predictor's SE pins, its area column at +6.7% (runs/rv64_core/full_d1a3ef0_seed1.md); on seeds 2 and 3 it finished at +15.00 ps (runs/rv64_core/full_d1a3ef0_seeds2_3.md) |
 | scan enable in the flow SDC | scan_en is left free in the flow SDC and timed from the scan clock edge to about 10,000 SE pins, half a cycle for falling-edge flops. Before any repair the full baseline missed that setup by up to 150 ps (u_core.mcycle[30]/SE) and the hold on late predictor leaves by 46 ps, and fixing the one deepens the other. Neither judged mode times SE (case analysis), so the launch-on-shift transition of scan_en at speed is not checked anywhere |

@@ -35,3 +35,5 @@ Each record says what was run, from which commit, what it showed and what follow
 | rv64_core/full_d1a3ef0_seed1.md | rv64_core full | seed 1 of both flows at the freeze of d1a3ef0: bars 1 to 3 met, bar 4 met on hold, DRC, overflow, area (-2.72%) and scan wirelength (-13.25%) and missed on functional setup at SS (+9.76 against +21.81 ps, one seed); the five clock pins over the slew limit named; seeds 2 to 5 not run |
 | rv64_core/full_d1a3ef0_seeds2_3.md | rv64_core full | seeds 2 and 3 of both flows at d1a3ef0: bars 1 to 3 met on every seed; on three seeds of each flow bar 4 misses functional setup at SS (median +0.64 against +21.81 ps, spread 20.89) and functional hold by 0.006 ps; the flow SDC's stand-in for the divided clock times core-to-bus setup about 92 ps better than signoff in both flows; seeds 4 and 5 not run |
 | rv64_core/full_d1a3ef0_seeds4_5.md | rv64_core full | seeds 4 and 5 at d1a3ef0: stitched seed 4 and baseline seeds 4 and 5 routed and judged, stitched seed 5 stopped after global routing; on baseline seeds 1 to 5 against stitched seeds 1 to 4 bars 1 to 3 and bar 4's setup, DRC, overflow, area (-2.66%) and wirelength (-13.26%) are met and functional hold is missed (+5.66 against +5.91 ps); the baseline median closes setup (+10.24 ps) with two seeds missing by under 5 ps on core-to-bus paths; stitched seed 4 lost at least 68 ps of setup inside the global-route stage after its repair |
+| rv64_core/refreeze_release_minstret.md | rv64_core full | minstret writes and a full core period on the core release change three frozen sources, so the block is frozen again (861b1e2) with the same period, margin, settings and seeds; the directed program for minstret writes fails before the mend; stitched seed 5 of d1a3ef0 was lost to a router killed for memory, so that freeze ends at four stitched seeds |
+| rv64_core/full_861b1e2_first_runs.md | rv64_core full | first runs of the freeze of 861b1e2: stitched seed 5 routed and judged (bars 1 to 3 pass, functional setup at SS +33.51 ps, release paths +439.5 ps or more); stitched seed 1's router killed for memory at 25.0 GB; the other eight runs kept at or before global routing; a router needs the machine beside at most a judge |

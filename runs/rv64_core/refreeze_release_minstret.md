@@ -51,9 +51,11 @@ killed by the kernel for memory. The scheduler of the new freeze then saw no rou
 SEED=5`, whose inputs had changed, so the run folder was emptied and stitched seed 5 of the new freeze started from
 synthesis. The comparison at d1a3ef0 therefore stays at five baseline seeds against four stitched seeds. The scheduler
 then started a route only with 26 GB free and held new flows by count while one routed. Its loop meant to mark the
-router as the process to keep when memory runs out (oom_score_adj) was not running when it mattered: stitched seed 1's
-router was killed the same way at 37 minutes, with an adjustment of 0 in the kernel's report (record "Full core at the
-freeze of 861b1e2: first runs"). The trial of `.ci/run` (a clean checkout of 9d358f6 at nice 10 beside the full-size flows) ended with 17 passed and 2
+router as the process to keep when memory runs out did not: the kernel here refuses a negative oom_score_adj (Permission
+denied, which the loop's error redirection hid), and the +300 it gave the other flows left the router, at over half the
+memory, the largest score. Stitched seed 1's router was killed the same way at 37 minutes, with an adjustment of 0 in
+the kernel's report (record "Full core at the freeze of 861b1e2: first runs"). Every other OpenROAD process now gets
++1000, which puts a 3 GB flow (score about 1,370) ahead of a 25 GB router (about 680). The trial of `.ci/run` (a clean checkout of 9d358f6 at nice 10 beside the full-size flows) ended with 17 passed and 2
 failed in 84 minutes. Both failures are hand cases past their time-outs, as when CI is starved (known issues, "CI
 time"): eight in the CTest step, and in the planted-fault step the two_trees cases timed out on the clean build, so
 fault F003 had no passing test left to catch it. Neither step reads the RTL. Both reduced rv64_core flows of the new
