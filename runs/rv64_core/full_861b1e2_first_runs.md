@@ -8,8 +8,9 @@ run at a time with thirteen threads, and judged each route with `make judge-rv64
 record for why).
 
 Stitched seed 5 was routed and judged. Stitched seed 1's detailed routing was killed by the kernel for memory at 37
-minutes (25.0 GB resident, beside four flows in their tree and global-route stages and a judge), and no other route
-could finish before the work had to land. The other runs stopped at the stages below, with their databases kept in the
+minutes (25.0 GB resident, beside four flows in their tree and global-route stages and a judge). Baseline seed 1's
+routing, started by hand once the machine had room, and the stages still running were stopped at 01:45 UTC, since none
+of them could finish before the work had to land. Every run keeps its databases up to its last finished stage in the
 build folder.
 
 ## Runs
@@ -21,11 +22,11 @@ build folder.
 | stitched seed 3 | 39.2 min; refine 3 rounds, 1 latch, 7,566 delay cells, 15.000 and 29.727 ps; setup +50.23 ps; hold 439 buffers | 48.2 min, overflow 0; setup +51.40 ps; hold 668 buffers | global routing done |
 | stitched seed 4 | 31.5 min; refine 3 rounds, 1 latch, 8,023 delay cells, 15.000 and 31.999 ps; setup +50.19 ps; hold 336 buffers | 94.4 min, overflow 0; setup +50.58 ps; hold 793 buffers | global routing done |
 | stitched seed 5 | 26.0 min; refine 3 rounds, 1 latch, 7,514 delay cells, 15.000 and 27.785 ps; setup +56.80 ps; hold 398 buffers | 27.0 min, overflow 0; setup +51.77 ps; hold 502 buffers | routed (96.9 min, 0 violations, peak 23.7 GB) and judged |
-| baseline seed 1 | 76.6 min; setup +51.69 ps; hold repair gave up at -93.48 ps on predictor SE pins (area column +6.7%) | 45.2 min, overflow 0; setup +55.08 ps; hold repair ended at -104.47 ps on predictor SE pins | global routing done |
+| baseline seed 1 | 76.6 min; setup +51.69 ps; hold repair gave up at -93.48 ps on predictor SE pins (area column +6.7%) | 45.2 min, overflow 0; setup +55.08 ps; hold repair ended at -104.47 ps on predictor SE pins | global routing done; detailed routing started at 00:54 UTC with fourteen threads and stopped at 01:45 in its third iteration, so that the work could land |
 | baseline seed 2 | 75.0 min; setup +50.56 ps; hold repair ended at +14.17 ps (18 buffers, +6.7%) | 26.7 min, overflow 0; setup repair ended at +27.89 ps with 1 endpoint under the margin (the decode clock gate's enable); hold 73 buffers | global routing done |
 | baseline seed 3 | 70.8 min; setup +51.27 ps; hold repair ended at -88.19 ps on predictor SE pins (+6.8%) | 56.7 min, overflow 0; setup +52.15 ps; hold repair ended at -78.33 ps on predictor SE pins | global routing done |
-| baseline seed 4 | 105.5 min; setup +50.52 ps; hold repair ended at +15.00 ps (35 buffers, +6.7%) | see below | see below |
-| baseline seed 5 | see below | | see below |
+| baseline seed 4 | 105.5 min; setup +50.52 ps; hold repair ended at +15.00 ps (35 buffers, +6.7%) | stopped in its setup repair (overflow 0) | tree stage done |
+| baseline seed 5 | stopped in its hold repair (at -8.72 ps on predictor SE pins, +3.0%) | | placement done |
 
 The stage times are from each stage log's end line (tools/runs/stage_summary.py), with the flows side by side; stitched
 seed 5 ran at thirteen threads throughout. The baseline's hold repair stopping on the predictor's SE pins, which neither
